@@ -1,0 +1,490 @@
+Riesa-DNI specification
+=======================
+
+Riesa-DNI is the dual-node ring interconnect (DNI) selector slice of a SONET/OTN ring
+interworking chip. One slice serves one 40G ring interface. It receives the ring (ring-in),
+the copy of each service that the other ring's interconnect hands over (tributary-in) and the
+local add traffic, and it drives the ring onward (ring-out) and the traffic dropped towards
+the other ring (tributary-out). Each slot of ring-out is passed through, selected between two
+copies of a service, or added. Each slot of tributary-out takes any ring-in slot.
+
+The block is one flat level, ``riesa_dni``, in ASAP7 with a 1.0368 GHz core clock (20 times
+the STS-1 rate). It holds about 48,000 cells and 18 SRAM macros. The sizing parameter
+``SLOT_GROUPS_PER_WORD`` (G) is 32.
+
+Bus format and schedule
+-----------------------
+
+The five buses share one format. Lane L (0 to 5) of bus P is ``P_data[8L+7:8L]``.
+
+========== ===== ===========================================================
+Signal     Width Meaning
+========== ===== ===========================================================
+P_data     48    one byte per lane
+P_valid    1     the cycle carries bytes
+P_col      1     first valid cycle of a column
+P_spe      6     the lane's byte belongs to an SPE
+P_j1       6     the lane's byte is the J1 byte of its SPE
+========== ===== ===========================================================
+
+A column is 160 cycles. Cycle t of a column (0 to 159) is valid when ``t mod 5 != 4``, so a
+column has 128 valid cycles. ``P_col`` is high in cycle 0. Slot group c (0 to 127) is carried
+in cycle ``cyc(c) = c + c/4`` (integer division), and slot s = 6c + L is in lane L. A column
+carries one byte of each of the 768 STS-1 slots.
+
+A frame is 810 columns, 9 rows of 90. The row column of a column is its position in its row
+(0 to 89). Row columns 0 to 2 are transport overhead and carry no SPE mark, except that row
+column 2 (H3) carries an SPE mark in the row where a slot makes a negative justification.
+Row column 3 carries no SPE mark in the row where a slot makes a positive justification. The
+POH bytes of a slot are counted from its J1: J1 is SPE byte 0, B3 is SPE byte 87 and C2 is
+SPE byte 174.
+
+AIS-P on any bus is a slot whose bytes are all ones (``8'hFF``) with ``P_spe`` and ``P_j1``
+low in every column. The trackers detect this form, ring-out and tributary-out send it when
+they squelch, and the integration notes require it of the framers on the inputs.
+
+Input schedule
+~~~~~~~~~~~~~~
+
+Each input has an internal column schedule, a counter of cycles 0 to 159 that is locked to
+``P_col``. Bytes are taken in the cycles that the schedule calls valid, whatever ``P_valid``
+says. The schedule is locked from the first ``P_col`` after reset. A schedule error is
+counted (16-bit saturating counter, one per input) when, in a locked schedule:
+
+* ``P_col`` is high in a cycle other than cycle 0 (a moved column start), or
+* ``P_valid`` differs from the schedule (a dropped or extra valid cycle), or
+* cycle 0 passes without ``P_col`` (a missing column start).
+
+One event that breaks several of these rules in one cycle counts once. A moved column start
+restarts the schedule at cycle 0 in that cycle. A dropped valid cycle does not move the
+schedule.
+
+The add bus has no schedule of its own. It is taken in the ring-in schedule's valid cycles.
+Add is aligned while ``ad_col`` is high exactly in ring-in's cycle 0. A column in which
+``ad_col`` is missing at cycle 0, or high in another cycle, counts one add error and makes
+add misaligned. Add is aligned again after one full column in which ``ad_col`` was high only
+at cycle 0.
+
+Each input also counts columns: a 10-bit column count (wrapping) and the row column. The
+row column advances at every column start and wraps from 89 to 0. It is set by the SPE
+marks: at the start of a column, if the previous column carried no SPE mark in any slot and
+the column before it carried at least one, the previous column was row column 0, so the new
+column is row column 1. If no slot carries SPE marks the row column runs free.
+
+Outputs
+-------
+
+Ring-out
+~~~~~~~~
+
+Ring-out is ring-in delayed by exactly 5 cycles. ``ro_valid`` and ``ro_col`` are the ring-in
+schedule's valid cycles and cycle 0, delayed by 5 cycles; both are low until the ring-in
+schedule has locked. Each slot's byte and marks come from the source that the slot's active
+configuration names:
+
+==== ========== =============================================================
+Mode Name       Ring-out slot
+==== ========== =============================================================
+0    through    the ring-in byte and marks of the same slot (also called
+                continued when the slot is dropped to tributary-out as well)
+1    select     the copy that the service selector picks: the ring-in byte and
+                marks (secondary), or the aligned primary from tributary-in
+2    add        the add byte and marks of the same slot
+3    squelch    AIS-P
+==== ========== =============================================================
+
+A slot in mode 1 or 2 carries AIS-P instead while initialization runs and until the second
+ring-in column start after it ends. A slot in mode 2 carries AIS-P while add is misaligned.
+A slot in mode 1 carries AIS-P while the ring-in circulating registers are out of step, and
+also while the tributary-in registers are out of step if the slot's selection is the
+primary. During initialization every slot is treated as mode 0.
+
+Tributary-out
+~~~~~~~~~~~~~
+
+Tributary-out is ring-in's schedule delayed by one column plus 8 cycles (168 cycles).
+``to_valid`` and ``to_col`` are ring-in's valid cycles and cycle 0 delayed by 168 cycles.
+Tributary-out slot s in the column that starts 168 cycles after ring-in column k started
+carries the ring-in byte, SPE mark and J1 mark of slot ``drop_src(s)`` in ring-in column k,
+when ``drop_en(s)`` is set in the configuration that was active for ring-in column k+1 and
+``drop_src(s)`` is below 768. Otherwise the slot carries ``8'h00`` with no marks. All
+tributary-out slots carry AIS-P while initialization runs and until the second ring-in
+column start after it ends. Any number of tributary-out slots may take the same ring-in
+slot (broadcast).
+
+Input trackers
+--------------
+
+There are two trackers, one for ring-in (the secondary copy) and one for tributary-in (the
+primary copy). Each registers its bus at the west edge, runs the schedule, and keeps the
+state of each slot in circulating registers.
+
+Circulating registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A circulating register has 128 stages, one per slot group. The head stage holds the slot
+group whose byte is in the tracker's first register stage. Each register advances exactly 128
+times per column, in the schedule's valid cycles. A moved column start leaves the register
+rotated against the new schedule. The tracker then counts the rotation error and corrects it
+with one extra or one held shift per idle cycle. While the error is not zero the register is
+out of step: per-slot updates are frozen and the affected ring-out slots are squelched (see
+Ring-out).
+
+Per-slot state of both trackers, 22 bits:
+
+============== ===== ================================================================
+Field          Bits  Meaning
+============== ===== ================================================================
+pos            10    SPE byte index since the last J1 (0 at J1), saturating at 1023;
+                     1023 also means that no J1 has been seen
+bip_held       8     BIP-8 of the previous SPE, held from J1 until the B3 byte
+c2_zero        1     the last C2 byte was 00 (UNEQ-P)
+b3_bad         1     the last B3 check had at least B3_THRESHOLD bit errors
+spe_seen       1     a byte with an SPE mark was seen since the last sweep take
+ff_nomark      1     a byte 8'hFF without SPE mark was seen in row column 3 to 89
+                     since the last sweep take
+============== ===== ================================================================
+
+The running BIP-8 of each slot is in the tracker's parity memory (HIST1 for ring-in, HIST0
+for tributary-in). It is the XOR of all SPE-marked bytes from the slot's J1 up to the byte
+before its next J1. At a J1 the running value moves to bip_held and restarts with the J1
+byte. At the B3 byte (pos = 87) the number of bits in which the B3 byte differs from
+bip_held is compared with B3_THRESHOLD. At the C2 byte (pos = 174) c2_zero is updated.
+
+The tributary-in tracker keeps 10 more bits per slot for the delay alignment:
+
+============== ===== ================================================================
+Field          Bits  Meaning
+============== ===== ================================================================
+j1_stamp       7     tributary-in column count (mod 128) of the slot's last J1
+j1_valid       1     set at J1, cleared once the J1 is more than 64 columns old
+just2          1     the slot's last row column 2 carried an SPE mark
+just3          1     the slot's last row column 3 carried no SPE mark
+============== ===== ================================================================
+
+These bits are written as whole words into HIST2, one word per slot group in each valid
+cycle of the tributary-in schedule, so that the ring-in side reads them at its own timing.
+
+Window indications
+~~~~~~~~~~~~~~~~~~
+
+The service selector takes each slot group's indications once every 8 columns (a sweep).
+Taking them clears spe_seen and ff_nomark. At a take, a slot's copy is:
+
+* AIS-P if ff_nomark is set and spe_seen is clear,
+* LOP (no pointer) if both are clear,
+* UNEQ-P if c2_zero is set,
+* degraded if b3_bad is set.
+
+Any of these is a defect indication of that copy.
+
+Delay alignment
+---------------
+
+The primary reaches this node before the secondary, which travels round the ring. Delay
+alignment holds the primary back so that both copies of a slot are in step.
+
+Buffer
+~~~~~~
+
+Each lane has one 256x256 buffer (ALN). It holds 64 tributary-in columns of 4 words; word
+w of column x holds the lane's bytes of slot groups 32w to 32w+31 at address
+``4 * (x mod 64) + w``, byte g of the word at bits ``8g+7:8g``. The words are assembled in a
+staging register and written in the ALN cycles that reads leave free. The ring-in side
+reads one word per slot group and lane, and selects the slot's byte.
+
+Offset measurement
+~~~~~~~~~~~~~~~~~~
+
+When the secondary's J1 of slot s arrives on ring-in, the primary's J1 stamp of that slot is
+read from HIST2. If j1_valid is set, the measured offset in tributary-in columns is
+``d_meas = (ti_col - j1_stamp) mod 128``, where ti_col is the tributary-in column count in
+the cycle in which the ring-in J1 is in the tracker's first stage. The true offset in cycles is
+``D = 160 * d_meas + ti_cyc - cyc(c)``, where ti_cyc is the tributary-in schedule's cycle at
+the same moment. The slot is in range when ``64 <= D <= 10200``. A J1 with j1_valid clear
+leaves the slot's alignment unchanged.
+
+Alignment state
+~~~~~~~~~~~~~~~
+
+HIST3 holds for each slot the offset d in use (7 bits) and a state (3 bits):
+
+===== ============= ==================================================================
+Code  State         Meaning
+===== ============= ==================================================================
+0     unmeasured    no in-range measurement yet; the primary is read at d = 2
+1     aligned       d equals the last measurement, which was in range
+2     out of range  the last measurement was out of range; the primary is read at d = 2
+3     step up       the last measurement is larger than d
+4     step down     the last measurement is smaller than d
+===== ============= ==================================================================
+
+An in-range measurement sets d to d_meas at once (state aligned) when the primary is not
+the slot's selected copy. When the primary is selected, d moves towards d_meas by one
+column at a time, so that no payload byte is lost or repeated. A step down (d - 1) is
+applied to the first read whose skipped column is the primary's row column 0 or 1. A step
+up (d + 1) is applied to the first read whose repeated column is the primary's row column
+0 or 1. A measurement at the next J1 decides the next step. Reset and initialization set
+every slot to unmeasured with d = 2.
+
+Reading and marks
+~~~~~~~~~~~~~~~~~
+
+For ring-in slot group c, each lane reads column ``x = ti_col - d`` (ti_col as seen at the
+ring-in slot group's first-stage cycle), word c/32, byte c mod 32. The aligned primary is
+that byte, delayed so that it meets the ring-in byte of the same slot at the ring-out select
+register. Its marks are regenerated from the primary's frame: the row column of x is
+``(ti_row_col - d) mod 90`` (with ti_row_col taken like ti_col). The SPE mark is set in row
+columns 3 to 89, except in row column 3 when just3 is set, and in row column 2 when just2
+is set. The J1 mark is set when ``x mod 128 = j1_stamp`` and j1_valid is set. For a healthy
+primary these are exactly the primary's own marks, delayed by D. A primary slot in AIS-P or
+LOP gets regenerated marks that do not match its input; the selector does not pick such a
+copy once its hold-off ends.
+
+With no in-range measurement the slot is read at d = 2, which is always in the buffer, so
+the primary stays eligible for selection while the secondary is down.
+
+Service selector
+----------------
+
+The selector picks, for each slot in mode 1, the primary (aligned, from tributary-in) or the
+secondary (ring-in). The primary is preferred, and the selection is revertive.
+
+State
+~~~~~
+
+SEL holds 21 bits per slot, three slots per word (slot s at word s/3, bits 21*(s mod 3)
+upwards):
+
+========= ===== =================================================================
+Field     Bits  Meaning
+========= ===== =================================================================
+sel       0     selected copy: 1 primary, 0 secondary
+pdef      1     primary defect declared
+sdef      2     secondary defect declared
+pcnt      5:3   primary persistency count
+scnt      8:6   secondary persistency count
+holdoff   12:9  hold-off count, in sweeps
+wtr       18:13 wait-to-restore count, in ticks
+pending   19    a switch waits for the common J1
+spare     20    reads 0
+========= ===== =================================================================
+
+Sweep
+~~~~~
+
+Slot group c is evaluated in ring-in column n when ``n mod 8 = c / 16``, with the window
+indications taken from both trackers. The primary copy is failed when its window has a
+defect indication, or when the ti tracker is out of step. The secondary copy is failed when
+its window has a defect indication, or when the ring-in tracker is out of step.
+
+* A copy's persistency count rises by one in each sweep with a defect indication and
+  clears in a sweep without one. The defect is declared when the count reaches PERSIST
+  (register, 1 to 7) and cleared in the first sweep without an indication.
+* When the selected copy's defect is declared and the other copy has none, the hold-off
+  count starts. After HOLDOFF further sweeps (register, 0 to 15) with the defect still
+  declared, the selection switches at once.
+* When the primary is not selected, has no defect and the secondary is selected, the
+  wait-to-restore count runs, one step per tick (a tick is TICK sweeps, register 1 to 255).
+  After WTR ticks (register, 0 to 63) without a primary defect the selection returns to the
+  primary. A primary defect during wait-to-restore clears the count.
+* A return to the primary, and a forced switch while both copies are healthy, wait for the
+  common J1: the switch takes effect at the next ring-in J1 of the slot while the slot's
+  alignment state is aligned (pending is set meanwhile). A switch away from a failed copy
+  takes effect at once.
+* The slot's configuration field sel_cmd forces the selection: 1 forces the secondary and 2
+  the primary, as switches that wait for the common J1; 0 lets the rules above act.
+
+A selection takes effect for ring-out from the slot group's next pass of the ring-in head.
+Selection bits circulate at ring-in timing, two bits per slot (the selection in use, and the
+selection to apply at the common J1). Reset and initialization select the secondary.
+
+Ring-out assembly
+-----------------
+
+The through path has five registers: the tracker's input register (west edge), two
+pipeline registers across the die, the select register and the output register (east edge).
+The add bus has its own input register and pipeline of equal length. The aligned primary
+comes from the alignment lanes, issued early, and the configuration word and the selection
+bits are read ahead of the slot group so that they meet the through byte at the select
+register.
+
+Drop TSI
+--------
+
+Each ring-in column is written into one page of the six TSI memories (64x256, one per
+tributary-out lane, with equal contents): column k into page k mod 2. A page holds 768
+entries of 10 bits (byte, SPE mark, J1 mark in bits 9:2, 1 and 0), 25 entries per word, 31
+words per page (the last word holds 18). Page p, word w is at address ``32p + w``. Entry e of
+a word is at bits ``10e+9:10e``. Tributary-out lane L reads, for tributary-out slot s = 6c+L,
+the entry of ring-in slot drop_src(s) in the page of column k during the next column. Writes
+use the 32 idle cycles of each tributary-out read schedule.
+
+The offset of 8 cycles follows from the write latency and read lead of this pipeline. The
+last word of column k must be written before the first read of that page, and the first word
+of column k+2 must not be written before the last read of column k. Both edges are exercised
+by dropping ring-in slot 767 to tributary-out slot 0 and slot 0 to slot 767.
+
+Register port and tables
+------------------------
+
+The register port is a four-phase request/acknowledge handshake on ``rp_clk``, described in
+the interface document. The core executes each request in its own clock, against the
+global registers, the slot configuration (CFG), the selector state (SEL) or the alignment
+state (HIST3). Table accesses use the cycles that traffic leaves free.
+
+CFG holds two pages of 128 words, page p word c at address ``128p + c``, with slot
+s = 6c + L in bits ``21L+20:21L``. One page is active (read by traffic) and the other is the
+shadow (written by the register port). A page swap takes effect at a ring-in column start.
+After a swap the new active page is copied into the new shadow page in idle cycles, so that
+both pages are equal again before the next change.
+
+Memories
+--------
+
+============ ================== ===== =============================================== ===========================
+Role         Macro              Count Organisation                                    Accesses per column
+============ ================== ===== =============================================== ===========================
+ALN          fakeram7_256x256   6     64 columns x 4 words, 32 bytes a word           128 reads + 4 writes
+TSI          fakeram7_64x256    6     2 pages x 31 words, 25 entries of 10 bits       128 reads + 31 writes
+CFG          fakeram_256x128    1     2 pages x 128 words, 6 slots x 21 bits          128 reads + port and copy
+SEL          fakeram_256x64     1     256 words, 3 slots x 21 bits                    up to 64 + port
+HIST0        fakeregfile_128x64 1     tributary-in running BIP-8, 6 x 8 bits          128 reads + 128 writes
+HIST1        fakeregfile_128x64 1     ring-in running BIP-8, 6 x 8 bits               128 reads + 128 writes
+HIST2        fakeregfile_128x64 1     primary J1 stamp, valid, just2, just3, 6 x 10   128 writes (ti), 128 reads (ri)
+HIST3        fakeregfile_128x64 1     offset d and state, 6 x 10 bits                 128 reads + up to 128 writes
+============ ================== ===== =============================================== ===========================
+
+HIST macros have one read and one write port with a bit write mask. All macro clock pins
+are on ``clk``.
+
+Reset and initialization
+------------------------
+
+``rst_n`` resets the core (``clk``) domain and ``rp_rst_n`` the register port (``rp_clk``)
+domain. Both are asserted asynchronously and released through a two-stage reset
+synchronizer in their own domain.
+
+After the core reset is released, initialization runs for 256 cycles. It opens every
+circulating register's clock gate and loads reset values at the head, sweeps SEL, CFG (all
+slots through, no drop, sel_cmd 0, page 0 active) and the HIST memories with reset values,
+and sets every alignment to unmeasured. The status bit init_done is set when it ends.
+Ring-out and tributary-out squelch as stated under Outputs until the second ring-in column
+start after it ends.
+
+The register port domain's reset clears the port's registers and drops ``rp_ack``. The
+core also sees it, through a synchronizer, and abandons a request that was not yet executed.
+The core's reset clears the core side of the handshake, so a request in flight is either
+executed once or held until the core is ready again. No request is acknowledged while
+either domain is in reset, during initialization, or before the second ring-in column start
+after it (the same point at which squelch ends); a request made meanwhile waits.
+
+Minimum reset lengths:
+
+============= =================== ==========================================================
+Reset         Minimum             Reason
+============= =================== ==========================================================
+rst_n         4 clk cycles        two synchronizer stages and the core's first registered stage
+rp_rst_n      3 rp_clk cycles     two synchronizer stages; the core sees it within 3 clk cycles
+============= =================== ==========================================================
+
+Clocks and modes
+----------------
+
+============ ========== ============================================================
+Clock        Period     Source
+============ ========== ============================================================
+clk          964.5 ps   port ``clk``, northeast corner, 1.0368 GHz
+rp_clk       10 ns      port ``rp_clk``, north edge, asynchronous to clk
+============ ========== ============================================================
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both clocks at
+10 ns. The two clocks are asynchronous. Every crossing goes through ``sync_2ff`` or is held
+stable by the handshake while it is sampled.
+
+Units
+-----
+
+=================================== ============================================ =======
+Unit (module)                       Function                                     Macros
+=================================== ============================================ =======
+``input_tracker`` x2                input registers, schedule, row column,       HIST0,
+(``u_ri_tracker``, ``u_ti_tracker``) circulating slot state, POH events, BIP-8    HIST1
+``delay_align``, ``align_lane`` x6  write staging, offset measurement, read      ALN x6,
+                                    addressing, byte select, regenerated marks   HIST2,
+                                                                                 HIST3
+``service_selector``                sweep, persistency, hold-off,                SEL
+                                    wait-to-restore, selection bits
+``ring_out_assembly``               through and add pipelines, source select,    none
+                                    squelch, add alignment check
+``drop_tsi``, ``tsi_lane`` x6       page write staging, page control,            TSI x6
+                                    read and entry select
+``config_table``                    CFG reads ahead of traffic, port access,     CFG
+                                    page swap and copy, initialization sweep
+``register_port``                   rp_clk side of the handshake                 none
+``register_bridge``                 clk side of the handshake, decode, global    none
+                                    registers, table requests
+``init_control``                    initialization counter, squelch window       none
+wrappers                            ``sram_256x256``, ``sram_64x256``,
+                                    ``sram_256x128``, ``sram_256x64``,
+                                    ``regfile_128x64``, ``clock_gate``,
+                                    ``sync_2ff``, ``reset_sync``
+=================================== ============================================ =======
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+A byte driven on a bus input after clock edge n is sampled into the tracker's input
+register (stage S1) at edge n+1. Stage Sk is loaded at edge n+k. The ring-out output
+register is S5, so ring-out changes after edge n+5. The tributary-out output register is
+loaded at edge n+168. The S1 cycle of a slot group is the cycle in which its byte is in S1;
+the head stage of every ring-in-timed circulating register holds that slot group in that
+cycle.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+All are in the ``clk`` domain. The core reset ``core_rst_n`` is the synchronized ``rst_n``,
+used as a synchronous reset. ``init_active`` is high for the 256 initialization cycles.
+
+=========================== ========= =============== ==========================================================
+Signal (per tracker)        Width     From -> to      Meaning
+=========================== ========= =============== ==========================================================
+sched_cyc                   8         tracker -> all  schedule cycle of the S1 byte (0 to 159)
+sched_locked                1         tracker -> all  schedule locked
+s1_valid, s1_col            1, 1      tracker -> all  S1 holds a valid cycle, cycle 0 (both 0 when not locked)
+s1_grp                      7         tracker -> all  slot group in S1
+s1_data, s1_spe, s1_j1      48, 6, 6  tracker -> all  the S1 bytes and marks, taken in schedule order
+col_count                   10        tracker -> all  column count of the S1 byte's column
+row_col                     7         tracker -> all  row column of the S1 byte's column
+in_step                     1         tracker -> all  circulating registers in step
+sched_errors                16        tracker -> bridge  schedule error count
+head_ind                    24        tracker -> selector  lane L bits 4L+3:4L = {b3bad, uneq, lop, ais} of the S1 group's slots, as the sweep would take them now
+take                        1         selector -> tracker  in an S1 valid cycle: the S1 group's window is taken (spe_seen and ff_nomark written back cleared)
+b3_threshold                4         bridge -> trackers
+hist2_we, hist2_waddr,      1, 7, 60  ti tracker -> delay_align  HIST2 write of the S1 group's 10-bit alignment fields (lane L at bits 10L+9:10L = {just3, just2, j1_valid, j1_stamp}), in each ti S1 valid cycle
+hist2_wdata
+=========================== ========= =============== ==========================================================
+
+=========================== ========= ======================= ==================================================
+Signal                      Width     From -> to              Meaning
+=========================== ========= ======================= ==================================================
+cfg_head                    126       config_table -> all     active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
+head_sel_primary            6         selector -> align, ROA  selection in use for the ring-in S1 group's slots (1 primary)
+head_aligned                6         delay_align -> selector the ring-in S1 group's slots are in state aligned
+prim_data, prim_spe,        48, 6, 6  delay_align -> ROA      aligned primary of the group that is in ring-in S3, loaded with S3
+prim_j1
+out_squelch                 1         init_control -> ROA,    initialization or before the second ring-in column start after it
+                                      drop_tsi
+core_ready                  1         init_control -> bridge  init_done and out_squelch low
+settings                    -         bridge -> selector      persist 3, holdoff 4, wtr 6, tick 8
+page_req, page_sel          1, 1      bridge -> config_table  request to make page_sel active (one-cycle pulse)
+active_page, copy_busy      1, 1      config_table -> bridge
+=========================== ========= ======================= ==================================================
+
+Table access (bridge to config_table, service_selector and delay_align, one port each):
+``tbl_req`` is held high until ``tbl_ack`` (a one-cycle pulse) and dropped in the cycle
+after it. ``tbl_we``, ``tbl_addr`` (10-bit slot) and ``tbl_wdata`` (21 bits) are stable while
+``tbl_req`` is high, ``tbl_rdata`` (21 bits) is valid with ``tbl_ack``. config_table has
+``tbl_active`` as well, which reads the active page instead of the shadow. Only config_table
+accepts writes.
