@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := riesa_dni
+SLOT_GROUPS_PER_WORD ?= 32
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+
+include tools/tools.mk
+
+# build/ is a link into /var/cache on the development machines; a fresh clone elsewhere gets a
+# plain folder, and a link whose target is gone gets its target back.
+BUILD_READY := $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(readlink build)"; fi; \
+	[ -d build/ ] || mkdir build; echo yes)
+
+# design sources, packages first
+RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# A stage runs again only when the content of its inputs or its settings change. The hash of both
+# is kept beside the stage's results; file dates play no part.
+# $(call stage,NAME,INPUT FILES,SETTINGS,RESULT,COMMAND)
+define stage
+	@mkdir -p build/$(1)
+	@hash=$$( { echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d ' ' -f 1 ) || exit 1; \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat build/$(1)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		echo "$(1): running"; \
+		rm -f build/$(1)/inputs.sha256; \
+		( $(5) ) || { echo "$(1): failed, see build/$(1)"; exit 1; }; \
+		echo $$hash > build/$(1)/inputs.sha256; \
+	fi
+endef
+
+.PHONY: all setup synth eqcheck ci-flow clean-stage
+
+all: synth
+
+# long-life grade views of the PDK
+KIT_SOURCES := flow/longlife_setup.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+		$(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*))) \
+	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64, \
+		$(PLATFORM)/lib/NLDM/$(macro).lib)
+
+setup:
+	$(call stage,kit,$(KIT_SOURCES),kit,$(KIT)/kit.tcl,tclsh flow/longlife_setup.tcl $(KIT))
+
+# synthesis
+synth: setup
+	@mkdir -p build/synth
+	@printf '%s\n' $(RTL_FILES) > build/synth/rtl.f
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/inputs.sha256, \
+		$(SYNTH_VERSION) G=$(SLOT_GROUPS_PER_WORD),build/synth/$(TOP).v, \
+		$(call SYNTH_RUN,build/synth,build/synth/rtl.f,$(SDC_FUNC)))
+	@grep -E 'FLOW-040|ERROR' build/synth/synth.log || true
+
+# layout stages: floorplan, power grid, placement and scan stitching
+-include flow/layout.mk
+
+# The last netlist of the flow is proved equal to the RTL. EQUIV_SOURCE names the layout (.odb) or
+# netlist of the last stage that ran; it defaults to the synthesized netlist.
+EQUIV_SOURCE ?= build/synth/$(TOP).v
+
+eqcheck: synth
+	$(call stage,eqcheck,$(EQUIV_SOURCE) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk build/synth/inputs.sha256, \
+		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/eqcheck/report.json, \
+		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/eqcheck,build/synth/rtl.f,build/synth/stages))
