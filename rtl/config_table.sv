@@ -269,9 +269,22 @@ module config_table (
     end
   end
 
+  logic [20:0] lane_field;
+
+  always_comb begin
+    case (op_lane)
+      3'd0: lane_field = ram_rdata[20:0];
+      3'd1: lane_field = ram_rdata[41:21];
+      3'd2: lane_field = ram_rdata[62:42];
+      3'd3: lane_field = ram_rdata[83:63];
+      3'd4: lane_field = ram_rdata[104:84];
+      default: lane_field = ram_rdata[125:105];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (op_state == OP_CAPTURE && !op_copy)
-      tbl_rdata <= ram_rdata[21 * op_lane +: 21];
+      tbl_rdata <= lane_field;
   end
 
 endmodule
