@@ -142,6 +142,20 @@ module drop_tsi (
       pending_address <= {column_page, stage_word};
   end
 
+  logic memory_we;
+  logic memory_page;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      memory_we <= 1'b0;
+    else
+      memory_we <= write_next;
+  end
+
+  always_ff @(posedge clk) begin
+    memory_page <= read_valid3 ? read_page3 : write_address[5];
+  end
+
   // squelch, taken with the drop fields
   logic [6:2] squelch;
 
@@ -159,9 +173,10 @@ module drop_tsi (
     .drop_en(cfg_head[2]),
     .drop_src(cfg_head[12:3]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[7:0]),
@@ -175,9 +190,10 @@ module drop_tsi (
     .drop_en(cfg_head[23]),
     .drop_src(cfg_head[33:24]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[15:8]),
@@ -191,9 +207,10 @@ module drop_tsi (
     .drop_en(cfg_head[44]),
     .drop_src(cfg_head[54:45]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[23:16]),
@@ -207,9 +224,10 @@ module drop_tsi (
     .drop_en(cfg_head[65]),
     .drop_src(cfg_head[75:66]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[31:24]),
@@ -223,9 +241,10 @@ module drop_tsi (
     .drop_en(cfg_head[86]),
     .drop_src(cfg_head[96:87]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[39:32]),
@@ -239,9 +258,10 @@ module drop_tsi (
     .drop_en(cfg_head[107]),
     .drop_src(cfg_head[117:108]),
     .read_next(read_valid3),
-    .read_page(read_page3),
     .write_next(write_next),
-    .write_address(write_address),
+    .write_index(write_address[4:0]),
+    .memory_we(memory_we),
+    .memory_page(memory_page),
     .write_word(write_bits),
     .squelch(squelch[6]),
     .to_data(to_data[47:40]),

@@ -107,7 +107,6 @@ module ring_out_assembly (
 
   // add alignment check
   logic check_mismatch;
-  logic check_first;
   logic check_last;
   logic column_error;
   logic count_error;
@@ -115,18 +114,16 @@ module ring_out_assembly (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       check_mismatch <= 1'b0;
-      check_first <= 1'b0;
       check_last <= 1'b0;
     end else begin
       check_mismatch <= ri_sched_locked & ((add1_col ^ ri_s1_col) | (add1_valid ^ ri_s1_valid));
-      check_first <= ri_s1_col;
       check_last <= ri_sched_locked & (ri_sched_cyc == 8'd159);
     end
   end
 
   // A column is judged clean only if it was watched from its cycle 0, so
   // column_error comes out of reset set.
-  assign count_error = check_mismatch & (check_first | ~column_error);
+  assign count_error = check_mismatch & (s2_col | ~column_error);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -134,7 +131,7 @@ module ring_out_assembly (
       ad_aligned <= 1'b0;
       ad_errors <= 16'd0;
     end else begin
-      column_error <= check_mismatch | (column_error & ~check_first);
+      column_error <= check_mismatch | (column_error & ~s2_col);
       ad_aligned <= ~check_mismatch & (ad_aligned | (check_last & ~column_error));
       ad_errors <= ad_errors + 16'(count_error & ~&ad_errors);
     end

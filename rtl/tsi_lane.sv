@@ -4,9 +4,10 @@ module tsi_lane (
   input  logic         drop_en,
   input  logic [9:0]   drop_src,
   input  logic         read_next,
-  input  logic         read_page,
   input  logic         write_next,
-  input  logic [5:0]   write_address,
+  input  logic [4:0]   write_index,
+  input  logic         memory_we,
+  input  logic         memory_page,
   input  logic [249:0] write_word,
   input  logic         squelch,
   output logic [7:0]   to_data,
@@ -45,25 +46,21 @@ module tsi_lane (
     entry3 <= source2_low - 5'(word2 * 5'd25);
   end
 
-  // macro inputs
+  // macro inputs, write enable and page bit are shared by the lanes
   logic       memory_ce;
-  logic       memory_we;
-  logic [5:0] memory_address;
+  logic [4:0] memory_word;
   logic       enable4;
   logic [4:0] entry4;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       memory_ce <= 1'b0;
-      memory_we <= 1'b0;
-    end else begin
+    else
       memory_ce <= (read_next & enable3) | write_next;
-      memory_we <= write_next;
-    end
   end
 
   always_ff @(posedge clk) begin
-    memory_address <= read_next ? {read_page, word3} : write_address;
+    memory_word <= read_next ? word3 : write_index;
     enable4 <= enable3;
     entry4 <= entry3;
   end
@@ -74,20 +71,26 @@ module tsi_lane (
     .clk(clk),
     .ce(memory_ce),
     .we(memory_we),
-    .addr(memory_address),
+    .addr({memory_page, memory_word}),
     .wdata({6'd0, write_word}),
     .rdata(read_word)
   );
 
   // entry select
+  logic        enable5;
+  logic [4:0]  entry5;
   logic [24:0] pick5;
   logic [9:0]  picked;
   logic [9:0]  entry6;
 
-  // a disabled slot has no pick bit set, so it reads as 8'h00 with no marks
   always_ff @(posedge clk) begin
-    pick5 <= enable4 ? 25'd1 << entry4 : 25'd0;
+    enable5 <= enable4;
+    entry5 <= entry4;
   end
+
+  // The decode runs while the macro output settles. A disabled slot has no
+  // pick bit set, so it reads as 8'h00 with no marks.
+  assign pick5 = enable5 ? 25'd1 << entry5 : 25'd0;
 
   always_comb begin
     picked = 10'd0;
