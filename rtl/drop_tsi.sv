@@ -156,7 +156,7 @@ module drop_tsi (
     memory_page <= read_valid3 ? read_page3 : write_address[5];
   end
 
-  // squelch, taken with the drop fields
+  // squelch, sampled one cycle after the drop fields
   logic [6:2] squelch;
 
   always_ff @(posedge clk) begin
