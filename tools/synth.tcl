@@ -31,6 +31,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff -read_dir build/kit $env(SYNTH_SDC)
+
+# Port budgets count from the registers' mean clock arrival, so the clocks are taken as ideal at
+# the registers. A real clock would charge the estimated tree depth to every output path.
+set_clock_latency 0 [all_clocks]
 synthesize -stages $out/stages
 
 report_results > $out/results.txt

@@ -5,7 +5,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 # Every tool is pinned to the same thread count, so that runs on the shared machine stay small.
-THREADS ?= 4
+THREADS := 4
 
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -n 1)
 PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -n 1)
