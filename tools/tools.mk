@@ -16,6 +16,7 @@ SYNTH_RUN = env SYNTH_OUT=$(1) KIT_TCL=$(KIT)/kit.tcl THREADS=$(THREADS) SYNTH_R
 	SLOT_GROUPS_PER_WORD=$(SLOT_GROUPS_PER_WORD) SYNTH_SDC=$(3) TMPDIR=/tmp \
 	$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SUMMARY = grep -E 'FLOW-040|ERROR' $(1)/synth.log || true
 
 # place and route: a layout script runs in one session, in batch mode
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
