@@ -13,8 +13,8 @@ include tools/tools.mk
 BUILD_READY := $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(readlink build)"; fi; \
 	[ -d build/ ] || mkdir build; echo yes)
 
-# design sources, packages first
-RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# design sources in the order that design.json gives for sign-off
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -35,14 +35,16 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth eqcheck ci-flow clean-stage
+.PHONY: all setup synth eqcheck ci-flow
 
 all: synth
 
 # long-life grade views of the PDK
+KIT_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+	SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
 KIT_SOURCES := flow/longlife_setup.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(wildcard $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
-		$(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*))) \
+	$(foreach group,$(KIT_GROUPS),$(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+		$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(corner),$(group))))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64, \
 		$(PLATFORM)/lib/NLDM/$(macro).lib)
 
@@ -56,7 +58,7 @@ synth: setup
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/inputs.sha256, \
 		$(SYNTH_VERSION) G=$(SLOT_GROUPS_PER_WORD),build/synth/$(TOP).v, \
 		$(call SYNTH_RUN,build/synth,build/synth/rtl.f,$(SDC_FUNC)))
-	@grep -E 'FLOW-040|ERROR' build/synth/synth.log || true
+	@$(call SYNTH_SUMMARY,build/synth)
 
 # layout stages: floorplan, power grid, placement and scan stitching
 -include flow/layout.mk
@@ -69,3 +71,10 @@ eqcheck: synth
 	$(call stage,eqcheck,$(EQUIV_SOURCE) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk build/synth/inputs.sha256, \
 		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/eqcheck/report.json, \
 		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/eqcheck,build/synth/rtl.f,build/synth/stages))
+
+# CI: the flow through global placement, whose session stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply, then the placed
+# netlist against the RTL
+ci-flow:
+	$(MAKE) place
+	$(MAKE) eqcheck EQUIV_SOURCE=build/place/$(TOP).odb
