@@ -2,7 +2,7 @@ module align_lane (
   input  logic clk,
   input  logic core_rst_n,
   input  logic ti_valid,
-  input  logic ti_last,
+  input  logic [4:0] ti_index,
   input  logic [7:0] ti_byte,
   input  logic rd_en,
   input  logic [7:0] rd_addr,
@@ -13,10 +13,10 @@ module align_lane (
 );
 
   logic in_valid;
-  logic in_last;
+  logic [4:0] in_index;
   logic [7:0] in_byte;
-  logic [247:0] staging;
-  logic [255:0] holding;
+  logic [255:0] staging;
+  logic [23:0] holding;
   logic aln_ce;
   logic aln_we;
   logic [7:0] aln_addr;
@@ -26,28 +26,30 @@ module align_lane (
 
   // tributary-in byte
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       in_valid <= 1'b0;
-      in_last <= 1'b0;
-    end else begin
+    else
       in_valid <= ti_valid;
-      in_last <= ti_last;
-    end
   end
 
   always_ff @(posedge clk) begin
+    in_index <= ti_index;
     in_byte <= ti_byte;
   end
 
   // write staging
   always_ff @(posedge clk) begin
-    if (in_valid)
-      staging <= {in_byte, staging[247:8]};
+    for (int position = 0; position < 32; position++) begin
+      if (in_valid && in_index == 5'(position))
+        staging[8 * position +: 8] <= in_byte;
+    end
   end
 
+  // Bytes 0 to 2 of the next word arrive before the latest write of a full word, so only
+  // they are held. Byte 3 is loaded no earlier than that write edge.
   always_ff @(posedge clk) begin
-    if (in_last)
-      holding <= {in_byte, staging};
+    if (in_valid && in_index == 5'd31)
+      holding <= staging[23:0];
   end
 
   // buffer port
@@ -72,7 +74,7 @@ module align_lane (
     .ce(aln_ce),
     .we(aln_we),
     .addr(aln_addr),
-    .wdata(holding),
+    .wdata({staging[255:24], holding}),
     .rdata(aln_rdata)
   );
 

@@ -50,13 +50,20 @@ module delay_align #(
   assert property (@(posedge clk) SLOT_GROUPS_PER_WORD == 32);
 
   // initialization sweep
+  // The sweep runs one cycle behind initialization. Its last write can replace one
+  // tracker write to HIST2, which the tracker repeats a column later.
+  logic init_sweep;
   logic [6:0] sweep_word;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
+      init_sweep <= 1'b0;
       sweep_word <= 7'd0;
-    else if (init_active)
-      sweep_word <= sweep_word + 7'd1;
+    end else begin
+      init_sweep <= init_active;
+      if (init_sweep)
+        sweep_word <= sweep_word + 7'd1;
+    end
   end
 
   // primary events (HIST2)
@@ -73,12 +80,12 @@ module delay_align #(
     if (!core_rst_n)
       event_we <= 1'b0;
     else
-      event_we <= init_active || hist2_we;
+      event_we <= init_sweep || hist2_we;
   end
 
   always_ff @(posedge clk) begin
-    event_waddr <= init_active ? sweep_word : hist2_waddr;
-    event_wdata <= init_active ? 60'd0 : hist2_wdata;
+    event_waddr <= init_sweep ? sweep_word : hist2_waddr;
+    event_wdata <= init_sweep ? 60'd0 : hist2_wdata;
   end
 
   regfile_128x64 u_hist2 (
@@ -357,26 +364,35 @@ module delay_align #(
   end
 
   // buffer write schedule
-  // A full word waits in the lanes' holding registers until the first cycle that the
-  // ring-in reads leave free, at most four cycles.
+  // A full word is written in the first cycle that the ring-in reads leave free, which
+  // a regular schedule gives within five tries. The fifth try takes the cycle of a read,
+  // so that a moved ring-in column start cannot let the next word overrun the holding
+  // register. The lanes then lose that one read.
   logic ti_last;
   logic word_ready;
   logic write_pending;
+  logic [2:0] write_wait;
   logic write_request;
+  logic write_force;
   logic write_issue;
+  logic read_issue;
   logic [7:0] write_addr;
 
   assign ti_last = ti_s1_valid && ti_s1_grp[4:0] == 5'd31;
   assign write_request = word_ready || write_pending;
-  assign write_issue = write_request && !pre1_valid;
+  assign write_force = write_pending && write_wait == 3'd4;
+  assign write_issue = write_request && (!pre1_valid || write_force);
+  assign read_issue = pre1_valid && !write_force;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       word_ready <= 1'b0;
       write_pending <= 1'b0;
+      write_wait <= 3'd0;
     end else begin
       word_ready <= ti_last;
-      write_pending <= write_request && pre1_valid;
+      write_pending <= write_request && !write_issue;
+      write_wait <= write_request && !write_issue ? write_wait + 3'd1 : 3'd0;
     end
   end
 
@@ -391,9 +407,9 @@ module delay_align #(
       .clk(clk),
       .core_rst_n(core_rst_n),
       .ti_valid(ti_s1_valid),
-      .ti_last(ti_last),
+      .ti_index(ti_s1_grp[4:0]),
       .ti_byte(ti_s1_data[8 * lane +: 8]),
-      .rd_en(pre1_valid),
+      .rd_en(read_issue),
       .rd_addr({read_column[lane][5:0], pre1_group[6:5]}),
       .rd_byte(pre1_group[4:0]),
       .wr_en(write_issue),
@@ -413,6 +429,8 @@ module delay_align #(
   logic [5:0][6:0] s1_offset;
   logic [5:0] s1_stepped;
   logic [59:0] event_word;
+  logic [7:0] s1_ti_cycle;
+  logic [7:0] s1_ri_cycle;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -427,6 +445,8 @@ module delay_align #(
   always_ff @(posedge clk) begin
     s1_group <= pre1_group;
     event_word <= event_rdata[59:0];
+    s1_ti_cycle <= ti_sched_cyc == 8'd159 ? 8'd0 : ti_sched_cyc + 8'd1;
+    s1_ri_cycle <= {1'b0, pre1_group} + {3'd0, pre1_group[6:2]};
     for (int lane = 0; lane < 6; lane++) begin
       s1_column[lane] <= read_column[lane];
       s1_payload[lane] <= read_row[lane] >= 7'd4;
@@ -446,8 +466,8 @@ module delay_align #(
   logic measure;
   logic signed [8:0] phase_lead;
 
+  assign phase_lead = 9'(s1_ti_cycle) - 9'(s1_ri_cycle);
   assign measure = s1_valid && s1_update && ri_s1_valid && ri_s1_grp == s1_group && ti_sched_locked;
-  assign phase_lead = 9'(ti_sched_cyc) - 9'(ri_sched_cyc);
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
@@ -490,8 +510,8 @@ module delay_align #(
     s2_lag_120 <= phase_lead <= 9'sd120;
     s2_lag_minus40 <= phase_lead <= -9'sd40;
     for (int lane = 0; lane < 6; lane++) begin
-      s2_spe[lane] <= s1_payload[lane] || (s1_row3[lane] && !just3[lane]) || (s1_row2[lane] && just2[lane]);
-      s2_j1[lane] <= j1_valid[lane] && s1_column[lane] == j1_stamp[lane];
+      s2_spe[lane] <= s1_valid && (s1_payload[lane] || (s1_row3[lane] && !just3[lane]) || (s1_row2[lane] && just2[lane]));
+      s2_j1[lane] <= s1_valid && j1_valid[lane] && s1_column[lane] == j1_stamp[lane];
       s2_distance[lane] <= ti_col_count[6:0] - j1_stamp[lane];
       s2_offset[lane] <= s1_offset[lane];
     end
@@ -538,14 +558,14 @@ module delay_align #(
     if (!core_rst_n)
       align_we <= 1'b0;
     else
-      align_we <= init_active || write_slot != 6'd0;
+      align_we <= init_sweep || write_slot != 6'd0;
   end
 
   always_ff @(posedge clk) begin
-    align_waddr <= init_active ? sweep_word : s2_group;
+    align_waddr <= init_sweep ? sweep_word : s2_group;
     for (int lane = 0; lane < 6; lane++) begin
-      align_wdata[10 * lane +: 10] <= init_active ? {UNMEASURED, DEFAULT_OFFSET} : {new_state[lane], new_offset[lane]};
-      align_wmask[10 * lane +: 10] <= {10{init_active || write_slot[lane]}};
+      align_wdata[10 * lane +: 10] <= init_sweep ? {UNMEASURED, DEFAULT_OFFSET} : {new_state[lane], new_offset[lane]};
+      align_wmask[10 * lane +: 10] <= {10{init_sweep || write_slot[lane]}};
     end
   end
 
