@@ -402,21 +402,89 @@ module delay_align #(
   end
 
   // lanes
-  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-    align_lane u_lane (
-      .clk(clk),
-      .core_rst_n(core_rst_n),
-      .ti_valid(ti_s1_valid),
-      .ti_index(ti_s1_grp[4:0]),
-      .ti_byte(ti_s1_data[8 * lane +: 8]),
-      .rd_en(read_issue),
-      .rd_addr({read_column[lane][5:0], pre1_group[6:5]}),
-      .rd_byte(pre1_group[4:0]),
-      .wr_en(write_issue),
-      .wr_addr(write_addr),
-      .prim_byte(prim_data[8 * lane +: 8])
-    );
-  end
+  align_lane u_lane0 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[7:0]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[0][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[7:0])
+  );
+
+  align_lane u_lane1 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[15:8]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[1][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[15:8])
+  );
+
+  align_lane u_lane2 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[23:16]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[2][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[23:16])
+  );
+
+  align_lane u_lane3 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[31:24]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[3][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[31:24])
+  );
+
+  align_lane u_lane4 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[39:32]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[4][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[39:32])
+  );
+
+  align_lane u_lane5 (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .ti_valid(ti_s1_valid),
+    .ti_index(ti_s1_grp[4:0]),
+    .ti_byte(ti_s1_data[47:40]),
+    .rd_en(read_issue),
+    .rd_addr({read_column[5][5:0], pre1_group[6:5]}),
+    .rd_byte(pre1_group[4:0]),
+    .wr_en(write_issue),
+    .wr_addr(write_addr),
+    .prim_byte(prim_data[47:40])
+  );
 
   // S1 cycle
   logic s1_valid;
