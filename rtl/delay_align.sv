@@ -116,6 +116,7 @@ module delay_align #(
       ahead_phase <= 3'd1;
       ahead_group <= 7'd5;
     end else if (ahead_phase == 3'd4 && ahead_group == 7'd0) begin
+      // cycle 159, the only idle cycle after group 127
       ahead_phase <= 3'd0;
     end else begin
       ahead_phase <= ahead_phase == 3'd4 ? 3'd0 : ahead_phase + 3'd1;
