@@ -72,13 +72,15 @@ module service_selector (
     .gated_clk(ring_clock)
   );
 
+  // odd stages hold the complement, so that every stage takes the inverted output of the
+  // next one and the flops need no inverter
   always_ff @(posedge ring_clock) begin
     for (int stage = 0; stage < 127; stage++) begin
-      ring_use[stage] <= ring_use[stage + 1];
-      ring_apply[stage] <= ring_apply[stage + 1];
+      ring_use[stage] <= ~ring_use[stage + 1];
+      ring_apply[stage] <= ~ring_apply[stage + 1];
     end
-    ring_use[127] <= tail_use;
-    ring_apply[127] <= tail_apply;
+    ring_use[127] <= ~tail_use;
+    ring_apply[127] <= ~tail_apply;
   end
 
   assign head_use = ring_use[0];
@@ -116,6 +118,7 @@ module service_selector (
   logic [7:0] band_start;
   logic       band_passed;
   logic [6:0] band_group;
+  logic [2:0] next_band;
   logic       rebase;
   logic       clear_windows;
   logic       pop_now;
@@ -127,11 +130,16 @@ module service_selector (
   assign capture_next = (ri_s1_grp == capture_group) && (queue_count != 7'd32);
   assign flush = sweep_hit && !capture_next;
 
-  // first group of the next band that the sweep reaches, taken while the queue is empty
+  // first group of the next band that the sweep reaches, taken while the queue is empty;
+  // it is registered because it only matters after the queue has run dry
   assign sweep_band = ri_col_count[2:0];
   assign band_start = {1'b0, sweep_band, 4'd0} + {3'd0, sweep_band, 2'd0};
   assign band_passed = ri_sched_cyc >= band_start;
-  assign band_group = {sweep_band + {2'd0, band_passed}, 4'd0};
+  assign band_group = {next_band, 4'd0};
+
+  always_ff @(posedge clk) begin
+    next_band <= sweep_band + {2'd0, band_passed};
+  end
   assign rebase = !init_active && !sweep_hit && queue_empty && (band_group != pop_group);
   assign clear_windows = flush || rebase;
 
@@ -228,6 +236,8 @@ module service_selector (
   // bits 5:0 hold the secondary failures from capture and the new selection after the
   // evaluation, bits 11:6 the selection in use and then the switch-at-once flags, bits
   // 23:12 the commands. Captures come in valid cycles and write-backs in idle ones.
+  // Entries are stored inverted, so that the read multiplexer takes the flop outputs as
+  // they are and the inverters sit once on the shared write data.
   logic [23:0] entry_data;
   logic [23:0] entry_ri [32];
   logic [5:0]  entry_ti [32];
@@ -269,15 +279,15 @@ module service_selector (
     );
 
     always_ff @(posedge ri_clock) begin
-      ri_fields <= entry_data;
+      ri_fields <= ~entry_data;
     end
 
     always_ff @(posedge ti_clock) begin
-      ti_fields <= take_fail;
+      ti_fields <= ~take_fail;
     end
 
-    assign entry_ri[entry] = ri_fields;
-    assign entry_ti[entry] = ti_fields;
+    assign entry_ri[entry] = ~ri_fields;
+    assign entry_ti[entry] = ~ti_fields;
   end
 
   // one read port, for the pop in idle cycles and the ring update in valid ones
@@ -323,16 +333,16 @@ module service_selector (
   logic       eval_busy;
   logic       eval_keep;
   logic       result_ready;
-  logic [5:0] work_sfail;
-  logic [5:0] work_pfail;
-  logic [5:0] work_use;
-  logic [11:0] work_cmd;
+  logic [14:0] work_now;
+  logic [14:0] work_next;
   logic [5:0] pop_primary;
+  logic [5:0] pop_pfail;
 
   assign eval_busy = eval_step != 4'd0;
   assign pop_now = !init_active && !ri_s1_valid && (pop_group != capture_group) && !eval_busy;
   assign write_back = result_ready && !ri_s1_valid;
   assign pop_primary = pop_bypass ? take_fail : (read_full ? read_ti : 6'h3F);
+  assign pop_pfail = pop_primary | {6{!ti_in_step}};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -352,13 +362,19 @@ module service_selector (
     end
   end
 
+  // the slots of the word under evaluation, five bits each: command, selection in use,
+  // secondary and primary failure; the second word's slots wait in work_next
   always_ff @(posedge clk) begin
     if (pop_now) begin
       eval_group <= pop_group;
-      work_sfail <= read_ri[5:0];
-      work_use <= read_ri[11:6];
-      work_cmd <= read_ri[23:12];
-      work_pfail <= pop_primary | {6{!ti_in_step}};
+      for (int position = 0; position < 3; position++) begin
+        work_now[5 * position +: 5] <= {read_ri[12 + 2 * position +: 2], read_ri[6 + position],
+            read_ri[position], pop_pfail[position]};
+        work_next[5 * position +: 5] <= {read_ri[18 + 2 * position +: 2], read_ri[9 + position],
+            read_ri[3 + position], pop_pfail[3 + position]};
+      end
+    end else if (eval_step[3]) begin
+      work_now <= work_next;
     end
   end
 
@@ -387,7 +403,6 @@ module service_selector (
   // slot rules, three slots of one word
   logic [62:0] read_word;
   logic [62:0] eval_word;
-  logic        eval_half;
   logic [2:0]  old_sel;
   logic [2:0]  old_pcnt [3];
   logic [2:0]  old_scnt [3];
@@ -413,8 +428,6 @@ module service_selector (
   logic [2:0]  wtr_done;
   logic [6:0]  wtr_sum [3];
 
-  assign eval_half = eval_step[4];
-
   always_comb begin
     for (int position = 0; position < 3; position++) begin
       old_sel[position] = read_word[21 * position];
@@ -423,10 +436,10 @@ module service_selector (
       old_hold[position] = read_word[21 * position + 9 +: 4];
       old_wtr[position] = read_word[21 * position + 13 +: 6];
 
-      slot_pfail[position] = eval_half ? work_pfail[position + 3] : work_pfail[position];
-      slot_sfail[position] = eval_half ? work_sfail[position + 3] : work_sfail[position];
-      slot_use[position] = eval_half ? work_use[position + 3] : work_use[position];
-      slot_cmd[position] = eval_half ? work_cmd[2 * position + 6 +: 2] : work_cmd[2 * position +: 2];
+      slot_pfail[position] = work_now[5 * position];
+      slot_sfail[position] = work_now[5 * position + 1];
+      slot_use[position] = work_now[5 * position + 2];
+      slot_cmd[position] = work_now[5 * position + 3 +: 2];
 
       // persistency
       if (!slot_pfail[position])
@@ -663,9 +676,9 @@ module service_selector (
         ring_update && head_use[lane] && !next_use[lane]
         |-> (ri_s1_j1[lane] && head_aligned[lane]) || (apply_now && apply_once[lane]));
 
-    // the selection in use enters the tail of the ring with the shift
+    // the selection in use enters the tail of the ring, inverted, with the shift
     update_enters_ring: assert property (@(posedge clk) disable iff (!core_rst_n || init_active)
-        $past(ring_update) |-> ring_use[127][lane] == $past(next_use[lane]));
+        $past(ring_update) |-> ring_use[127][lane] != $past(next_use[lane]));
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_window_rules
