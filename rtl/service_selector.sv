@@ -130,8 +130,8 @@ module service_selector (
   assign capture_next = (ri_s1_grp == capture_group) && (queue_count != 7'd32);
   assign flush = sweep_hit && !capture_next;
 
-  // first group of the next band that the sweep reaches, taken while the queue is empty;
-  // it is registered because it only matters after the queue has run dry
+  // first group of the next band that the sweep reaches, taken while the queue is empty.
+  // It is registered because it only matters after the queue has run dry.
   assign sweep_band = ri_col_count[2:0];
   assign band_start = {1'b0, sweep_band, 4'd0} + {3'd0, sweep_band, 2'd0};
   assign band_passed = ri_sched_cyc >= band_start;
@@ -140,10 +140,12 @@ module service_selector (
   always_ff @(posedge clk) begin
     next_band <= sweep_band + {2'd0, band_passed};
   end
+
   assign rebase = !init_active && !sweep_hit && queue_empty && (band_group != pop_group);
   assign clear_windows = flush || rebase;
 
-  // a result whose pass finds the ring out of step is dropped; the next sweep rewrites it
+  // a result whose pass finds the ring out of step is dropped, and the next sweep writes the
+  // selection again
   assign apply_step = ri_s1_valid && !init_active && (ri_s1_grp == apply_group)
       && (apply_group != done_group);
 
@@ -176,8 +178,8 @@ module service_selector (
   end
 
   // tributary-in take, decided one cycle ahead
-  // the group and validity of the next ti S1 cycle follow from this one; a moved ti
-  // column start breaks the guess, and the take is then not recorded
+  // The group and validity of the next ti S1 cycle follow from this one. A moved ti column
+  // start breaks the guess, and the take is then not recorded.
   logic [6:0] take_group_next;
   logic       take_valid_next;
   logic [6:0] window_base_next;
@@ -327,8 +329,9 @@ module service_selector (
   end
 
   // evaluation pipeline
-  // pop in an idle cycle, read both words, one free port cycle, write both words;
-  // the result is stored in the next idle cycle, which is also the next pop
+  // A group is popped in an idle cycle, its two words are read, one port cycle is left
+  // free, and both words are written. The result is stored in the next idle cycle, which
+  // is also the next pop.
   logic [4:1] eval_step;
   logic       eval_busy;
   logic       eval_keep;
@@ -362,8 +365,8 @@ module service_selector (
     end
   end
 
-  // the slots of the word under evaluation, five bits each: command, selection in use,
-  // secondary and primary failure; the second word's slots wait in work_next
+  // slots of the word under evaluation, five bits each (command, selection in use,
+  // secondary and primary failure), with those of the second word waiting in work_next
   always_ff @(posedge clk) begin
     if (pop_now) begin
       eval_group <= pop_group;
@@ -630,34 +633,27 @@ module service_selector (
   end
 
   // selector rules
-  // the properties follow the sequence style of "The Temporal Logic Sugar", with the delays
-  // written as pipeline steps and $past because the simulator takes no ## in an implication
+  // the rules follow the sequence style of "The Temporal Logic Sugar"
+  // delays are written as pipeline steps and $past, since the simulator rejects ## there
   for (genvar position = 0; position < 3; position++) begin : g_rules
     for (genvar half = 0; half < 2; half++) begin : g_half
-      // leaving the primary without a command needs HOLDOFF earlier sweeps with the
-      // primary defect declared and the secondary healthy, and the defect still declared
       holdoff_before_leaving_primary: assert property (@(posedge clk) disable iff (!core_rst_n)
           eval_step[3 + half] && !forced[position] && old_sel[position] && !new_sel[position]
           |-> new_pdef[position] && !new_sdef[position] && old_hold[position] >= holdoff);
 
-      // leaving the secondary without a command ends a hold-off or a wait-to-restore
       holdoff_or_wtr_before_leaving_secondary: assert property (@(posedge clk)
           disable iff (!core_rst_n)
           eval_step[3 + half] && !forced[position] && !old_sel[position] && new_sel[position]
           |-> (new_sdef[position] && !new_pdef[position] && old_hold[position] >= holdoff)
               || (!new_pdef[position] && wtr_sum[position] >= {1'b0, wtr}));
 
-      // without a command, two healthy copies keep the selection, except for the
-      // return to the primary at the end of wait-to-restore
       healthy_copies_keep_selection: assert property (@(posedge clk) disable iff (!core_rst_n)
           eval_step[3 + half] && !forced[position] && !new_pdef[position] && !new_sdef[position]
           |-> new_sel[position] == old_sel[position] || wtr_done[position]);
 
-      // a command selects its copy
       command_selects_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
           eval_step[3 + half] && forced[position] |-> new_sel[position] == slot_cmd[position][1]);
 
-      // the evaluated word is written back in the next cycle
       word_written_back: assert property (@(posedge clk) disable iff (!core_rst_n)
           $past(eval_step[3 + half]) |-> sel_ce && sel_we && sel_addr == {eval_group, 1'(half)}
               && sel_wdata[21 * position] == $past(new_sel[position]));
@@ -665,34 +661,28 @@ module service_selector (
   end
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane_rules
-    // a return to the primary in use comes at a ring-in J1 with the slot aligned, unless
-    // the secondary has a declared defect
+    // outside the common J1 only a switch at once may change the selection in use
     return_at_common_j1: assert property (@(posedge clk) disable iff (!core_rst_n)
         ring_update && !head_use[lane] && next_use[lane]
         |-> (ri_s1_j1[lane] && head_aligned[lane]) || (apply_now && apply_once[lane]));
 
-    // leaving the primary in use waits for the common J1 as well, unless at once
     leave_at_common_j1: assert property (@(posedge clk) disable iff (!core_rst_n)
         ring_update && head_use[lane] && !next_use[lane]
         |-> (ri_s1_j1[lane] && head_aligned[lane]) || (apply_now && apply_once[lane]));
 
-    // the selection in use enters the tail of the ring, inverted, with the shift
     update_enters_ring: assert property (@(posedge clk) disable iff (!core_rst_n || init_active)
         $past(ring_update) |-> ring_use[127][lane] != $past(next_use[lane]));
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_window_rules
-    // a taken window waits in its entry until the evaluation uses it
     window_used_once: assert property (@(posedge clk) disable iff (!core_rst_n || init_active)
         ti_full[entry] && !clear_windows && !(pop_now && pop_group[4:0] == 5'(entry))
         |=> ti_full[entry]);
 
-    // and is not taken again meanwhile
     window_taken_once: assert property (@(posedge clk) disable iff (!core_rst_n)
         ti_full[entry] |-> !(take_record && take_group[4:0] == 5'(entry)));
   end
 
-  // groups are applied, stored, evaluated and captured in sweep order
   queue_in_order: assert property (@(posedge clk) disable iff (!core_rst_n || init_active)
       (done_group - apply_group) <= (pop_group - apply_group)
       && (pop_group - apply_group) <= queue_count && queue_count <= 7'd32);
