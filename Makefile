@@ -14,7 +14,9 @@ BUILD_READY := $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(rea
 	[ -d build/ ] || mkdir build; echo yes)
 
 # design sources in the order that design.json gives for sign-off
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(if $(wildcard design.json), \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
+	$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
