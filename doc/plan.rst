@@ -405,31 +405,32 @@ stable by the handshake while it is sampled.
 Units
 -----
 
-=================================== ============================================ =======
-Unit (module)                       Function                                     Macros
-=================================== ============================================ =======
-``input_tracker`` x2                input registers, schedule, row column,       HIST0,
-(``u_ri_tracker``, ``u_ti_tracker``) circulating slot state, POH events, BIP-8    HIST1
-``delay_align``, ``align_lane`` x6  write staging, offset measurement, read      ALN x6,
-                                    addressing, byte select, regenerated marks   HIST2,
-                                                                                 HIST3
-``service_selector``                sweep, persistency, hold-off,                SEL
-                                    wait-to-restore, selection bits
-``ring_out_assembly``               through and add pipelines, source select,    none
-                                    squelch, add alignment check
-``drop_tsi``, ``tsi_lane`` x6       page write staging, page control,            TSI x6
-                                    read and entry select
-``config_table``                    CFG reads ahead of traffic, port access,     CFG
-                                    page swap and copy, initialization sweep
-``register_port``                   rp_clk side of the handshake                 none
-``register_bridge``                 clk side of the handshake, decode, global    none
-                                    registers, table requests
-``init_control``                    initialization counter, squelch window       none
-wrappers                            ``sram_256x256``, ``sram_64x256``,
-                                    ``sram_256x128``, ``sram_256x64``,
-                                    ``regfile_128x64``, ``clock_gate``,
-                                    ``sync_2ff``, ``reset_sync``
-=================================== ============================================ =======
+============================ ============================================ ============
+Unit (module)                Function                                     Macros
+============================ ============================================ ============
+``input_tracker`` x2         input registers, schedule, row column,       HIST0, HIST1
+                             circulating slot state, POH events, BIP-8
+``delay_align``,             write staging, offset measurement, read      ALN x6,
+``align_lane`` x6            addressing, byte select, regenerated marks   HIST2, HIST3
+``service_selector``         sweep, persistency, hold-off,                SEL
+                             wait-to-restore, selection bits
+``ring_out_assembly``        through and add pipelines, source select,    none
+                             squelch, add alignment check
+``drop_tsi``,                page write staging, page control,            TSI x6
+``tsi_lane`` x6              read and entry select
+``config_table``             CFG reads ahead of traffic, port access,     CFG
+                             page swap and copy, initialization sweep
+``register_port``            rp_clk side of the handshake                 none
+``register_bridge``          clk side of the handshake, decode, global    none
+                             registers, table requests
+``init_control``             initialization counter, squelch window       none
+wrappers                     ``sram_256x256``, ``sram_64x256``,
+                             ``sram_256x128``, ``sram_256x64``,
+                             ``regfile_128x64``, ``clock_gate``,
+                             ``sync_2ff``, ``reset_sync``
+============================ ============================================ ============
+
+The tracker instances are ``u_ri_tracker`` (ring-in) and ``u_ti_tracker`` (tributary-in).
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -447,40 +448,38 @@ Signals between units
 All are in the ``clk`` domain. The core reset ``core_rst_n`` is the synchronized ``rst_n``,
 used as a synchronous reset. ``init_active`` is high for the 256 initialization cycles.
 
-=========================== ========= =============== ==========================================================
-Signal (per tracker)        Width     From -> to      Meaning
-=========================== ========= =============== ==========================================================
-sched_cyc                   8         tracker -> all  schedule cycle of the S1 byte (0 to 159)
-sched_locked                1         tracker -> all  schedule locked
-s1_valid, s1_col            1, 1      tracker -> all  S1 holds a valid cycle, cycle 0 (both 0 when not locked)
-s1_grp                      7         tracker -> all  slot group in S1
-s1_data, s1_spe, s1_j1      48, 6, 6  tracker -> all  the S1 bytes and marks, taken in schedule order
-col_count                   10        tracker -> all  column count of the S1 byte's column
-row_col                     7         tracker -> all  row column of the S1 byte's column
-in_step                     1         tracker -> all  circulating registers in step
-sched_errors                16        tracker -> bridge  schedule error count
-head_ind                    24        tracker -> selector  lane L bits 4L+3:4L = {b3bad, uneq, lop, ais} of the S1 group's slots, as the sweep would take them now
-take                        1         selector -> tracker  in an S1 valid cycle: the S1 group's window is taken (spe_seen and ff_nomark written back cleared)
-b3_threshold                4         bridge -> trackers
-hist2_we, hist2_waddr,      1, 7, 60  ti tracker -> delay_align  HIST2 write of the S1 group's 10-bit alignment fields (lane L at bits 10L+9:10L = {just3, just2, j1_valid, j1_stamp}), in each ti S1 valid cycle
-hist2_wdata
-=========================== ========= =============== ==========================================================
+================================== ======== ================ ================ ========================================================================================================
+Signal                             Width    From             To               Meaning
+================================== ======== ================ ================ ========================================================================================================
+sched_cyc                          8        tracker          all              schedule cycle of the S1 byte (0 to 159)
+sched_locked                       1        tracker          all              schedule locked
+s1_valid, s1_col                   1, 1     tracker          all              S1 holds a valid cycle, cycle 0 (both 0 when not locked)
+s1_grp                             7        tracker          all              slot group in S1
+s1_data, s1_spe, s1_j1             48, 6, 6 tracker          all              the S1 bytes and marks, taken in schedule order
+col_count                          10       tracker          all              column count of the S1 byte's column
+row_col                            7        tracker          all              row column of the S1 byte's column
+in_step                            1        tracker          all              circulating registers in step
+sched_errors                       16       tracker          register_bridge  schedule error count
+head_ind                           24       tracker          service_selector lane L bits 4L+3:4L = {b3bad, uneq, lop, ais} of the S1 group's slots, as the sweep would take them now
+take                               1        service_selector tracker          in an S1 valid cycle: the S1 group's window is taken (spe_seen and ff_nomark written back cleared)
+b3_threshold                       4        register_bridge  trackers         B3 error threshold
+hist2_we, hist2_waddr, hist2_wdata 1, 7, 60 ti tracker       delay_align      HIST2 write of a group's alignment fields, lane L at bits 10L+9:10L = {just3, just2, j1_valid, j1_stamp}
+================================== ======== ================ ================ ========================================================================================================
 
-=========================== ========= ======================= ==================================================
-Signal                      Width     From -> to              Meaning
-=========================== ========= ======================= ==================================================
-cfg_head                    126       config_table -> all     active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
-head_sel_primary            6         selector -> align, ROA  selection in use for the ring-in S1 group's slots (1 primary)
-head_aligned                6         delay_align -> selector the ring-in S1 group's slots are in state aligned
-prim_data, prim_spe,        48, 6, 6  delay_align -> ROA      aligned primary of the group that is in ring-in S3, loaded with S3
+====================== ======== ============================= ======================================================================================================
+Signal                 Width    From -> to                    Meaning
+====================== ======== ============================= ======================================================================================================
+cfg_head               126      config_table -> all           active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
+head_sel_primary       6        selector -> align, ROA        selection in use for the ring-in S1 group's slots (1 primary)
+head_aligned           6        delay_align -> selector       the ring-in S1 group's slots are in state aligned
+prim_data, prim_spe,   48, 6, 6 delay_align -> ROA            aligned primary of the group that is in ring-in S3, loaded with S3
 prim_j1
-out_squelch                 1         init_control -> ROA,    initialization or before the second ring-in column start after it
-                                      drop_tsi
-core_ready                  1         init_control -> bridge  init_done and out_squelch low
-settings                    -         bridge -> selector      persist 3, holdoff 4, wtr 6, tick 8
-page_req, page_sel          1, 1      bridge -> config_table  request to make page_sel active (one-cycle pulse)
-active_page, copy_busy      1, 1      config_table -> bridge
-=========================== ========= ======================= ==================================================
+out_squelch            1        init_control -> ROA, drop_tsi initialization or before the second ring-in column start after it
+core_ready             1        init_control -> bridge        init_done and out_squelch low
+settings               -        bridge -> selector            persist 3, holdoff 4, wtr 6, tick 8
+page_req, page_sel     1, 1     bridge -> config_table        request to make page_sel active (one-cycle pulse)
+active_page, copy_busy 1, 1     config_table -> bridge
+====================== ======== ============================= ======================================================================================================
 
 Table access (bridge to config_table, service_selector and delay_align, one port each):
 ``tbl_req`` is held high until ``tbl_ack`` (a one-cycle pulse) and dropped in the cycle
@@ -488,3 +487,22 @@ after it. ``tbl_we``, ``tbl_addr`` (10-bit slot) and ``tbl_wdata`` (21 bits) are
 ``tbl_req`` is high, ``tbl_rdata`` (21 bits) is valid with ``tbl_ack``. config_table has
 ``tbl_active`` as well, which reads the active page instead of the shadow. Only config_table
 accepts writes.
+
+Unit design
+-----------
+
+The sections below give each unit's pipeline, schedules and derived sizes.
+
+.. include:: units/input_tracker.rst
+
+.. include:: units/delay_align.rst
+
+.. include:: units/service_selector.rst
+
+.. include:: units/ring_out_assembly.rst
+
+.. include:: units/drop_tsi.rst
+
+.. include:: units/config_table.rst
+
+.. include:: units/register_port.rst
