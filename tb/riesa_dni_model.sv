@@ -1,0 +1,1103 @@
+`timescale 1ns/1ps
+
+package riesa_dni_model_pkg;
+
+  localparam int SLOTS = 768;
+  localparam int GROUPS = 128;
+  localparam int LANES = 6;
+  localparam int COLUMN_CYCLES = 160;
+  localparam int ROW_COLUMNS = 90;
+  localparam int RING_DELAY = 5;
+  localparam int TRIB_DELAY = 168;
+  localparam int HISTORY = 512;
+  localparam int TI_COLUMNS = 128;
+  localparam int MAX_CANDIDATES = 24;
+  localparam int MAX_SWITCHES = 6;
+
+  localparam logic [9:0] AIS_ENTRY = 10'h3FC;
+  localparam logic [9:0] IDLE_ENTRY = 10'h000;
+
+  localparam int STATE_UNMEASURED = 0;
+  localparam int STATE_ALIGNED = 1;
+  localparam int STATE_OUT_OF_RANGE = 2;
+  localparam int STATE_STEP_UP = 3;
+  localparam int STATE_STEP_DOWN = 4;
+
+  localparam int SECONDARY = 0;
+  localparam int PRIMARY = 1;
+
+  typedef struct packed {
+    logic [47:0] data;
+    logic        valid;
+    logic        col;
+    logic [5:0]  spe;
+    logic [5:0]  j1;
+  } bus_t;
+
+  // entry = {byte, spe, j1}
+  function automatic logic [9:0] lane_entry(bus_t bus, int lane);
+    return {bus.data[8*lane +: 8], bus.spe[lane], bus.j1[lane]};
+  endfunction
+
+  function automatic int group_cycle(int group);
+    return group + group / 4;
+  endfunction
+
+  function automatic int wrap(longint value, int modulus);
+    longint result;
+    result = value % modulus;
+    if (result < 0)
+      result += modulus;
+    return int'(result);
+  endfunction
+
+  class input_schedule;
+    bit     locked;
+    int     cycle;
+    longint column = -1;
+    bit     valid;
+    bit     start;
+    bit     moved;
+    int     errors;
+    longint column_start [64];
+
+    function void unlock();
+      locked = 0;
+      valid = 0;
+      start = 0;
+      moved = 0;
+    endfunction
+
+    // one input cycle, returns 1 when a schedule error is counted
+    function bit step(longint now, bit col, bit bus_valid);
+      bit error;
+      int next;
+      error = 0;
+      moved = 0;
+      start = 0;
+      if (!locked) begin
+        if (col) begin
+          locked = 1;
+          cycle = 0;
+          start = 1;
+        end
+      end else begin
+        next = (cycle + 1) % COLUMN_CYCLES;
+        if (col && next != 0) begin
+          error = 1;
+          moved = 1;
+          next = 0;
+        end else if (!col && next == 0) begin
+          error = 1;
+        end
+        cycle = next;
+        start = (cycle == 0);
+        if (bus_valid != (cycle % 5 != 4))
+          error = 1;
+      end
+      if (start) begin
+        column++;
+        column_start[wrap(column, 64)] = now;
+      end
+      valid = locked && (cycle % 5 != 4);
+      if (error && errors < 65535)
+        errors++;
+      return error;
+    endfunction
+
+    function int group();
+      return cycle - cycle / 5;
+    endfunction
+
+    function longint start_of(longint index);
+      return column_start[wrap(index, 64)];
+    endfunction
+  endclass
+
+  typedef struct {
+    longint index;
+    bus_t   ri;
+    bus_t   ad;
+    bit     locked;
+    bit     valid;
+    bit     start;
+    int     cycle;
+    longint column;
+    longint ti_column;
+    int     ti_cycle;
+    int     ti_row;
+    bit     ti_row_known;
+    bit     add_aligned;
+    bit     add_known;
+  } cycle_record_t;
+
+  class riesa_dni_model;
+
+    // results
+    int     errors;
+    int     reported;
+    int     report_limit = 25;
+    longint ring_checked;
+    longint ring_matched;
+    longint trib_checked;
+    longint trib_matched;
+    int     squelch_seen;
+    int     step_squelch_seen;
+    int     mark_disagreements;
+    longint unknown_matches;
+
+    // schedules and history
+    input_schedule ring_schedule;
+    input_schedule trib_schedule;
+    cycle_record_t history [HISTORY];
+
+    // reset and initialization
+    bit     in_reset;
+    longint reset_asserted_at = -1000000;
+    longint reset_released_at = -1000000;
+    longint init_end_low = -1000000;
+    longint init_end_high = -1000000;
+    longint first_column_after_reset = -1;
+    longint ready_bound = -1;
+
+    // configuration pages
+    logic [20:0] config_page [2][SLOTS];
+    logic [20:0] config_before [SLOTS];
+    int     active_page;
+    bit     swap_open;
+    longint swap_low = -1;
+    longint swap_high = -1;
+    longint swap_request_at;
+
+    // settings
+    int persist;
+    int holdoff;
+    int wtr;
+    int tick;
+    int b3_threshold;
+
+    // add alignment
+    bit     add_aligned;
+    bit     add_known;
+    bit     add_column_error;
+    int     add_errors;
+    longint add_change_at = -1000000;
+
+    // windows in input cycles
+    longint ring_step_until = -1;
+    longint trib_step_until = -1;
+    longint loose_from = -1;
+    longint loose_until = -1;
+    longint ring_moved_at = -1000000;
+    longint trib_loose_low = -1;
+    longint trib_loose_high = -2;
+
+    // ring-in columns for the drop TSI
+    logic [9:0] ring_store [4][SLOTS];
+    bit         ring_written [4][SLOTS];
+    longint     ring_store_column [4];
+
+    // tributary-in columns for the alignment buffer
+    logic [9:0] trib_store [TI_COLUMNS][SLOTS];
+    bit         trib_written [TI_COLUMNS][SLOTS];
+    longint     trib_store_column [TI_COLUMNS];
+    int         trib_row;
+    bit         trib_row_known;
+    bit         trib_spe_now;
+    bit         trib_spe_last;
+    bit         trib_spe_before;
+
+    // primary events per slot
+    bit     j1_seen [SLOTS];
+    longint j1_stamp [SLOTS];
+    longint last_pass [SLOTS];
+    bit     just2 [SLOTS];
+    bit     just3 [SLOTS];
+    bit     just2_known [SLOTS];
+    bit     just3_known [SLOTS];
+
+    // alignment per slot
+    int     align_d [SLOTS];
+    int     align_state [SLOTS];
+    int     last_measure [SLOTS];
+    bit     step_done [SLOTS];
+    int     previous_d [SLOTS];
+    longint previous_d_until [SLOTS];
+    int     measurements;
+
+    // selection per slot, a base and a list of switches each inside a window of columns
+    int     selection_base [SLOTS];
+    int     switch_count [SLOTS];
+    int     switch_to [SLOTS][MAX_SWITCHES];
+    longint switch_low [SLOTS][MAX_SWITCHES];
+    longint switch_high [SLOTS][MAX_SWITCHES];
+    longint selection_seen_at [SLOTS];
+    int     selection_seen [SLOTS];
+
+    // candidates of one output byte
+    logic [9:0] candidate_value [MAX_CANDIDATES];
+    logic [9:0] candidate_mask [MAX_CANDIDATES];
+    int         candidate_page [MAX_CANDIDATES];
+    int         candidate_selection [MAX_CANDIDATES];
+    bit         candidate_step [MAX_CANDIDATES];
+    int         candidate_count;
+
+    function new();
+      ring_schedule = new();
+      trib_schedule = new();
+      for (int index = 0; index < HISTORY; index++)
+        history[index].index = -1;
+      for (int column = 0; column < TI_COLUMNS; column++)
+        trib_store_column[column] = -1000;
+      for (int column = 0; column < 4; column++)
+        ring_store_column[column] = -1000;
+      reset_core_state();
+    endfunction
+
+    function void report(string text);
+      errors++;
+      if (reported < report_limit) begin
+        reported++;
+        $display("MISMATCH %s", text);
+      end
+    endfunction
+
+    // reset
+
+    function void reset_core_state();
+      for (int page = 0; page < 2; page++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          config_page[page][slot] = '0;
+      active_page = 0;
+      swap_open = 0;
+      swap_low = -1;
+      swap_high = -1;
+      persist = 3;
+      holdoff = 2;
+      wtr = 5;
+      tick = 8;
+      b3_threshold = 1;
+      add_known = 0;
+      add_aligned = 0;
+      add_column_error = 0;
+      add_errors = 0;
+      ring_schedule.errors = 0;
+      trib_schedule.errors = 0;
+      trib_row_known = 0;
+      trib_spe_now = 0;
+      trib_spe_last = 0;
+      trib_spe_before = 0;
+      ring_step_until = -1;
+      trib_step_until = -1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        j1_seen[slot] = 0;
+        just2[slot] = 0;
+        just3[slot] = 0;
+        just2_known[slot] = 0;
+        just3_known[slot] = 0;
+        align_d[slot] = 2;
+        align_state[slot] = STATE_UNMEASURED;
+        last_measure[slot] = -1;
+        step_done[slot] = 1;
+        previous_d_until[slot] = -1;
+        selection_base[slot] = SECONDARY;
+        switch_count[slot] = 0;
+      end
+    endfunction
+
+    function void core_reset_asserted(longint now);
+      in_reset = 1;
+      reset_asserted_at = now;
+      ring_schedule.unlock();
+      trib_schedule.unlock();
+      reset_core_state();
+    endfunction
+
+    function void core_reset_released(longint now);
+      in_reset = 0;
+      reset_released_at = now;
+      init_end_low = now + 254;
+      init_end_high = now + 266;
+      first_column_after_reset = -1;
+      ready_bound = -1;
+    endfunction
+
+    function bit core_held(longint now);
+      return in_reset || now < reset_released_at + 4;
+    endfunction
+
+    function bit initializing(longint now);
+      return in_reset || now <= init_end_high;
+    endfunction
+
+    // configuration
+
+    function void write_shadow(int slot, logic [20:0] value);
+      config_page[1 - active_page][slot] = value;
+    endfunction
+
+    function logic [20:0] shadow_word(int slot);
+      return config_page[1 - active_page][slot];
+    endfunction
+
+    function logic [20:0] active_word(int slot);
+      return config_page[active_page][slot];
+    endfunction
+
+    // the swap takes effect at the first column start after the write executes
+    function void swap_requested(longint now);
+      longint column;
+      column = ring_schedule.column;
+      for (int slot = 0; slot < SLOTS; slot++)
+        config_before[slot] = config_page[active_page][slot];
+      active_page = 1 - active_page;
+      for (int slot = 0; slot < SLOTS; slot++)
+        config_page[1 - active_page][slot] = config_page[active_page][slot];
+      swap_open = 1;
+      swap_request_at = now;
+      if (now - ring_schedule.start_of(column) >= 8)
+        swap_low = column + 1;
+      else
+        swap_low = column;
+      swap_high = swap_low + 1000;
+    endfunction
+
+    function void swap_acknowledged(longint now);
+      longint column;
+      longint limit;
+      column = ring_schedule.column;
+      if (now + 8 < ring_schedule.start_of(column) + COLUMN_CYCLES)
+        limit = column + 1;
+      else
+        limit = column + 2;
+      if (limit < swap_high)
+        swap_high = limit;
+      if (swap_high < swap_low)
+        swap_high = swap_low;
+    endfunction
+
+    // 1 the page before the swap, 2 the page after it, 3 either
+    function int page_options(longint column);
+      if (!swap_open || column >= swap_high)
+        return 2;
+      if (column < swap_low)
+        return 1;
+      return 3;
+    endfunction
+
+    function logic [20:0] config_word(int slot, longint column, int option);
+      if (option == 1 && swap_open)
+        return config_before[slot];
+      return config_page[active_page][slot];
+    endfunction
+
+    function void page_evidence(longint column, int tags);
+      if (!swap_open || tags == 3 || tags == 0)
+        return;
+      if (tags == 2 && column < swap_high)
+        swap_high = column;
+      if (tags == 1 && column + 1 > swap_low)
+        swap_low = column + 1;
+      if (swap_low > swap_high)
+        report($sformatf("page swap not at a single column start (column %0d)", column));
+    endfunction
+
+    // selection
+
+    function void add_switch(int slot, int to, longint low, longint high);
+      int index;
+      index = switch_count[slot];
+      if (index >= MAX_SWITCHES) begin
+        $display("bench: too many switches on slot %0d", slot);
+        return;
+      end
+      switch_to[slot][index] = to;
+      switch_low[slot][index] = low;
+      switch_high[slot][index] = high;
+      switch_count[slot]++;
+    endfunction
+
+    // bit 0 secondary, bit 1 primary
+    function int selection_mask(int slot, longint column);
+      int current;
+      current = selection_base[slot];
+      for (int index = 0; index < switch_count[slot]; index++) begin
+        if (column >= switch_high[slot][index])
+          current = switch_to[slot][index];
+        else if (column >= switch_low[slot][index])
+          return (1 << current) | (1 << switch_to[slot][index]);
+        else
+          break;
+      end
+      return 1 << current;
+    endfunction
+
+    function void selection_evidence(int slot, longint column, int selection);
+      int current;
+      current = selection_base[slot];
+      for (int index = 0; index < switch_count[slot]; index++) begin
+        if (column >= switch_high[slot][index]) begin
+          current = switch_to[slot][index];
+        end else if (column >= switch_low[slot][index]) begin
+          if (selection == switch_to[slot][index] && selection != current)
+            switch_high[slot][index] = column;
+          else if (selection == current && selection != switch_to[slot][index])
+            switch_low[slot][index] = column + 1;
+          return;
+        end else begin
+          return;
+        end
+      end
+    endfunction
+
+    function bit primary_selected(int slot, longint column);
+      int mask;
+      mask = selection_mask(slot, column);
+      return mask[PRIMARY];
+    endfunction
+
+    // windows
+
+    // a short column k+1 makes column k+2 overwrite the page of column k while it is still
+    // read, so the bytes of the columns before a moved start go unchecked
+    function void ring_moved(longint now);
+      trib_loose_low = ring_schedule.column - 3;
+      trib_loose_high = ring_schedule.column;
+      ring_moved_at = now;
+      ring_step_until = now + 340;
+      loose_from = now - 2;
+      loose_until = now + 12;
+    endfunction
+
+    function void trib_moved(longint now);
+      trib_step_until = now + 340;
+    endfunction
+
+    // tributary-in
+
+    function void trib_column_started(longint now);
+      longint column;
+      int row;
+      column = trib_schedule.column;
+      row = wrap(column, TI_COLUMNS);
+      trib_store_column[row] = column;
+      for (int slot = 0; slot < SLOTS; slot++)
+        trib_written[row][slot] = 0;
+      trib_spe_before = trib_spe_last;
+      trib_spe_last = trib_spe_now;
+      trib_spe_now = 0;
+      if (!trib_spe_last && trib_spe_before) begin
+        trib_row = 1;
+        trib_row_known = 1;
+      end else begin
+        trib_row = (trib_row + 1) % ROW_COLUMNS;
+      end
+    endfunction
+
+    function void trib_input(longint now, bus_t bus);
+      int group;
+      int slot;
+      int row;
+      logic [9:0] entry;
+      bit updating;
+      if (core_held(now)) begin
+        trib_schedule.unlock();
+        return;
+      end
+      void'(trib_schedule.step(now, bus.col, bus.valid));
+      if (trib_schedule.moved)
+        trib_moved(now);
+      if (trib_schedule.start)
+        trib_column_started(now);
+      if (!trib_schedule.valid)
+        return;
+      group = trib_schedule.group();
+      row = wrap(trib_schedule.column, TI_COLUMNS);
+      updating = !initializing(now);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        entry = lane_entry(bus, lane);
+        trib_store[row][slot] = entry;
+        trib_written[row][slot] = 1;
+        if (entry[1])
+          trib_spe_now = 1;
+        if (now <= init_end_high && now >= reset_released_at) begin
+          just2_known[slot] = 0;
+          just3_known[slot] = 0;
+        end
+        if (!updating)
+          continue;
+        last_pass[slot] = trib_schedule.column;
+        if (entry[0]) begin
+          j1_seen[slot] = 1;
+          j1_stamp[slot] = trib_schedule.column;
+        end
+        if (trib_row == 2) begin
+          just2[slot] = entry[1];
+          just2_known[slot] = trib_row_known;
+        end
+        if (trib_row == 3) begin
+          just3[slot] = !entry[1];
+          just3_known[slot] = trib_row_known;
+        end
+      end
+    endfunction
+
+    function bit j1_valid(int slot);
+      return j1_seen[slot] && (last_pass[slot] - j1_stamp[slot] <= 64);
+    endfunction
+
+    // ring-in
+
+    function void ring_column_started(longint now);
+      longint column;
+      int row;
+      column = ring_schedule.column;
+      row = wrap(column, 4);
+      ring_store_column[row] = column;
+      for (int slot = 0; slot < SLOTS; slot++)
+        ring_written[row][slot] = 0;
+      if (first_column_after_reset < 0)
+        first_column_after_reset = column;
+
+      // the core is ready at the second column start after initialization
+      if (ready_bound < 0 && now > init_end_low)
+        ready_bound = now + COLUMN_CYCLES - 2;
+    endfunction
+
+    function void add_input(longint now, bus_t bus);
+      bit error;
+      if (ring_schedule.start) begin
+        if (!add_column_error && (!add_aligned || !add_known)) begin
+          if (!add_known || !add_aligned)
+            add_change_at = now;
+          add_aligned = 1;
+          add_known = 1;
+        end
+        add_column_error = 0;
+      end
+      error = (ring_schedule.cycle == 0) ? !bus.col : bus.col;
+      if (error && !add_column_error) begin
+        add_column_error = 1;
+        if (add_errors < 65535)
+          add_errors++;
+        if (add_aligned || !add_known)
+          add_change_at = now;
+        add_aligned = 0;
+        add_known = 1;
+      end
+    endfunction
+
+    function void ring_input(longint now, bus_t ring, bus_t add);
+      int group;
+      int slot;
+      int row;
+      logic [9:0] entry;
+      if (core_held(now)) begin
+        if (!in_reset && (ring.col || add.col) && now >= reset_released_at)
+          $display("bench: a column start falls in the reset release window at cycle %0d", now);
+        ring_schedule.unlock();
+        return;
+      end
+      void'(ring_schedule.step(now, ring.col, ring.valid));
+      if (ring_schedule.moved)
+        ring_moved(now);
+      if (ring_schedule.start)
+        ring_column_started(now);
+      if (ring_schedule.locked)
+        add_input(now, add);
+      if (!ring_schedule.valid)
+        return;
+      group = ring_schedule.group();
+      row = wrap(ring_schedule.column, 4);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        entry = lane_entry(ring, lane);
+        ring_store[row][slot] = entry;
+        ring_written[row][slot] = 1;
+        if (initializing(now))
+          continue;
+        apply_step(slot);
+        if (entry[0])
+          measure(now, slot, group);
+      end
+    endfunction
+
+    function void input_cycle(longint now, bus_t ring, bus_t trib, bus_t add);
+      int index;
+      trib_input(now, trib);
+      ring_input(now, ring, add);
+      index = wrap(now, HISTORY);
+      history[index].index = now;
+      history[index].ri = ring;
+      history[index].ad = add;
+      history[index].locked = ring_schedule.locked && !core_held(now);
+      history[index].valid = ring_schedule.valid && !core_held(now);
+      history[index].start = ring_schedule.start && !core_held(now);
+      history[index].cycle = ring_schedule.cycle;
+      history[index].column = ring_schedule.column;
+      history[index].ti_column = trib_schedule.column;
+      history[index].ti_cycle = trib_schedule.cycle;
+      history[index].ti_row = trib_row;
+      history[index].ti_row_known = trib_row_known && trib_schedule.locked;
+      history[index].add_aligned = add_aligned;
+      history[index].add_known = add_known;
+    endfunction
+
+    // alignment
+
+    function void measure(longint now, int slot, int group);
+      longint d_measured;
+      longint offset;
+      bit in_range;
+      int old_use;
+      longint column;
+      if (!j1_valid(slot))
+        return;
+      measurements++;
+      column = ring_schedule.column;
+      d_measured = trib_schedule.column - j1_stamp[slot];
+      offset = 160 * d_measured + trib_schedule.cycle - group_cycle(group);
+      in_range = offset >= 64 && offset <= 10200;
+      old_use = d_in_use(slot);
+      last_measure[slot] = int'(d_measured);
+      step_done[slot] = 1;
+      if (!in_range) begin
+        align_state[slot] = STATE_OUT_OF_RANGE;
+        align_d[slot] = 2;
+      end else if (!primary_selected(slot, column)) begin
+        align_state[slot] = STATE_ALIGNED;
+        align_d[slot] = int'(d_measured);
+      end else if (d_measured == align_d[slot] && align_state[slot] != STATE_UNMEASURED
+                   && align_state[slot] != STATE_OUT_OF_RANGE) begin
+        align_state[slot] = STATE_ALIGNED;
+      end else begin
+        if (align_state[slot] == STATE_UNMEASURED || align_state[slot] == STATE_OUT_OF_RANGE)
+          align_d[slot] = 2;
+        if (d_measured > align_d[slot]) begin
+          align_state[slot] = STATE_STEP_UP;
+          step_done[slot] = 0;
+        end else if (d_measured < align_d[slot]) begin
+          align_state[slot] = STATE_STEP_DOWN;
+          step_done[slot] = 0;
+        end else begin
+          align_state[slot] = STATE_ALIGNED;
+        end
+      end
+      if (d_in_use(slot) != old_use) begin
+        previous_d[slot] = old_use;
+        previous_d_until[slot] = column + 1;
+      end
+    endfunction
+
+    function int d_in_use(int slot);
+      if (align_state[slot] == STATE_UNMEASURED || align_state[slot] == STATE_OUT_OF_RANGE)
+        return 2;
+      return align_d[slot];
+    endfunction
+
+    function int row_back(int distance);
+      return wrap(trib_row - distance, ROW_COLUMNS);
+    endfunction
+
+    // one step per measurement, taken where the skipped or repeated column is overhead
+    function void apply_step(int slot);
+      int row;
+      if (step_done[slot] || !trib_row_known)
+        return;
+      if (align_state[slot] == STATE_STEP_DOWN) begin
+        row = row_back(align_d[slot]);
+        if (row == 0 || row == 1) begin
+          align_d[slot]--;
+          step_done[slot] = 1;
+        end
+      end else if (align_state[slot] == STATE_STEP_UP) begin
+        row = row_back(align_d[slot] + 1);
+        if (row == 0 || row == 1) begin
+          align_d[slot]++;
+          step_done[slot] = 1;
+        end
+      end
+    endfunction
+
+    // aligned primary of a slot read at d, with its regenerated marks
+    function void primary_entry(cycle_record_t record, int slot, int d,
+                                output logic [9:0] value, output logic [9:0] mask);
+      longint column;
+      int row;
+      int read_row;
+      bit spe;
+      bit j1;
+      bit spe_known;
+      value = '0;
+      mask = '0;
+      column = record.ti_column - d;
+      row = wrap(column, TI_COLUMNS);
+      if (trib_store_column[row] != column || !trib_written[row][slot]) begin
+        unknown_matches++;
+        return;
+      end
+      value[9:2] = trib_store[row][slot][9:2];
+      mask[9:2] = 8'hFF;
+      if (!record.ti_row_known)
+        return;
+      read_row = wrap(record.ti_row - d, ROW_COLUMNS);
+      spe = read_row >= 3;
+      spe_known = 1;
+      if (read_row == 3) begin
+        spe_known = just3_known[slot];
+        spe = !just3[slot];
+      end
+      if (read_row == 2) begin
+        spe_known = just2_known[slot];
+        spe = just2[slot];
+      end
+      j1 = j1_seen[slot] && wrap(column, 128) == wrap(j1_stamp[slot], 128)
+           && (record.ti_column - j1_stamp[slot] <= 64);
+      value[1] = spe;
+      value[0] = j1;
+      mask[1] = spe_known;
+      mask[0] = 1;
+      if (spe_known && trib_store[row][slot][1:0] != {spe, j1} && trib_store[row][slot][9:2] != 8'hFF)
+        mark_disagreements++;
+    endfunction
+
+    // candidates
+
+    function void clear_candidates();
+      candidate_count = 0;
+    endfunction
+
+    function void add_candidate(logic [9:0] value, logic [9:0] mask, int page, int selection,
+                                bit step = 0);
+      for (int index = 0; index < candidate_count; index++)
+        if (candidate_value[index] == value && candidate_mask[index] == mask
+            && candidate_selection[index] == selection) begin
+          candidate_page[index] |= page;
+          candidate_step[index] &= step;
+          return;
+        end
+      if (candidate_count < MAX_CANDIDATES) begin
+        candidate_value[candidate_count] = value;
+        candidate_mask[candidate_count] = mask;
+        candidate_page[candidate_count] = page;
+        candidate_selection[candidate_count] = selection;
+        candidate_step[candidate_count] = step;
+        candidate_count++;
+      end
+    endfunction
+
+    // 0 normal, 1 squelched, 2 either
+    function int ring_squelch(longint column);
+      longint previous;
+      if (reset_released_at < 0 || first_column_after_reset < 0)
+        return 0;
+      if (column - 1 < first_column_after_reset)
+        return 1;
+      previous = ring_schedule.start_of(column - 1);
+      if (previous > init_end_high)
+        return 0;
+      if (previous <= init_end_low)
+        return 1;
+      return 2;
+    endfunction
+
+    // the squelch may be applied when a column is written or when it is read, so the column
+    // written before the second column start and read after it may carry either
+    function int trib_squelch(longint column, longint now);
+      longint lower;
+      longint start;
+      if (reset_released_at < 0 || first_column_after_reset < 0)
+        return 0;
+      if (column - 1 >= first_column_after_reset && ring_schedule.start_of(column - 1) > init_end_high)
+        return 0;
+      lower = init_end_low + 161;
+      for (longint index = first_column_after_reset; index <= ring_schedule.column; index++) begin
+        start = ring_schedule.start_of(index);
+        if (start > init_end_low) begin
+          if (start + 160 > lower)
+            lower = start + 160;
+          break;
+        end
+      end
+      if (now < lower + TRIB_DELAY - COLUMN_CYCLES - 16)
+        return 1;
+      return 2;
+    endfunction
+
+    // 0 add, 1 squelched, 2 either
+    function int add_state(cycle_record_t record);
+      if (record.index - add_change_at <= 8 && record.index - add_change_at >= -8)
+        return 2;
+      if (!record.add_known)
+        return 2;
+      return record.add_aligned ? 0 : 1;
+    endfunction
+
+    function void mode_candidates(cycle_record_t record, int slot, int lane, int mode, int page);
+      logic [9:0] through;
+      logic [9:0] value;
+      logic [9:0] mask;
+      int squelch;
+      int selection;
+      int d;
+      through = lane_entry(record.ri, lane);
+      squelch = ring_squelch(record.column);
+      case (mode)
+        0: add_candidate(through, 10'h3FF, page, 0);
+        1: begin
+          selection = selection_mask(slot, record.column);
+          if (squelch != 1) begin
+            if (selection[SECONDARY])
+              add_candidate(through, 10'h3FF, page, 1 << SECONDARY);
+            if (selection[PRIMARY]) begin
+              d = d_in_use(slot);
+              primary_entry(record, slot, d, value, mask);
+              add_candidate(value, mask, page, 1 << PRIMARY);
+              if (record.column <= previous_d_until[slot]) begin
+                primary_entry(record, slot, previous_d[slot], value, mask);
+                add_candidate(value, mask, page, 1 << PRIMARY);
+              end
+            end
+          end
+          if (squelch != 0)
+            add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
+          else if (record.index <= ring_step_until || (selection[PRIMARY] && record.index <= trib_step_until))
+            add_candidate(AIS_ENTRY, 10'h3FF, page, 0, 1);
+        end
+        2: begin
+          if (squelch != 1 && add_state(record) != 1)
+            add_candidate(lane_entry(record.ad, lane), 10'h3FF, page, 0);
+          if (squelch != 0 || add_state(record) != 0)
+            add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
+        end
+        default: add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
+      endcase
+    endfunction
+
+    // ring-out check, once per output cycle
+
+    // the pipeline is flushed by the reset
+    function bit skip_ring(longint now);
+      return now >= reset_asserted_at && now <= reset_asserted_at + RING_DELAY + 1;
+    endfunction
+
+    function bit skip_trib(longint now);
+      return now >= reset_asserted_at && now <= reset_asserted_at + TRIB_DELAY + 3;
+    endfunction
+
+    function void check_ring_out(longint now, bus_t ring_out);
+      longint source;
+      int index;
+      cycle_record_t record;
+      bit expect_valid;
+      bit expect_col;
+      source = now - RING_DELAY;
+      index = wrap(source, HISTORY);
+      if (history[index].index != source || skip_ring(now))
+        return;
+      record = history[index];
+      expect_valid = record.valid;
+      expect_col = record.start;
+      if (ring_out.valid !== expect_valid || ring_out.col !== expect_col)
+        report($sformatf("ring-out cycle %0d: valid %b col %b, expected %b %b",
+                         now, ring_out.valid, ring_out.col, expect_valid, expect_col));
+      if (!expect_valid)
+        return;
+      for (int lane = 0; lane < LANES; lane++)
+        check_ring_lane(now, record, lane, lane_entry(ring_out, lane));
+    endfunction
+
+    function void check_ring_lane(longint now, cycle_record_t record, int lane, logic [9:0] seen);
+      int slot;
+      int group;
+      int options;
+      int mode;
+      int pages;
+      int selections;
+      bit matched;
+      bit any_selection_free;
+      bit only_step;
+      bit loose;
+      logic [20:0] word;
+      group = record.cycle - record.cycle / 5;
+      slot = 6 * group + lane;
+      options = page_options(record.column);
+      loose = record.index >= loose_from && record.index <= loose_until;
+      clear_candidates();
+      for (int option = 1; option <= 2; option++) begin
+        if (!options[option - 1])
+          continue;
+        word = config_word(slot, record.column, option);
+        if (loose) begin
+          for (int any = 0; any < 4; any++)
+            mode_candidates(record, slot, lane, any, 1 << (option - 1));
+        end else begin
+          mode_candidates(record, slot, lane, word[1:0], 1 << (option - 1));
+        end
+      end
+      matched = 0;
+      pages = 0;
+      selections = 0;
+      any_selection_free = 0;
+      only_step = 1;
+      for (int index = 0; index < candidate_count; index++)
+        if (((seen ^ candidate_value[index]) & candidate_mask[index]) == 0) begin
+          matched = 1;
+          only_step &= candidate_step[index];
+          pages |= candidate_page[index];
+          selections |= candidate_selection[index];
+          if (candidate_selection[index] == 0)
+            any_selection_free = 1;
+          if (candidate_value[index] == AIS_ENTRY && seen == AIS_ENTRY && candidate_selection[index] == 0)
+            squelch_seen++;
+        end
+      ring_checked++;
+      if (!matched) begin
+        report($sformatf("ring-out cycle %0d column %0d slot %0d: seen %02h spe %b j1 %b, %s%s",
+                         now, record.column, slot, seen[9:2], seen[1], seen[0],
+                         describe_candidates(), describe_copies(record, slot, lane)));
+        return;
+      end
+      ring_matched++;
+      if (only_step)
+        step_squelch_seen++;
+      page_evidence(record.column, pages);
+      if (!any_selection_free && (selections == 1 || selections == 2))
+        selection_evidence(slot, record.column, selections == 2 ? PRIMARY : SECONDARY);
+    endfunction
+
+    function string describe_copies(cycle_record_t record, int slot, int lane);
+      logic [9:0] value;
+      logic [9:0] mask;
+      primary_entry(record, slot, d_in_use(slot), value, mask);
+      return $sformatf("; secondary %03h, primary %03h/%03h at d %0d, state %0d, selection %0d",
+                       lane_entry(record.ri, lane), value, mask, d_in_use(slot), align_state[slot],
+                       selection_mask(slot, record.column));
+    endfunction
+
+    function string describe_candidates();
+      string text;
+      text = "expected";
+      for (int index = 0; index < candidate_count; index++)
+        text = {text, $sformatf(" %02h/%b%b(m%03h p%0d s%0d)", candidate_value[index][9:2],
+                                candidate_value[index][1], candidate_value[index][0],
+                                candidate_mask[index], candidate_page[index],
+                                candidate_selection[index])};
+      return text;
+    endfunction
+
+    // where the seen entry was in the stored ring-in columns
+    function string describe_neighbours(longint column, logic [9:0] seen);
+      string text;
+      text = "";
+      for (int row = 0; row < 4; row++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (ring_written[row][slot] && ring_store[row][slot] == seen && seen[9:2] != 8'h00)
+            text = {text, $sformatf(" [column %0d slot %0d]", ring_store_column[row], slot)};
+      return text;
+    endfunction
+
+    // tributary-out check, once per output cycle
+
+    function void check_trib_out(longint now, bus_t trib_out);
+      longint source;
+      int index;
+      cycle_record_t record;
+      bit expect_valid;
+      bit expect_col;
+      source = now - TRIB_DELAY;
+      index = wrap(source, HISTORY);
+      if (history[index].index != source || skip_trib(now))
+        return;
+      record = history[index];
+      expect_valid = record.valid;
+      expect_col = record.start;
+      if (trib_out.valid !== expect_valid || trib_out.col !== expect_col)
+        report($sformatf("tributary-out cycle %0d: valid %b col %b, expected %b %b",
+                         now, trib_out.valid, trib_out.col, expect_valid, expect_col));
+      if (!expect_valid)
+        return;
+      for (int lane = 0; lane < LANES; lane++)
+        check_trib_lane(now, record, lane, lane_entry(trib_out, lane));
+    endfunction
+
+    function void check_trib_lane(longint now, cycle_record_t record, int lane, logic [9:0] seen);
+      int slot;
+      int group;
+      int options;
+      int squelch;
+      int pages;
+      int source_slot;
+      int row;
+      bit matched;
+      logic [20:0] word;
+      group = record.cycle - record.cycle / 5;
+      slot = 6 * group + lane;
+      options = page_options(record.column + 1);
+      squelch = trib_squelch(record.column, now);
+      row = wrap(record.column, 4);
+      clear_candidates();
+      if (record.column >= trib_loose_low && record.column <= trib_loose_high) begin
+        add_candidate('0, '0, 3, 0);
+        unknown_matches++;
+      end
+      if (squelch != 0)
+        add_candidate(AIS_ENTRY, 10'h3FF, 3, 0);
+      if (squelch != 1)
+        for (int option = 1; option <= 2; option++) begin
+          if (!options[option - 1])
+            continue;
+          word = config_word(slot, record.column + 1, option);
+          source_slot = word[12:3];
+          if (word[2] && source_slot < SLOTS) begin
+            if (ring_store_column[row] == record.column && ring_written[row][source_slot])
+              add_candidate(ring_store[row][source_slot], 10'h3FF, 1 << (option - 1), 0);
+            else begin
+              add_candidate('0, '0, 1 << (option - 1), 0);
+              unknown_matches++;
+            end
+          end else begin
+            add_candidate(IDLE_ENTRY, 10'h3FF, 1 << (option - 1), 0);
+          end
+        end
+      matched = 0;
+      pages = 0;
+      for (int index = 0; index < candidate_count; index++)
+        if (((seen ^ candidate_value[index]) & candidate_mask[index]) == 0) begin
+          matched = 1;
+          pages |= candidate_page[index];
+        end
+      trib_checked++;
+      if (!matched) begin
+        report($sformatf("tributary-out cycle %0d column %0d slot %0d: seen %02h spe %b j1 %b, %s%s",
+                         now, record.column, slot, seen[9:2], seen[1], seen[0],
+                         describe_candidates(), describe_neighbours(record.column, seen)));
+        return;
+      end
+      trib_matched++;
+      page_evidence(record.column + 1, pages);
+    endfunction
+
+    // register expectations
+
+    function logic [31:0] status_word();
+      logic [31:0] value;
+      value = '0;
+      value[0] = 1;
+      value[2] = ring_schedule.locked;
+      value[3] = trib_schedule.locked;
+      value[4] = add_known && add_aligned;
+      value[5] = 1;
+      value[6] = 1;
+      value[7] = active_page[0];
+      return value;
+    endfunction
+
+    function logic [9:0] align_word(int slot);
+      return {align_state[slot][2:0], align_d[slot][6:0]};
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1301 @@
+`timescale 1ns/1ps
+
+module riesa_dni_tb;
+
+  import riesa_dni_model_pkg::*;
+  import riesa_dni_stream_pkg::*;
+
+  localparam logic [11:0] CFG_SHADOW = 12'h000;
+  localparam logic [11:0] CFG_ACTIVE = 12'h400;
+  localparam logic [11:0] SEL_STATE = 12'h800;
+  localparam logic [11:0] ALIGN_STATE = 12'hC00;
+  localparam logic [11:0] CONTROL = 12'hF00;
+  localparam logic [11:0] STATUS = 12'hF01;
+  localparam logic [11:0] RI_ERRORS = 12'hF02;
+  localparam logic [11:0] TI_ERRORS = 12'hF03;
+  localparam logic [11:0] AD_ERRORS = 12'hF04;
+  localparam logic [11:0] PERSIST = 12'hF08;
+  localparam logic [11:0] HOLDOFF = 12'hF09;
+  localparam logic [11:0] WTR = 12'hF0A;
+  localparam logic [11:0] TICK = 12'hF0B;
+  localparam logic [11:0] B3_THRESHOLD = 12'hF0C;
+
+  localparam int MODE_THROUGH = 0;
+  localparam int MODE_SELECT = 1;
+  localparam int MODE_ADD = 2;
+  localparam int MODE_SQUELCH = 3;
+
+  // ports
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        rp_clk = 0;
+  logic        rp_rst_n = 0;
+  logic [47:0] ri_data = '0;
+  logic        ri_valid = 0;
+  logic        ri_col = 0;
+  logic [5:0]  ri_spe = '0;
+  logic [5:0]  ri_j1 = '0;
+  logic [47:0] ti_data = '0;
+  logic        ti_valid = 0;
+  logic        ti_col = 0;
+  logic [5:0]  ti_spe = '0;
+  logic [5:0]  ti_j1 = '0;
+  logic [47:0] ad_data = '0;
+  logic        ad_valid = 0;
+  logic        ad_col = 0;
+  logic [5:0]  ad_spe = '0;
+  logic [5:0]  ad_j1 = '0;
+  logic [47:0] ro_data;
+  logic        ro_valid;
+  logic        ro_col;
+  logic [5:0]  ro_spe;
+  logic [5:0]  ro_j1;
+  logic [47:0] to_data;
+  logic        to_valid;
+  logic        to_col;
+  logic [5:0]  to_spe;
+  logic [5:0]  to_j1;
+  logic        rp_req = 0;
+  logic        rp_we = 0;
+  logic [11:0] rp_addr = '0;
+  logic [31:0] rp_wdata = '0;
+  logic        rp_ack;
+  logic [31:0] rp_rdata;
+  logic        scan_en = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  riesa_dni dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .rp_clk   (rp_clk),
+    .rp_rst_n (rp_rst_n),
+    .ri_data  (ri_data),
+    .ri_valid (ri_valid),
+    .ri_col   (ri_col),
+    .ri_spe   (ri_spe),
+    .ri_j1    (ri_j1),
+    .ti_data  (ti_data),
+    .ti_valid (ti_valid),
+    .ti_col   (ti_col),
+    .ti_spe   (ti_spe),
+    .ti_j1    (ti_j1),
+    .ad_data  (ad_data),
+    .ad_valid (ad_valid),
+    .ad_col   (ad_col),
+    .ad_spe   (ad_spe),
+    .ad_j1    (ad_j1),
+    .ro_data  (ro_data),
+    .ro_valid (ro_valid),
+    .ro_col   (ro_col),
+    .ro_spe   (ro_spe),
+    .ro_j1    (ro_j1),
+    .to_data  (to_data),
+    .to_valid (to_valid),
+    .to_col   (to_col),
+    .to_spe   (to_spe),
+    .to_j1    (to_j1),
+    .rp_req   (rp_req),
+    .rp_we    (rp_we),
+    .rp_addr  (rp_addr),
+    .rp_wdata (rp_wdata),
+    .rp_ack   (rp_ack),
+    .rp_rdata (rp_rdata),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // clocks
+
+  real period_ns = 0.9645;
+  string test_name = "workload";
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  initial
+    forever #(period_ns / 2.0) clk = ~clk;
+
+  // rp_clk starts off the clk grid
+  initial begin
+    #1.7;
+    forever #5 rp_clk = ~rp_clk;
+  end
+
+  // bench state
+
+  riesa_dni_model  model;
+  riesa_dni_stream ring_stream;
+  riesa_dni_stream trib_stream;
+  riesa_dni_stream add_stream;
+
+  longint cycle;
+  longint ring_start_at = -1;
+  longint trib_start_at = -1;
+  int     core_reset_left;
+  int     core_reset_request;
+  int     port_reset_left;
+  int     port_reset_request;
+  longint watchdog_cycles = 200000;
+  int     bench_errors;
+  int     bench_reported;
+  longint core_asserted_at = -1000000;
+  longint core_released_at = -1000000;
+  longint port_asserted_at = -1000000;
+
+  bus_t ring_bus;
+  bus_t trib_bus;
+  bus_t add_bus;
+  bus_t ring_out_bus;
+  bus_t trib_out_bus;
+
+  // latency probe
+  bit     marker_armed;
+  bit     marker_sent;
+  longint marker_cycle;
+  logic [47:0] marker_data;
+  int     latency_cycles = -1;
+
+  function automatic bus_t to_model(stream_bus_t bus);
+    return bus_t'(bus);
+  endfunction
+
+  function void bench_error(string text);
+    bench_errors++;
+    if (bench_reported < 25) begin
+      bench_reported++;
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // both resets are asserted from time 0, and reset_min holds them for the minimum only
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    model = new();
+    ring_stream = new(32'h1234_5678);
+    trib_stream = new(32'h0BAD_F00D);
+    add_stream = new(32'h600D_CAFE);
+    model.core_reset_asserted(0);
+    core_asserted_at = 0;
+    core_reset_left = (test_name == "reset_min") ? 4 : 40;
+    port_reset_left = (test_name == "reset_min") ? 3 : 5;
+  end
+
+  // check the outputs of this edge, then drive the next inputs
+
+  always @(negedge clk) begin
+    cycle++;
+    ring_out_bus = {ro_data, ro_valid, ro_col, ro_spe, ro_j1};
+    trib_out_bus = {to_data, to_valid, to_col, to_spe, to_j1};
+    model.check_ring_out(cycle, ring_out_bus);
+    model.check_trib_out(cycle, trib_out_bus);
+
+    if (marker_sent && latency_cycles < 0 && ro_valid === 1'b1 && ro_data === marker_data)
+      latency_cycles = int'(cycle - marker_cycle);
+
+    if (core_reset_request > 0 && rst_n) begin
+      rst_n = 0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_asserted_at = cycle;
+      model.core_reset_asserted(cycle);
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n = 1;
+        core_released_at = cycle;
+        model.core_reset_released(cycle);
+      end
+    end
+
+    if (cycle == ring_start_at) begin
+      ring_stream.start();
+      add_stream.start();
+    end
+    if (cycle == trib_start_at)
+      trib_stream.start();
+    ring_bus = to_model(ring_stream.step());
+    trib_bus = to_model(trib_stream.step());
+    add_bus = to_model(add_stream.step());
+
+    if (marker_armed && ring_bus.valid) begin
+      marker_armed = 0;
+      marker_sent = 1;
+      marker_cycle = cycle;
+      marker_data = ring_bus.data;
+    end
+
+    {ri_data, ri_valid, ri_col, ri_spe, ri_j1} = ring_bus;
+    {ti_data, ti_valid, ti_col, ti_spe, ti_j1} = trib_bus;
+    {ad_data, ad_valid, ad_col, ad_spe, ad_j1} = add_bus;
+    model.input_cycle(cycle, ring_bus, trib_bus, add_bus);
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d rst_n %b ri %b%b ti %b%b ad %b%b | ro %b%b to %b%b | ring column %0d cycle %0d %s | rp req %b ack %b",
+               cycle, rst_n, ri_valid, ri_col, ti_valid, ti_col, ad_valid, ad_col, ro_valid, ro_col,
+               to_valid, to_col, model.ring_schedule.column, model.ring_schedule.cycle,
+               model.ring_schedule.locked ? "locked" : "free", rp_req, rp_ack);
+
+    if (cycle > watchdog_cycles) begin
+      $display("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // register port reset, on rp_clk
+  always @(negedge rp_clk) begin
+    if (port_reset_request > 0 && rp_rst_n) begin
+      rp_rst_n = 0;
+      port_reset_left = port_reset_request;
+      port_reset_request = 0;
+      port_asserted_at = cycle;
+    end else if (port_reset_left > 0) begin
+      port_reset_left--;
+      if (port_reset_left == 0)
+        rp_rst_n = 1;
+    end
+  end
+
+  // handshake rules seen from the master
+  logic        last_ack;
+  logic        last_req;
+  logic        last_port_reset_n;
+  logic [31:0] last_rdata;
+  bit          ack_while_reset_allowed;
+
+  function longint core_ready_earliest();
+    if (model.ready_bound < 0)
+      return cycle + 1;
+    return model.ready_bound;
+  endfunction
+
+  // sampled at the rising edge, before the block updates rp_ack
+  always @(posedge rp_clk) begin
+    if (rp_rst_n === 1'b0 && rp_ack === 1'b1 && port_asserted_at > 0)
+      bench_error("rp_ack high at an rp_clk edge during the register port reset");
+    if (rp_rst_n && last_port_reset_n) begin
+      if (rp_ack === 1'b1 && last_ack !== 1'b1 && last_req !== 1'b1)
+        bench_error("rp_ack rose without a request");
+      if (rp_ack === 1'b0 && last_ack === 1'b1 && last_req === 1'b1 && cycle > core_asserted_at + 40)
+        bench_error("rp_ack fell while rp_req was high");
+      if (rp_ack === 1'b1 && last_ack === 1'b1 && rp_rdata !== last_rdata)
+        bench_error("rp_rdata changed while rp_ack was high");
+      if (rp_ack === 1'b1 && last_ack !== 1'b1) begin
+        if (!rst_n && cycle > core_asserted_at + 36)
+          bench_error("rp_ack rose during the core reset");
+        if (rst_n && cycle > core_asserted_at + 36 && core_released_at > core_asserted_at
+            && cycle < core_ready_earliest())
+          bench_error($sformatf("rp_ack rose at cycle %0d, before the core was ready", cycle));
+      end
+    end
+    if (rp_ack === 1'bx && rp_rst_n && last_port_reset_n)
+      bench_error("rp_ack unknown");
+    last_ack = rp_ack;
+    last_req = rp_req;
+    last_port_reset_n = rp_rst_n;
+    last_rdata = rp_rdata;
+  end
+
+  // register port master
+
+  longint port_request_cycle;
+  longint port_ack_cycle;
+  bit     port_aborted;
+  int     port_limit = 400;
+  int     port_accesses;
+  longint port_busy_cycles;
+
+  task automatic port_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                             output logic [31:0] result);
+    int waited;
+    bit swapping;
+    result = 'x;
+    @(negedge rp_clk);
+    #0.1;
+    while (!rp_rst_n || port_reset_left > 0) begin
+      @(negedge rp_clk);
+      #0.1;
+    end
+    rp_we = write;
+    rp_addr = address;
+    rp_wdata = value;
+    rp_req = 1;
+    port_request_cycle = cycle;
+    port_aborted = 0;
+    swapping = write && address == CONTROL && value[0] != model.active_page[0];
+    if (swapping)
+      model.swap_requested(cycle);
+    waited = 0;
+    forever begin
+      @(negedge rp_clk);
+      if (!rp_rst_n) begin
+        port_aborted = 1;
+        break;
+      end
+      if (rp_ack === 1'b1) begin
+        result = rp_rdata;
+        port_ack_cycle = cycle;
+        break;
+      end
+      waited++;
+      if (waited > port_limit) begin
+        bench_error($sformatf("no rp_ack for address %03h after %0d rp_clk cycles", address, waited));
+        break;
+      end
+    end
+    rp_req = 0;
+    if (swapping && !port_aborted)
+      model.swap_acknowledged(cycle);
+    if (!port_aborted && write && rp_ack === 1'b1 && result !== '0)
+      bench_error($sformatf("rp_rdata %08h on a write acknowledge, expected 0", result));
+    waited = 0;
+    while (rp_ack !== 1'b0 && waited < port_limit) begin
+      @(negedge rp_clk);
+      waited++;
+    end
+    port_accesses++;
+    port_busy_cycles += port_ack_cycle - port_request_cycle;
+  endtask
+
+  task automatic port_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    port_access(1, address, value, ignored);
+  endtask
+
+  task automatic port_read(input logic [11:0] address, output logic [31:0] value);
+    port_access(0, address, 32'h0, value);
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    port_read(address, value);
+    if (((value ^ expected) & mask) !== '0)
+      bench_error($sformatf("%s: read %08h at %03h, expected %08h (mask %08h)",
+                            what, value, address, expected, mask));
+  endtask
+
+  // configuration
+
+  function automatic logic [20:0] slot_config(int mode, bit drop, int source, int command);
+    logic [20:0] word;
+    word = '0;
+    word[1:0] = 2'(mode);
+    word[2] = drop;
+    word[12:3] = 10'(source);
+    word[14:13] = 2'(command);
+    return word;
+  endfunction
+
+  task automatic write_config(input int slot, input logic [20:0] word);
+    port_write(CFG_SHADOW + 12'(slot), {11'h0, word});
+    model.write_shadow(slot, word);
+  endtask
+
+  task automatic write_setting(input logic [11:0] address, input int value);
+    port_write(address, value);
+    case (address)
+      PERSIST: model.persist = value;
+      HOLDOFF: model.holdoff = value;
+      WTR: model.wtr = value;
+      TICK: model.tick = value;
+      B3_THRESHOLD: model.b3_threshold = value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycle(input int low, input int high);
+    @(negedge clk);
+    while (!model.ring_schedule.locked || model.ring_schedule.cycle < low || model.ring_schedule.cycle > high)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_ring_column(input longint index);
+    while (model.ring_schedule.column < index)
+      @(negedge clk);
+  endtask
+
+  // the request is raised early in a column, so that the swap column is known exactly
+  task automatic swap_pages();
+    wait_ring_cycle(6, 30);
+    port_write(CONTROL, {31'h0, ~model.active_page[0]});
+  endtask
+
+  task automatic wait_copy_done();
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      port_read(STATUS, value);
+      tries++;
+    end while (value[1] === 1'b1 && tries < 40);
+    if (value[1] !== 1'b0)
+      bench_error("copy_busy did not clear");
+  endtask
+
+  // streams
+
+  // J1 of every slot somewhere in [low, high] on the given stream, in an SPE column
+  function automatic void place_j1s(riesa_dni_stream stream, int low, int high);
+    int index;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      index = low + stream.random_below(high - low + 1);
+      while (stream.row_of(index) < 3)
+        index++;
+      stream.set_j1(slot, index);
+    end
+  endfunction
+
+  function automatic int spe_column(riesa_dni_stream stream, int index);
+    while (stream.row_of(index) < 3)
+      index++;
+    return index;
+  endfunction
+
+  // streams start 200 cycles after the core reset is released, with the first SPE byte
+  // in column 2, after the initialization and before the first register access
+  task automatic setup_streams(input int trib_lead, input int ring_row, input int trib_row);
+    ring_stream.set_frame(ring_row, 2);
+    add_stream.set_frame(ring_row, 2);
+    trib_stream.set_frame(trib_row, 2);
+    ring_start_at = 240;
+    trib_start_at = 240 - trib_lead;
+    place_j1s(ring_stream, 9, 80);
+    place_j1s(trib_stream, 9, 80);
+    place_j1s(add_stream, 9, 80);
+  endtask
+
+  function automatic void copy_ring_faults();
+    add_stream.early_column = ring_stream.early_column;
+    add_stream.early_cycles = ring_stream.early_cycles;
+    add_stream.late_column = ring_stream.late_column;
+    add_stream.late_cycles = ring_stream.late_cycles;
+  endfunction
+
+  // the first access is made during the reset and waits for the core
+  task automatic begin_run();
+    logic [31:0] value;
+    wait_cycles(10);
+    port_read(STATUS, value);
+    if (value[0] !== 1'b1)
+      bench_error($sformatf("STATUS %08h after the first access, init_done clear", value));
+  endtask
+
+  // scenarios of the selector, windows in columns after the event
+
+  function automatic void expect_switch_after_window(int slot, int to, int event_column);
+    int span;
+    span = 8 * (model.persist + model.holdoff);
+    model.add_switch(slot, to, event_column + span - 2, event_column + span + 11);
+  endfunction
+
+  function automatic void expect_switch_after_state(int slot, int to, int event_column);
+    int span;
+    span = 8 * (model.persist + model.holdoff - 1);
+    model.add_switch(slot, to, event_column + span - 2, event_column + span + 19);
+  endfunction
+
+  function automatic void expect_switch_at_j1(int slot, int to, int j1_column);
+    model.add_switch(slot, to, j1_column, j1_column + 1);
+  endfunction
+
+  // selector and alignment readback
+
+  task automatic check_align_state(input int slot, input int d, input int state, input string what);
+    logic [31:0] value;
+    port_read(ALIGN_STATE + 12'(slot), value);
+    if (value[6:0] !== 7'(d) || value[9:7] !== 3'(state) || value[31:10] !== '0)
+      bench_error($sformatf("%s: ALIGN_STATE slot %0d reads d %0d state %0d, expected d %0d state %0d",
+                            what, slot, value[6:0], value[9:7], d, state));
+  endtask
+
+  task automatic check_selection(input int slot, input int primary, input int primary_defect,
+                                 input int secondary_defect, input string what);
+    logic [31:0] value;
+    port_read(SEL_STATE + 12'(slot), value);
+    if ((value[0] !== 1'(primary) && value[19] !== 1'b1) || (primary_defect >= 0 && value[1] !== 1'(primary_defect))
+        || (secondary_defect >= 0 && value[2] !== 1'(secondary_defect)) || value[31:20] !== '0)
+      bench_error($sformatf("%s: SEL_STATE slot %0d reads %06h (sel %b pdef %b sdef %b), expected sel %0d pdef %0d sdef %0d",
+                            what, slot, value, value[0], value[1], value[2], primary, primary_defect,
+                            secondary_defect));
+  endtask
+
+  // end of a run
+
+  task automatic finish_run();
+    wait_cycles(2 * COLUMN_CYCLES);
+    if (model.unknown_matches > 0)
+      $display("note: %0d output bytes had no known expected value", model.unknown_matches);
+    if (model.mark_disagreements > 0)
+      $display("note: %0d regenerated primary marks differ from the primary's own", model.mark_disagreements);
+    $display("run %s: %0d cycles, ring-out bytes %0d of %0d, tributary-out bytes %0d of %0d, %0d accesses",
+             test_name, cycle, model.ring_matched, model.ring_checked, model.trib_matched,
+             model.trib_checked, port_accesses);
+    if (port_accesses > 0)
+      $display("mean request to acknowledge: %0d clk cycles", port_busy_cycles / port_accesses);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0 && bench_errors == 0 && model.ring_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d output mismatches, %0d other errors", model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic measure_latency();
+    marker_sent = 0;
+    latency_cycles = -1;
+    wait_ring_cycle(40, 60);
+    marker_armed = 1;
+    wait_cycles(30);
+    $display("FIGURE through_latency_cycles %0d", latency_cycles);
+    if (latency_cycles != RING_DELAY)
+      bench_error($sformatf("through latency %0d cycles, expected %0d", latency_cycles, RING_DELAY));
+  endtask
+
+  // sustained full-rate load with every slot mode and broadcast drops
+  task automatic run_workload();
+    int slot;
+    int source;
+    longint first;
+    longint ring_before;
+    longint trib_before;
+    setup_streams(60, 86, 30);
+    place_j1s(ring_stream, 40, 120);
+    place_j1s(trib_stream, 40, 120);
+    watchdog_cycles = 40000;
+    begin_run();
+
+    for (int index = 0; index < 120; index++) begin
+      slot = (index * 97 + 11) % SLOTS;
+      if (index % 5 == 0)
+        source = 300;
+      else if (index % 11 == 0)
+        source = 800 + index;
+      else
+        source = (index * 53 + 7) % SLOTS;
+      write_config(slot, slot_config(1 + index % 3, index % 13 != 0, source, 0));
+    end
+    write_config(0, slot_config(MODE_THROUGH, 1, 767, 0));
+    write_config(767, slot_config(MODE_THROUGH, 1, 0, 0));
+    swap_pages();
+
+    first = model.ring_schedule.column + 2;
+    wait_ring_column(first);
+    ring_before = model.ring_matched;
+    trib_before = model.trib_matched;
+    wait_ring_column(first + 32);
+    $display("FIGURE ring_out_bytes_per_column %0d", (model.ring_matched - ring_before) / 32);
+    $display("FIGURE trib_out_bytes_per_column %0d", (model.trib_matched - trib_before) / 32);
+    measure_latency();
+  endtask
+
+  // latency of through and continued slots, squelch and the squelch after initialization
+  task automatic run_latency();
+    int slot;
+    setup_streams(40, 86, 86);
+    watchdog_cycles = 20000;
+    begin_run();
+    measure_latency();
+
+    // the probed groups (32 to 48) stay through or continued
+    for (int index = 0; index < 16; index++) begin
+      slot = 360 + 24 * index;
+      write_config(slot, slot_config(MODE_SQUELCH, 0, 0, 0));
+      write_config(slot + 1, slot_config(MODE_ADD, 0, 0, 0));
+      write_config(slot + 2, slot_config(MODE_THROUGH, 1, slot + 2, 0));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int group = 32; group <= 48; group += 8)
+        write_config(6 * group + lane, slot_config(MODE_THROUGH, 1, 6 * group + lane, 0));
+    swap_pages();
+    wait_ring_column(model.ring_schedule.column + 4);
+    measure_latency();
+
+    for (int index = 0; index < 16; index++) begin
+      slot = 360 + 24 * index;
+      write_config(slot, slot_config(MODE_THROUGH, 0, 0, 0));
+      write_config(slot + 1, slot_config(MODE_THROUGH, 0, 0, 0));
+    end
+    swap_pages();
+    wait_ring_column(model.ring_schedule.column + 3);
+  endtask
+
+  // drop TSI: one to one, broadcast, both page edges and a map change under traffic
+  task automatic run_tsi();
+    int broadcast [10] = '{1, 50, 101, 202, 303, 404, 505, 606, 707, 766};
+    int slot;
+    setup_streams(90, 86, 86);
+    ring_stream.set_j1(767, spe_column(ring_stream, 44));
+    ring_stream.set_j1(0, spe_column(ring_stream, 45));
+    ring_stream.set_j1(100, spe_column(ring_stream, 46));
+    for (int group = 10; group < 20; group++)
+      for (int lane = 0; lane < LANES; lane++)
+        ring_stream.set_j1((group * 37 + lane * 101) % SLOTS, spe_column(ring_stream, 40 + group));
+    watchdog_cycles = 30000;
+    begin_run();
+
+    write_config(0, slot_config(MODE_THROUGH, 1, 767, 0));
+    write_config(767, slot_config(MODE_THROUGH, 1, 0, 0));
+    foreach (broadcast[index])
+      write_config(broadcast[index], slot_config(MODE_THROUGH, 1, 100, 0));
+    for (int group = 10; group < 20; group++)
+      for (int lane = 0; lane < LANES; lane++)
+        write_config(6 * group + lane, slot_config(MODE_THROUGH, 1, (group * 37 + lane * 101) % SLOTS, 0));
+    write_config(20, slot_config(MODE_THROUGH, 1, 768, 0));
+    write_config(21, slot_config(MODE_THROUGH, 1, 1023, 0));
+    write_config(22, slot_config(MODE_THROUGH, 0, 5, 0));
+    swap_pages();
+    wait_ring_column(model.ring_schedule.column + 3);
+
+    for (int group = 10; group < 20; group++)
+      for (int lane = 0; lane < LANES; lane++)
+        write_config(6 * group + lane, slot_config(MODE_THROUGH, 1, (group * 37 + lane * 101 + 1) % SLOTS, 0));
+    for (int index = 0; index < 5; index++)
+      write_config(broadcast[index], slot_config(MODE_THROUGH, 0, 100, 0));
+    write_config(0, slot_config(MODE_THROUGH, 1, 766, 0));
+    swap_pages();
+    wait_ring_column(model.ring_schedule.column + 3);
+
+    wait_copy_done();
+    foreach (broadcast[index]) begin
+      check_read(CFG_SHADOW + 12'(broadcast[index]), model.shadow_word(broadcast[index]), 32'hFFFFFFFF, "shadow after the copy");
+      check_read(CFG_ACTIVE + 12'(broadcast[index]), model.active_word(broadcast[index]), 32'hFFFFFFFF, "active page");
+    end
+    for (int group = 10; group < 20; group += 3) begin
+      slot = 6 * group + group % 6;
+      check_read(CFG_ACTIVE + 12'(slot), model.active_word(slot), 32'hFFFFFFFF, "active page");
+    end
+  endtask
+
+  // alignment at the worst phase, tributary-in 120 cycles ahead so that D = 160 * delta + 120
+  task automatic run_align();
+    int groups [14] = '{1, 3, 12, 20, 28, 30, 40, 45, 50, 64, 100, 120, 80, 90};
+    int deltas [14] = '{0, 1, 20, 32, 63, 64, 0, 1, 19, 31, 63, 64, 0, 0};
+    int slot;
+    int d;
+    int state;
+    setup_streams(120, 86, 86);
+    foreach (groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * groups[index] + lane;
+        trib_stream.set_j1(slot, 10);
+        ring_stream.set_j1(slot, 10 + deltas[index]);
+        ring_stream.set_ais(slot, 0, 78, 1 << 30);
+      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_stream.set_j1(6 * 80 + lane, 1 << 30);
+      ring_stream.set_j1(6 * 90 + lane, 9);
+      trib_stream.set_j1(6 * 90 + lane, 12);
+    end
+    watchdog_cycles = 40000;
+    begin_run();
+
+    write_setting(PERSIST, 2);
+    write_setting(HOLDOFF, 0);
+    write_setting(WTR, 63);
+    write_setting(TICK, 255);
+    foreach (groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * groups[index] + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+        expect_switch_after_window(slot, PRIMARY, 78);
+      end
+    swap_pages();
+
+    wait_ring_column(112);
+    foreach (groups[index]) begin
+      slot = 6 * groups[index] + index % 6;
+      d = (groups[index] <= 31) ? deltas[index] : deltas[index] + 1;
+      state = (deltas[index] <= 63) ? STATE_ALIGNED : STATE_OUT_OF_RANGE;
+      if (state == STATE_OUT_OF_RANGE)
+        d = 2;
+      if (groups[index] == 80 || groups[index] == 90) begin
+        d = 2;
+        state = STATE_UNMEASURED;
+      end
+      check_align_state(slot, d, state, "alignment");
+    end
+    check_selection(6 * 12, 1, 0, 1, "primary taken");
+    check_selection(6 * 100 + 5, 1, 0, 1, "primary taken");
+    check_selection(6 * 30 + 2, 1, 0, 1, "primary at d = 2");
+    wait_ring_column(model.ring_schedule.column + 4);
+  endtask
+
+  // every J1 in one column with tributary-in 25 cycles ahead, so all 768 slots are measured
+  // at once and all B3 bytes are checked in one column
+  task automatic run_align_lead();
+    int groups [8] = '{0, 17, 53, 106, 107, 108, 109, 127};
+    int slot;
+    setup_streams(25, 86, 86);
+    for (slot = 0; slot < SLOTS; slot++) begin
+      trib_stream.set_j1(slot, 10);
+      ring_stream.set_j1(slot, 11);
+    end
+    foreach (groups[index]) begin
+      slot = 6 * groups[index];
+      ring_stream.set_b3_error(slot, 95, 3);
+      ring_stream.set_b3_error(slot + 1, 95, 3);
+      ring_stream.set_b3_error(slot + 2, 95, 1);
+      trib_stream.set_b3_error(slot + 3, 95, 3);
+      ring_stream.set_b3_error(slot + 4, 95, 3);
+      trib_stream.set_b3_error(slot + 4, 95, 4);
+    end
+    watchdog_cycles = 45000;
+    begin_run();
+
+    write_setting(PERSIST, 2);
+    write_setting(HOLDOFF, 1);
+    write_setting(B3_THRESHOLD, 2);
+    write_setting(WTR, 63);
+    write_setting(TICK, 255);
+    foreach (groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * groups[index] + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+        if (lane < 2)
+          expect_switch_after_state(slot, PRIMARY, 101);
+      end
+    swap_pages();
+
+    wait_ring_column(140);
+    for (int group = 0; group < GROUPS; group += 4)
+      check_align_state(6 * group + group % 6, (group <= 107) ? 1 : 2, STATE_ALIGNED, "alignment, J1s in one column");
+    foreach (groups[index]) begin
+      slot = 6 * groups[index];
+      check_selection(slot, 1, 0, 1, "secondary B3 degrade");
+      check_selection(slot + 2, 0, 0, 0, "B3 below threshold");
+      check_selection(slot + 3, 0, 1, 0, "primary B3 degrade");
+      check_selection(slot + 4, 0, 1, 1, "both degraded");
+      check_selection(slot + 5, 0, 0, 0, "no errors");
+    end
+    wait_ring_column(model.ring_schedule.column + 3);
+  endtask
+
+  // selector and pointer cases over one frame and the next J1s, tributary-in 120 cycles ahead
+  localparam int CASE_BASE = 1;
+  localparam int CASE_SECONDARY_AIS = 2;
+  localparam int CASE_SECONDARY_BLIP = 3;
+  localparam int CASE_SECONDARY_UNEQ = 4;
+  localparam int CASE_SECONDARY_B3 = 5;
+  localparam int CASE_SECONDARY_B3_LOW = 6;
+  localparam int CASE_PRIMARY_UNEQ = 7;
+  localparam int CASE_PRIMARY_AIS = 8;
+  localparam int CASE_PRIMARY_RECOVER = 9;
+  localparam int CASE_SECONDARY_DOWN = 10;
+  localparam int CASE_FORCE = 11;
+
+  task automatic run_selector();
+    int justify_groups [3] = '{20, 24, 100};
+    int justify_deltas [3] = '{1, 32, 63};
+    int primary_j1;
+    int secondary_j1;
+    int revert;
+    int slot;
+    logic [31:0] value;
+    setup_streams(120, 10, 80);
+    primary_j1 = 7;
+
+    // per-case events on both copies
+    for (int group = CASE_BASE; group <= CASE_FORCE; group++) begin
+      secondary_j1 = primary_j1 + 5;
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        trib_stream.set_j1(slot, primary_j1);
+        ring_stream.set_j1(slot, secondary_j1);
+        case (group)
+          CASE_SECONDARY_AIS, CASE_PRIMARY_AIS, CASE_PRIMARY_RECOVER, CASE_FORCE:
+            ring_stream.set_ais(slot, 0, secondary_j1 + 190, secondary_j1 + 260);
+          CASE_SECONDARY_BLIP:
+            ring_stream.set_ais(slot, 0, secondary_j1 + 190, secondary_j1 + 210);
+          CASE_SECONDARY_UNEQ:
+            ring_stream.set_unequipped(slot, secondary_j1 + 100);
+          CASE_SECONDARY_B3:
+            ring_stream.set_b3_error(slot, secondary_j1 + 10, 3);
+          CASE_SECONDARY_B3_LOW:
+            ring_stream.set_b3_error(slot, secondary_j1 + 10, 1);
+          CASE_PRIMARY_UNEQ:
+            trib_stream.set_unequipped(slot, primary_j1 + 100);
+          CASE_SECONDARY_DOWN: begin
+            ring_stream.set_ais(slot, 0, 0, 1 << 30);
+            ring_stream.set_j1(slot, 1 << 30);
+          end
+          default: ;
+        endcase
+        if (group == CASE_PRIMARY_AIS || group == CASE_PRIMARY_RECOVER)
+          trib_stream.set_ais(slot, 0, primary_j1 + 300, primary_j1 + 360);
+        if (group == CASE_PRIMARY_RECOVER)
+          trib_stream.set_ais(slot, 1, primary_j1 + 420, 600);
+      end
+    end
+
+    // justifications with the primary selected, d = 1, 32 and 64
+    foreach (justify_groups[index]) begin
+      secondary_j1 = primary_j1 + justify_deltas[index];
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * justify_groups[index] + lane;
+        trib_stream.set_j1(slot, primary_j1);
+        ring_stream.set_j1(slot, secondary_j1);
+        ring_stream.set_ais(slot, 0, secondary_j1 + 190, secondary_j1 + 260);
+        case (lane)
+          0: trib_stream.set_justification(slot, 372, 1);
+          1: trib_stream.set_justification(slot, 372, -1);
+          2: ring_stream.set_justification(slot, 442, 1);
+          3: ring_stream.set_justification(slot, 442, -1);
+          4: begin
+            trib_stream.set_justification(slot, 372, 1);
+            ring_stream.set_justification(slot, 442, 1);
+          end
+          default: ;
+        endcase
+      end
+    end
+    watchdog_cycles = 152000;
+    begin_run();
+
+    write_setting(PERSIST, 2);
+    write_setting(HOLDOFF, 2);
+    write_setting(WTR, 22);
+    write_setting(TICK, 2);
+    write_setting(B3_THRESHOLD, 2);
+    revert = primary_j1 + 5 + 810;
+    for (int group = CASE_BASE; group <= CASE_FORCE; group++) begin
+      secondary_j1 = primary_j1 + 5;
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+        case (group)
+          CASE_BASE, CASE_SECONDARY_BLIP, CASE_SECONDARY_B3_LOW:
+            expect_switch_at_j1(slot, PRIMARY, revert);
+          CASE_SECONDARY_AIS:
+            expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
+          CASE_SECONDARY_UNEQ:
+            expect_switch_after_state(slot, PRIMARY, secondary_j1 + 180);
+          CASE_SECONDARY_B3:
+            expect_switch_after_state(slot, PRIMARY, secondary_j1 + 90);
+          CASE_PRIMARY_AIS, CASE_PRIMARY_RECOVER: begin
+            expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
+            expect_switch_after_window(slot, SECONDARY, primary_j1 + 300);
+          end
+          CASE_FORCE:
+            expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
+          CASE_SECONDARY_DOWN:
+            model.add_switch(slot, PRIMARY, 0, 130);
+          default: ;
+        endcase
+        if (group == CASE_PRIMARY_AIS)
+          expect_switch_at_j1(slot, PRIMARY, revert);
+        if (group == CASE_FORCE)
+          expect_switch_at_j1(slot, SECONDARY, revert);
+      end
+    end
+    foreach (justify_groups[index]) begin
+      secondary_j1 = primary_j1 + justify_deltas[index];
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * justify_groups[index] + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+        expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
+      end
+    end
+    swap_pages();
+
+    // forced secondary, waiting for the common J1
+    wait_ring_column(400);
+    for (int lane = 0; lane < LANES; lane++)
+      write_config(6 * CASE_FORCE + lane, slot_config(MODE_SELECT, 0, 0, 1));
+    swap_pages();
+
+    wait_ring_column(primary_j1 + 63 + 810 + 14);
+    check_selection(6 * CASE_BASE, 1, 0, 0, "return to the primary at the common J1");
+    check_selection(6 * CASE_SECONDARY_AIS + 1, 1, 0, 0, "secondary AIS-P");
+    check_selection(6 * CASE_SECONDARY_BLIP + 2, 1, 0, 0, "AIS-P shorter than the hold-off");
+    check_selection(6 * CASE_SECONDARY_UNEQ + 3, 1, 0, 1, "secondary UNEQ-P");
+    check_selection(6 * CASE_SECONDARY_B3 + 4, 1, 0, 1, "secondary B3 degrade");
+    check_selection(6 * CASE_SECONDARY_B3_LOW + 5, 1, 0, 0, "B3 below threshold");
+    check_selection(6 * CASE_PRIMARY_UNEQ, 0, 1, 0, "primary UNEQ-P");
+    check_selection(6 * CASE_PRIMARY_AIS + 1, 1, 0, 0, "wait-to-restore");
+    check_selection(6 * CASE_PRIMARY_RECOVER + 2, 0, 0, 0, "primary recovering during wait-to-restore");
+    check_selection(6 * CASE_SECONDARY_DOWN + 3, 1, 0, 1, "secondary down from the start");
+    check_selection(6 * CASE_FORCE + 4, 0, 0, 0, "forced secondary");
+    foreach (justify_groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * justify_groups[index] + lane;
+        port_read(ALIGN_STATE + 12'(slot), value);
+        if (value[6:0] !== 7'(model.d_in_use(slot))
+            || (value[9:7] !== 3'(model.align_state[slot]) && value[9:7] !== 3'(STATE_ALIGNED)))
+          bench_error($sformatf("justification: ALIGN_STATE slot %0d reads d %0d state %0d, expected d %0d state %0d",
+                                slot, value[6:0], value[9:7], model.d_in_use(slot), model.align_state[slot]));
+      end
+  endtask
+
+  logic [11:0] unmapped [9] = '{12'h300, 12'h3FF, 12'h700, 12'h7FF, 12'hB00, 12'hBFF, 12'hF05, 12'hF0D, 12'hFFF};
+
+  // register map, widths, unmapped and read-only addresses, requests that meet
+  task automatic run_regport();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [20:0] words [6];
+    bit changed;
+    int slot;
+    setup_streams(70, 86, 86);
+    trib_stream.set_j1(300, 10);
+    ring_stream.set_j1(300, 20);
+    for (slot = 600; slot < 606; slot++)
+      ring_stream.set_j1(slot, 85);
+    watchdog_cycles = 40000;
+    begin_run();
+
+    // reset values
+    check_read(PERSIST, 3, 32'hFFFFFFFF, "PERSIST reset");
+    check_read(HOLDOFF, 2, 32'hFFFFFFFF, "HOLDOFF reset");
+    check_read(WTR, 5, 32'hFFFFFFFF, "WTR reset");
+    check_read(TICK, 8, 32'hFFFFFFFF, "TICK reset");
+    check_read(B3_THRESHOLD, 1, 32'hFFFFFFFF, "B3_THRESHOLD reset");
+    check_read(CONTROL, 0, 32'hFFFFFFFF, "CONTROL reset");
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS");
+    check_read(RI_ERRORS, 0, 32'hFFFFFFFF, "RI_ERRORS");
+    check_read(TI_ERRORS, 0, 32'hFFFFFFFF, "TI_ERRORS");
+    check_read(AD_ERRORS, 0, 32'hFFFFFFFF, "AD_ERRORS");
+    check_read(CFG_SHADOW + 12'd767, 0, 32'hFFFFFFFF, "CFG_SHADOW reset");
+    check_read(CFG_ACTIVE + 12'd0, 0, 32'hFFFFFFFF, "CFG_ACTIVE reset");
+    check_read(SEL_STATE + 12'd767, 0, 32'hFFF00007, "SEL_STATE reset");
+    check_read(ALIGN_STATE + 12'd600, 2, 32'hFFFFFFFF, "ALIGN_STATE before any J1");
+
+    // an offset read while it is measured shows the old or the new value, and never goes back
+    changed = 0;
+    while (model.ring_schedule.column < 24) begin
+      port_read(ALIGN_STATE + 12'd300, value);
+      if (value === 32'h08A)
+        changed = 1;
+      else if (value !== 32'h002 || changed)
+        bench_error($sformatf("ALIGN_STATE slot 300 read %03h during its J1", value));
+    end
+    if (!changed)
+      bench_error("ALIGN_STATE slot 300 never showed the measured offset");
+
+    // widths of the settings
+    write_setting(PERSIST, 32'hFFFFFFFF);
+    write_setting(HOLDOFF, 32'hFFFFFFFF);
+    write_setting(WTR, 32'hFFFFFFFF);
+    write_setting(TICK, 32'hFFFFFFFF);
+    write_setting(B3_THRESHOLD, 32'hFFFFFFFF);
+    check_read(PERSIST, 7, 32'hFFFFFFFF, "PERSIST width");
+    check_read(HOLDOFF, 15, 32'hFFFFFFFF, "HOLDOFF width");
+    check_read(WTR, 63, 32'hFFFFFFFF, "WTR width");
+    check_read(TICK, 255, 32'hFFFFFFFF, "TICK width");
+    check_read(B3_THRESHOLD, 15, 32'hFFFFFFFF, "B3_THRESHOLD width");
+    write_setting(TICK, 0);
+    write_setting(B3_THRESHOLD, 0);
+    check_read(TICK, 0, 32'hFFFFFFFF, "TICK 0");
+    check_read(B3_THRESHOLD, 0, 32'hFFFFFFFF, "B3_THRESHOLD 0");
+    write_setting(PERSIST, 3);
+    write_setting(HOLDOFF, 2);
+    write_setting(WTR, 5);
+    write_setting(TICK, 8);
+    write_setting(B3_THRESHOLD, 1);
+
+    // unmapped and read-only addresses
+    port_write(12'h300, 32'h001FFFFF);
+    port_write(12'hF05, 32'hFFFFFFFF);
+    port_write(CFG_ACTIVE + 12'd5, 32'h00012345);
+    port_write(STATUS, 32'h00000000);
+    port_write(RI_ERRORS, 32'h00000005);
+    check_read(12'h000, 0, 32'hFFFFFFFF, "CFG_SHADOW 0 after a write to 300");
+    foreach (unmapped[index])
+      check_read(unmapped[index], 0, 32'hFFFFFFFF, "unmapped address");
+    check_read(CFG_ACTIVE + 12'd5, 0, 32'hFFFFFFFF, "CFG_ACTIVE is read only");
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS is read only");
+    check_read(RI_ERRORS, 0, 32'hFFFFFFFF, "RI_ERRORS is read only");
+
+    // one CFG word holds six slots
+    for (int lane = 0; lane < LANES; lane++) begin
+      words[lane] = slot_config(lane % 4, lane % 2, 700 + lane, lane % 2) | 21'(lane << 15);
+      write_config(240 + lane, words[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(CFG_SHADOW + 12'(240 + lane), {11'h0, words[lane]}, 32'hFFFFFFFF, "six slots of one word");
+    write_config(242, 21'h1ABCDE);
+    words[2] = 21'h1ABCDE;
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(CFG_SHADOW + 12'(240 + lane), {11'h0, words[lane]}, 32'hFFFFFFFF, "one slot rewritten");
+    port_write(CFG_SHADOW + 12'd246, 32'hFFFFFFFF);
+    model.write_shadow(246, 21'h1FFFFF);
+    check_read(CFG_SHADOW + 12'd246, 32'h001FFFFF, 32'hFFFFFFFF, "21 bits stored");
+    write_config(246, slot_config(MODE_THROUGH, 0, 0, 0));
+
+    // back to back on one address
+    write_config(252, slot_config(MODE_ADD, 1, 17, 0));
+    write_config(252, slot_config(MODE_SQUELCH, 1, 18, 0));
+    check_read(CFG_SHADOW + 12'd252, {11'h0, slot_config(MODE_SQUELCH, 1, 18, 0)}, 32'hFFFFFFFF, "last write wins");
+
+    // table accesses right after a swap see the pages after the swap and the copy
+    previous = {11'h0, model.active_word(10)};
+    write_config(10, slot_config(MODE_SQUELCH, 1, 500, 0));
+    swap_pages();
+    write_config(11, slot_config(MODE_ADD, 1, 501, 0));
+    check_read(CFG_ACTIVE + 12'd10, {11'h0, slot_config(MODE_SQUELCH, 1, 500, 0)}, 32'hFFFFFFFF, "active after the swap");
+    check_read(CFG_SHADOW + 12'd10, {11'h0, slot_config(MODE_SQUELCH, 1, 500, 0)}, 32'hFFFFFFFF, "shadow copied");
+    check_read(CFG_SHADOW + 12'd11, {11'h0, slot_config(MODE_ADD, 1, 501, 0)}, 32'hFFFFFFFF, "write after the swap");
+    check_read(CFG_ACTIVE + 12'd11, 0, 32'hFFFFFFFF, "active untouched by the shadow write");
+    check_read(CONTROL, {31'h0, model.active_page[0]}, 32'hFFFFFFFF, "CONTROL after the swap");
+
+    // a swap that lands while a table write is in flight
+    wait_ring_cycle(120, 130);
+    port_write(CONTROL, {31'h0, ~model.active_page[0]});
+    write_config(12, slot_config(MODE_SQUELCH, 0, 0, 0));
+    check_read(CFG_SHADOW + 12'd12, {11'h0, slot_config(MODE_SQUELCH, 0, 0, 0)}, 32'hFFFFFFFF, "write during a swap");
+    check_read(CFG_ACTIVE + 12'd11, {11'h0, slot_config(MODE_ADD, 1, 501, 0)}, 32'hFFFFFFFF, "second swap");
+
+    // writing the active page again swaps nothing
+    port_write(CONTROL, {31'h0, model.active_page[0]});
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after a write of the current page");
+    check_read(CFG_ACTIVE + 12'd12, 0, 32'hFFFFFFFF, "no swap");
+
+    // the sweep updates SEL_STATE while it is read
+    for (int index = 0; index < 12; index++)
+      check_read(SEL_STATE + 12'd0, 0, 32'hFFF00001, "SEL_STATE during the sweep");
+    wait_ring_column(model.ring_schedule.column + 3);
+  endtask
+
+  // traffic configuration that both reset runs put back after a core reset
+  task automatic configure_traffic();
+    for (int index = 0; index < 12; index++) begin
+      write_config(500 + index, slot_config(MODE_ADD, 0, 0, 0));
+      write_config(520 + index, slot_config(MODE_SQUELCH, 0, 0, 0));
+      write_config(540 + index, slot_config(MODE_THROUGH, 1, 700 + index, 0));
+    end
+    write_setting(PERSIST, 5);
+    swap_pages();
+  endtask
+
+  // each reset alone and both together in mid-traffic, with an access right after each
+  task automatic run_resets();
+    logic [31:0] value;
+    setup_streams(50, 86, 86);
+    watchdog_cycles = 30000;
+    begin_run();
+    configure_traffic();
+    wait_ring_column(model.ring_schedule.column + 3);
+
+    // core reset alone
+    wait_ring_cycle(70, 80);
+    core_reset_request = 10;
+    wait_cycles(2);
+    while (!rst_n)
+      @(negedge clk);
+    port_read(PERSIST, value);
+    if (value !== 32'd3)
+      bench_error($sformatf("PERSIST %0d after the core reset, expected 3", value));
+    check_read(CFG_ACTIVE + 12'd500, 0, 32'hFFFFFFFF, "CFG after the core reset");
+    check_read(CONTROL, 0, 32'hFFFFFFFF, "CONTROL after the core reset");
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the core reset");
+    check_read(RI_ERRORS, 0, 32'hFFFFFFFF, "RI_ERRORS after the core reset");
+    configure_traffic();
+    wait_ring_column(model.ring_schedule.column + 3);
+
+    // register port reset alone, traffic and tables carry on
+    wait_ring_cycle(30, 40);
+    port_reset_request = 5;
+    @(negedge rp_clk);
+    while (port_reset_left != 1)
+      @(negedge rp_clk);
+    port_read(PERSIST, value);
+    if (value !== 32'd5)
+      bench_error($sformatf("PERSIST %0d after the register port reset, expected 5", value));
+    if (port_ack_cycle - port_request_cycle > 200)
+      bench_error("the first access after the register port reset was slow");
+    check_read(CFG_ACTIVE + 12'd520, {11'h0, slot_config(MODE_SQUELCH, 0, 0, 0)}, 32'hFFFFFFFF, "CFG kept");
+    wait_ring_column(model.ring_schedule.column + 2);
+
+    // both together
+    wait_ring_cycle(90, 100);
+    core_reset_request = 12;
+    port_reset_request = 4;
+    wait_cycles(2);
+    while (!rst_n || !rp_rst_n)
+      @(negedge clk);
+    port_read(PERSIST, value);
+    if (value !== 32'd3)
+      bench_error($sformatf("PERSIST %0d after both resets, expected 3", value));
+    check_read(CFG_ACTIVE + 12'd540, 0, 32'hFFFFFFFF, "CFG after both resets");
+    configure_traffic();
+    wait_ring_column(model.ring_schedule.column + 3);
+  endtask
+
+  // resets at their minimum length: from the start state, and in each cycle of a transfer
+  task automatic run_reset_min();
+    logic [31:0] value;
+    int values [6] = '{1, 2, 4, 5, 6, 7};
+    int span;
+    int written;
+    int old_value;
+    bit acknowledged;
+    bit abandoned;
+    longint acknowledge_at;
+    setup_streams(50, 86, 86);
+    watchdog_cycles = 150000;
+    begin_run();
+    check_read(PERSIST, 3, 32'hFFFFFFFF, "PERSIST after the minimum resets");
+    configure_traffic();
+    check_read(PERSIST, 5, 32'hFFFFFFFF, "PERSIST written");
+    wait_ring_cycle(15, 25);
+    port_write(PERSIST, 5);
+    span = int'(port_ack_cycle - port_request_cycle) + 12;
+    $display("transfer: %0d clk cycles from request to acknowledge", span - 12);
+
+    // core reset of 4 cycles at each clk cycle of a transfer
+    for (int offset = 0; offset < span; offset++) begin
+      written = values[offset % 6];
+      wait_ring_cycle(15, 25);
+      fork
+        port_write(PERSIST, written);
+        begin
+          @(posedge rp_req);
+          repeat (offset) @(negedge clk);
+          core_reset_request = 4;
+        end
+      join
+      acknowledge_at = port_ack_cycle;
+      acknowledged = acknowledge_at < core_asserted_at;
+      port_read(PERSIST, value);
+      if (acknowledged ? value !== 32'd3 : (value !== 32'(written) && !(acknowledge_at < core_asserted_at + 36 && value === 32'd3)))
+        bench_error($sformatf("core reset %0d cycles into a write of %0d: PERSIST reads %0d", offset, written, value));
+      model.persist = int'(value);
+    end
+
+    // register port reset of 3 rp_clk cycles at each rp_clk cycle of a transfer
+    configure_traffic();
+    for (int offset = 0; offset < span / 10 + 3; offset++) begin
+      old_value = model.persist;
+      written = values[(offset + 1) % 6];
+      wait_ring_cycle(15, 25);
+      fork
+        port_write(PERSIST, written);
+        begin
+          @(posedge rp_req);
+          repeat (offset) @(negedge rp_clk);
+          port_reset_request = 3;
+        end
+      join
+      abandoned = port_aborted;
+      wait_cycles(40);
+      port_read(PERSIST, value);
+      if (value !== 32'(written) && (value !== 32'(old_value) || !abandoned))
+        bench_error($sformatf("register port reset %0d cycles into a write of %0d: PERSIST reads %0d", offset, written, value));
+      model.persist = int'(value);
+    end
+
+    // both at their minimum together in mid-traffic
+    wait_ring_cycle(60, 70);
+    core_reset_request = 4;
+    port_reset_request = 3;
+    wait_cycles(2);
+    while (!rst_n || !rp_rst_n)
+      @(negedge clk);
+    check_read(PERSIST, 3, 32'hFFFFFFFF, "PERSIST after both minimum resets");
+    configure_traffic();
+    wait_ring_column(model.ring_schedule.column + 2);
+  endtask
+
+  // moved column starts, dropped valid cycles and a misaligned add bus
+  task automatic run_input_errors();
+    int slot;
+    int squelched;
+
+    // ring-in row column 0 falls in columns 45 and 135, tributary-in row column 0 in 50 and 140
+    setup_streams(45, 47, 42);
+    place_j1s(ring_stream, 9, 30);
+    place_j1s(trib_stream, 9, 30);
+
+    // early start in a row column 0 and late start before one, so that the frozen updates miss
+    // no SPE byte, and most B3 checks come after the early start
+    ring_stream.early_column = 45;
+    ring_stream.early_cycles = 5;
+    ring_stream.drop_column = 40;
+    ring_stream.drop_cycle = 17;
+    ring_stream.late_column = 134;
+    ring_stream.late_cycles = 3;
+    copy_ring_faults();
+    trib_stream.early_column = 50;
+    trib_stream.early_cycles = 10;
+    trib_stream.drop_column = 42;
+    trib_stream.drop_cycle = 33;
+    trib_stream.late_column = 139;
+    trib_stream.late_cycles = 5;
+
+    // add: column start at cycle 40 for three columns, then one extra column start
+    add_stream.start_moved_from = 100;
+    add_stream.start_moved_to = 103;
+    add_stream.start_moved_cycle = 40;
+    add_stream.extra_start_column = 110;
+    add_stream.extra_start_cycle = 77;
+    watchdog_cycles = 32000;
+    begin_run();
+
+    write_setting(PERSIST, 2);
+    write_setting(HOLDOFF, 0);
+    write_setting(WTR, 63);
+    write_setting(TICK, 255);
+    for (int index = 0; index < 12; index++) begin
+      write_config(index, slot_config(MODE_SELECT, 0, 0, 0));
+      write_config(360 + index, slot_config(MODE_ADD, 0, 0, 0));
+    end
+    for (int index = 0; index < 6; index++) begin
+      write_config(540 + index, slot_config(MODE_SQUELCH, 0, 0, 0));
+      write_config(420 + index, slot_config(MODE_THROUGH, 1, 720 + index, 0));
+    end
+    swap_pages();
+    if (model.ring_schedule.column >= 44)
+      bench_error("configuration not active before the first moved column start");
+
+    wait_ring_column(60);
+    squelched = model.step_squelch_seen;
+    if (squelched == 0)
+      bench_error("no selected slot was squelched after the early ring-in column start");
+    wait_ring_column(150);
+    if (model.step_squelch_seen == squelched)
+      bench_error("no selected slot was squelched after the late ring-in column start");
+    check_read(RI_ERRORS, 4, 32'hFFFFFFFF, "ring-in schedule errors");
+    check_read(TI_ERRORS, 4, 32'hFFFFFFFF, "tributary-in schedule errors");
+    check_read(AD_ERRORS, 5, 32'hFFFFFFFF, "add alignment errors");
+    if (model.ring_schedule.errors != 4 || model.trib_schedule.errors != 4 || model.add_errors != 5)
+      $display("note: the model counted %0d, %0d and %0d errors", model.ring_schedule.errors,
+               model.trib_schedule.errors, model.add_errors);
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the input errors");
+    for (slot = 0; slot < 12; slot += 5)
+      check_selection(slot, 0, -1, 0, "secondary kept through the input errors");
+    wait_ring_column(model.ring_schedule.column + 2);
+  endtask
+
+  initial begin
+    #1;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "tsi": run_tsi();
+      "align": run_align();
+      "align_lead": run_align_lead();
+      "selector": run_selector();
+      "regport": run_regport();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "input_errors": run_input_errors();
+      default: begin
+        $display("unknown run %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
