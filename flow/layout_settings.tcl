@@ -1,0 +1,35 @@
+# floorplan
+set target_utilization 0.52
+set die_aspect 2.0
+set core_margin 2.16
+set macro_halo 2.16
+set macro_grid 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_side M4
+set pin_layer_top M5
+
+# power grid
+set rail_layers {M1 M2}
+set strap_layer_horizontal M8
+set strap_layer_vertical M9
+set strap_width_vertical 1.6
+set strap_pitch_vertical 10.0
+set strap_offset_vertical 2.0
+
+# routing
+set signal_layers M2-M7
+set supply_layers M8-M9
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 32
+set scan_chain_limit 1300
+set port_scan_chain 31
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+
+# cells that repairs may not add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
