@@ -22,7 +22,7 @@ set signal_layers M2-M7
 set supply_layers M8-M9
 
 # placement
-set place_density 0.62
+set place_density 0.58
 
 # scan
 set scan_chains 32

@@ -60,3 +60,8 @@ write_db build/place/riesa_dni.odb
 write_def build/place/riesa_dni.def
 
 source flow/place_checks.tcl
+
+# Congestion estimate for the run records. It follows the checkpoint, which stays without routes;
+# the layer adjustment is the one routing starts from.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file build/place/congestion.rpt -allow_congestion

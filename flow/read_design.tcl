@@ -19,15 +19,28 @@ if {[info exists input_db]} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Every object query in the constraints must find something, so a constraint that matches
-# nothing stops the run here instead of leaving its paths untimed.
+# Every name or pattern in an object query of the constraints must find something, so a
+# constraint that matches nothing stops the run here instead of leaving its paths untimed.
 set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $sdc_queries {
     rename $query sdc_unchecked_$query
     proc $query {args} [string map [list QUERY $query] {
         set found [sdc_unchecked_QUERY {*}$args]
-        if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
-            error "constraint matches nothing: QUERY $args"
+        set flags {}
+        set patterns {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            switch -glob -- $word {
+                -quiet - -of_objects { return $found }
+                -filter { incr index }
+                -* { lappend flags $word }
+                default { lappend patterns {*}$word }
+            }
+        }
+        foreach pattern $patterns {
+            if {[llength [sdc_unchecked_QUERY -quiet {*}$flags $pattern]] == 0} {
+                error "constraint matches nothing: QUERY $pattern"
+            }
         }
         return $found
     }]
