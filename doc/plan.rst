@@ -209,23 +209,33 @@ Alignment state
 
 HIST3 holds for each slot the offset d in use (7 bits) and a state (3 bits):
 
-===== ============= ==================================================================
+===== ============= ========================================================================
 Code  State         Meaning
-===== ============= ==================================================================
-0     unmeasured    no in-range measurement yet; the primary is read at d = 2
+===== ============= ========================================================================
+0     unmeasured    no measurement since reset; the primary is read at d = 2
 1     aligned       d equals the last measurement, which was in range
-2     out of range  the last measurement was out of range; the primary is read at d = 2
+2     not aligned   the last J1 gave no usable measurement (out of range, or no valid primary
+                    J1 stamp); d is kept, or set to 2 when the primary is not selected
 3     step up       the last measurement is larger than d
 4     step down     the last measurement is smaller than d
-===== ============= ==================================================================
+5     stepped       d has made its one step; the next measurement decides
+===== ============= ========================================================================
 
-An in-range measurement sets d to d_meas at once (state aligned) when the primary is not
-the slot's selected copy. When the primary is selected, d moves towards d_meas by one
-column at a time, so that no payload byte is lost or repeated. A step down (d - 1) is
-applied to the first read whose skipped column is the primary's row column 0 or 1. A step
-up (d + 1) is applied to the first read whose repeated column is the primary's row column
-0 or 1. A measurement at the next J1 decides the next step. Reset and initialization set
-every slot to unmeasured with d = 2.
+Each ring-in J1 of the slot, while the tributary-in registers are in step, is a measurement.
+An in-range measurement sets d to d_meas at once (state aligned) when the primary is not the
+slot's selected copy. When the primary is selected and d_meas differs from d, the state
+becomes step up or step down, and d moves by one column, so that no payload byte is lost or
+repeated. A step down (d - 1) is applied to the first read whose skipped column is the
+primary's row column 0 or 1. A step up (d + 1) is applied to the first read whose repeated
+column is the primary's row column 0 or 1. After the step the state is stepped, and no
+further step is made until the next measurement, which decides the next step. A measurement
+that is out of range, or a J1 whose primary stamp has j1_valid clear, makes the state not
+aligned; d is kept while the primary is selected, so that a selected primary is never cut,
+and is set to 2 otherwise. Reset and initialization set every slot to unmeasured with d = 2.
+
+The selector's ``head_aligned`` for a slot is set in a pass when the state is aligned and, if
+the pass carries the slot's ring-in J1, that J1's measurement equals d and is in range. A
+switch at the common J1 therefore never joins two copies whose J1s differ.
 
 Reading and marks
 ~~~~~~~~~~~~~~~~~
