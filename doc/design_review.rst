@@ -10,61 +10,202 @@ covers it. Bench runs are named by their ``+test`` argument (see the verificatio
 First review
 ------------
 
-===== =============================================== ======== ================================================ ==================================
-Id    Failing case                                    Severity Fix                                              Covered by
-===== =============================================== ======== ================================================ ==================================
-R1    Primary J1 stamps read at ring-in timing on the serious  HIST ports assigned by timing: HIST2 written at   RUN_R1
-      port that the tributary-in tracker also uses:            tributary-in timing, read at ring-in timing
-      256 reads a column on one port
-R2    HIST word too narrow for stamp plus running and serious  HIST0/1 running BIP-8, HIST2 stamps and          RUN_R2; cell count at first
-      held BIP-8 of both copies                                justification flags, HIST3 offsets; held BIP-8   synthesis (runs/)
-                                                               in the circulating registers
-R3    TSI words held bytes only, so dropped bytes had  serious  10-bit TSI entries (byte, SPE, J1), 25 a word,   RUN_R3
-      no marks on tributary-out                                31 words a page
-R4    Marks regenerated in the tributary-in frame put serious  The selected primary keeps its own frame and     RUN_R4
-      the primary's overhead into ring-out payload             marks; the integration notes say so
-R5    A justification on the primary regenerated the  serious  Justification flags per slot in HIST2; a changed RUN_R5
-      wrong SPE length; a changed d skipped a byte             d is applied only at primary row columns 0 and 1
-R6    d = 64 accepted with ring-in 100 cycles behind, serious  Range judged on the true offset D in cycles      RUN_R6
-      reading an overwritten word
-R7    A moved column start rotated every valid-gated  serious  Circulating registers advance on the schedule;   RUN_R7
-      circulating register                                     rotation corrected in idle cycles, updates
-                                                               frozen and outputs squelched meanwhile
-R8    After reset with ring-in idle, circulating      serious  256-cycle initialization, squelch and rp_ack      RUN_R8; four-state simulation
-      registers and tables kept power-up values                withheld until two columns after it
-R9    Tributary-out offsets of 0 or 32 cycles read a  serious  Offset fixed at 8 cycles from the write latency  RUN_R9
-      page before it was written or after it was               and read lead
-      overwritten
-R10   With 16 taps the nets below the taps used M2 to serious  Three-level H-tree to 64 taps, root to leaf      clock-trunk layer check (not yet
-      M5                                                       driver inputs on M6 and M7                       run: no clock tree yet)
-R11   Insertion budget did not follow from the cell   serious  SLVT trunk buffers, re-derived budget of about   clock insertion check (not yet
-      tables                                                   295 ps                                           run)
-R12   Balancing macros with the flip-flops needed     serious  Macro clock pins 50 ps ahead on their own        clock script and hold at FF (not
-      thousands of hold buffers                                branches                                         yet run)
-R13   Port registers must sit near the mean arrival   minor    Port registers within 25 ps of the mean          sign-off check clocks (not yet run)
-R14   H-tree nodes fell inside ALN macros             minor    Macro columns and tap grid aligned               floorplan script, layout picture
-===== =============================================== ======== ================================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Primary J1 stamps read at ring-in timing on the port that the tributary-in tracker also uses: 256 reads a column on one port
+     - serious
+     - HIST ports assigned by timing: HIST2 written at tributary-in timing, read at ring-in timing
+     - RUN_R1
+   * - R2
+     - HIST word too narrow for stamp plus running and held BIP-8 of both copies
+     - serious
+     - HIST0/1 running BIP-8, HIST2 stamps and justification flags, HIST3 offsets; held BIP-8 in the circulating registers
+     - RUN_R2; cell count at first synthesis (runs/)
+   * - R3
+     - TSI words held bytes only, so dropped bytes had no marks on tributary-out
+     - serious
+     - 10-bit TSI entries (byte, SPE, J1), 25 a word, 31 words a page
+     - RUN_R3
+   * - R4
+     - Marks regenerated in the tributary-in frame put the primary's overhead into ring-out payload
+     - serious
+     - The selected primary keeps its own frame and marks; the integration notes say so
+     - RUN_R4
+   * - R5
+     - A justification on the primary regenerated the wrong SPE length; a changed d skipped a byte
+     - serious
+     - Justification flags per slot in HIST2; a changed d is applied only at primary row columns 0 and 1
+     - RUN_R5
+   * - R6
+     - d = 64 accepted with ring-in 100 cycles behind, reading an overwritten word
+     - serious
+     - Range judged on the true offset D in cycles
+     - RUN_R6
+   * - R7
+     - A moved column start rotated every valid-gated circulating register
+     - serious
+     - Circulating registers advance on the schedule; rotation corrected in idle cycles, updates frozen and outputs squelched meanwhile
+     - RUN_R7
+   * - R8
+     - After reset with ring-in idle, circulating registers and tables kept power-up values
+     - serious
+     - 256-cycle initialization, squelch and rp_ack withheld until two columns after it
+     - RUN_R8; four-state simulation
+   * - R9
+     - Tributary-out offsets of 0 or 32 cycles read a page before it was written or after it was overwritten
+     - serious
+     - Offset fixed at 8 cycles from the write latency and read lead
+     - RUN_R9
+   * - R10
+     - With 16 taps the nets below the taps used M2 to M5
+     - serious
+     - Three-level H-tree to 64 taps, root to leaf driver inputs on M6 and M7
+     - clock-trunk layer check (not yet run: no clock tree yet)
+   * - R11
+     - Insertion budget did not follow from the cell tables
+     - serious
+     - SLVT trunk buffers, re-derived budget of about 295 ps
+     - clock insertion check (not yet run)
+   * - R12
+     - Balancing macros with the flip-flops needed thousands of hold buffers
+     - serious
+     - Macro clock pins 50 ps ahead on their own branches
+     - clock script and hold at FF (not yet run)
+   * - R13
+     - Port registers must sit near the mean arrival
+     - minor
+     - Port registers within 25 ps of the mean
+     - sign-off check clocks (not yet run)
+   * - R14
+     - H-tree nodes fell inside ALN macros
+     - minor
+     - Macro columns and tap grid aligned
+     - floorplan script, layout picture
 
 Second review
 -------------
 
-===== =============================================== ======== ================================================ ==================================
-Id    Failing case                                    Severity Fix                                              Covered by
-===== =============================================== ======== ================================================ ==================================
-S1    Secondary down from reset: no secondary J1, so  serious  Without an in-range offset the primary is read   RUN_S1
-      d is never measured and a healthy primary is             at d = 2 and stays eligible; a later measurement
-      never selected                                           moves d without loss
-S2    A pointer step across the overhead moves J1 by  serious  d moves one column per frame, applied only where RUN_S2
-      four columns; applying that loses payload                the skipped or repeated column is row column 0
-                                                               or 1; HIST3 state holds the step direction
-S3    HIST2 words shared by six slots need read-      serious  The tributary-in tracker circulates the ten bits RUN_S3
-      modify-write on a port that ring-in uses                 of each slot and writes whole words each column;
-                                                               j1_valid is cleared by age there
-S4    Switching between two healthy copies in mid-SPE serious  Switches between healthy copies wait for the     RUN_S4
-      repeats or drops bytes                                   slot's common J1 while aligned
-S5    No agreed AIS-P form on the buses               serious  AIS-P is all-ones bytes with no marks on every   RUN_S5
-                                                               bus, detected as such; integration notes
-S6    A register-port reset after the core saw the    serious  The core captures the command, then executes it  RUN_S6
-      request corrupts the command                             only if request and no reset still hold three
-                                                               cycles later
-===== =============================================== ======== ================================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Secondary down from reset: no secondary J1, so d is never measured and a healthy primary is never selected
+     - serious
+     - Without an in-range offset the primary is read at d = 2 and stays eligible; a later measurement moves d without loss
+     - RUN_S1
+   * - S2
+     - A pointer step across the overhead moves J1 by four columns; applying that loses payload
+     - serious
+     - d moves one column per frame, applied only where the skipped or repeated column is row column 0 or 1; HIST3 state holds the step direction
+     - RUN_S2
+   * - S3
+     - HIST2 words shared by six slots need read- modify-write on a port that ring-in uses
+     - serious
+     - The tributary-in tracker circulates the ten bits of each slot and writes whole words each column; j1_valid is cleared by age there
+     - RUN_S3
+   * - S4
+     - Switching between two healthy copies in mid-SPE repeats or drops bytes
+     - serious
+     - Switches between healthy copies wait for the slot's common J1 while aligned
+     - RUN_S4
+   * - S5
+     - No agreed AIS-P form on the buses
+     - serious
+     - AIS-P is all-ones bytes with no marks on every bus, detected as such; integration notes
+     - RUN_S5
+   * - S6
+     - A register-port reset after the core saw the request corrupts the command
+     - serious
+     - The core captures the command, then executes it only if request and no reset still hold three cycles later
+     - RUN_S6
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (the alignment states, the default offset, HIST2 words,
+the AIS-P form, the common-J1 rule and the register bridge's re-check), so it was reviewed
+again in the same way, without the RTL or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Status and coverage
+   * - V1
+     - A J1 whose primary stamp is stale left the slot aligned; a later return to the primary lost 30 bytes
+     - serious
+     - Such a J1 makes the state not aligned (alignment state 2)
+     - fixed in the specification and delay_align; RUN_V1
+   * - V2
+     - An out-of-range result moved a selected primary to d = 2, skipping 38 bytes
+     - serious
+     - d is kept while the primary is selected
+     - fixed; RUN_V2
+   * - V3
+     - The state after a step was undefined, so d could step every column
+     - serious
+     - State stepped (5): one step per measurement
+     - fixed; RUN_V3
+   * - V4
+     - A switch at a J1 that had just moved joined copies whose J1s differ (784-byte SPE)
+     - serious
+     - head_aligned also requires this J1's measurement to equal d
+     - fixed; RUN_V4
+   * - V5
+     - A selected primary in AIS-P leaves ring-out with FF bytes and regenerated SPE marks, which a downstream tracker reads as healthy
+     - serious
+     - None yet: ring-out would need the declared defect kind per slot
+     - open
+   * - V6
+     - rp_ack can rise once in the first two rp_clk cycles of a core reset, with read data that the reset cleared
+     - serious
+     - None yet; the access was executed before the reset, so only the read data is at risk
+     - open
+   * - V7
+     - Without ring-in the register port never acknowledges, so STATUS can't be read
+     - serious
+     - None yet: the plan withholds rp_ack until two ring-in columns after initialization
+     - open
+   * - V8
+     - One B3 bit error at the default threshold causes a switch in mid-SPE
+     - serious
+     - None yet: needs an errored-frame count over     o several frames
+     - pen
+   * - V9
+     - Which tributary-in pass feeds a sweep was not stated
+     - serious
+     - The first tributary-in pass of the group after  f its previous evaluation is taken (see the selector's unit design)
+     - ixed in the unit design of the selector
+   * - V10
+     - The selection ring is not corrected after a moved ring-in column start
+     - serious
+     - Each sweep rewrites the ring; selections can be wrong for up to one sweep after the ring-in registers are back in step
+     - open
+   * - V11
+     - A ring-in column start one cycle early shifts the first configuration words and can lose TSI word 30 of that column
+     - minor
+     - None yet
+     - open
+   * - V12
+     - Selector details (indication or declared defect, tick phase, PERSIST = 0) were open
+     - minor
+     - Settled in the selector's unit design
+     - fixed in the unit design
