@@ -1,3 +1,12 @@
 read_db $env(LAYOUT_ODB)
-# physical cells have no function and no Liberty view
-write_verilog -remove_cells [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}] $env(LAYOUT_NETLIST)
+
+# Taps, fill and decap have no function and no Liberty view, so they stay out of the netlist.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $env(LAYOUT_NETLIST)
