@@ -145,6 +145,9 @@ package riesa_dni_model_pkg;
     int     step_squelch_seen;
     int     mark_disagreements;
     longint unknown_matches;
+    longint primary_matches;
+    longint drop_matches;
+    int     steps;
 
     // schedules and history
     input_schedule ring_schedule;
@@ -231,8 +234,18 @@ package riesa_dni_model_pkg;
     int     switch_to [SLOTS][MAX_SWITCHES];
     longint switch_low [SLOTS][MAX_SWITCHES];
     longint switch_high [SLOTS][MAX_SWITCHES];
-    longint selection_seen_at [SLOTS];
-    int     selection_seen [SLOTS];
+    int     switch_kind [SLOTS][MAX_SWITCHES];
+    longint switch_event [SLOTS][MAX_SWITCHES];
+    int     switch_sweeps [SLOTS][MAX_SWITCHES];
+    bit     switch_resolved [SLOTS][MAX_SWITCHES];
+
+    // The sweep column of a slot group follows the block's own column count, whose offset is
+    // not visible, and the specification leaves open which eight bytes a take covers and whether
+    // a switch shows in the sweep's column or the next. Each resolved switch removes the
+    // timings it rules out, and all switches of a run must then follow one of those left.
+    bit     sweep_timing [8][2][3][3];
+    int     timings_left = 144;
+    int     switches_learned;
 
     // candidates of one output byte
     logic [9:0] candidate_value [MAX_CANDIDATES];
@@ -251,6 +264,11 @@ package riesa_dni_model_pkg;
         trib_store_column[column] = -1000;
       for (int column = 0; column < 4; column++)
         ring_store_column[column] = -1000;
+      for (int offset = 0; offset < 8; offset++)
+        for (int next = 0; next < 2; next++)
+          for (int gap_late = 0; gap_late < 3; gap_late++)
+            for (int state_late = 0; state_late < 3; state_late++)
+              sweep_timing[offset][next][gap_late][state_late] = 1;
       reset_core_state();
     endfunction
 
@@ -405,6 +423,12 @@ package riesa_dni_model_pkg;
     // selection
 
     function void add_switch(int slot, int to, longint low, longint high);
+      add_timed_switch(slot, to, low, high, 0, 0, 0);
+    endfunction
+
+    // kind 1 after the first column of a gap of indications, kind 2 after a state change
+    function void add_timed_switch(int slot, int to, longint low, longint high, int kind,
+                                   longint event_column, int sweeps);
       int index;
       index = switch_count[slot];
       if (index >= MAX_SWITCHES) begin
@@ -414,7 +438,79 @@ package riesa_dni_model_pkg;
       switch_to[slot][index] = to;
       switch_low[slot][index] = low;
       switch_high[slot][index] = high;
+      switch_kind[slot][index] = kind;
+      switch_event[slot][index] = event_column;
+      switch_sweeps[slot][index] = sweeps;
+      switch_resolved[slot][index] = 0;
       switch_count[slot]++;
+      if (kind != 0)
+        narrow_switch(slot, index);
+    endfunction
+
+    function longint predicted_switch(int slot, int index, int offset, int next, int gap_late, int state_late);
+      longint first;
+      int phase;
+      phase = (slot / 6) / 16;
+      if (switch_kind[slot][index] == 1)
+        first = switch_event[slot][index] + 7 + gap_late;
+      else
+        first = switch_event[slot][index] + state_late;
+      first += wrap(phase - offset - first, 8);
+      return first + 8 * switch_sweeps[slot][index] + next;
+    endfunction
+
+    function void narrow_switch(int slot, int index);
+      longint value;
+      longint low;
+      longint high;
+      low = 1 << 40;
+      high = -1;
+      for (int offset = 0; offset < 8; offset++)
+        for (int next = 0; next < 2; next++)
+          for (int gap_late = 0; gap_late < 3; gap_late++)
+            for (int state_late = 0; state_late < 3; state_late++)
+              if (sweep_timing[offset][next][gap_late][state_late]) begin
+                value = predicted_switch(slot, index, offset, next, gap_late, state_late);
+                if (value < low)
+                  low = value;
+                if (value > high)
+                  high = value;
+              end
+      if (high < 0)
+        return;
+      if (low > switch_low[slot][index])
+        switch_low[slot][index] = low;
+      if (high < switch_high[slot][index])
+        switch_high[slot][index] = high;
+    endfunction
+
+    function void learn_switch(int slot, int index);
+      longint seen;
+      seen = switch_low[slot][index];
+      switches_learned++;
+      timings_left = 0;
+      for (int offset = 0; offset < 8; offset++)
+        for (int next = 0; next < 2; next++)
+          for (int gap_late = 0; gap_late < 3; gap_late++)
+            for (int state_late = 0; state_late < 3; state_late++) begin
+              if (predicted_switch(slot, index, offset, next, gap_late, state_late) != seen)
+                sweep_timing[offset][next][gap_late][state_late] = 0;
+              timings_left += sweep_timing[offset][next][gap_late][state_late];
+            end
+      if (timings_left == 0) begin
+        report($sformatf("slot %0d switched in column %0d, which no single sweep schedule gives with PERSIST and HOLDOFF as set",
+                         slot, seen));
+        for (int offset = 0; offset < 8; offset++)
+          for (int next = 0; next < 2; next++)
+            for (int gap_late = 0; gap_late < 3; gap_late++)
+              for (int state_late = 0; state_late < 3; state_late++)
+                sweep_timing[offset][next][gap_late][state_late] = 1;
+        timings_left = 144;
+      end
+      for (int other = 0; other < SLOTS; other++)
+        for (int item = 0; item < switch_count[other]; item++)
+          if (switch_kind[other][item] != 0 && !switch_resolved[other][item])
+            narrow_switch(other, item);
     endfunction
 
     // bit 0 secondary, bit 1 primary
@@ -443,6 +539,11 @@ package riesa_dni_model_pkg;
             switch_high[slot][index] = column;
           else if (selection == current && selection != switch_to[slot][index])
             switch_low[slot][index] = column + 1;
+          if (switch_low[slot][index] == switch_high[slot][index] && !switch_resolved[slot][index]) begin
+            switch_resolved[slot][index] = 1;
+            if (switch_kind[slot][index] != 0)
+              learn_switch(slot, index);
+          end
           return;
         end else begin
           return;
@@ -710,12 +811,14 @@ package riesa_dni_model_pkg;
         if (row == 0 || row == 1) begin
           align_d[slot]--;
           step_done[slot] = 1;
+          steps++;
         end
       end else if (align_state[slot] == STATE_STEP_UP) begin
         row = row_back(align_d[slot] + 1);
         if (row == 0 || row == 1) begin
           align_d[slot]++;
           step_done[slot] = 1;
+          steps++;
         end
       end
     endfunction
@@ -965,6 +1068,8 @@ package riesa_dni_model_pkg;
       page_evidence(record.column, pages);
       if (!any_selection_free && (selections == 1 || selections == 2))
         selection_evidence(slot, record.column, selections == 2 ? PRIMARY : SECONDARY);
+      if (!any_selection_free && selections == 2)
+        primary_matches++;
     endfunction
 
     function string describe_copies(cycle_record_t record, int slot, int lane);
@@ -1052,7 +1157,7 @@ package riesa_dni_model_pkg;
           source_slot = word[12:3];
           if (word[2] && source_slot < SLOTS) begin
             if (ring_store_column[row] == record.column && ring_written[row][source_slot])
-              add_candidate(ring_store[row][source_slot], 10'h3FF, 1 << (option - 1), 0);
+              add_candidate(ring_store[row][source_slot], 10'h3FF, 1 << (option - 1), 1);
             else begin
               add_candidate('0, '0, 1 << (option - 1), 0);
               unknown_matches++;
@@ -1067,6 +1172,8 @@ package riesa_dni_model_pkg;
         if (((seen ^ candidate_value[index]) & candidate_mask[index]) == 0) begin
           matched = 1;
           pages |= candidate_page[index];
+          if (candidate_selection[index] == 1 && candidate_mask[index] != 0)
+            drop_matches++;
         end
       trib_checked++;
       if (!matched) begin

@@ -494,13 +494,15 @@ module riesa_dni_tb;
   function automatic void expect_switch_after_window(int slot, int to, int event_column);
     int span;
     span = 8 * (model.persist + model.holdoff);
-    model.add_switch(slot, to, event_column + span - 2, event_column + span + 11);
+    model.add_timed_switch(slot, to, event_column + span - 2, event_column + span + 11, 1,
+                           event_column, model.persist - 1 + model.holdoff);
   endfunction
 
   function automatic void expect_switch_after_state(int slot, int to, int event_column);
     int span;
     span = 8 * (model.persist + model.holdoff - 1);
-    model.add_switch(slot, to, event_column + span - 2, event_column + span + 19);
+    model.add_timed_switch(slot, to, event_column + span - 2, event_column + span + 19, 2,
+                           event_column, model.persist - 1 + model.holdoff);
   endfunction
 
   function automatic void expect_switch_at_j1(int slot, int to, int j1_column);
@@ -539,6 +541,11 @@ module riesa_dni_tb;
     $display("run %s: %0d cycles, ring-out bytes %0d of %0d, tributary-out bytes %0d of %0d, %0d accesses",
              test_name, cycle, model.ring_matched, model.ring_checked, model.trib_matched,
              model.trib_checked, port_accesses);
+    $display("aligned primary bytes %0d, dropped bytes %0d, offset measurements %0d, steps %0d",
+             model.primary_matches, model.drop_matches, model.measurements, model.steps);
+    if (model.switches_learned > 0)
+      $display("sweep timing: %0d switches resolved, %0d of 144 timings left", model.switches_learned,
+               model.timings_left);
     if (port_accesses > 0)
       $display("mean request to acknowledge: %0d clk cycles", port_busy_cycles / port_accesses);
     $display("FIGURE cycles %0d", cycle);
@@ -562,7 +569,8 @@ module riesa_dni_tb;
       bench_error($sformatf("through latency %0d cycles, expected %0d", latency_cycles, RING_DELAY));
   endtask
 
-  // sustained full-rate load with every slot mode and broadcast drops
+  // sustained full-rate load with every slot mode and broadcast drops; a third of the select
+  // slots lose their secondary from the start, so they carry the primary
   task automatic run_workload();
     int slot;
     int source;
@@ -572,7 +580,12 @@ module riesa_dni_tb;
     setup_streams(60, 86, 30);
     place_j1s(ring_stream, 40, 120);
     place_j1s(trib_stream, 40, 120);
-    watchdog_cycles = 40000;
+    for (int index = 3; index < 120; index += 9) begin
+      slot = (index * 97 + 11) % SLOTS;
+      ring_stream.set_ais(slot, 0, 0, 1 << 30);
+      ring_stream.set_j1(slot, 1 << 30);
+    end
+    watchdog_cycles = 46000;
     begin_run();
 
     for (int index = 0; index < 120; index++) begin
@@ -584,12 +597,16 @@ module riesa_dni_tb;
       else
         source = (index * 53 + 7) % SLOTS;
       write_config(slot, slot_config(1 + index % 3, index % 13 != 0, source, 0));
+      if (index % 9 == 3)
+        model.add_switch(slot, PRIMARY, 0, 120);
     end
     write_config(0, slot_config(MODE_THROUGH, 1, 767, 0));
     write_config(767, slot_config(MODE_THROUGH, 1, 0, 0));
     swap_pages();
 
     first = model.ring_schedule.column + 2;
+    if (first < 122)
+      first = 122;
     wait_ring_column(first);
     ring_before = model.ring_matched;
     trib_before = model.trib_matched;

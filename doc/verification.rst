@@ -1,0 +1,234 @@
+Verification plan
+=================
+
+Riesa-DNI is verified by one self-checking testbench, ``riesa_dni_tb``, written from the
+specification and the interface document alone. It drives ring-in, tributary-in and add from
+generators of SONET-like streams, acts as master on the register port, and compares every
+valid byte of ring-out and tributary-out, with its SPE and J1 marks, against a reference model
+in every cycle. Register reads are compared with the model's tables. The design review's
+findings are named below by their identifiers (R1 to R14, S1 to S6).
+
+Testbench
+---------
+
+============================ ==================================================================
+File                         Content
+============================ ==================================================================
+``tb/riesa_dni_model.sv``    reference model and input schedules (package ``riesa_dni_model_pkg``)
+``tb/riesa_dni_stream.sv``   stream generator (package ``riesa_dni_stream_pkg``)
+``tb/riesa_dni_tb.sv``       top module: clocks, resets, bus drivers, register master, runs
+============================ ==================================================================
+
+The files are compiled in this order, after the RTL and the macro models in ``tb/models``.
+Verilator 5 builds the bench with ``--binary --timing``, and the bench also runs in the
+four-state simulator. It uses no DPI, writes no files and reads no signal inside ``dut``.
+
+A run is selected with ``+test=NAME``. The period of ``clk`` is taken from ``+period_ns``
+(0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at
+the falling edge of their clock and outputs are sampled at the falling edge, so a byte driven
+after rising edge n is expected on ring-out after edge n+5 and on tributary-out after edge
+n+168. Both resets are asserted from time 0. Every run has a watchdog on its cycle count, prints
+the number of bytes checked and matched, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``+trace_from=N +trace_to=M`` prints the bus control signals and the model's ring-in schedule
+for a range of cycles.
+
+Stimulus
+--------
+
+Each bus carries 768 slots. A slot's SPE fills row columns 3 to 89 of every row, with the
+justification exceptions below, and its J1 comes once every 783 SPE bytes, so once a frame at
+a fixed pointer. The first J1 of each slot is placed at a column chosen by the run, early in
+the run. Before the first J1 the SPE carries payload, and the last of those bytes clears the
+running BIP-8, so that the first B3 check holds whether or not the tracker counted bytes before
+the first J1.
+
+================= ==================================================================================
+Byte              Content
+================= ==================================================================================
+J1 (SPE byte 0)   random
+B3 (SPE byte 87)  BIP-8 of the SPE-marked bytes from the previous J1 up to the byte before this J1,
+                  with a chosen number of bits inverted when a run injects a B3 error
+C2 (SPE byte 174) ``8'h16``, or ``8'h00`` from a chosen column on for UNEQ-P
+other SPE bytes   random ``8'h01`` to ``8'hFF``, never ``8'h00``
+overhead bytes    random ``8'h01`` to ``8'hFE``, no marks
+AIS-P             ``8'hFF`` in every column, no marks
+================= ==================================================================================
+
+Ring-in starts 200 cycles after the core reset is released, and the first SPE byte of every
+stream is in its column 2, after the initialization. Tributary-in leads ring-in by a phase that
+each run sets, and add follows ring-in's timing. The row column of each stream's column 2 is
+also set by the run, so that its first overhead columns come soon and the trackers find the
+row column early.
+
+An AIS-P gap replaces the bytes of a slot while its pointer runs on underneath, so the next J1
+keeps its frame position. The BIP-8 covers only the bytes sent with an SPE mark. A gap starts
+after the C2 byte of its SPE or before the first J1, so that no tracker check falls on a byte
+that the tracker counted differently. A negative justification gives row column 2 of the chosen
+row an SPE byte, and a positive one takes the SPE byte away from row column 3.
+
+The timing faults are an early column start (the column is cut short), a late column start
+(extra cycles that keep the valid pattern, carry no bytes and no column start), a dropped valid
+cycle (``P_valid`` low while the byte is still driven), and on add a column start moved to
+another cycle or an extra column start. Register settings are kept small (PERSIST 2, HOLDOFF 0
+to 2, TICK 2) so that selector cases complete within a frame and the next J1.
+
+Reference model
+---------------
+
+The model follows the specification's rules cycle by cycle. It keeps the ring-in and
+tributary-in schedules (lock at the first column start after reset, schedule errors, moved
+starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
+the alignment buffer, both configuration pages with the page swap and copy, the add alignment
+state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
+justification flags, and each slot's offset d and alignment state with its steps.
+
+For every output byte the model builds the set of values that the specification allows, and
+the byte must equal one of them. Where the specification fixes the behaviour the set has one
+member.
+
+======================================= ================================================================
+Output                                  Rule
+======================================= ================================================================
+``ro_valid``, ``ro_col``                ring-in schedule delayed by 5 cycles, exact
+``to_valid``, ``to_col``                ring-in schedule delayed by 168 cycles, exact
+ring-out, mode 0, 2 and 3               through byte, add byte or AIS-P, exact
+ring-out, mode 1                        the selected copy, where the aligned primary is the
+                                        tributary-in byte of column ``ti_col - d`` with the
+                                        regenerated marks, exact for the bytes and marks
+tributary-out                           byte and marks of ``drop_src`` in ring-in column k under the
+                                        configuration of column k+1, or ``8'h00``, exact
+page swap                               column of the swap exact when the write is acknowledged
+                                        within the column of its request, otherwise the first new
+                                        column lies in a window, and every column uses one page
+selector switch                         one switch in a window derived from PERSIST, HOLDOFF and the
+                                        8-column sweep, and every switch of a run on one sweep
+                                        schedule (see below)
+return to the primary, forced switch    at the slot's ring-in J1 or the column after it
+squelch after initialization            ends at the second ring-in column start after the
+                                        initialization, which is known to within 12 cycles
+add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
+                                        change of the add state allowed to carry either
+out of step                             mode 1 slots may carry AIS-P for 340 cycles after a moved
+                                        ring-in start, and at least one must
+======================================= ================================================================
+
+The sweep column of a slot group follows the block's own column count, which the bench cannot
+see, and the specification leaves open which eight bytes a take covers and whether a new
+selection shows in the sweep's column or the next. The model keeps the 144 combinations of these
+(count offset, take after a gap of indications, take after a state change, column of the
+switch) and removes those that a resolved switch rules out. Every later switch in the run must
+then fall where one of the remaining combinations puts it, so a persistency or hold-off count
+that is one sweep off fails the run.
+
+After a reset the outputs are not judged until the 5-cycle pipeline has been flushed, and
+tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
+``scan_out`` are not checked.
+
+Two cases are checked more loosely because the specification cannot hold there. A ring-in
+column start that moves makes the next column short, so column k+2 overwrites the page of
+column k while it is still read. Tributary-out bytes of the three columns before a moved start
+are therefore not checked, while ``to_valid`` and ``to_col`` still are. The configuration is
+read ahead of each slot group, so for 12 cycles after a moved start any mode is accepted.
+
+Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
+three error counters, the settings and ALIGN_STATE. SEL_STATE is checked for ``sel``, ``pdef``,
+``sdef`` and the zero spare bits. While ``pending`` is set, ``sel`` already shows the copy to
+return to in the RTL, and the specification does not say which copy it shows, so ``sel`` is not
+judged then. ALIGN_STATE after a step is accepted in state aligned or in the step's state.
+
+A monitor on the register port checks the handshake at each rising edge of ``rp_clk``. It
+fails a run when ``rp_ack`` rises without a request, falls while the request is high, changes
+``rp_rdata`` while high, is unknown, is high while ``rp_rst_n`` is low after a reset that the
+bench applied, or rises during a core reset or before the second ring-in column start after the
+initialization. An acknowledge already on its way when ``rst_n`` is asserted is allowed for 36
+cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Findings
+   * - workload
+     - 120 slots in modes 1 to 3 with drops, one ring-in slot broadcast to 24 tributary-out slots, slots 767 and 0 dropped to 0 and 767, healthy copies except that a third of the select slots lose their secondary from the start
+     - every output byte for 32 columns at full load, with those slots carrying the primary at d = 2, and the figures
+     - R3
+   * - latency
+     - a marker on ring-in, then squelch, add and continued slots, then a swap back to through
+     - latency of through and continued slots, AIS-P on tributary-out until two columns after the initialization
+     - R8
+   * - tsi
+     - one to one drops of 60 slots, one slot to 10, 767 to 0 and 0 to 767, ``drop_src`` of 768 and 1023, and a second map swapped in under traffic
+     - tributary-out bytes and marks, the map change at one column start, the copy into the shadow page
+     - R3, R9
+   * - align
+     - tributary-in 120 cycles ahead, offsets d = 0, 1, 20, 32, 63 and 64 at D = 10200, d = 64 and 65 at D = 10360, no secondary J1, and a primary J1 after the secondary's
+     - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case
+     - R4, R6
+   * - align_lead
+     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, B3 errors of 1 and 3 bits on either copy
+     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of all slots in one column, switches on B3 degrade only above the threshold, SEL_STATE
+     - R1, R2, S3
+   * - selector
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, and positive and negative justifications on each copy at d = 1, 32 and 64
+     - switch windows, hold-off, wait-to-restore with a second primary failure, the return at the common J1, the aligned primary through every step, SEL_STATE and ALIGN_STATE
+     - R5, S1, S2, S4, S5
+   * - regport
+     - reads and writes over the whole register map
+     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, swaps followed at once by table accesses, a swap during a table write
+     - R8
+   * - resets
+     - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release
+     - outputs through and after each reset, register values after each reset, the acknowledge only once the core is ready
+     - R8
+   * - reset_min
+     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles from time 0, then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, then both together
+     - each write either takes effect or is lost to the reset as the specification allows, the port works after each reset, traffic throughout
+     - R8, S6
+   * - input_errors
+     - early and late column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start
+     - RI_ERRORS 4, TI_ERRORS 4, AD_ERRORS 5, AIS-P on select slots after each moved ring-in start, no false selection change from the B3 checks after the moves, STATUS
+     - R7
+
+The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
+trib_out_bytes_per_column`` (768 each when every byte matches) and ``FIGURE
+through_latency_cycles``. Every run prints ``FIGURE cycles``.
+
+Findings R10 to R14 concern the clock tree, the layout and sign-off timing, and are not checked
+by the testbench. R8's four-state check is the bench's own runs in the four-state simulator,
+where an unknown output byte fails the comparison.
+
+Results
+-------
+
+The ten runs were run on the RTL of this checkout in Verilator (optimization ``-O1``) and in the
+four-state simulator, with the same results in both.
+
+============== ======= ======== ====================================================
+Run            Cycles  CPU (s)  Result
+============== ======= ======== ====================================================
+workload       25,270  0.9      pass
+latency        14,320  0.5      pass
+tsi            22,789  0.8      pass
+align          21,040  0.6      pass
+align_lead     31,600  0.9      pass
+selector       146,907 4.4      pass
+regport        16,880  0.6      pass
+resets         18,320  0.6      pass
+reset_min      54,480  1.8      fail, ``rp_ack`` high at the first ``rp_clk`` edge after
+                                ``rp_rst_n`` falls
+input_errors   25,358  0.8      fail, no AIS-P on select slots after a moved ring-in
+                                column start
+============== ======= ======== ====================================================
+
+The ten runs take 11.9 s of CPU together. The interface requires that ``rp_ack`` drops at once
+when ``rp_rst_n`` is asserted, and the RTL drops it at the next rising edge of ``rp_clk``. The
+specification requires select slots to carry AIS-P while the ring-in circulating registers are
+out of step, and after an early start (5 cycles) and a late start (3 cycles) no select slot in
+slot groups 0 and 1 does. The B3 checks that follow the moves pass, so the rotation itself is
+corrected.
