@@ -80,7 +80,8 @@ tributary-in schedules (lock at the first column start after reset, schedule err
 starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
 the alignment buffer, both configuration pages with the page swap and copy, the add alignment
 state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
-justification flags, and each slot's offset d and alignment state with its steps.
+justification flags, and each slot's offset d and alignment state, with the steps, the stepped state and the
+not-aligned state in which a selected primary keeps its d.
 
 For every output byte the model builds the set of values that the specification allows, and
 the byte must equal one of them. Where the specification fixes the behaviour the set has one
@@ -131,16 +132,15 @@ are therefore not checked, while ``to_valid`` and ``to_col`` still are. The conf
 read ahead of each slot group, so for 12 cycles after a moved start any mode is accepted.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
-three error counters, the settings and ALIGN_STATE. SEL_STATE is checked for ``sel``, ``pdef``,
-``sdef`` and the zero spare bits. While ``pending`` is set, ``sel`` already shows the copy to
-return to in the RTL, and the specification does not say which copy it shows, so ``sel`` is not
-judged then. ALIGN_STATE after a step is accepted in state aligned or in the step's state.
+three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
+``sel``, ``pdef``, ``sdef`` and the zero spare bits. While ``pending`` is set, ``sel`` holds the
+new selection rather than the copy in use, so ``sel`` is not judged then.
 
 A monitor on the register port checks the handshake at each rising edge of ``rp_clk``. It
 fails a run when ``rp_ack`` rises without a request, falls while the request is high, changes
-``rp_rdata`` while high, is unknown, is high while ``rp_rst_n`` is low after a reset that the
-bench applied, or rises during a core reset or before the second ring-in column start after the
-initialization. An acknowledge already on its way when ``rst_n`` is asserted is allowed for 36
+``rp_rdata`` while high, is unknown, is still high after the first ``rp_clk`` edge of a register
+port reset that the bench applied, or rises during a core reset or before the second ring-in
+column start after the initialization. An acknowledge already on its way when ``rst_n`` is asserted is allowed for 36
 cycles.
 
 Runs

@@ -19,9 +19,10 @@ package riesa_dni_model_pkg;
 
   localparam int STATE_UNMEASURED = 0;
   localparam int STATE_ALIGNED = 1;
-  localparam int STATE_OUT_OF_RANGE = 2;
+  localparam int STATE_NOT_ALIGNED = 2;
   localparam int STATE_STEP_UP = 3;
   localparam int STATE_STEP_DOWN = 4;
+  localparam int STATE_STEPPED = 5;
 
   localparam int SECONDARY = 0;
   localparam int PRIMARY = 1;
@@ -143,6 +144,7 @@ package riesa_dni_model_pkg;
     longint trib_matched;
     int     squelch_seen;
     int     step_squelch_seen;
+    int     trib_step_squelch_seen;
     int     mark_disagreements;
     longint unknown_matches;
     longint primary_matches;
@@ -189,6 +191,7 @@ package riesa_dni_model_pkg;
     // windows in input cycles
     longint ring_step_until = -1;
     longint trib_step_until = -1;
+    longint trib_moved_column = -1;
     longint loose_from = -1;
     longint loose_until = -1;
     longint ring_moved_at = -1000000;
@@ -252,7 +255,7 @@ package riesa_dni_model_pkg;
     logic [9:0] candidate_mask [MAX_CANDIDATES];
     int         candidate_page [MAX_CANDIDATES];
     int         candidate_selection [MAX_CANDIDATES];
-    bit         candidate_step [MAX_CANDIDATES];
+    int         candidate_step [MAX_CANDIDATES];
     int         candidate_count;
 
     function new();
@@ -570,8 +573,11 @@ package riesa_dni_model_pkg;
       loose_until = now + 12;
     endfunction
 
+    // the row column may count the cut or extra column, so it is found again from the marks
     function void trib_moved(longint now);
       trib_step_until = now + 340;
+      trib_row_known = 0;
+      trib_moved_column = trib_schedule.column;
     endfunction
 
     // tributary-in
@@ -747,43 +753,40 @@ package riesa_dni_model_pkg;
 
     // alignment
 
+    // a J1 without a valid primary stamp, or out of range, keeps d while the primary is
+    // selected, so that a selected primary is never cut
     function void measure(longint now, int slot, int group);
       longint d_measured;
       longint offset;
       bit in_range;
+      bit selected;
       int old_use;
       longint column;
-      if (!j1_valid(slot))
+      if (now <= trib_step_until)
         return;
       measurements++;
       column = ring_schedule.column;
-      d_measured = trib_schedule.column - j1_stamp[slot];
-      offset = 160 * d_measured + trib_schedule.cycle - group_cycle(group);
-      in_range = offset >= 64 && offset <= 10200;
+      selected = primary_selected(slot, column);
       old_use = d_in_use(slot);
-      last_measure[slot] = int'(d_measured);
       step_done[slot] = 1;
+      in_range = 0;
+      d_measured = -1;
+      if (j1_valid(slot)) begin
+        d_measured = trib_schedule.column - j1_stamp[slot];
+        offset = 160 * d_measured + trib_schedule.cycle - group_cycle(group);
+        in_range = offset >= 64 && offset <= 10200;
+      end
+      last_measure[slot] = int'(d_measured);
       if (!in_range) begin
-        align_state[slot] = STATE_OUT_OF_RANGE;
-        align_d[slot] = 2;
-      end else if (!primary_selected(slot, column)) begin
+        align_state[slot] = STATE_NOT_ALIGNED;
+        if (!selected)
+          align_d[slot] = 2;
+      end else if (!selected || d_measured == align_d[slot]) begin
         align_state[slot] = STATE_ALIGNED;
         align_d[slot] = int'(d_measured);
-      end else if (d_measured == align_d[slot] && align_state[slot] != STATE_UNMEASURED
-                   && align_state[slot] != STATE_OUT_OF_RANGE) begin
-        align_state[slot] = STATE_ALIGNED;
       end else begin
-        if (align_state[slot] == STATE_UNMEASURED || align_state[slot] == STATE_OUT_OF_RANGE)
-          align_d[slot] = 2;
-        if (d_measured > align_d[slot]) begin
-          align_state[slot] = STATE_STEP_UP;
-          step_done[slot] = 0;
-        end else if (d_measured < align_d[slot]) begin
-          align_state[slot] = STATE_STEP_DOWN;
-          step_done[slot] = 0;
-        end else begin
-          align_state[slot] = STATE_ALIGNED;
-        end
+        align_state[slot] = (d_measured > align_d[slot]) ? STATE_STEP_UP : STATE_STEP_DOWN;
+        step_done[slot] = 0;
       end
       if (d_in_use(slot) != old_use) begin
         previous_d[slot] = old_use;
@@ -792,8 +795,6 @@ package riesa_dni_model_pkg;
     endfunction
 
     function int d_in_use(int slot);
-      if (align_state[slot] == STATE_UNMEASURED || align_state[slot] == STATE_OUT_OF_RANGE)
-        return 2;
       return align_d[slot];
     endfunction
 
@@ -810,6 +811,7 @@ package riesa_dni_model_pkg;
         row = row_back(align_d[slot]);
         if (row == 0 || row == 1) begin
           align_d[slot]--;
+          align_state[slot] = STATE_STEPPED;
           step_done[slot] = 1;
           steps++;
         end
@@ -817,6 +819,7 @@ package riesa_dni_model_pkg;
         row = row_back(align_d[slot] + 1);
         if (row == 0 || row == 1) begin
           align_d[slot]++;
+          align_state[slot] = STATE_STEPPED;
           step_done[slot] = 1;
           steps++;
         end
@@ -837,6 +840,13 @@ package riesa_dni_model_pkg;
       column = record.ti_column - d;
       row = wrap(column, TI_COLUMNS);
       if (trib_store_column[row] != column || !trib_written[row][slot]) begin
+        unknown_matches++;
+        return;
+      end
+
+      // the specification leaves open whether the cut or extra column of a moved start is
+      // counted, so a read back across it may land one column off
+      if (column < trib_moved_column && record.ti_column >= trib_moved_column) begin
         unknown_matches++;
         return;
       end
@@ -872,12 +882,13 @@ package riesa_dni_model_pkg;
     endfunction
 
     function void add_candidate(logic [9:0] value, logic [9:0] mask, int page, int selection,
-                                bit step = 0);
+                                int step = 0);
       for (int index = 0; index < candidate_count; index++)
         if (candidate_value[index] == value && candidate_mask[index] == mask
             && candidate_selection[index] == selection) begin
           candidate_page[index] |= page;
-          candidate_step[index] &= step;
+          if (candidate_step[index] != step)
+            candidate_step[index] = 0;
           return;
         end
       if (candidate_count < MAX_CANDIDATES) begin
@@ -965,8 +976,10 @@ package riesa_dni_model_pkg;
           end
           if (squelch != 0)
             add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
-          else if (record.index <= ring_step_until || (selection[PRIMARY] && record.index <= trib_step_until))
+          else if (record.index <= ring_step_until)
             add_candidate(AIS_ENTRY, 10'h3FF, page, 0, 1);
+          else if (selection[PRIMARY] && record.index <= trib_step_until)
+            add_candidate(AIS_ENTRY, 10'h3FF, page, 0, 2);
         end
         2: begin
           if (squelch != 1 && add_state(record) != 1)
@@ -1020,7 +1033,7 @@ package riesa_dni_model_pkg;
       int selections;
       bit matched;
       bit any_selection_free;
-      bit only_step;
+      int only_step;
       bit loose;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
@@ -1043,11 +1056,14 @@ package riesa_dni_model_pkg;
       pages = 0;
       selections = 0;
       any_selection_free = 0;
-      only_step = 1;
+      only_step = -1;
       for (int index = 0; index < candidate_count; index++)
         if (((seen ^ candidate_value[index]) & candidate_mask[index]) == 0) begin
           matched = 1;
-          only_step &= candidate_step[index];
+          if (only_step < 0 || only_step == candidate_step[index])
+            only_step = candidate_step[index];
+          else
+            only_step = 0;
           pages |= candidate_page[index];
           selections |= candidate_selection[index];
           if (candidate_selection[index] == 0)
@@ -1063,8 +1079,10 @@ package riesa_dni_model_pkg;
         return;
       end
       ring_matched++;
-      if (only_step)
+      if (only_step == 1)
         step_squelch_seen++;
+      if (only_step == 2)
+        trib_step_squelch_seen++;
       page_evidence(record.column, pages);
       if (!any_selection_free && (selections == 1 || selections == 2))
         selection_evidence(slot, record.column, selections == 2 ? PRIMARY : SECONDARY);
@@ -1075,10 +1093,18 @@ package riesa_dni_model_pkg;
     function string describe_copies(cycle_record_t record, int slot, int lane);
       logic [9:0] value;
       logic [9:0] mask;
+      string text;
       primary_entry(record, slot, d_in_use(slot), value, mask);
-      return $sformatf("; secondary %03h, primary %03h/%03h at d %0d, state %0d, selection %0d",
+      text = $sformatf("; secondary %03h, primary %03h/%03h at d %0d, state %0d, selection %0d",
                        lane_entry(record.ri, lane), value, mask, d_in_use(slot), align_state[slot],
                        selection_mask(slot, record.column));
+      if (last_measure[slot] >= 0 && last_measure[slot] < 100) begin
+        primary_entry(record, slot, last_measure[slot], value, mask);
+        text = {text, $sformatf(", at the measured d %0d %03h", last_measure[slot], value)};
+        primary_entry(record, slot, previous_d[slot], value, mask);
+        text = {text, $sformatf(", at the previous d %0d %03h", previous_d[slot], value)};
+      end
+      return text;
     endfunction
 
     function string describe_candidates();

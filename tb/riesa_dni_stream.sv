@@ -46,6 +46,8 @@ package riesa_dni_stream_pkg;
     bit [7:0] bip_held [STREAM_SLOTS];
     int       ais_from [STREAM_SLOTS][2];
     int       ais_to [STREAM_SLOTS][2];
+    int       lop_from [STREAM_SLOTS];
+    int       lop_to [STREAM_SLOTS];
     int       unequipped_from [STREAM_SLOTS];
     int       b3_from [STREAM_SLOTS];
     int       b3_bits [STREAM_SLOTS];
@@ -66,6 +68,8 @@ package riesa_dni_stream_pkg;
         ais_to[slot][0] = -1;
         ais_from[slot][1] = -1;
         ais_to[slot][1] = -1;
+        lop_from[slot] = -1;
+        lop_to[slot] = -1;
         unequipped_from[slot] = -1;
         b3_from[slot] = -1;
         b3_bits[slot] = 0;
@@ -127,6 +131,12 @@ package riesa_dni_stream_pkg;
       ais_to[slot][gap] = to;
     endfunction
 
+    // bytes without SPE marks and never 8'hFF, the path going on underneath
+    function void set_lop(int slot, int from, int to);
+      lop_from[slot] = from;
+      lop_to[slot] = to;
+    endfunction
+
     function void set_unequipped(int slot, int from);
       unequipped_from[slot] = from;
     endfunction
@@ -157,17 +167,17 @@ package riesa_dni_stream_pkg;
       return 0;
     endfunction
 
-    // an AIS-P gap overwrites the path, which goes on underneath, and the BIP-8 covers only
-    // the bytes sent with an SPE mark
+    // an AIS-P or LOP gap overwrites the path, which goes on underneath, and the BIP-8 covers
+    // only the bytes sent with an SPE mark
     function bit [9:0] slot_entry(int slot, int index, int row);
       bit opportunity;
       bit ais;
+      bit lop;
       bit [7:0] value;
       bit [7:0] flips;
       int here;
       ais = in_ais(slot, index);
-      if (index < spe_start)
-        return ais ? 10'h3FC : {overhead_byte(), 2'b00};
+      lop = index >= lop_from[slot] && index < lop_to[slot];
       opportunity = row >= 3;
       if (justify_row[slot] >= 0 && index - row == justify_row[slot]) begin
         if (justify_kind[slot] < 0 && row == 2)
@@ -175,8 +185,9 @@ package riesa_dni_stream_pkg;
         if (justify_kind[slot] > 0 && row == 3)
           opportunity = 0;
       end
-      if (!opportunity)
-        return ais ? 10'h3FC : {overhead_byte(), 2'b00};
+      if (index < spe_start || !opportunity)
+        return (ais && !lop) ? 10'h3FC : {overhead_byte(), 2'b00};
+
       here = position[slot];
       if (here < 0 && index >= first_j1[slot])
         here = 0;
@@ -197,15 +208,18 @@ package riesa_dni_stream_pkg;
       end
       if (here == 174)
         value = (unequipped_from[slot] >= 0 && index >= unequipped_from[slot]) ? 8'h00 : 8'h16;
+
       if (here == 0) begin
         bip_held[slot] = bip_running[slot];
-        bip_running[slot] = ais ? 8'h00 : value;
-        if (!ais)
+        bip_running[slot] = (ais || lop) ? 8'h00 : value;
+        if (!ais && !lop)
           last_j1[slot] = index;
-      end else if (!ais) begin
+      end else if (!ais && !lop) begin
         bip_running[slot] ^= value;
       end
       position[slot] = (here < 0) ? -1 : (here + 1) % SPE_BYTES;
+      if (lop)
+        return {overhead_byte(), 2'b00};
       if (ais)
         return 10'h3FC;
       return {value, 1'b1, here == 0};

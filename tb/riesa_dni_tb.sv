@@ -275,8 +275,8 @@ module riesa_dni_tb;
 
   // sampled at the rising edge, before the block updates rp_ack
   always @(posedge rp_clk) begin
-    if (rp_rst_n === 1'b0 && rp_ack === 1'b1 && port_asserted_at > 0)
-      bench_error("rp_ack high at an rp_clk edge during the register port reset");
+    if (last_port_reset_n === 1'b0 && rp_ack === 1'b1 && port_asserted_at > 0)
+      bench_error("rp_ack high after the first rp_clk edge of the register port reset");
     if (rp_rst_n && last_port_reset_n) begin
       if (rp_ack === 1'b1 && last_ack !== 1'b1 && last_req !== 1'b1)
         bench_error("rp_ack rose without a request");
@@ -733,13 +733,13 @@ module riesa_dni_tb;
     foreach (groups[index]) begin
       slot = 6 * groups[index] + index % 6;
       d = (groups[index] <= 31) ? deltas[index] : deltas[index] + 1;
-      state = (deltas[index] <= 63) ? STATE_ALIGNED : STATE_OUT_OF_RANGE;
-      if (state == STATE_OUT_OF_RANGE)
+      state = (deltas[index] <= 63) ? STATE_ALIGNED : STATE_NOT_ALIGNED;
+      if (state == STATE_NOT_ALIGNED || groups[index] == 80 || groups[index] == 90)
         d = 2;
-      if (groups[index] == 80 || groups[index] == 90) begin
-        d = 2;
+      if (groups[index] == 90)
+        state = STATE_NOT_ALIGNED;
+      if (groups[index] == 80)
         state = STATE_UNMEASURED;
-      end
       check_align_state(slot, d, state, "alignment");
     end
     check_selection(6 * 12, 1, 0, 1, "primary taken");
@@ -810,6 +810,7 @@ module riesa_dni_tb;
   localparam int CASE_PRIMARY_RECOVER = 9;
   localparam int CASE_SECONDARY_DOWN = 10;
   localparam int CASE_FORCE = 11;
+  localparam int CASE_SECONDARY_LOP = 12;
 
   task automatic run_selector();
     int justify_groups [3] = '{20, 24, 100};
@@ -823,7 +824,7 @@ module riesa_dni_tb;
     primary_j1 = 7;
 
     // per-case events on both copies
-    for (int group = CASE_BASE; group <= CASE_FORCE; group++) begin
+    for (int group = CASE_BASE; group <= CASE_SECONDARY_LOP; group++) begin
       secondary_j1 = primary_j1 + 5;
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * group + lane;
@@ -834,6 +835,8 @@ module riesa_dni_tb;
             ring_stream.set_ais(slot, 0, secondary_j1 + 190, secondary_j1 + 260);
           CASE_SECONDARY_BLIP:
             ring_stream.set_ais(slot, 0, secondary_j1 + 190, secondary_j1 + 210);
+          CASE_SECONDARY_LOP:
+            ring_stream.set_lop(slot, secondary_j1 + 190, secondary_j1 + 260);
           CASE_SECONDARY_UNEQ:
             ring_stream.set_unequipped(slot, secondary_j1 + 100);
           CASE_SECONDARY_B3:
@@ -885,7 +888,7 @@ module riesa_dni_tb;
     write_setting(TICK, 2);
     write_setting(B3_THRESHOLD, 2);
     revert = primary_j1 + 5 + 810;
-    for (int group = CASE_BASE; group <= CASE_FORCE; group++) begin
+    for (int group = CASE_BASE; group <= CASE_SECONDARY_LOP; group++) begin
       secondary_j1 = primary_j1 + 5;
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * group + lane;
@@ -893,7 +896,7 @@ module riesa_dni_tb;
         case (group)
           CASE_BASE, CASE_SECONDARY_BLIP, CASE_SECONDARY_B3_LOW:
             expect_switch_at_j1(slot, PRIMARY, revert);
-          CASE_SECONDARY_AIS:
+          CASE_SECONDARY_AIS, CASE_SECONDARY_LOP:
             expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
           CASE_SECONDARY_UNEQ:
             expect_switch_after_state(slot, PRIMARY, secondary_j1 + 180);
@@ -943,12 +946,12 @@ module riesa_dni_tb;
     check_selection(6 * CASE_PRIMARY_RECOVER + 2, 0, 0, 0, "primary recovering during wait-to-restore");
     check_selection(6 * CASE_SECONDARY_DOWN + 3, 1, 0, 1, "secondary down from the start");
     check_selection(6 * CASE_FORCE + 4, 0, 0, 0, "forced secondary");
+    check_selection(6 * CASE_SECONDARY_LOP + 5, 1, 0, 0, "secondary LOP");
     foreach (justify_groups[index])
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * justify_groups[index] + lane;
         port_read(ALIGN_STATE + 12'(slot), value);
-        if (value[6:0] !== 7'(model.d_in_use(slot))
-            || (value[9:7] !== 3'(model.align_state[slot]) && value[9:7] !== 3'(STATE_ALIGNED)))
+        if (value[6:0] !== 7'(model.d_in_use(slot)) || value[9:7] !== 3'(model.align_state[slot]))
           bench_error($sformatf("justification: ALIGN_STATE slot %0d reads d %0d state %0d, expected d %0d state %0d",
                                 slot, value[6:0], value[9:7], model.d_in_use(slot), model.align_state[slot]));
       end
@@ -1058,6 +1061,7 @@ module riesa_dni_tb;
     previous = {11'h0, model.active_word(10)};
     write_config(10, slot_config(MODE_SQUELCH, 1, 500, 0));
     swap_pages();
+    check_read(STATUS, 32'h2, 32'h2, "copy_busy right after a swap request");
     write_config(11, slot_config(MODE_ADD, 1, 501, 0));
     check_read(CFG_ACTIVE + 12'd10, {11'h0, slot_config(MODE_SQUELCH, 1, 500, 0)}, 32'hFFFFFFFF, "active after the swap");
     check_read(CFG_SHADOW + 12'd10, {11'h0, slot_config(MODE_SQUELCH, 1, 500, 0)}, 32'hFFFFFFFF, "shadow copied");
@@ -1232,6 +1236,10 @@ module riesa_dni_tb;
     setup_streams(45, 47, 42);
     place_j1s(ring_stream, 9, 30);
     place_j1s(trib_stream, 9, 30);
+    for (slot = 12; slot < 18; slot++) begin
+      ring_stream.set_ais(slot, 0, 0, 1 << 30);
+      ring_stream.set_j1(slot, 1 << 30);
+    end
 
     // early start in a row column 0 and late start before one, so that the frozen updates miss
     // no SPE byte, and most B3 checks come after the early start
@@ -1262,10 +1270,12 @@ module riesa_dni_tb;
     write_setting(HOLDOFF, 0);
     write_setting(WTR, 63);
     write_setting(TICK, 255);
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 18; index++)
       write_config(index, slot_config(MODE_SELECT, 0, 0, 0));
+    for (int index = 0; index < 12; index++)
       write_config(360 + index, slot_config(MODE_ADD, 0, 0, 0));
-    end
+    for (slot = 12; slot < 18; slot++)
+      model.add_switch(slot, PRIMARY, 0, 70);
     for (int index = 0; index < 6; index++) begin
       write_config(540 + index, slot_config(MODE_SQUELCH, 0, 0, 0));
       write_config(420 + index, slot_config(MODE_THROUGH, 1, 720 + index, 0));
@@ -1281,6 +1291,8 @@ module riesa_dni_tb;
     wait_ring_column(150);
     if (model.step_squelch_seen == squelched)
       bench_error("no selected slot was squelched after the late ring-in column start");
+    if (model.trib_step_squelch_seen == 0)
+      bench_error("no slot carrying the primary was squelched after the late tributary-in column start");
     check_read(RI_ERRORS, 4, 32'hFFFFFFFF, "ring-in schedule errors");
     check_read(TI_ERRORS, 4, 32'hFFFFFFFF, "tributary-in schedule errors");
     check_read(AD_ERRORS, 5, 32'hFFFFFFFF, "add alignment errors");
