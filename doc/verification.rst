@@ -69,8 +69,12 @@ row an SPE byte, and a positive one takes the SPE byte away from row column 3.
 The timing faults are an early column start (the column is cut short), a late column start
 (extra cycles that keep the valid pattern, carry no bytes and no column start), a dropped valid
 cycle (``P_valid`` low while the byte is still driven), and on add a column start moved to
-another cycle or an extra column start. Register settings are kept small (PERSIST 2, HOLDOFF 0
-to 2, TICK 2) so that selector cases complete within a frame and the next J1.
+another cycle or an extra column start. A loss-of-pointer gap is like an AIS-P gap but
+carries overhead bytes without marks.
+
+Register settings are kept small so that the selector cases complete within a frame and the
+next J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 2 and WTR 22). Runs in which
+the primary must not return set WTR 63 and TICK 255.
 
 Reference model
 ---------------
@@ -80,8 +84,8 @@ tributary-in schedules (lock at the first column start after reset, schedule err
 starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
 the alignment buffer, both configuration pages with the page swap and copy, the add alignment
 state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
-justification flags, and each slot's offset d and alignment state, with the steps, the stepped state and the
-not-aligned state in which a selected primary keeps its d.
+justification flags, and each slot's offset d and alignment state. The alignment state covers
+the steps, the stepped state and the not-aligned state in which a selected primary keeps its d.
 
 For every output byte the model builds the set of values that the specification allows, and
 the byte must equal one of them. Where the specification fixes the behaviour the set has one
@@ -125,11 +129,15 @@ After a reset the outputs are not judged until the 5-cycle pipeline has been flu
 tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
 ``scan_out`` are not checked.
 
-Two cases are checked more loosely because the specification cannot hold there. A ring-in
-column start that moves makes the next column short, so column k+2 overwrites the page of
-column k while it is still read. Tributary-out bytes of the three columns before a moved start
-are therefore not checked, while ``to_valid`` and ``to_col`` still are. The configuration is
-read ahead of each slot group, so for 12 cycles after a moved start any mode is accepted.
+Three cases around moved column starts are checked more loosely, because the specification
+cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
+column short, so column k+2 overwrites the page of column k while it is still read.
+Tributary-out bytes of the three columns before a moved start are therefore not checked, while
+``to_valid`` and ``to_col`` still are. The configuration is read ahead of each slot group, so
+for 12 cycles after a moved ring-in start any mode is accepted. The specification does not say
+whether the cut or extra column of a moved tributary-in start is counted, so an aligned primary
+read back across it may come from the neighbouring column. Such reads are not checked, and the
+squelch while tributary-in is out of step still is.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -140,8 +148,8 @@ A monitor on the register port checks the handshake at each rising edge of ``rp_
 fails a run when ``rp_ack`` rises without a request, falls while the request is high, changes
 ``rp_rdata`` while high, is unknown, is still high after the first ``rp_clk`` edge of a register
 port reset that the bench applied, or rises during a core reset or before the second ring-in
-column start after the initialization. An acknowledge already on its way when ``rst_n`` is asserted is allowed for 36
-cycles.
+column start after the initialization. An acknowledge already on its way when ``rst_n`` is
+asserted is allowed for 36 cycles.
 
 Runs
 ----
@@ -155,12 +163,12 @@ Runs
      - Checks
      - Findings
    * - workload
-     - 120 slots in modes 1 to 3 with drops, one ring-in slot broadcast to 24 tributary-out slots, slots 767 and 0 dropped to 0 and 767, healthy copies except that a third of the select slots lose their secondary from the start
+     - 120 slots in modes 1 to 3 with drops, one ring-in slot broadcast to 22 tributary-out slots, slots 767 and 0 dropped to 0 and 767, healthy copies except that a third of the select slots lose their secondary from the start
      - every output byte for 32 columns at full load, with those slots carrying the primary at d = 2, and the figures
      - R3
    * - latency
      - a marker on ring-in, then squelch, add and continued slots, then a swap back to through
-     - latency of through and continued slots, AIS-P on tributary-out until two columns after the initialization
+     - latency of through and continued slots, AIS-P on squelched slots, and on tributary-out until two columns after the initialization
      - R8
    * - tsi
      - one to one drops of 60 slots, one slot to 10, 767 to 0 and 0 to 767, ``drop_src`` of 768 and 1023, and a second map swapped in under traffic
@@ -175,12 +183,12 @@ Runs
      - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of all slots in one column, switches on B3 degrade only above the threshold, SEL_STATE
      - R1, R2, S3
    * - selector
-     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, and positive and negative justifications on each copy at d = 1, 32 and 64
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, and positive and negative justifications on each copy at d = 1, 32 and 64
      - switch windows, hold-off, wait-to-restore with a second primary failure, the return at the common J1, the aligned primary through every step, SEL_STATE and ALIGN_STATE
      - R5, S1, S2, S4, S5
    * - regport
      - reads and writes over the whole register map
-     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, swaps followed at once by table accesses, a swap during a table write
+     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
      - R8
    * - resets
      - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release
@@ -192,7 +200,7 @@ Runs
      - R8, S6
    * - input_errors
      - early and late column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start
-     - RI_ERRORS 4, TI_ERRORS 4, AD_ERRORS 5, AIS-P on select slots after each moved ring-in start, no false selection change from the B3 checks after the moves, STATUS
+     - RI_ERRORS 4, TI_ERRORS 4, AD_ERRORS 5, AIS-P on select slots after each moved ring-in start and on slots carrying the primary after a moved tributary-in start, no false selection change from the B3 checks after the moves, STATUS
      - R7
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
@@ -206,29 +214,32 @@ where an unknown output byte fails the comparison.
 Results
 -------
 
-The ten runs were run on the RTL of this checkout in Verilator (optimization ``-O1``) and in the
-four-state simulator, with the same results in both.
+The ten runs were run on the RTL at commit ea57815 in Verilator, through the sign-off
+command's bench check (optimization ``-O1``), and in the four-state simulator, with the same
+result in each.
 
-============== ======= ======== ====================================================
-Run            Cycles  CPU (s)  Result
-============== ======= ======== ====================================================
-workload       25,270  0.9      pass
-latency        14,320  0.5      pass
-tsi            22,789  0.8      pass
-align          21,040  0.6      pass
-align_lead     31,600  0.9      pass
-selector       146,907 4.4      pass
-regport        16,880  0.6      pass
-resets         18,320  0.6      pass
-reset_min      54,480  1.8      fail, ``rp_ack`` high at the first ``rp_clk`` edge after
-                                ``rp_rst_n`` falls
-input_errors   25,358  0.8      fail, no AIS-P on select slots after a moved ring-in
-                                column start
-============== ======= ======== ====================================================
+============== ======== ======== ======================================================
+Run            Cycles   CPU (s)  Result
+============== ======== ======== ======================================================
+workload       25,270   0.8      pass
+latency        14,320   0.4      pass
+tsi            22,789   0.7      pass
+align          21,040   0.8      pass
+align_lead     31,600   1.2      pass
+selector       147,022  5.0      pass
+regport        16,880   0.6      pass
+resets         18,320   0.6      pass
+reset_min      54,480   1.8      pass
+input_errors   25,358   0.9      fail, no AIS-P on select slots after a moved ring-in
+                                 column start
+============== ======== ======== ======================================================
 
-The ten runs take 11.9 s of CPU together. The interface requires that ``rp_ack`` drops at once
-when ``rp_rst_n`` is asserted, and the RTL drops it at the next rising edge of ``rp_clk``. The
-specification requires select slots to carry AIS-P while the ring-in circulating registers are
-out of step, and after an early start (5 cycles) and a late start (3 cycles) no select slot in
-slot groups 0 and 1 does. The B3 checks that follow the moves pass, so the rotation itself is
-corrected.
+The runs take 377,079 cycles and 12.7 s of CPU together. The workload run gives 768 ring-out
+and 768 tributary-out bytes per column and a through latency of 5 cycles.
+
+The specification requires select slots to carry AIS-P while the ring-in circulating registers
+are out of step. After a column start 5 cycles early, which leaves an error of 4 slot groups,
+and after one 3 cycles late, the select slots of slot groups 0 and 1 carry the ring-in bytes
+(for example at cycle 7600, the first group after the early start). The slots that carry the
+primary are not squelched after a late tributary-in start either. The B3 checks that follow
+the moves pass, so the rotation itself is corrected.
