@@ -35,9 +35,10 @@ module delay_align #(
 
   localparam logic [2:0] UNMEASURED = 3'd0;
   localparam logic [2:0] ALIGNED = 3'd1;
-  localparam logic [2:0] OUT_OF_RANGE = 3'd2;
+  localparam logic [2:0] NOT_ALIGNED = 3'd2;
   localparam logic [2:0] STEP_UP = 3'd3;
   localparam logic [2:0] STEP_DOWN = 3'd4;
+  localparam logic [2:0] STEPPED = 3'd5;
   localparam logic [6:0] DEFAULT_OFFSET = 7'd2;
 
   localparam logic [2:0] TABLE_IDLE = 3'd0;
@@ -296,6 +297,7 @@ module delay_align #(
   logic [5:0][6:0] pre1_row;
   logic [5:0][6:0] pre1_offset;
   logic [5:0][2:0] pre1_state;
+  logic [6:0] pre1_ti_column;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -309,12 +311,31 @@ module delay_align #(
 
   always_ff @(posedge clk) begin
     pre1_group <= event_raddr;
+    pre1_ti_column <= column_ahead;
     for (int lane = 0; lane < 6; lane++) begin
       pre1_column[lane] <= column_ahead - pre2_offset[lane];
       pre1_row[lane] <= row_difference[lane][7] ? row_difference[lane][6:0] + 7'd90 : row_difference[lane][6:0];
       pre1_offset[lane] <= pre2_offset[lane];
       pre1_state[lane] <= pre2_state[lane];
     end
+  end
+
+  // phase limits of the range check
+  // The ring-in cycle cyc(c) is folded into the limits a cycle early, so that the phase
+  // flags of the S1 pass need only a compare with the tributary-in cycle.
+  logic signed [9:0] ri_cycle_ahead;
+  logic signed [9:0] lead_64_limit;
+  logic signed [9:0] lead_minus96_limit;
+  logic signed [9:0] lag_120_limit;
+  logic signed [9:0] lag_minus40_limit;
+
+  assign ri_cycle_ahead = 10'({1'b0, event_raddr} + {3'd0, event_raddr[6:2]});
+
+  always_ff @(posedge clk) begin
+    lead_64_limit <= ri_cycle_ahead + 10'sd64;
+    lead_minus96_limit <= ri_cycle_ahead - 10'sd96;
+    lag_120_limit <= ri_cycle_ahead + 10'sd120;
+    lag_minus40_limit <= ri_cycle_ahead - 10'sd40;
   end
 
   // table read result
@@ -339,7 +360,6 @@ module delay_align #(
   logic [5:0][6:0] read_column;
   logic [5:0][6:0] read_row;
   logic [5:0][6:0] used_offset;
-  logic [5:0][2:0] used_state;
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
@@ -349,17 +369,14 @@ module delay_align #(
         read_column[lane] = pre1_column[lane] + 7'd1;
         read_row[lane] = pre1_row[lane] + 7'd1;
         used_offset[lane] = pre1_offset[lane] - 7'd1;
-        used_state[lane] = ALIGNED;
       end else if (step_up[lane]) begin
         read_column[lane] = pre1_column[lane] - 7'd1;
         read_row[lane] = pre1_row[lane] - 7'd1;
         used_offset[lane] = pre1_offset[lane] + 7'd1;
-        used_state[lane] = ALIGNED;
       end else begin
         read_column[lane] = pre1_column[lane];
         read_row[lane] = pre1_row[lane];
         used_offset[lane] = pre1_offset[lane];
-        used_state[lane] = pre1_state[lane];
       end
     end
   end
@@ -498,8 +515,19 @@ module delay_align #(
   logic [5:0][6:0] s1_offset;
   logic [5:0] s1_stepped;
   logic [59:0] event_word;
-  logic [7:0] s1_ti_cycle;
-  logic [7:0] s1_ri_cycle;
+  logic [6:0] s1_ti_column;
+  logic [5:0] s1_aligned;
+  logic [5:0] s1_stamp_match;
+  logic [5:0] s1_offset_inner;
+  logic [5:0] s1_offset_low;
+  logic [5:0] s1_offset_high;
+  logic s1_lead_64;
+  logic s1_lead_minus96;
+  logic s1_lag_120;
+  logic s1_lag_minus40;
+  logic signed [9:0] ti_cycle_ahead;
+
+  assign ti_cycle_ahead = ti_sched_cyc == 8'd159 ? 10'sd0 : 10'(ti_sched_cyc) + 10'sd1;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -514,8 +542,11 @@ module delay_align #(
   always_ff @(posedge clk) begin
     s1_group <= pre1_group;
     event_word <= event_rdata[59:0];
-    s1_ti_cycle <= ti_sched_cyc == 8'd159 ? 8'd0 : ti_sched_cyc + 8'd1;
-    s1_ri_cycle <= {1'b0, pre1_group} + {3'd0, pre1_group[6:2]};
+    s1_ti_column <= pre1_ti_column;
+    s1_lead_64 <= ti_cycle_ahead >= lead_64_limit;
+    s1_lead_minus96 <= ti_cycle_ahead >= lead_minus96_limit;
+    s1_lag_120 <= ti_cycle_ahead <= lag_120_limit;
+    s1_lag_minus40 <= ti_cycle_ahead <= lag_minus40_limit;
     for (int lane = 0; lane < 6; lane++) begin
       s1_column[lane] <= read_column[lane];
       s1_payload[lane] <= read_row[lane] >= 7'd4;
@@ -523,7 +554,11 @@ module delay_align #(
       s1_row3[lane] <= read_row[lane] == 7'd3;
       s1_offset[lane] <= used_offset[lane];
       s1_stepped[lane] <= step_down[lane] || step_up[lane];
-      head_aligned[lane] <= pre1_valid && pre1_update && used_state[lane] == ALIGNED;
+      s1_aligned[lane] <= pre1_valid && pre1_update && pre1_state[lane] == ALIGNED;
+      s1_stamp_match[lane] <= event_rdata[10 * lane + 7] && event_rdata[10 * lane +: 7] == pre1_column[lane];
+      s1_offset_inner[lane] <= pre1_offset[lane] >= 7'd2 && pre1_offset[lane] <= 7'd62;
+      s1_offset_low[lane] <= pre1_offset[lane] <= 7'd1;
+      s1_offset_high[lane] <= pre1_offset[lane] == 7'd63 || pre1_offset[lane] == 7'd64;
     end
   end
 
@@ -533,9 +568,7 @@ module delay_align #(
   logic [5:0] just2;
   logic [5:0] just3;
   logic measure;
-  logic signed [8:0] phase_lead;
 
-  assign phase_lead = 9'(s1_ti_cycle) - 9'(s1_ri_cycle);
   assign measure = s1_valid && s1_update && ri_s1_valid && ri_s1_grp == s1_group && ti_sched_locked;
 
   always_comb begin
@@ -547,10 +580,31 @@ module delay_align #(
     end
   end
 
+  // aligned at this pass
+  // A ring-in J1 keeps the slot aligned only when its measurement equals d and is in
+  // range. The stamp was compared with the read column a cycle early, so only the column
+  // prediction, the group and the J1 itself are checked here.
+  logic column_kept;
+  logic [5:0] offset_in_range;
+  logic [5:0] j1_agrees;
+
+  assign column_kept = ti_col_count[6:0] == s1_ti_column;
+
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      offset_in_range[lane] = s1_offset_inner[lane]
+          || (s1_offset_low[lane] && (s1_offset[lane][0] ? s1_lead_minus96 : s1_lead_64))
+          || (s1_offset_high[lane] && (s1_offset[lane][0] ? s1_lag_120 : s1_lag_minus40));
+      j1_agrees[lane] = measure && column_kept && s1_stamp_match[lane] && offset_in_range[lane];
+      head_aligned[lane] = s1_aligned[lane] && (!(ri_s1_valid && ri_s1_j1[lane]) || j1_agrees[lane]);
+    end
+  end
+
   // S2 cycle
   logic [5:0] s2_spe;
   logic [5:0] s2_j1;
   logic [5:0] s2_measure;
+  logic [5:0] s2_stamp_valid;
   logic [5:0] s2_stepped;
   logic [5:0] s2_primary;
   logic [6:0] s2_group;
@@ -566,7 +620,7 @@ module delay_align #(
       s2_measure <= 6'd0;
       s2_stepped <= 6'd0;
     end else begin
-      s2_measure <= {6{measure}} & ri_s1_j1 & j1_valid;
+      s2_measure <= {6{measure}} & ri_s1_j1;
       s2_stepped <= {6{s1_valid && s1_update}} & s1_stepped;
     end
   end
@@ -574,10 +628,11 @@ module delay_align #(
   always_ff @(posedge clk) begin
     s2_primary <= head_sel_primary;
     s2_group <= s1_group;
-    s2_lead_64 <= phase_lead >= 9'sd64;
-    s2_lead_minus96 <= phase_lead >= -9'sd96;
-    s2_lag_120 <= phase_lead <= 9'sd120;
-    s2_lag_minus40 <= phase_lead <= -9'sd40;
+    s2_stamp_valid <= j1_valid;
+    s2_lead_64 <= s1_lead_64;
+    s2_lead_minus96 <= s1_lead_minus96;
+    s2_lag_120 <= s1_lag_120;
+    s2_lag_minus40 <= s1_lag_minus40;
     for (int lane = 0; lane < 6; lane++) begin
       s2_spe[lane] <= s1_valid && (s1_payload[lane] || (s1_row3[lane] && !just3[lane]) || (s1_row2[lane] && just2[lane]));
       s2_j1[lane] <= s1_valid && j1_valid[lane] && s1_column[lane] == j1_stamp[lane];
@@ -592,8 +647,9 @@ module delay_align #(
   end
 
   // range check and new alignment state
-  // D = 160 * distance + phase_lead must lie in 64 to 10200, which only the distances
-  // 0, 1, 63 and 64 leave to the phase.
+  // D = 160 * distance + phase must lie in 64 to 10200, which only the distances 0, 1, 63
+  // and 64 leave to the phase. A selected primary keeps its d when the measurement is
+  // unusable, to avoid cutting it.
   logic [5:0] above_minimum;
   logic [5:0] below_maximum;
   logic [5:0][6:0] new_offset;
@@ -606,17 +662,21 @@ module delay_align #(
       below_maximum[lane] = s2_distance[lane] <= 7'd62 || (s2_distance[lane] == 7'd63 && s2_lag_120) || (s2_distance[lane] == 7'd64 && s2_lag_minus40);
       write_slot[lane] = s2_measure[lane] || s2_stepped[lane];
       new_offset[lane] = s2_offset[lane];
-      new_state[lane] = ALIGNED;
+      new_state[lane] = STEPPED;
       if (s2_measure[lane]) begin
-        if (!above_minimum[lane] || !below_maximum[lane]) begin
-          new_offset[lane] = DEFAULT_OFFSET;
-          new_state[lane] = OUT_OF_RANGE;
+        if (!s2_stamp_valid[lane] || !above_minimum[lane] || !below_maximum[lane]) begin
+          new_state[lane] = NOT_ALIGNED;
+          if (!s2_primary[lane])
+            new_offset[lane] = DEFAULT_OFFSET;
         end else if (!s2_primary[lane]) begin
           new_offset[lane] = s2_distance[lane];
+          new_state[lane] = ALIGNED;
         end else if (s2_distance[lane] > s2_offset[lane]) begin
           new_state[lane] = STEP_UP;
         end else if (s2_distance[lane] < s2_offset[lane]) begin
           new_state[lane] = STEP_DOWN;
+        end else begin
+          new_state[lane] = ALIGNED;
         end
       end
     end

@@ -23,10 +23,10 @@ Edge  Action
 -2    HIST3 word registered, tributary-in column and row column at S1 predicted, HIST2
       read address registered
 -1    HIST2 read, read column ``ti_col - d`` and row column ``(ti_row_col - d) mod 90``
-      registered
-0     step applied, buffer address registered in each lane, ``head_aligned`` loaded,
-      HIST2 word registered
-1     buffer read, regenerated marks, measured distance and phase flags registered
+      registered, range limits formed from ``cyc(c)``
+0     step applied, buffer address registered in each lane, HIST2 word registered, J1
+      stamps compared with the read column, phase flags registered
+1     buffer read, regenerated marks and measured distance registered
 2     ``prim_data`` from the 32:1 byte select, ``prim_spe`` and ``prim_j1`` loaded, new
       alignment state registered
 3     HIST3 write of the slots that were measured or stepped
@@ -39,12 +39,31 @@ in the cycles around a moved tributary-in column start or a row column that the 
 from the SPE marks, which both disturb the primary anyway. The same predicted column serves the
 buffer address, the J1 mark and the row column of the marks, so these always describe the same
 column. The tributary-in cycle used by the range check is predicted one cycle ahead in the
-same way, and the ring-in cycle is ``cyc(c)`` of the group in the pipeline. A measurement
-is taken only when ``ri_s1_grp`` equals that group and ``ti_sched_locked`` is set.
+same way, and the ring-in cycle is ``cyc(c)`` of the group in the pipeline. The four phase
+limits of the range check are formed from ``cyc(c)`` at edge -1, so that the cycle before S1
+holds only the increment of ``ti_sched_cyc`` and four compares. ``prim_spe`` and ``prim_j1``
+are 0 in ring-in idle cycles.
 
-``head_aligned`` shows the state after any step of that pass. It is 0 in idle cycles, during
-initialization and for reads issued during initialization. ``prim_spe`` and ``prim_j1`` are 0
-in ring-in idle cycles.
+Measurement and state
+^^^^^^^^^^^^^^^^^^^^^
+
+A ring-in J1 is measured when its pass is valid and outside initialization, ``ri_s1_grp``
+equals the group in the pipeline and ``ti_sched_locked`` is set. The unit has no input for
+the tributary-in tracker's in-step flag, so a tributary-in schedule that is locked but out of
+step is still measured. The new state and d are registered at edge 2 and written at edge 3.
+The selection is ``head_sel_primary`` of the slot in its S1 cycle.
+
+================================================= ======================= ======================
+Measured J1                                       Primary selected        Primary not selected
+================================================= ======================= ======================
+stamp with ``j1_valid`` clear, or out of range    not aligned, d kept     not aligned, d = 2
+in range, ``d_meas`` equal to d                   aligned                 aligned
+in range, ``d_meas`` larger than d                step up, d kept         aligned, d = ``d_meas``
+in range, ``d_meas`` smaller than d               step down, d kept       aligned, d = ``d_meas``
+================================================= ======================= ======================
+
+A pass that applies a step and has no measured J1 writes the new d with state stepped. A pass
+with neither leaves the slot's HIST3 bits unwritten.
 
 Offset steps
 ^^^^^^^^^^^^
@@ -52,10 +71,36 @@ Offset steps
 A slot in state step down is read at ``d - 1`` in the first pass whose read column at ``d``
 has row column 0 or 1, so that column is skipped. A slot in state step up is read at
 ``d + 1`` in the first pass whose read column at ``d + 1`` has row column 0 or 1, so that
-column is repeated. The pass that applies a step writes the new d with state aligned. One
-step is applied per measurement, because the state does not record how far the last
-measurement was from d. If the offset moved by more than one column, the next J1 measures
-again and sets the next step. A J1 in the same pass is judged against the stepped d.
+column is repeated. Steps are taken only in the states step up and step down, so a slot in
+state stepped keeps its d until the next J1 is measured. One step is applied per measurement,
+because the state does not record how far the last measurement was from d. If the offset
+moved by more than one column, the next J1 measures again and sets the next step. A J1 in the
+same pass is judged against the stepped d.
+
+Aligned flag
+^^^^^^^^^^^^
+
+The selector sees the alignment only through ``head_aligned`` and never reads HIST3. In the
+S1 cycle of a group, bit L is set when slot 6c + L is in state aligned and, if ``ri_s1_j1``
+marks its J1 in that cycle, the J1 is measured with a valid stamp whose ``d_meas`` equals d,
+and d is in range at the phase of the pass. Every other state reads as 0, as do idle cycles,
+initialization and reads issued during initialization. A J1 that is not measured clears the
+bit for its pass, so a switch that waits for the common J1 is not made at it.
+
+The J1 mark is only known in the S1 cycle, so ``head_aligned`` is a combinational output. Its
+inputs are prepared at edge 0. For each slot the state is compared with aligned, the stamp
+(with ``j1_valid``) is compared with the read column ``ti_col - d`` straight from the HIST2 read
+data, and d is sorted into 2 to 62, 0 or 1, and 63 or 64 for the range check. The stamp
+compare stands for ``d_meas = d`` because the read column uses the tributary-in column
+predicted for S1. In the S1 cycle the unit checks that ``ti_col_count`` matches that
+prediction, compares ``ri_s1_grp`` with the group, selects the phase flag for d and gates the
+J1. A moved tributary-in column start can upset the prediction, and the bit is then 0 for a
+J1 in those passes.
+
+The stamp compare is seven bits behind the HIST2 read and had 484 ps of slack in the unit
+synthesis, an estimate because the macro model is typical only. The S1 part is about six gate
+levels on the path from the ring-in tracker's S1 registers to the selector's ring register.
+In a synthesis of the full RTL, that path had 94 ps of slack before wires were estimated.
 
 Range check
 ^^^^^^^^^^^
@@ -77,8 +122,8 @@ d_meas     In range when        Reason
 The tracker's HIST2 word of a slot group is registered and written two edges after its
 tributary-in S1, and HIST2 is read at edge -1. A primary J1 is therefore seen by a secondary
 J1 that follows it by ``D >= 4`` cycles. A secondary J1 at ``D <= 3`` finds the stamp of the
-previous frame with ``j1_valid`` clear and leaves the slot unchanged, as does one that
-follows the primary by more than 64 columns.
+previous frame with ``j1_valid`` clear and sets the state to not aligned, as does one that
+follows the primary by more than 64 columns. Both are outside the range anyway.
 
 Write staging and schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -152,9 +197,11 @@ Size
 ^^^^
 
 A synthesis of ``delay_align`` alone at the slow corner with the long-life derates gave
-9,804 cells, 2,796 of them registers, with six 256x256 and two 128x64 macros. The staging
+10,020 cells, 2,868 of them registers, with six 256x256 and two 128x64 macros. The staging
 takes 1,536 registers, each with a load enable. Every register is followed by an inverter,
-because the library's flip-flop has only a QN output and register polarity is kept. The
-timing was met with 30 ps of slack before wires were estimated. The buffer read into the
-byte select had 440 ps of slack, but the buffer model has a typical view only, so that
-figure is an estimate.
+because the library's flip-flop has only a QN output and register polarity is kept. With
+300 ps given to each side of the unit's ports, the synthesis estimate of the layout met the
+clock with 13 ps of slack, on the path from ``ti_col_count`` to ``head_aligned``. Before
+buffering, the initialization sweep counter missed by 68 ps behind ``init_sweep``, a register
+with 121 loads whose buffers are left to the layout. The buffer read into the byte select had
+440 ps of slack, but the buffer model has a typical view only, so that figure is an estimate.
