@@ -201,8 +201,8 @@ read from HIST2. If j1_valid is set, the measured offset in tributary-in columns
 ``d_meas = (ti_col - j1_stamp) mod 128``, where ti_col is the tributary-in column count in
 the cycle in which the ring-in J1 is in the tracker's first stage. The true offset in cycles is
 ``D = 160 * d_meas + ti_cyc - cyc(c)``, where ti_cyc is the tributary-in schedule's cycle at
-the same moment. The slot is in range when ``64 <= D <= 10200``. A J1 with j1_valid clear
-leaves the slot's alignment unchanged.
+the same moment. The slot is in range when ``64 <= D <= 10200``. A J1 with j1_valid clear gives no measurement and makes the state not aligned (see
+Alignment state).
 
 Alignment state
 ~~~~~~~~~~~~~~~
