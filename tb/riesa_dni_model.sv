@@ -53,13 +53,13 @@ package riesa_dni_model_pkg;
   endfunction
 
   class input_schedule;
-    bit     locked;
-    int     cycle;
+    bit     locked = 0;
+    int     cycle = 0;
     longint column = -1;
-    bit     valid;
-    bit     start;
-    bit     moved;
-    int     errors;
+    bit     valid = 0;
+    bit     start = 0;
+    bit     moved = 0;
+    int     errors = 0;
     longint column_start [64];
 
     function void unlock();
@@ -135,21 +135,21 @@ package riesa_dni_model_pkg;
   class riesa_dni_model;
 
     // results
-    int     errors;
-    int     reported;
+    int     errors = 0;
+    int     reported = 0;
     int     report_limit = 25;
-    longint ring_checked;
-    longint ring_matched;
-    longint trib_checked;
-    longint trib_matched;
-    int     squelch_seen;
-    int     step_squelch_seen;
-    int     trib_step_squelch_seen;
-    int     mark_disagreements;
-    longint unknown_matches;
-    longint primary_matches;
-    longint drop_matches;
-    int     steps;
+    longint ring_checked = 0;
+    longint ring_matched = 0;
+    longint trib_checked = 0;
+    longint trib_matched = 0;
+    int     squelch_seen = 0;
+    int     step_squelch_seen = 0;
+    int     trib_step_squelch_seen = 0;
+    int     mark_disagreements = 0;
+    longint unknown_matches = 0;
+    longint primary_matches = 0;
+    longint drop_matches = 0;
+    int     steps = 0;
 
     // schedules and history
     input_schedule ring_schedule;
@@ -157,7 +157,7 @@ package riesa_dni_model_pkg;
     cycle_record_t history [HISTORY];
 
     // reset and initialization
-    bit     in_reset;
+    bit     in_reset = 0;
     longint reset_asserted_at = -1000000;
     longint reset_released_at = -1000000;
     longint init_end_low = -1000000;
@@ -168,24 +168,24 @@ package riesa_dni_model_pkg;
     // configuration pages
     logic [20:0] config_page [2][SLOTS];
     logic [20:0] config_before [SLOTS];
-    int     active_page;
-    bit     swap_open;
+    int     active_page = 0;
+    bit     swap_open = 0;
     longint swap_low = -1;
     longint swap_high = -1;
-    longint swap_request_at;
+    longint swap_request_at = 0;
 
     // settings
-    int persist;
-    int holdoff;
-    int wtr;
-    int tick;
-    int b3_threshold;
+    int persist = 0;
+    int holdoff = 0;
+    int wtr = 0;
+    int tick = 0;
+    int b3_threshold = 0;
 
     // add alignment
-    bit     add_aligned;
-    bit     add_known;
-    bit     add_column_error;
-    int     add_errors;
+    bit     add_aligned = 0;
+    bit     add_known = 0;
+    bit     add_column_error = 0;
+    int     add_errors = 0;
     longint add_change_at = -1000000;
 
     // windows in input cycles
@@ -207,11 +207,11 @@ package riesa_dni_model_pkg;
     logic [9:0] trib_store [TI_COLUMNS][SLOTS];
     bit         trib_written [TI_COLUMNS][SLOTS];
     longint     trib_store_column [TI_COLUMNS];
-    int         trib_row;
-    bit         trib_row_known;
-    bit         trib_spe_now;
-    bit         trib_spe_last;
-    bit         trib_spe_before;
+    int         trib_row = 0;
+    bit         trib_row_known = 0;
+    bit         trib_spe_now = 0;
+    bit         trib_spe_last = 0;
+    bit         trib_spe_before = 0;
 
     // primary events per slot
     bit     j1_seen [SLOTS];
@@ -229,7 +229,7 @@ package riesa_dni_model_pkg;
     bit     step_done [SLOTS];
     int     previous_d [SLOTS];
     longint previous_d_until [SLOTS];
-    int     measurements;
+    int     measurements = 0;
 
     // selection per slot, a base and a list of switches each inside a window of columns
     int     selection_base [SLOTS];
@@ -248,7 +248,7 @@ package riesa_dni_model_pkg;
     // timings it rules out, and all switches of a run must then follow one of those left.
     bit     sweep_timing [8][2][3][3];
     int     timings_left = 144;
-    int     switches_learned;
+    int     switches_learned = 0;
 
     // candidates of one output byte
     logic [9:0] candidate_value [MAX_CANDIDATES];
@@ -256,7 +256,7 @@ package riesa_dni_model_pkg;
     int         candidate_page [MAX_CANDIDATES];
     int         candidate_selection [MAX_CANDIDATES];
     int         candidate_step [MAX_CANDIDATES];
-    int         candidate_count;
+    int         candidate_count = 0;
 
     function new();
       ring_schedule = new();

@@ -17,27 +17,27 @@ package riesa_dni_stream_pkg;
   class riesa_dni_stream;
     bit [31:0] seed;
 
-    bit running;
-    int cycle;
-    int column;
-    int column_length;
-    int phantom_left;
-    int phantom_length;
-    int row_base;
-    int spe_start;
+    bit running = 0;
+    int cycle = 0;
+    int column = 0;
+    int column_length = 160;
+    int phantom_left = 0;
+    int phantom_length = 0;
+    int row_base = 0;
+    int spe_start = 0;
 
     // timing faults, by column (-1 for none)
     int early_column = -1;
-    int early_cycles;
+    int early_cycles = 0;
     int late_column = -1;
-    int late_cycles;
+    int late_cycles = 0;
     int drop_column = -1;
-    int drop_cycle;
+    int drop_cycle = 0;
     int start_moved_from = -1;
     int start_moved_to = -1;
-    int start_moved_cycle;
+    int start_moved_cycle = 0;
     int extra_start_column = -1;
-    int extra_start_cycle;
+    int extra_start_cycle = 0;
 
     // path of each slot
     int       position [STREAM_SLOTS];

@@ -130,16 +130,16 @@ module riesa_dni_tb;
   riesa_dni_stream trib_stream;
   riesa_dni_stream add_stream;
 
-  longint cycle;
+  longint cycle = 0;
   longint ring_start_at = -1;
   longint trib_start_at = -1;
-  int     core_reset_left;
-  int     core_reset_request;
-  int     port_reset_left;
-  int     port_reset_request;
+  int     core_reset_left = 0;
+  int     core_reset_request = 0;
+  int     port_reset_left = 0;
+  int     port_reset_request = 0;
   longint watchdog_cycles = 200000;
-  int     bench_errors;
-  int     bench_reported;
+  int     bench_errors = 0;
+  int     bench_reported = 0;
   longint core_asserted_at = -1000000;
   longint core_released_at = -1000000;
   longint port_asserted_at = -1000000;
@@ -151,9 +151,9 @@ module riesa_dni_tb;
   bus_t trib_out_bus;
 
   // latency probe
-  bit     marker_armed;
-  bit     marker_sent;
-  longint marker_cycle;
+  bit     marker_armed = 0;
+  bit     marker_sent = 0;
+  longint marker_cycle = 0;
   logic [47:0] marker_data;
   int     latency_cycles = -1;
 
@@ -261,11 +261,10 @@ module riesa_dni_tb;
   end
 
   // handshake rules seen from the master
-  logic        last_ack;
-  logic        last_req;
-  logic        last_port_reset_n;
-  logic [31:0] last_rdata;
-  bit          ack_while_reset_allowed;
+  logic        last_ack = 0;
+  logic        last_req = 0;
+  logic        last_port_reset_n = 0;
+  logic [31:0] last_rdata = '0;
 
   function longint core_ready_earliest();
     if (model.ready_bound < 0)
@@ -302,12 +301,12 @@ module riesa_dni_tb;
 
   // register port master
 
-  longint port_request_cycle;
-  longint port_ack_cycle;
-  bit     port_aborted;
+  longint port_request_cycle = 0;
+  longint port_ack_cycle = 0;
+  bit     port_aborted = 0;
   int     port_limit = 400;
-  int     port_accesses;
-  longint port_busy_cycles;
+  int     port_accesses = 0;
+  longint port_busy_cycles = 0;
 
   task automatic port_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                              output logic [31:0] result);
