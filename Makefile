@@ -65,11 +65,12 @@ synth: setup
 # layout stages: floorplan, power grid, placement and scan stitching
 -include flow/layout.mk
 
-# The last netlist of the flow is proved equal to the RTL. EQUIV_SOURCE names the layout (.odb) or
-# netlist of the last stage that ran; it defaults to the synthesized netlist.
-EQUIV_SOURCE ?= build/synth/$(TOP).v
+# The last netlist of the flow is proved equal to the RTL. LAST_STAGE names the stage whose layout
+# is checked (place in CI); left unset, the synthesized netlist is checked.
+LAST_STAGE ?= synth
+EQUIV_SOURCE = $(if $(filter synth,$(LAST_STAGE)),build/synth/$(TOP).v,build/$(LAST_STAGE)/$(TOP).odb)
 
-eqcheck: synth
+eqcheck: synth $(LAST_STAGE)
 	$(call stage,eqcheck,$(EQUIV_SOURCE) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk build/synth/inputs.sha256, \
 		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/eqcheck/report.json, \
 		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/eqcheck,build/synth/rtl.f,build/synth/stages))
@@ -78,5 +79,4 @@ eqcheck: synth
 # constraint that matches nothing, an illegal macro or an unconnected supply, then the placed
 # netlist against the RTL
 ci-flow:
-	$(MAKE) place
-	$(MAKE) eqcheck EQUIV_SOURCE=build/place/$(TOP).odb
+	$(MAKE) eqcheck LAST_STAGE=place
