@@ -1,9 +1,8 @@
-# Layout stages, included by the top Makefile after tools/tools.mk. Each stage reruns only when the
-# hash of its inputs changes; a stage's inputs include the stamp of the stage before it.
+# A stage's inputs include the stamp of the stage before it, so a change reruns everything after it.
 
 LAYOUT_THREADS := 8
 LAYOUT_COMMON := flow/read_design.tcl flow/layout_settings.tcl tools/tools.mk $(KIT)/inputs.sha256 \
-	$(SDC_FILES)
+	$(SDC_FILES) $(SDC_FUNC)
 LAYOUT_ENV = env LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=build/synth/$(TOP).v LAYOUT_SDC=$(SDC_FUNC)
 
 .PHONY: floorplan pdn place check-floorplan layout-picture

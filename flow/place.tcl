@@ -45,6 +45,8 @@ global_connect
 
 estimate_parasitics -placement
 repair_design
+# No register is copied, so that the equivalence check still pairs every register with the RTL.
+repair_timing -setup -skip_pin_swap -copy_registers off
 detailed_placement
 check_placement
 

@@ -39,13 +39,36 @@ foreach entry [concat $core_entries $port_entries] {
     }
 }
 
-# A chain goes north along the west half of its strip and comes back south along the east half,
-# so that it starts and ends near its pins on the south edge.
+# A chain goes north through the west half of its strip and comes back south through the east
+# half, so that it starts and ends near its pins on the south edge. Each half is walked in bands
+# four rows high, east and west in turn, which halves the chain's wire against a walk by y alone.
+proc walk_bands {entries direction} {
+    set band 1.08
+    set order {}
+    set rows {}
+    foreach entry [lsort -real -index 2 $entries] {
+        dict lappend rows [expr {int([lindex $entry 2] / $band)}] $entry
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$direction eq "south"} {
+        set keys [lreverse $keys]
+    }
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -real -index 1 [dict get $rows $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend order {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
 proc chain_order {entries} {
     set by_x [lsort -real -index 1 $entries]
     set half [expr {[llength $by_x] / 2}]
-    set north [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set south [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+    set north [walk_bands [lrange $by_x 0 [expr {$half - 1}]] north]
+    set south [walk_bands [lrange $by_x $half end] south]
     lmap entry [concat $north $south] { lindex $entry 0 }
 }
 

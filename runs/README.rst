@@ -18,6 +18,8 @@ place_output_strips   placement     -24.5   -49.7     not run not run  not run 5
 place_tracker_regions placement     -263.1  -19,698.9 not run not run  not run 51,409
 place_density_062     placement     -42.1   -145.9    not run 0        not run 51,028
 place_density_058     placement     +1.5    0.0       not run 0        not run 50,938
+place_density_058_new placement     -76.2   -369.6    not run 0        not run 50,991
+place_repair          placement     +31.5   0.0       not run 1        not run 51,069
 ===================== ============= ======= ========= ======= ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.

@@ -2,8 +2,8 @@ Floorplan check
 ===============
 
 ``scripts/check_floorplan.tcl`` holds the placed design and ``flow/layout_settings.tcl`` to the
-floorplan and scan targets, and ``make check-floorplan`` runs it. On the flow's own placement
-six of its seven items pass. The scan chain item fails, as the placement record explains::
+floorplan and scan targets, and ``make check-floorplan`` runs it. On the placement of run
+``place_density_058`` six of its seven items pass. The scan chain item fails, as the placement record explains::
 
     PASS utilization: 52.04% of a 93543 um2 core, target 52% within 1 point
     PASS aspect: die 439.02 x 219.51 um, 2.000:1 with the long side east-west

@@ -61,5 +61,20 @@ Result
 ------
 
 Both supplies are connected at every cell and macro pin, and the router's checker finds no
-violation on the grid. Static IR drop was not computed here: it needs the workload's power and
-the bump positions, and is judged at sign-off.
+violation on the grid.
+
+Static IR drop is judged at sign-off, on the workload's power. An estimate was made on the
+placed design of run ``place_density_058`` with the layout tool's own analysis: SS Liberty, a
+toggle rate of 0.1, the macro powers of the limits, bumps of 16 um every 50 um on each supply,
+and the extraction rules' resistance on M8 and M9. It is an estimate on typical-only macro views
+and an unbuilt clock tree::
+
+    Total power      : 1.44e-01 W
+    Average IR drop  : 8.18e-04 V
+    Worstcase IR drop: 3.30e-01 V
+
+The average drop is 0.13%. The worst lies at four clock gates of the tributary-in tracker
+(``u_ti_tracker.g_lane[*].u_ring_gate``), each of which drives a whole circulating register
+until the tree is built. They sit on one rail between two M9 straps, fed through single-cut
+stacks of about 100 ohm. This is to be measured again once the tree has spread that load; if a
+drop of this kind remains at clock drivers, those rows need stacks of more cuts.

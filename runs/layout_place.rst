@@ -3,24 +3,26 @@ Floorplan and placement
 
 These runs took the synthesized netlist through ``make place``: floorplan with the scan swap,
 power grid, timing-driven global placement, scan stitching, repair of slew and load, legal
-placement and the checks that stop the flow. Each took under a minute on four threads. The first
-three ran on the netlist of the first synthesis (68,308 cells), the others on the netlist
-synthesized after the last RTL changes (66,581 cells, 48,298 registers).
+placement and the checks that stop the flow. Each took under a minute on four threads. The RTL
+changed while they ran, so they used three netlists: the first three runs the first synthesis
+(68,308 cells), the density runs a later one (66,581 cells, 48,298 registers), and the runs from
+``place_repair`` on the latest (66,918 cells, 48,370 registers).
 
 Floorplan
 ---------
 
 Every scannable flip-flop takes its scan twin before the die is sized, so the 52% counts the
-scan cells. The die is 439.02 x 219.51 um, and the core 93,543 um2 inside a 2.16 um margin.
+scan cells. On the latest netlist the die is 439.56 x 219.78 um, and the core 93,777 um2 inside
+a 2.16 um margin.
 
 ================================ ==========
 Figure                           Value
 ================================ ==========
-standard cells, scan included    19,356 um2
+standard cells, scan included    19,408 um2
 macros                           29,325 um2
-utilization at the floorplan     52.04%
-west band (trackers)             90.6 um
-taps and row ends                12,108
+utilization at the floorplan     51.97%
+west band (trackers)             95.6 um
+taps and row ends                12,124
 ================================ ==========
 
 The macros follow the zones of the plan from west to east: ALN in two rows of three with their
@@ -86,37 +88,75 @@ Density Start  WNS (ps) TNS (ps)  Overflow (edges)
 At 0.58 and 0.62 the mean worst slack is the same (-51 ps). The flow takes 0.58, which leaves
 more room for the clock tree and the hold buffers in front of the macros, and overflows less.
 
+Setup repair
+------------
+
+On the latest netlist the same flow fell to -76.2 ps (``place_density_058_new``). The worst path
+runs from the ring-in input register ``u_ri_tracker.s1_spe[1]`` through five buffers of wire
+(about 290 ps) to the head logic of a circulating register, which lies where the register's 128
+stages are. Global placement alone leaves such paths to chance, so the placement now ends with
+a setup repair against its own wire estimate, without pin swaps, so that the logic keeps its
+form, and without register copies, so that the equivalence check still pairs every register:
+
+===== ================ =================
+Start WNS without (ps) WNS with (ps)
+===== ================ =================
+1     -76.2            +31.5
+2     -77.6            +73.6
+3     +3.7             +29.8
+===== ================ =================
+
+Each repair resized about 17,000 cells, a third of them to another threshold voltage, and
+added about a thousand buffers net. The area grew by 80 um2.
+
+Scan chain wire
+---------------
+
+The first stitching walked each half of a strip by height alone, so neighbours in a chain could
+lie 7 um apart across the strip. Walking each half in bands four rows high, east and west in
+turn, cut the chain wire from 115 mm to 64 mm, with the same slack.
+
 Result
 ------
 
-The flow's own run (density 0.58, first start) meets the clock at the placement estimate, and
-the global route of the placed design overflows nowhere:
+The flow's own run on the latest netlist (``place_repair``) meets the clock at the placement
+estimate by 31.5 ps, and its global route is over capacity at one gcell edge, by one track:
 
 ======================================= ===========
 Figure                                  Value
 ======================================= ===========
-worst slack, SS, func                   +1.5 ps
+worst slack, SS, func                   +31.5 ps
 total negative slack                    0.0 ps
-design area (cells, taps, macros)       50,938 um2
+design area (cells, taps, macros)       51,069 um2
 utilization after repair                54.6%
-buffers added by repair                 1,754
-largest move in legal placement         25.2 um
-gcell edges over capacity               0
+largest move in legal placement         21.4 um
+gcell edges over capacity               1 (1 track)
 ======================================= ===========
 
-Its latest endpoints are in the ring-in tracker::
+Its latest endpoints are in the configuration table::
 
-    u_ri_tracker.hist_re$_DFF_P_/D (SDFHx1_ASAP7_75t_R)       895.67  894.12    1.54 (MET)
-    u_ri_tracker.head_update$_DFF_P_/D (SDFHx1_ASAP7_75t_L)   906.96  894.15   12.81 (MET)
+    u_config.cfg_head[87]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  893.59  862.11   31.48 (MET)
+    u_config.cfg_head[95]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  893.71  851.74   41.96 (MET)
+
+This run read the functional constraints as committed. The working copy of that file was being
+changed at the time, to bound the scan ports by a maximum delay alone, and with it the
+placement checks stopped on the 32 SI pins that the scan inputs drive::
+
+    ERROR: placement check: 32 unconstrained endpoints, first: {u_delay_align.u_lane3.s2_byte[3]$_DFF_P_/SI} ...
 
 The placement checks passed: no unconstrained endpoint, no constraint without a match, every
-macro legal and every supply pin on its net. The early sign-off run judged the taps.
+macro legal and every supply pin on its net. The early sign-off run (``signoff run --early`` on
+the DEF of ``place_density_058``) passed the taps, the exceptions and the constrained endpoints,
+and failed only ``sdc``, because the limits give the scan ports no budget in ``func``::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 28 more: no [[timing.port]] gives input_ns
+
 
 Open
 ----
 
-The 48,288 scan flip-flops do not fit 32 chains of at most 1,300: the 31 chains on ``clk`` hold
-1,555 or 1,556 each, and chain 31 holds the 68 flip-flops on ``rp_clk``. The chains are
+The 48,360 scan flip-flops do not fit 32 chains of at most 1,300: the 31 chains on ``clk`` hold
+1,557 or 1,558 each, and chain 31 holds the 68 flip-flops on ``rp_clk``. The chains are
 stitched as they are, and the floorplan check fails on their length until the register count
 or the number of scan ports changes. Hold, the clock tree and IR drop were not run at this
 stage.

@@ -1,5 +1,4 @@
-# Holds the placed design and the layout settings to the floorplan and scan targets of the
-# specification. Run from the top of the checkout by openroad.
+# run from the top of the checkout
 source build/kit/kit.tcl
 source flow/layout_settings.tcl
 

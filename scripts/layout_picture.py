@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a placed DEF as a small PNG: macros, flip-flops, other cells and signal pins."""
 
 import re
 import sys
