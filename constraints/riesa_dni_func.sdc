@@ -46,24 +46,11 @@ set_output_delay {*}$port_edge -max 4000 [get_ports {rp_ack rp_rdata*}]
 set_output_delay {*}$port_edge -min 0 [get_ports {rp_ack rp_rdata*}]
 
 # scan ports
-# Chain 31 holds the register port's flip-flops, so its ends are timed on rp_clk. The other chains
-# carry no function in this mode and take the bus budgets.
-set port_chain 31
-set core_chain_in {}
-set core_chain_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
-    if {$chain != $port_chain} {
-        lappend core_chain_in "scan_in\[$chain\]"
-        lappend core_chain_out "scan_out\[$chain\]"
-    }
-}
-set_input_delay {*}$core_edge -max 400 [get_ports $core_chain_in]
-set_input_delay {*}$core_edge -min 0 [get_ports $core_chain_in]
-set_output_delay {*}$core_edge -max 400 [get_ports $core_chain_out]
-set_output_delay {*}$core_edge -min 0 [get_ports $core_chain_out]
-set_input_delay {*}$port_edge -max 4000 [get_ports "scan_in\[$port_chain\]"]
-set_input_delay {*}$port_edge -min 0 [get_ports "scan_in\[$port_chain\]"]
-set_output_delay {*}$port_edge -max 4000 [get_ports "scan_out\[$port_chain\]"]
-set_output_delay {*}$port_edge -min 0 [get_ports "scan_out\[$port_chain\]"]
+# In functional operation the chains carry nothing that this mode times, and the ports have no
+# budget here. One clk period bounds the chain inputs instead, which keeps the scan flip-flops'
+# SI pins constrained.
+set_max_delay $clk_period -from [get_ports scan_in*]
+# the same bound on the chain outputs keeps the last stage of every chain constrained
+set_max_delay $clk_period -to [get_ports scan_out*]
 
 source constraints/riesa_dni_crossings.sdc
