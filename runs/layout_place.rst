@@ -139,11 +139,14 @@ Its latest endpoints are in the configuration table::
     u_config.cfg_head[87]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  893.59  862.11   31.48 (MET)
     u_config.cfg_head[95]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  893.71  851.74   41.96 (MET)
 
-This run read the functional constraints as committed. The working copy of that file was being
-changed at the time, to bound the scan ports by a maximum delay alone, and with it the
-placement checks stopped on the 32 SI pins that the scan inputs drive::
+This run read the functional constraints as committed before b62af33. That commit bounds the
+scan ports by a maximum delay alone, which gives the scan inputs no arrival, and with it the
+placement checks stop on the 32 SI pins that the scan inputs drive (the flow on the netlist of
+that time reached -47.9 ps before the check)::
 
-    ERROR: placement check: 32 unconstrained endpoints, first: {u_delay_align.u_lane3.s2_byte[3]$_DFF_P_/SI} ...
+    ERROR: placement check: 32 unconstrained endpoints, first: {u_delay_align.u_lane4.prim_byte[5]$_DFF_P_/SI} ...
+
+The scan inputs need an input delay (or another arrival) in ``func`` for these pins to be timed.
 
 The placement checks passed: no unconstrained endpoint, no constraint without a match, every
 macro legal and every supply pin on its net. The early sign-off run (``signoff run --early`` on
