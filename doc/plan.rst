@@ -97,7 +97,10 @@ A slot in mode 1 or 2 carries AIS-P instead while initialization runs and until 
 ring-in column start after it ends. A slot in mode 2 carries AIS-P while add is misaligned.
 A slot in mode 1 carries AIS-P while the ring-in circulating registers are out of step, and
 also while the tributary-in registers are out of step if the slot's selection is the
-primary. During initialization every slot is treated as mode 0.
+primary. During initialization every slot is treated as mode 0. The configuration is read three cycles
+ahead of each slot group, so a ring-in column start that moves leaves the first three slot
+groups of the new column with words read for the old schedule. Those three groups are
+treated as mode 3 (AIS-P on ring-out) with no drop for that one pass.
 
 Tributary-out
 ~~~~~~~~~~~~~

@@ -244,12 +244,35 @@ module config_table (
   end
 
   // head word
+  logic [125:0] head_word;
+
   always_ff @(posedge clk) begin
     if (init_active)
-      cfg_head <= 126'd0;
+      head_word <= 126'd0;
     else if (traffic_landing)
-      cfg_head <= ram_rdata[125:0];
+      head_word <= ram_rdata[125:0];
   end
+
+  // A column start that the read-ahead did not predict leaves three head words read for the
+  // old schedule. Those groups are given mode 3 (AIS-P, no drop) for that pass rather than
+  // another group's configuration.
+  logic       restart_unpredicted;
+  logic [1:0] stale_heads;
+  logic       head_stale;
+
+  assign restart_unpredicted = ri_sched_locked && schedule_restart && (ahead_phase != 3'd3 || ahead_group != 7'd3);
+  assign head_stale = restart_unpredicted || stale_heads != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      stale_heads <= 2'd0;
+    else if (restart_unpredicted)
+      stale_heads <= 2'd2;
+    else if (stale_heads != 2'd0)
+      stale_heads <= stale_heads - 2'd1;
+  end
+
+  assign cfg_head = head_stale && !init_active ? {6{21'd3}} : head_word;
 
   // staging word: zeros for the sweep, the copied word, or the word with the port's slot merged
   logic [2:0] op_lane;
