@@ -46,11 +46,12 @@ set_output_delay {*}$port_edge -max 4000 [get_ports {rp_ack rp_rdata*}]
 set_output_delay {*}$port_edge -min 0 [get_ports {rp_ack rp_rdata*}]
 
 # scan ports
-# In functional operation the chains carry nothing that this mode times, and the ports have no
-# budget here. One clk period bounds the chain inputs instead, which keeps the scan flip-flops'
-# SI pins constrained.
-set_max_delay $clk_period -from [get_ports scan_in*]
-# the same bound on the chain outputs keeps the last stage of every chain constrained
+# With scan_en low no flip-flop takes its SI pin, so the chain inputs are held at 0 here. That
+# leaves the first stage of every chain without a path in this mode, where the ports have no
+# budget, while shift mode times them.
+set_case_analysis 0 [get_ports scan_in*]
+# The chain outputs have no budget in this mode either. One clk period bounds them, which keeps
+# the last stage of every chain constrained.
 set_max_delay $clk_period -to [get_ports scan_out*]
 
 source constraints/riesa_dni_crossings.sdc
