@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth eqcheck ci-flow
+.PHONY: all setup synth eqcheck ci-flow ci
 
 all: synth
 
@@ -80,3 +80,7 @@ eqcheck: synth $(LAST_STAGE)
 # netlist against the RTL
 ci-flow:
 	$(MAKE) eqcheck LAST_STAGE=place
+
+# every check that runs on a landing; see the README
+ci:
+	bash scripts/ci.sh

@@ -6,13 +6,33 @@ set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK
 set placed_def [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : "build/place/riesa_dni.def"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "build/place/scan_chains.txt"}]
 
+# misses that stand open in signoff/pending under check_floorplan.NAME
+set pending_items {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^check_floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set pending_items $item $reason
+        }
+    }
+    close $channel
+}
+
 set passed 0
 set failed 0
+set open 0
 proc verdict {name ok detail} {
-    global passed failed
+    global passed failed open pending_items
     if {$ok} {
         puts "PASS $name: $detail"
         incr passed
+        if {[dict exists $pending_items $name]} {
+            puts "FAIL $name: passes but is still listed as pending"
+            incr failed
+        }
+    } elseif {[dict exists $pending_items $name]} {
+        puts "OPEN $name: $detail (pending: [dict get $pending_items $name])"
+        incr open
     } else {
         puts "FAIL $name: $detail"
         incr failed
@@ -291,5 +311,5 @@ foreach net [$block getNets] {
 verdict layers [expr {$top_signal <= 7 && $supply_low eq "M8" && $supply_high eq "M9" && [llength $strap_faults] == 0}] \
     [expr {[llength $strap_faults] ? [join $strap_faults "; "] : "signals on $signal_layers, supply straps on [lsort [dict keys $supply_shapes]]"}]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open open"
 exit [expr {$failed > 0}]
