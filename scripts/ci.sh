@@ -35,6 +35,8 @@ step function signoff_step --only lock,design,bench
 step flow_to_placement make ci-flow
 step floorplan_targets make check-floorplan
 step early_signoff signoff_step --early build/place/riesa_dni.def
+step four_state make xprop
+step scan_shift make scan-shift
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
