@@ -6,7 +6,8 @@ specification and the interface document alone. It drives ring-in, tributary-in 
 generators of SONET-like streams, acts as master on the register port, and compares every
 valid byte of ring-out and tributary-out, with its SPE and J1 marks, against a reference model
 in every cycle. Register reads are compared with the model's tables. The design review's
-findings are named below by their identifiers (R1 to R14, S1 to S6).
+findings are named below by their identifiers (R1 to R14 and S1 to S6 for the plan, V1 to V12
+for the specification).
 
 Testbench
 ---------
@@ -74,7 +75,10 @@ carries overhead bytes without marks.
 
 Register settings are kept small so that the selector cases complete within a frame and the
 next J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 2 and WTR 22). Runs in which
-the primary must not return set WTR 63 and TICK 255.
+the primary must not return set WTR 63 and TICK 255, or rely on the default wait-to-restore
+outlasting the run. A slot that must carry the primary loses its secondary from the start, by
+an AIS-P gap, or by a loss-of-pointer gap where an AIS-P byte on ring-out must come from the
+squelch alone.
 
 Reference model
 ---------------
@@ -113,9 +117,25 @@ squelch after initialization            ends at the second ring-in column start 
                                         initialization, which is known to within 12 cycles
 add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
                                         change of the add state allowed to carry either
-out of step                             mode 1 slots may carry AIS-P for 340 cycles after a moved
-                                        ring-in start, and at least one must
+first three groups after a moved        AIS-P in every mode, exact
+ring-in start
+out of step                             AIS-P on mode 1 slots in the windows below, exact, and either
+                                        AIS-P or the selected copy until 5n + 20 cycles after the move
+payload order on watched slots          783 SPE bytes from one ring-out J1 mark to the next, and the
+                                        primary's own SPE bytes in order, each at the index that
+                                        ring-out has reached since its last J1 mark
 ======================================= ================================================================
+
+A moved column start leaves the circulating registers rotated by the number of slot groups that
+the old schedule had passed in its column, and n is that number or 128 minus it, whichever is
+smaller. With one correcting shift per idle cycle the registers stay out of step for at least
+the first 5n cycles of the new schedule. AIS-P is therefore required on every mode 1 slot from
+cycle 3 to cycle 5n - 8 after a moved ring-in start, and on every slot whose selection is the
+primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The margin covers one
+correction and the stages at which the block samples the in-step flags. The tributary-in window
+is counted in ring-in input cycles, because the squelch acts at ring-in timing. For each move the
+run reports how many bytes fell in the required window, how many were squelched, the last
+squelched and the first unsquelched select byte.
 
 The sweep column of a slot group follows the block's own column count, which the bench cannot
 see, and the specification leaves open which eight bytes a take covers and whether a new
@@ -129,15 +149,18 @@ After a reset the outputs are not judged until the 5-cycle pipeline has been flu
 tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
 ``scan_out`` are not checked.
 
-Three cases around moved column starts are checked more loosely, because the specification
+Two cases around moved column starts are checked more loosely, because the specification
 cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
 column short, so column k+2 overwrites the page of column k while it is still read.
 Tributary-out bytes of the three columns before a moved start are therefore not checked, while
-``to_valid`` and ``to_col`` still are. The configuration is read ahead of each slot group, so
-for 12 cycles after a moved ring-in start any mode is accepted. The specification does not say
-whether the cut or extra column of a moved tributary-in start is counted, so an aligned primary
-read back across it may come from the neighbouring column. Such reads are not checked, and the
-squelch while tributary-in is out of step still is.
+``to_valid`` and ``to_col`` still are. The model leaves out the drops of the first three groups
+after the move, as the specification requires, but these fall in the unchecked columns. In the
+input_errors run the tributary-out column before the early ring-in start carries each dropped
+byte five cycles (four slot groups) earlier than the 168-cycle rule puts it, so the rule cannot
+hold there for any slot. The specification does not say whether the cut or extra column
+of a moved tributary-in start is counted, so an aligned primary read back across it may come
+from the neighbouring column. Such reads are not checked, and the squelch while tributary-in is
+out of step still is.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -176,16 +199,16 @@ Runs
      - R3, R9
    * - align
      - tributary-in 120 cycles ahead, offsets d = 0, 1, 20, 32, 63 and 64 at D = 10200, d = 64 and 65 at D = 10360, no secondary J1, and a primary J1 after the secondary's
-     - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case
-     - R4, R6
+     - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case, state 2 for a J1 that finds no valid primary stamp
+     - R4, R6, V1 (a stamp not yet written, not an aged one)
    * - align_lead
      - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, B3 errors of 1 and 3 bits on either copy
      - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of all slots in one column, switches on B3 degrade only above the threshold, SEL_STATE
      - R1, R2, S3
    * - selector
-     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, and positive and negative justifications on each copy at d = 1, 32 and 64
-     - switch windows, hold-off, wait-to-restore with a second primary failure, the return at the common J1, the aligned primary through every step, SEL_STATE and ALIGN_STATE
-     - R5, S1, S2, S4, S5
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, and a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45)
+     - switch windows, hold-off, wait-to-restore with a second primary failure, the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
+     - R5, S1, S2, S4, S5, V3
    * - regport
      - reads and writes over the whole register map
      - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
@@ -199,8 +222,8 @@ Runs
      - each write either takes effect or is lost to the reset as the specification allows, the port works after each reset, traffic throughout
      - R8, S6
    * - input_errors
-     - early and late column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start
-     - RI_ERRORS 4, TI_ERRORS 4, AD_ERRORS 5, AIS-P on select slots after each moved ring-in start and on slots carrying the primary after a moved tributary-in start, no false selection change from the B3 checks after the moves, STATUS
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot
+     - RI_ERRORS 4, TI_ERRORS 4, AD_ERRORS 5, mode 3 in the first three groups after each moved ring-in start, AIS-P on select slots while ring-in is out of step and on primary-selected slots while tributary-in is out of step (each window must hold bytes), through and primary bytes after, no false selection change from the B3 checks after the moves, STATUS
      - R7
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
@@ -214,32 +237,45 @@ where an unknown output byte fails the comparison.
 Results
 -------
 
-The ten runs were run on the RTL at commit ea57815 in Verilator, through the sign-off
-command's bench check (optimization ``-O1``), and in the four-state simulator, with the same
-result in each.
+The ten runs were run on the RTL at commit 4502462 in Verilator (``-O2``) and in the four-state
+simulator, with the same output in each. The sign-off command's bench check was not run on
+this version.
 
-============== ======== ======== ======================================================
+============== ======== ======== ======
 Run            Cycles   CPU (s)  Result
-============== ======== ======== ======================================================
-workload       25,270   0.8      pass
-latency        14,320   0.4      pass
-tsi            22,789   0.7      pass
-align          21,040   0.8      pass
-align_lead     31,600   1.2      pass
-selector       147,022  5.0      pass
+============== ======== ======== ======
+workload       25,270   0.9      pass
+latency        14,320   0.5      pass
+tsi            22,789   0.8      pass
+align          21,040   0.6      pass
+align_lead     31,600   1.1      pass
+selector       147,706  5.2      pass
 regport        16,880   0.6      pass
-resets         18,320   0.6      pass
-reset_min      54,480   1.8      pass
-input_errors   25,358   0.9      fail, no AIS-P on select slots after a moved ring-in
-                                 column start
-============== ======== ======== ======================================================
+resets         18,320   0.7      pass
+reset_min      54,480   1.6      pass
+input_errors   26,158   0.9      pass
+============== ======== ======== ======
 
-The runs take 377,079 cycles and 12.7 s of CPU together. The workload run gives 768 ring-out
-and 768 tributary-out bytes per column and a through latency of 5 cycles.
+The runs take 378,563 cycles and 13.0 s of CPU together in Verilator. The workload run gives
+768 ring-out and 768 tributary-out bytes per column and a through latency of 5 cycles.
 
-The specification requires select slots to carry AIS-P while the ring-in circulating registers
-are out of step. After a column start 5 cycles early, which leaves an error of 4 slot groups,
-and after one 3 cycles late, the select slots of slot groups 0 and 1 carry the ring-in bytes
-(for example at cycle 7600, the first group after the early start). The slots that carry the
-primary are not squelched after a late tributary-in start either. The B3 checks that follow
-the moves pass, so the rotation itself is corrected.
+The select slots are squelched after every move of the input_errors run, over the whole window
+in which the registers must be out of step, and carry their selected copy again at about 5n
+cycles. The cycle of each move is the bench cycle, and the other figures are cycles counted
+from it.
+
+========================= ===== == ========= ========== ============== =================
+Move                      Cycle n  Required  Squelched  Last squelched First select byte
+========================= ===== == ========= ========== ============== =================
+ring-in, 5 cycles early   7595  4  3 to 12   16 of 16   18             21
+tributary-in, 10 early    8345  8  1 to 30   7 of 7     36             40
+ring-in, 3 cycles late    21838 3  3 to 7    8 of 8     13             16
+tributary-in, 5 late      22590 4  1 to 10   2 of 2     19             23
+========================= ===== == ========= ========== ============== =================
+
+The earlier version of this run placed its select slots in groups 0 to 2 only. Those cycles were
+then checked loosely, so no squelch could be counted and the run failed, also on this RTL. With
+the slots moved past those groups and the windows checked exactly, the run passes. The bench
+was also run once with the required ring-in window stretched 18 cycles, and it then failed on
+the first select bytes past the real out-of-step time (for example slot 107 at cycle 7621, 21
+cycles after the early start, which carried its selected copy).

@@ -13,6 +13,8 @@ package riesa_dni_model_pkg;
   localparam int TI_COLUMNS = 128;
   localparam int MAX_CANDIDATES = 24;
   localparam int MAX_SWITCHES = 6;
+  localparam int MAX_MOVES = 8;
+  localparam int FRAME_SPE_BYTES = 783;
 
   localparam logic [9:0] AIS_ENTRY = 10'h3FC;
   localparam logic [9:0] IDLE_ENTRY = 10'h000;
@@ -59,8 +61,10 @@ package riesa_dni_model_pkg;
     bit     valid = 0;
     bit     start = 0;
     bit     moved = 0;
+    int     moved_from = 0;
     int     errors = 0;
     longint column_start [64];
+    bit     column_moved [64];
 
     function void unlock();
       locked = 0;
@@ -87,6 +91,7 @@ package riesa_dni_model_pkg;
         if (col && next != 0) begin
           error = 1;
           moved = 1;
+          moved_from = next;
           next = 0;
         end else if (!col && next == 0) begin
           error = 1;
@@ -99,6 +104,7 @@ package riesa_dni_model_pkg;
       if (start) begin
         column++;
         column_start[wrap(column, 64)] = now;
+        column_moved[wrap(column, 64)] = moved;
       end
       valid = locked && (cycle % 5 != 4);
       if (error && errors < 65535)
@@ -112,6 +118,17 @@ package riesa_dni_model_pkg;
 
     function longint start_of(longint index);
       return column_start[wrap(index, 64)];
+    endfunction
+
+    function bit started_moved(longint index);
+      return index <= column && index > column - 64 && column_moved[wrap(index, 64)];
+    endfunction
+
+    // shifts that bring the circulating registers back in step after this move, one per idle cycle
+    function int correction_shifts();
+      int error;
+      error = wrap(-(moved_from - moved_from / 5), GROUPS);
+      return (error <= 64) ? error : GROUPS - error;
     endfunction
   endclass
 
@@ -143,8 +160,6 @@ package riesa_dni_model_pkg;
     longint trib_checked = 0;
     longint trib_matched = 0;
     int     squelch_seen = 0;
-    int     step_squelch_seen = 0;
-    int     trib_step_squelch_seen = 0;
     int     mark_disagreements = 0;
     longint unknown_matches = 0;
     longint primary_matches = 0;
@@ -189,14 +204,35 @@ package riesa_dni_model_pkg;
     longint add_change_at = -1000000;
 
     // windows in input cycles
-    longint ring_step_until = -1;
     longint trib_step_until = -1;
     longint trib_moved_column = -1;
-    longint loose_from = -1;
-    longint loose_until = -1;
-    longint ring_moved_at = -1000000;
     longint trib_loose_low = -1;
     longint trib_loose_high = -2;
+
+    // moved column starts and the squelch of select slots while the registers are out of step
+    int     moves = 0;
+    bit     move_trib [MAX_MOVES];
+    longint move_at [MAX_MOVES];
+    int     move_shifts [MAX_MOVES];
+    int     move_required [MAX_MOVES];
+    int     move_squelched [MAX_MOVES];
+    int     move_last_squelch [MAX_MOVES];
+    int     move_first_clear [MAX_MOVES];
+    int     step_move = -1;
+    int     lane_step = 0;
+    int     lane_step_move = -1;
+    int     stale_squelched = 0;
+
+    // payload order on ring-out of watched slots
+    bit     watched [SLOTS];
+    int     out_spe_count [SLOTS];
+    int     last_primary [SLOTS];
+    int     j1_intervals [SLOTS];
+    int     primary_in_order [SLOTS];
+    int     phase_differs [SLOTS];
+    longint chain_from [SLOTS];
+    longint chain_to [SLOTS];
+    longint step_at [SLOTS];
 
     // ring-in columns for the drop TSI
     logic [9:0] ring_store [4][SLOTS];
@@ -212,6 +248,8 @@ package riesa_dni_model_pkg;
     bit         trib_spe_now = 0;
     bit         trib_spe_last = 0;
     bit         trib_spe_before = 0;
+    int         trib_position [SLOTS];
+    int         trib_position_store [TI_COLUMNS][SLOTS];
 
     // primary events per slot
     bit     j1_seen [SLOTS];
@@ -255,7 +293,7 @@ package riesa_dni_model_pkg;
     logic [9:0] candidate_mask [MAX_CANDIDATES];
     int         candidate_page [MAX_CANDIDATES];
     int         candidate_selection [MAX_CANDIDATES];
-    int         candidate_step [MAX_CANDIDATES];
+    int         candidate_position [MAX_CANDIDATES];
     int         candidate_count = 0;
 
     function new();
@@ -272,6 +310,18 @@ package riesa_dni_model_pkg;
           for (int gap_late = 0; gap_late < 3; gap_late++)
             for (int state_late = 0; state_late < 3; state_late++)
               sweep_timing[offset][next][gap_late][state_late] = 1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        trib_position[slot] = -1;
+        watched[slot] = 0;
+        out_spe_count[slot] = -1;
+        last_primary[slot] = -1;
+        j1_intervals[slot] = 0;
+        primary_in_order[slot] = 0;
+        phase_differs[slot] = 0;
+        chain_from[slot] = -1;
+        chain_to[slot] = -1;
+        step_at[slot] = -1;
+      end
       reset_core_state();
     endfunction
 
@@ -308,7 +358,6 @@ package riesa_dni_model_pkg;
       trib_spe_now = 0;
       trib_spe_last = 0;
       trib_spe_before = 0;
-      ring_step_until = -1;
       trib_step_until = -1;
       for (int slot = 0; slot < SLOTS; slot++) begin
         j1_seen[slot] = 0;
@@ -567,10 +616,7 @@ package riesa_dni_model_pkg;
     function void ring_moved(longint now);
       trib_loose_low = ring_schedule.column - 3;
       trib_loose_high = ring_schedule.column;
-      ring_moved_at = now;
-      ring_step_until = now + 340;
-      loose_from = now - 2;
-      loose_until = now + 12;
+      record_move(0, now, ring_schedule);
     endfunction
 
     // the row column may count the cut or extra column, so it is found again from the marks
@@ -578,6 +624,53 @@ package riesa_dni_model_pkg;
       trib_step_until = now + 340;
       trib_row_known = 0;
       trib_moved_column = trib_schedule.column;
+      record_move(1, now, trib_schedule);
+    endfunction
+
+    function string input_name(bit trib);
+      if (trib)
+        return "tributary-in";
+      return "ring-in";
+    endfunction
+
+    function void record_move(bit trib, longint now, input_schedule schedule);
+      if (moves >= MAX_MOVES)
+        return;
+      move_trib[moves] = trib;
+      move_at[moves] = now;
+      move_shifts[moves] = schedule.correction_shifts();
+      move_required[moves] = 0;
+      move_squelched[moves] = 0;
+      move_last_squelch[moves] = -1;
+      move_first_clear[moves] = -1;
+      $display("bench: %s column start moved at cycle %0d, %0d shifts to correct",
+               input_name(trib), now, move_shifts[moves]);
+      moves++;
+    endfunction
+
+    // With one correction per idle cycle, a move that needs n shifts leaves the registers out
+    // of step for the first 5n cycles of the new schedule at least. AIS-P is required up to
+    // 8 cycles short of that (one correction and the sampling stages to spare) and allowed
+    // until 20 cycles after it. Returns 0 in step, 1 either, 2 out of step, and names the move.
+    function int out_of_step(cycle_record_t record, bit primary_only, bit primary_possible);
+      longint since;
+      int result;
+      result = 0;
+      step_move = -1;
+      for (int index = 0; index < moves; index++) begin
+        if (move_trib[index] && !primary_possible)
+          continue;
+        since = record.index - move_at[index];
+        if (since < -3 || since > 5 * move_shifts[index] + 20)
+          continue;
+        step_move = index;
+        if (!move_trib[index] && since >= 3 && since <= 5 * move_shifts[index] - 8)
+          return 2;
+        if (move_trib[index] && primary_only && since >= 1 && since <= 5 * move_shifts[index] - 10)
+          return 2;
+        result = 1;
+      end
+      return result;
     endfunction
 
     // tributary-in
@@ -628,6 +721,18 @@ package riesa_dni_model_pkg;
         trib_written[row][slot] = 1;
         if (entry[1])
           trib_spe_now = 1;
+
+        // own SPE byte index of the primary, unknown from an AIS-P byte to the next J1
+        if (entry[0])
+          trib_position[slot] = 0;
+        else if (entry == AIS_ENTRY)
+          trib_position[slot] = -1;
+        else if (entry[1] && trib_position[slot] >= 0)
+          trib_position[slot]++;
+        if (!entry[1] && !entry[0])
+          trib_position_store[row][slot] = -1;
+        else
+          trib_position_store[row][slot] = (trib_position[slot] >= 0) ? trib_position[slot] : -3;
         if (now <= init_end_high && now >= reset_released_at) begin
           just2_known[slot] = 0;
           just3_known[slot] = 0;
@@ -724,7 +829,7 @@ package riesa_dni_model_pkg;
         ring_written[row][slot] = 1;
         if (initializing(now))
           continue;
-        apply_step(slot);
+        apply_step(now, slot);
         if (entry[0])
           measure(now, slot, group);
       end
@@ -803,7 +908,7 @@ package riesa_dni_model_pkg;
     endfunction
 
     // one step per measurement, taken where the skipped or repeated column is overhead
-    function void apply_step(int slot);
+    function void apply_step(longint now, int slot);
       int row;
       if (step_done[slot] || !trib_row_known)
         return;
@@ -813,6 +918,7 @@ package riesa_dni_model_pkg;
           align_d[slot]--;
           align_state[slot] = STATE_STEPPED;
           step_done[slot] = 1;
+          step_at[slot] = now;
           steps++;
         end
       end else if (align_state[slot] == STATE_STEP_UP) begin
@@ -821,6 +927,7 @@ package riesa_dni_model_pkg;
           align_d[slot]++;
           align_state[slot] = STATE_STEPPED;
           step_done[slot] = 1;
+          step_at[slot] = now;
           steps++;
         end
       end
@@ -875,6 +982,19 @@ package riesa_dni_model_pkg;
         mark_disagreements++;
     endfunction
 
+    // own SPE byte index of the primary byte read at d: -1 no SPE mark, -3 unknown
+    function int primary_position(cycle_record_t record, int slot, int d);
+      longint column;
+      int row;
+      column = record.ti_column - d;
+      row = wrap(column, TI_COLUMNS);
+      if (trib_store_column[row] != column || !trib_written[row][slot])
+        return -3;
+      if (column < trib_moved_column && record.ti_column >= trib_moved_column)
+        return -3;
+      return trib_position_store[row][slot];
+    endfunction
+
     // candidates
 
     function void clear_candidates();
@@ -882,13 +1002,13 @@ package riesa_dni_model_pkg;
     endfunction
 
     function void add_candidate(logic [9:0] value, logic [9:0] mask, int page, int selection,
-                                int step = 0);
+                                int position = -3);
       for (int index = 0; index < candidate_count; index++)
         if (candidate_value[index] == value && candidate_mask[index] == mask
             && candidate_selection[index] == selection) begin
           candidate_page[index] |= page;
-          if (candidate_step[index] != step)
-            candidate_step[index] = 0;
+          if (candidate_position[index] != position)
+            candidate_position[index] = -3;
           return;
         end
       if (candidate_count < MAX_CANDIDATES) begin
@@ -896,7 +1016,7 @@ package riesa_dni_model_pkg;
         candidate_mask[candidate_count] = mask;
         candidate_page[candidate_count] = page;
         candidate_selection[candidate_count] = selection;
-        candidate_step[candidate_count] = step;
+        candidate_position[candidate_count] = position;
         candidate_count++;
       end
     endfunction
@@ -954,6 +1074,7 @@ package riesa_dni_model_pkg;
       logic [9:0] mask;
       int squelch;
       int selection;
+      int step;
       int d;
       through = lane_entry(record.ri, lane);
       squelch = ring_squelch(record.column);
@@ -961,25 +1082,26 @@ package riesa_dni_model_pkg;
         0: add_candidate(through, 10'h3FF, page, 0);
         1: begin
           selection = selection_mask(slot, record.column);
-          if (squelch != 1) begin
+          step = out_of_step(record, selection == (1 << PRIMARY), selection[PRIMARY]);
+          if (step > lane_step) begin
+            lane_step = step;
+            lane_step_move = step_move;
+          end
+          if (squelch != 1 && step != 2) begin
             if (selection[SECONDARY])
               add_candidate(through, 10'h3FF, page, 1 << SECONDARY);
             if (selection[PRIMARY]) begin
               d = d_in_use(slot);
               primary_entry(record, slot, d, value, mask);
-              add_candidate(value, mask, page, 1 << PRIMARY);
+              add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, d));
               if (record.column <= previous_d_until[slot]) begin
                 primary_entry(record, slot, previous_d[slot], value, mask);
-                add_candidate(value, mask, page, 1 << PRIMARY);
+                add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, previous_d[slot]));
               end
             end
           end
-          if (squelch != 0)
+          if (squelch != 0 || step != 0)
             add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
-          else if (record.index <= ring_step_until)
-            add_candidate(AIS_ENTRY, 10'h3FF, page, 0, 1);
-          else if (selection[PRIMARY] && record.index <= trib_step_until)
-            add_candidate(AIS_ENTRY, 10'h3FF, page, 0, 2);
         end
         2: begin
           if (squelch != 1 && add_state(record) != 1)
@@ -1028,66 +1150,140 @@ package riesa_dni_model_pkg;
       int slot;
       int group;
       int options;
-      int mode;
       int pages;
       int selections;
+      int position;
       bit matched;
       bit any_selection_free;
-      int only_step;
-      bit loose;
+      bit stale;
+      string reason;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
       slot = 6 * group + lane;
       options = page_options(record.column);
-      loose = record.index >= loose_from && record.index <= loose_until;
+
+      // the words of the first three groups after a moved ring-in start were read for the old
+      // schedule, so those groups carry mode 3 for that pass
+      stale = group < 3 && ring_schedule.started_moved(record.column) && record.index > init_end_low;
+      lane_step = 0;
+      lane_step_move = -1;
       clear_candidates();
       for (int option = 1; option <= 2; option++) begin
         if (!options[option - 1])
           continue;
         word = config_word(slot, record.column, option);
-        if (loose) begin
-          for (int any = 0; any < 4; any++)
-            mode_candidates(record, slot, lane, any, 1 << (option - 1));
-        end else begin
+        if (stale)
+          mode_candidates(record, slot, lane, 3, 1 << (option - 1));
+        if (!stale || record.index <= init_end_high)
           mode_candidates(record, slot, lane, word[1:0], 1 << (option - 1));
-        end
       end
+
       matched = 0;
       pages = 0;
       selections = 0;
       any_selection_free = 0;
-      only_step = -1;
+      position = -2;
       for (int index = 0; index < candidate_count; index++)
         if (((seen ^ candidate_value[index]) & candidate_mask[index]) == 0) begin
           matched = 1;
-          if (only_step < 0 || only_step == candidate_step[index])
-            only_step = candidate_step[index];
-          else
-            only_step = 0;
           pages |= candidate_page[index];
           selections |= candidate_selection[index];
           if (candidate_selection[index] == 0)
             any_selection_free = 1;
           if (candidate_value[index] == AIS_ENTRY && seen == AIS_ENTRY && candidate_selection[index] == 0)
             squelch_seen++;
+          if (candidate_selection[index] == (1 << PRIMARY))
+            position = (position == -2 || position == candidate_position[index]) ? candidate_position[index] : -3;
         end
       ring_checked++;
+      if (lane_step == 2) begin
+        move_required[lane_step_move]++;
+        if (seen == AIS_ENTRY)
+          move_squelched[lane_step_move]++;
+      end
+      if (lane_step != 0 && !stale)
+        note_squelch(lane_step_move, record.index - move_at[lane_step_move], seen == AIS_ENTRY);
+      if (stale && seen == AIS_ENTRY)
+        stale_squelched++;
       if (!matched) begin
-        report($sformatf("ring-out cycle %0d column %0d slot %0d: seen %02h spe %b j1 %b, %s%s",
+        reason = "";
+        if (stale)
+          reason = "; mode 3 after the moved ring-in column start";
+        if (lane_step == 2)
+          reason = $sformatf("; AIS-P required, %s registers out of step %0d cycles after the column start moved at cycle %0d (%0d shifts)",
+                             input_name(move_trib[lane_step_move]),
+                             record.index - move_at[lane_step_move], move_at[lane_step_move],
+                             move_shifts[lane_step_move]);
+        report($sformatf("ring-out cycle %0d column %0d slot %0d: seen %02h spe %b j1 %b, %s%s%s",
                          now, record.column, slot, seen[9:2], seen[1], seen[0],
-                         describe_candidates(), describe_copies(record, slot, lane)));
+                         describe_candidates(), describe_copies(record, slot, lane), reason));
         return;
       end
       ring_matched++;
-      if (only_step == 1)
-        step_squelch_seen++;
-      if (only_step == 2)
-        trib_step_squelch_seen++;
       page_evidence(record.column, pages);
       if (!any_selection_free && (selections == 1 || selections == 2))
         selection_evidence(slot, record.column, selections == 2 ? PRIMARY : SECONDARY);
       if (!any_selection_free && selections == 2)
         primary_matches++;
+      if (watched[slot])
+        follow_payload(now, record, slot, lane, seen, (!any_selection_free && selections == 2) ? position : -2);
+    endfunction
+
+    // extent of the squelch seen on select slots after a move, in input cycles
+    function void note_squelch(int move, longint since, bit squelched);
+      if (squelched && since > move_last_squelch[move])
+        move_last_squelch[move] = int'(since);
+      if (!squelched && since >= 0 && (move_first_clear[move] < 0 || since < move_first_clear[move]))
+        move_first_clear[move] = int'(since);
+    endfunction
+
+    // Ring-out of a watched slot must carry 783 SPE bytes from one J1 mark to the next, and the
+    // primary's own SPE bytes in order, each at the index that ring-out has reached since its
+    // last J1 mark. position is the primary's own index of the byte, -1 for a byte without SPE
+    // mark, -2 when the byte is not the primary's alone, -3 when it is unknown.
+    function void follow_payload(longint now, cycle_record_t record, int slot, int lane,
+                                 logic [9:0] seen, int position);
+      logic [9:0] through;
+      if (seen == AIS_ENTRY) begin
+        out_spe_count[slot] = -1;
+        last_primary[slot] = -1;
+        return;
+      end
+
+      // ring-out count
+      if (seen[0]) begin
+        if (out_spe_count[slot] == FRAME_SPE_BYTES)
+          j1_intervals[slot]++;
+        else if (out_spe_count[slot] > 0)
+          report($sformatf("ring-out cycle %0d column %0d slot %0d: %0d SPE bytes between J1 marks, expected %0d",
+                           now, record.column, slot, out_spe_count[slot], FRAME_SPE_BYTES));
+        out_spe_count[slot] = 1;
+      end else if (seen[1] && out_spe_count[slot] >= 0) begin
+        out_spe_count[slot]++;
+      end
+
+      // primary order
+      if (position == -2 || position == -3) begin
+        last_primary[slot] = -1;
+        return;
+      end
+      through = lane_entry(record.ri, lane);
+      if (position == -1) begin
+        if (through[1])
+          phase_differs[slot]++;
+        return;
+      end
+      if (last_primary[slot] >= 0 && position != (last_primary[slot] + 1) % FRAME_SPE_BYTES)
+        report($sformatf("ring-out cycle %0d column %0d slot %0d: primary SPE byte %0d follows byte %0d",
+                         now, record.column, slot, position, last_primary[slot]));
+      if (out_spe_count[slot] > 0 && position != out_spe_count[slot] - 1)
+        report($sformatf("ring-out cycle %0d column %0d slot %0d: primary SPE byte %0d sent as byte %0d after the J1 mark",
+                         now, record.column, slot, position, out_spe_count[slot] - 1));
+      if (last_primary[slot] < 0)
+        chain_from[slot] = record.index;
+      chain_to[slot] = record.index;
+      last_primary[slot] = position;
+      primary_in_order[slot]++;
     endfunction
 
     function string describe_copies(cycle_record_t record, int slot, int lane);
@@ -1162,10 +1358,12 @@ package riesa_dni_model_pkg;
       int source_slot;
       int row;
       bit matched;
+      bit stale;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
       slot = 6 * group + lane;
       options = page_options(record.column + 1);
+      stale = group < 3 && ring_schedule.started_moved(record.column + 1);
       squelch = trib_squelch(record.column, now);
       row = wrap(record.column, 4);
       clear_candidates();
@@ -1181,7 +1379,7 @@ package riesa_dni_model_pkg;
             continue;
           word = config_word(slot, record.column + 1, option);
           source_slot = word[12:3];
-          if (word[2] && source_slot < SLOTS) begin
+          if (word[2] && source_slot < SLOTS && !stale) begin
             if (ring_store_column[row] == record.column && ring_written[row][source_slot])
               add_candidate(ring_store[row][source_slot], 10'h3FF, 1 << (option - 1), 1);
             else begin

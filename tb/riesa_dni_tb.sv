@@ -810,10 +810,13 @@ module riesa_dni_tb;
   localparam int CASE_SECONDARY_DOWN = 10;
   localparam int CASE_FORCE = 11;
   localparam int CASE_SECONDARY_LOP = 12;
+  localparam int CASE_POINTER_JUMP = 13;
 
   task automatic run_selector();
     int justify_groups [3] = '{20, 24, 100};
     int justify_deltas [3] = '{1, 32, 63};
+    int jump_secondary [LANES];
+    int jump_j1;
     int primary_j1;
     int secondary_j1;
     int revert;
@@ -878,6 +881,27 @@ module riesa_dni_tb;
         endcase
       end
     end
+
+    // A pointer increment with the primary's J1 in row column 89 moves that J1 to row column 3
+    // of the next row, four columns later. The primary is selected by then.
+    jump_j1 = trib_stream.column_with_row(3, 89);
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_POINTER_JUMP + lane;
+      jump_secondary[lane] = spe_column(ring_stream, jump_j1 + ((lane < 3) ? 20 : 45));
+      trib_stream.set_j1(slot, jump_j1);
+      ring_stream.set_j1(slot, jump_secondary[lane]);
+      ring_stream.set_ais(slot, 0, jump_secondary[lane] + 190, jump_secondary[lane] + 260);
+      trib_stream.set_justification(slot, trib_stream.column_with_row(300, 0), 1);
+    end
+
+    // payload order followed on ring-out
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.watched[6 * CASE_BASE + lane] = 1;
+      model.watched[6 * CASE_PRIMARY_AIS + lane] = 1;
+      model.watched[6 * CASE_POINTER_JUMP + lane] = 1;
+      foreach (justify_groups[index])
+        model.watched[6 * justify_groups[index] + lane] = 1;
+    end
     watchdog_cycles = 152000;
     begin_run();
 
@@ -925,6 +949,11 @@ module riesa_dni_tb;
         expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_POINTER_JUMP + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_after_window(slot, PRIMARY, jump_secondary[lane] + 190);
+    end
     swap_pages();
 
     // forced secondary, waiting for the common J1
@@ -954,6 +983,37 @@ module riesa_dni_tb;
           bench_error($sformatf("justification: ALIGN_STATE slot %0d reads d %0d state %0d, expected d %0d state %0d",
                                 slot, value[6:0], value[9:7], model.d_in_use(slot), model.align_state[slot]));
       end
+
+    // the measurement after the jump is four columns short, and d makes one step of one column
+    for (int lane = 0; lane < LANES; lane++)
+      check_align_state(6 * CASE_POINTER_JUMP + lane, jump_secondary[lane] - jump_j1 - 1, STATE_STEPPED,
+                        "pointer jump of four columns");
+    check_payload_order(CASE_BASE, CASE_POINTER_JUMP);
+  endtask
+
+  // order of the payload on ring-out: every step of d was followed by the primary order check,
+  // and the return of the healthy primary came at a J1 common to two frame phases
+  task automatic check_payload_order(input int return_group, input int jump_group);
+    int slot;
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * return_group + lane;
+      $display("slot %0d: %0d J1 to J1 spans of 783 SPE bytes, %0d primary bytes in order, %0d primary overhead bytes in ring-in SPE columns",
+               slot, model.j1_intervals[slot], model.primary_in_order[slot], model.phase_differs[slot]);
+      if (model.j1_intervals[slot] == 0 || model.primary_in_order[slot] == 0 || model.phase_differs[slot] == 0)
+        bench_error($sformatf("slot %0d: the return at the common J1 was not followed on ring-out", slot));
+    end
+    for (int index = 0; index < SLOTS; index++)
+      if (model.watched[index] && model.step_at[index] >= 0) begin
+        $display("slot %0d: d stepped at cycle %0d, primary order followed from cycle %0d to %0d (%0d bytes)",
+                 index, model.step_at[index], model.chain_from[index], model.chain_to[index],
+                 model.primary_in_order[index]);
+        if (model.chain_from[index] < 0 || model.chain_from[index] > model.step_at[index]
+            || model.chain_to[index] < model.step_at[index] + 5 * COLUMN_CYCLES)
+          bench_error($sformatf("slot %0d: primary payload order not followed across the step of d", index));
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.step_at[6 * jump_group + lane] < 0)
+        bench_error($sformatf("slot %0d: no step of d after the pointer jump", 6 * jump_group + lane));
   endtask
 
   logic [11:0] unmapped [9] = '{12'h300, 12'h3FF, 12'h700, 12'h7FF, 12'hB00, 12'hBFF, 12'hF05, 12'hF0D, 12'hFFF};
@@ -1228,17 +1288,47 @@ module riesa_dni_tb;
 
   // moved column starts, dropped valid cycles and a misaligned add bus
   task automatic run_input_errors();
-    int slot;
-    int squelched;
+    int select_slots [$];
+    bit select_primary [$];
 
     // ring-in row column 0 falls in columns 45 and 135, tributary-in row column 0 in 50 and 140
     setup_streams(45, 47, 42);
     place_j1s(ring_stream, 9, 30);
     place_j1s(trib_stream, 9, 30);
-    for (slot = 12; slot < 18; slot++) begin
-      ring_stream.set_ais(slot, 0, 0, 1 << 30);
-      ring_stream.set_j1(slot, 1 << 30);
+
+    // Select slots: a few in groups 0 to 2, most in the groups that follow a ring-in move
+    // (3 to 18), and primary-selected ones in the ring-in groups that pass while tributary-in
+    // is out of step (84 to 123). The mix varies from group to group, so that a rotated
+    // selection shows up as the wrong copy.
+    select_slots.push_back(1);
+    select_primary.push_back(0);
+    select_slots.push_back(15);
+    select_primary.push_back(1);
+    for (int group = 3; group <= 10; group++)
+      for (int lane = group % 3; lane < LANES; lane += 3) begin
+        select_slots.push_back(6 * group + lane);
+        select_primary.push_back((5 * group + lane) % 3 == 0);
+      end
+    for (int group = 11; group <= 18; group += 2) begin
+      select_slots.push_back(6 * group + group % 6);
+      select_primary.push_back(group % 3 == 0);
     end
+    for (int group = 84; group <= 123; group += 3) begin
+      select_slots.push_back(6 * group + group % 6);
+      select_primary.push_back(1);
+    end
+    for (int group = 88; group <= 114; group += 12) begin
+      select_slots.push_back(6 * group + (group + 3) % 6);
+      select_primary.push_back(0);
+    end
+
+    // the secondary of a primary-selected slot is lost (LOP) rather than AIS-P, so that an
+    // AIS-P byte on ring-out can only be the squelch
+    foreach (select_slots[index])
+      if (select_primary[index]) begin
+        ring_stream.set_lop(select_slots[index], 0, 1 << 30);
+        ring_stream.set_j1(select_slots[index], 1 << 30);
+      end
 
     // early start in a row column 0 and late start before one, so that the frozen updates miss
     // no SPE byte, and most B3 checks come after the early start
@@ -1265,17 +1355,21 @@ module riesa_dni_tb;
     watchdog_cycles = 32000;
     begin_run();
 
+    // the default wait-to-restore (5 ticks of 8 sweeps) outlasts the run
     write_setting(PERSIST, 2);
     write_setting(HOLDOFF, 0);
-    write_setting(WTR, 63);
-    write_setting(TICK, 255);
-    for (int index = 0; index < 18; index++)
-      write_config(index, slot_config(MODE_SELECT, 0, 0, 0));
-    for (int index = 0; index < 12; index++)
+
+    // every select slot also drops a ring-in slot, so that the three groups after a moved
+    // ring-in start have drops to leave out
+    foreach (select_slots[index]) begin
+      write_config(select_slots[index], slot_config(MODE_SELECT, 1, 600 + index, 0));
+      if (select_primary[index])
+        model.add_switch(select_slots[index], PRIMARY, 0, 70);
+    end
+    write_config(8, slot_config(MODE_ADD, 1, 599, 0));
+    for (int index = 0; index < 3; index++)
       write_config(360 + index, slot_config(MODE_ADD, 0, 0, 0));
-    for (slot = 12; slot < 18; slot++)
-      model.add_switch(slot, PRIMARY, 0, 70);
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 2; index++) begin
       write_config(540 + index, slot_config(MODE_SQUELCH, 0, 0, 0));
       write_config(420 + index, slot_config(MODE_THROUGH, 1, 720 + index, 0));
     end
@@ -1283,15 +1377,22 @@ module riesa_dni_tb;
     if (model.ring_schedule.column >= 44)
       bench_error("configuration not active before the first moved column start");
 
-    wait_ring_column(60);
-    squelched = model.step_squelch_seen;
-    if (squelched == 0)
-      bench_error("no selected slot was squelched after the early ring-in column start");
     wait_ring_column(150);
-    if (model.step_squelch_seen == squelched)
-      bench_error("no selected slot was squelched after the late ring-in column start");
-    if (model.trib_step_squelch_seen == 0)
-      bench_error("no slot carrying the primary was squelched after the late tributary-in column start");
+    for (int index = 0; index < model.moves; index++) begin
+      $display("%s column start moved at cycle %0d: %0d of %0d select bytes squelched where the registers must be out of step (up to %0d cycles after the move), squelch seen up to %0d cycles, first select byte sent at %0d cycles",
+               model.input_name(model.move_trib[index]), model.move_at[index],
+               model.move_squelched[index], model.move_required[index],
+               5 * model.move_shifts[index] - (model.move_trib[index] ? 10 : 8),
+               model.move_last_squelch[index], model.move_first_clear[index]);
+      if (model.move_required[index] == 0)
+        bench_error($sformatf("no select slot passed while the registers were out of step after the move at cycle %0d",
+                              model.move_at[index]));
+    end
+    if (model.moves != 4)
+      bench_error($sformatf("%0d moved column starts, expected 4", model.moves));
+    $display("mode 3 after a moved ring-in start: %0d bytes squelched", model.stale_squelched);
+    if (model.stale_squelched == 0)
+      bench_error("no slot of the first three groups was squelched after a moved ring-in column start");
     check_read(RI_ERRORS, 4, 32'hFFFFFFFF, "ring-in schedule errors");
     check_read(TI_ERRORS, 4, 32'hFFFFFFFF, "tributary-in schedule errors");
     check_read(AD_ERRORS, 5, 32'hFFFFFFFF, "add alignment errors");
@@ -1299,8 +1400,12 @@ module riesa_dni_tb;
       $display("note: the model counted %0d, %0d and %0d errors", model.ring_schedule.errors,
                model.trib_schedule.errors, model.add_errors);
     check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the input errors");
-    for (slot = 0; slot < 12; slot += 5)
-      check_selection(slot, 0, -1, 0, "secondary kept through the input errors");
+    for (int index = 0; index < select_slots.size(); index += 4) begin
+      if (select_primary[index])
+        check_selection(select_slots[index], 1, -1, 1, "primary kept through the input errors");
+      else
+        check_selection(select_slots[index], 0, -1, 0, "secondary kept through the input errors");
+    end
     wait_ring_column(model.ring_schedule.column + 2);
   endtask
 
