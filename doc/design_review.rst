@@ -23,47 +23,47 @@ First review
      - Primary J1 stamps read at ring-in timing on the port that the tributary-in tracker also uses: 256 reads a column on one port
      - serious
      - HIST ports assigned by timing: HIST2 written at tributary-in timing, read at ring-in timing
-     - RUN_R1
+     - bench run ``align_lead``
    * - R2
      - HIST word too narrow for stamp plus running and held BIP-8 of both copies
      - serious
      - HIST0/1 running BIP-8, HIST2 stamps and justification flags, HIST3 offsets; held BIP-8 in the circulating registers
-     - RUN_R2; cell count at first synthesis (runs/)
+     - bench run ``align_lead``; cell count at first synthesis (runs/)
    * - R3
      - TSI words held bytes only, so dropped bytes had no marks on tributary-out
      - serious
      - 10-bit TSI entries (byte, SPE, J1), 25 a word, 31 words a page
-     - RUN_R3
+     - bench runs ``tsi`` and ``workload``
    * - R4
      - Marks regenerated in the tributary-in frame put the primary's overhead into ring-out payload
      - serious
      - The selected primary keeps its own frame and marks; the integration notes say so
-     - RUN_R4
+     - bench run ``align``
    * - R5
      - A justification on the primary regenerated the wrong SPE length; a changed d skipped a byte
      - serious
      - Justification flags per slot in HIST2; a changed d is applied only at primary row columns 0 and 1
-     - RUN_R5
+     - bench run ``selector``
    * - R6
      - d = 64 accepted with ring-in 100 cycles behind, reading an overwritten word
      - serious
      - Range judged on the true offset D in cycles
-     - RUN_R6
+     - bench run ``align``
    * - R7
      - A moved column start rotated every valid-gated circulating register
      - serious
      - Circulating registers advance on the schedule; rotation corrected in idle cycles, updates frozen and outputs squelched meanwhile
-     - RUN_R7
+     - bench run ``input_errors``
    * - R8
      - After reset with ring-in idle, circulating registers and tables kept power-up values
      - serious
      - 256-cycle initialization, squelch and rp_ack withheld until two columns after it
-     - RUN_R8; four-state simulation
+     - bench runs ``latency``, ``resets`` and ``reset_min``; four-state check ``make xprop``
    * - R9
      - Tributary-out offsets of 0 or 32 cycles read a page before it was written or after it was overwritten
      - serious
      - Offset fixed at 8 cycles from the write latency and read lead
-     - RUN_R9
+     - bench run ``tsi``
    * - R10
      - With 16 taps the nets below the taps used M2 to M5
      - serious
@@ -106,32 +106,32 @@ Second review
      - Secondary down from reset: no secondary J1, so d is never measured and a healthy primary is never selected
      - serious
      - Without an in-range offset the primary is read at d = 2 and stays eligible; a later measurement moves d without loss
-     - RUN_S1
+     - bench runs ``selector`` and ``workload``
    * - S2
      - A pointer step across the overhead moves J1 by four columns; applying that loses payload
      - serious
      - d moves one column per frame, applied only where the skipped or repeated column is row column 0 or 1; HIST3 state holds the step direction
-     - RUN_S2
+     - bench run ``selector`` (J1 from row column 89 to 3 at d = 20 and 45)
    * - S3
      - HIST2 words shared by six slots need read- modify-write on a port that ring-in uses
      - serious
      - The tributary-in tracker circulates the ten bits of each slot and writes whole words each column; j1_valid is cleared by age there
-     - RUN_S3
+     - bench run ``align_lead`` (all 768 J1s in one column)
    * - S4
      - Switching between two healthy copies in mid-SPE repeats or drops bytes
      - serious
      - Switches between healthy copies wait for the slot's common J1 while aligned
-     - RUN_S4
+     - bench run ``selector`` (return at the common J1 of two frame phases)
    * - S5
      - No agreed AIS-P form on the buses
      - serious
      - AIS-P is all-ones bytes with no marks on every bus, detected as such; integration notes
-     - RUN_S5
+     - bench run ``selector``
    * - S6
      - A register-port reset after the core saw the request corrupts the command
      - serious
      - The core captures the command, then executes it only if request and no reset still hold three cycles later
-     - RUN_S6
+     - bench run ``reset_min`` (a port reset in each rp_clk cycle of a write)
 
 Review of the specification
 ---------------------------
@@ -153,22 +153,22 @@ again in the same way, without the RTL or the bench.
      - A J1 whose primary stamp is stale left the slot aligned; a later return to the primary lost 30 bytes
      - serious
      - Such a J1 makes the state not aligned (alignment state 2)
-     - fixed in the specification and delay_align; RUN_V1
+     - fixed in the specification and delay_align; bench run ``align`` covers a stamp not yet written; an aged stamp is not covered by the bench
    * - V2
      - An out-of-range result moved a selected primary to d = 2, skipping 38 bytes
      - serious
      - d is kept while the primary is selected
-     - fixed; RUN_V2
+     - fixed; not covered by the bench; only a unit simulation that is not kept
    * - V3
      - The state after a step was undefined, so d could step every column
      - serious
      - State stepped (5): one step per measurement
-     - fixed; RUN_V3
+     - fixed; bench run ``selector`` (one step, state stepped)
    * - V4
      - A switch at a J1 that had just moved joined copies whose J1s differ (784-byte SPE)
      - serious
      - head_aligned also requires this J1's measurement to equal d
-     - fixed; RUN_V4
+     - fixed; not covered by the bench; only a unit simulation that is not kept
    * - V5
      - A selected primary in AIS-P leaves ring-out with FF bytes and regenerated SPE marks, which a downstream tracker reads as healthy
      - serious
