@@ -1,4 +1,4 @@
-include = "signoff/riesa_dni.limits.toml"
+include = ["signoff/riesa_dni.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
