@@ -57,7 +57,9 @@ acknowledged is executed after the core's initialization, if ``rp_req`` is still
 Register map
 ------------
 
-Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes. Register bits
+above a register's width read 0, and write data bits above it (at most bits 31 to 21) are
+ignored.
 
 ============= ====== ========================================================
 Address       Access Register

@@ -50,5 +50,34 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rp_req"]
-reason = "register port request, brought into clk by a two-stage synchronizer"
+from = ["u_register_port.req_q", "u_register_bridge.done"]
+reason = "the register port's request into clk and the core's done back into rp_clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.we_q", "u_register_port.addr_q", "u_register_port.wdata_q"]
+to = ["u_register_bridge.cmd_we", "u_register_bridge.cmd_addr", "u_register_bridge.cmd_wdata"]
+reason = "command fields held by the four-phase handshake, captured in clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.result"]
+to = ["u_register_port.rp_rdata"]
+reason = "read data held while done is high, captured in rp_clk when the synchronized done rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through reset_sync in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rp_rst_n"]
+modes = ["func"]
+reason = "register port reset, released through reset_sync in rp_clk, and seen by the core through its own reset_sync in clk"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no register is wider than 21 bits, so write data bits 31 to 21 are ignored, as the interface states"
