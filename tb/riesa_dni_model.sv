@@ -15,6 +15,7 @@ package riesa_dni_model_pkg;
   localparam int MAX_SWITCHES = 6;
   localparam int MAX_MOVES = 8;
   localparam int FRAME_SPE_BYTES = 783;
+  localparam int PASS_HISTORY = 24;
 
   localparam logic [9:0] AIS_ENTRY = 10'h3FC;
   localparam logic [9:0] IDLE_ENTRY = 10'h000;
@@ -206,6 +207,8 @@ package riesa_dni_model_pkg;
     // windows in input cycles
     longint trib_step_until = -1;
     longint trib_moved_column = -1;
+    longint trib_frozen_from = -1;
+    longint trib_frozen_to = -2;
     longint trib_loose_low = -1;
     longint trib_loose_high = -2;
 
@@ -218,6 +221,7 @@ package riesa_dni_model_pkg;
     int     move_squelched [MAX_MOVES];
     int     move_last_squelch [MAX_MOVES];
     int     move_first_clear [MAX_MOVES];
+    longint move_ring_column [MAX_MOVES];
     int     step_move = -1;
     int     lane_step = 0;
     int     lane_step_move = -1;
@@ -250,6 +254,13 @@ package riesa_dni_model_pkg;
     bit         trib_spe_before = 0;
     int         trib_position [SLOTS];
     int         trib_position_store [TI_COLUMNS][SLOTS];
+
+    // pass times of each group, and the primary failures that a sweep must and may declare,
+    // for each offset of the block's column count
+    longint     trib_pass [GROUPS][PASS_HISTORY];
+    int         trib_pass_count [GROUPS];
+    bit         must_fail [8][GROUPS];
+    bit         may_fail [8][GROUPS];
 
     // primary events per slot
     bit     j1_seen [SLOTS];
@@ -310,6 +321,8 @@ package riesa_dni_model_pkg;
           for (int gap_late = 0; gap_late < 3; gap_late++)
             for (int state_late = 0; state_late < 3; state_late++)
               sweep_timing[offset][next][gap_late][state_late] = 1;
+      for (int group = 0; group < GROUPS; group++)
+        trib_pass_count[group] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         trib_position[slot] = -1;
         watched[slot] = 0;
@@ -359,6 +372,8 @@ package riesa_dni_model_pkg;
       trib_spe_last = 0;
       trib_spe_before = 0;
       trib_step_until = -1;
+      trib_frozen_from = -1;
+      trib_frozen_to = -2;
       for (int slot = 0; slot < SLOTS; slot++) begin
         j1_seen[slot] = 0;
         just2[slot] = 0;
@@ -619,11 +634,14 @@ package riesa_dni_model_pkg;
       record_move(0, now, ring_schedule);
     endfunction
 
-    // the row column may count the cut or extra column, so it is found again from the marks
+    // The row column may count the cut or extra column, so it is found again from the marks.
+    // Slot updates stop until the registers are surely back in step.
     function void trib_moved(longint now);
       trib_step_until = now + 340;
       trib_row_known = 0;
       trib_moved_column = trib_schedule.column;
+      trib_frozen_from = now;
+      trib_frozen_to = now + 5 * trib_schedule.correction_shifts() - 10;
       record_move(1, now, trib_schedule);
     endfunction
 
@@ -643,6 +661,7 @@ package riesa_dni_model_pkg;
       move_squelched[moves] = 0;
       move_last_squelch[moves] = -1;
       move_first_clear[moves] = -1;
+      move_ring_column[moves] = ring_schedule.column;
       $display("bench: %s column start moved at cycle %0d, %0d shifts to correct",
                input_name(trib), now, move_shifts[moves]);
       moves++;
@@ -671,6 +690,85 @@ package riesa_dni_model_pkg;
         result = 1;
       end
       return result;
+    endfunction
+
+    // sweep of the primary around a tributary-in move
+
+    // steady operation: group j of band k from cycle 20k + 4 + 5j, band 0 behind band 7
+    function int evaluation_cycle(int group);
+      if (group < 16)
+        return 64 + 5 * group;
+      return 20 * (group / 16) + 4 + 5 * (group % 16);
+    endfunction
+
+    function longint evaluation_before(int group, longint moment, int offset);
+      longint start;
+      for (longint column = ring_schedule.column; column > ring_schedule.column - 40; column--) begin
+        start = ring_schedule.start_of(column);
+        if (wrap(column + offset, 8) == group / 16 && start + evaluation_cycle(group) < moment)
+          return start + evaluation_cycle(group);
+      end
+      return -1;
+    endfunction
+
+    // The primary fails when the tributary-in registers are out of step at the take of its
+    // window or at its evaluation. The window of group c is taken at its first pass after the
+    // evaluation of group c - 32. The margins cover the sampling stages and the five cycles of
+    // an evaluation.
+    function void sweep_failures(int move, longint first_column, longint last_column);
+      longint must_low;
+      longint must_high;
+      longint may_low;
+      longint may_high;
+      longint evaluation;
+      longint previous;
+      longint takes [2];
+      int     take_count;
+      bit     take_must;
+      bit     take_may;
+      longint pass;
+      int     first;
+      must_low = move_at[move] + 4;
+      must_high = move_at[move] + 5 * move_shifts[move] - 8;
+      may_low = move_at[move] - 6;
+      may_high = move_at[move] + 5 * move_shifts[move] + 6;
+      for (int offset = 0; offset < 8; offset++)
+        for (int group = 0; group < GROUPS; group++) begin
+          must_fail[offset][group] = 0;
+          may_fail[offset][group] = 0;
+          for (longint column = first_column; column <= last_column; column++) begin
+            if (wrap(column + offset, 8) != group / 16)
+              continue;
+            evaluation = ring_schedule.start_of(column) + evaluation_cycle(group);
+            previous = evaluation_before(wrap(group - 32, GROUPS), evaluation, offset);
+
+            // a pass too close to the previous evaluation leaves the next one possible too
+            take_count = 0;
+            first = (trib_pass_count[group] > PASS_HISTORY) ? trib_pass_count[group] - PASS_HISTORY : 0;
+            for (int index = first; index < trib_pass_count[group]; index++) begin
+              pass = trib_pass[group][index % PASS_HISTORY];
+              if (previous < 0 || pass <= previous - 6 || pass >= evaluation || take_count >= 2)
+                continue;
+              if (take_count == 1 && takes[0] >= previous + 6)
+                continue;
+              takes[take_count] = pass;
+              take_count++;
+            end
+            take_must = take_count > 0;
+            take_may = take_count == 0;
+            for (int index = 0; index < take_count; index++) begin
+              if (takes[index] < must_low || takes[index] > must_high)
+                take_must = 0;
+              if (takes[index] >= may_low && takes[index] <= may_high)
+                take_may = 1;
+            end
+            if (take_must || (evaluation >= must_low && evaluation + 5 <= must_high))
+              must_fail[offset][group] = 1;
+            if (take_may || (evaluation + 5 >= may_low && evaluation <= may_high))
+              may_fail[offset][group] = 1;
+          end
+          may_fail[offset][group] |= must_fail[offset][group];
+        end
     endfunction
 
     // tributary-in
@@ -713,7 +811,9 @@ package riesa_dni_model_pkg;
         return;
       group = trib_schedule.group();
       row = wrap(trib_schedule.column, TI_COLUMNS);
-      updating = !initializing(now);
+      updating = !initializing(now) && (now < trib_frozen_from || now > trib_frozen_to);
+      trib_pass[group][trib_pass_count[group] % PASS_HISTORY] = now;
+      trib_pass_count[group]++;
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * group + lane;
         entry = lane_entry(bus, lane);
@@ -959,6 +1059,10 @@ package riesa_dni_model_pkg;
       end
       value[9:2] = trib_store[row][slot][9:2];
       mask[9:2] = 8'hFF;
+      j1 = j1_seen[slot] && wrap(column, 128) == wrap(j1_stamp[slot], 128)
+           && (record.ti_column - j1_stamp[slot] <= 64);
+      value[0] = j1;
+      mask[0] = 1;
       if (!record.ti_row_known)
         return;
       read_row = wrap(record.ti_row - d, ROW_COLUMNS);
@@ -972,12 +1076,8 @@ package riesa_dni_model_pkg;
         spe_known = just2_known[slot];
         spe = just2[slot];
       end
-      j1 = j1_seen[slot] && wrap(column, 128) == wrap(j1_stamp[slot], 128)
-           && (record.ti_column - j1_stamp[slot] <= 64);
       value[1] = spe;
-      value[0] = j1;
       mask[1] = spe_known;
-      mask[0] = 1;
       if (spe_known && trib_store[row][slot][1:0] != {spe, j1} && trib_store[row][slot][9:2] != 8'hFF)
         mark_disagreements++;
     endfunction

@@ -26,11 +26,9 @@ package riesa_dni_stream_pkg;
     int row_base = 0;
     int spe_start = 0;
 
-    // timing faults, by column (-1 for none)
-    int early_column = -1;
-    int early_cycles = 0;
-    int late_column = -1;
-    int late_cycles = 0;
+    // timing faults by column, and single events (-1 for none)
+    int early_cut [int];
+    int late_extra [int];
     int drop_column = -1;
     int drop_cycle = 0;
     int start_moved_from = -1;
@@ -54,6 +52,8 @@ package riesa_dni_stream_pkg;
     int       justify_row [STREAM_SLOTS];
     int       justify_kind [STREAM_SLOTS];
     int       last_j1 [STREAM_SLOTS];
+    int       repoint_at [STREAM_SLOTS];
+    int       repoint_held [STREAM_SLOTS];
 
     function new(bit [31:0] seed_value);
       seed = seed_value | 1;
@@ -76,6 +76,8 @@ package riesa_dni_stream_pkg;
         justify_row[slot] = -1;
         justify_kind[slot] = 0;
         last_j1[slot] = -1;
+        repoint_at[slot] = -1;
+        repoint_held[slot] = -1;
       end
     endfunction
 
@@ -146,6 +148,25 @@ package riesa_dni_stream_pkg;
       b3_bits[slot] = bits;
     endfunction
 
+    function void set_early(int index, int cycles);
+      early_cut[index] = cycles;
+    endfunction
+
+    function void set_late(int index, int cycles);
+      late_extra[index] = cycles;
+    endfunction
+
+    function int column_cycles(int index);
+      return early_cut.exists(index) ? 160 - early_cut[index] : 160;
+    endfunction
+
+    // New pointer: the SPE restarts with a J1 in the given SPE column. held sets the BIP-8 of the
+    // short SPE through its last byte, or -1 leaves it random.
+    function void set_repoint(int slot, int index, int held);
+      repoint_at[slot] = index;
+      repoint_held[slot] = held;
+    endfunction
+
     // kind +1 positive (row column 3 without SPE), -1 negative (row column 2 with SPE)
     function void set_justification(int slot, int row_start, int kind);
       justify_row[slot] = row_start;
@@ -156,7 +177,7 @@ package riesa_dni_stream_pkg;
       running = 1;
       cycle = 0;
       column = 0;
-      column_length = (early_column == 0) ? 160 - early_cycles : 160;
+      column_length = column_cycles(0);
       phantom_left = 0;
     endfunction
 
@@ -191,12 +212,16 @@ package riesa_dni_stream_pkg;
       here = position[slot];
       if (here < 0 && index >= first_j1[slot])
         here = 0;
+      if (here >= 0 && index == repoint_at[slot])
+        here = 0;
       value = payload_byte();
 
       // the last byte before the first J1 clears the running BIP-8, so that the first B3
       // holds whether or not the tracker counted the bytes before the first J1
       if (here < 0 && next_spe_column(index) >= first_j1[slot])
         value = bip_running[slot];
+      if (here > 0 && repoint_held[slot] >= 0 && next_spe_column(index) == repoint_at[slot])
+        value = bip_running[slot] ^ 8'(repoint_held[slot]);
       if (here == 87) begin
         value = bip_held[slot];
         if (b3_bits[slot] > 0 && b3_from[slot] >= 0 && index >= b3_from[slot]) begin
@@ -262,13 +287,13 @@ package riesa_dni_stream_pkg;
 
       cycle++;
       if (cycle >= column_length) begin
-        if (column == late_column) begin
-          phantom_left = late_cycles;
-          phantom_length = late_cycles;
+        if (late_extra.exists(column)) begin
+          phantom_left = late_extra[column];
+          phantom_length = late_extra[column];
         end
         cycle = 0;
         column++;
-        column_length = (column == early_column) ? 160 - early_cycles : 160;
+        column_length = column_cycles(column);
       end
       return bus;
     endfunction

@@ -473,10 +473,8 @@ module riesa_dni_tb;
   endtask
 
   function automatic void copy_ring_faults();
-    add_stream.early_column = ring_stream.early_column;
-    add_stream.early_cycles = ring_stream.early_cycles;
-    add_stream.late_column = ring_stream.late_column;
-    add_stream.late_cycles = ring_stream.late_cycles;
+    add_stream.early_cut = ring_stream.early_cut;
+    add_stream.late_extra = ring_stream.late_extra;
   endfunction
 
   // the first access is made during the reset and waits for the core
@@ -747,26 +745,165 @@ module riesa_dni_tb;
     wait_ring_column(model.ring_schedule.column + 4);
   endtask
 
-  // every J1 in one column with tributary-in 25 cycles ahead, so all 768 slots are measured
-  // at once and all B3 bytes are checked in one column
+  // B3 cases, bits in error on the primary and on the secondary for a threshold: none, one
+  // below, exactly at it, or more
+  function automatic void b3_case(input int index, input int threshold, output int primary_bits,
+                                  output int secondary_bits);
+    int limit;
+    int below;
+    int above;
+    limit = (threshold == 0) ? 1 : threshold;
+    below = limit - 1;
+    above = (limit + 1 > 8) ? 8 : limit + 1;
+    primary_bits = 0;
+    secondary_bits = 0;
+    case (index)
+      1: primary_bits = below;
+      2: primary_bits = limit;
+      3: secondary_bits = below;
+      4: secondary_bits = limit;
+      5: begin
+        primary_bits = above;
+        secondary_bits = (limit + 2 > 8) ? 8 : limit + 2;
+      end
+      6: begin
+        primary_bits = below;
+        secondary_bits = limit;
+      end
+      7: begin
+        primary_bits = limit;
+        secondary_bits = below;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // SEL_STATE after a B3 check: each copy is degraded exactly when its errors reach the
+  // threshold, and only a degraded secondary with a clean primary moves the selection
+  task automatic check_b3(input int slot, input int primary_bits, input int secondary_bits,
+                          input int threshold);
+    logic [31:0] value;
+    int limit;
+    bit primary_bad;
+    bit secondary_bad;
+    limit = (threshold == 0) ? 1 : threshold;
+    primary_bad = primary_bits >= limit;
+    secondary_bad = secondary_bits >= limit;
+    port_read(SEL_STATE + 12'(slot), value);
+    if ((value[0] !== (secondary_bad && !primary_bad) && value[19] !== 1'b1)
+        || value[1] !== primary_bad || value[2] !== secondary_bad
+        || (value[5:3] != 3'd0) !== primary_bad || (value[8:6] != 3'd0) !== secondary_bad
+        || value[31:20] !== '0)
+      bench_error($sformatf("B3 threshold %0d, %0d bits on the primary and %0d on the secondary: SEL_STATE slot %0d reads %06h (sel %b pdef %b sdef %b pcnt %0d scnt %0d)",
+                            threshold, primary_bits, secondary_bits, slot, value, value[0], value[1],
+                            value[2], value[5:3], value[8:6]));
+  endtask
+
+  // Every J1 in one column with tributary-in 25 cycles ahead, so all 768 slots are measured
+  // at once and most B3 bytes are checked in one column at threshold 2. New pointers move the
+  // checks of other groups into later columns, each with its own threshold, and give the clean
+  // slots a held BIP-8 of 00, FF or A5.
   task automatic run_align_lead();
-    int groups [8] = '{0, 17, 53, 106, 107, 108, 109, 127};
+    int first_groups [8] = '{0, 17, 53, 106, 107, 108, 109, 127};
+    int pair_groups [3][2] = '{'{5, 90}, '{33, 118}, '{64, 100}};
+    int pair_thresholds [3] = '{3, 5, 8};
+    int single_groups [8] = '{10, 26, 42, 58, 74, 86, 98, 122};
+    int clean_groups [3] = '{20, 113, 80};
+    int clean_held [3] = '{8'h00, 8'hFF, 8'hA5};
+    int slots [$];
+    int primary_errors [$];
+    int secondary_errors [$];
+    int thresholds [$];
+    int events [$];
+    int pointers [$];
+    int held [$];
     int slot;
+    int limit;
+    int primary_bits;
+    int secondary_bits;
     setup_streams(25, 86, 86);
     for (slot = 0; slot < SLOTS; slot++) begin
-      trib_stream.set_j1(slot, 10);
-      ring_stream.set_j1(slot, 11);
+      trib_stream.set_j1(slot, 40);
+      ring_stream.set_j1(slot, 41);
     end
-    foreach (groups[index]) begin
-      slot = 6 * groups[index];
-      ring_stream.set_b3_error(slot, 95, 3);
-      ring_stream.set_b3_error(slot + 1, 95, 3);
-      ring_stream.set_b3_error(slot + 2, 95, 1);
-      trib_stream.set_b3_error(slot + 3, 95, 3);
-      ring_stream.set_b3_error(slot + 4, 95, 3);
-      trib_stream.set_b3_error(slot + 4, 95, 4);
+
+    // threshold 2 at the common check in column 130, every case in every lane
+    foreach (first_groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        b3_case((index + lane) % 8, 2, primary_bits, secondary_bits);
+        slots.push_back(6 * first_groups[index] + lane);
+        primary_errors.push_back(primary_bits);
+        secondary_errors.push_back(secondary_bits);
+        thresholds.push_back(2);
+        events.push_back(131);
+        pointers.push_back(-1);
+        held.push_back(-1);
+      end
+
+    // thresholds 3, 5 and 8 one below and at the threshold, each copy in every lane
+    foreach (pair_groups[phase])
+      for (int pair = 0; pair < 2; pair++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          b3_case(((pair + lane) % 2 == 0) ? 6 : 7, pair_thresholds[phase], primary_bits, secondary_bits);
+          slots.push_back(6 * pair_groups[phase][pair] + lane);
+          primary_errors.push_back(primary_bits);
+          secondary_errors.push_back(secondary_bits);
+          thresholds.push_back(pair_thresholds[phase]);
+          events.push_back(141 + 10 * phase);
+          pointers.push_back(50 + 10 * phase);
+          held.push_back(-1);
+        end
+
+    // threshold 1: one bit in error at each bit position of both copies, the B3 bytes falling
+    // in eight consecutive columns, and clean checks
+    foreach (single_groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slots.push_back(6 * single_groups[index] + lane);
+        primary_errors.push_back(1);
+        secondary_errors.push_back(1);
+        thresholds.push_back(1);
+        events.push_back(171 + index);
+        pointers.push_back(80 + index);
+        held.push_back(-1);
+      end
+    for (int index = 0; index < 2; index++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        slots.push_back(6 * clean_groups[index] + lane);
+        primary_errors.push_back(0);
+        secondary_errors.push_back(0);
+        thresholds.push_back(1);
+        events.push_back(171 + 4 * index);
+        pointers.push_back(80 + 4 * index);
+        held.push_back(clean_held[index]);
+      end
+
+    // threshold 0, which acts as 1
+    for (int lane = 0; lane < LANES; lane++) begin
+      slots.push_back(6 * 37 + lane);
+      primary_errors.push_back(1);
+      secondary_errors.push_back(1);
+      thresholds.push_back(0);
+      events.push_back(183);
+      pointers.push_back(92);
+      held.push_back(-1);
+      slots.push_back(6 * clean_groups[2] + lane);
+      primary_errors.push_back(0);
+      secondary_errors.push_back(0);
+      thresholds.push_back(0);
+      events.push_back(183);
+      pointers.push_back(92);
+      held.push_back(clean_held[2]);
     end
-    watchdog_cycles = 45000;
+
+    foreach (slots[index]) begin
+      if (pointers[index] >= 0) begin
+        trib_stream.set_repoint(slots[index], pointers[index], held[index]);
+        ring_stream.set_repoint(slots[index], pointers[index] + 1, held[index]);
+      end
+      trib_stream.set_b3_error(slots[index], events[index] - 40, primary_errors[index]);
+      ring_stream.set_b3_error(slots[index], events[index] - 40, secondary_errors[index]);
+    end
+    watchdog_cycles = 60000;
     begin_run();
 
     write_setting(PERSIST, 2);
@@ -774,26 +911,34 @@ module riesa_dni_tb;
     write_setting(B3_THRESHOLD, 2);
     write_setting(WTR, 63);
     write_setting(TICK, 255);
-    foreach (groups[index])
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot = 6 * groups[index] + lane;
-        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
-        if (lane < 2)
-          expect_switch_after_state(slot, PRIMARY, 101);
-      end
+    foreach (slots[index]) begin
+      if (index == $size(first_groups) * LANES)
+        swap_pages();
+      write_config(slots[index], slot_config(MODE_SELECT, 0, 0, 0));
+      limit = (thresholds[index] == 0) ? 1 : thresholds[index];
+      if (secondary_errors[index] >= limit && primary_errors[index] < limit)
+        expect_switch_after_state(slots[index], PRIMARY, events[index]);
+    end
     swap_pages();
+    if (model.ring_schedule.column >= 138)
+      bench_error("configuration not active before the B3 checks of threshold 3");
 
-    wait_ring_column(140);
+    // the threshold changes between the secondary's checks of one case and the primary's of the next
+    foreach (pair_thresholds[phase]) begin
+      wait_ring_column(132 + 10 * phase);
+      write_setting(B3_THRESHOLD, pair_thresholds[phase]);
+    end
+    wait_ring_column(162);
+    write_setting(B3_THRESHOLD, 1);
+    wait_ring_column(179);
+    write_setting(B3_THRESHOLD, 0);
+
+    wait_ring_column(190);
+    foreach (slots[index])
+      check_b3(slots[index], primary_errors[index], secondary_errors[index], thresholds[index]);
+    $display("B3 checks read back: %0d slots, thresholds 0, 1, 2, 3, 5 and 8", slots.size());
     for (int group = 0; group < GROUPS; group += 4)
       check_align_state(6 * group + group % 6, (group <= 107) ? 1 : 2, STATE_ALIGNED, "alignment, J1s in one column");
-    foreach (groups[index]) begin
-      slot = 6 * groups[index];
-      check_selection(slot, 1, 0, 1, "secondary B3 degrade");
-      check_selection(slot + 2, 0, 0, 0, "B3 below threshold");
-      check_selection(slot + 3, 0, 1, 0, "primary B3 degrade");
-      check_selection(slot + 4, 0, 1, 1, "both degraded");
-      check_selection(slot + 5, 0, 0, 0, "no errors");
-    end
     wait_ring_column(model.ring_schedule.column + 3);
   endtask
 
@@ -811,6 +956,14 @@ module riesa_dni_tb;
   localparam int CASE_FORCE = 11;
   localparam int CASE_SECONDARY_LOP = 12;
   localparam int CASE_POINTER_JUMP = 13;
+  localparam int CASE_WTR_LONG = 14;
+  localparam int CASE_WTR_SHORT = 15;
+
+  // Ends of the primary's second AIS-P gap in the two wait-to-restore cases. With TICK 5 and
+  // WTR 9 the primary returns 320 to 360 columns after the first clean sweep, so the first
+  // case must be back by the common J1 in column 822 and the second must not.
+  localparam int WTR_LONG_END = 430;
+  localparam int WTR_SHORT_END = 520;
 
   task automatic run_selector();
     int justify_groups [3] = '{20, 24, 100};
@@ -859,6 +1012,14 @@ module riesa_dni_tb;
           trib_stream.set_ais(slot, 1, primary_j1 + 420, 600);
       end
     end
+    for (int group = CASE_WTR_LONG; group <= CASE_WTR_SHORT; group++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        trib_stream.set_j1(slot, primary_j1);
+        ring_stream.set_j1(slot, primary_j1 + 5);
+        ring_stream.set_ais(slot, 0, primary_j1 + 5 + 190, primary_j1 + 5 + 260);
+        trib_stream.set_ais(slot, 0, primary_j1 + 300, (group == CASE_WTR_LONG) ? WTR_LONG_END : WTR_SHORT_END);
+      end
 
     // justifications with the primary selected, d = 1, 32 and 64
     foreach (justify_groups[index]) begin
@@ -907,8 +1068,8 @@ module riesa_dni_tb;
 
     write_setting(PERSIST, 2);
     write_setting(HOLDOFF, 2);
-    write_setting(WTR, 22);
-    write_setting(TICK, 2);
+    write_setting(WTR, 9);
+    write_setting(TICK, 5);
     write_setting(B3_THRESHOLD, 2);
     revert = primary_j1 + 5 + 810;
     for (int group = CASE_BASE; group <= CASE_SECONDARY_LOP; group++) begin
@@ -941,6 +1102,15 @@ module riesa_dni_tb;
           expect_switch_at_j1(slot, SECONDARY, revert);
       end
     end
+    for (int group = CASE_WTR_LONG; group <= CASE_WTR_SHORT; group++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+        expect_switch_after_window(slot, PRIMARY, primary_j1 + 5 + 190);
+        expect_switch_after_window(slot, SECONDARY, primary_j1 + 300);
+        if (group == CASE_WTR_LONG)
+          expect_switch_at_j1(slot, PRIMARY, revert);
+      end
     foreach (justify_groups[index]) begin
       secondary_j1 = primary_j1 + justify_deltas[index];
       for (int lane = 0; lane < LANES; lane++) begin
@@ -975,6 +1145,10 @@ module riesa_dni_tb;
     check_selection(6 * CASE_SECONDARY_DOWN + 3, 1, 0, 1, "secondary down from the start");
     check_selection(6 * CASE_FORCE + 4, 0, 0, 0, "forced secondary");
     check_selection(6 * CASE_SECONDARY_LOP + 5, 1, 0, 0, "secondary LOP");
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_selection(6 * CASE_WTR_LONG + lane, 1, 0, 0, "wait-to-restore ended before the common J1");
+      check_selection(6 * CASE_WTR_SHORT + lane, 0, 0, 0, "wait-to-restore still running at the common J1");
+    end
     foreach (justify_groups[index])
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * justify_groups[index] + lane;
@@ -1290,6 +1464,18 @@ module riesa_dni_tb;
   task automatic run_input_errors();
     int select_slots [$];
     bit select_primary [$];
+    int other_slots [8] = '{8, 360, 361, 362, 420, 421, 540, 541};
+    int step_slots [GROUPS];
+    bit used [SLOTS];
+    bit left [GROUPS];
+    int move;
+    int fitting;
+    int must_count;
+    int missing;
+    int extra;
+    int left_count;
+    string offsets;
+    string fits;
 
     // ring-in row column 0 falls in columns 45 and 135, tributary-in row column 0 in 50 and 140
     setup_streams(45, 47, 42);
@@ -1330,21 +1516,41 @@ module riesa_dni_tb;
         ring_stream.set_j1(select_slots[index], 1 << 30);
       end
 
-    // early start in a row column 0 and late start before one, so that the frozen updates miss
-    // no SPE byte, and most B3 checks come after the early start
-    ring_stream.early_column = 45;
-    ring_stream.early_cycles = 5;
+    // One more slot in every group takes the primary while its secondary is lost, and keeps it
+    // once the secondary is back. A long tributary-in move then fails the primary in the sweeps
+    // whose take or evaluation finds the registers out of step.
+    foreach (select_slots[index])
+      used[select_slots[index]] = 1;
+    foreach (other_slots[index])
+      used[other_slots[index]] = 1;
+    for (int group = 0; group < GROUPS; group++) begin
+      step_slots[group] = 6 * group + (group + 2) % 6;
+      while (used[step_slots[group]])
+        step_slots[group] = 6 * group + (step_slots[group] + 1) % 6;
+      ring_stream.set_lop(step_slots[group], 0, 175);
+      ring_stream.set_j1(step_slots[group], 1 << 30);
+    end
+
+    // Early starts in a row column 0 and a late ring-in start before one, so that the frozen
+    // updates miss no SPE byte, and most B3 checks come after the early starts. The late
+    // tributary-in start lands in row column 4 with a J1 in every lane of group 0, which the
+    // frozen update must not apply to the group in the head.
+    ring_stream.set_early(45, 5);
     ring_stream.drop_column = 40;
     ring_stream.drop_cycle = 17;
-    ring_stream.late_column = 134;
-    ring_stream.late_cycles = 3;
+    ring_stream.set_late(134, 3);
     copy_ring_faults();
-    trib_stream.early_column = 50;
-    trib_stream.early_cycles = 10;
+    trib_stream.set_early(50, 10);
     trib_stream.drop_column = 42;
     trib_stream.drop_cycle = 33;
-    trib_stream.late_column = 139;
-    trib_stream.late_cycles = 5;
+    trib_stream.set_late(143, 5);
+    for (int lane = 0; lane < LANES; lane++)
+      trib_stream.set_j1(lane, 144);
+
+    // A tributary-in column cut after 64 slot groups in row column 10. The registers stay out of
+    // step through two SPE columns, so the heads that a take finds have seen SPE marks and only
+    // the out-of-step rule fails them.
+    trib_stream.set_early(240, 80);
 
     // add: column start at cycle 40 for three columns, then one extra column start
     add_stream.start_moved_from = 100;
@@ -1352,7 +1558,7 @@ module riesa_dni_tb;
     add_stream.start_moved_cycle = 40;
     add_stream.extra_start_column = 110;
     add_stream.extra_start_cycle = 77;
-    watchdog_cycles = 32000;
+    watchdog_cycles = 48000;
     begin_run();
 
     // the default wait-to-restore (5 ticks of 8 sweeps) outlasts the run
@@ -1376,6 +1582,13 @@ module riesa_dni_tb;
     swap_pages();
     if (model.ring_schedule.column >= 44)
       bench_error("configuration not active before the first moved column start");
+    foreach (step_slots[group]) begin
+      write_config(step_slots[group], slot_config(MODE_SELECT, 0, 0, 0));
+      model.add_switch(step_slots[group], PRIMARY, 0, 172);
+    end
+    swap_pages();
+    if (model.ring_schedule.column >= 150)
+      bench_error("slots of the sweep case not active before their secondary returns");
 
     wait_ring_column(150);
     for (int index = 0; index < model.moves; index++) begin
@@ -1406,6 +1619,66 @@ module riesa_dni_tb;
       else
         check_selection(select_slots[index], 0, -1, 0, "secondary kept through the input errors");
     end
+
+    // one failed sweep now leaves the primary, for longer than the run
+    write_setting(PERSIST, 1);
+    write_setting(WTR, 63);
+    write_setting(TICK, 255);
+    wait_ring_column(215);
+    foreach (step_slots[group])
+      model.add_switch(step_slots[group], SECONDARY, model.ring_schedule.column + 1, 1 << 40);
+    while (model.moves < 5)
+      @(negedge clk);
+    move = model.moves - 1;
+    wait_ring_column(model.move_ring_column[move] + 10);
+
+    // the slots that left are those whose switch to the secondary was seen on ring-out
+    left_count = 0;
+    foreach (step_slots[group]) begin
+      left[group] = model.switch_count[step_slots[group]] == 2 && model.switch_high[step_slots[group]][1] < (1 << 40);
+      left_count += left[group];
+    end
+    model.sweep_failures(move, model.move_ring_column[move] - 2, model.move_ring_column[move] + 6);
+    fitting = 0;
+    offsets = "";
+    fits = "";
+    for (int offset = 0; offset < 8; offset++) begin
+      must_count = 0;
+      missing = 0;
+      extra = 0;
+      for (int group = 0; group < GROUPS; group++) begin
+        must_count += model.must_fail[offset][group];
+        missing += model.must_fail[offset][group] && !left[group];
+        extra += left[group] && !model.may_fail[offset][group];
+      end
+      offsets = {offsets, $sformatf(" %0d:%0d/%0d/%0d", offset, must_count, missing, extra)};
+      if (missing == 0 && extra == 0 && must_count > 0) begin
+        fitting++;
+        fits = {fits, $sformatf(" %0d", offset)};
+      end
+    end
+    $display("tributary-in out of step for %0d shifts from cycle %0d: %0d of %0d slots left the primary; per column offset, failures required/missing/unexpected:%s; offsets that fit:%s",
+             model.move_shifts[move], model.move_at[move], left_count, GROUPS, offsets, fits);
+    if (fitting == 0) begin
+      foreach (left[group])
+        if (left[group])
+          $display("  group %0d (slot %0d) left the primary", group, step_slots[group]);
+      bench_error("the primary failures after the tributary-in move fit no sweep schedule");
+    end
+    $display("%s column start moved at cycle %0d: %0d of %0d select bytes squelched where the registers must be out of step (up to %0d cycles after the move), squelch seen up to %0d cycles, first select byte sent at %0d cycles",
+             model.input_name(model.move_trib[move]), model.move_at[move], model.move_squelched[move],
+             model.move_required[move], 5 * model.move_shifts[move] - 10, model.move_last_squelch[move],
+             model.move_first_clear[move]);
+    if (model.move_required[move] == 0)
+      bench_error("no select slot passed while the registers were out of step after the long move");
+
+    // from here the slots that stayed must keep the primary
+    foreach (step_slots[group])
+      if (!left[group])
+        model.switch_count[step_slots[group]] = 1;
+    for (int group = 3; group < GROUPS; group += 31)
+      check_selection(step_slots[group], !left[group], 0, 0, "selection after the sweep with tributary-in out of step");
+    check_read(TI_ERRORS, 5, 32'hFFFFFFFF, "tributary-in schedule errors after the long move");
     wait_ring_column(model.ring_schedule.column + 2);
   endtask
 
