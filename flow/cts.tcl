@@ -1,0 +1,511 @@
+set input_db build/place/riesa_dni.odb
+source flow/read_corners.tcl
+file mkdir build/cts
+
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+
+# clock cells
+set root_cell BUFx12f_ASAP7_75t_SL
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tree_cell BUFx12f_ASAP7_75t_SL
+set clock_tap_cell BUFx16f_ASAP7_75t_SL
+set leaf_buffer_cell BUFx6f_ASAP7_75t_SL
+set leaf_gate_cell ICGx4_ASAP7_75t_SL
+set macro_buffer_cell BUFx24_ASAP7_75t_SL
+set port_root_cell BUFx12f_ASAP7_75t_SL
+set port_leaf_cell BUFx6f_ASAP7_75t_SL
+set tree_rule clock_trunk_2w2s
+
+# tree shape
+set tap_columns 8
+set tap_rows 8
+set trunk_buffers 3
+set leaf_size 16
+set leaf_span 16.0
+set tap_fanout 16
+set h3_fanout 4
+set branch_fanout 2
+set arm_fanout 4
+
+# places that clock cells must avoid: the macros with their halos and a little room to legalize
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {$macro_halo + 1.0}]
+        lappend blocked [list [expr {[$box xMin] / double($dbu) - $margin}] \
+            [expr {[$box yMin] / double($dbu) - $margin}] [expr {[$box xMax] / double($dbu) + $margin}] \
+            [expr {[$box yMax] / double($dbu) + $margin}]]
+    }
+}
+
+proc is_free {x y} {
+    global blocked core_box
+    lassign $core_box left bottom right top
+    if {$x < $left + 1.0 || $x > $right - 1.0 || $y < $bottom + 1.0 || $y > $top - 1.0} {
+        return 0
+    }
+    foreach box $blocked {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# nearest free point, searched on growing squares around the wanted one
+proc free_spot {x y} {
+    if {[is_free $x $y]} {
+        return [list $x $y]
+    }
+    for {set distance 0.5} {$distance < 150.0} {set distance [expr {$distance + 0.5}]} {
+        foreach {dx dy} {-1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
+            set candidate_x [expr {$x + $dx * $distance}]
+            set candidate_y [expr {$y + $dy * $distance}]
+            if {[is_free $candidate_x $candidate_y]} {
+                return [list $candidate_x $candidate_y]
+            }
+        }
+    }
+    error "no free place for a clock cell near $x $y"
+}
+
+proc add_cell {master_name name x y} {
+    global block db dbu
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name"
+    }
+    lassign [free_spot $x $y] x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] \
+        [expr {round($y * $dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc add_net {name} {
+    global block clock_nets
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    lappend clock_nets $net
+    return $net
+}
+
+proc centre_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# Splits {x y item} points into groups of at most size points and span (width plus height of
+# their box), cutting the longer side at the share of groups that each half takes, so that the
+# groups come out nearly equal.
+proc split_groups {points size {span 1e9}} {
+    set count [llength $points]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set cut [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [split_groups [lrange $sorted $cut end] $size $span]
+}
+
+# sinks of the core clock
+set clk_net [$block findNet clk]
+set macro_pins {}
+set gates {}
+set free_sinks {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+    } else {
+        lappend free_sinks $iterm
+    }
+}
+puts "clock sinks: [llength $free_sinks] flip-flops, [llength $gates] clock gates, [llength $macro_pins] macro pins"
+
+# Everything comes off the port net, which keeps only the root buffer.
+foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+}
+set clock_nets [list $clk_net]
+$clk_net setSigType CLOCK
+
+# Every sink is given to the tap whose cell of the 8 x 8 grid holds it. Within a tap the sinks are
+# grouped by the gate that clocks them, and each group is cut into clusters of a leaf.
+proc region_of {x y} {
+    global die_width die_height tap_columns tap_rows
+    set column [expr {min($tap_columns - 1, max(0, int($x / ($die_width / $tap_columns))))}]
+    set row [expr {min($tap_rows - 1, max(0, int($y / ($die_height / $tap_rows))))}]
+    list $column $row
+}
+array set region_sinks {}
+foreach iterm $free_sinks {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend region_sinks([join [region_of $x $y] ,]|clk) [list $x $y $iterm]
+}
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [centre_of [$iterm getInst]] x y
+        lappend region_sinks([join [region_of $x $y] ,]|[$gate getName]) [list $x $y $iterm]
+        $iterm disconnect
+    }
+}
+
+# Leaf drivers. Free flip-flops get a buffer for each cluster; a gated group gets a copy of its
+# clock gate for each cluster, so that every gate drives its flip-flops directly. The copies share
+# the enable and scan enable of the gate that synthesis placed, and the original serves the
+# first cluster it meets.
+array set region_leaves {}
+array set gate_used {}
+array set gate_copies {}
+set leaf_count 0
+foreach key [lsort [array names region_sinks]] {
+    lassign [split $key |] region driver
+    foreach cluster [split_groups $region_sinks($key) $leaf_size $leaf_span] {
+        lassign [centroid $cluster] x y
+        if {$driver eq "clk"} {
+            set leaf [add_cell $leaf_buffer_cell clock_leaf_$leaf_count $x $y]
+            set leaf_net [add_net clock_leaf_${leaf_count}_out]
+            [$leaf findITerm Y] connect $leaf_net
+            set leaf_input [$leaf findITerm A]
+        } else {
+            set gate [$block findInst $driver]
+            if {![info exists gate_used($driver)]} {
+                set gate_used($driver) 1
+                set leaf $gate
+                $leaf swapMaster [$db findMaster $leaf_gate_cell]
+                lassign [free_spot $x $y] x y
+                $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                set leaf_net [[$gate findITerm GCLK] getNet]
+                $leaf_net setSigType CLOCK
+                lappend clock_nets $leaf_net
+            } else {
+                set copy [incr gate_copies($driver)]
+                set leaf [add_cell $leaf_gate_cell ${driver}_copy$copy $x $y]
+                foreach pin {ENA SE} {
+                    [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set leaf_net [add_net ${driver}_copy${copy}_out]
+                [$leaf findITerm GCLK] connect $leaf_net
+            }
+            set leaf_input [$leaf findITerm CLK]
+        }
+        foreach point $cluster {
+            [lindex $point 2] connect $leaf_net
+        }
+        lappend region_leaves($region) [list $x $y $leaf_input]
+        incr leaf_count
+    }
+}
+puts "leaf drivers: $leaf_count, of which [array size gate_used] clock gates and\
+    [tcl::mathop::+ 0 {*}[lmap {name count} [array get gate_copies] { set count }]] copies"
+
+# root at the port in the northeast corner
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root [add_cell $root_cell clock_root $port_x [expr {[lindex $core_box 3] - 1.0}]]
+[$root findITerm A] connect $clk_net
+set driver_pin [$root findITerm Y]
+
+# Every branch of the trunk and H-tree is a buffer of its own at the node, driving one arm to the
+# buffers of the next node, so that no net carries more than one arm of an H.
+proc branch {name x y input_net {cell ""}} {
+    global tree_cell
+    if {$cell eq ""} {
+        set cell $tree_cell
+    }
+    set buffer [add_cell $cell $name $x $y]
+    [$buffer findITerm A] connect $input_net
+    set net [add_net ${name}_out]
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+# Trunk to the centre of the die: south along the east band, then west along the channel at mid
+# height between the alignment rows.
+set centre_x [expr {$die_width / 2.0}]
+set centre_y [expr {$die_height / 2.0}]
+lassign [centre_of $root] root_x root_y
+set east_x [expr {[lindex $core_box 2] - 6.0}]
+set south_leg [expr {$root_y - $centre_y}]
+set west_leg [expr {$east_x - $centre_x}]
+set trunk_length [expr {$south_leg + $west_leg}]
+set net [add_net clock_trunk_segment_1]
+$driver_pin connect $net
+for {set stage 1} {$stage <= $trunk_buffers} {incr stage} {
+    set along [expr {$trunk_length * $stage / ($trunk_buffers + 1)}]
+    if {$along <= $south_leg} {
+        set net [branch clock_trunk_$stage $east_x [expr {$root_y - $along}] $net $trunk_cell]
+    } else {
+        set net [branch clock_trunk_$stage [expr {$east_x - ($along - $south_leg)}] $centre_y $net $trunk_cell]
+    }
+}
+
+# The H-tree is planned from the taps up and built from the centre down. Each tap stands amid the
+# share of a region that it drives. The buffers of a level sit together at their centre, and each
+# net drives only as many of them as a single-width wire carries within the slew limit at SS: two
+# at the end of an 80 um arm (branch_fanout), four at the end of 55 um (arm_fanout). The bar of
+# the first level is cut at its middle, and a third-level buffer stands a third of the way from
+# its centre to its taps (h3_fanout of them).
+set step_x [expr {$die_width / 4.0}]
+set step_y [expr {$die_height / 4.0}]
+
+proc tap_groups {x y} {
+    global step_x step_y region_leaves tap_fanout h3_fanout
+    set taps {}
+    foreach {dx dy} {-1 -1 -1 1 1 -1 1 1} {
+        set region [join [region_of [expr {$x + $dx * $step_x / 4}] [expr {$y + $dy * $step_y / 4}]] ,]
+        if {![info exists region_leaves($region)]} {
+            continue
+        }
+        set shares [split_groups $region_leaves($region) $tap_fanout]
+        set part 0
+        foreach share $shares {
+            set name clock_tap_[string map {, _} $region]
+            if {[llength $shares] > 1} {
+                append name _$part
+            }
+            lappend taps [list {*}[centroid $share] [list $name $share]]
+            incr part
+        }
+    }
+    if {![llength $taps]} {
+        return {}
+    }
+    lmap group [split_groups $taps $h3_fanout] { list {*}[centroid $group] $group }
+}
+
+# Cuts a list into runs of at most size.
+proc runs_of {items size} {
+    set runs {}
+    for {set first 0} {$first < [llength $items]} {incr first $size} {
+        lappend runs [lrange $items $first [expr {$first + $size - 1}]]
+    }
+    return $runs
+}
+
+# second-level centres with the tap groups of their third-level centres
+set plan {}
+foreach side {west east} dx {-1 1} {
+    foreach arm {south north} dy {-1 1} {
+        set h2_x [expr {$centre_x + $dx * $step_x}]
+        set h2_y [expr {$centre_y + $dy * $step_y}]
+        set h3_list {}
+        foreach {ex ey} {-1 -1 -1 1 1 -1 1 1} {
+            set h3_x [expr {$h2_x + $ex * $step_x / 2}]
+            set h3_y [expr {$h2_y + $ey * $step_y / 2}]
+            set groups [tap_groups $h3_x $h3_y]
+            if {[llength $groups]} {
+                lappend h3_list [list $h3_x $h3_y $groups]
+            }
+        }
+        lappend plan [list $side $dx $arm $h2_x $h2_y $h3_list]
+    }
+}
+
+set tap_nodes {}
+set tap_count 0
+set h3_index 0
+foreach side {west east} dx {-1 1} {
+    set half_bar_net [branch clock_h1_$side $centre_x $centre_y $net]
+    set bar_net [branch clock_h1_${side}_bar [expr {$centre_x + $dx * $step_x / 2}] $centre_y $half_bar_net]
+    foreach entry $plan {
+        lassign $entry plan_side - arm h2_x h2_y h3_list
+        if {$plan_side ne $side} {
+            continue
+        }
+        # one buffer at the second-level centre for each run of third-level buffers
+        set feeds {}
+        foreach h3 $h3_list {
+            lassign $h3 h3_x h3_y groups
+            foreach run [runs_of $groups $branch_fanout] {
+                lappend feeds [list $h3_x $h3_y $run]
+            }
+        }
+        set part 0
+        foreach bar_run [runs_of $feeds $arm_fanout] {
+            set arm_net [branch clock_h1_${side}_${arm}_$part [expr {$centre_x + $dx * $step_x}] $centre_y $bar_net]
+            foreach feed $bar_run {
+                lassign $feed h3_x h3_y run
+                set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net]
+                set group_index 0
+                foreach group_entry $run {
+                    lassign $group_entry group_x group_y group
+                    set group_net [branch clock_h3_${h3_index}_$group_index \
+                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net]
+                    lappend tap_nodes [list $group_x $group_y $group_net]
+                    foreach tap_entry $group {
+                        lassign $tap_entry share_x share_y payload
+                        lassign $payload tap_name share
+                        set tap [add_cell $clock_tap_cell $tap_name $share_x $share_y]
+                        [$tap findITerm A] connect $group_net
+                        set tap_net [add_net ${tap_name}_out]
+                        [$tap findITerm Y] connect $tap_net
+                        foreach leaf $share {
+                            [lindex $leaf 2] connect $tap_net
+                        }
+                        incr tap_count
+                    }
+                    incr group_index
+                }
+                incr h3_index
+            }
+            incr part
+        }
+    }
+}
+puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets"
+
+# Macro clock pins hang on branches of their own: a buffer for each macro, halfway between its
+# clock pin and the taps of the nearest third-level net, which drives it. The branch skips the tap
+# and leaf stages, so that the macros are clocked ahead of the flip-flops and their input hold
+# needs fewer buffers.
+array set macro_branch {}
+foreach iterm $macro_pins {
+    lappend macro_branch([[$iterm getInst] getName]) $iterm
+}
+set index 0
+foreach name [lsort [array names macro_branch]] {
+    set pins $macro_branch($name)
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest {}
+    set best 1e9
+    foreach node $tap_nodes {
+        lassign $node x y parent_net
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $parent_net
+            set nearest_node [list $x $y]
+        }
+    }
+    lassign $nearest_node node_x node_y
+    set buffer [add_cell $macro_buffer_cell clock_macro_$index [expr {($pin_x + $node_x) / 2}] \
+        [expr {($pin_y + $node_y) / 2}]]
+    [$buffer findITerm A] connect $nearest
+    set net [add_net clock_macro_${index}_out]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    incr index
+}
+
+# rp_clk: a root at its port and one buffer for each cluster of its registers
+set port_net [$block findNet rp_clk]
+$port_net setSigType CLOCK
+set port_sinks {}
+foreach iterm [$port_net getITerms] {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend port_sinks [list $x $y $iterm]
+    $iterm disconnect
+}
+set port_box [[$block findBTerm rp_clk] getBBox]
+set root [add_cell $port_root_cell port_clock_root [expr {[$port_box xMin] / double($dbu)}] \
+    [expr {[lindex $core_box 3] - 1.0}]]
+[$root findITerm A] connect $port_net
+set port_root_net [add_net port_clock_root_out]
+[$root findITerm Y] connect $port_root_net
+set index 0
+foreach cluster [split_groups $port_sinks $leaf_size] {
+    lassign [centroid $cluster] x y
+    set leaf [add_cell $port_leaf_cell port_clock_leaf_$index $x $y]
+    [$leaf findITerm A] connect $port_root_net
+    set net [add_net port_clock_leaf_${index}_out]
+    [$leaf findITerm Y] connect $net
+    foreach point $cluster {
+        [lindex $point 2] connect $net
+    }
+    incr index
+}
+
+# The rule goes on every net from the root down to the leaf drivers' inputs. Its double width is
+# not in the width table of M6 and M7, so the router draws these wires at the layer's own width
+# and spacing, and the tree above is sized for single-width wires.
+foreach net $clock_nets {
+    set name [$net getName]
+    if {[regexp {^(clk|rp_clk|clock_trunk_|clock_h[123]|clock_tap_|port_clock_root)} $name]} {
+        assign_ndr -ndr $tree_rule -net $name
+    }
+}
+
+global_connect
+detailed_placement
+check_placement
+
+# timing of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# The repairs leave the tree as it was built.
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
+# Repairs at SS and FF. The session times FF with the SS derates, whose early and late spread on
+# clock cells is as wide as that of the FF aging, so a small hold margin is enough.
+repair_design
+repair_timing -setup -skip_last_gasp
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > build/cts/worst_path.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 > build/cts/worst_hold.rpt
+report_design_area
+
+write_db build/cts/riesa_dni.odb
+write_def build/cts/riesa_dni.def

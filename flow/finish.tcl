@@ -1,0 +1,20 @@
+set input_db build/eco/riesa_dni.odb
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+file mkdir build/final
+
+# Every gap in the rows is filled, beside each cell with the filler of its own threshold flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+write_db build/final/riesa_dni.odb
+write_def build/final/riesa_dni.def
+write_verilog -remove_cells $fill_cells build/final/riesa_dni.v
