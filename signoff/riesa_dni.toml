@@ -8,6 +8,10 @@ def = "build/final/riesa_dni.def"
 gds = "build/final/riesa_dni.gds"
 
 # long-life grade views, written by the set-up script
+# the long-life technology LEF carries the clock routing rule
+[platform]
+lef = ["build/kit/lef/asap7_tech_longlife.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
 [[corner]]
 name = "SS"
 lib = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib.gz"]
