@@ -65,6 +65,7 @@ synth: setup
 # layout stages: floorplan, power grid, placement and scan stitching
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/backend.mk
 
 # The last netlist of the flow is proved equal to the RTL. LAST_STAGE names the stage whose layout
 # is checked (place in CI); left unset, the synthesized netlist is checked.
