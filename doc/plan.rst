@@ -401,6 +401,59 @@ rst_n         4 clk cycles        two synchronizer stages and the core's first r
 rp_rst_n      3 rp_clk cycles     two synchronizer stages; the core sees it within 3 clk cycles
 ============= =================== ==========================================================
 
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side east-west, sized by the floorplan script for 52%
+utilization, where utilization is the standard-cell and macro area over the core area with the
+scan flip-flops already swapped in. On the first full netlist this gave a die of 439.56 x
+219.78 um with a 2.16 um core margin.
+
+================ ==================================================================
+Zone (west-east) Content
+================ ==================================================================
+west band        both input trackers and their input registers (most of the flip-flops)
+alignment        the six ALN buffers in two rows of three, pins facing west into
+                 channels that hold each lane's staging and byte select; a channel at
+                 mid height for the through, add and aligned-primary pipelines
+centre           HIST0 to HIST3 in a column, SEL and CFG beside the selector and the
+                 register port
+east             the six TSI memories in two columns of three, the ring-out and
+                 tributary-out output registers in strips by their pins
+================ ==================================================================
+
+Pins: ``ri_*``, ``ti_*`` and ``ad_*`` on the west edge (north, middle and south third),
+``ro_*`` on the east edge's north half and ``to_*`` on its south half, ``rp_*`` and
+``rp_clk`` on the north edge above the register port, ``clk`` at the northeast corner, and the
+scan pins on the south edge. Signal pins are on M4 and M5. Macros keep a 2.16 um halo.
+
+Clock tree
+----------
+
+``clk`` enters at the northeast corner. A root buffer drives a trunk south along the east band
+and west along the mid-height channel to the die centre, then a three-level H-tree to 64 taps,
+one in each cell of an 8 x 8 grid, each placed in a channel clear of the macros. Each tap drives
+its region's leaf drivers directly: a buffer for each cluster of free flip-flops, and a copy of
+the clock gate for each cluster of gated flip-flops, so that every gate drives its flip-flops.
+Every net from the root to the leaf drivers' inputs is routed on M6 and M7 under the clock
+rule; only the leaf nets use the lower layers. Macro clock pins hang on branches of their own
+that skip the tap and leaf stages, so that the macros are clocked ahead of the flip-flops and
+their 50 ps input hold needs fewer buffers. ``rp_clk`` has a root at its port and one buffer
+for each cluster of its registers.
+
+The plan's insertion budget at SS with aging was about 295 ps (205 ps root to tap, 45 ps tap,
+45 ps leaf). The first routed layout measured 346 ps insertion and 39 ps flip-flop skew at SS in
+mode func (runs, sign-off timing of the first routed layout), against the limits of 350 ps and
+80 ps.
+
+Power grid
+----------
+
+Standard-cell rails are on M1 and M2. Straps run on M8 (horizontal, between rails) and M9
+(vertical), with via stacks from the rails to M9 and from the macro supply pins (M4) to M8.
+M3 to M7 carry only the via pads of those stacks. The chip is assumed to feed each rail from
+bumps on M9 50 um apart, which the sign-off configuration gives as the power sources.
+
 Clocks and modes
 ----------------
 
