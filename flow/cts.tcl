@@ -489,11 +489,17 @@ foreach net $clock_nets {
 }
 
 # Repairs at SS and FF. The session times FF with the SS derates, whose early and late spread on
-# clock cells is as wide as that of the FF aging, so a small hold margin is enough.
+# clock cells is as wide as that of the FF aging, so a small hold margin is enough. The scan
+# enable is held by case analysis in both modes, so the timer sees neither the slew on its net
+# nor the hold checks that its other value enables: slew and hold are repaired with it free.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 set hold_margin 5
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

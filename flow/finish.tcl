@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 source flow/read_corners.tcl
 file mkdir build/final
 
+report_design_area
+
 # Every gap in the rows is filled, beside each cell with the filler of its own threshold flavour.
 set fill_cells {}
 foreach flavour {R L SL} {

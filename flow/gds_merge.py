@@ -1,5 +1,6 @@
 # Run by KLayout: klayout -zz -r flow/gds_merge.py -rd def_file=... -rd out=... -rd lyt=...
 #   -rd lefs="..." -rd gds="..." -rd allow_empty=REGEX
+import os
 import re
 import sys
 
@@ -8,9 +9,12 @@ import pya
 tech = pya.Technology.create_technology("riesa_dni_merge")
 tech.load(lyt)
 options = tech.load_layout_options
-# LEF paths are given whole, because the technology file counts its own from the DEF's folder.
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.read_lef_with_def = False
+# The reader counts relative LEF paths from the DEF's folder, so they are made absolute. It hands
+# out a copy of its LEF/DEF settings, which goes back once changed.
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+config.read_lef_with_def = False
+options.lefdef_config = config
 
 layout = pya.Layout()
 layout.read(def_file, options)

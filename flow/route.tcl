@@ -24,12 +24,16 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
-# repairs on the global routes
+# repairs on the global routes, with the scan enable free for slew and hold as in the tree stage
 set hold_margin 5
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 
@@ -48,6 +52,8 @@ if {[check_antennas -report_file build/route/antenna.rpt] > 0} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/route/drc.rpt
     check_antennas -report_file build/route/antenna.rpt
 }
+
+report_design_area
 
 write_db build/route/riesa_dni.odb
 write_def build/route/riesa_dni.def
