@@ -85,5 +85,8 @@ Open
 ----
 
 Hold at FF needed about 9,600 buffers over the tree and routing stages, most of them on the scan
-paths between neighbouring flip-flops. The equivalence of the copied clock gates with the RTL was
-not run on this layout.
+paths between neighbouring flip-flops. The insertion limit cannot be met with single-width tree
+wires, since the path to the farthest taps is about 610 um long and the slew limit allows an arm
+of 55 to 80 um between buffers. It needs a rule whose width the layers' table holds. Sign-off's
+equivalence check passed on the first final layout, with the gate copies in it, and its check
+``clocks`` passed on the first routed one.
