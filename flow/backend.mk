@@ -23,11 +23,13 @@ route: cts
 		$(CLOCK_LAYER_HOOK),$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/route/$(TOP).odb, \
 		$(BACKEND_ENV) $(call PNR_RUN,flow/route.tcl,build/route/route.log))
 
-# repair of what the extracted wires still miss
+# port buffers, the scan_en tree and repairs in mode func, then hold in mode shift
 eco: route
-	$(call stage,eco,$(BACKEND_COMMON) build/route/inputs.sha256 flow/eco.tcl flow/clock_nets.tcl \
-		$(CLOCK_LAYER_HOOK),$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/eco/$(TOP).odb, \
-		$(BACKEND_ENV) $(call PNR_RUN,flow/eco.tcl,build/eco/eco.log))
+	$(call stage,eco,$(BACKEND_COMMON) build/route/inputs.sha256 flow/eco.tcl flow/eco_shift.tcl \
+		flow/eco_common.tcl flow/clock_nets.tcl $(CLOCK_LAYER_HOOK),$(PNR_VERSION) threads=$(LAYOUT_THREADS), \
+		build/eco/$(TOP).odb, \
+		$(BACKEND_ENV) $(call PNR_RUN,flow/eco.tcl,build/eco/eco.log) && \
+		$(BACKEND_ENV) LAYOUT_SDC=$(SDC_SHIFT) $(call PNR_RUN,flow/eco_shift.tcl,build/eco/eco_shift.log))
 
 # fill, the final database, DEF and netlist, and the GDS
 final: eco
