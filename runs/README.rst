@@ -7,22 +7,30 @@ estimate of the wires. Area is that of all cells and macros, taps and buffers in
 first timed once the clock tree is built, and DRC once the design is routed, so both read "not
 run" here. Overflow counts the gcell edges over capacity in a global route of the placed design.
 
-===================== ============= ======= ========= ======= ======== ======= ==========
-Run                   Stage reached WNS     TNS       Hold    Overflow DRC     Area (um2)
-===================== ============= ======= ========= ======= ======== ======= ==========
-synth_first           synthesis     -85.0   -2,940.1  not run not run  not run 44,617
-layout_pdn            power grid    not run not run   not run not run  0 [1]   not run
-place_free_outputs    placement     -33.4   -97.9     not run not run  not run 51,004
-place_input_strips    placement     -341.0  -7,057.1  not run not run  not run 51,012
-place_output_strips   placement     -24.5   -49.7     not run not run  not run 51,028
-place_tracker_regions placement     -263.1  -19,698.9 not run not run  not run 51,409
-place_density_062     placement     -42.1   -145.9    not run 0        not run 51,028
-place_density_058     placement     +1.5    0.0       not run 0        not run 50,938
-place_density_058_new placement     -76.2   -369.6    not run 0        not run 50,991
-place_repair          placement     +31.5   0.0       not run 1        not run 51,069
-===================== ============= ======= ========= ======= ======== ======= ==========
+===================== =============== ======= ========= ================ ======== ======= ==========
+Run                   Stage reached   WNS     TNS       Hold             Overflow DRC     Area (um2)
+===================== =============== ======= ========= ================ ======== ======= ==========
+synth_first           synthesis       -85.0   -2,940.1  not run          not run  not run 44,617
+layout_pdn            power grid      not run not run   not run          not run  0 [1]   not run
+place_free_outputs    placement       -33.4   -97.9     not run          not run  not run 51,004
+place_input_strips    placement       -341.0  -7,057.1  not run          not run  not run 51,012
+place_output_strips   placement       -24.5   -49.7     not run          not run  not run 51,028
+place_tracker_regions placement       -263.1  -19,698.9 not run          not run  not run 51,409
+place_density_062     placement       -42.1   -145.9    not run          0        not run 51,028
+place_density_058     placement       +1.5    0.0       not run          0        not run 50,938
+place_density_058_new placement       -76.2   -369.6    not run          0        not run 50,991
+place_repair          placement       +31.5   0.0       not run          1        not run 51,069
+cts_tree              clock tree      +45.3   0.0       +5.1             not run  not run 53,228
+route_global          global route    +65.2   0.0       +6.5             0        not run 53,476
+route_detailed        detailed route  +76.0   0.0       +2.7             0        0       53,476
+route_signoff [2]     sign-off timing +114.4  0.0       -56.7 (shift)    0        not run not run
+eco_closure [2]       sign-off timing +112.8  0.0       +3.9 (shift, FF) 0        not run not run
+===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
+
+[2] Judged by the sign-off command with extracted parasitics (``--only slack,electrical,clocks``);
+WNS is the worst setup slack over SS, TT and FF in mode func, hold the worst over both modes.
 
 Records:
 
@@ -30,3 +38,9 @@ Records:
 * ``layout_pdn.rst``: the power grid (row ``layout_pdn``).
 * ``layout_place.rst``: the placement runs (rows ``place_*``).
 * ``layout_check_floorplan.rst``: the floorplan check, seen to fail on a moved pin.
+* ``cts_clock_tree.rst``: the clock tree variants (row ``cts_tree``).
+* ``route_scan_enable.rst``: routing, and the scan enable repaired in the tree stage (rows ``route_*``).
+* ``route_signoff_timing.rst``: sign-off timing of the first routed layout (row ``route_signoff``).
+* ``eco_closure.rst``: the ECO stage on the routed layout (row ``eco_closure``).
+* ``clock_checks.rst``, ``xprop_check.rst``, ``scan_shift_check.rst``: the project's own checks,
+  each seen to fail on a bad input.
