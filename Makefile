@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth eqcheck ci-flow ci
+.PHONY: all setup synth eqcheck ci-flow ci signoff
 
 all: synth
 
@@ -86,3 +86,7 @@ ci-flow:
 # every check that runs on a landing; see the README
 ci:
 	bash scripts/ci.sh
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh
