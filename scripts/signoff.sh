@@ -20,7 +20,7 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         results+=("PASS $name")
-        if [ -n "$(pending_reason "$name")" ]; then
+        if grep -qE "^$name " signoff/pending 2>/dev/null; then
             failed=$((failed + 1))
             results+=("FAIL $name: passes but is still listed in signoff/pending")
         fi
