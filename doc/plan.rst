@@ -554,6 +554,14 @@ after it. ``tbl_we``, ``tbl_addr`` (10-bit slot) and ``tbl_wdata`` (21 bits) are
 ``tbl_active`` as well, which reads the active page instead of the shadow. Only config_table
 accepts writes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4502462, the last commit that changed ``rtl/``. The bench reached
+99.5% of the lines and 98.6% of the branches there, and caught 26 of 30 drawn mutants (18 of 20
+in control logic). From the freeze on, CI also runs coverage, and an RTL change needs a reason
+from a report, a review finding or a failing test.
+
 Unit design
 -----------
 

@@ -31,7 +31,7 @@ mkdir -p build
 : > build/ci_signoff.log
 
 step kit make setup
-step function signoff_step --only lock,design,bench,mutants -j 8
+step function signoff_step --only lock,design,bench,coverage,mutants -j 8
 step flow_to_placement make ci-flow
 step floorplan_targets make check-floorplan
 step early_signoff signoff_step --early build/place/riesa_dni.def
