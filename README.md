@@ -12,44 +12,70 @@ macros.
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed design (west: the two input trackers; centre-west: the six
+The picture shows the cells and macros of the routed design after the ECO stage, without wires (west: the two input trackers; centre-west: the six
 alignment buffers in two rows; centre: the HIST register files, CFG and SEL; east: the six
 TSI memories and the output registers).
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, constraints and the flow through placement
-are complete at full size; the clock tree, routing, GDS and the whole sign-off run are in
-progress and their figures are not yet in this table. Figures below come from commit
-`COMMIT` unless a row says otherwise.
+The design is **not signed off**. The RTL, bench, constraints and the whole flow to GDS run at
+full size from this checkout. The sign-off command's checks that were run on the final layout
+pass, apart from those listed below as open; a whole sign-off run did not complete on this
+machine (see Open items).
+
+RTL figures come from commit 4502462 (RTL freeze), layout figures from the final layout built
+from commit a8e1546 (scripts of the ECO stage), bench figures from commit caf85ec.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, WNS >= 0 | +31.5 ps WNS, 0 TNS (placement estimate, ideal clocks) | runs/layout_place.rst, run `place_repair` |
-| Hold at SS and FF | >= 0 | not yet measured (needs the clock tree) | |
-| Ring-out throughput | 768 bytes a column | 768 | bench `+test=workload`, FIGURE line |
-| Tributary-out throughput | 768 bytes a column | 768 | bench `+test=workload` |
-| Through latency | <= 5 cycles | 5 | bench `+test=workload`, `+test=latency` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +112.8 ps (TT +229.0, FF +270.4) | sign-off `slack` on the final layout, runs/eco_closure.rst |
+| Hold at SS and FF, mode func | >= 0 | +30.4 ps at SS, +8.3 ps at FF | same |
+| Hold in mode shift | >= 0 | +37.4 ps at SS, +3.9 ps at FF | same |
+| Max transition at SS, data | 80 ps | 0 pins over | sign-off `electrical`, same run |
+| Max transition at SS, clock | 50 ps | 48.4 ps worst clock pin | `make clock-report`, runs/clock_checks.rst |
+| Clock insertion | <= 350 ps | **396.9 ps at SS: open** | `make clock-report` |
+| Clock skew | <= 80 ps | 46.4 ps at SS | `make clock-report` |
+| Clock wire above the leaf drivers on M6-M7, double spaced | M6-M7, double spacing | M6-M7: 0 of 393 tree nets below M6; **double spacing not drawn: open** | `make clock-layers` |
+| SLVT share | <= 35% of cells | 5.4% | `make slvt-share` |
+| Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
+| Tributary-out throughput | 768 bytes a column | 768 | same |
+| Through latency | <= 5 cycles | 5 | same |
 | Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.97% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| SLVT share | <= 35% of cells | 0% at synthesis | runs/synth_first.rst |
+| Static IR drop | <= 2% per rail | IR_FIGURE | IR_SOURCE |
+| Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
 | Cells | about 48,000 | 66,581 at synthesis (48,298 flip-flops) | runs/synth_first.rst |
 | SRAM macros | 18 | 18 | runs/synth_first.rst |
-| Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: open | `make check-floorplan`, signoff/pending |
-| Max transition at SS | 80 ps data, 50 ps clock | not yet measured | |
-| Clock insertion and skew | <= 350 ps, <= 80 ps | not yet measured | |
-| Clock trunk on M6-M7 | no trunk wire below M6 | not yet measured | |
-| Static IR drop | <= 2% per rail | not yet measured | |
-| Aged sign-off at both corners | SIGNOFF PASS | not yet run | |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
+| Aged sign-off at both corners | SIGNOFF PASS | **not reached: open** | see Open items |
 
-Open items are listed in `signoff/pending` with their figures, and the design review's open
-findings in `doc/design_review.rst`.
+### Open items
 
-The cell count is 39% over the requirements' estimate of 48,000. The two input trackers hold
-40,518 of the 48,298 flip-flops in their circulating registers (22 bits per slot on each input,
-and 10 more per slot on tributary-in for the alignment). `SLOT_GROUPS_PER_WORD` = 16 would only
-change the alignment staging (2,796 flip-flops) and is not built; the RTL asserts 32. No
-function was padded or cut to move the count.
+* The sign-off command's whole run on the final layout was stopped twice by the machine's
+  memory limit: its main process reached 32 GB and then 40 GB (48 GB in all) after the checks
+  design, size, structure, equiv, placement, crossings, coverage, grid, bench and lvs had
+  passed. The final layout holds 1.19 million filler cells. The checks gatesim, rtl, routing,
+  drc, power, ir, mutants and the timing group were therefore judged only in separate runs or
+  not at all, as the table's sources say.
+* Clock insertion is 396.9 ps against 350 ps. The clock rule's double width (0.064 um) is not an
+  allowed width on M6 and M7, so the router draws the rule's nets at single width and spacing,
+  and the tree needs 11 stages over 610 um of single-width wire. The double spacing that the
+  requirements ask for is therefore not in the layout either.
+* Scan chains hold up to 1,558 flip-flops: 48,360 scan flip-flops in 32 chains.
+* The cell count is 39% over the requirements' estimate of 48,000. The two input trackers hold
+  40,518 of the 48,298 flip-flops in their circulating registers (22 bits per slot on each
+  input, and 10 more per slot on tributary-in for the alignment). `SLOT_GROUPS_PER_WORD` = 16
+  would only change the alignment staging (2,796 flip-flops) and is not built; the RTL asserts 32.
+  No function was padded or cut to move the count.
+* The project's own equivalence proof of the final netlist ends undecided (5,829 registers
+  without a partner, the same before the ECO); the sign-off command's `equiv` check passed on the
+  final netlist.
+* Review findings V5 to V8, V10 and V11 of the specification's review are open
+  (`doc/design_review.rst`), and `doc/verification.rst` lists the cases that the bench leaves
+  unchecked.
+
+Every miss stands in `signoff/pending` with its figure.
 
 ## Building and testing
 
@@ -57,12 +83,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the long-life set-up, `signoff run signoff/riesa_dni.toml --only lock,design,bench`,
+It runs the long-life set-up, `signoff run signoff/riesa_dni.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through placement (whose session stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL, the floorplan and scan target check,
 `signoff run --early` on the placed layout, the four-state check from reset and the scan
-shift simulation through every chain. It takes about 20 minutes.
+shift simulation through every chain. It takes about 40 minutes.
+
+`make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
+project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
+scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
+is reported as open.
 
 Other targets: `make synth`, `make place`, `make eqcheck LAST_STAGE=place`,
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
