@@ -200,10 +200,10 @@ again in the same way, without the RTL or the bench.
      - Each sweep rewrites the ring; selections can be wrong for up to one sweep after the ring-in registers are back in step
      - open
    * - V11
-     - A ring-in column start one cycle early shifts the first configuration words and can lose TSI word 30 of that column
+     - A ring-in column start one cycle early shifts the first configuration words and can lose TSI word 30 of that column. The bench found two more cases around moves: in the tributary-out column before an early ring-in move the dropped bytes leave 5 cycles early, which the specification does not state; and when the tributary-in registers come back in step inside row column 2, seven slot groups get a regenerated SPE mark there
      - minor
-     - None yet
-     - open
+     - The first configuration words are given as mode 3 after a moved start (specification, Ring-out); the TSI word and the other two cases have no fix yet
+     - partly fixed; bench run ``input_errors`` checks the mode 3 groups, the other cases are open
    * - V12
      - Selector details (indication or declared defect, tick phase, PERSIST = 0) were open
      - minor
