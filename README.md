@@ -42,7 +42,7 @@ from commit a8e1546 (scripts of the ECO stage), bench figures from commit caf85e
 | Through latency | <= 5 cycles | 5 | same |
 | Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.97% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop | <= 2% per rail | IR_FIGURE | IR_SOURCE |
+| Static IR drop | <= 2% per rail | **VDD 39.1%, VSS 26.1%: open** | sign-off `ir` on the final layout, bumps 50 um apart |
 | Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
 | Cells | about 48,000 | 66,581 at synthesis (48,298 flip-flops) | runs/synth_first.rst |
 | SRAM macros | 18 | 18 | runs/synth_first.rst |
@@ -55,13 +55,15 @@ from commit a8e1546 (scripts of the ECO stage), bench figures from commit caf85e
 * The sign-off command's whole run on the final layout was stopped twice by the machine's
   memory limit: its main process reached 32 GB and then 40 GB (48 GB in all) after the checks
   design, size, structure, equiv, placement, crossings, coverage, grid, bench and lvs had
-  passed. The final layout holds 1.19 million filler cells. The checks gatesim, rtl, routing,
-  drc, power, ir, mutants and the timing group were therefore judged only in separate runs or
-  not at all, as the table's sources say.
+  passed. The final layout holds 1.19 million filler cells. The checks slack, electrical, clocks, placement, macros, grid, power and ir were judged on the
+  final layout in separate runs; gatesim, rtl, drc and the whole run's record were not reached.
 * Clock insertion is 396.9 ps against 350 ps. The clock rule's double width (0.064 um) is not an
   allowed width on M6 and M7, so the router draws the rule's nets at single width and spacing,
   and the tree needs 11 stages over 610 um of single-width wire. The double spacing that the
   requirements ask for is therefore not in the layout either.
+* Static IR drop is 39.1% on VDD and 26.1% on VSS against 2%. The grid joins the M1/M2 rails
+  to M9 through single-cut via stacks and the macro supply pins through thin M8 straps; it needs
+  wider straps and more cuts.
 * Scan chains hold up to 1,558 flip-flops: 48,360 scan flip-flops in 32 chains.
 * The cell count is 39% over the requirements' estimate of 48,000. The two input trackers hold
   40,518 of the 48,298 flip-flops in their circulating registers (22 bits per slot on each
