@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth eqcheck ci-flow ci signoff
+.PHONY: all setup synth equivalence ci-flow ci signoff
 
 all: synth
 
@@ -72,16 +72,16 @@ synth: setup
 LAST_STAGE ?= synth
 EQUIV_SOURCE = $(if $(filter synth,$(LAST_STAGE)),build/synth/$(TOP).v,build/$(LAST_STAGE)/$(TOP).odb)
 
-eqcheck: synth $(LAST_STAGE)
-	$(call stage,eqcheck,$(EQUIV_SOURCE) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk build/synth/inputs.sha256, \
-		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/eqcheck/report.json, \
-		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/eqcheck,build/synth/rtl.f,build/synth/stages))
+equivalence: synth $(LAST_STAGE)
+	$(call stage,equivalence,$(EQUIV_SOURCE) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk build/synth/inputs.sha256, \
+		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/equivalence/report.json, \
+		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/equivalence,build/synth/rtl.f,build/synth/stages))
 
 # CI: the flow through global placement, whose session stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply, then the placed
 # netlist against the RTL
 ci-flow:
-	$(MAKE) eqcheck LAST_STAGE=place
+	$(MAKE) equivalence LAST_STAGE=place
 
 # every check that runs on a landing; see the README
 ci:

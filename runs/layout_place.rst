@@ -106,7 +106,7 @@ Start WNS without (ps) WNS with (ps)
 3     +3.7             +29.8
 ===== ================ =================
 
-The equivalence check of ``make eqcheck LAST_STAGE=place`` proved the repaired placement of
+The equivalence check of ``make equivalence LAST_STAGE=place`` proved the repaired placement of
 ``place_repair`` equal to the RTL. Each repair resized about 17,000 cells, a third of them to another threshold voltage, and
 added about a thousand buffers net. The area grew by 80 um2.
 

@@ -97,7 +97,7 @@ project's own checks (clock insertion, skew and slew, clock layers, SLVT share, 
 scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
 is reported as open.
 
-Other targets: `make synth`, `make place`, `make eqcheck LAST_STAGE=place`,
+Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place`,
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
 
 `build/` may be a link to a scratch folder; a fresh checkout gets a plain folder.
