@@ -25,12 +25,16 @@ route_global          global route    +65.2   0.0       +6.5             0      
 route_detailed        detailed route  +76.0   0.0       +2.7             0        0       53,476
 route_signoff [2]     sign-off timing +114.4  0.0       -56.7 (shift)    0        not run not run
 eco_closure [2]       sign-off timing +112.8  0.0       +3.9 (shift, FF) 0        not run not run
+final_signoff [3]     sign-off groups +112.8  0.0       +3.9 (shift, FF) 0        not run not run
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
 
 [2] Judged by the sign-off command with extracted parasitics (``--only slack,electrical,clocks``);
 WNS is the worst setup slack over SS, TT and FF in mode func, hold the worst over both modes.
+
+[3] The whole run stopped on memory; IR drop 39.1% (VDD) and 26.1% (VSS) failed, see
+``final_signoff.rst``.
 
 Records:
 
@@ -44,3 +48,4 @@ Records:
 * ``eco_closure.rst``: the ECO stage on the routed layout (row ``eco_closure``).
 * ``clock_checks.rst``, ``xprop_check.rst``, ``scan_shift_check.rst``: the project's own checks,
   each seen to fail on a bad input.
+* ``final_signoff.rst``: sign-off of the final layout (row ``final_signoff``).
