@@ -45,7 +45,9 @@ Power
 -----
 
 Supply straps are on M8 (horizontal) and M9 (vertical). The block's grid assumes that the
-chip feeds each rail from bumps on M9 at a 50 um pitch over the block. The static IR drop
+chip feeds each rail from bumps on M9 at a 50 um pitch over the block, VDD and VSS interleaved,
+each bump with a pad of 16 um by 16 um that lands on the block's M9 straps of its supply
+beneath it. The static IR drop was judged with these feed points. The static IR drop
 limit of 2% per rail is the block's share; the chip's own drop comes on top.
 
 Scan

@@ -449,10 +449,15 @@ mode func (runs, sign-off timing of the first routed layout), against the limits
 Power grid
 ----------
 
-Standard-cell rails are on M1 and M2. Straps run on M8 (horizontal, between rails) and M9
-(vertical), with via stacks from the rails to M9 and from the macro supply pins (M4) to M8.
-M3 to M7 carry only the via pads of those stacks. The chip is assumed to feed each rail from
-bumps on M9 50 um apart, which the sign-off configuration gives as the power sources.
+Standard-cell rails are on M1 and M2. Straps run on M9 (vertical, 1.6 um wide, a strap of each
+supply every 8.1 um) and on M8 (horizontal, 0.15 um wide, one on each rail, under the rail's
+own supply). Via stacks of two cuts rise from every rail to each M9 strap of its supply that
+crosses it, and from the macro supply pins (M4) to the M9 straps over them; each stack has a
+shape on M8, which the M8 straps join, so that M8 carries current across the rows and over the
+macro columns that split the core. M3 to M7 carry only the minimum-width pads of those stacks.
+The chip is assumed to feed each rail from bumps on M9 50 um apart, each with a 16 um pad on
+the M9 straps of its supply under it, which the sign-off configuration gives as the power
+sources (generated from the layout by ``scripts/bump_sources.py``).
 
 Clocks and modes
 ----------------

@@ -14,8 +14,10 @@ set rail_layers {M1 M2}
 set strap_layer_horizontal M8
 set strap_layer_vertical M9
 set strap_width_vertical 1.6
-set strap_pitch_vertical 10.0
-set strap_offset_vertical 2.0
+set strap_pitch_vertical 5.4
+set strap_offset_vertical 1.0
+set strap_width_horizontal 0.21
+set strap_clearance_horizontal 0.06
 
 # routing
 set signal_layers M2-M7

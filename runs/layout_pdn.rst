@@ -78,3 +78,66 @@ The average drop is 0.13%. The worst lies at four clock gates of the tributary-i
 until the tree is built. They sit on one rail between two M9 straps, fed through single-cut
 stacks of about 100 ohm. This is to be measured again once the tree has spread that load; if a
 drop of this kind remains at clock drivers, those rows need stacks of more cuts.
+
+Second grid: straps on every rail
+---------------------------------
+
+The sign-off of the first final layout (``final_signoff.rst``) read a static drop of 39.1% on
+VDD and 26.1% on VSS, 274 mV at a HIST register file. Its report showed three causes: the
+macro pins' stacks to M8 had largely failed to build (the grid generator treats shapes of an
+earlier pass as obstructions, even on the same net), the 0.12 um M8 straps between the rails
+carried the current across the rows on a few thin wires, and each bump fed one point of one
+strap. ``flow/pdn.tcl`` was written anew:
+
+* one pass of the grid generator draws the M1 and M2 rails, the M9 straps, the stacks from each
+  rail to each M9 strap of its supply, and the stacks from the macro supply pins (M4) to the M9
+  straps over them, so that no stack is blocked by an earlier pass;
+* the M8 straps are drawn afterwards, one on each rail and of the rail's supply, from the left
+  to the right edge of the core, over the macros too; each stops 0.06 um short of a shape on M8
+  of the other supply, or of its own supply where that shape is not wholly inside the strap;
+* where an M8 strap crosses an M9 strap of its supply with no stack there (over the macros),
+  V8 cuts 0.38 um apart join them;
+* the bumps are modelled as pads of 16 um that land on every M9 strap of their supply beneath
+  them, with feed points 4 um apart (``scripts/bump_sources.py``).
+
+The drop was judged by sign-off's own check (``signoff run ... --only ir``) on the final layout
+of each version. The power is that of the workload at TT, 241 mW in all.
+
+======================== ============ ========== ========== ================ ==================
+Run                      M9 straps    M8 straps  V8 over    Drop VDD         Drop VSS
+                         (each supply)           macros
+======================== ============ ========== ========== ================ ==================
+final_signoff            1.6 um, 10   0.12 um,   no         39.1%, 274 mV    26.1%, 182 mV
+                         um apart     between
+                                      rails
+pdn_rail_straps          1.6 um, 8.1  0.15 um,   no         5.72%, 40.0 mV   6.47%, 45.3 mV
+                         um apart     on rails
+pdn_dense                1.6 um, 5.4  0.21 um,   yes        1.54%, 10.8 mV   1.89%, 13.2 mV
+                         um apart     on rails
+======================== ============ ========== ========== ================ ==================
+
+In ``pdn_rail_straps`` the worst points were the four HIST register files (33 to 45 mV) and
+the rows that end at the macro columns (up to 24 mV). The register-file column lies between two
+bump columns, and its current had to run 19 um along the one M9 strap over each file before an
+M8 strap took it sideways, since the M8 straps over the macros had no via to M9. ``pdn_dense``
+adds those vias, widens the M8 straps to 0.21 um (0.06 um apart) and halves the distance
+between M9 straps of a supply, which puts two or three straps under each bump's pad and over
+each register file. Its worst points are the register files (10.8 mV on VDD) and the row ends
+beside them (13.2 mV on VSS), within the limit of 14 mV.
+
+Design rules of the M8 straps
+-----------------------------
+
+The first M8 straps ran straight over the macros and met the macro pins' stacks there: 4,124
+violations (minimum step and spacing on M8) were left after detailed routing. Stopping the
+straps short of every shape on M8 of the stacks, including the grid generator's short M8 wires
+beside a macro's edge, took that to 188 and then to 20; measuring the stacks by their shapes on
+M8 rather than by the whole via's outline took it to 0.
+
+Signal routing over the denser grid
+-----------------------------------
+
+The denser grid puts a column of one-cut stacks under each M9 strap, every 2.7 um. The signal
+nets routed with no violation and no overflow in ``pdn_dense`` (setup slack +102.3 ps and hold
++3.8 ps at the end of the ECO stage, mode func). The stacks do bind the clock tree's wires on
+M6, which cross every column; the clock tree record tells how.

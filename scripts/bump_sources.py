@@ -1,32 +1,60 @@
 #!/usr/bin/env python3
-"""Writes the sign-off power sources: one feed point per bump of each rail.
+"""Writes the sign-off power sources: the feed points of each rail's bumps.
 
 The chip's bumps are assumed 50 um apart for each rail, VDD and VSS interleaved, over the
-block. Each bump feeds the nearest M9 strap of its net. Usage: bump_sources.py DEF OUT.toml
+block. Each bump's pad is assumed 16 um square and lands on every M9 strap of its net that it
+covers; each such strap gets feed points 4 um apart along the pad. A bump whose pad covers no
+strap of its net feeds the nearest one at its centre. Usage: bump_sources.py DEF OUT.toml
 """
 import re
 import sys
 
 PITCH_UM = 50.0
+PAD_UM = 16.0
+POINT_STEP_UM = 4.0
 
 
 def straps(def_text):
+    """Die box and, for each net, the centre lines (x) and width of its vertical M9 stripes."""
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
     die = [float(v) / units for v in re.search(
         r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", def_text).groups()]
     body = def_text[def_text.index("\nSPECIALNETS"):def_text.index("\nEND SPECIALNETS")]
     found = {}
+    widths = set()
     for block in re.split(r"\n\s*- ", body)[1:]:
         net = block.split()[0]
-        for x0, y0, x1, y1 in re.findall(
-                r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", block):
-            found.setdefault(net, []).append(float(x0) / units)
-    return die, found
+        for width, x0, _y0, x1, _y1 in re.findall(
+                r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", block):
+            if x1 not in ("*", x0):
+                continue
+            found.setdefault(net, set()).add(float(x0) / units)
+            widths.add(float(width) / units)
+    if len(widths) != 1:
+        sys.exit(f"bump_sources: M9 stripes of {len(widths)} widths, expected one")
+    return die, found, widths.pop()
+
+
+def feed_points(xs, strap_width, bump_x, bump_y, height):
+    """Points where a pad centred on the bump meets the straps of its net."""
+    half = PAD_UM / 2
+    covered = [x for x in xs if abs(x - bump_x) < half + strap_width / 2]
+    if not covered:
+        covered = [min(xs, key=lambda strap: abs(strap - bump_x))]
+        return [(covered[0], bump_y)]
+    points = []
+    steps = int(PAD_UM / POINT_STEP_UM)
+    for x in covered:
+        for step in range(steps):
+            y = bump_y - half + POINT_STEP_UM * (step + 0.5)
+            if 0.0 < y < height:
+                points.append((x, y))
+    return points
 
 
 def main():
     def_path, out_path = sys.argv[1], sys.argv[2]
-    die, found = straps(open(def_path).read())
+    die, found, strap_width = straps(open(def_path).read())
     width, height = die[2], die[3]
     lines = [
         "# feed points of the power sources at the assumed bump sites",
@@ -36,14 +64,14 @@ def main():
     for net, offset in (("VDD", 0.25), ("VSS", 0.75)):
         if net not in found:
             sys.exit(f"bump_sources: no M9 strap on {net}")
-        xs = sorted(set(found[net]))
+        xs = sorted(found[net])
         points = []
         y = offset * PITCH_UM
         while y < height:
             x = offset * PITCH_UM
             while x < width:
-                nearest = min(xs, key=lambda strap: abs(strap - x))
-                points.append(f'["M9", {nearest:.3f}, {y:.3f}]')
+                for px, py in feed_points(xs, strap_width, x, y, height):
+                    points.append(f'["M9", {px:.3f}, {py:.3f}]')
                 x += PITCH_UM
             y += PITCH_UM
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
