@@ -436,7 +436,11 @@ one in each cell of an 8 x 8 grid, each placed in a channel clear of the macros.
 its region's leaf drivers directly: a buffer for each cluster of free flip-flops, and a copy of
 the clock gate for each cluster of gated flip-flops, so that every gate drives its flip-flops.
 Every net from the root to the leaf drivers' inputs is routed on M6 and M7 under the clock
-rule; only the leaf nets use the lower layers. Macro clock pins hang on branches of their own
+rule; only the leaf nets use the lower layers. The rule cannot be double width and double
+spacing as the requirements ask: 0.064 um is not in the width table of M6 and M7, and on M6 a
+wider or double-spaced wire finds no track through the columns of supply stacks under the M9
+straps. It gives M7 0.16 um wires with 0.072 um spacing and leaves M6 at its own width and
+spacing (runs, clock tree on the second grid). Macro clock pins hang on branches of their own
 that skip the tap and leaf stages, so that the macros are clocked ahead of the flip-flops and
 their 50 ps input hold needs fewer buffers. ``rp_clk`` has a root at its port and one buffer
 for each cluster of its registers.

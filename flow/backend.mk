@@ -47,7 +47,7 @@ clock-checks: clock-report clock-layers slvt-share
 clock-report: final
 	@mkdir -p build/clock_checks
 	@rm -f build/clock_checks/$(TOP).spef
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in SS TT FF; do \
 		SIGNOFF_CORNER=$$corner CLOCK_LAYOUT=build/final/$(TOP).def CLOCK_SPEF=build/clock_checks/$(TOP).spef \
 			openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
 			> build/clock_checks/clock_report_$$corner.log 2>&1 || status=1; \

@@ -20,7 +20,7 @@ set leaf_gate_cell ICGx4_ASAP7_75t_SL
 set macro_buffer_cell BUFx24_ASAP7_75t_SL
 set port_root_cell BUFx12f_ASAP7_75t_SL
 set port_leaf_cell BUFx6f_ASAP7_75t_SL
-set tree_rule clock_trunk_2w2s
+set tree_rule clock_trunk_m7w
 
 # tree shape
 set tap_columns 8
@@ -29,6 +29,7 @@ set trunk_buffers 3
 set leaf_size 16
 set leaf_span 16.0
 set tap_fanout 16
+set tap_span 40.0
 set h3_fanout 4
 set branch_fanout 2
 set arm_fanout 4
@@ -257,7 +258,8 @@ proc branch {name x y input_net {cell ""}} {
 }
 
 # Trunk to the centre of the die: south along the east band, then west along the channel at mid
-# height between the alignment rows.
+# height between the alignment rows. The buffers stand at equal steps, the last at the centre,
+# where it drives the two halves of the first-level bar itself.
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 lassign [centre_of $root] root_x root_y
@@ -268,7 +270,7 @@ set trunk_length [expr {$south_leg + $west_leg}]
 set net [add_net clock_trunk_segment_1]
 $driver_pin connect $net
 for {set stage 1} {$stage <= $trunk_buffers} {incr stage} {
-    set along [expr {$trunk_length * $stage / ($trunk_buffers + 1)}]
+    set along [expr {$trunk_length * $stage / $trunk_buffers}]
     if {$along <= $south_leg} {
         set net [branch clock_trunk_$stage $east_x [expr {$root_y - $along}] $net $trunk_cell]
     } else {
@@ -281,19 +283,20 @@ for {set stage 1} {$stage <= $trunk_buffers} {incr stage} {
 # net drives only as many of them as a single-width wire carries within the slew limit at SS: two
 # at the end of an 80 um arm (branch_fanout), four at the end of 55 um (arm_fanout). The bar of
 # the first level is cut at its middle, and a third-level buffer stands a third of the way from
-# its centre to its taps (h3_fanout of them).
+# its centre to its taps (h3_fanout of them). A tap drives at most tap_fanout leaf drivers within
+# tap_span um (width plus height), so that no tap reaches round a macro to leaves on its far side.
 set step_x [expr {$die_width / 4.0}]
 set step_y [expr {$die_height / 4.0}]
 
 proc tap_groups {x y} {
-    global step_x step_y region_leaves tap_fanout h3_fanout
+    global step_x step_y region_leaves tap_fanout tap_span h3_fanout
     set taps {}
     foreach {dx dy} {-1 -1 -1 1 1 -1 1 1} {
         set region [join [region_of [expr {$x + $dx * $step_x / 4}] [expr {$y + $dy * $step_y / 4}]] ,]
         if {![info exists region_leaves($region)]} {
             continue
         }
-        set shares [split_groups $region_leaves($region) $tap_fanout]
+        set shares [split_groups $region_leaves($region) $tap_fanout $tap_span]
         set part 0
         foreach share $shares {
             set name clock_tap_[string map {, _} $region]
@@ -342,8 +345,8 @@ set tap_nodes {}
 set tap_count 0
 set h3_index 0
 foreach side {west east} dx {-1 1} {
-    set half_bar_net [branch clock_h1_$side $centre_x $centre_y $net]
-    set bar_net [branch clock_h1_${side}_bar [expr {$centre_x + $dx * $step_x / 2}] $centre_y $half_bar_net]
+    set bar_net [branch clock_h1_${side}_bar [expr {$centre_x + $dx * $step_x / 2}] $centre_y $net \
+        $trunk_cell]
     foreach entry $plan {
         lassign $entry plan_side - arm h2_x h2_y h3_list
         if {$plan_side ne $side} {
@@ -456,9 +459,8 @@ foreach cluster [split_groups $port_sinks $leaf_size] {
     incr index
 }
 
-# The rule goes on every net from the root down to the leaf drivers' inputs. Its double width is
-# not in the width table of M6 and M7, so the router draws these wires at the layer's own width
-# and spacing, and the tree above is sized for single-width wires.
+# The rule goes on every net from the root down to the leaf drivers' inputs: 0.16 um wires on M7,
+# M6 at its own width and spacing (the set-up script gives its reasons).
 foreach net $clock_nets {
     set name [$net getName]
     if {[regexp {^(clk|rp_clk|clock_trunk_|clock_h[123]|clock_tap_|port_clock_root)} $name]} {

@@ -90,3 +90,58 @@ wires, since the path to the farthest taps is about 610 um long and the slew lim
 of 55 to 80 um between buffers. It needs a rule whose width the layers' table holds. Sign-off's
 equivalence check passed on the first final layout, with the gate copies in it, and its check
 ``clocks`` passed on the first routed one.
+
+Clock tree on the second grid
+-----------------------------
+
+The tree was built again on the grid of ``layout_pdn.rst`` (second grid), first with a rule
+whose widths the layers' table holds. Each run is the whole flow from the tree to the final
+layout, measured by ``make clock-report`` (SS, mode func; the shift figures are the same).
+
+============================================================= ========= ====== ========= ========
+Rule and tree                                                 Insertion Skew   Max slew  Pins over
+                                                              (ps)      (ps)   (ps)      50 ps
+============================================================= ========= ====== ========= ========
+0.16 um on M6 and M7, 0.072 um spacing; grid ``pdn_rail_straps``  448.6   76.8   85.0      71
+0.16 um on M7, double spacing on M6; same grid                408.3     58.0   53.9      10
+double spacing on M6 and M7; grid ``pdn_dense``               411.7     53.5   66.0      26
+0.16 um on M7, M6 at its own width and spacing; same grid     414.5     56.2   66.7      32
+same, the grid's M6 pads 0.032 um tall [1]                    403.7     54.0   66.9      21
+same, last trunk buffer at the centre driving the bar         394.4     53.3   66.2      26
+same, BUFx24 bar, taps within 40 um of span                   405.2     65.5   54.8      10
+============================================================= ========= ====== ========= ========
+
+[1] This layout had 14,991 "rect only" violations on M6, where a redrawn pad met the taller M6
+shape of a macro stack's generated via; the macro stacks now take single-cut vias too, and the
+next layout routed with none.
+
+The wide rule made the tree slower, and the extracted wires showed why. The bar of the first
+level, about 55 um long, had 1,750 to 2,090 ohm where a straight single-width wire has about
+700: its route ran 2.7 um on one M6 track, jogged to M7 and back to the next track, at every M9
+strap. Under each strap stands a column of supply stacks, one at every rail of the strap's
+supply, and their pads on M6 were 0.054 um square. A shape that tall needs 0.072 um of spacing
+by the M6 table, so a VDD column leaves free only bands around the VSS rails and a VSS column
+only bands around the VDD rails; the bands that both leave are too narrow for a 0.16 um wire
+with its spacing (0.304 um), and even a double-spaced or a single-width wire found no common
+track in most rows. The grid's stacks now use the technology's single-cut vias, whose metal on
+M6 is 0.032 um tall, and its M6 pads are redrawn 0.07 um by 0.032 um; after that the bar's wire
+ran straight and its stage took 24 ps. A 0.16 um wire still does not fit (the common band is
+0.238 um), so M6 keeps its own width and M7, which runs along the straps, takes 0.16 um.
+
+With the wires straight, the clock path to the latest flip-flop (``make clock-report``'s corner
+without derates, read with OpenSTA on the same parasitics) is eleven cells at 25 to 44 ps each:
+root 15, three trunk buffers 33, 31 and 33, first-level centre 28, bar 24, arm 33, second level
+30, third level 28, tap 44 and clock gate 30 ps. Wire delay is a few ps a stage, so the
+insertion follows the number of stages. The fifth run removed one (the last trunk buffer now
+stands at the centre and drives the bar's halves itself), for 394.4 ps. Its worst slews were at
+clock gates of the ring-in tracker, whose tap reached round an alignment buffer to leaves 40 um
+away on its far side. The last run limits a tap's leaves to 40 um of span and gives the bar
+BUFx24: the slews fell to 54.8 ps with 10 pins over 50 ps (the first-level arms), but the 58
+more taps load the arms and the insertion rose to 405.2 ps. The flow keeps the last run, whose
+slews are nearer their limit.
+
+Open: insertion (405.2 ps at SS against 350) and clock slew (54.8 ps against 50). Five of the
+eleven stages are the trunk and the first level, which carry the clock 320 um from the
+northeast corner to the centre and 110 um across the bar; the single-width M6 wires on the
+trunk's west leg and on the bar need a buffer every 80 to 110 um. A tree with fewer stages
+needs wider wires on M6, which the supply stacks' columns do not let through (see above).
