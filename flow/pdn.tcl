@@ -22,31 +22,50 @@ add_pdn_stripe -grid core -layer $strap_layer_vertical -width $strap_width_verti
     -offset $strap_offset_vertical -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # Above M6 the generated via arrays break the cut spacing of the PDK unless their pitch is set.
-# The stacks take the technology's single-cut vias up to M8, with minimum-width pads on M3 to
-# M7, to keep the signal tracks under the straps free.
+# The rails' stacks take the technology's single-cut vias up to M8, with minimum-width pads on
+# M3 to M7, to keep the signal tracks under the straps free. The macros' stacks carry a whole
+# macro's current through the few M9 straps over it, so they take generated arrays of up to four
+# cuts.
 add_pdn_connect -grid core -layers [list M2 $strap_layer_vertical] -cut_pitch 0.114 -max_columns 2 \
     -min_width_layers {M3 M4 M5 M6 M7} -fixed_vias {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78}
 define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE -halo 0
-add_pdn_connect -grid macros -layers [list M4 $strap_layer_vertical] -cut_pitch 0.114 -max_columns 2 \
-    -min_width_layers {M5 M6 M7} -fixed_vias {VIA45 VIA56 VIA67 VIA78}
+add_pdn_connect -grid macros -layers [list M4 $strap_layer_vertical] -cut_pitch 0.114 -max_columns 4 \
+    -min_width_layers {M5 M6 M7}
 pdngen -failed_via_report build/pdn/failed_vias.rpt
 
 # The single-cut vias' metal on M6 is 0.032 um tall, but the grid generator pads M6 to its minimum
 # area with a 0.054 um square. A shape that tall needs 0.072 um from a wire by the spacing table,
 # which leaves no M6 track free across both a VDD and a VSS column of stacks, so the clock and
-# signal wires on M6 jogged at every M9 strap. Each pad is redrawn 0.07 um long along M6 and
-# 0.032 um tall, which still meets the minimum area (0.0022 um2).
+# signal wires on M6 jogged at every M9 strap. Each pad of a rail's stack is redrawn 0.07 um long
+# along M6 and 0.032 um tall, which still meets the minimum area (0.0022 um2). The macros' stacks
+# keep their pads, which their wider vias' metal needs to stay rectangular.
 set dbu [$block getDefUnits]
 set m6 [[$db getTech] findLayer M6]
 set pad_length [expr {round(0.07 * $dbu)}]
 set pad_height [expr {round(0.032 * $dbu)}]
 set redrawn 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc over_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
 foreach name {VDD VSS} {
     set pads6 {}
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] > $pad_height &&
-                    [$box getDX] < $pad_length} {
+                    [$box getDX] < $pad_length &&
+                    ![over_macro [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
                 lappend pads6 [list $wire $box]
             }
         }

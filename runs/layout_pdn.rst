@@ -114,7 +114,15 @@ pdn_rail_straps          1.6 um, 8.1  0.15 um,   no         5.72%, 40.0 mV   6.4
                          um apart     on rails
 pdn_dense                1.6 um, 5.4  0.21 um,   yes        1.54%, 10.8 mV   1.89%, 13.2 mV
                          um apart     on rails
+pdn_single_cut           same         same       yes        2.52%, 17.7 mV   2.66%, 18.6 mV
+final_2                  same         same       yes        1.99%, 13.9 mV   1.91%, 13.4 mV
 ======================== ============ ========== ========== ================ ==================
+
+``pdn_single_cut`` and ``final_2`` are the grid with the M6 pads that the clock tree needed
+(clock tree record): every stack took the technology's single-cut vias, and the HIST register
+files' drop rose to 17.7 mV, since all of a macro's current crosses its few stacks. In
+``final_2`` the rails' stacks keep the single-cut vias and the macros' stacks take generated
+arrays of up to four cuts. The VDD drop of ``final_2`` lies 0.1 mV inside its limit.
 
 In ``pdn_rail_straps`` the worst points were the four HIST register files (33 to 45 mV) and
 the rows that end at the macro columns (up to 24 mV). The register-file column lies between two
