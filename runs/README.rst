@@ -26,6 +26,11 @@ route_detailed        detailed route  +76.0   0.0       +2.7             0      
 route_signoff [2]     sign-off timing +114.4  0.0       -56.7 (shift)    0        not run not run
 eco_closure [2]       sign-off timing +112.8  0.0       +3.9 (shift, FF) 0        not run not run
 final_signoff [3]     sign-off groups +112.8  0.0       +3.9 (shift, FF) 0        not run not run
+pdn_rail_straps [4]   final layout    +94.7   0.0       +5.2             0        0       not kept
+pdn_dense [4]         final layout    +102.3  0.0       +3.8             0        0       not kept
+pdn_single_cut [4]    final layout    +106.1  0.0       +5.5             0        0       not kept
+cts_* [5]             final layout    see [5] see [5]   see [5]          0        0 [5]   not kept
+final_2 [4]           final layout    +101.1  0.0       +6.6             0        0       53,565
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -35,6 +40,16 @@ WNS is the worst setup slack over SS, TT and FF in mode func, hold the worst ove
 
 [3] The whole run stopped on memory; IR drop 39.1% (VDD) and 26.1% (VSS) failed, see
 ``final_signoff.rst``.
+
+[4] The second power grid (``layout_pdn.rst``, second grid). Slacks are the layout tool's at
+the end of the ECO stage (SS, mode func; hold the worst of both modes), DRC the router's count
+after the ECO stage. Static drop by the sign-off check: ``pdn_rail_straps`` 5.72% and 6.47%,
+``pdn_dense`` 1.54% and 1.89%, ``pdn_single_cut`` (single-cut macro stacks) 2.52% and 2.66%
+(VDD and VSS). The area of the intermediate runs was not kept; each was within a few hundred
+um2 of ``final_2``.
+
+[5] Six builds of the clock tree on the second grid, recorded in ``cts_clock_tree.rst``; one of
+them left 14,991 rect-only violations on M6, the others none.
 
 Records:
 

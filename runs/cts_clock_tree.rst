@@ -109,6 +109,7 @@ double spacing on M6 and M7; grid ``pdn_dense``               411.7     53.5   6
 same, the grid's M6 pads 0.032 um tall [1]                    403.7     54.0   66.9      21
 same, last trunk buffer at the centre driving the bar         394.4     53.3   66.2      26
 same, BUFx24 bar, taps within 40 um of span                   405.2     65.5   54.8      10
+same tree, on the final grid (run ``final_2``)                405.2     68.5   55.8      17
 ============================================================= ========= ====== ========= ========
 
 [1] This layout had 14,991 "rect only" violations on M6, where a redrawn pad met the taller M6
@@ -140,7 +141,11 @@ BUFx24: the slews fell to 54.8 ps with 10 pins over 50 ps (the first-level arms)
 more taps load the arms and the insertion rose to 405.2 ps. The flow keeps the last run, whose
 slews are nearer their limit.
 
-Open: insertion (405.2 ps at SS against 350) and clock slew (54.8 ps against 50). Five of the
+On the final grid, whose macro stacks take arrays of up to four cuts again, the same tree
+measured 405.2 ps, 68.5 ps of skew and 55.8 ps of slew on 17 pins; ``rp_clk`` reached 51.3 ps on
+one pin.
+
+Open: insertion (405.2 ps at SS against 350) and clock slew (55.8 ps against 50). Five of the
 eleven stages are the trunk and the first level, which carry the clock 320 um from the
 northeast corner to the centre and 110 um across the bar; the single-width M6 wires on the
 trunk's west leg and on the bar need a buffer every 80 to 110 um. A tree with fewer stages
