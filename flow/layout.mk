@@ -29,5 +29,5 @@ check-floorplan: place
 		status=$$?; grep -E '^(PASS|FAIL|OPEN)|passed' build/place/check_floorplan.log; exit $$status
 
 # picture of the placed design for the documents
-layout-picture: place
-	python3 scripts/layout_picture.py build/place/$(TOP).def doc/layout.png
+layout-picture: eco
+	python3 scripts/layout_picture.py build/eco/$(TOP).def doc/layout.png
