@@ -34,7 +34,7 @@ step() {
 }
 
 step layout make final
-step signoff signoff run signoff/riesa_dni.toml -j 3 --record
+step signoff signoff run signoff/riesa_dni.toml -j 1 --record
 step check_floorplan make check-floorplan
 step clock_report make clock-report
 step clock_layers make clock-layers
