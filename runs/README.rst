@@ -64,3 +64,6 @@ Records:
 * ``clock_checks.rst``, ``xprop_check.rst``, ``scan_shift_check.rst``: the project's own checks,
   each seen to fail on a bad input.
 * ``final_signoff.rst``: sign-off of the final layout (row ``final_signoff``).
+* ``layout_pdn.rst`` (second grid) and ``cts_clock_tree.rst`` (clock tree on the second grid):
+  rows ``pdn_*``, ``cts_*`` and ``final_2``.
+* ``whole_signoff.rst``: the whole sign-off runs on the layout of ``final_2``.

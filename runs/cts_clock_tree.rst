@@ -127,7 +127,9 @@ with its spacing (0.304 um), and even a double-spaced or a single-width wire fou
 track in most rows. The grid's stacks now use the technology's single-cut vias, whose metal on
 M6 is 0.032 um tall, and its M6 pads are redrawn 0.07 um by 0.032 um; after that the bar's wire
 ran straight and its stage took 24 ps. A 0.16 um wire still does not fit (the common band is
-0.238 um), so M6 keeps its own width and M7, which runs along the straps, takes 0.16 um.
+0.238 um), so M6 keeps its own width and M7, which runs along the straps, takes 0.16 um. A
+double-spaced M6 wire needs 0.16 um with its spacing and might pass on the redrawn pads; that
+rule was not built again on them.
 
 With the wires straight, the clock path to the latest flip-flop (``make clock-report``'s corner
 without derates, read with OpenSTA on the same parasitics) is eleven cells at 25 to 44 ps each:

@@ -10,69 +10,79 @@ time-slot interchange sends any ring-in slot to any tributary-out slots. The blo
 level, `riesa_dni`, in ASAP7 for a long-life grade at a 1.0368 GHz core clock, with 18 SRAM
 macros.
 
-![placed layout](doc/layout.png)
+![layout after the ECO stage](doc/layout.png)
 
-The picture shows the cells and macros of the routed design after the ECO stage, without wires (west: the two input trackers; centre-west: the six
-alignment buffers in two rows; centre: the HIST register files, CFG and SEL; east: the six
-TSI memories and the output registers).
+The picture shows the cells and macros of the routed design after the ECO stage, without wires
+(west: the two input trackers; centre-west: the six alignment buffers in two rows; centre: the
+HIST register files, CFG and SEL; east: the six TSI memories and the output registers). It is
+drawn by `make layout-picture` from the layout of run `final_2`.
 
 ## Status
 
 The design is **not signed off**. The RTL, bench, constraints and the whole flow to GDS run at
-full size from this checkout. The sign-off command's checks that were run on the final layout
-pass, apart from those listed below as open; a whole sign-off run did not complete on this
-machine (see Open items).
+full size from this checkout.
 
-RTL figures come from commit 4502462 (RTL freeze), layout figures from the final layout built
-from commit a8e1546 (scripts of the ECO stage), bench figures from commit caf85ec.
+A whole sign-off run on the final layout (`signoff run signoff/riesa_dni.toml --record`) has
+no verdict yet: on three cores the command's own process grew to 35 GB of the machine's 47 GB
+and was stopped by the kernel after 13 checks had passed, among them `slack`, `electrical`,
+`corners`, `lvs`, `equiv` and `crossings` (runs/whole_signoff.rst). A run on one core was
+started from the same commit; its process also grew past 39 GB, and it went on with a swap file
+added to the machine. The static IR drop, open before, now passes in the sign-off check on its
+own (`--only ir`).
+
+RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
+layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow reads), bench figures from commit caf85ec.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +112.8 ps (TT +229.0, FF +270.4) | sign-off `slack` on the final layout, runs/eco_closure.rst |
-| Hold at SS and FF, mode func | >= 0 | +30.4 ps at SS, +8.3 ps at FF | same |
-| Hold in mode shift | >= 0 | +37.4 ps at SS, +3.9 ps at FF | same |
-| Max transition at SS, data | 80 ps | 0 pins over | sign-off `electrical`, same run |
-| Max transition at SS, clock | 50 ps | 48.4 ps worst clock pin | `make clock-report`, runs/clock_checks.rst |
-| Clock insertion | <= 350 ps | **396.9 ps at SS: open** | `make clock-report` |
-| Clock skew | <= 80 ps | 46.4 ps at SS | `make clock-report` |
-| Clock wire above the leaf drivers on M6-M7, double spaced | M6-M7, double spacing | M6-M7: 0 of 393 tree nets below M6; **double spacing not drawn: open** | `make clock-layers` |
-| SLVT share | <= 35% of cells | 5.4% | `make slvt-share` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | met: sign-off `slack` passed (48 of 48 items); +101.1 ps at SS in the layout tool after the ECO stage | runs/whole_signoff.rst, runs/README.rst row `final_2` |
+| Hold at SS and FF, both modes | >= 0 | met: sign-off `slack` passed; +6.6 ps in the layout tool (worst of both modes) | same |
+| Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | runs/whole_signoff.rst |
+| Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** | `make clock-report`, runs/cts_clock_tree.rst |
+| Clock insertion | <= 350 ps | **405.2 ps at SS: open** (TT 317.8, FF 287.1) | `make clock-report` |
+| Clock skew | <= 80 ps | 68.5 ps at SS | `make clock-report` |
+| Clock tree on M6-M7 under the double-width, double-spaced rule | M6-M7, 2W2S | M6-M7: 0 of 477 tree nets below M6; **rule: 0.16 um on M7, M6 at its own width and spacing: open** | `make clock-layers`, runs/cts_clock_tree.rst |
+| SLVT share | <= 35% of cells | 4.8% | `make slvt-share` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
-| Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.97% | `make check-floorplan` |
+| Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.96% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop | <= 2% per rail | **VDD 39.1%, VSS 26.1%: open** | sign-off `ir` on the final layout, bumps 50 um apart |
+| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` on the final layout (`--only ir`), bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
 | Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
-| Cells | about 48,000 | 66,581 at synthesis (48,298 flip-flops) | runs/synth_first.rst |
-| SRAM macros | 18 | 18 | runs/synth_first.rst |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
-| Aged sign-off at both corners | SIGNOFF PASS | **not reached: open** | see Open items |
+| Cells | about 48,000 | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
+| SRAM macros | 18 | 18 | `make check-floorplan` |
+| Routing and DRC | no violation | router: 0 violations after the ECO stage; sign-off `drc` and `routing` not yet judged | runs/README.rst row `final_2` |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` (RTL freeze) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` (RTL freeze) |
+| Aged sign-off at all corners | SIGNOFF PASS | **not reached: open** | see Open items |
 
 ### Open items
 
-* The sign-off command's whole run on the final layout was stopped twice by the machine's
-  memory limit: its main process reached 32 GB and then 40 GB (48 GB in all) after the checks
-  design, size, structure, equiv, placement, crossings, coverage, grid, bench and lvs had
-  passed. The final layout holds 1.19 million filler cells. The checks slack, electrical, clocks, placement, macros, grid, power and ir were judged on the
-  final layout in separate runs; gatesim, rtl, drc and the whole run's record were not reached.
-* Clock insertion is 396.9 ps against 350 ps. The clock rule's double width (0.064 um) is not an
-  allowed width on M6 and M7, so the router draws the rule's nets at single width and spacing,
-  and the tree needs 11 stages over 610 um of single-width wire. The double spacing that the
-  requirements ask for is therefore not in the layout either.
-* Static IR drop is 39.1% on VDD and 26.1% on VSS against 2%. The grid joins the M1/M2 rails
-  to M9 through single-cut via stacks and the macro supply pins through thin M8 straps; it needs
-  wider straps and more cuts.
+* The whole sign-off run has no verdict and no record yet (runs/whole_signoff.rst): on three
+  cores the command's own process was stopped at 35 GB by the machine's memory limit; the run on
+  one core was under way.
+* Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
+  50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
+  northeast corner to the centre and 110 um across the first-level bar on single-width M6.
+* The clock rule is not double width and double spacing. 0.064 um is not an allowed width on M6
+  and M7, so M7 takes 0.16 um, the next allowed width. On M6 the wire must cross the columns of
+  supply stacks under the M9 straps: with the grid's first 0.054 um stack pads, both a 0.16 um
+  and a double-spaced wire jogged at every strap and made the tree slower, so M6 keeps its own
+  width and spacing. The pads are now 0.032 um tall; a 0.16 um wire still finds no track (the
+  free band is 0.238 um, the wire needs 0.304 um with its spacing), and a double-spaced M6 wire
+  (0.16 um with its spacing) was not built again on these pads. Four rules were built and
+  measured (runs/cts_clock_tree.rst).
+* The VDD drop of 1.99% lies 0.1 mV inside its limit, at a flip-flop beside the tributary-in
+  HIST register file.
 * Scan chains hold up to 1,558 flip-flops: 48,360 scan flip-flops in 32 chains.
 * The cell count is 39% over the requirements' estimate of 48,000. The two input trackers hold
-  40,518 of the 48,298 flip-flops in their circulating registers (22 bits per slot on each
-  input, and 10 more per slot on tributary-in for the alignment). `SLOT_GROUPS_PER_WORD` = 16
-  would only change the alignment staging (2,796 flip-flops) and is not built; the RTL asserts 32.
-  No function was padded or cut to move the count.
+  40,518 of the flip-flops in their circulating registers (22 bits per slot on each input, and
+  10 more per slot on tributary-in for the alignment). `SLOT_GROUPS_PER_WORD` = 16 would only
+  change the alignment staging (2,796 flip-flops) and is not built; the RTL asserts 32. No
+  function was padded or cut to move the count.
 * The project's own equivalence proof of the final netlist ends undecided (5,829 registers
-  without a partner, the same before the ECO); the sign-off command's `equiv` check passed on the
-  final netlist.
+  without a partner); the sign-off command's `equiv` check passed on the final netlist.
 * Review findings V5 to V8, V10 and V11 of the specification's review are open
   (`doc/design_review.rst`), and `doc/verification.rst` lists the cases that the bench leaves
   unchecked.
@@ -95,7 +105,10 @@ shift simulation through every chain. It takes about 40 minutes.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
 scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
-is reported as open.
+is reported as open. The sign-off command runs on one core and records its figures in
+`runs/signoff.csv`. Its own process needs more than 40 GB on this design: on a 47 GB machine
+it ran only with a swap file added (runs/whole_signoff.rst). The layout flow itself takes about
+ten minutes from synthesis to GDS on eight threads.
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place`,
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
