@@ -53,5 +53,8 @@ on. At the time of this record it had passed::
     PASS  grid         7 of 7 items passed, 449 s
     PASS  equiv        6 of 6 items passed, 954 s
     PASS  crossings    7 of 7 items passed, 1679 s
+    PASS  rtl          6 of 6 items passed, 5012 s
+    PASS  bench        14 of 14 items passed, 5758 s
+    PASS  coverage     3 of 3 items passed, 7101 s
 
 and had no verdict yet.
