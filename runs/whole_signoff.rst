@@ -56,5 +56,22 @@ on. At the time of this record it had passed::
     PASS  rtl          6 of 6 items passed, 5012 s
     PASS  bench        14 of 14 items passed, 5758 s
     PASS  coverage     3 of 3 items passed, 7101 s
+    PASS  power        4 of 4 items passed, 8288 s
+    PASS  parasitics   3 of 3 items passed, 9087 s
+    PASS  electrical   13 of 13 items passed, 9087 s
+    PASS  slack        48 of 48 items passed, 9099 s
+    PASS  corners      17 of 17 items passed, 9101 s
 
-and had no verdict yet.
+and had no verdict yet. The worst slacks in its timing reports (``timing/<mode>/<corner>/setup.rpt``
+and ``hold.rpt`` in its out folder):
+
+====== ====== ============ ==========
+Mode   Corner Setup (ps)   Hold (ps)
+====== ====== ============ ==========
+func   SS     +96.7        +28.8
+func   TT     +223.6       +17.4
+func   FF     +265.8       +5.6
+shift  SS     +5,504.5     +28.8
+shift  TT     +5,670.5     +17.4
+shift  FF     +5,724.9     +1.5
+====== ====== ============ ==========

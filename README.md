@@ -35,8 +35,8 @@ layout of run `final_2`, built from commit 6047c96 (later commits change no file
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | met: sign-off `slack` passed (48 of 48 items); +101.1 ps at SS in the layout tool after the ECO stage | runs/whole_signoff.rst, runs/README.rst row `final_2` |
-| Hold at SS and FF, both modes | >= 0 | met: sign-off `slack` passed; +6.6 ps in the layout tool (worst of both modes) | same |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | sign-off timing reports of the one-core whole run, runs/whole_signoff.rst |
+| Hold at SS, TT and FF, both modes | >= 0 | +28.8 ps at SS, +17.4 at TT, +5.6 at FF in mode func; +1.5 ps at FF in mode shift | same |
 | Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | runs/whole_signoff.rst |
 | Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** | `make clock-report`, runs/cts_clock_tree.rst |
 | Clock insertion | <= 350 ps | **405.2 ps at SS: open** (TT 317.8, FF 287.1) | `make clock-report` |
