@@ -62,7 +62,9 @@ on. At the time of this record it had passed::
     PASS  slack        48 of 48 items passed, 9099 s
     PASS  corners      17 of 17 items passed, 9101 s
 
-and had no verdict yet. The worst slacks in its timing reports (``timing/<mode>/<corner>/setup.rpt``
+and had no verdict yet. It was stopped at that point, 3 hours 20 minutes in, before ``ir``,
+``clocks``, ``sdc``, ``macros``, ``routing``, ``drc``, ``gatesim``, ``mutants`` and ``record``
+had reported, to free the machine for a test run of a clean checkout. The worst slacks in its timing reports (``timing/<mode>/<corner>/setup.rpt``
 and ``hold.rpt`` in its out folder):
 
 ====== ====== ============ ==========

@@ -61,7 +61,8 @@ layout of run `final_2`, built from commit 6047c96 (later commits change no file
 
 * The whole sign-off run has no verdict and no record yet (runs/whole_signoff.rst): on three
   cores the command's own process was stopped at 35 GB by the machine's memory limit; the run on
-  one core was under way.
+  one core passed every check that it reached in 2.5 hours (through `corners`) and was stopped
+  before `ir`, `clocks`, `routing`, `drc`, `gatesim`, `mutants` and `record`, for lack of time.
 * Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
   50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
   northeast corner to the centre and 110 um across the first-level bar on single-width M6.
