@@ -25,10 +25,11 @@ full size from this checkout.
 A whole sign-off run on the final layout (`signoff run signoff/riesa_dni.toml --record`) has
 no verdict yet: on three cores the command's own process grew to 35 GB of the machine's 47 GB
 and was stopped by the kernel after 13 checks had passed, among them `slack`, `electrical`,
-`corners`, `lvs`, `equiv` and `crossings` (runs/whole_signoff.rst). A run on one core was
-started from the same commit; its process also grew past 39 GB, and it went on with a swap file
-added to the machine. The static IR drop, open before, now passes in the sign-off check on its
-own (`--only ir`).
+`corners`, `lvs`, `equiv` and `crossings` (runs/whole_signoff.rst). A run on one core from the
+same commit grew past 39 GB too and went on with a swap file added to the machine; it passed
+every check that it reached through `corners` and was stopped after 3 h 20 min without a
+verdict. The static IR drop, open before, now passes in the sign-off check run on its own
+(`--only ir`) on the layout of run `final_2`.
 
 RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
 layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow reads), bench figures from commit caf85ec.
@@ -48,7 +49,7 @@ layout of run `final_2`, built from commit 6047c96 (later commits change no file
 | Through latency | <= 5 cycles | 5 | same |
 | Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.96% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` on the final layout (`--only ir`), bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
+| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` (`--only ir`) on run `final_2`, bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
 | Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
 | Cells | about 48,000 | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
