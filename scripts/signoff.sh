@@ -34,7 +34,9 @@ step() {
 }
 
 step layout make final
-step signoff signoff run signoff/riesa_dni.toml -j 1 --record
+# the command's own process holds about 40 GB once the layout is read, and its jobs up to 16 GB
+# each: on a 48 GB machine, give it swap (about 56 GB was used here) or fewer cores
+step signoff signoff run signoff/riesa_dni.toml -j "${SIGNOFF_CORES:-6}" --record
 step check_floorplan make check-floorplan
 step clock_report make clock-report
 step clock_layers make clock-layers
