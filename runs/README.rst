@@ -31,6 +31,7 @@ pdn_dense [4]         final layout    +102.3  0.0       +3.8             0      
 pdn_single_cut [4]    final layout    +106.1  0.0       +5.5             0        0       not kept
 cts_* [5]             final layout    see [5] see [5]   see [5]          0        0 [5]   not kept
 final_2 [4]           final layout    +101.1  0.0       +6.6             0        0       53,565
+signoff_whole [6]     whole sign-off  +96.7   0.0       +1.5 (shift, FF) 0        0 [6]   53,565
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -51,6 +52,11 @@ um2 of ``final_2``.
 [5] Six builds of the clock tree on the second grid, recorded in ``cts_clock_tree.rst``; one of
 them left 14,991 rect-only violations on M6, the others none.
 
+[6] The whole run of the sign-off command on the layout of ``final_2`` (``-j 6``), verdict
+SIGNOFF PASS; WNS is setup at SS in mode func, hold the worst over both modes and the three
+corners, DRC the kit's deck on 194 of the die's 968 windows (stock markers aside), area that of
+``final_2``. Figures in ``signoff.csv``; record ``whole_signoff.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -66,4 +72,7 @@ Records:
 * ``final_signoff.rst``: sign-off of the final layout (row ``final_signoff``).
 * ``layout_pdn.rst`` (second grid) and ``cts_clock_tree.rst`` (clock tree on the second grid):
   rows ``pdn_*``, ``cts_*`` and ``final_2``.
-* ``whole_signoff.rst``: the whole sign-off runs on the layout of ``final_2``.
+* ``whole_signoff.rst``: the whole sign-off runs on the layout of ``final_2`` (row
+  ``signoff_whole``).
+* ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
+  sign-off command.

@@ -4,7 +4,7 @@ Whole sign-off of the second final layout
 The final layout of run ``final_2`` (second power grid, decap fill, the clock tree of
 ``cts_clock_tree.rst``) was given to the sign-off command in whole runs of
 ``signoff run signoff/riesa_dni.toml --record``, started by ``make signoff``
-(``scripts/signoff.sh``).
+(``scripts/signoff.sh``). The third run, on six cores, is the one with a verdict: SIGNOFF PASS.
 
 On three cores
 --------------
@@ -77,3 +77,101 @@ shift  SS     +5,504.5     +28.8
 shift  TT     +5,670.5     +17.4
 shift  FF     +5,724.9     +1.5
 ====== ====== ============ ==========
+
+A third run on one core was started from commit a06f807 and stopped after 2.5 hours: with one
+core the command ran the 194 windows of its DRC deck one or two at a time, about two minutes
+each, between its other checks, and 172 windows were still to go, which would not have ended
+within the time left.
+
+On six cores
+------------
+
+The fourth whole run (``-j 6``, the default of ``scripts/signoff.sh`` since then, settable as
+``SIGNOFF_CORES``) ran on the files of commit a06f807, with a second swap file of 32 GB added to
+the machine (56 GB of swap in all). The layout stages found their inputs unchanged, so the run
+judged the layout of ``final_2`` (commit 6047c96). The command's own process held up to
+39.7 GB; the machine used all of its 47 GB of memory and up to 15 GB of swap. The command took
+3,575 s; ``make signoff`` with the project's own checks took 72 minutes. Its verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  grid         7 of 7 items passed, 140 s
+    PASS  lvs          7 of 7 items passed, 407 s
+    PASS  equiv        6 of 6 items passed, 516 s
+    PASS  crossings    7 of 7 items passed, 960 s
+    PASS  bench        14 of 14 items passed, 965 s
+    PASS  parasitics   3 of 3 items passed, 976 s
+    PASS  electrical   13 of 13 items passed, 977 s
+    PASS  slack        48 of 48 items passed, 986 s
+    PASS  corners      17 of 17 items passed, 991 s
+    PASS  coverage     3 of 3 items passed, 1196 s
+    PASS  power        4 of 4 items passed, 1712 s
+    PASS  rtl          6 of 6 items passed, 2091 s
+    PASS  gatesim      20 of 20 items passed, 2217 s
+    PASS  exceptions   3 of 3 items passed, 2472 s
+    PASS  clocks       16 of 16 items passed, 2473 s
+    PASS  sdc          23 of 23 items passed, 2475 s
+    PASS  ir           2 of 2 items passed, 2958 s
+    PASS  constrained  19 of 19 items passed, 2968 s
+    PASS  macros       23 of 23 items passed, 3086 s
+    PASS  drc          3 of 3 items passed, 3201 s
+            note: the deck ran on 194 of the die's 968 windows; --seed draws others
+            note: 78690 markers lie in 20 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 3490 s
+    PASS  routing      6 of 6 items passed, 3575 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS riesa_dni: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures from its report (``report.json`` in its out folder); the 17 recorded ones are in
+``runs/signoff.csv``:
+
+===================================== ===================================================
+Figure                                Value
+===================================== ===================================================
+Setup slack, func (SS, TT, FF)        +96.7, +223.6, +265.8 ps
+Hold slack, func (SS, TT, FF)         +28.8, +17.4, +5.6 ps
+Hold slack, shift (SS, TT, FF)        +28.8, +17.4, +1.5 ps
+Static IR drop                        VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV)
+Clock arrival mean, clk func SS       351.0 ps (TT 279.4, FF 247.6)
+Clock skew, port registers            37.9 ps at SS (limit 48.2)
+Clock slew, TT (the command's check)  30.4 ps (limit 60)
+DRC                                   0 violations; 78,690 stock markers in 20 rules
+Routing                               0 opens, 0 shorts, 0 router violations, 629,869 um
+Power                                 241.4 mW (macros 143.2, clock 32.6, leakage 2.5)
+Coverage                              99.5% lines, 98.6% branches
+Mutants                               26 of 30 (86.7%), control 18 of 20 (90%)
+Cells                                 66,818 synthesized, 108,758 placed with fill
+===================================== ===================================================
+
+The command's clock check passes: it times the slew at TT against 60 ps and the port skew at
+each corner. The requirements' own clock targets at SS (insertion at most 350 ps and slew at
+most 50 ps on every clock pin) are judged by ``make clock-report``, which ran in the same
+``make signoff`` and stays open (signoff/pending, row ``clock_report``)::
+
+    FAIL SS func clk: insertion 405.2 ps over 350.0
+    FAIL SS func clk: slew 55.8 ps at clock_h1_west_south_1/A
+    FAIL SS func rp_clk: slew 51.3 ps at port_clock_leaf_2/A
+
+The project's own checks in that ``make signoff``::
+
+    PASS layout
+    PASS signoff
+    PASS check_floorplan
+    OPEN clock_report: clock_report  clk insertion 405.2 ps at SS (func and shift) against 350 ps, ...
+    PASS clock_layers
+    PASS slvt_share
+    PASS xprop
+    PASS scan_shift
+    7 passed, 0 failed, 1 open
+
+(``check_floorplan`` passes with its scan chain item open, from its own pending row.)

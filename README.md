@@ -19,26 +19,23 @@ drawn by `make layout-picture` from the layout of run `final_2`.
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, constraints and the whole flow to GDS run at
-full size from this checkout.
-
-A whole sign-off run on the final layout (`signoff run signoff/riesa_dni.toml --record`) has
-no verdict yet: on three cores the command's own process grew to 35 GB of the machine's 47 GB
-and was stopped by the kernel after 13 checks had passed, among them `slack`, `electrical`,
-`corners`, `lvs`, `equiv` and `crossings` (runs/whole_signoff.rst). A run on one core from the
-same commit grew past 39 GB too and went on with a swap file added to the machine; it passed
-every check that it reached through `corners` and was stopped after 3 h 20 min without a
-verdict. The static IR drop, open before, now passes in the sign-off check run on its own
-(`--only ir`) on the layout of run `final_2`.
+The sign-off command's whole run on the final layout (`signoff run signoff/riesa_dni.toml -j 6
+--record`, from `make signoff`) gave **SIGNOFF PASS**: 28 checks passed, six had nothing to
+judge, and its figures are recorded in `runs/signoff.csv` (runs/whole_signoff.rst, section "On
+six cores"). Three targets of the requirements that the command does not judge stay **open**,
+from the project's own checks in the same `make signoff`: clock insertion and clock slew at SS,
+the clock routing rule, and the scan chain length (see Open items and `signoff/pending`).
 
 RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
-layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow reads), bench figures from commit caf85ec.
+layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
+reads) and signed off by the whole run on the files of commit a06f807, bench figures from
+commit caf85ec.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | sign-off timing reports of the one-core whole run, runs/whole_signoff.rst |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | whole sign-off run on six cores, runs/whole_signoff.rst |
 | Hold at SS, TT and FF, both modes | >= 0 | +28.8 ps at SS, +17.4 at TT, +5.6 at FF in mode func; +1.5 ps at FF in mode shift | same |
-| Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | runs/whole_signoff.rst |
+| Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | whole sign-off run, runs/whole_signoff.rst |
 | Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** | `make clock-report`, runs/cts_clock_tree.rst |
 | Clock insertion | <= 350 ps | **405.2 ps at SS: open** (TT 317.8, FF 287.1) | `make clock-report` |
 | Clock skew | <= 80 ps | 68.5 ps at SS | `make clock-report` |
@@ -49,21 +46,21 @@ layout of run `final_2`, built from commit 6047c96 (later commits change no file
 | Through latency | <= 5 cycles | 5 | same |
 | Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.96% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` (`--only ir`) on run `final_2`, bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
+| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` in the whole run (and `--only ir` before it) on run `final_2`, bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
 | Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
 | Cells | about 48,000 | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
-| Routing and DRC | no violation | router: 0 violations after the ECO stage; sign-off `drc` and `routing` not yet judged | runs/README.rst row `final_2` |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` (RTL freeze) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` (RTL freeze) |
-| Aged sign-off at all corners | SIGNOFF PASS | **not reached: open** | see Open items |
+| Routing and DRC | no violation | 0: sign-off `drc` (194 of 968 windows of 10 um, 0 violations, 78,690 stock markers not judged) and `routing` (0 opens, shorts or router violations) passed | whole sign-off run, runs/whole_signoff.rst |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` in the whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in the whole run; six survivors listed in doc/verification.rst |
+| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | whole sign-off run on six cores, runs/whole_signoff.rst, runs/signoff.csv |
 
 ### Open items
 
-* The whole sign-off run has no verdict and no record yet (runs/whole_signoff.rst): on three
-  cores the command's own process was stopped at 35 GB by the machine's memory limit; the run on
-  one core passed every check that it reached in 2.5 hours (through `corners`) and was stopped
-  before `ir`, `clocks`, `routing`, `drc`, `gatesim`, `mutants` and `record`, for lack of time.
+* The whole sign-off run needs more memory than the machine has: the command's own process
+  holds about 40 GB, and on the 47 GB machine it ran only with 56 GB of swap files added (up to
+  15 GB of them used). On three cores without swap it was stopped by the kernel, and on one
+  core its DRC windows alone would have taken about six hours (runs/whole_signoff.rst).
 * Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
   50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
   northeast corner to the centre and 110 um across the first-level bar on single-width M6.
@@ -107,10 +104,11 @@ shift simulation through every chain. It takes about 40 minutes.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
 scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
-is reported as open. The sign-off command runs on one core and records its figures in
-`runs/signoff.csv`. Its own process needs more than 40 GB on this design: on a 47 GB machine
-it ran only with a swap file added (runs/whole_signoff.rst). The layout flow itself takes about
-ten minutes from synthesis to GDS on eight threads.
+is reported as open. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another
+count) and records its figures in `runs/signoff.csv`; it took an hour. Its own process needs
+about 40 GB on this design: on a 47 GB machine it ran only with swap added
+(runs/whole_signoff.rst). The layout flow itself takes about ten minutes from synthesis to GDS
+on eight threads.
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place`,
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
