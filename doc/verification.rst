@@ -168,7 +168,9 @@ that is one sweep off fails the run.
 
 After a reset the outputs are not judged until the 5-cycle pipeline has been flushed, and
 tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
-``scan_out`` are not checked.
+``scan_out`` are not checked. The release of ``rst_n`` passes two synchronizer stages, so the
+core takes its inputs from the second cycle after the release, and the model ignores a column
+start driven in the first one.
 
 Two cases around moved column starts are checked more loosely, because the specification
 cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
@@ -237,12 +239,12 @@ Runs
      - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
      - R8
    * - resets
-     - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release
-     - outputs through and after each reset, register values after each reset, the acknowledge only once the core is ready
+     - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release, the core reset alone released one cycle before a ring-in column start and the two together two cycles before one
+     - outputs through and after each reset, register values after each reset, the acknowledge only once the core is ready, ring-out resuming at the first column start that the core can take
      - R8
    * - reset_min
-     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles from time 0, then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, then both together
-     - each write either takes effect or is lost to the reset as the specification allows, the port works after each reset, traffic throughout
+     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles from time 0, then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, a port reset while a CFG write waits for the copy after a page swap, then both together
+     - each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, the port works after each reset, traffic throughout
      - R8, S6
    * - input_errors
      - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
@@ -310,6 +312,50 @@ flag of the tributary-in tracker at a column start. Four mutants of the first se
 the core reset synchronizer, the enable of the SEL memory, the read data of the register port
 and a reset in the alignment lanes), and two of the second (in the selector's evaluation
 pipeline and the register bridge). The sign-off command itself was not run on this version.
+
+Two of those six are caught by later checks in the resets and reset_min runs:
+
+* With the first stage of the core reset synchronizer stuck at 1, the core leaves reset one
+  cycle early and takes a ring-in column start driven in the first cycle after the release.
+  The resets run fails on ring-out, which carries valid cycles from that column start (cycle
+  5525) instead of from the next one (cycle 5685).
+* With the bridge taking the command fields in every cycle instead of at the request, a CFG
+  write that waits for the copy turns into a read of slot 0 when a port reset clears the port's
+  registers. The reset_min run fails when slot 600 of the shadow page reads 0.
+
+Three of them change nothing that the ports show:
+
+* The SEL memory enabled in every cycle only adds reads in cycles that the selector leaves
+  idle. Each read that the selector uses is taken into its read register in the next cycle,
+  before a later read can replace it, and no write is added because the write enable still
+  comes only with an access.
+* The port's read data loaded in every cycle of the synchronized ``done``, not only at the
+  rising acknowledge, takes the same value again. The core holds its result from the end of an
+  access until it executes the next one, and the next request cannot come before ``rp_ack``
+  has fallen.
+* The read enable of HIST3 and the first stage of the alignment state pipeline, left out of
+  the core reset, differ only in the first cycle of a core reset, where they can make one
+  HIST3 read. The stage after them is reset, so the state after the reset is the same.
+
+One stays open. The selector's result for the second word of a group is loaded in every
+cycle instead of in its evaluation step. It is stored five cycles after the group was taken
+from the queue, and in the fixed valid pattern that cycle is always idle, so the stored value
+is the same. It differs only when a moved ring-in column start postpones that idle cycle while
+a SEL_STATE read has replaced the read data in the free cycle of the same evaluation. The
+selection can then be wrong for up to three slots until the next sweep. The specification defines
+the selection in that case, but the register read cannot be placed to the ``clk`` cycle from
+the port, so no run reaches it.
+
+The resets and reset_min runs were changed after the results above and were run again in
+Verilator alone, on the design with the mutants built in and none selected. resets takes
+18,320 cycles and about 0.3 s of CPU, and reset_min 56,240 cycles and about 0.6 s. The
+four-state simulator was not run on them.
+
+The sign-off command's bench, coverage and mutants checks then passed on this version of the
+bench (``signoff run ... --only bench,coverage,mutants``, same draw of mutants): 27 of the 30
+mutants over all modules and 19 of the 20 in control logic are caught, with 99.7% of lines and
+98.8% of branches covered. The three mutants without an effect at the ports and the open one in
+the selector are its survivors.
 
 The earlier version of the input_errors run placed its select slots in groups 0 to 2 only. Those
 cycles were then checked loosely, so no squelch could be counted and the run failed, also on this

@@ -407,8 +407,10 @@ package riesa_dni_model_pkg;
       ready_bound = -1;
     endfunction
 
+    // The release passes two synchronizer stages, so a byte driven in the first cycle after it
+    // still meets the core's reset and one driven in the second is taken.
     function bit core_held(longint now);
-      return in_reset || now < reset_released_at + 4;
+      return in_reset || now < reset_released_at + 2;
     endfunction
 
     function bit initializing(longint now);

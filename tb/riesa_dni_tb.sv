@@ -143,6 +143,10 @@ module riesa_dni_tb;
   longint core_asserted_at = -1000000;
   longint core_released_at = -1000000;
   longint port_asserted_at = -1000000;
+  longint core_reset_at = -1;
+  int     core_reset_cycles = 0;
+  longint ring_out_resumed_at = -1;
+  longint ring_out_resume_expected = -1;
 
   bus_t ring_bus;
   bus_t trib_bus;
@@ -197,6 +201,8 @@ module riesa_dni_tb;
     if (marker_sent && latency_cycles < 0 && ro_valid === 1'b1 && ro_data === marker_data)
       latency_cycles = int'(cycle - marker_cycle);
 
+    if (cycle == core_reset_at)
+      core_reset_request = core_reset_cycles;
     if (core_reset_request > 0 && rst_n) begin
       rst_n = 0;
       core_reset_left = core_reset_request;
@@ -211,6 +217,8 @@ module riesa_dni_tb;
         model.core_reset_released(cycle);
       end
     end
+    if (ro_col === 1'b1 && rst_n && ring_out_resumed_at < core_released_at)
+      ring_out_resumed_at = cycle;
 
     if (cycle == ring_start_at) begin
       ring_stream.start();
@@ -1320,6 +1328,35 @@ module riesa_dni_tb;
     wait_ring_column(model.ring_schedule.column + 3);
   endtask
 
+  // A core reset released a set number of cycles before a ring-in column start. A start driven
+  // in the first cycle after the release still meets the core's reset, so ring-out resumes
+  // only with the next one. A port reset may be asserted at the same time.
+  task automatic timed_core_reset(input int start_after_release, input int length, input int port_length);
+    longint start;
+    start = model.ring_schedule.start_of(model.ring_schedule.column);
+    while (start - start_after_release - length <= cycle + 2)
+      start += COLUMN_CYCLES;
+    core_reset_cycles = length;
+    core_reset_at = start - start_after_release - length;
+    ring_out_resume_expected = start + RING_DELAY;
+    if (start_after_release < 2)
+      ring_out_resume_expected += COLUMN_CYCLES;
+    while (cycle <= core_reset_at)
+      @(negedge clk);
+    port_reset_request = port_length;
+    wait_cycles(2);
+    while (!rst_n || !rp_rst_n)
+      @(negedge clk);
+  endtask
+
+  task automatic check_ring_out_resumed();
+    while (cycle <= ring_out_resume_expected + 2)
+      @(negedge clk);
+    if (ring_out_resumed_at != ring_out_resume_expected)
+      bench_error($sformatf("ring-out column start at cycle %0d after the core reset released at %0d, expected %0d",
+                            ring_out_resumed_at, core_released_at, ring_out_resume_expected));
+  endtask
+
   // traffic configuration that both reset runs put back after a core reset
   task automatic configure_traffic();
     for (int index = 0; index < 12; index++) begin
@@ -1340,12 +1377,8 @@ module riesa_dni_tb;
     configure_traffic();
     wait_ring_column(model.ring_schedule.column + 3);
 
-    // core reset alone
-    wait_ring_cycle(70, 80);
-    core_reset_request = 10;
-    wait_cycles(2);
-    while (!rst_n)
-      @(negedge clk);
+    // core reset alone, released one cycle before a ring-in column start
+    timed_core_reset(1, 10, 0);
     port_read(PERSIST, value);
     if (value !== 32'd3)
       bench_error($sformatf("PERSIST %0d after the core reset, expected 3", value));
@@ -1353,6 +1386,7 @@ module riesa_dni_tb;
     check_read(CONTROL, 0, 32'hFFFFFFFF, "CONTROL after the core reset");
     check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the core reset");
     check_read(RI_ERRORS, 0, 32'hFFFFFFFF, "RI_ERRORS after the core reset");
+    check_ring_out_resumed();
     configure_traffic();
     wait_ring_column(model.ring_schedule.column + 3);
 
@@ -1370,17 +1404,13 @@ module riesa_dni_tb;
     check_read(CFG_ACTIVE + 12'd520, {11'h0, slot_config(MODE_SQUELCH, 0, 0, 0)}, 32'hFFFFFFFF, "CFG kept");
     wait_ring_column(model.ring_schedule.column + 2);
 
-    // both together
-    wait_ring_cycle(90, 100);
-    core_reset_request = 12;
-    port_reset_request = 4;
-    wait_cycles(2);
-    while (!rst_n || !rp_rst_n)
-      @(negedge clk);
+    // both together, the core released two cycles before a ring-in column start
+    timed_core_reset(2, 12, 4);
     port_read(PERSIST, value);
     if (value !== 32'd3)
       bench_error($sformatf("PERSIST %0d after both resets, expected 3", value));
     check_read(CFG_ACTIVE + 12'd540, 0, 32'hFFFFFFFF, "CFG after both resets");
+    check_ring_out_resumed();
     configure_traffic();
     wait_ring_column(model.ring_schedule.column + 3);
   endtask
@@ -1395,6 +1425,7 @@ module riesa_dni_tb;
     bit acknowledged;
     bit abandoned;
     longint acknowledge_at;
+    logic [20:0] waiting_word = {6'h2A, 15'h0};
     setup_streams(50, 86, 86);
     watchdog_cycles = 150000;
     begin_run();
@@ -1447,6 +1478,24 @@ module riesa_dni_tb;
         bench_error($sformatf("register port reset %0d cycles into a write of %0d: PERSIST reads %0d", offset, written, value));
       model.persist = int'(value);
     end
+
+    // A CFG write that waits for the copy after a swap has passed the core's guard, so a port
+    // reset during the wait must let it complete without an acknowledge.
+    swap_pages();
+    fork
+      port_write(CFG_SHADOW + 12'd600, {11'h0, waiting_word});
+      begin
+        @(posedge rp_req);
+        repeat (10) @(negedge rp_clk);
+        port_reset_request = 3;
+      end
+    join
+    if (!port_aborted)
+      bench_error("the CFG write behind the copy was acknowledged before the register port reset");
+    model.write_shadow(600, waiting_word);
+    wait_copy_done();
+    check_read(CFG_SHADOW + 12'd600, {11'h0, waiting_word}, 32'hFFFFFFFF,
+               "CFG write waiting for the copy through a register port reset");
 
     // both at their minimum together in mid-traffic
     wait_ring_cycle(60, 70);
