@@ -32,6 +32,7 @@ pdn_single_cut [4]    final layout    +106.1  0.0       +5.5             0      
 cts_* [5]             final layout    see [5] see [5]   see [5]          0        0 [5]   not kept
 final_2 [4]           final layout    +101.1  0.0       +6.6             0        0       53,565
 signoff_whole [6]     whole sign-off  +96.7   0.0       +1.5 (shift, FF) 0        0 [6]   53,565
+cts_drive [7]         final layout    +112.3  0.0       +4.3             0        see [7] not kept
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -56,6 +57,11 @@ them left 14,991 rect-only violations on M6, the others none.
 SIGNOFF PASS; WNS is setup at SS in mode func, hold the worst over both modes and the three
 corners, DRC the kit's deck on 194 of the die's 968 windows (stock markers aside), area that of
 ``final_2``. Figures in ``signoff.csv``; record ``whole_signoff.rst``.
+
+[7] The second of three builds of a stronger H-tree (``cts_clock_tree.rst``, section "Drive of
+the H-tree"), slacks the layout tool's after the ECO stage. Clock slew met at SS (46.0 ps), but
+the sign-off ``ir`` check read 2.09% on VDD, so the flow keeps ``final_2``. The router's
+violation count of this build was not kept.
 
 Records:
 

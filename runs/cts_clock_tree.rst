@@ -25,21 +25,21 @@ the 50 ps limit at SS, and the tree had to be built for that.
 Runs
 ----
 
-============================================================= ========= ====== ========= ========
-Tree                                                          Insertion Skew   Max slew  Pins over
-                                                              (ps)      (ps)   (ps)      50 ps
-============================================================= ========= ====== ========= ========
-one buffer per H centre, trunk of one buffer, taps of 24      444.9     91.2   120.6     285
-same, tree nets held on M6 and M7                             447.9     91.1   118.4     365
-one buffer per arm of the H                                   411.7     65.8   91.3      320
-trunk of two buffers, taps of 16                              418.4     64.9   69.0      87
-taps on the tap node instead of amid their leaves             427.8     72.7   81.1      1,298
-third level in groups of four taps, five per arm              414.9     62.2   60.0      44
-bar of the first level cut at its middle, two loads per arm   441.9     62.2   50.7      1
-BUFx12f in place of BUFx24 on the H-tree, trunk of two        368.0     60.8   53.0      19
-BUFx24 on the trunk and at the macros                         378.4     55.2   51.5      2
-trunk of three, four loads on the first-level arms            394.5     45.6   49.3      0
-============================================================= ========= ====== ========= ========
+================================================================= ========= ====== ========= ========
+Tree                                                              Insertion Skew   Max slew  Pins over
+                                                                  (ps)      (ps)   (ps)      50 ps
+================================================================= ========= ====== ========= ========
+one buffer per H centre, trunk of one buffer, taps of 24          444.9     91.2   120.6     285
+same, tree nets held on M6 and M7                                 447.9     91.1   118.4     365
+one buffer per arm of the H                                       411.7     65.8   91.3      320
+trunk of two buffers, taps of 16                                  418.4     64.9   69.0      87
+taps on the tap node instead of amid their leaves                 427.8     72.7   81.1      1,298
+third level in groups of four taps, five per arm                  414.9     62.2   60.0      44
+bar of the first level cut at its middle, two loads per arm       441.9     62.2   50.7      1
+BUFx12f in place of BUFx24 on the H-tree, trunk of two            368.0     60.8   53.0      19
+BUFx24 on the trunk and at the macros                             378.4     55.2   51.5      2
+trunk of three, four loads on the first-level arms                394.5     45.6   49.3      0
+================================================================= ========= ====== ========= ========
 
 The first routed tree drove each H from one buffer at its centre, and the second-level nets,
 82 um arms to eight loads, reached 118 ps of slew::
@@ -98,19 +98,19 @@ The tree was built again on the grid of ``layout_pdn.rst`` (second grid), first 
 whose widths the layers' table holds. Each run is the whole flow from the tree to the final
 layout, measured by ``make clock-report`` (SS, mode func; the shift figures are the same).
 
-============================================================= ========= ====== ========= ========
-Rule and tree                                                 Insertion Skew   Max slew  Pins over
-                                                              (ps)      (ps)   (ps)      50 ps
-============================================================= ========= ====== ========= ========
-0.16 um on M6 and M7, 0.072 um spacing; grid ``pdn_rail_straps``  448.6   76.8   85.0      71
-0.16 um on M7, double spacing on M6; same grid                408.3     58.0   53.9      10
-double spacing on M6 and M7; grid ``pdn_dense``               411.7     53.5   66.0      26
-0.16 um on M7, M6 at its own width and spacing; same grid     414.5     56.2   66.7      32
-same, the grid's M6 pads 0.032 um tall [1]                    403.7     54.0   66.9      21
-same, last trunk buffer at the centre driving the bar         394.4     53.3   66.2      26
-same, BUFx24 bar, taps within 40 um of span                   405.2     65.5   54.8      10
-same tree, on the final grid (run ``final_2``)                405.2     68.5   55.8      17
-============================================================= ========= ====== ========= ========
+================================================================= ========= ====== ========= ========
+Rule and tree                                                     Insertion Skew   Max slew  Pins over
+                                                                  (ps)      (ps)   (ps)      50 ps
+================================================================= ========= ====== ========= ========
+0.16 um on M6 and M7, 0.072 um spacing; grid ``pdn_rail_straps``  448.6     76.8   85.0      71
+0.16 um on M7, double spacing on M6; same grid                    408.3     58.0   53.9      10
+double spacing on M6 and M7; grid ``pdn_dense``                   411.7     53.5   66.0      26
+0.16 um on M7, M6 at its own width and spacing; same grid         414.5     56.2   66.7      32
+same, the grid's M6 pads 0.032 um tall [1]                        403.7     54.0   66.9      21
+same, last trunk buffer at the centre driving the bar             394.4     53.3   66.2      26
+same, BUFx24 bar, taps within 40 um of span                       405.2     65.5   54.8      10
+same tree, on the final grid (run ``final_2``)                    405.2     68.5   55.8      17
+================================================================= ========= ====== ========= ========
 
 [1] This layout had 14,991 "rect only" violations on M6, where a redrawn pad met the taller M6
 shape of a macro stack's generated via; the macro stacks now take single-cut vias too, and the
@@ -152,3 +152,57 @@ eleven stages are the trunk and the first level, which carry the clock 320 um fr
 northeast corner to the centre and 110 um across the bar; the single-width M6 wires on the
 trunk's west leg and on the bar need a buffer every 80 to 110 um. A tree with fewer stages
 needs wider wires on M6, which the supply stacks' columns do not let through (see above).
+
+Drive of the H-tree
+-------------------
+
+The slew misses of the last run were all on nets whose driver was weak for its load, read from
+the extracted tree at SS (each buffer's input slew and fanout):
+
+* the nine arm buffers of the west half hung on one bar buffer (55.6 to 55.8 ps at their
+  inputs); the five of the east half on the other bar buffer saw 29.6 ps;
+* second-level buffers behind those arms and third-level buffers at the end of long arms (50.0
+  to 52.2 ps), all driven by BUFx12f;
+* the farthest leaf of ``rp_clk`` (51.3 ps), 90 um from the root at the port.
+
+In the Liberty at SS, BUFx12f, BUFx16f and BUFx24 present the same input capacitance (2.34 fF),
+so a stronger H-tree buffer adds no load upstream. Two changes were built from the placed
+design (``flow/cts.tcl``, then the route, ECO and finish stages), each measured by
+``make clock-report``:
+
+================================= ========= ======== ========== ============ ==========
+Run (SS, modes func and shift)    Insertion Skew     Worst slew Pins over 50 ``rp_clk``
+================================= ========= ======== ========== ============ ==========
+last run above                    405.2     68.5     55.8       17           51.3
+BUFx24 tree and root, bar split   430.3     63.8     48.1       0            50.6
+BUFx16f tree, bar split, rp root  400.4     55.0     46.0       0            48.3
+same, second level spread         403.1     60.6     76.3       24           49.0
+================================= ========= ======== ========== ============ ==========
+
+BUFx24 everywhere met the slew on ``clk`` but is slower below about 50 fF (24.0 ps against
+21.5 ps for BUFx12f at 23 fF in the table), and the insertion rose by 25 ps. The second build
+keeps BUFx12f at the root and BUFx24 on the trunk and bar, gives the arms and the second and
+third levels BUFx16f (as fast as BUFx12f at 23 fF, with 23.0 ps of output transition against
+26.0), gives each bar buffer at most five arm buffers (two bar buffers in the west half), and
+stands the ``rp_clk`` root halfway between its port and the centroid of its leaves. Every clock
+pin is then within 50 ps at SS: the worst are a tap in the ring-in tracker (46.0 ps) and the
+``rp_clk`` root's input (48.3 ps), which the port's driver now reaches over the longer wire.
+The insertion fell by 4.8 ps and the skew by 13.5 ps; the layout tool's slacks after the ECO
+stage were +112.3 ps setup and +4.3 ps hold (were +101.1 and +6.6).
+
+The sign-off command's ``slack``, ``electrical`` and ``clocks`` checks passed on this layout
+(``--only ir,slack,electrical,clocks``; worst setup +100.3 ps at SS, hold +5.6 ps at FF in both
+modes), but ``ir`` failed: the VDD drop rose to 2.09% (14.7 mV), at a hold buffer beside the
+second-level centre of the west half's south arm (113.6, 54.8 um), where the second-level
+buffers of five arms stand together and now are BUFx16f. VSS stayed at 1.90%. The layout was
+therefore not taken into the flow.
+
+A third build moved each second-level buffer a third of the way towards its third-level centre,
+to break up that spot. The arm nets then reached four places around the centre instead of one,
+and 24 second-level inputs went over 50 ps (up to 76.3 ps at SS), so it was not carried on to
+the IR check. The clock slew stays open with the layout of ``final_2``. The three builds show
+what limits it: the west half's arms and the second level need a stronger drive than BUFx12f
+gives over single-width wires, and the second level's buffers, stacked at their centres, then
+draw more current in one place than the grid holds within 2%. A grid with more M8/M9 cuts over
+the four second-level centres, or the second level split between two nearby places with an arm
+buffer each, are the next things to try.

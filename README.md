@@ -29,14 +29,16 @@ the clock routing rule, and the scan chain length (see Open items and `signoff/p
 RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
 layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
 reads) and signed off by the whole run on the files of commit a06f807, bench figures from
-commit caf85ec.
+commit caf85ec. Commit 9361e7d sharpened two bench runs after the whole run; its coverage and
+mutant figures come from `signoff run ... --only bench,coverage,mutants` on that commit
+(doc/verification.rst), and the whole run has not been repeated on it.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | whole sign-off run on six cores, runs/whole_signoff.rst |
 | Hold at SS, TT and FF, both modes | >= 0 | +28.8 ps at SS, +17.4 at TT, +5.6 at FF in mode func; +1.5 ps at FF in mode shift | same |
 | Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | whole sign-off run, runs/whole_signoff.rst |
-| Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** | `make clock-report`, runs/cts_clock_tree.rst |
+| Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** (a stronger H-tree met it with 46.0 ps but raised the VDD drop to 2.09%) | `make clock-report`, runs/cts_clock_tree.rst |
 | Clock insertion | <= 350 ps | **405.2 ps at SS: open** (TT 317.8, FF 287.1) | `make clock-report` |
 | Clock skew | <= 80 ps | 68.5 ps at SS | `make clock-report` |
 | Clock tree on M6-M7 under the double-width, double-spaced rule | M6-M7, 2W2S | M6-M7: 0 of 477 tree nets below M6; **rule: 0.16 um on M7, M6 at its own width and spacing: open** | `make clock-layers`, runs/cts_clock_tree.rst |
@@ -51,8 +53,8 @@ commit caf85ec.
 | Cells | about 48,000 | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
 | Routing and DRC | no violation | 0: sign-off `drc` (194 of 968 windows of 10 um, 0 violations, 78,690 stock markers not judged) and `routing` (0 opens, shorts or router violations) passed | whole sign-off run, runs/whole_signoff.rst |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` in the whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in the whole run; six survivors listed in doc/verification.rst |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches (99.5% and 98.6% in the whole run) | sign-off `coverage`, `--only` run on commit 9361e7d |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (26 and 18 in the whole run) | sign-off `mutants`, `--only` run on commit 9361e7d; the four survivors are discussed in doc/verification.rst |
 | Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | whole sign-off run on six cores, runs/whole_signoff.rst, runs/signoff.csv |
 
 ### Open items
@@ -64,6 +66,13 @@ commit caf85ec.
 * Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
   50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
   northeast corner to the centre and 110 um across the first-level bar on single-width M6.
+  Three builds with a stronger H-tree were measured (runs/cts_clock_tree.rst, "Drive of the
+  H-tree"): the best met the slew (46.0 ps, `rp_clk` 48.3 ps) with 400.4 ps of insertion, but
+  its stacked second-level buffers raised the VDD drop to 2.09% in the sign-off `ir` check, so
+  the flow keeps the earlier tree.
+* The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
+  reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
+  so `make clock-report` judges the clock slew and insertion that the requirements set.
 * The clock rule is not double width and double spacing. 0.064 um is not an allowed width on M6
   and M7, so M7 takes 0.16 um, the next allowed width. On M6 the wire must cross the columns of
   supply stacks under the M9 straps: with the grid's first 0.054 um stack pads, both a 0.16 um
