@@ -58,7 +58,7 @@ SIGNOFF PASS; WNS is setup at SS in mode func, hold the worst over both modes an
 corners, DRC the kit's deck on 194 of the die's 968 windows (stock markers aside), area that of
 ``final_2``. Figures in ``signoff.csv``; record ``whole_signoff.rst``.
 
-[7] The second of three builds of a stronger H-tree (``cts_clock_tree.rst``, section "Drive of
+[7] The second of four builds of a stronger H-tree (``cts_clock_tree.rst``, section "Drive of
 the H-tree"), slacks the layout tool's after the ECO stage. Clock slew met at SS (46.0 ps), but
 the sign-off ``ir`` check read 2.09% on VDD, so the flow keeps ``final_2``. The router's
 violation count of this build was not kept.

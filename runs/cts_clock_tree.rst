@@ -177,6 +177,7 @@ last run above                    405.2     68.5     55.8       17           51.
 BUFx24 tree and root, bar split   430.3     63.8     48.1       0            50.6
 BUFx16f tree, bar split, rp root  400.4     55.0     46.0       0            48.3
 same, second level spread         403.1     60.6     76.3       24           49.0
+same, groups 4 um apart           401.7     59.7     47.2       0            49.9
 ================================= ========= ======== ========== ============ ==========
 
 BUFx24 everywhere met the slew on ``clk`` but is slower below about 50 fF (24.0 ps against
@@ -200,8 +201,12 @@ therefore not taken into the flow.
 A third build moved each second-level buffer a third of the way towards its third-level centre,
 to break up that spot. The arm nets then reached four places around the centre instead of one,
 and 24 second-level inputs went over 50 ps (up to 76.3 ps at SS), so it was not carried on to
-the IR check. The clock slew stays open with the layout of ``final_2``. The three builds show
-what limits it: the west half's arms and the second level need a stronger drive than BUFx12f
+the IR check. A fourth build kept the second level at its centres but set each arm buffer's
+group of second-level buffers 4 um from the next along the bar. Its slews stayed within 50 ps
+(47.2 ps, ``rp_clk`` 49.9 ps at the root's input), and ``slack``, ``electrical`` and ``clocks``
+passed, but the VDD drop rose to 2.28% (16.0 mV) at a second-level buffer of the west half's
+north arm (112.5, 165.0 um). The clock slew stays open with the layout of ``final_2``. The four
+builds show what limits it: the west half's arms and the second level need a stronger drive than BUFx12f
 gives over single-width wires, and the second level's buffers, stacked at their centres, then
 draw more current in one place than the grid holds within 2%. A grid with more M8/M9 cuts over
 the four second-level centres, or the second level split between two nearby places with an arm

@@ -66,10 +66,10 @@ mutant figures come from `signoff run ... --only bench,coverage,mutants` on that
 * Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
   50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
   northeast corner to the centre and 110 um across the first-level bar on single-width M6.
-  Three builds with a stronger H-tree were measured (runs/cts_clock_tree.rst, "Drive of the
+  Four builds with a stronger H-tree were measured (runs/cts_clock_tree.rst, "Drive of the
   H-tree"): the best met the slew (46.0 ps, `rp_clk` 48.3 ps) with 400.4 ps of insertion, but
-  its stacked second-level buffers raised the VDD drop to 2.09% in the sign-off `ir` check, so
-  the flow keeps the earlier tree.
+  its stacked second-level buffers raised the VDD drop to 2.09% in the sign-off `ir` check (2.28%
+  with the groups set 4 um apart), so the flow keeps the earlier tree.
 * The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
   reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
   so `make clock-report` judges the clock slew and insertion that the requirements set.
