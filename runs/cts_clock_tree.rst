@@ -166,9 +166,9 @@ the extracted tree at SS (each buffer's input slew and fanout):
 * the farthest leaf of ``rp_clk`` (51.3 ps), 90 um from the root at the port.
 
 In the Liberty at SS, BUFx12f, BUFx16f and BUFx24 present the same input capacitance (2.34 fF),
-so a stronger H-tree buffer adds no load upstream. Two changes were built from the placed
-design (``flow/cts.tcl``, then the route, ECO and finish stages), each measured by
-``make clock-report``:
+so a stronger H-tree buffer adds no load upstream. Four trees were built from the placed
+design (variants of ``flow/cts.tcl``, which the flow did not keep, then the route, ECO and
+finish stages), each measured by ``make clock-report``:
 
 ================================= ========= ======== ========== ============ ==========
 Run (SS, modes func and shift)    Insertion Skew     Worst slew Pins over 50 ``rp_clk``
