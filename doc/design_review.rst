@@ -131,7 +131,7 @@ Second review
      - A register-port reset after the core saw the request corrupts the command
      - serious
      - The core captures the command, then executes it only if request and no reset still hold three cycles later
-     - bench run ``reset_min`` (a port reset in each rp_clk cycle of a write)
+     - bench run ``reset_min`` (a port reset in each rp_clk cycle of a write, and one while a CFG write waits for the page copy, which must then complete)
 
 Review of the specification
 ---------------------------

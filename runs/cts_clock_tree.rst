@@ -196,7 +196,11 @@ The sign-off command's ``slack``, ``electrical`` and ``clocks`` checks passed on
 modes), but ``ir`` failed: the VDD drop rose to 2.09% (14.7 mV), at a hold buffer beside the
 second-level centre of the west half's south arm (113.6, 54.8 um), where the second-level
 buffers of five arms stand together and now are BUFx16f. VSS stayed at 1.90%. The layout was
-therefore not taken into the flow.
+therefore not taken into the flow. From its report::
+
+    FAIL  ir           1 of 2 items passed, 1212 s
+    drop/VDD  2.0947 % (at most 2), 14.7 mV at hold36349 (113.589, 54.81)
+    drop/VSS  1.9046 % (at most 2), 13.3 mV at clock_macro_1 (272.646, 73.44)
 
 A third build moved each second-level buffer a third of the way towards its third-level centre,
 to break up that spot. The arm nets then reached four places around the centre instead of one,
@@ -205,7 +209,11 @@ the IR check. A fourth build kept the second level at its centres but set each a
 group of second-level buffers 4 um from the next along the bar. Its slews stayed within 50 ps
 (47.2 ps, ``rp_clk`` 49.9 ps at the root's input), and ``slack``, ``electrical`` and ``clocks``
 passed, but the VDD drop rose to 2.28% (16.0 mV) at a second-level buffer of the west half's
-north arm (112.5, 165.0 um). The clock slew stays open with the layout of ``final_2``. The four
+north arm (112.5, 165.0 um)::
+
+    drop/VDD  2.2849 % (at most 2), 16 mV at clock_h2_29 (112.482, 164.97)
+
+The clock slew stays open with the layout of ``final_2``. The four
 builds show what limits it: the west half's arms and the second level need a stronger drive than BUFx12f
 gives over single-width wires, and the second level's buffers, stacked at their centres, then
 draw more current in one place than the grid holds within 2%. A grid with more M8/M9 cuts over

@@ -175,3 +175,23 @@ The project's own checks in that ``make signoff``::
     7 passed, 0 failed, 1 open
 
 (``check_floorplan`` passes with its scan chain item open, from its own pending row.)
+
+Bench, coverage and mutants after the whole run
+-----------------------------------------------
+
+Two bench runs were sharpened after the whole run (commit 9361e7d, ``doc/verification.rst``).
+The sign-off command's bench checks were run on that commit alone (``signoff run
+signoff/riesa_dni.toml --only bench,coverage,mutants -j 4``; no layout check)::
+
+    PASS  bench        14 of 14 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 935 s
+            note: survivor 15 (all): rtl/sram_256x64.sv:10: u_selector.sel_ce stuck at 1 at pin ce_in of u_selector.u_sel.u_macro
+            note: survivor 16 (all): rtl/register_port.sv:49: '!rp_ack' stuck at 1, in the logic of u_register_port.rp_rdata
+            note: survivor 19 (all): rtl/delay_align.sv:194: u_delay_align.u_lane0.core_rst_n stuck at 1 in 'if (!core_rst_n) begin', in the logic of u_delay_align.align_re
+            note: survivor 95 (control): rtl/service_selector.sv:505: u_selector.eval_step[4] stuck at 1 as the condition of 'if (eval_step[4]) begin', in the logic of u_selector.result_once
+    SIGNOFF PARTIAL riesa_dni (not signed off): 3 passed; ...
+
+Mutants 27 of 30 (90%) and 19 of 20 in control logic (95%), against 26 and 18 in the whole
+run; lines 99.7% and branches 98.8% covered. Mutants 14 and 107 of the whole run's list are
+now caught.
