@@ -8,6 +8,7 @@ package riesa_dni_model_pkg;
   localparam int COLUMN_CYCLES = 160;
   localparam int ROW_COLUMNS = 90;
   localparam int RING_DELAY = 5;
+  localparam int RESET_SYNC_STAGES = 2;
   localparam int TRIB_DELAY = 168;
   localparam int HISTORY = 512;
   localparam int TI_COLUMNS = 128;
@@ -407,10 +408,10 @@ package riesa_dni_model_pkg;
       ready_bound = -1;
     endfunction
 
-    // The release passes two synchronizer stages, so a byte driven in the first cycle after it
-    // still meets the core's reset and one driven in the second is taken.
+    // The release passes RESET_SYNC_STAGES synchronizer stages, so a byte driven in an earlier
+    // cycle after it still meets the core's reset.
     function bit core_held(longint now);
-      return in_reset || now < reset_released_at + 2;
+      return in_reset || now < reset_released_at + RESET_SYNC_STAGES;
     endfunction
 
     function bit initializing(longint now);

@@ -1339,7 +1339,7 @@ module riesa_dni_tb;
     core_reset_cycles = length;
     core_reset_at = start - start_after_release - length;
     ring_out_resume_expected = start + RING_DELAY;
-    if (start_after_release < 2)
+    if (start_after_release < RESET_SYNC_STAGES)
       ring_out_resume_expected += COLUMN_CYCLES;
     while (cycle <= core_reset_at)
       @(negedge clk);
