@@ -22,9 +22,9 @@ drawn by `make layout-picture` from the layout of run `final_2`.
 The sign-off command's whole run on the final layout (`signoff run signoff/riesa_dni.toml -j 6
 --record`, from `make signoff`) gave **SIGNOFF PASS**: 28 checks passed, six had nothing to
 judge, and its figures are recorded in `runs/signoff.csv` (runs/whole_signoff.rst, section "On
-six cores"). Three targets of the requirements that the command does not judge stay **open**,
-from the project's own checks in the same `make signoff`: clock insertion and clock slew at SS,
-the clock routing rule, and the scan chain length (see Open items and `signoff/pending`).
+six cores"). Four targets of the requirements that the command does not judge stay **open**,
+from the project's own checks in the same `make signoff`: clock insertion, clock slew at SS,
+the clock routing rule and the scan chain length (see Open items and `signoff/pending`).
 
 RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
 layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
