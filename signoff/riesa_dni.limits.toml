@@ -97,3 +97,8 @@ min = 768
 [[goal]]
 figure = "bench_through_latency_cycles"
 max = 5
+
+# outline frozen at RTL freeze: 439.56 x 219.78 um, the 2:1 rectangle that 52% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 96700
