@@ -3,7 +3,7 @@ source flow/read_design.tcl
 # scan flip-flops go in before the die is sized, so that the utilization counts them
 source flow/scan_swap.tcl
 
-# die size from the netlist
+# cell and macro area, for the utilization that the frozen outline gives
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -19,15 +19,7 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-# (aspect * h - 2m) (h - 2m) = core area, solved for the die height h
-set a $die_aspect
-set m $core_margin
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {$die_aspect * $die_height}]
+
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$die_width - $core_margin}]

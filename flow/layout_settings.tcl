@@ -1,4 +1,9 @@
 # floorplan
+# The outline was frozen at RTL freeze: the 2:1 rectangle that 52% utilization gave the first
+# full netlist. From then on the utilization follows the netlist.
+set die_width 439.56
+set die_height 219.78
+set die_area_limit 96700
 set target_utilization 0.52
 set die_aspect 2.0
 set core_margin 2.16
