@@ -38,6 +38,25 @@ All bus inputs are sampled on the rising edge of ``clk`` and all bus outputs cha
 it. The register port's inputs are sampled and its outputs change on the rising edge of
 ``rp_clk``.
 
+B3 degrade
+----------
+
+A copy of a slot is degraded when its B3 checks fail at a rate. A check is errored when the
+B3 byte differs from the BIP-8 of the previous SPE in at least B3_THRESHOLD bits. Only the
+threshold is a register. The window and the two rates are fixed:
+
+================== ================= ==================================================
+Item               Value             Register
+================== ================= ==================================================
+errored check      B3_THRESHOLD bits B3_THRESHOLD, reset 1 (0 acts as 1)
+window             2048 columns      none, about 2.5 frames (316 us)
+declare            2 errored checks  none, at the second errored check of a window
+clear              0 errored checks  none, at the end of a window without one
+================== ================= ==================================================
+
+Each input has its own windows, which follow its column count from reset. The exact rule is
+in the specification under B3 degrade.
+
 Handshake
 ---------
 

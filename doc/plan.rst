@@ -95,25 +95,44 @@ Mode Name       Ring-out slot
 
 A slot in mode 1 or 2 carries AIS-P instead while initialization runs and until the second
 ring-in column start after it ends. A slot in mode 2 carries AIS-P while add is misaligned.
-A slot in mode 1 carries AIS-P while the ring-in circulating registers are out of step, and
-also while the tributary-in registers are out of step if the slot's selection is the
-primary. During initialization every slot is treated as mode 0. The configuration is read three cycles
-ahead of each slot group, so a ring-in column start that moves leaves the first three slot
-groups of the new column with words read for the old schedule. Those three groups are
-treated as mode 3 (AIS-P on ring-out) with no drop for that one pass.
+During initialization every slot is treated as mode 0.
+
+A slot in mode 1 whose selection in use is the primary carries AIS-P while its primary
+AIS-P flag is set (see Service selector), and while the tributary-in registers are out of
+step. A selected primary that is in AIS-P or has lost its pointer therefore leaves in the
+AIS-P bus form, not as all-ones bytes with regenerated marks.
+
+A moved ring-in column start puts every mode 1 slot into AIS-P, whatever its selection,
+from slot group 0 of the new column until the tenth later ring-in column start at which the
+ring-in registers are in step. Slot group 0 of that tenth column is the first that carries
+its selected copy again. A further moved start in this time starts the count again. The
+selection ring is in step again no later than the ring-in registers, and the ten columns
+cover one full sweep after that, so every selection that was decided before or during the
+disturbance has entered the ring by then (see Selection ring in the selector's unit design).
+
+The configuration is read three cycles ahead of each slot group, so a ring-in column start
+that moves leaves the first three slot groups of the new column with words read for the old
+schedule. Those three groups are treated as mode 3 (AIS-P on ring-out) with no drop for that
+one pass.
 
 Tributary-out
 ~~~~~~~~~~~~~
 
-Tributary-out is ring-in's schedule delayed by one column plus 8 cycles (168 cycles).
-``to_valid`` and ``to_col`` are ring-in's valid cycles and cycle 0 delayed by 168 cycles.
-Tributary-out slot s in the column that starts 168 cycles after ring-in column k started
-carries the ring-in byte, SPE mark and J1 mark of slot ``drop_src(s)`` in ring-in column k,
-when ``drop_en(s)`` is set in the configuration that was active for ring-in column k+1 and
-``drop_src(s)`` is below 768. Otherwise the slot carries ``8'h00`` with no marks. All
-tributary-out slots carry AIS-P while initialization runs and until the second ring-in
-column start after it ends. Any number of tributary-out slots may take the same ring-in
-slot (broadcast).
+Tributary-out runs on ring-in's schedule 8 cycles late, one column behind in content.
+``to_valid`` and ``to_col`` are ring-in's valid cycles and cycle 0 delayed by 8 cycles, and
+both are low until the ring-in schedule has locked. Tributary-out slot s in the column that
+starts 8 cycles after ring-in column k+1 started carries the byte, SPE mark and J1 mark that
+the TSI page of ring-in column k holds for slot ``drop_src(s)``, when ``drop_en(s)`` is set in
+the configuration that is active for ring-in column k+1 and ``drop_src(s)`` is below 768.
+Otherwise the slot carries ``8'h00`` with no marks. All tributary-out slots carry AIS-P while
+initialization runs and until the second ring-in column start after it ends. Any number of
+tributary-out slots may take the same ring-in slot (broadcast).
+
+In steady operation the page holds exactly the bytes and marks of column k, so tributary-out
+is ring-in delayed by one column and 8 cycles (168 cycles). After a moved ring-in column
+start the tributary-out column follows the ring-in column that reads it, so it is cut or
+lengthened with it, and the page holds the bytes of column k only in the words that column k
+completed (see Drop TSI).
 
 Input trackers
 --------------
@@ -142,7 +161,7 @@ pos            10    SPE byte index since the last J1 (0 at J1), saturating at 1
                      1023 also means that no J1 has been seen
 bip_held       8     BIP-8 of the previous SPE, held from J1 until the B3 byte
 c2_zero        1     the last C2 byte was 00 (UNEQ-P)
-b3_bad         1     the last B3 check had at least B3_THRESHOLD bit errors
+b3_bad         1     B3 degrade declared (see B3 degrade)
 spe_seen       1     a byte with an SPE mark was seen since the last sweep take
 ff_nomark      1     a byte 8'hFF without SPE mark was seen in row column 3 to 89
                      since the last sweep take
@@ -151,8 +170,39 @@ ff_nomark      1     a byte 8'hFF without SPE mark was seen in row column 3 to 8
 The running BIP-8 of each slot is in the tracker's parity memory (HIST1 for ring-in, HIST0
 for tributary-in). It is the XOR of all SPE-marked bytes from the slot's J1 up to the byte
 before its next J1. At a J1 the running value moves to bip_held and restarts with the J1
-byte. At the B3 byte (pos = 87) the number of bits in which the B3 byte differs from
-bip_held is compared with B3_THRESHOLD. At the C2 byte (pos = 174) c2_zero is updated.
+byte. At the B3 byte (pos = 87) the B3 check is made (see B3 degrade). At the C2 byte
+(pos = 174) c2_zero is updated.
+
+A pass of a slot group updates its slots' state in a valid cycle of the schedule while the
+circulating registers are in step and initialization is over. No other pass changes any
+field of this section.
+
+B3 degrade
+~~~~~~~~~~
+
+A B3 check is errored when the B3 byte differs from bip_held in at least B3_THRESHOLD bits
+(a threshold of 0 acts as 1). Degrade is a rate of errored checks over a window of 2048
+columns of the input's own schedule, about 2.5 frames or 316 us. A window begins with each
+column whose 11-bit column count is a multiple of 2048. The 11-bit count is the 10-bit
+column count with one more bit above it, so it is 0 after reset and advances at the same
+column starts.
+
+Each slot has a 2-bit count of errored checks (b3_count), which is kept in spare bits of the
+parity memory word beside the running BIP-8. In every pass that updates the slot:
+
+#. In the first column of a window, the window before it is closed. b3_bad is cleared if
+   b3_count is 0, and b3_count restarts at 1 if this pass makes an errored check and at 0
+   otherwise.
+#. In any other column, an errored check adds one to b3_count (saturating at 3), and b3_bad
+   is set when b3_count reaches 2.
+
+Degrade is therefore declared at the second errored check within one window and cleared at
+the end of the first window without an errored check. A window with exactly one errored
+check leaves b3_bad as it was, and a single errored frame never declares a degrade. When the
+slot's pass in the first column of a window does not update it (the registers are out of
+step), that window is not closed for the slot and its count runs on into the next window.
+Initialization clears b3_count and b3_bad. The selector then applies persistency, hold-off and
+wait-to-restore to the declared degrade as to the other indications.
 
 The tributary-in tracker keeps 10 more bits per slot for the delay alignment:
 
@@ -251,8 +301,8 @@ register. Its marks are regenerated from the primary's frame: the row column of 
 columns 3 to 89, except in row column 3 when just3 is set, and in row column 2 when just2
 is set. The J1 mark is set when ``x mod 128 = j1_stamp`` and j1_valid is set. For a healthy
 primary these are exactly the primary's own marks, delayed by D. A primary slot in AIS-P or
-LOP gets regenerated marks that do not match its input; the selector does not pick such a
-copy once its hold-off ends.
+LOP gets regenerated marks that do not match its input, so ring-out replaces a selected
+primary in that state with AIS-P (see Primary AIS-P flag).
 
 With no in-range measurement the slot is read at d = 2, which is always in the buffer, so
 the primary stays eligible for selection while the secondary is down.
@@ -308,9 +358,27 @@ its window has a defect indication, or when the ring-in tracker is out of step.
 * The slot's configuration field sel_cmd forces the selection: 1 forces the secondary and 2
   the primary, as switches that wait for the common J1; 0 lets the rules above act.
 
-A selection takes effect for ring-out from the slot group's next pass of the ring-in head.
-Selection bits circulate at ring-in timing, two bits per slot (the selection in use, and the
-selection to apply at the common J1). Reset and initialization select the secondary.
+A selection takes effect for ring-out from the slot group's next pass of the ring-in head,
+which is its pass in the ring-in column after its sweep column. Selection bits circulate at
+ring-in timing, three bits per slot (the selection in use, the selection to apply at the
+common J1, and the primary AIS-P flag). Reset and initialization select the secondary and
+clear the flag.
+
+Primary AIS-P flag
+~~~~~~~~~~~~~~~~~~
+
+Each evaluation also decides the primary AIS-P flag of its slots. The flag is set when the
+primary's window for the sweep was recorded while the tributary-in registers were in step
+and has an AIS-P or LOP indication (spe_seen clear). It is cleared otherwise, also when no
+primary window was recorded for the sweep. It enters the selection ring with the
+evaluation's result, whatever the selection and without waiting for a J1, and holds until
+the group's next result enters. Ring-out sends AIS-P in a mode 1 slot while the flag is set
+and the selection in use is the primary.
+
+A selected primary that goes into AIS-P therefore leaves ring-out as AIS-P from the group's
+pass in the column after the first sweep that takes the indication, until the selection
+leaves the primary, or until the group's pass in the column after the first sweep whose
+window holds an SPE-marked byte again.
 
 Ring-out assembly
 -----------------
@@ -326,12 +394,21 @@ Drop TSI
 --------
 
 Each ring-in column is written into one page of the six TSI memories (64x256, one per
-tributary-out lane, with equal contents): column k into page k mod 2. A page holds 768
-entries of 10 bits (byte, SPE mark, J1 mark in bits 9:2, 1 and 0), 25 entries per word, 31
-words per page (the last word holds 18). Page p, word w is at address ``32p + w``. Entry e of
-a word is at bits ``10e+9:10e``. Tributary-out lane L reads, for tributary-out slot s = 6c+L,
-the entry of ring-in slot drop_src(s) in the page of column k during the next column. Writes
-use the 32 idle cycles of each tributary-out read schedule.
+tributary-out lane, with equal contents). The page toggles at every ring-in column start, so
+consecutive columns use opposite pages, and page k mod 2 holds column k while the column
+count runs without a moved start. A page holds 768 entries of 10 bits (byte, SPE mark, J1
+mark in bits 9:2, 1 and 0), 25 entries per word, 31 words per page (the last word holds 18).
+Page p, word w is at address ``32p + w``. Entry e of a word is at bits ``10e+9:10e``.
+Tributary-out lane L reads, for tributary-out slot s = 6c+L, the entry of ring-in slot
+drop_src(s) in the page of column k in the S1 cycle of slot group c in column k+1.
+
+A word is complete when its last slot group has been taken in the column, that is the group
+that fills entry 24, or slot group 127 in cycle 158 for word 30. Every complete word is
+written to the page before the first read of the next column that can reach it. A column
+that a moved column start cuts short writes only the words that it completed, and the other
+words of its page keep the entries last written there. Writes use the cycles in which no lane
+reads: the 32 idle cycles of each column and the valid cycles of slot groups in which no
+slot of the group has its drop enabled (such as the first three groups after a moved start).
 
 The offset of 8 cycles follows from the write latency and read lead of this pipeline. The
 last word of column k must be written before the first read of that page, and the first word
@@ -362,8 +439,8 @@ ALN          fakeram7_256x256   6     64 columns x 4 words, 32 bytes a word     
 TSI          fakeram7_64x256    6     2 pages x 31 words, 25 entries of 10 bits       128 reads + 31 writes
 CFG          fakeram_256x128    1     2 pages x 128 words, 6 slots x 21 bits          128 reads + port and copy
 SEL          fakeram_256x64     1     256 words, 3 slots x 21 bits                    up to 64 + port
-HIST0        fakeregfile_128x64 1     tributary-in running BIP-8, 6 x 8 bits          128 reads + 128 writes
-HIST1        fakeregfile_128x64 1     ring-in running BIP-8, 6 x 8 bits               128 reads + 128 writes
+HIST0        fakeregfile_128x64 1     tributary-in running BIP-8 and b3_count, 6 x 10 128 reads + 128 writes
+HIST1        fakeregfile_128x64 1     ring-in running BIP-8 and b3_count, 6 x 10      128 reads + 128 writes
 HIST2        fakeregfile_128x64 1     primary J1 stamp, valid, just2, just3, 6 x 10   128 writes (ti), 128 reads (ri)
 HIST3        fakeregfile_128x64 1     offset d and state, 6 x 10 bits                 128 reads + up to 128 writes
 ============ ================== ===== =============================================== ===========================
@@ -512,10 +589,11 @@ Pipeline stages
 
 A byte driven on a bus input after clock edge n is sampled into the tracker's input
 register (stage S1) at edge n+1. Stage Sk is loaded at edge n+k. The ring-out output
-register is S5, so ring-out changes after edge n+5. The tributary-out output register is
-loaded at edge n+168. The S1 cycle of a slot group is the cycle in which its byte is in S1;
-the head stage of every ring-in-timed circulating register holds that slot group in that
-cycle.
+register is S5, so ring-out changes after edge n+5. The tributary-out output register of
+the slot group whose ring-in byte is driven after edge n is loaded at edge n+8, with the
+entry read from the page of the column before. The S1 cycle of a slot group is the cycle in
+which its byte is in S1. The head stage of every ring-in-timed circulating register holds
+that slot group in that cycle.
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -534,6 +612,7 @@ s1_data, s1_spe, s1_j1             48, 6, 6 tracker          all              th
 col_count                          10       tracker          all              column count of the S1 byte's column
 row_col                            7        tracker          all              row column of the S1 byte's column
 in_step                            1        tracker          all              circulating registers in step
+col_moved                          1        ri tracker       ROA              S1 holds cycle 0 of a moved column start
 sched_errors                       16       tracker          register_bridge  schedule error count
 head_ind                           24       tracker          service_selector lane L bits 4L+3:4L = {b3bad, uneq, lop, ais} of the S1 group's slots, as the sweep would take them now
 take                               1        service_selector tracker          in an S1 valid cycle: the S1 group's window is taken (spe_seen and ff_nomark written back cleared)
@@ -546,6 +625,7 @@ Signal                 Width    From -> to                    Meaning
 ====================== ======== ============================= ======================================================================================================
 cfg_head               126      config_table -> all           active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
 head_sel_primary       6        selector -> align, ROA        selection in use for the ring-in S1 group's slots (1 primary)
+head_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S1 group's slots
 head_aligned           6        delay_align -> selector       the ring-in S1 group's slots are in state aligned
 prim_data, prim_spe,   48, 6, 6 delay_align -> ROA            aligned primary of the group that is in ring-in S3, loaded with S3
 prim_j1
