@@ -966,6 +966,9 @@ module riesa_dni_tb;
   localparam int CASE_POINTER_JUMP = 13;
   localparam int CASE_WTR_LONG = 14;
   localparam int CASE_WTR_SHORT = 15;
+  localparam int CASE_STAMP_AGED = 16;
+  localparam int CASE_SELECTED_OUT_OF_RANGE = 17;
+  localparam int CASE_MOVED_J1 = 18;
 
   // Ends of the primary's second AIS-P gap in the two wait-to-restore cases. With TICK 5 and
   // WTR 9 the primary returns 320 to 360 columns after the first clean sweep, so the first
@@ -1063,6 +1066,36 @@ module riesa_dni_tb;
       trib_stream.set_justification(slot, trib_stream.column_with_row(300, 0), 1);
     end
 
+    // The secondary takes a new pointer in column 150, where the primary's stamp from column 7
+    // is 143 columns old and no longer valid. The slot must become not aligned at d = 2, which
+    // a B3 degrade of the secondary then shows on ring-out through the switch to the primary.
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_STAMP_AGED + lane;
+      trib_stream.set_j1(slot, primary_j1);
+      ring_stream.set_j1(slot, primary_j1 + 5);
+      ring_stream.set_repoint(slot, 150, -1);
+      ring_stream.set_b3_error(slot, 160, 3);
+    end
+
+    // selected primary at d = 20, then a secondary J1 64 columns after the primary's, which
+    // this phase puts out of range, so d must stay at 20
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_SELECTED_OUT_OF_RANGE + lane;
+      trib_stream.set_j1(slot, primary_j1);
+      ring_stream.set_j1(slot, primary_j1 + 20);
+      ring_stream.set_ais(slot, 0, primary_j1 + 20 + 190, primary_j1 + 20 + 260);
+      ring_stream.set_repoint(slot, primary_j1 + 810 + 64, -1);
+    end
+
+    // a healthy pair waiting for its return, whose secondary J1 moves from column 822 to 818
+    // just before it, so that this J1 measures d = 1 against d = 5
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_MOVED_J1 + lane;
+      trib_stream.set_j1(slot, primary_j1);
+      ring_stream.set_j1(slot, primary_j1 + 5);
+      ring_stream.set_repoint(slot, primary_j1 + 810 + 1, -1);
+    end
+
     // payload order followed on ring-out
     for (int lane = 0; lane < LANES; lane++) begin
       model.watched[6 * CASE_BASE + lane] = 1;
@@ -1132,6 +1165,13 @@ module riesa_dni_tb;
       write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
       expect_switch_after_window(slot, PRIMARY, jump_secondary[lane] + 190);
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_config(6 * CASE_STAMP_AGED + lane, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_after_state(6 * CASE_STAMP_AGED + lane, PRIMARY, 240);
+      write_config(6 * CASE_SELECTED_OUT_OF_RANGE + lane, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_after_window(6 * CASE_SELECTED_OUT_OF_RANGE + lane, PRIMARY, primary_j1 + 20 + 190);
+      write_config(6 * CASE_MOVED_J1 + lane, slot_config(MODE_SELECT, 0, 0, 0));
+    end
     swap_pages();
 
     // forced secondary, waiting for the common J1
@@ -1170,6 +1210,13 @@ module riesa_dni_tb;
     for (int lane = 0; lane < LANES; lane++)
       check_align_state(6 * CASE_POINTER_JUMP + lane, jump_secondary[lane] - jump_j1 - 1, STATE_STEPPED,
                         "pointer jump of four columns");
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_align_state(6 * CASE_STAMP_AGED + lane, 2, STATE_NOT_ALIGNED, "secondary J1 after the primary stamp aged");
+      check_selection(6 * CASE_STAMP_AGED + lane, 1, 0, 1, "secondary B3 degrade while not aligned");
+      check_align_state(6 * CASE_SELECTED_OUT_OF_RANGE + lane, 20, STATE_NOT_ALIGNED, "out of range with the primary selected");
+      check_selection(6 * CASE_SELECTED_OUT_OF_RANGE + lane, 1, 0, 0, "primary kept when out of range");
+      check_align_state(6 * CASE_MOVED_J1 + lane, 1, STATE_ALIGNED, "return pending at a moved J1");
+    end
     check_payload_order(CASE_BASE, CASE_POINTER_JUMP);
   endtask
 
