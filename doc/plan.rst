@@ -152,6 +152,20 @@ with one extra or one held shift per idle cycle. While the error is not zero the
 out of step: per-slot updates are frozen and the affected ring-out slots are squelched (see
 Ring-out).
 
+The out-of-step time follows from g, the number of slot groups that the old schedule had
+passed in the column that the moved start ends (0 to 127). Cycles are counted from the moved
+start (cycle 0, which is out of step unless g is 0) through the column starts that follow:
+
+* g = 1 to 63: the register leads and holds its shift in the valid cycles 5, 10 and so on
+  up to 5g. It is in step from cycle 5g + 1.
+* g = 64 to 127: the register lags and makes an extra shift in the idle cycles 4, 9 and so
+  on up to 5(128 - g) - 1. It is in step from cycle 5(128 - g).
+* g = 0 (a start one cycle early, in the idle cycle 159) leaves it in step.
+
+A pass before that cycle updates nothing, so a slot group whose pass falls in a row column 2
+or 3 while the register is out of step keeps its old just2 or just3 until that row column
+comes again, and the regenerated marks of the aligned primary follow the kept flags.
+
 Per-slot state of both trackers, 22 bits:
 
 ============== ===== ================================================================
