@@ -660,10 +660,13 @@ accepts writes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4502462, the last commit that changed ``rtl/``. The bench reached
-99.5% of the lines and 98.6% of the branches there, and caught 26 of 30 drawn mutants (18 of 20
-in control logic). From the freeze on, CI also runs coverage, and an RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at commit 4502462. The bench reached 99.5% of the lines and 98.6% of the
+branches there, and caught 26 of 30 drawn mutants (18 of 20 in control logic). From the freeze
+on, CI also runs coverage, and an RTL change needs a reason from a report, a review finding or
+a failing test. The changes since answer the review findings V5, V8, V10 and V11 (B3 degrade
+as a rate, the primary AIS-P flag, the squelch of select slots after a moved ring-in start,
+and the tributary-out schedule and TSI writes around moved starts). In ``make synth`` they add
+1,722 cells and 863 registers (68,558 cells and 49,235 registers, against 66,836 and 48,372).
 
 Unit design
 -----------

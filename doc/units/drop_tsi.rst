@@ -10,7 +10,9 @@ output register. The six memories are written with the same words in the same cy
 
 Cycles are counted from the S1 cycle. A byte in S1 in cycle t was loaded at edge t, and
 the register that a later stage loads at edge t+k holds it in cycle t+k. The tributary-out
-register is loaded at edge t+167 for the ring-in byte in S1 in cycle t.
+register is loaded at edge t+7 for the slot group in S1 in cycle t, with the entry that the
+group reads from the page of the column before, so a ring-in byte in S1 in cycle t leaves at
+edge t+167 in steady operation.
 
 Write staging
 ^^^^^^^^^^^^^
@@ -38,15 +40,18 @@ Write slots
 ^^^^^^^^^^^
 
 Every macro input comes from a register loaded in the cycle before the macro edge. In a
-cycle whose read stage holds a valid S1 cycle, the lanes load a read. In the other 32
-cycles of a column they load the pending write, if there is one. A word can be issued in the
+cycle whose read stage holds a valid S1 cycle of a group with at least one ``drop_en`` set,
+the lanes load a read. In the other cycles, at least the 32 idle cycles of a column, they
+load the pending write, if there is one. The six ``drop_en`` bits are registered at t+1 beside
+the lanes' own copies, and their OR joins the read valid flag at t+2. A word can be issued in the
 cycle in which its closing group is in the stage, so the write word register and the macro
 inputs are loaded at the same edge and the macro writes one edge later. Because reads follow
 the S1 cycles five edges later, the free macro edges are those five edges after an idle S1
-cycle (``t mod 5 = 4``).
+cycle (``t mod 5 = 4``), and those of groups without a drop.
 
 The write latency W counts the edges from the S1 cycle of a word's last entry to the macro
-write. It depends on that cycle's place in the five-cycle pattern:
+write. With a drop in every group it depends on that cycle's place in the five-cycle
+pattern, and groups without a drop can only shorten it, to 3 at the least:
 
 ==================== ============== ===
 Closing S1 cycle     Words          W
@@ -115,20 +120,34 @@ first write of column k+2 (word 0, closes at 325)        329   325 + W (4)
 ======================================================== ===== ================
 
 The first read follows the last write by one edge, and the first write of column k+2 comes
-six edges after the last read. The lower edge holds with no cycle to spare. Word 30 takes
+six edges after the last read (five when W is 3). The lower edge holds with no cycle to
+spare. Word 30 takes
 the free macro edge that S1 cycle 159 leaves, and the next macro edge is the first read of
 the page. Drops from ring-in slot 767 to tributary-out slot 0 and from slot 0 to slot 767
 exercise both edges.
 
+Moved column starts
+^^^^^^^^^^^^^^^^^^^
+
+A ring-in column start one cycle early falls in the idle cycle 159, which word 30 needed for
+its write. Slot groups 0 to 2 of the new column have no drop (the configuration gives them
+mode 3), so their three read edges are free, and word 30 is written at the first of them,
+before slot group 3 makes the first read that can reach it. Without these edges the word
+would wait for the idle cycle after group 3, and word 0 of the new column, which closes in
+the same cycle, would replace the pending write.
+
+A column cut short by an early start never closes its last words, so only the words that it
+completed are written. A late start comes after the column start that the schedule made on
+its own, and the short column between the two writes only the words that it completed. The
+tributary-out column follows the ring-in column that reads the page, because its flags are
+taken from the same schedule only seven edges after S1.
+
 Tributary-out flags
 ^^^^^^^^^^^^^^^^^^^
 
-``to_col`` is ``ri_s1_col`` delayed by a 167-stage shift register. ``to_valid`` is rebuilt
-from it rather than delayed. A five-cycle phase counter restarts at every delayed column
-start, and ``to_valid`` is high in phases 0 to 3 once a delayed column start has been seen.
-The ring-in schedule runs cycles 0 to 159 from every column start, a moved one included, so
-this equals ``ri_s1_valid`` delayed by 167 edges. Both flags are low after reset until the
-first locked column start has passed through the delay.
+``to_col`` and ``to_valid`` are ``ri_s1_col`` and ``ri_s1_valid`` delayed by seven
+registers, so they describe the column whose groups made the reads. Both are low after reset
+until the ring-in schedule has locked and its first column start has passed the delay.
 
 Registers
 ^^^^^^^^^
@@ -142,12 +161,12 @@ assembly                               250     none
 write word                             250     none
 pending write address                  6       none
 pending write, column page             2       0
+drop enables                           6       none
 read valid (3 stages)                  3       0
 read page (2 stages)                   2       none
 write enable, page bit                 2       write enable 0
 squelch (5 stages)                     5       1
-column start delay                     167     0
-phase, started, ``to_valid``           5       0
+column start and valid delay           14      0
 each lane, pipeline                    60      none
 each lane, ``ce``                      1       0
 each lane, output register             10      none

@@ -21,7 +21,9 @@ beside ``sched_cyc`` and gives the valid cycles without a division.
 ``s1_grp`` counts the valid cycles of the column. In an idle cycle it already holds the next
 slot group, and in cycle 159 it holds 0. ``col_count`` is 0 after reset and is incremented
 at every column start, whether it comes from ``bus_col`` or from the schedule reaching
-cycle 0 without it. The row column is set to 1 at a column start when the column that ended
+cycle 0 without it. One more bit above it (``col_window``) toggles when the count wraps, and
+the B3 window begins in the column in which both are 0. ``col_moved`` is high in the S1 cycle
+of a column start that ``bus_col`` made in a locked schedule at a cycle other than 159. The row column is set to 1 at a column start when the column that ended
 had no SPE mark in a valid cycle and the column before it had one, and otherwise advances
 from 89 to 0.
 
@@ -56,7 +58,7 @@ Stage     Content                                                   Bits per lan
           byte, its SPE and J1 marks, the B3 flag and the count of
           bits in which the byte differs from ``bip_held``
 126       second stage: ``bip_held`` loaded at a J1, ``b3_bad``     22 (32)
-          decided at the B3 byte
+          set or cleared from the B3 check and ``b3_count``
 1 to 125  plain shift                                               22 (32)
 ========= ========================================================= =====================
 
@@ -74,8 +76,9 @@ Cycle        Step
 n            head holds c, ``head_ind`` shows it, ``take`` is sampled, the read
              address c is registered
 end of n     entry stage loaded, HIST reads word c
-n+1          running BIP-8 of c on the memory output, HIST2 write request for c
-n+2          write registers hold the new running BIP-8 of c
+n+1          running BIP-8 and ``b3_count`` of c on the memory output, HIST2 write
+             request for c
+n+2          write registers hold the new running BIP-8 and ``b3_count`` of c
 end of n+2   HIST writes word c
 next shift   second stage loaded
 ============ ====================================================================
@@ -96,8 +99,12 @@ Field             Update
 pos               0 at a J1 mark, else incremented on an SPE mark and held at 1023
 running BIP-8     at a J1 mark the old value goes to ``bip_held`` and the byte starts a new
                   value, on another SPE mark the byte is XORed in
-b3_bad            at the SPE byte with index 87, set when the count of differing bits is not
-                  0 and at least ``b3_threshold`` (so 0 acts as 1)
+b3_count          in the first column of a B3 window, 1 for an errored check and 0
+                  otherwise. In other columns incremented by an errored check, held at 3.
+                  A check is errored at the SPE byte with index 87 when the count of
+                  differing bits is not 0 and at least ``b3_threshold`` (so 0 acts as 1)
+b3_bad            cleared in the first column of a window when ``b3_count`` was 0, set
+                  in any other column when the new ``b3_count`` is 2 or more
 c2_zero           at the SPE byte with index 174, set when the byte is ``8'h00``
 spe_seen          cleared by ``take``, then set by an SPE mark
 ff_nomark         cleared by ``take``, then set by ``8'hFF`` without SPE mark in row
@@ -112,7 +119,13 @@ A J1 mark counts as a J1 whether or not the SPE mark is set with it. ``head_ind`
 from the head stage, so it gives the window as it stood before the S1 byte. When ``take``
 is high the window is closed before the S1 byte, and the S1 byte is the first byte of the
 next window. Note that the first J1 of a slot after initialization loads a ``bip_held`` that
-covers only the bytes seen before it, so the first B3 check can set ``b3_bad``.
+covers only the bytes seen before it, so the first B3 check can be errored. It counts once,
+which alone does not declare a degrade.
+
+``b3_count`` is kept in bits ``48+2L+1:48+2L`` of the parity memory word, which the running
+BIP-8 leaves free, and the window flag is a single register loaded with the entry stage.
+The degrade rule therefore adds 14 flip-flops to each tracker (the window bit, the window
+flag and 12 write data bits) and none to the rings.
 
 The HIST2 write request is made in the cycle after the S1 cycle. ``hist2_wdata`` is the
 complement held by the entry stage, inverted back, so it already contains the S1 byte's
@@ -158,7 +171,7 @@ Between the bus inputs and a register there is at most the select by ``bus_col``
 gates after it. The longest head update is the saturating increment of ``pos`` through the
 J1, update and initialization selects, about nine gate levels. The B3 check is split over
 two stages, with the XOR and bit count in the head update and the comparison with
-``b3_threshold`` in the second stage. The parity memory output passes one XOR, a 3:1 select
+``b3_threshold``, the count update and the ``b3_bad`` decision in the second stage. The parity memory output passes one XOR, a 3:1 select
 and the initialization gate before the write register, and a 2:1 select before the second
 stage. The update enable is a register, and ``init_active`` reaches the entry stage only
 through the last gate in front of each bit.

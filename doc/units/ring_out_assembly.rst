@@ -15,8 +15,8 @@ per cycle, in every cycle, so ring-out is ring-in delayed by exactly 5 cycles.
 ===== ====== =================================================================
 Stage Edge   Content
 ===== ====== =================================================================
-S1    n+1    ring-in byte (tracker), add input register, ``cfg_head`` and
-             ``head_sel_primary`` of the group
+S1    n+1    ring-in byte (tracker), add input register, ``cfg_head``,
+             ``head_sel_primary`` and ``head_primary_ais`` of the group
 S2    n+2    through and add bytes, the six slot modes and selections
 S3    n+3    through and add bytes, one source per slot; ``prim_*`` loaded
              by the alignment lanes
@@ -34,7 +34,8 @@ Source select
 ^^^^^^^^^^^^^
 
 The two mode bits of each slot are taken from ``cfg_head`` bits ``21L+1:21L`` with the
-selection bit of ``head_sel_primary`` at the end of the S1 cycle. Between S2 and S3 each
+selection bit of ``head_sel_primary`` and the flag of ``head_primary_ais`` at the end of the
+S1 cycle. Between S2 and S3 each
 slot is given exactly one of four sources, which S4 then applies as an AND-OR select:
 
 ==== ================================================================ ==================
@@ -43,8 +44,8 @@ Mode Condition                                                        Source
 0    always                                                           through
 1    selection secondary, no squelch                                  through
 1    selection primary, no squelch                                    aligned primary
-1    ``out_squelch``, ring-in out of step, or primary selected with   AIS-P
-     tributary-in out of step
+1    ``out_squelch``, settle count not 0, or primary selected with    AIS-P
+     tributary-in out of step or its AIS-P flag set
 2    add aligned, no ``out_squelch``                                  add
 2    ``out_squelch`` or add misaligned                                AIS-P
 3    always                                                           AIS-P
@@ -53,10 +54,16 @@ Mode Condition                                                        Source
 AIS-P is ``8'hFF`` with both marks low. While ``init_active`` is high every slot is given
 mode 0.
 
-``out_squelch``, ``init_active``, ``ri_in_step`` and ``ti_in_step`` are sampled in the
+``out_squelch``, ``init_active``, the settle count and ``ti_in_step`` are sampled in the
 group's S2 cycle. ``out_squelch`` falls in the cycle after ``ri_s1_col`` of the second
 column start after initialization, which is the S2 cycle of slot group 0. Group 0 of that
 column is therefore the first one that is not squelched.
+
+The settle count is loaded with 10 in the S1 cycle of a moved ring-in column start
+(``ri_col_moved``) and counts down at each later ``ri_s1_col`` with ``ri_in_step`` high. It
+covers the time in which the ring-in registers are out of step, and one full sweep after
+it in which the selector's ring may still hold a selection that a dropped result left
+behind.
 
 The add misalignment is not decided at S3. It is applied at S4 from the live
 ``ad_aligned``, so that a byte whose own add cycle was found misaligned is already
@@ -98,7 +105,8 @@ Register                             Bits  Reset
 through S2, S3                       120   none
 add input register                   62    none
 add stages 2, 3                      120   none
-modes and selections (S2)            18    none
+modes, selections and flags (S2)     24    none
+settle count                         4     0
 source per slot (S3)                 24    none
 select register (S4)                 60    none
 output register (S5)                 60    none

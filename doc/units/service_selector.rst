@@ -18,7 +18,8 @@ In the S1 cycle of a group of the current band, ``ri_take`` is asserted and the 
 written into queue entry c mod 32. An entry holds, per slot, the secondary failure (any of
 the four ring-in indications, or ``ri_in_step`` low), the selection in use from the ring
 head and ``sel_cmd`` from ``cfg_head``. After the evaluation the same bits hold the new
-selection and the switch-at-once flag until the group's next pass of the ring head.
+selection, the switch-at-once flag and the primary AIS-P flag until the group's next pass of
+the ring head.
 
 Four 7-bit group counters keep the order. ``capture_group`` is the next group the sweep
 should capture, ``pop_group`` the next one to evaluate, ``done_group`` the next one whose
@@ -27,8 +28,8 @@ stays in its entry from its capture until its next pass, 160 cycles later. At mo
 groups are captured in any 160 cycles (bands 7 and 0), so 32 entries are needed. The queue
 is full from the capture of the last group of band 0 until band 7 passes the head again.
 
-Each entry is 24 bits for the ring-in side and 6 bits for the tributary-in window, each
-part behind its own ``clock_gate``. Entries are stored inverted because the flops have only
+Each entry is 24 bits for the ring-in side and 12 bits for the tributary-in window (per
+slot the failure and the AIS-P or LOP indication), each part behind its own ``clock_gate``. Entries are stored inverted because the flops have only
 an inverted output. One 32:1 read port serves the evaluation in idle cycles and the ring
 update in valid cycles.
 
@@ -77,7 +78,9 @@ validity (the group after a valid cycle is one higher, and an idle cycle follows
 The window is recorded only if the S1 group of the following cycle is the one predicted,
 which fails only at a moved tributary-in column start. The primary copy of a slot is failed
 in a sweep when its window has a defect indication, when no window was recorded, or when
-``ti_in_step`` was low at the take or at the evaluation. ``ti_sched_cyc`` and
+``ti_in_step`` was low at the take or at the evaluation. Its AIS-P flag is set only when a
+window was recorded with ``ti_in_step`` high at the take and shows AIS-P or LOP. The flag is
+registered at the pop and stored with the result. ``ti_sched_cyc`` and
 ``ti_col_count`` are not needed by this rule.
 
 Slot rules
@@ -116,15 +119,17 @@ tick. Every TICK-th sweep is a tick sweep, and a TICK of 0 acts as 1.
 Selection ring
 ^^^^^^^^^^^^^^
 
-The ring has 128 stages of 12 bits, the selection in use and the selection to apply at the
-common J1 for each slot, behind ``u_ring_gate``. It shifts in the valid cycles of the
+The ring has 128 stages of 18 bits, the selection in use, the selection to apply at the
+common J1 and the primary AIS-P flag for each slot, behind ``u_ring_gate``. The flag costs 768
+flip-flops in the ring and 192 in the queue's tributary-in part. It shifts in the valid cycles of the
 ring-in schedule, the head stage holds the S1 group, and ``head_sel_primary`` is the
-selection in use of the head stage. Odd stages hold the complement, so that each stage
+selection in use of the head stage, ``head_primary_ais`` its flag. Odd stages hold the complement, so that each stage
 takes the inverted output of the next one. In a valid cycle whose S1 group is at the head,
 the head is updated and written to the tail as follows.
 
 #. If the group is ``apply_group`` and its result is stored, the selection to apply takes
    the new selection, and the selection in use takes it as well where the switch is at once.
+   The AIS-P flag takes the stored flag.
 #. Where ``ri_s1_j1`` and ``head_aligned`` are both set, the selection in use takes the
    selection to apply.
 
@@ -134,8 +139,11 @@ The unit counts the group at the head itself. A lag of up to 25 groups behind ``
 is made up with one extra shift in each idle cycle, and any other error with a held shift
 in each valid cycle, so the ring is back in step within one column, and never later than
 the tracker's registers. While it is out of step the head is not updated, and a result whose
-pass finds it out of step is dropped. The next sweep of that group writes the selection
-again.
+pass finds it out of step is dropped. A queue restart also drops the results that have not
+entered the ring, although their SEL words are written. The ring then holds an older
+selection than SEL until the group's next result enters, at most one sweep after the ring is
+in step again. Ring-out assembly squelches every select slot from a moved ring-in column
+start until ten in-step columns have passed, so such a selection never reaches ring-out.
 
 Disturbances
 ^^^^^^^^^^^^
