@@ -96,11 +96,19 @@ module drop_tsi (
   end
 
   // read schedule, one column behind the drop fields
-  logic read_valid1;
-  logic read_valid2;
-  logic read_valid3;
-  logic read_page2;
-  logic read_page3;
+  // A group without any drop leaves its macro cycle to the writes. After a moved column
+  // start the first three groups have none, which lets the last word of the column before
+  // be written ahead of the first read of its page.
+  logic [5:0] drop_enables1;
+  logic       read_valid1;
+  logic       read_valid2;
+  logic       read_valid3;
+  logic       read_page2;
+  logic       read_page3;
+
+  always_ff @(posedge clk) begin
+    drop_enables1 <= {cfg_head[107], cfg_head[86], cfg_head[65], cfg_head[44], cfg_head[23], cfg_head[2]};
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -109,7 +117,7 @@ module drop_tsi (
       read_valid3 <= 1'b0;
     end else begin
       read_valid1 <= ri_s1_valid;
-      read_valid2 <= read_valid1;
+      read_valid2 <= read_valid1 && (drop_enables1 != 6'd0);
       read_valid3 <= read_valid2;
     end
   end
@@ -269,32 +277,21 @@ module drop_tsi (
     .to_j1(to_j1[5])
   );
 
-  // tributary-out schedule flags, ring-in's delayed by 167 edges from S1
-  logic [166:0] column_delay;
-  logic         phase_restart;
-  logic [2:0]   phase;
-  logic [2:0]   phase_next;
-  logic         started;
-
-  // Only the column start is delayed. The valid pattern is rebuilt from it,
-  // because the schedule runs cycle 0 to 159 from every column start.
-  assign phase_restart = column_delay[165];
-  assign phase_next = (phase_restart | (phase == 3'd4)) ? 3'd0 : phase + 3'd1;
+  // tributary-out schedule flags, ring-in's delayed by 7 edges from S1
+  logic [6:0] column_delay;
+  logic [6:0] valid_delay;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      column_delay <= 167'd0;
-      phase <= 3'd0;
-      started <= 1'b0;
-      to_valid <= 1'b0;
+      column_delay <= 7'd0;
+      valid_delay <= 7'd0;
     end else begin
-      column_delay <= {column_delay[165:0], ri_s1_col};
-      phase <= phase_next;
-      started <= started | phase_restart;
-      to_valid <= (started | phase_restart) & (phase_next != 3'd4);
+      column_delay <= {column_delay[5:0], ri_s1_col};
+      valid_delay <= {valid_delay[5:0], ri_s1_valid};
     end
   end
 
-  assign to_col = column_delay[166];
+  assign to_col = column_delay[6];
+  assign to_valid = valid_delay[6];
 
 endmodule

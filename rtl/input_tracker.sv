@@ -23,6 +23,7 @@ module input_tracker #(
   output logic [9:0]  col_count,
   output logic [6:0]  row_col,
   output logic        in_step,
+  output logic        col_moved,
   output logic [15:0] sched_errors,
   output logic [23:0] head_ind,
   output logic        hist2_we,
@@ -36,6 +37,7 @@ module input_tracker #(
   localparam logic [9:0] POS_B3 = 10'd87;
   localparam logic [9:0] POS_C2 = 10'd174;
   localparam logic [6:0] J1_MAX_AGE = 7'd64;
+  localparam logic [1:0] B3_COUNT_MAX = 2'd3;
 
   typedef struct packed {
     logic [9:0] pos;
@@ -98,6 +100,7 @@ module input_tracker #(
   // row column from the spe marks
   logic       spe_in_column;
   logic       spe_prev_column;
+  logic       col_window;
   logic       spe_this_column;
   logic [6:0] row_next;
 
@@ -122,11 +125,14 @@ module input_tracker #(
       s1_col <= 1'b0;
       s1_grp <= 7'd0;
       col_count <= 10'd0;
+      col_window <= 1'b0;
+      col_moved <= 1'b0;
       row_col <= 7'd0;
       spe_in_column <= 1'b0;
       spe_prev_column <= 1'b0;
     end else begin
       sched_locked <= sched_locked || bus_col;
+      col_moved <= bus_col && sched_locked && !cycle_last;
       sched_cyc <= bus_col ? 8'd0 : cycle_free;
       phase <= bus_col ? 3'd0 : phase_free;
       s1_valid <= valid_next;
@@ -134,6 +140,8 @@ module input_tracker #(
       s1_grp <= group_next;
       if (col_start) begin
         col_count <= col_count + 10'd1;
+        if (col_count == 10'd1023)
+          col_window <= !col_window;
         row_col <= row_next;
         spe_in_column <= 1'b0;
         spe_prev_column <= spe_this_column;
@@ -218,6 +226,17 @@ module input_tracker #(
 
   assign slot_update = head_update && !init_active;
 
+  // b3 window of 2048 columns
+  logic window_first;
+  logic window_close;
+
+  assign window_first = (col_count == 10'd0) && !col_window;
+
+  always_ff @(posedge clk) begin
+    if (ring_enable)
+      window_close <= window_first && slot_update;
+  end
+
   // second stage control
   // initialization writes every word twice, so a read in the first cycle after it, which
   // can meet the last write to the same word and return the old word, still finds zeros
@@ -249,8 +268,9 @@ module input_tracker #(
   logic [63:0] hist_rdata;
   logic        hist_we;
   logic [6:0]  hist_waddr;
-  logic [47:0] hist_wdata;
+  logic [59:0] hist_wdata;
   logic [47:0] running_word;
+  logic [11:0] count_word;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -265,7 +285,7 @@ module input_tracker #(
   always_ff @(posedge clk) begin
     hist_raddr <= group_next;
     hist_waddr <= s2_addr;
-    hist_wdata <= s2_init ? 48'd0 : running_word;
+    hist_wdata <= s2_init ? 60'd0 : {count_word, running_word};
   end
 
   regfile_128x64 u_hist (
@@ -275,7 +295,7 @@ module input_tracker #(
     .rdata(hist_rdata),
     .we(hist_we),
     .waddr(hist_waddr),
-    .wdata({16'd0, hist_wdata}),
+    .wdata({4'd0, hist_wdata}),
     .wmask({64{1'b1}})
   );
 
@@ -304,6 +324,9 @@ module input_tracker #(
     logic [3:0]  entry_errors;
     logic [7:0]  running_old;
     logic [7:0]  running_new;
+    logic [1:0]  count_old;
+    logic [1:0]  count_new;
+    logic        check_errored;
 
     clock_gate u_ring_gate (
       .clk(clk),
@@ -349,15 +372,28 @@ module input_tracker #(
       end
     end
 
-    // second stage: held parity and b3 check
+    // second stage: held parity and b3 degrade
     assign running_old = hist_rdata[8 * lane +: 8];
+    assign count_old = hist_rdata[48 + 2 * lane +: 2];
+    assign check_errored = entry_b3 && (entry_errors != 4'd0) && (entry_errors >= b3_threshold);
+
+    always_comb begin
+      if (window_close)
+        count_new = {1'b0, check_errored};
+      else if (count_old == B3_COUNT_MAX)
+        count_new = B3_COUNT_MAX;
+      else
+        count_new = count_old + {1'b0, check_errored};
+    end
 
     always_comb begin
       second_state = ~stage[STAGES - 1];
       if (entry_j1)
         second_state.bip_held = running_old;
-      if (entry_b3)
-        second_state.b3_bad = (entry_errors != 4'd0) && (entry_errors >= b3_threshold);
+      if (window_close && (count_old == 2'd0))
+        second_state.b3_bad = 1'b0;
+      else if (!window_close && count_new[1])
+        second_state.b3_bad = 1'b1;
     end
 
     always_comb begin
@@ -370,6 +406,7 @@ module input_tracker #(
     end
 
     assign running_word[8 * lane +: 8] = running_new;
+    assign count_word[2 * lane +: 2] = count_new;
 
     // the flops have only an inverted output, so odd stages hold the complement and
     // every stage takes that output of the next one without an inverter

@@ -78,6 +78,7 @@ module riesa_dni #(
   logic [9:0]  ri_col_count;
   logic [6:0]  ri_row_col;
   logic        ri_in_step;
+  logic        ri_col_moved;
   logic [15:0] ri_errors;
   logic [23:0] ri_head_ind;
   logic        ri_take;
@@ -97,6 +98,7 @@ module riesa_dni #(
   logic [9:0]  ti_col_count;
   logic [6:0]  ti_row_col;
   logic        ti_in_step;
+  logic        ti_col_moved;
   logic [15:0] ti_errors;
   logic [23:0] ti_head_ind;
   logic        ti_take;
@@ -107,6 +109,7 @@ module riesa_dni #(
   // alignment, selection and configuration
   logic [5:0]   head_aligned;
   logic [5:0]   head_sel_primary;
+  logic [5:0]   head_primary_ais;
   logic [47:0]  prim_data;
   logic [5:0]   prim_spe;
   logic [5:0]   prim_j1;
@@ -185,6 +188,7 @@ module riesa_dni #(
     .col_count(ri_col_count),
     .row_col(ri_row_col),
     .in_step(ri_in_step),
+    .col_moved(ri_col_moved),
     .sched_errors(ri_errors),
     .head_ind(ri_head_ind),
     .hist2_we(ri_hist2_we),
@@ -217,6 +221,7 @@ module riesa_dni #(
     .col_count(ti_col_count),
     .row_col(ti_row_col),
     .in_step(ti_in_step),
+    .col_moved(ti_col_moved),
     .sched_errors(ti_errors),
     .head_ind(ti_head_ind),
     .hist2_we(hist2_we),
@@ -283,6 +288,7 @@ module riesa_dni #(
     .wtr(wtr),
     .tick(tick),
     .head_sel_primary(head_sel_primary),
+    .head_primary_ais(head_primary_ais),
     .tbl_req(sel_tbl_req),
     .tbl_addr(sel_tbl_addr),
     .tbl_ack(sel_tbl_ack),
@@ -301,6 +307,7 @@ module riesa_dni #(
     .ri_s1_spe(ri_s1_spe),
     .ri_s1_j1(ri_s1_j1),
     .ri_in_step(ri_in_step),
+    .ri_col_moved(ri_col_moved),
     .ti_in_step(ti_in_step),
     .ad_data(ad_data),
     .ad_valid(ad_valid),
@@ -309,6 +316,7 @@ module riesa_dni #(
     .ad_j1(ad_j1),
     .cfg_head(cfg_head),
     .head_sel_primary(head_sel_primary),
+    .head_primary_ais(head_primary_ais),
     .prim_data(prim_data),
     .prim_spe(prim_spe),
     .prim_j1(prim_j1),

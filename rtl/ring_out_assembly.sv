@@ -10,6 +10,7 @@ module ring_out_assembly (
   input  logic [5:0]  ri_s1_spe,
   input  logic [5:0]  ri_s1_j1,
   input  logic        ri_in_step,
+  input  logic        ri_col_moved,
   input  logic        ti_in_step,
   input  logic [47:0] ad_data,
   input  logic        ad_valid,
@@ -18,6 +19,7 @@ module ring_out_assembly (
   input  logic [5:0]  ad_j1,
   input  logic [125:0] cfg_head,
   input  logic [5:0]  head_sel_primary,
+  input  logic [5:0]  head_primary_ais,
   input  logic [47:0] prim_data,
   input  logic [5:0]  prim_spe,
   input  logic [5:0]  prim_j1,
@@ -137,14 +139,31 @@ module ring_out_assembly (
     end
   end
 
+  // select slots after a moved column start
+  // Selections that the selector decided around the move may not have entered its ring, so
+  // select slots stay squelched until ten in-step columns have passed, which hold one full
+  // sweep after the ring is back in step.
+  logic [3:0] settle_count;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      settle_count <= 4'd0;
+    else if (ri_col_moved)
+      settle_count <= 4'd10;
+    else if (ri_s1_col && ri_in_step && (settle_count != 4'd0))
+      settle_count <= settle_count - 4'd1;
+  end
+
   // configuration of the S1 group
   logic [1:0] s2_mode [6];
   logic [5:0] s2_sel_primary;
+  logic [5:0] s2_primary_ais;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 6; lane++)
       s2_mode[lane] <= cfg_head[21*lane +: 2];
     s2_sel_primary <= head_sel_primary;
+    s2_primary_ais <= head_primary_ais;
   end
 
   // source per slot
@@ -154,14 +173,14 @@ module ring_out_assembly (
   logic [5:0] s3_use_ais;
   logic       ring_bad;
 
-  assign ring_bad = out_squelch | ~ri_in_step;
+  assign ring_bad = out_squelch | (settle_count != 4'd0);
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_source
     logic [1:0] mode;
     logic       select_bad;
 
     assign mode = init_active ? 2'd0 : s2_mode[lane];
-    assign select_bad = ring_bad | (s2_sel_primary[lane] & ~ti_in_step);
+    assign select_bad = ring_bad | (s2_sel_primary[lane] & (~ti_in_step | s2_primary_ais[lane]));
 
     always_ff @(posedge clk) begin
       s3_use_ring[lane] <= (mode == 2'd0) | ((mode == 2'd1) & ~s2_sel_primary[lane] & ~select_bad);

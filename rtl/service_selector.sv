@@ -25,6 +25,7 @@ module service_selector (
   input  logic [5:0]   wtr,
   input  logic [7:0]   tick,
   output logic [5:0]   head_sel_primary,
+  output logic [5:0]   head_primary_ais,
   input  logic         tbl_req,
   input  logic [9:0]   tbl_addr,
   output logic         tbl_ack,
@@ -60,10 +61,13 @@ module service_selector (
   logic       ring_clock;
   logic [5:0] ring_use [128];
   logic [5:0] ring_apply [128];
+  logic [5:0] ring_ais [128];
   logic [5:0] head_use;
   logic [5:0] head_apply;
+  logic [5:0] head_ais;
   logic [5:0] tail_use;
   logic [5:0] tail_apply;
+  logic [5:0] tail_ais;
 
   clock_gate u_ring_gate (
     .clk(clk),
@@ -78,14 +82,18 @@ module service_selector (
     for (int stage = 0; stage < 127; stage++) begin
       ring_use[stage] <= ~ring_use[stage + 1];
       ring_apply[stage] <= ~ring_apply[stage + 1];
+      ring_ais[stage] <= ~ring_ais[stage + 1];
     end
     ring_use[127] <= ~tail_use;
     ring_apply[127] <= ~tail_apply;
+    ring_ais[127] <= ~tail_ais;
   end
 
   assign head_use = ring_use[0];
   assign head_apply = ring_apply[0];
+  assign head_ais = ring_ais[0];
   assign head_sel_primary = head_use;
+  assign head_primary_ais = head_ais;
 
   // sweep capture
   logic        sweep_hit;
@@ -188,6 +196,7 @@ module service_selector (
   logic       take_next;
   logic [6:0] take_group;
   logic [5:0] take_fail;
+  logic [5:0] take_ais;
   logic       take_record;
   logic       pop_bypass;
   logic       take_keep;
@@ -212,9 +221,12 @@ module service_selector (
     take_group <= take_group_next;
   end
 
+  // an ais or lop window, no spe mark seen, counts only with the registers in step
   always_comb begin
-    for (int lane = 0; lane < 6; lane++)
+    for (int lane = 0; lane < 6; lane++) begin
       take_fail[lane] = (ti_head_ind[4 * lane +: 4] != 4'd0) || !ti_in_step;
+      take_ais[lane] = (ti_head_ind[4 * lane +: 2] != 2'd0) && ti_in_step;
+    end
   end
 
   // a take that meets the pop of its own entry goes straight to the evaluation
@@ -237,22 +249,24 @@ module service_selector (
   // queue entries
   // bits 5:0 hold the secondary failures from capture and the new selection after the
   // evaluation, bits 11:6 the selection in use and then the switch-at-once flags, bits
-  // 23:12 the commands. Captures come in valid cycles and write-backs in idle ones.
+  // 23:12 the commands and then the primary ais flags in 17:12. Captures come in valid
+  // cycles and write-backs in idle ones.
   // Entries are stored inverted, so that the read multiplexer takes the flop outputs as
   // they are and the inverters sit once on the shared write data.
   logic [23:0] entry_data;
   logic [23:0] entry_ri [32];
-  logic [5:0]  entry_ti [32];
+  logic [11:0] entry_ti [32];
   logic [4:0]  read_index;
   logic [23:0] read_ri;
-  logic [5:0]  read_ti;
+  logic [11:0] read_ti;
   logic        read_full;
   logic [5:0]  result_sel;
   logic [5:0]  result_once;
+  logic [5:0]  result_ais;
   logic [6:0]  eval_group;
 
-  assign entry_data[23:12] = capture_cmd;
-  assign entry_data[11:0] = sweep_hit ? {head_use, capture_fail} : {result_once, result_sel};
+  assign entry_data = sweep_hit ? {capture_cmd, head_use, capture_fail}
+      : {6'd0, result_ais, result_once, result_sel};
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     logic ri_write;
@@ -260,7 +274,7 @@ module service_selector (
     logic ri_clock;
     logic ti_clock;
     logic [23:0] ri_fields;
-    logic [5:0] ti_fields;
+    logic [11:0] ti_fields;
 
     assign ri_write = (sweep_hit && (ri_s1_grp[4:0] == 5'(entry)))
         || (write_back && (eval_group[4:0] == 5'(entry)));
@@ -285,7 +299,7 @@ module service_selector (
     end
 
     always_ff @(posedge ti_clock) begin
-      ti_fields <= ~take_fail;
+      ti_fields <= ~{take_ais, take_fail};
     end
 
     assign entry_ri[entry] = ~ri_fields;
@@ -306,6 +320,7 @@ module service_selector (
   logic [5:0] held_use;
   logic [5:0] common_j1;
   logic [5:0] next_use;
+  logic [5:0] next_ais;
 
   assign apply_now = apply_step && ring_update;
   assign apply_sel = read_ri[5:0];
@@ -314,17 +329,21 @@ module service_selector (
   assign held_use = apply_now ? ((apply_once & apply_sel) | (~apply_once & head_use)) : head_use;
   assign common_j1 = ri_s1_j1 & head_aligned;
   assign next_use = (common_j1 & next_apply) | (~common_j1 & held_use);
+  assign next_ais = apply_now ? read_ri[17:12] : head_ais;
 
   always_comb begin
     if (init_active) begin
       tail_use = 6'd0;
       tail_apply = 6'd0;
+      tail_ais = 6'd0;
     end else if (ring_update) begin
       tail_use = next_use;
       tail_apply = next_apply;
+      tail_ais = next_ais;
     end else begin
       tail_use = head_use;
       tail_apply = head_apply;
+      tail_ais = head_ais;
     end
   end
 
@@ -340,11 +359,13 @@ module service_selector (
   logic [14:0] work_next;
   logic [5:0] pop_primary;
   logic [5:0] pop_pfail;
+  logic [5:0] pop_ais;
 
   assign eval_busy = eval_step != 4'd0;
   assign pop_now = !init_active && !ri_s1_valid && (pop_group != capture_group) && !eval_busy;
   assign write_back = result_ready && !ri_s1_valid;
-  assign pop_primary = pop_bypass ? take_fail : (read_full ? read_ti : 6'h3F);
+  assign pop_primary = pop_bypass ? take_fail : (read_full ? read_ti[5:0] : 6'h3F);
+  assign pop_ais = pop_bypass ? take_ais : (read_full ? read_ti[11:6] : 6'd0);
   assign pop_pfail = pop_primary | {6{!ti_in_step}};
 
   always_ff @(posedge clk) begin
@@ -498,6 +519,8 @@ module service_selector (
   end
 
   always_ff @(posedge clk) begin
+    if (pop_now)
+      result_ais <= pop_ais;
     if (eval_step[3]) begin
       result_sel[2:0] <= new_sel;
       result_once[2:0] <= new_once;
