@@ -27,7 +27,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=latency", "+test=tsi", "+test=align", "+test=align_lead",
-      "+test=selector", "+test=regport", "+test=resets", "+test=reset_min", "+test=input_errors"
+      "+test=selector", "+test=regport", "+test=resets", "+test=reset_min", "+test=input_errors",
+      "+test=b3_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,9 @@ package riesa_dni_model_pkg;
   localparam int RING_DELAY = 5;
   localparam int RESET_SYNC_STAGES = 2;
   localparam int TRIB_DELAY = 168;
+  localparam int TRIB_LAG = 8;
+  localparam int SETTLE_COLUMNS = 10;
+  localparam int WORD_ENTRIES = 25;
   localparam int HISTORY = 512;
   localparam int TI_COLUMNS = 128;
   localparam int MAX_CANDIDATES = 24;
@@ -210,8 +213,6 @@ package riesa_dni_model_pkg;
     longint trib_moved_column = -1;
     longint trib_frozen_from = -1;
     longint trib_frozen_to = -2;
-    longint trib_loose_low = -1;
-    longint trib_loose_high = -2;
 
     // moved column starts and the squelch of select slots while the registers are out of step
     int     moves = 0;
@@ -243,6 +244,24 @@ package riesa_dni_model_pkg;
     logic [9:0] ring_store [4][SLOTS];
     bit         ring_written [4][SLOTS];
     longint     ring_store_column [4];
+
+    // TSI pages, written a whole word at a time when a column completes it, with the entry
+    // that each write replaced
+    logic [9:0] page_entry [2][SLOTS];
+    logic [9:0] page_before [2][SLOTS];
+    bit         page_known [2][SLOTS];
+    bit         page_known_before [2][SLOTS];
+    longint     page_written_at [2][SLOTS];
+
+    // primary AIS-P flag: the SPE marks of each tributary-in pass, and the last pass of each
+    // slot that followed four or more passes without an SPE mark
+    bit [5:0]   trib_pass_spe [GROUPS][PASS_HISTORY];
+    int         nospe_passes [SLOTS];
+    longint     nospe_long_at [SLOTS];
+    longint     flag_required = 0;
+    longint     flag_squelched = 0;
+    longint     flag_either = 0;
+    logic [9:0] lane_entry_seen;
 
     // tributary-in columns for the alignment buffer
     logic [9:0] trib_store [TI_COLUMNS][SLOTS];
@@ -326,6 +345,8 @@ package riesa_dni_model_pkg;
         trib_pass_count[group] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         trib_position[slot] = -1;
+        nospe_passes[slot] = 0;
+        nospe_long_at[slot] = -1000000;
         watched[slot] = 0;
         out_spe_count[slot] = -1;
         last_primary[slot] = -1;
@@ -375,6 +396,12 @@ package riesa_dni_model_pkg;
       trib_step_until = -1;
       trib_frozen_from = -1;
       trib_frozen_to = -2;
+      for (int page = 0; page < 2; page++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          page_known[page][slot] = 0;
+          page_known_before[page][slot] = 0;
+          page_written_at[page][slot] = -1;
+        end
       for (int slot = 0; slot < SLOTS; slot++) begin
         j1_seen[slot] = 0;
         just2[slot] = 0;
@@ -629,22 +656,27 @@ package riesa_dni_model_pkg;
 
     // windows
 
-    // a short column k+1 makes column k+2 overwrite the page of column k while it is still
-    // read, so the bytes of the columns before a moved start go unchecked
     function void ring_moved(longint now);
-      trib_loose_low = ring_schedule.column - 3;
-      trib_loose_high = ring_schedule.column;
       record_move(0, now, ring_schedule);
     endfunction
 
     // The row column may count the cut or extra column, so it is found again from the marks.
-    // Slot updates stop until the registers are surely back in step.
+    // Slot updates stop until the registers are back in step.
     function void trib_moved(longint now);
+      int passed;
       trib_step_until = now + 340;
       trib_row_known = 0;
       trib_moved_column = trib_schedule.column;
       trib_frozen_from = now;
-      trib_frozen_to = now + 5 * trib_schedule.correction_shifts() - 10;
+
+      // in step from cycle 5g + 1 when the register leads, 5(128 - g) when it lags
+      passed = trib_schedule.moved_from - trib_schedule.moved_from / 5;
+      if (passed == 0)
+        trib_frozen_to = now - 1;
+      else if (passed < 64)
+        trib_frozen_to = now + 5 * passed;
+      else
+        trib_frozen_to = now + 5 * (GROUPS - passed) - 1;
       record_move(1, now, trib_schedule);
     endfunction
 
@@ -670,29 +702,70 @@ package riesa_dni_model_pkg;
       moves++;
     endfunction
 
-    // With one correction per idle cycle, a move that needs n shifts leaves the registers out
-    // of step for the first 5n cycles of the new schedule at least. AIS-P is required up to
-    // 8 cycles short of that (one correction and the sampling stages to spare) and allowed
-    // until 20 cycles after it. Returns 0 in step, 1 either, 2 out of step, and names the move.
+    // With one correction per idle cycle, a tributary-in move that needs n shifts leaves the
+    // registers out of step for the first 5n cycles of the new schedule at least. AIS-P is
+    // required up to 10 cycles short of that (one correction and the sampling stages to spare)
+    // and allowed until 20 cycles after it. A ring-in move squelches by ring_settle. Returns 0
+    // in step, 1 either, 2 out of step, and names the move.
     function int out_of_step(cycle_record_t record, bit primary_only, bit primary_possible);
       longint since;
+      int settle;
       int result;
       result = 0;
       step_move = -1;
       for (int index = 0; index < moves; index++) begin
-        if (move_trib[index] && !primary_possible)
+        if (!move_trib[index]) begin
+          settle = ring_settle(record, index);
+          if (settle == 0)
+            continue;
+          step_move = index;
+          if (settle == 2)
+            return 2;
+          result = 1;
+          continue;
+        end
+        if (!primary_possible)
           continue;
         since = record.index - move_at[index];
         if (since < -3 || since > 5 * move_shifts[index] + 20)
           continue;
         step_move = index;
-        if (!move_trib[index] && since >= 3 && since <= 5 * move_shifts[index] - 8)
-          return 2;
         if (move_trib[index] && primary_only && since >= 1 && since <= 5 * move_shifts[index] - 10)
           return 2;
         result = 1;
       end
       return result;
+    endfunction
+
+    // A moved ring-in start squelches every mode 1 slot from its own column until the tenth
+    // later column start that finds the ring-in registers in step, and a later move starts
+    // again. A start within 8 cycles of the end of the correction, or 20 after it, may count
+    // either way. Returns 0 settled, 1 either, 2 squelched.
+    function int ring_settle(cycle_record_t record, int move);
+      longint column;
+      longint start;
+      int in_step;
+      int maybe;
+      column = move_ring_column[move];
+      if (record.column < column || record.index < move_at[move] || record.column > column + 2 * SETTLE_COLUMNS)
+        return 0;
+      for (int later = move + 1; later < moves; later++)
+        if (!move_trib[later] && move_ring_column[later] <= record.column && move_at[later] <= record.index)
+          return 0;
+      in_step = 0;
+      maybe = 0;
+      for (longint index = column + 1; index <= record.column; index++) begin
+        start = ring_schedule.start_of(index) - move_at[move];
+        if (start >= 5 * move_shifts[move] + 20)
+          in_step++;
+        else if (start > 5 * move_shifts[move] - 8)
+          maybe++;
+      end
+      if (in_step >= SETTLE_COLUMNS)
+        return 0;
+      if (in_step + maybe >= SETTLE_COLUMNS)
+        return 1;
+      return 2;
     endfunction
 
     // sweep of the primary around a tributary-in move
@@ -774,6 +847,104 @@ package riesa_dni_model_pkg;
         end
     endfunction
 
+    // primary AIS-P flag
+
+    function bit offset_possible(int offset);
+      for (int next = 0; next < 2; next++)
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++)
+            if (sweep_timing[offset][next][gap_late][state_late])
+              return 1;
+      return 0;
+    endfunction
+
+    // First tributary-in pass of the group after the evaluation of group c - 32 that comes
+    // before the given evaluation, taken 6 cycles early and late. -1 when there is none.
+    function void take_passes(int group, longint evaluation, int offset, output longint early,
+                              output longint late);
+      longint previous;
+      longint pass;
+      int first;
+      early = -1;
+      late = -1;
+      previous = evaluation_before(wrap(group - 32, GROUPS), evaluation, offset);
+      if (previous < 0)
+        return;
+      first = (trib_pass_count[group] > PASS_HISTORY) ? trib_pass_count[group] - PASS_HISTORY : 0;
+      for (int index = first; index < trib_pass_count[group]; index++) begin
+        pass = trib_pass[group][index % PASS_HISTORY];
+        if (pass >= evaluation)
+          break;
+        if (early < 0 && pass > previous - 6)
+          early = pass;
+        if (late < 0 && pass > previous + 6)
+          late = pass;
+      end
+    endfunction
+
+    // 1 when the passes from one take up to the next carried no SPE mark in the lane
+    function bit window_without_spe(int group, int lane, longint from, longint to);
+      longint pass;
+      int first;
+      int count;
+      count = 0;
+      first = (trib_pass_count[group] > PASS_HISTORY) ? trib_pass_count[group] - PASS_HISTORY : 0;
+      for (int index = first; index < trib_pass_count[group]; index++) begin
+        pass = trib_pass[group][index % PASS_HISTORY];
+        if (pass < from || pass >= to)
+          continue;
+        if (trib_pass_spe[group][index % PASS_HISTORY][lane])
+          return 0;
+        count++;
+      end
+      return count > 0;
+    endfunction
+
+    // The flag in force at a ring-in pass is the one that the group's last sweep column before
+    // it decided. Returns 0 clear, 1 set, 2 either (the offset or a take too close to call).
+    function int primary_flag(int slot, cycle_record_t record);
+      int group;
+      int lane;
+      int result;
+      int flag;
+      longint sweep;
+      longint evaluation;
+      longint take_early;
+      longint take_late;
+      longint before_early;
+      longint before_late;
+      bit flags [4];
+      if (nospe_long_at[slot] < record.index - 24 * COLUMN_CYCLES)
+        return 0;
+      group = slot / 6;
+      lane = slot % 6;
+      result = -1;
+      for (int offset = 0; offset < 8; offset++) begin
+        if (!offset_possible(offset))
+          continue;
+        sweep = record.column - 1 - wrap(record.column - 1 + offset - group / 16, 8);
+        evaluation = ring_schedule.start_of(sweep) + evaluation_cycle(group);
+        take_passes(group, evaluation, offset, take_early, take_late);
+        evaluation = ring_schedule.start_of(sweep - 8) + evaluation_cycle(group);
+        take_passes(group, evaluation, offset, before_early, before_late);
+        if (take_early < 0 || before_early < 0)
+          return 2;
+        flags[0] = window_without_spe(group, lane, before_early, take_early);
+        flags[1] = window_without_spe(group, lane, before_late, take_early);
+        flags[2] = window_without_spe(group, lane, before_early, take_late);
+        flags[3] = window_without_spe(group, lane, before_late, take_late);
+        flag = flags[0];
+        for (int index = 1; index < 4; index++)
+          if (flags[index] != flags[0])
+            flag = 2;
+        if (result < 0)
+          result = flag;
+        else if (result != flag)
+          result = 2;
+      end
+      return (result < 0) ? 2 : result;
+    endfunction
+
     // tributary-in
 
     function void trib_column_started(longint now);
@@ -816,10 +987,18 @@ package riesa_dni_model_pkg;
       row = wrap(trib_schedule.column, TI_COLUMNS);
       updating = !initializing(now) && (now < trib_frozen_from || now > trib_frozen_to);
       trib_pass[group][trib_pass_count[group] % PASS_HISTORY] = now;
+      trib_pass_spe[group][trib_pass_count[group] % PASS_HISTORY] = bus.spe;
       trib_pass_count[group]++;
       for (int lane = 0; lane < LANES; lane++) begin
         slot = 6 * group + lane;
         entry = lane_entry(bus, lane);
+        if (entry[1]) begin
+          nospe_passes[slot] = 0;
+        end else begin
+          nospe_passes[slot]++;
+          if (nospe_passes[slot] >= 4)
+            nospe_long_at[slot] = now;
+        end
         trib_store[row][slot] = entry;
         trib_written[row][slot] = 1;
         if (entry[1])
@@ -930,12 +1109,56 @@ package riesa_dni_model_pkg;
         entry = lane_entry(ring, lane);
         ring_store[row][slot] = entry;
         ring_written[row][slot] = 1;
+      end
+      page_write(now, group);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = 6 * group + lane;
+        entry = lane_entry(ring, lane);
         if (initializing(now))
           continue;
         apply_step(now, slot);
         if (entry[0])
           measure(now, slot, group);
       end
+    endfunction
+
+    // a group that takes the last entry of a word completes it, and every slot of the word was
+    // taken in this column, because a column always starts at slot group 0
+    function void page_write(longint now, int group);
+      int last;
+      int first;
+      int page;
+      int row;
+      last = 6 * group + LANES - 1;
+      if (last == SLOTS - 1) begin
+        first = (SLOTS / WORD_ENTRIES) * WORD_ENTRIES;
+      end else begin
+        if ((last + 1) % WORD_ENTRIES >= LANES)
+          return;
+        last -= (last + 1) % WORD_ENTRIES;
+        first = last - WORD_ENTRIES + 1;
+      end
+      page = wrap(ring_schedule.column, 2);
+      row = wrap(ring_schedule.column, 4);
+      for (int slot = first; slot <= last; slot++) begin
+        page_before[page][slot] = page_entry[page][slot];
+        page_known_before[page][slot] = page_known[page][slot];
+        page_entry[page][slot] = ring_store[row][slot];
+        page_known[page][slot] = ring_written[row][slot];
+        page_written_at[page][slot] = now;
+      end
+    endfunction
+
+    // the entry that a read in the given input cycle finds in the page of a column
+    function bit page_read(longint column, int slot, longint at, output logic [9:0] value);
+      int page;
+      page = wrap(column, 2);
+      if (page_written_at[page][slot] < at) begin
+        value = page_entry[page][slot];
+        return page_known[page][slot];
+      end
+      value = page_before[page][slot];
+      return page_known_before[page][slot];
     endfunction
 
     function void input_cycle(longint now, bus_t ring, bus_t trib, bus_t add);
@@ -1178,6 +1401,7 @@ package riesa_dni_model_pkg;
       int squelch;
       int selection;
       int step;
+      int flag;
       int d;
       through = lane_entry(record.ri, lane);
       squelch = ring_squelch(record.column);
@@ -1194,13 +1418,25 @@ package riesa_dni_model_pkg;
             if (selection[SECONDARY])
               add_candidate(through, 10'h3FF, page, 1 << SECONDARY);
             if (selection[PRIMARY]) begin
-              d = d_in_use(slot);
-              primary_entry(record, slot, d, value, mask);
-              add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, d));
-              if (record.column <= previous_d_until[slot]) begin
-                primary_entry(record, slot, previous_d[slot], value, mask);
-                add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, previous_d[slot]));
+              flag = primary_flag(slot, record);
+              if (flag != 1) begin
+                d = d_in_use(slot);
+                primary_entry(record, slot, d, value, mask);
+                add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, d));
+                if (record.column <= previous_d_until[slot]) begin
+                  primary_entry(record, slot, previous_d[slot], value, mask);
+                  add_candidate(value, mask, page, 1 << PRIMARY, primary_position(record, slot, previous_d[slot]));
+                end
               end
+              if (flag != 0)
+                add_candidate(AIS_ENTRY, 10'h3FF, page, 0);
+              if (flag == 1 && selection == (1 << PRIMARY)) begin
+                flag_required++;
+                if (lane_entry_seen == AIS_ENTRY)
+                  flag_squelched++;
+              end
+              if (flag == 2)
+                flag_either++;
             end
           end
           if (squelch != 0 || step != 0)
@@ -1270,6 +1506,7 @@ package riesa_dni_model_pkg;
       stale = group < 3 && ring_schedule.started_moved(record.column) && record.index > init_end_low;
       lane_step = 0;
       lane_step_move = -1;
+      lane_entry_seen = seen;
       clear_candidates();
       for (int option = 1; option <= 2; option++) begin
         if (!options[option - 1])
@@ -1436,7 +1673,7 @@ package riesa_dni_model_pkg;
       cycle_record_t record;
       bit expect_valid;
       bit expect_col;
-      source = now - TRIB_DELAY;
+      source = now - TRIB_LAG;
       index = wrap(source, HISTORY);
       if (history[index].index != source || skip_trib(now))
         return;
@@ -1452,6 +1689,8 @@ package riesa_dni_model_pkg;
         check_trib_lane(now, record, lane, lane_entry(trib_out, lane));
     endfunction
 
+    // The lane reads in the S1 cycle of its group in column k+1 the entry that the page of
+    // column k holds, under the configuration of column k+1.
     function void check_trib_lane(longint now, cycle_record_t record, int lane, logic [9:0] seen);
       int slot;
       int group;
@@ -1459,32 +1698,27 @@ package riesa_dni_model_pkg;
       int squelch;
       int pages;
       int source_slot;
-      int row;
       bit matched;
       bit stale;
+      logic [9:0] value;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
       slot = 6 * group + lane;
-      options = page_options(record.column + 1);
-      stale = group < 3 && ring_schedule.started_moved(record.column + 1);
-      squelch = trib_squelch(record.column, now);
-      row = wrap(record.column, 4);
+      options = page_options(record.column);
+      stale = group < 3 && ring_schedule.started_moved(record.column);
+      squelch = trib_squelch(record.column - 1, now);
       clear_candidates();
-      if (record.column >= trib_loose_low && record.column <= trib_loose_high) begin
-        add_candidate('0, '0, 3, 0);
-        unknown_matches++;
-      end
       if (squelch != 0)
         add_candidate(AIS_ENTRY, 10'h3FF, 3, 0);
       if (squelch != 1)
         for (int option = 1; option <= 2; option++) begin
           if (!options[option - 1])
             continue;
-          word = config_word(slot, record.column + 1, option);
+          word = config_word(slot, record.column, option);
           source_slot = word[12:3];
           if (word[2] && source_slot < SLOTS && !stale) begin
-            if (ring_store_column[row] == record.column && ring_written[row][source_slot])
-              add_candidate(ring_store[row][source_slot], 10'h3FF, 1 << (option - 1), 1);
+            if (page_read(record.column - 1, source_slot, record.index, value))
+              add_candidate(value, 10'h3FF, 1 << (option - 1), 1);
             else begin
               add_candidate('0, '0, 1 << (option - 1), 0);
               unknown_matches++;
@@ -1505,12 +1739,12 @@ package riesa_dni_model_pkg;
       trib_checked++;
       if (!matched) begin
         report($sformatf("tributary-out cycle %0d column %0d slot %0d: seen %02h spe %b j1 %b, %s%s",
-                         now, record.column, slot, seen[9:2], seen[1], seen[0],
-                         describe_candidates(), describe_neighbours(record.column, seen)));
+                         now, record.column - 1, slot, seen[9:2], seen[1], seen[0],
+                         describe_candidates(), describe_neighbours(record.column - 1, seen)));
         return;
       end
       trib_matched++;
-      page_evidence(record.column + 1, pages);
+      page_evidence(record.column, pages);
     endfunction
 
     // register expectations

@@ -49,11 +49,13 @@ package riesa_dni_stream_pkg;
     int       unequipped_from [STREAM_SLOTS];
     int       b3_from [STREAM_SLOTS];
     int       b3_bits [STREAM_SLOTS];
+    int       b3_left [STREAM_SLOTS];
     int       justify_row [STREAM_SLOTS];
     int       justify_kind [STREAM_SLOTS];
     int       last_j1 [STREAM_SLOTS];
     int       repoint_at [STREAM_SLOTS];
     int       repoint_held [STREAM_SLOTS];
+    int       repoint_again [STREAM_SLOTS];
 
     function new(bit [31:0] seed_value);
       seed = seed_value | 1;
@@ -73,11 +75,13 @@ package riesa_dni_stream_pkg;
         unequipped_from[slot] = -1;
         b3_from[slot] = -1;
         b3_bits[slot] = 0;
+        b3_left[slot] = 0;
         justify_row[slot] = -1;
         justify_kind[slot] = 0;
         last_j1[slot] = -1;
         repoint_at[slot] = -1;
         repoint_held[slot] = -1;
+        repoint_again[slot] = -1;
       end
     endfunction
 
@@ -144,8 +148,14 @@ package riesa_dni_stream_pkg;
     endfunction
 
     function void set_b3_error(int slot, int from, int bits);
+      set_b3_errors(slot, from, bits, 1);
+    endfunction
+
+    // the same error in the next count B3 bytes from the given column on
+    function void set_b3_errors(int slot, int from, int bits, int count);
       b3_from[slot] = from;
       b3_bits[slot] = bits;
+      b3_left[slot] = count;
     endfunction
 
     function void set_early(int index, int cycles);
@@ -165,6 +175,15 @@ package riesa_dni_stream_pkg;
     function void set_repoint(int slot, int index, int held);
       repoint_at[slot] = index;
       repoint_held[slot] = held;
+    endfunction
+
+    // a second new pointer, with the same BIP-8 setting as the first
+    function void set_repoint_again(int slot, int index);
+      repoint_again[slot] = index;
+    endfunction
+
+    function bit repoints_at(int slot, int index);
+      return index == repoint_at[slot] || index == repoint_again[slot];
     endfunction
 
     // kind +1 positive (row column 3 without SPE), -1 negative (row column 2 with SPE)
@@ -212,7 +231,7 @@ package riesa_dni_stream_pkg;
       here = position[slot];
       if (here < 0 && index >= first_j1[slot])
         here = 0;
-      if (here >= 0 && index == repoint_at[slot])
+      if (here >= 0 && repoints_at(slot, index))
         here = 0;
       value = payload_byte();
 
@@ -220,7 +239,7 @@ package riesa_dni_stream_pkg;
       // holds whether or not the tracker counted the bytes before the first J1
       if (here < 0 && next_spe_column(index) >= first_j1[slot])
         value = bip_running[slot];
-      if (here > 0 && repoint_held[slot] >= 0 && next_spe_column(index) == repoint_at[slot])
+      if (here > 0 && repoint_held[slot] >= 0 && repoints_at(slot, next_spe_column(index)))
         value = bip_running[slot] ^ 8'(repoint_held[slot]);
       if (here == 87) begin
         value = bip_held[slot];
@@ -228,7 +247,9 @@ package riesa_dni_stream_pkg;
           flips = 8'((1 << b3_bits[slot]) - 1);
           flips = (flips << (index % 8)) | (flips >> (8 - index % 8));
           value ^= flips;
-          b3_bits[slot] = 0;
+          b3_left[slot]--;
+          if (b3_left[slot] <= 0)
+            b3_bits[slot] = 0;
         end
       end
       if (here == 174)

@@ -147,6 +147,7 @@ module riesa_dni_tb;
   int     core_reset_cycles = 0;
   longint ring_out_resumed_at = -1;
   longint ring_out_resume_expected = -1;
+  bit     outputs_checked = 1;
 
   bus_t ring_bus;
   bus_t trib_bus;
@@ -180,6 +181,7 @@ module riesa_dni_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     model = new();
+    void'($value$plusargs("mismatches=%d", model.report_limit));
     ring_stream = new(32'h1234_5678);
     trib_stream = new(32'h0BAD_F00D);
     add_stream = new(32'h600D_CAFE);
@@ -195,8 +197,10 @@ module riesa_dni_tb;
     cycle++;
     ring_out_bus = {ro_data, ro_valid, ro_col, ro_spe, ro_j1};
     trib_out_bus = {to_data, to_valid, to_col, to_spe, to_j1};
-    model.check_ring_out(cycle, ring_out_bus);
-    model.check_trib_out(cycle, trib_out_bus);
+    if (outputs_checked) begin
+      model.check_ring_out(cycle, ring_out_bus);
+      model.check_trib_out(cycle, trib_out_bus);
+    end
 
     if (marker_sent && latency_cycles < 0 && ro_valid === 1'b1 && ro_data === marker_data)
       latency_cycles = int'(cycle - marker_cycle);
@@ -825,6 +829,8 @@ module riesa_dni_tb;
     int events [$];
     int pointers [$];
     int held [$];
+    int second_events [$];
+    int again;
     int slot;
     int limit;
     int primary_bits;
@@ -903,15 +909,23 @@ module riesa_dni_tb;
       held.push_back(clean_held[2]);
     end
 
+    // A degrade needs two errored checks in one window, so every case is checked again 100
+    // columns later after a second new pointer, under the same threshold.
     foreach (slots[index]) begin
       if (pointers[index] >= 0) begin
         trib_stream.set_repoint(slots[index], pointers[index], held[index]);
         ring_stream.set_repoint(slots[index], pointers[index] + 1, held[index]);
       end
-      trib_stream.set_b3_error(slots[index], events[index] - 40, primary_errors[index]);
-      ring_stream.set_b3_error(slots[index], events[index] - 40, secondary_errors[index]);
+      again = events[index] + 9;
+      while (trib_stream.row_of(again) < 3 || trib_stream.row_of(again) > 88)
+        again++;
+      trib_stream.set_repoint_again(slots[index], again);
+      ring_stream.set_repoint_again(slots[index], again + 1);
+      second_events.push_back(again + 91);
+      trib_stream.set_b3_errors(slots[index], events[index] - 40, primary_errors[index], 2);
+      ring_stream.set_b3_errors(slots[index], events[index] - 40, secondary_errors[index], 2);
     end
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     begin_run();
 
     write_setting(PERSIST, 2);
@@ -925,7 +939,7 @@ module riesa_dni_tb;
       write_config(slots[index], slot_config(MODE_SELECT, 0, 0, 0));
       limit = (thresholds[index] == 0) ? 1 : thresholds[index];
       if (secondary_errors[index] >= limit && primary_errors[index] < limit)
-        expect_switch_after_state(slots[index], PRIMARY, events[index]);
+        expect_switch_after_state(slots[index], PRIMARY, second_events[index]);
     end
     swap_pages();
     if (model.ring_schedule.column >= 138)
@@ -941,7 +955,19 @@ module riesa_dni_tb;
     wait_ring_column(179);
     write_setting(B3_THRESHOLD, 0);
 
-    wait_ring_column(190);
+    // the same thresholds again for the second checks
+    wait_ring_column(200);
+    write_setting(B3_THRESHOLD, 2);
+    foreach (pair_thresholds[phase]) begin
+      wait_ring_column(232 + 10 * phase);
+      write_setting(B3_THRESHOLD, pair_thresholds[phase]);
+    end
+    wait_ring_column(262);
+    write_setting(B3_THRESHOLD, 1);
+    wait_ring_column(279);
+    write_setting(B3_THRESHOLD, 0);
+
+    wait_ring_column(290);
     foreach (slots[index])
       check_b3(slots[index], primary_errors[index], secondary_errors[index], thresholds[index]);
     $display("B3 checks read back: %0d slots, thresholds 0, 1, 2, 3, 5 and 8", slots.size());
@@ -969,6 +995,8 @@ module riesa_dni_tb;
   localparam int CASE_STAMP_AGED = 16;
   localparam int CASE_SELECTED_OUT_OF_RANGE = 17;
   localparam int CASE_MOVED_J1 = 18;
+  localparam int CASE_B3_TWICE = 19;
+  localparam int CASE_BOTH_AIS = 41;
 
   // Ends of the primary's second AIS-P gap in the two wait-to-restore cases. With TICK 5 and
   // WTR 9 the primary returns 320 to 360 columns after the first clean sweep, so the first
@@ -1068,13 +1096,14 @@ module riesa_dni_tb;
 
     // The secondary takes a new pointer in column 150, where the primary's stamp from column 7
     // is 143 columns old and no longer valid. The slot must become not aligned at d = 2, which
-    // a B3 degrade of the secondary then shows on ring-out through the switch to the primary.
+    // a B3 degrade of the secondary (errored checks in columns 102 and 240) then shows on
+    // ring-out through the switch to the primary.
     for (int lane = 0; lane < LANES; lane++) begin
       slot = 6 * CASE_STAMP_AGED + lane;
       trib_stream.set_j1(slot, primary_j1);
       ring_stream.set_j1(slot, primary_j1 + 5);
       ring_stream.set_repoint(slot, 150, -1);
-      ring_stream.set_b3_error(slot, 160, 3);
+      ring_stream.set_b3_errors(slot, 100, 3, 2);
     end
 
     // selected primary at d = 20, then a secondary J1 64 columns after the primary's, which
@@ -1094,6 +1123,26 @@ module riesa_dni_tb;
       trib_stream.set_j1(slot, primary_j1);
       ring_stream.set_j1(slot, primary_j1 + 5);
       ring_stream.set_repoint(slot, primary_j1 + 810 + 1, -1);
+    end
+
+    // B3 degrade as a rate: errored checks in columns 102 and 290 declare it at the second
+    // one, which a new pointer in column 200 brings into this frame
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_B3_TWICE + lane;
+      trib_stream.set_j1(slot, primary_j1);
+      ring_stream.set_j1(slot, primary_j1 + 5);
+      ring_stream.set_repoint(slot, 200, -1);
+      ring_stream.set_b3_errors(slot, primary_j1 + 15, 3, 2);
+    end
+
+    // the secondary fails for good and the selected primary then goes into AIS-P, so no copy
+    // is healthy and the primary must leave ring-out in the AIS-P bus form
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * CASE_BOTH_AIS + lane;
+      trib_stream.set_j1(slot, primary_j1);
+      ring_stream.set_j1(slot, primary_j1 + 5);
+      ring_stream.set_ais(slot, 0, primary_j1 + 5 + 190, 1 << 30);
+      trib_stream.set_ais(slot, 0, primary_j1 + 300, primary_j1 + 360);
     end
 
     // payload order followed on ring-out
@@ -1119,14 +1168,12 @@ module riesa_dni_tb;
         slot = 6 * group + lane;
         write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
         case (group)
-          CASE_BASE, CASE_SECONDARY_BLIP, CASE_SECONDARY_B3_LOW:
+          CASE_BASE, CASE_SECONDARY_BLIP, CASE_SECONDARY_B3, CASE_SECONDARY_B3_LOW:
             expect_switch_at_j1(slot, PRIMARY, revert);
           CASE_SECONDARY_AIS, CASE_SECONDARY_LOP:
             expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
           CASE_SECONDARY_UNEQ:
             expect_switch_after_state(slot, PRIMARY, secondary_j1 + 180);
-          CASE_SECONDARY_B3:
-            expect_switch_after_state(slot, PRIMARY, secondary_j1 + 90);
           CASE_PRIMARY_AIS, CASE_PRIMARY_RECOVER: begin
             expect_switch_after_window(slot, PRIMARY, secondary_j1 + 190);
             expect_switch_after_window(slot, SECONDARY, primary_j1 + 300);
@@ -1171,6 +1218,10 @@ module riesa_dni_tb;
       write_config(6 * CASE_SELECTED_OUT_OF_RANGE + lane, slot_config(MODE_SELECT, 0, 0, 0));
       expect_switch_after_window(6 * CASE_SELECTED_OUT_OF_RANGE + lane, PRIMARY, primary_j1 + 20 + 190);
       write_config(6 * CASE_MOVED_J1 + lane, slot_config(MODE_SELECT, 0, 0, 0));
+      write_config(6 * CASE_B3_TWICE + lane, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_after_state(6 * CASE_B3_TWICE + lane, PRIMARY, 290);
+      write_config(6 * CASE_BOTH_AIS + lane, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_after_window(6 * CASE_BOTH_AIS + lane, PRIMARY, primary_j1 + 5 + 190);
     end
     swap_pages();
 
@@ -1185,7 +1236,7 @@ module riesa_dni_tb;
     check_selection(6 * CASE_SECONDARY_AIS + 1, 1, 0, 0, "secondary AIS-P");
     check_selection(6 * CASE_SECONDARY_BLIP + 2, 1, 0, 0, "AIS-P shorter than the hold-off");
     check_selection(6 * CASE_SECONDARY_UNEQ + 3, 1, 0, 1, "secondary UNEQ-P");
-    check_selection(6 * CASE_SECONDARY_B3 + 4, 1, 0, 1, "secondary B3 degrade");
+    check_selection(6 * CASE_SECONDARY_B3 + 4, 1, 0, 0, "one errored B3 check of the secondary");
     check_selection(6 * CASE_SECONDARY_B3_LOW + 5, 1, 0, 0, "B3 below threshold");
     check_selection(6 * CASE_PRIMARY_UNEQ, 0, 1, 0, "primary UNEQ-P");
     check_selection(6 * CASE_PRIMARY_AIS + 1, 1, 0, 0, "wait-to-restore");
@@ -1216,7 +1267,13 @@ module riesa_dni_tb;
       check_align_state(6 * CASE_SELECTED_OUT_OF_RANGE + lane, 20, STATE_NOT_ALIGNED, "out of range with the primary selected");
       check_selection(6 * CASE_SELECTED_OUT_OF_RANGE + lane, 1, 0, 0, "primary kept when out of range");
       check_align_state(6 * CASE_MOVED_J1 + lane, 1, STATE_ALIGNED, "return pending at a moved J1");
+      check_selection(6 * CASE_B3_TWICE + lane, 1, 0, 1, "two errored B3 checks of the secondary");
+      check_selection(6 * CASE_BOTH_AIS + lane, 1, 0, 1, "primary kept while both copies failed");
     end
+    $display("primary AIS-P flag: %0d select bytes required AIS-P, %0d of them squelched, %0d bytes either way",
+             model.flag_required, model.flag_squelched, model.flag_either);
+    if (model.flag_required == 0)
+      bench_error("no select byte fell where the primary AIS-P flag must squelch it");
     check_payload_order(CASE_BASE, CASE_POINTER_JUMP);
   endtask
 
@@ -1556,15 +1613,105 @@ module riesa_dni_tb;
     wait_ring_column(model.ring_schedule.column + 2);
   endtask
 
+  // B3 degrade as a rate over windows of 2048 columns, which begin at columns 0, 2048 and 4096
+  // of the block's count. Every errored check lies at least 300 columns from a window edge.
+  localparam int RATE_BELOW = 10;
+  localparam int RATE_CLEAR = 11;
+  localparam int RATE_HOLD = 12;
+
+  task automatic run_b3_rate();
+    int early_j1;
+    int late_j1;
+    int slot;
+    setup_streams(40, 86, 86);
+    early_j1 = spe_column(trib_stream, 7);
+    late_j1 = spe_column(trib_stream, 100);
+
+    // errored checks of the primary: one in each of the first two windows (below the rate),
+    // two in the first window and none in the second (declared, then cleared), and two in the
+    // first and one in the second (declared and kept)
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * RATE_BELOW + lane;
+      trib_stream.set_j1(slot, early_j1);
+      ring_stream.set_j1(slot, early_j1 + 5);
+      trib_stream.set_b3_errors(slot, early_j1 + 1700, 3, 2);
+      slot = 6 * RATE_CLEAR + lane;
+      trib_stream.set_j1(slot, late_j1);
+      ring_stream.set_j1(slot, late_j1 + 5);
+      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 2);
+      slot = 6 * RATE_HOLD + lane;
+      trib_stream.set_j1(slot, late_j1);
+      ring_stream.set_j1(slot, late_j1 + 5);
+      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 3);
+    end
+    watchdog_cycles = 700000;
+    begin_run();
+
+    write_setting(PERSIST, 2);
+    write_setting(HOLDOFF, 1);
+    write_setting(WTR, 2);
+    write_setting(TICK, 1);
+    write_setting(B3_THRESHOLD, 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * RATE_BELOW + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, early_j1 + 5 + 810);
+      slot = 6 * RATE_CLEAR + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
+      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 5 * 810);
+      slot = 6 * RATE_HOLD + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
+      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
+    end
+    swap_pages();
+
+    // Outputs are compared around the events only, which keeps the run within its time. The
+    // selections in between are read back from SEL_STATE.
+    wait_ring_column(late_j1 + 5 + 810 + 20);
+    outputs_checked = 0;
+    wait_ring_column(1780);
+    outputs_checked = 1;
+    wait_ring_column(1950);
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "one errored B3 check in the first window");
+      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "two errored B3 checks in the first window");
+    end
+    outputs_checked = 0;
+    wait_ring_column(2500);
+    outputs_checked = 1;
+    wait_ring_column(2700);
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "errored B3 checks in two consecutive frames of two windows");
+      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "one errored B3 check in the second window");
+    end
+    outputs_checked = 0;
+    wait_ring_column(3400);
+    for (int lane = 0; lane < LANES; lane += 5)
+      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "no errored B3 check yet in the second window");
+    wait_ring_column(4100);
+    outputs_checked = 1;
+    wait_ring_column(late_j1 + 5 + 5 * 810 + 12);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "primary kept below the degrade rate");
+      check_selection(6 * RATE_CLEAR + lane, 1, 0, 0, "degrade cleared after a window without errored checks");
+      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "degrade kept over a window with one errored check");
+    end
+  endtask
+
   // moved column starts, dropped valid cycles and a misaligned add bus
   task automatic run_input_errors();
     int select_slots [$];
     bit select_primary [$];
-    int other_slots [8] = '{8, 360, 361, 362, 420, 421, 540, 541};
+    int other_slots [12] = '{8, 360, 361, 362, 420, 421, 426, 427, 428, 429, 540, 541};
+    int late_words [4] = '{740, 749, 750, 767};
     int step_slots [GROUPS];
     bit used [SLOTS];
     bit left [GROUPS];
     int move;
+    bit masked;
     int fitting;
     int must_count;
     int missing;
@@ -1632,6 +1779,7 @@ module riesa_dni_tb;
     // tributary-in start lands in row column 4 with a J1 in every lane of group 0, which the
     // frozen update must not apply to the group in the head.
     ring_stream.set_early(45, 5);
+    ring_stream.set_early(70, 1);
     ring_stream.drop_column = 40;
     ring_stream.drop_cycle = 17;
     ring_stream.set_late(134, 3);
@@ -1643,10 +1791,11 @@ module riesa_dni_tb;
     for (int lane = 0; lane < LANES; lane++)
       trib_stream.set_j1(lane, 144);
 
-    // A tributary-in column cut after 64 slot groups in row column 10. The registers stay out of
-    // step through two SPE columns, so the heads that a take finds have seen SPE marks and only
-    // the out-of-step rule fails them.
-    trib_stream.set_early(240, 80);
+    // A tributary-in column cut after 64 slot groups in row column 0. The registers come back in
+    // step inside row column 2, where the groups that pass before keep their old just2 flag.
+    // The heads that a take finds have seen SPE marks in the window, so only the out-of-step rule
+    // fails them.
+    trib_stream.set_early(230, 80);
 
     // add: column start at cycle 40 for three columns, then one extra column start
     add_stream.start_moved_from = 100;
@@ -1675,6 +1824,11 @@ module riesa_dni_tb;
       write_config(540 + index, slot_config(MODE_SQUELCH, 0, 0, 0));
       write_config(420 + index, slot_config(MODE_THROUGH, 1, 720 + index, 0));
     end
+
+    // the last words of a page, which a column cut short does not complete, and word 30,
+    // which a start one cycle early leaves only the first three groups to write
+    foreach (late_words[index])
+      write_config(426 + index, slot_config(MODE_THROUGH, 1, late_words[index], 0));
     swap_pages();
     if (model.ring_schedule.column >= 44)
       bench_error("configuration not active before the first moved column start");
@@ -1688,24 +1842,33 @@ module riesa_dni_tb;
 
     wait_ring_column(150);
     for (int index = 0; index < model.moves; index++) begin
-      $display("%s column start moved at cycle %0d: %0d of %0d select bytes squelched where the registers must be out of step (up to %0d cycles after the move), squelch seen up to %0d cycles, first select byte sent at %0d cycles",
-               model.input_name(model.move_trib[index]), model.move_at[index],
+      $display("%s column start moved at cycle %0d (%0d shifts): %0d of %0d select bytes squelched where AIS-P is required, squelch seen up to %0d cycles, first select byte sent at %0d cycles",
+               model.input_name(model.move_trib[index]), model.move_at[index], model.move_shifts[index],
                model.move_squelched[index], model.move_required[index],
-               5 * model.move_shifts[index] - (model.move_trib[index] ? 10 : 8),
                model.move_last_squelch[index], model.move_first_clear[index]);
-      if (model.move_required[index] == 0)
-        bench_error($sformatf("no select slot passed while the registers were out of step after the move at cycle %0d",
+      masked = 0;
+      for (int ring_move = 0; ring_move < model.moves; ring_move++)
+        if (!model.move_trib[ring_move] && model.move_at[ring_move] <= model.move_at[index]
+            && model.move_at[index] + 5 * model.move_shifts[index] < model.move_at[ring_move] + (SETTLE_COLUMNS - 1) * COLUMN_CYCLES)
+          masked = model.move_trib[index];
+      if (masked)
+        $display("  the squelch of a ring-in move covers this whole move");
+      else if (model.move_required[index] == 0)
+        bench_error($sformatf("no select slot passed where AIS-P is required after the move at cycle %0d",
                               model.move_at[index]));
+      if (!model.move_trib[index] && model.move_first_clear[index] >= 0 && model.move_first_clear[index] < (SETTLE_COLUMNS - 1) * COLUMN_CYCLES)
+        bench_error($sformatf("a select byte was sent %0d cycles after the ring-in move at cycle %0d",
+                              model.move_first_clear[index], model.move_at[index]));
     end
-    if (model.moves != 4)
-      bench_error($sformatf("%0d moved column starts, expected 4", model.moves));
+    if (model.moves != 5)
+      bench_error($sformatf("%0d moved column starts, expected 5", model.moves));
     $display("mode 3 after a moved ring-in start: %0d bytes squelched", model.stale_squelched);
     if (model.stale_squelched == 0)
       bench_error("no slot of the first three groups was squelched after a moved ring-in column start");
-    check_read(RI_ERRORS, 4, 32'hFFFFFFFF, "ring-in schedule errors");
+    check_read(RI_ERRORS, 5, 32'hFFFFFFFF, "ring-in schedule errors");
     check_read(TI_ERRORS, 4, 32'hFFFFFFFF, "tributary-in schedule errors");
     check_read(AD_ERRORS, 5, 32'hFFFFFFFF, "add alignment errors");
-    if (model.ring_schedule.errors != 4 || model.trib_schedule.errors != 4 || model.add_errors != 5)
+    if (model.ring_schedule.errors != 5 || model.trib_schedule.errors != 4 || model.add_errors != 5)
       $display("note: the model counted %0d, %0d and %0d errors", model.ring_schedule.errors,
                model.trib_schedule.errors, model.add_errors);
     check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the input errors");
@@ -1723,7 +1886,7 @@ module riesa_dni_tb;
     wait_ring_column(215);
     foreach (step_slots[group])
       model.add_switch(step_slots[group], SECONDARY, model.ring_schedule.column + 1, 1 << 40);
-    while (model.moves < 5)
+    while (model.moves < 6)
       @(negedge clk);
     move = model.moves - 1;
     wait_ring_column(model.move_ring_column[move] + 10);
@@ -1791,6 +1954,7 @@ module riesa_dni_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "input_errors": run_input_errors();
+      "b3_rate": run_b3_rate();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL");
