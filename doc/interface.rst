@@ -46,13 +46,55 @@ or a later ``rp_clk`` cycle, and holds them all until ``rp_ack`` is high. The bl
 ``rp_ack`` after the access has been executed, with ``rp_rdata`` valid for a read (0 for a
 write). The master then lowers ``rp_req``, and the block lowers ``rp_ack``. The next
 request may be raised once ``rp_ack`` is low. Only one access is in flight at a time.
+``rp_rdata`` is defined only while ``rp_ack`` is high.
 
-A request is acknowledged only when both domains are out of reset and the core has
-finished initialization and the two columns after it. A request made before that waits and
-is then executed. When ``rp_rst_n`` is asserted, ``rp_ack`` drops at once; a request whose
-execution had not started in the core is abandoned, and one that had started completes in
-the core without an acknowledge. When ``rst_n`` is asserted, a request that the core has not
-acknowledged is executed after the core's initialization, if ``rp_req`` is still high.
+Once the core has finished its initialization, every access is executed and acknowledged,
+whatever the buses carry. Ring-in, tributary-in and add may be idle from reset, lost after
+they locked, or carry column starts at any cycles. The time to the acknowledge is counted
+from the later of two edges: the ``rp_clk`` edge that samples ``rp_req`` high, and the
+``clk`` edge at which initialization ends. ``rp_ack`` rises at the latest after the
+``clk`` cycles below, followed by 4 ``rp_clk`` cycles for the crossing back.
+
+=============================================================== ==========
+Access                                                          clk cycles
+=============================================================== ==========
+CONTROL, STATUS and the other global registers, unmapped        16
+addresses, writes to CFG_ACTIVE, SEL_STATE and ALIGN_STATE
+read of SEL_STATE or ALIGN_STATE                                48
+read or write of CFG_SHADOW, read of CFG_ACTIVE                 64
+CFG access or CONTROL write while ``copy_busy`` is set          2,600
+=============================================================== ==========
+
+The last row covers an access that waits for a page swap and its copy. The swap ends within
+2,500 ``clk`` cycles of the CONTROL write that requested it (see Page swap).
+
+Resets
+~~~~~~
+
+Initialization ends at the 258th ``clk`` edge after ``rst_n`` is released, or at the 259th
+when the first edge misses the release. ``rp_ack`` never rises before that edge.
+
+``rp_ack`` is low whenever ``rst_n`` is low. It is cleared asynchronously when ``rst_n`` is
+asserted, in whatever cycle of a transfer that happens, and it rises again only for an access
+that the core has executed after the following initialization. Every register and table
+entry that the port can write is reset or swept by the core reset, so an access that the core
+had started, or even finished, before ``rst_n`` was asserted leaves no trace. The outcome
+depends only on ``rp_req``:
+
+* An access that has not been acknowledged when ``rst_n`` is asserted, and a request raised
+  while ``rst_n`` is asserted or during initialization, is executed from the start after
+  initialization, once, if ``rp_req`` is still high. It is acknowledged within the times
+  above, counted from the end of initialization. A read returns the value after
+  initialization (for example the reset value of PERSIST, or 0 from a CFG word).
+* An access whose ``rp_ack`` was already high is complete. If the master still holds
+  ``rp_req`` high at the end of initialization, the request is executed and acknowledged a
+  second time.
+
+When ``rp_rst_n`` is asserted, ``rp_ack`` is low from the first ``rp_clk`` edge that sees it
+low. A request whose execution had not started in the core is abandoned, and one that had
+started completes in the core without an acknowledge. A request that is still high when the
+port leaves reset is a new request. With both resets asserted, the rules of each apply, and a
+request is taken only once both are released and initialization has ended.
 
 Register map
 ------------
@@ -98,8 +140,9 @@ word unchanged.
 SEL_STATE has the fields of the specification's selector state. ALIGN_STATE has d in bits
 6:0 and the alignment state in bits 9:7.
 
-CONTROL bit 0 is the active page. Writing it with a new value requests a page swap, which
-takes effect at the next ring-in column start; writing the current value does nothing.
+CONTROL bit 0 is the active page. Writing it with a new value requests a page swap, and
+writing the current value does nothing.
+
 STATUS:
 
 ==== ================================================================
@@ -115,6 +158,17 @@ Bit  Meaning
 7    active page
 ==== ================================================================
 
+Page swap
+~~~~~~~~~
+
+While the ring-in schedule is locked, a swap takes effect at the next ring-in column start,
+whether the start is in its place or moved, at most 170 ``clk`` cycles after the core executes
+the CONTROL write. While the ring-in schedule is not locked (STATUS bit 2 low), no traffic
+reads CFG, and the swap takes effect within 4 ``clk`` cycles. The new active page is then
+copied into the new shadow page. ``copy_busy`` is set from the CONTROL write until the copy
+ends, at most 2,500 ``clk`` cycles later. With a regular ring-in schedule the copy takes 8
+columns (about 1,445 cycles in all), and with ring-in not locked about 520 cycles.
+
 Requests that meet
 ------------------
 
@@ -129,9 +183,32 @@ Write of CFG_SHADOW                         Traffic reads only the active page, 
                                             no effect until a swap
 Read or write of CFG while copy_busy is set Waits until the copy ends, then executes
 CONTROL write that swaps, then a CFG access The access waits for the swap and the copy, so
-                                            it sees the pages after the swap
-Request during rst_n, rp_rst_n or           Not acknowledged until both are released and
-initialization                              the core is ready; see Handshake
+                                            it sees the pages after the swap, also when
+                                            ring-in has never locked
+CONTROL write while copy_busy is set        Waits until the copy ends, then compares bit 0
+                                            with the page in use
+Swap requested within 5 cycles of the       The swap takes effect either at once or at the
+first ring-in column start after reset      first column start; the order is free, and
+                                            every column uses one page
+CFG or ALIGN_STATE access while ring-in     The access takes the eighth cycle that it
+column starts come less than 4 cycles       waits, in place of a traffic read (see below)
+apart
+Request during rst_n, rp_rst_n or           Executed once both resets are released and
+initialization                              initialization has ended; see Resets
+rst_n asserted during an access             rp_ack low at once; executed again from the
+                                            start after initialization if rp_req is still
+                                            high; see Resets
 rp_rst_n asserted during an access          rp_ack drops; the core abandons the access if it
                                             has not started it
 =========================================== ==============================================
+
+A regular ring-in schedule leaves one cycle in five free for CFG and HIST3, and a single
+moved column start delays that by at most three more cycles. Only column starts that keep
+coming less than 4 cycles apart (``ri_col`` stuck high, for example) can hold a CFG or
+ALIGN_STATE access longer. The access then takes the eighth cycle in a row that it has
+waited, and the read that it displaces is lost for one ring-in slot group's pass:
+
+* a displaced CFG read gives that group mode 3 with no drop, as a moved column start gives
+  the first three groups of its column,
+* a displaced HIST3 read gives that group's aligned primary an undefined byte with no SPE or
+  J1 mark, and that pass makes no alignment measurement or step and does not count as aligned.

@@ -344,11 +344,14 @@ Register port and tables
 The register port is a four-phase request/acknowledge handshake on ``rp_clk``, described in
 the interface document. The core executes each request in its own clock, against the
 global registers, the slot configuration (CFG), the selector state (SEL) or the alignment
-state (HIST3). Table accesses use the cycles that traffic leaves free.
+state (HIST3). Table accesses use the cycles that traffic leaves free, and take a traffic read's cycle
+after waiting eight cycles, which only column starts less than four cycles apart can cause.
 
 CFG holds two pages of 128 words, page p word c at address ``128p + c``, with slot
 s = 6c + L in bits ``21L+20:21L``. One page is active (read by traffic) and the other is the
-shadow (written by the register port). A page swap takes effect at a ring-in column start.
+shadow (written by the register port). While the ring-in schedule is locked, a page swap takes
+effect at a ring-in column start, in its place or moved. While it is not locked, no traffic
+reads CFG and the swap takes effect at once.
 After a swap the new active page is copied into the new shadow page in idle cycles, so that
 both pages are equal again before the next change.
 
@@ -378,7 +381,8 @@ Reset and initialization
 domain. Both are asserted asynchronously and released through a two-stage reset
 synchronizer in their own domain.
 
-After the core reset is released, initialization runs for 256 cycles. It opens every
+After the core reset is released, initialization runs for 256 cycles. It ends at the 258th
+``clk`` edge after ``rst_n`` rises (the 259th when the first edge misses the release). It opens every
 circulating register's clock gate and loads reset values at the head, sweeps SEL, CFG (all
 slots through, no drop, sel_cmd 0, page 0 active) and the HIST memories with reset values,
 and sets every alignment to unmeasured. The status bit init_done is set when it ends.
@@ -387,17 +391,27 @@ start after it ends.
 
 The register port domain's reset clears the port's registers and drops ``rp_ack``. The
 core also sees it, through a synchronizer, and abandons a request that was not yet executed.
-The core's reset clears the core side of the handshake, so a request in flight is either
-executed once or held until the core is ready again. No request is acknowledged while
-either domain is in reset, during initialization, or before the second ring-in column start
-after it (the same point at which squelch ends); a request made meanwhile waits.
+
+The core's reset returns the core side of the handshake to idle. It is also seen on
+``rp_clk`` through a reset synchronizer of its own, whose output clears ``rp_ack``
+asynchronously, so that ``rp_ack`` stays low for as long as ``rst_n`` is asserted and cannot
+carry a result that the reset has cleared. A request that is still high after initialization
+is executed from the start, whether or not the core had executed it before the reset. No
+request is acknowledged while either domain is in reset or before initialization has ended,
+and a request made meanwhile waits.
+
+The register port does not wait for ring-in. It serves requests as soon as initialization
+ends, even when ring-in never locks or is lost later, while the outputs keep their squelch
+until the second ring-in column start after initialization. The interface document gives the
+outcome of each case and the time to the acknowledge.
 
 Minimum reset lengths:
 
 ============= =================== ==========================================================
 Reset         Minimum             Reason
 ============= =================== ==========================================================
-rst_n         4 clk cycles        two synchronizer stages and the core's first registered stage
+rst_n         4 clk cycles        two synchronizer stages and the core's first registered
+                                  stage; the register port side is cleared asynchronously
 rp_rst_n      3 rp_clk cycles     two synchronizer stages; the core sees it within 3 clk cycles
 ============= =================== ==========================================================
 
@@ -550,7 +564,7 @@ head_aligned           6        delay_align -> selector       the ring-in S1 gro
 prim_data, prim_spe,   48, 6, 6 delay_align -> ROA            aligned primary of the group that is in ring-in S3, loaded with S3
 prim_j1
 out_squelch            1        init_control -> ROA, drop_tsi initialization or before the second ring-in column start after it
-core_ready             1        init_control -> bridge        init_done and out_squelch low
+init_done              1        init_control -> bridge        initialization has ended since the core reset
 settings               -        bridge -> selector            persist 3, holdoff 4, wtr 6, tick 8
 page_req, page_sel     1, 1     bridge -> config_table        request to make page_sel active (one-cycle pulse)
 active_page, copy_busy 1, 1     config_table -> bridge

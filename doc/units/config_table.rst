@@ -17,6 +17,14 @@ copy          after a page swap, a read of the active page or a write of the sha
 port          a read or write that the register bridge requested
 ============= =====================================================================
 
+A copy or port access that has found no idle cycle in seven cycles in a row takes the eighth
+cycle whatever traffic wants, and the traffic read of that cycle is not made. A regular
+schedule never lets it wait that long, since an idle cycle comes at least every five cycles
+and a moved column start lengthens one gap to six at most. Only a ring-in column start in
+nearly every cycle (``ri_col`` stuck high) does. The slot group whose read is dropped is
+marked, and the mark reaches S1 with the group three cycles later, where it gives the group
+mode 3 with no drop for that pass, as for a moved column start.
+
 Read-ahead
 ^^^^^^^^^^
 
@@ -64,12 +72,25 @@ column (slot group 0) then comes from the new page, and the swap takes effect at
 ring-in column start. ``active_page`` follows one cycle after ``ri_s1_col``, when slot
 group 0 of that column has passed S1.
 
+A column start that the read-ahead did not predict also ends a pending swap. Its first
+three slot groups are given mode 3 anyway, and the read made in the cycle of the start, for
+slot group 3, is taken from the new page through a bypass of the read page register.
+``active_page`` follows at the same ``ri_s1_col``. Without this, a ring-in whose column starts
+move before every cycle 159 would hold the swap, and every CFG access behind it, for ever.
+
+While the ring-in schedule is not locked, no traffic reads are made, and a pending swap
+takes effect in the next cycle. The read page and ``active_page`` change together, and the
+copy starts at once.
+
 The copy then moves the 128 words of the new active page into the new shadow page. Each
 word is read in one idle cycle into the staging word and written in the next idle cycle.
 The copy takes 256 idle cycles, which is 8 columns (1280 cycles). ``copy_busy`` is high
 from the cycle after ``page_req`` until the last copy write is issued, about 1445 cycles
 (1.39 us) at most with the wait for the column start. A scratch simulation measured 1338 cycles
-from ``page_req`` to the end of ``copy_busy``.
+from ``page_req`` to the end of ``copy_busy``. With ring-in not locked every cycle is idle and
+a word takes 4 cycles, so the copy takes 512 cycles. With the eighth-cycle rule a word takes
+at most 18 cycles, which bounds ``copy_busy`` at 2,304 cycles of copy after at most 165 cycles
+of wait for the column start.
 
 Port access
 ^^^^^^^^^^^
@@ -82,7 +103,8 @@ are returned on ``tbl_rdata`` with the ``tbl_ack`` pulse. For a write, the lane'
 replaced by ``tbl_wdata`` in the staging word, and the word is written back in the next
 idle cycle. The other five slots of the word keep their values. Counting the cycle in
 which ``tbl_req`` is first seen and the ``tbl_ack`` cycle, a read takes at most 16 cycles
-and a write at most 19.
+and a write at most 19 with a regular schedule, and at most 19 and 27 with the eighth-cycle
+rule.
 
 Staging
 ^^^^^^^

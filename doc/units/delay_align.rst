@@ -162,7 +162,12 @@ Table port
 
 A request is taken in the idle state. The slot number is divided by 6 in ten cycles, one
 quotient bit a cycle, which gives the HIST3 word and the lane. The read uses the first cycle
-that the look-ahead leaves free, at most four cycles later. ``tbl_ack`` follows the read
+that the look-ahead leaves free. A regular schedule leaves one within five cycles and a
+single moved column start within eight. After seven cycles without one, which only column
+starts less than four cycles apart can cause, the read takes the eighth cycle in place of
+the look-ahead's read. That slot group's pass then carries no valid bit down the read
+pipeline, so it reads no buffer, makes no measurement or step, is not aligned and gives its
+aligned primary no marks. ``tbl_ack`` follows the read
 edge by two cycles, with ``{11'b0, state, d}`` on ``tbl_rdata``. The next request is taken once
 ``tbl_req`` has been seen low. Slot numbers of 768 and above are not decoded.
 
