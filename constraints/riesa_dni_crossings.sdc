@@ -9,8 +9,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks rp_clk] -to [g
 # no hold relation exists between the edges of unrelated clocks
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
 
-# The resets are asserted at any time and released through reset_sync in their own domain, so
-# they carry no input delay. One clk period bounds the path to every synchronizer.
+# The resets are asserted at any time and released through reset_sync in each domain that uses
+# them, so they carry no input delay. One clk period bounds the path to every synchronizer.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 # an asynchronous reset has no hold relation to any clock edge
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]

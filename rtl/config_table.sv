@@ -73,19 +73,35 @@ module config_table (
   end
 
   logic traffic_read;
+  logic traffic_issue;
   logic slot_free;
   logic column_turn;
+  logic restart_unpredicted;
+  logic op_force;
 
   assign traffic_read = ri_sched_locked && read_phase != 3'd4;
-  assign slot_free = !init_active && !traffic_read;
+  assign traffic_issue = traffic_read && !op_force;
+  assign slot_free = !init_active && (!traffic_read || op_force);
   assign column_turn = ri_sched_locked && read_phase == 3'd4 && read_group == 7'd0;
+  assign restart_unpredicted = ri_sched_locked && schedule_restart && (ahead_phase != 3'd3 || ahead_group != 7'd3);
 
   // page swap
+  // A column start that the read-ahead did not predict also ends a pending swap, so that
+  // column starts which keep moving cannot hold it. The read of that cycle bypasses the
+  // read page register. Without a locked schedule no traffic reads CFG, and the swap is
+  // made at once.
   logic read_page;
   logic swap_pending;
   logic swap_page;
+  logic swap_now;
+  logic swap_at_restart;
+  logic traffic_page;
   logic copy_running;
   logic copy_last;
+
+  assign swap_now = swap_pending && !page_req && (column_turn || restart_unpredicted || !ri_sched_locked);
+  assign swap_at_restart = swap_now && restart_unpredicted;
+  assign traffic_page = swap_at_restart ? swap_page : read_page;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -97,7 +113,7 @@ module config_table (
       if (page_req) begin
         swap_pending <= 1'b1;
         swap_page <= page_sel;
-      end else if (swap_pending && column_turn) begin
+      end else if (swap_now) begin
         swap_pending <= 1'b0;
         read_page <= swap_page;
         copy_running <= 1'b1;
@@ -113,8 +129,10 @@ module config_table (
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       active_page <= 1'b0;
+    else if (swap_now && !ri_sched_locked)
+      active_page <= swap_page;
     else if (ri_s1_col)
-      active_page <= read_page;
+      active_page <= traffic_page;
   end
 
   // copy and port accesses
@@ -131,6 +149,23 @@ module config_table (
   assign op_read_issue = op_state == OP_READ && slot_free;
   assign op_write_issue = op_state == OP_WRITE && slot_free;
   assign copy_last = op_copy && op_write_issue && op_word == 7'd127;
+
+  // A regular schedule leaves an idle cycle within six. After seven busy cycles the access
+  // takes the eighth, so that a ring-in column start in every cycle cannot starve it.
+  logic       op_waiting;
+  logic [2:0] op_wait;
+
+  assign op_waiting = op_state == OP_READ || op_state == OP_WRITE;
+  assign op_force = op_waiting && op_wait == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      op_wait <= 3'd0;
+    else if (op_waiting && !slot_free)
+      op_wait <= op_wait + 3'd1;
+    else
+      op_wait <= 3'd0;
+  end
 
   // the copy reads the active page and writes the shadow; the port uses one page
   always_comb begin
@@ -222,16 +257,16 @@ module config_table (
       traffic_pending <= 1'b0;
       traffic_landing <= 1'b0;
     end else begin
-      traffic_pending <= !init_active && traffic_read;
+      traffic_pending <= !init_active && traffic_issue;
       traffic_landing <= traffic_pending;
       if (init_active) begin
         ram_ce <= 1'b1;
         ram_we <= 1'b1;
         ram_addr <= ram_addr + 8'd1;
-      end else if (traffic_read) begin
+      end else if (traffic_issue) begin
         ram_ce <= 1'b1;
         ram_we <= 1'b0;
-        ram_addr <= {read_page, read_group};
+        ram_addr <= {traffic_page, read_group};
       end else if (op_read_issue || op_write_issue) begin
         ram_ce <= 1'b1;
         ram_we <= op_write_issue;
@@ -255,13 +290,19 @@ module config_table (
 
   // A column start that the read-ahead did not predict leaves three head words read for the
   // old schedule. Those groups are given mode 3 (AIS-P, no drop) for that pass rather than
-  // another group's configuration.
-  logic       restart_unpredicted;
+  // another group's configuration, and so is a group whose read a forced access took.
   logic [1:0] stale_heads;
+  logic [2:0] dropped_reads;
   logic       head_stale;
 
-  assign restart_unpredicted = ri_sched_locked && schedule_restart && (ahead_phase != 3'd3 || ahead_group != 7'd3);
-  assign head_stale = restart_unpredicted || stale_heads != 2'd0;
+  assign head_stale = restart_unpredicted || stale_heads != 2'd0 || dropped_reads[2];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      dropped_reads <= 3'd0;
+    else
+      dropped_reads <= {dropped_reads[1:0], !init_active && traffic_read && op_force};
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)

@@ -133,11 +133,28 @@ module delay_align #(
   logic [3:0] table_partial;
   logic table_take;
   logic table_issue;
+  logic table_force;
+  logic [2:0] table_wait;
+  logic ahead_read;
   logic pre2_table;
 
+  // A regular schedule frees the look-ahead within eight cycles. After seven busy cycles the
+  // table read takes the eighth, and that group's pass goes down the pipeline as not valid,
+  // so that column starts less than four cycles apart cannot starve the port.
   assign table_partial = {table_lane, table_bits[9]};
   assign table_take = table_partial >= 4'd6;
-  assign table_issue = table_state == TABLE_WAIT && !ahead_valid;
+  assign table_force = table_state == TABLE_WAIT && table_wait == 3'd7;
+  assign table_issue = table_state == TABLE_WAIT && (!ahead_valid || table_force);
+  assign ahead_read = ahead_valid && !table_force;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      table_wait <= 3'd0;
+    else if (table_state == TABLE_WAIT && !table_issue)
+      table_wait <= table_wait + 3'd1;
+    else
+      table_wait <= 3'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -197,15 +214,15 @@ module delay_align #(
       pre4_table <= 1'b0;
       pre4_update <= 1'b0;
     end else begin
-      align_re <= ahead_valid || table_issue;
-      pre4_valid <= ahead_valid;
+      align_re <= ahead_read || table_issue;
+      pre4_valid <= ahead_read;
       pre4_table <= table_issue;
       pre4_update <= !init_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    align_raddr <= ahead_valid ? ahead_group : table_bits[6:0];
+    align_raddr <= ahead_read ? ahead_group : table_bits[6:0];
   end
 
   regfile_128x64 u_hist3 (

@@ -4,8 +4,7 @@ module init_control (
   input  logic ri_s1_col,
   output logic init_active,
   output logic init_done,
-  output logic out_squelch,
-  output logic core_ready
+  output logic out_squelch
 );
 
   logic [7:0] init_count;
@@ -37,7 +36,5 @@ module init_control (
         out_squelch <= 1'b0;
     end
   end
-
-  assign core_ready = init_done && !out_squelch;
 
 endmodule

@@ -8,7 +8,6 @@ module register_bridge (
   input  logic [31:0] wdata_q,
   output logic        done,
   output logic [31:0] result,
-  input  logic        core_ready,
   input  logic        init_done,
   input  logic        copy_busy,
   input  logic        ri_locked,
@@ -151,7 +150,7 @@ module register_bridge (
 
   logic request_start;
 
-  assign request_start = state == BRIDGE_IDLE && req_sync && core_ready && !port_in_reset;
+  assign request_start = state == BRIDGE_IDLE && req_sync && init_done && !port_in_reset;
 
   // handshake sequence
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module register_port (
   input  logic        rp_clk,
   input  logic        rp_rst_n,
+  input  logic        rst_n,
   input  logic        rp_req,
   input  logic        rp_we,
   input  logic [11:0] rp_addr,
@@ -16,6 +17,13 @@ module register_port (
 );
 
   logic done_sync;
+  logic core_rst_sync_n;
+
+  reset_sync u_core_reset_sync (
+    .clk(rp_clk),
+    .rst_n_in(rst_n),
+    .rst_n_out(core_rst_sync_n)
+  );
 
   sync_2ff u_done_sync (
     .clk(rp_clk),
@@ -40,15 +48,22 @@ module register_port (
   end
 
   // acknowledge one cycle after the synchronized done, so that the read data is already captured
-  always_ff @(posedge rp_clk) begin
-    if (!rp_rst_n) begin
+  // The core reset clears rp_ack asynchronously. A done that was still in the synchronizer
+  // when the core reset came must not raise it, because the reset has cleared what it read.
+  always_ff @(posedge rp_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n)
       rp_ack <= 1'b0;
-      rp_rdata <= 32'd0;
-    end else begin
+    else if (!rp_rst_n)
+      rp_ack <= 1'b0;
+    else
       rp_ack <= done_sync;
-      if (done_sync && !rp_ack)
-        rp_rdata <= result;
-    end
+  end
+
+  always_ff @(posedge rp_clk) begin
+    if (!rp_rst_n)
+      rp_rdata <= 32'd0;
+    else if (done_sync && !rp_ack)
+      rp_rdata <= result;
   end
 
 endmodule

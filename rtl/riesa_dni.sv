@@ -64,7 +64,6 @@ module riesa_dni #(
   logic init_active;
   logic init_done;
   logic out_squelch;
-  logic core_ready;
 
   // ring-in tracker
   logic [7:0]  ri_sched_cyc;
@@ -156,8 +155,7 @@ module riesa_dni #(
     .ri_s1_col(ri_s1_col),
     .init_active(init_active),
     .init_done(init_done),
-    .out_squelch(out_squelch),
-    .core_ready(core_ready)
+    .out_squelch(out_squelch)
   );
 
   input_tracker #(
@@ -366,6 +364,7 @@ module riesa_dni #(
   register_port u_register_port (
     .rp_clk(rp_clk),
     .rp_rst_n(port_rst_n),
+    .rst_n(rst_n),
     .rp_req(rp_req),
     .rp_we(rp_we),
     .rp_addr(rp_addr),
@@ -390,7 +389,6 @@ module riesa_dni #(
     .wdata_q(port_wdata),
     .done(port_done),
     .result(port_result),
-    .core_ready(core_ready),
     .init_done(init_done),
     .copy_busy(copy_busy),
     .ri_locked(ri_sched_locked),

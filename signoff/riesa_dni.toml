@@ -73,7 +73,7 @@ reason = "read data held while done is high, captured in rp_clk when the synchro
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through reset_sync in clk"
+reason = "core reset, asserted asynchronously and released through reset_sync in clk, and through a second reset_sync in rp_clk that clears rp_ack asynchronously so that no acknowledge rises while the core is in reset"
 
 [[crossing]]
 scheme = "reset"
