@@ -580,10 +580,15 @@ accepts writes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4502462, the last commit that changed ``rtl/``. The bench reached
-99.5% of the lines and 98.6% of the branches there, and caught 26 of 30 drawn mutants (18 of 20
-in control logic). From the freeze on, CI also runs coverage, and an RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at commit 4502462. The bench reached 99.5% of the lines and 98.6% of the
+branches there, and caught 26 of 30 drawn mutants (18 of 20 in control logic). From the freeze
+on, CI also runs coverage, and an RTL change needs a reason from a report, a review finding or
+a failing test.
+
+Review findings V6 and V7 changed the register port, the configuration table and the alignment
+table port after the freeze (commit 345aef2). Synthesis of that commit gives 67,012 cells
+(48,383 registers) against 66,836 (48,372) at the freeze. Coverage and mutants have not been
+run on it.
 
 Unit design
 -----------
