@@ -381,8 +381,7 @@ Reset and initialization
 domain. Both are asserted asynchronously and released through a two-stage reset
 synchronizer in their own domain.
 
-After the core reset is released, initialization runs for 256 cycles. It ends at the 258th
-``clk`` edge after ``rst_n`` rises (the 259th when the first edge misses the release). It opens every
+After the core reset is released, initialization runs for 256 cycles. It opens every
 circulating register's clock gate and loads reset values at the head, sweeps SEL, CFG (all
 slots through, no drop, sel_cmd 0, page 0 active) and the HIST memories with reset values,
 and sets every alignment to unmeasured. The status bit init_done is set when it ends.
