@@ -68,7 +68,9 @@ synth: setup
 -include flow/backend.mk
 
 # The last netlist of the flow is proved equal to the RTL. LAST_STAGE names the stage whose layout
-# is checked (place in CI); left unset, the synthesized netlist is checked.
+# is checked (place in CI, final for the finished layout); left unset, the synthesized netlist is
+# checked. A layout is read from its database, because its netlist is written for the proof with
+# the clock gate copies of the tree folded into their originals.
 LAST_STAGE ?= synth
 EQUIV_SOURCE = $(if $(filter synth,$(LAST_STAGE)),build/synth/$(TOP).v,build/$(LAST_STAGE)/$(TOP).odb)
 
