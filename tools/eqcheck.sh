@@ -12,8 +12,7 @@ mkdir -p "$work/in"
 
 case "$source" in
     *.odb) env LAYOUT_ODB="$source" LAYOUT_NETLIST="$work/in/layout.v" \
-               laypnr -no_init -no_splash -threads "$THREADS" -exit -log "$work/netlist.log" tools/netlist.tcl
-           grep 'clock gate copies' "$work/netlist.log" ;;
+               laypnr -no_init -no_splash -threads "$THREADS" -exit -log "$work/netlist.log" tools/netlist.tcl ;;
     *) cp "$source" "$work/in/layout.v" ;;
 esac
 
