@@ -80,5 +80,7 @@ Records:
   rows ``pdn_*``, ``cts_*`` and ``final_2``.
 * ``whole_signoff.rst``: the whole sign-off runs on the layout of ``final_2`` (row
   ``signoff_whole``).
+* ``equiv_final.rst``: the equivalence proof of the final layout of ``final_2``, with the clock
+  gate copies folded, seen to fail on three bad inputs.
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
