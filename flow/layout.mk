@@ -26,7 +26,7 @@ place: pdn
 # floorplan and scan targets on the placed design
 check-floorplan: place
 	$(LAYOUT_ENV) openroad -no_splash -exit scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|OPEN)|passed' build/place/check_floorplan.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|OPEN|utilization)|passed' build/place/check_floorplan.log; exit $$status
 
 # picture of the placed design for the documents
 layout-picture: eco

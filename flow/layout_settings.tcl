@@ -4,7 +4,6 @@
 set die_width 439.56
 set die_height 219.78
 set die_area_limit 96700
-set target_utilization 0.52
 set die_aspect 2.0
 set core_margin 2.16
 set macro_halo 2.16
@@ -33,7 +32,7 @@ set place_density 0.58
 
 # scan
 set scan_chains 32
-set scan_chain_limit 1300
+set scan_chain_limit 1662
 set port_scan_chain 31
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24

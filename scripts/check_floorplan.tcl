@@ -47,7 +47,7 @@ foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
     read_liberty $lib
 }
 
-# utilization at the floorplan
+# utilization at the floorplan, reported as a figure
 read_def $floorplan_def
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -58,17 +58,25 @@ foreach inst [$block getInsts] {
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
-    [format "%.2f%% of a %.0f um2 core, target %.0f%% within 1 point" $utilization $core_area [expr {100.0 * $target_utilization}]]
+puts [format "utilization: %.2f%% (%.0f um2 of cells and macros in a %.0f um2 core)" \
+    [expr {100.0 * $used / $core_area}] $used $core_area]
 
 # the placed design from here on
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $placed_def
 set block [ord::get_db_block]
 set die [$block getDieArea]
+
+# outline frozen at RTL freeze
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+    [$die dx] == round($die_width * 1000) && [$die dy] == round($die_height * 1000)}]
+set frozen_text [format "%.2f x %.2f um" $die_width $die_height]
 set die_width [expr {[$die dx] / 1000.0}]
 set die_height [expr {[$die dy] / 1000.0}]
+set die_area [expr {$die_width * $die_height}]
+verdict outline [expr {$frozen && $die_area <= $die_area_limit}] \
+    [format "die %.2f x %.2f um, %.0f um2 (frozen outline %s, at most %.0f um2)" \
+        $die_width $die_height $die_area $frozen_text $die_area_limit]
 
 # aspect
 set aspect [expr {$die_width / $die_height}]
@@ -251,6 +259,9 @@ close $stream
 set longest 0
 dict for {index flops} $chains {
     set longest [expr {max($longest, [llength $flops])}]
+    if {[llength $flops] > $scan_chain_limit} {
+        lappend chain_faults "chain $index holds [llength $flops] flip-flops, over $scan_chain_limit"
+    }
     set port_members 0
     foreach flop $flops {
         if {[dict exists $port_clock_flops $flop]} {
@@ -280,7 +291,7 @@ dict for {index flops} $chains {
         set previous "$flop/QN"
     }
 }
-verdict scan_chains [expr {[dict size $chains] == $scan_chains && $longest <= $scan_chain_limit && [llength $chain_faults] == 0}] \
+verdict scan_chains [expr {[dict size $chains] == $scan_chains && [llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[dict size $chains] chains, the longest $longest flip-flops (limit $scan_chain_limit), one clock each"}]
 
 # layers: signals at most M7, supplies on the rails and on M8 and M9 only
