@@ -9,8 +9,8 @@ the other ring (tributary-out). Each slot of ring-out is passed through, selecte
 copies of a service, or added. Each slot of tributary-out takes any ring-in slot.
 
 The block is one flat level, ``riesa_dni``, in ASAP7 with a 1.0368 GHz core clock (20 times
-the STS-1 rate). It holds about 48,000 cells and 18 SRAM macros. The sizing parameter
-``SLOT_GROUPS_PER_WORD`` (G) is 32.
+the STS-1 rate). It holds about 67,000 cells, 48,400 of them flip-flops, and 18 SRAM macros.
+The sizing parameter ``SLOT_GROUPS_PER_WORD`` (G) is 32.
 
 Bus format and schedule
 -----------------------
@@ -404,10 +404,11 @@ rp_rst_n      3 rp_clk cycles     two synchronizer stages; the core sees it with
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long side east-west, sized by the floorplan script for 52%
-utilization, where utilization is the standard-cell and macro area over the core area with the
-scan flip-flops already swapped in. On the first full netlist this gave a die of 439.56 x
-219.78 um with a 2.16 um core margin.
+The die has a fixed outline of 439.56 x 219.78 um (96,606 um2), a 2:1 rectangle with the long
+side east-west, and the core lies 2.16 um inside its edge. The outline was frozen at RTL
+freeze, and the specification's limits hold the die area to at most 96,700 um2. Utilization is
+the standard-cell and macro area over the core area, with the scan flip-flops swapped in. It
+follows the netlist and is reported by the floorplan check, but it is no longer a target.
 
 ================ ==================================================================
 Zone (west-east) Content
@@ -426,6 +427,34 @@ Pins: ``ri_*``, ``ti_*`` and ``ad_*`` on the west edge (north, middle and south 
 ``ro_*`` on the east edge's north half and ``to_*`` on its south half, ``rp_*`` and
 ``rp_clk`` on the north edge above the register port, ``clk`` at the northeast corner, and the
 scan pins on the south edge. Signal pins are on M4 and M5. Macros keep a 2.16 um halo.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Most of the flip-flops hold per-slot state in the trackers' circulating registers. Each input
+tracker keeps 22 bits for each of the 768 slots, and the tributary-in tracker 10 more for the
+alignment, so these registers hold about 768 x 54 = 41,500 bits. With the staging registers,
+pipelines and control of the other units, synthesis of the frozen RTL (commit 4502462) gives
+66,836 cells, 48,372 of them flip-flops. The planned size is therefore about 67,000 cells, well
+within the specification's ceiling of 96,000. G = 16 would change only the alignment staging,
+which holds about 2,800 flip-flops, and would need twelve 256x128 buffers in place of six
+256x256, so G stays 32.
+
+The outline was sized for 52% utilization at RTL freeze. The floorplan then holds 19,406 um2 of
+standard cells and 29,325 um2 of macros, which need a core of 93,713 um2 at 52%. The smallest
+2:1 die on the 0.27 um row grid whose core holds that area is 439.56 x 219.78 um, with a core
+of 435.24 x 215.46 um (93,777 um2). The floorplan of run ``final_2`` has a utilization of
+51.96%.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop except the 10 of the reset and crossing synchronizers is swapped for a scan
+flip-flop after the floorplan, which gives 48,362 scan flip-flops. They are stitched by
+location after global placement into 32 chains, one for each pair of scan ports. The 68 scan
+flip-flops of ``rp_clk`` form a chain of their own (chain 31), so no chain mixes clocks. A
+chain may hold at most 10% more than the mean of 48,362 / 32 = 1,511 flip-flops, which gives a
+limit of 1,662. The placement of run ``final_2`` has chains of up to 1,558.
 
 Clock tree
 ----------
