@@ -68,22 +68,22 @@ First review
      - With 16 taps the nets below the taps used M2 to M5
      - serious
      - Three-level H-tree to 64 taps, root to leaf driver inputs on M6 and M7
-     - clock-trunk layer check (not yet run: no clock tree yet)
+     - clock-trunk layer check ``make clock-layers`` on run ``final_2``: 0 of 477 tree nets below M6 outside pin access, passed in the whole ``make signoff``; seen to fail on a bad input (runs, clock checks on bad inputs)
    * - R11
      - Insertion budget did not follow from the cell tables
      - serious
      - SLVT trunk buffers, re-derived budget of about 295 ps
-     - clock insertion check (not yet run)
+     - clock insertion check ``make clock-report``: 405.2 ps at SS in run ``final_2``, over the 350 ps limit, so open in ``signoff/pending`` (runs, clock tree)
    * - R12
      - Balancing macros with the flip-flops needed thousands of hold buffers
      - serious
      - Macro clock pins 50 ps ahead on their own branches
-     - clock script and hold at FF (not yet run)
+     - ``make clock-report``: macro pins 28.0 ps ahead of the flip-flops' mean at SS (run ``cts_tree``); hold at FF +5.6 ps in mode func and +1.5 ps in mode shift in run ``signoff_whole``; about 9,600 hold buffers in the tree and routing stages, most of them on scan paths between flip-flops (runs ``route_*``)
    * - R13
      - Port registers must sit near the mean arrival
      - minor
      - Port registers within 25 ps of the mean
-     - sign-off check clocks (not yet run)
+     - sign-off check ``clocks`` in run ``signoff_whole``: 16 of 16 items passed, port register skew 37.9 ps at SS against 48.2 ps
    * - R14
      - H-tree nodes fell inside ALN macros
      - minor
@@ -192,8 +192,8 @@ again in the same way, without the RTL or the bench.
    * - V9
      - Which tributary-in pass feeds a sweep was not stated
      - serious
-     - The first tributary-in pass of the group after  f its previous evaluation is taken (see the selector's unit design)
-     - ixed in the unit design of the selector
+     - The first tributary-in pass of the group after its previous evaluation is taken (see the selector's unit design)
+     - fixed in the unit design of the selector
    * - V10
      - The selection ring is not corrected after a moved ring-in column start
      - serious
