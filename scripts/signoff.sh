@@ -3,6 +3,33 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
+# are checked first. Its own process grows to about 40 GB and each core adds about 4 GB: on six
+# cores the machine peaked at 62 GB, and on three it ran out at 47 GB without swap.
+cores=${SIGNOFF_CORES:-6}
+needed_gb=$((40 + 4 * cores))
+meminfo=${SIGNOFF_MEMINFO:-/proc/meminfo}
+memory_field() {
+    awk -v key="$1:" '$1 == key && $3 == "kB" { print int($2 / 1048576); found = 1 } END { exit !found }' "$meminfo"
+}
+if ! total_memory=$(memory_field MemTotal) || ! total_swap=$(memory_field SwapTotal) ||
+   ! free_memory=$(memory_field MemAvailable) || ! free_swap=$(memory_field SwapFree); then
+    echo "signoff: cannot read the memory and swap figures from $meminfo"
+    exit 1
+fi
+if [ $((total_memory + total_swap)) -lt "$needed_gb" ]; then
+    echo "signoff: the sign-off command needs about $needed_gb GB of memory and swap with SIGNOFF_CORES=$cores," \
+        "and this machine has $total_memory GB of memory and $total_swap GB of swap." \
+        "Add swap, or set SIGNOFF_CORES to fewer cores."
+    exit 1
+fi
+if [ $((free_memory + free_swap)) -lt "$needed_gb" ]; then
+    echo "signoff: the sign-off command needs about $needed_gb GB of memory and swap with SIGNOFF_CORES=$cores," \
+        "and only $free_memory GB of memory and $free_swap GB of swap are free now." \
+        "Wait for other jobs to end, or set SIGNOFF_CORES to fewer cores."
+    exit 1
+fi
+
 passed=0
 failed=0
 open=0
@@ -34,9 +61,7 @@ step() {
 }
 
 step layout make final
-# the command's own process holds about 40 GB once the layout is read, and its jobs up to 16 GB
-# each: on a 48 GB machine, give it swap (about 56 GB was used here) or fewer cores
-step signoff signoff run signoff/riesa_dni.toml -j "${SIGNOFF_CORES:-6}" --record
+step signoff signoff run signoff/riesa_dni.toml -j "$cores" --record
 step check_floorplan make check-floorplan
 step clock_report make clock-report
 step clock_layers make clock-layers

@@ -113,10 +113,16 @@ shift simulation through every chain. It takes about 40 minutes.
 project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
 scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
 is reported as open. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another
-count) and records its figures in `runs/signoff.csv`; it took an hour. Its own process needs
-about 40 GB on this design: on a 47 GB machine it ran only with swap added
-(runs/whole_signoff.rst). The layout flow itself takes about ten minutes from synthesis to GDS
-on eight threads.
+count), records its figures in `runs/signoff.csv` and took an hour. The layout flow itself takes
+about ten minutes from synthesis to GDS on eight threads.
+
+The sign-off command needs about 40 GB of memory and swap for its own process and about 4 GB
+more for each core, which is 64 GB on six cores. The run on six cores peaked at 47 GB of memory
+and 15 GB of swap, and a run on three cores without swap was stopped by the kernel at 47 GB
+(runs/whole_signoff.rst). A 48 GB machine therefore needs swap added. `make signoff` compares the
+machine's memory and swap, and the part of them that is free, with this figure before it starts,
+and stops with a message when they are short. One core needs the least memory, but its DRC
+alone takes about six hours.
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place`,
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
