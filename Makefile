@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth equivalence ci-flow ci signoff
+.PHONY: all setup synth equivalence ci signoff
 
 all: synth
 
@@ -77,13 +77,7 @@ equivalence: synth $(LAST_STAGE)
 		$(EQUIV_VERSION) $(EQUIV_SOURCE),build/equivalence/report.json, \
 		$(call EQUIV_RUN,$(EQUIV_SOURCE),build/equivalence,build/synth/rtl.f,build/synth/stages))
 
-# CI: the flow through global placement, whose session stops on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an unconnected supply, then the placed
-# netlist against the RTL
-ci-flow:
-	$(MAKE) equivalence LAST_STAGE=place
-
-# every check that runs on a landing; see the README
+# every check that runs on a landing, side by side where they are independent; see the README
 ci:
 	bash scripts/ci.sh
 

@@ -3,41 +3,81 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/*.result
 
+# Each step writes its output to its own log and prints it when it ends, so that steps that run
+# side by side do not mix their lines.
 step() {
     local name=$1
     shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED"
-    fi
+    local start=$SECONDS
+    local status=0
+    "$@" > "$logs/$name.log" 2>&1 || status=$?
+    local seconds=$((SECONDS - start))
+    local verdict=passed
+    [ "$status" -eq 0 ] || verdict="FAILED (exit $status)"
+    echo "$name $verdict, $seconds s" > "$logs/$name.result"
+    flock "$logs/print.lock" bash -c 'echo "=== $1"; tail -n 40 "$2"; echo "=== $1: $3"' _ \
+        "$name" "$logs/$name.log" "$verdict, $seconds s"
+    return "$status"
+}
+
+# a step that cannot run because one before it failed
+skipped() {
+    echo "$1 FAILED (not run: $2 failed), 0 s" > "$logs/$1.result"
 }
 
 # a verdict of SIGNOFF PARTIAL or OPEN exits 0; FAIL and ERROR exit non-zero
 signoff_step() {
-    signoff run signoff/riesa_dni.toml "$@" 2>&1 | tee -a build/ci_signoff.log | tail -n 40
-    return "${PIPESTATUS[0]}"
+    signoff run signoff/riesa_dni.toml "$@"
 }
 
-mkdir -p build
-: > build/ci_signoff.log
+# Threads on the 15 cores: the function step takes 7 throughout. The flow takes the other 8 up to
+# placement, and the early run and the checks on the placed design then take 4 each.
 
-step kit make setup
-step function signoff_step --only lock,design,bench,coverage,mutants -j 8
-step flow_to_placement make ci-flow
-step floorplan_targets make check-floorplan
-step early_signoff signoff_step --early build/place/riesa_dni.def
-step four_state make xprop
-step scan_shift make scan-shift
+# function: the sources alone
+step function signoff_step --only lock,design,bench,coverage,mutants -j 7 &
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+# The flow through global placement stops on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply. The early run is the longest
+# step after it, so it starts as soon as the placed DEF is written.
+placed_design() {
+    local failed_step=
+    step kit make setup || failed_step=kit
+    if [ -n "$failed_step" ]; then
+        skipped flow_to_placement "$failed_step"
+    else
+        step flow_to_placement make place || failed_step=flow_to_placement
+    fi
+
+    if [ -z "$failed_step" ]; then
+        step early_signoff signoff_step --early build/place/riesa_dni.def -j 4 &
+        step equivalence make equivalence LAST_STAGE=place
+        step floorplan_targets make check-floorplan
+        step scan_shift make scan-shift
+    else
+        for name in early_signoff equivalence floorplan_targets scan_shift; do
+            skipped "$name" "$failed_step"
+        done
+    fi
+
+    step four_state make xprop
+    wait
+}
+placed_design &
+wait
+
+echo "=== summary"
+failed=0
+for name in function kit flow_to_placement early_signoff equivalence floorplan_targets scan_shift four_state; do
+    if [ -f "$logs/$name.result" ]; then
+        cat "$logs/$name.result"
+    else
+        echo "$name FAILED (no result)"
+    fi
+    grep -q " passed, " "$logs/$name.result" 2>/dev/null || failed=$((failed + 1))
+done
+echo "$SECONDS s in all, $failed failed"
 [ "$failed" -eq 0 ]
