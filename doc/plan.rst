@@ -440,11 +440,10 @@ within the specification's ceiling of 96,000. G = 16 would change only the align
 which holds about 2,800 flip-flops, and would need twelve 256x128 buffers in place of six
 256x256, so G stays 32.
 
-The outline was sized for 52% utilization at RTL freeze. The floorplan then holds 19,406 um2 of
-standard cells and 29,325 um2 of macros, which need a core of 93,713 um2 at 52%. The smallest
-2:1 die on the 0.27 um row grid whose core holds that area is 439.56 x 219.78 um, with a core
-of 435.24 x 215.46 um (93,777 um2). The floorplan of run ``final_2`` has a utilization of
-51.96%.
+The floorplan of run ``final_2`` holds 19,406 um2 of standard cells, scan flip-flops included,
+and 29,325 um2 of macros. At 52% utilization they need a core of 93,713 um2. The smallest 2:1
+die on the 0.27 um row grid whose core holds that area is 439.56 x 219.78 um, with a core of
+435.24 x 215.46 um (93,777 um2), which is the frozen outline. Its utilization is 51.96%.
 
 Scan chains
 ~~~~~~~~~~~
