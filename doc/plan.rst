@@ -113,7 +113,9 @@ disturbance has entered the ring by then (see Selection ring in the selector's u
 The configuration is read three cycles ahead of each slot group, so a ring-in column start
 that moves leaves the first three slot groups of the new column with words read for the old
 schedule. Those three groups are treated as mode 3 (AIS-P on ring-out) with no drop for that
-one pass.
+one pass. The same holds for the column start at which the ring-in schedule first locks when
+it comes after initialization has ended, because no words are read ahead while the schedule
+is not locked.
 
 Tributary-out
 ~~~~~~~~~~~~~
