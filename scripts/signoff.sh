@@ -62,6 +62,7 @@ step() {
 
 step layout make final
 step signoff signoff run signoff/riesa_dni.toml -j "$cores" --record
+step equivalence make equivalence LAST_STAGE=final
 step check_floorplan make check-floorplan
 step clock_report make clock-report
 step clock_layers make clock-layers
