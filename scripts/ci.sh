@@ -37,41 +37,39 @@ signoff_step() {
 # Threads on the 15 cores: the function step takes 7 throughout. The flow takes the other 8 up to
 # placement, and the early run and the checks on the placed design then take 4 each.
 
-# function: the sources alone
-step function signoff_step --only lock,design,bench,coverage,mutants -j 7 &
-
 # The flow through global placement stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply. The early run is the longest
 # step after it, so it starts as soon as the placed DEF is written.
 placed_design() {
-    local failed_step=
-    step kit make setup || failed_step=kit
-    if [ -n "$failed_step" ]; then
-        skipped flow_to_placement "$failed_step"
-    else
-        step flow_to_placement make place || failed_step=flow_to_placement
-    fi
-
-    if [ -z "$failed_step" ]; then
+    if step flow_to_placement make place; then
         step early_signoff signoff_step --early build/place/riesa_dni.def -j 4 &
         step equivalence make equivalence LAST_STAGE=place
         step floorplan_targets make check-floorplan
         step scan_shift make scan-shift
+        wait
     else
         for name in early_signoff equivalence floorplan_targets scan_shift; do
-            skipped "$name" "$failed_step"
+            skipped "$name" flow_to_placement
         done
     fi
-
-    step four_state make xprop
-    wait
 }
-placed_design &
-wait
+
+# the long-life views, which the sign-off configuration reads too
+if step kit make setup; then
+    step function signoff_step --only lock,design,bench,coverage,mutants -j 7 &
+    placed_design &
+    wait
+else
+    for name in function flow_to_placement early_signoff equivalence floorplan_targets scan_shift; do
+        skipped "$name" kit
+    done
+fi
+
+step four_state make xprop
 
 echo "=== summary"
 failed=0
-for name in function kit flow_to_placement early_signoff equivalence floorplan_targets scan_shift four_state; do
+for name in kit function flow_to_placement early_signoff equivalence floorplan_targets scan_shift four_state; do
     if [ -f "$logs/$name.result" ]; then
         cat "$logs/$name.result"
     else
