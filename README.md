@@ -107,7 +107,12 @@ synthesis and the flow through placement (whose session stops on an unconstraine
 a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL, the floorplan and scan target check,
 `signoff run --early` on the placed layout, the four-state check from reset and the scan
-shift simulation through every chain. It takes about 40 minutes.
+shift simulation through every chain. After the set-up, the sign-off command's function checks
+run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
+Each step fails the run when it fails, and the summary names it with its time (logs in
+`build/ci/`). The last run took 24 minutes, where the same steps one after another had taken 28.
+The set-up, flow and early run ended after 16 minutes, and the mutants took the rest because
+the shared machine was short of memory (12 minutes for the function checks otherwise).
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
