@@ -430,38 +430,216 @@ scan pins on the south edge. Signal pins are on M4 and M5. Macros keep a 2.16 um
 Clock tree
 ----------
 
-``clk`` enters at the northeast corner. A root buffer drives a trunk south along the east band
-and west along the mid-height channel to the die centre, then a three-level H-tree to 64 taps,
-one in each cell of an 8 x 8 grid, each placed in a channel clear of the macros. Each tap drives
-its region's leaf drivers directly: a buffer for each cluster of free flip-flops, and a copy of
-the clock gate for each cluster of gated flip-flops, so that every gate drives its flip-flops.
-Every net from the root to the leaf drivers' inputs is routed on M6 and M7 under the clock
-rule; only the leaf nets use the lower layers. The rule cannot be double width and double
-spacing as the requirements ask: 0.064 um is not in the width table of M6 and M7, and on M6 a
-wider or double-spaced wire finds no track through the columns of supply stacks under the M9
-straps. It gives M7 0.16 um wires with 0.072 um spacing and leaves M6 at its own width and
-spacing (runs, clock tree on the second grid). Macro clock pins hang on branches of their own
-that skip the tap and leaf stages, so that the macros are clocked ahead of the flip-flops and
-their 50 ps input hold needs fewer buffers. ``rp_clk`` has a root at its port and one buffer
-for each cluster of its registers.
+``clk`` enters at the northeast corner. A root buffer at the port drives a trunk south along
+the east band and west along the mid-height channel to the die centre, and a three-level
+H-tree below it reaches the taps. Ten cells stand between the port and a flip-flop:
 
-The plan's insertion budget at SS with aging was about 295 ps (205 ps root to tap, 45 ps tap,
-45 ps leaf). The first routed layout measured 346 ps insertion and 39 ps flip-flop skew at SS in
-mode func (runs, sign-off timing of the first routed layout), against the limits of 350 ps and
-80 ps.
+========= ========== ===== ================================= ====================================
+Level     Cell       Count Place                             Drives
+========= ========== ===== ================================= ====================================
+root      BUFx12f    1     at the port                       T1, 107 um south on M7
+T1        BUFx12f    1     (424, 110)                        T2, 104 um west on M6
+T2        BUFx12f    1     (320, 110)                        T3, 100 um west on M6
+T3        BUFx16f    1     centre (220, 110)                 the bar buffers, 55 um each way on M6
+bar       BUFx16f    5     three at (165, 110), two at       up to 3 arm buffers, 55 um on M6
+                           (275, 110)
+arm       BUFx12f    ~14   (110, 110) and (330, 110)         up to 4 h2 buffers at one quadrant
+                                                             centre, 55 um on M7
+h2        BUFx12f    ~55   quadrant centres                  up to 2 h3 buffers, about 84 um
+h3        BUFx12f    ~105  a third of the way from its       up to 4 taps
+                           sub-quadrant centre to its taps
+tap       BUFx16f    ~410  amid its leaves                   up to 12 leaf drivers within 30 um
+leaf      ICGx4 or   3,683 amid its flip-flops               up to 16 flip-flops within 16 um
+          BUFx6f
+========= ========== ===== ================================= ====================================
+
+All tree cells are SLVT. The west half holds two thirds of the taps (213 of 320 in
+``final_2``), so it takes three of the five bar buffers and about nine of the arm buffers.
+Macro clock pins hang on branches of their own (BUFx24 from the nearest h3 net), which skip
+the tap and leaf stages and so run about one stage ahead of the flip-flops. ``rp_clk`` has a
+root (BUFx12f) at its port, which drives at most five leaf buffers (BUFx6f, 16 flip-flops
+each) within 70 um. That net carries about 9 fF of wire and 6 fF of pins, against 16.6 fF of
+wire on the 130 um root net of ``final_2``, whose farthest leaf saw 51.3 ps of slew. Every net from a port to the leaf drivers' inputs is routed on M6 and M7
+under the clock rule; only the leaf nets use M2 to M5.
+
+Wire model
+~~~~~~~~~~
+
+The clock report and the sign-off command both extract with the ASAP7 platform's OpenRCX
+rules (``rcx_patterns.rules``), which hold a single width (0.032 um) for every layer. The
+extracted resistance and capacitance of a wire therefore do not depend on its drawn width.
+A 100 um M6 wire extracted alone gives 1,188 ohm and 9.5 fF at 0.032 um and 1,190 ohm and
+9.5 fF at 0.16 um. Between two neighbours it gives 15.9 fF at 0.064 um spacing and 26.7 fF at
+0.032 um. The first trunk net of ``final_2`` (106 um of 0.16 um M7) reads 1,329 ohm, the
+rules' 12.51 ohm per um. A wider wire gains nothing in any measured figure, so the budget uses
+what the tree nets of ``final_2`` extract to: 13.9 ohm per um with their vias, and 0.112 to
+0.148 fF per um (0.13 fF per um is used). A 0.16 um wire would have about a fifth of that
+resistance in silicon, which is margin that sign-off does not see.
+
+Budget
+~~~~~~
+
+The stage delays are from a placed model of the latest path: the tree cells at their
+planned places, each with its full set of loads, and the wires estimated from the
+placement at 13.9 ohm and 0.13 fF per um. It is timed with the SS Liberty of the long-life
+grade (``build/kit/lib``), the SS late derates (1.113 on cells, 1.05 on nets) and the port's
+driving cell. The port to root delay is the measured one. With the cells and loads of
+``final_2`` the same model gives 390.4 ps on a BUFx12f trunk, and the two BUFx24 trunk
+stages that ``final_2`` measured are 7.5 ps slower each, which brings it to 405.4 ps against
+the 405.2 ps measured. Stage by stage it is within 1 ps of ``final_2`` on the trunk and the
+bar, and 1.5 ps (tap) and 2.7 ps (leaf) slower at the leaf end, so the leaf end of the budget
+is slightly pessimistic. A stage is the cell and the wire that it drives, and the slew is at
+its loads.
+
+====================== ================== ====== ====== ====== =========== ====================
+Stage                  Wire               Loads  Delay  Slew   Delay at    ``final_2``
+                                                 (ps)   (ps)   0.115 fF/um (ps)
+====================== ================== ====== ====== ====== =========== ====================
+port to root           12 um              1      14.4   33.1   14.4        14.4
+root BUFx12f           107 um M7          1      35.6   40.8   34.1        36.2
+T1 BUFx12f             104 um M6          1      36.1   39.5   34.3        43.1 (BUFx24)
+T2 BUFx12f             100 um M6          1      35.2   37.5   33.4        43.7 (BUFx24)
+T3 BUFx16f             2 x 55 um M6       5      38.0   35.0   36.6        39.5 (BUFx24, 2)
+bar BUFx16f            55 um M6           3      33.3   28.3   32.5        45.7 (BUFx24, 9)
+arm BUFx12f            55 um M7           4      31.9   35.6   31.1        36.8
+h2 BUFx12f             84 um M6 and M7    2      35.9   42.5   34.4        38.9
+h3 BUFx12f             taps' span         4      30.5   25.9   29.8        32.6
+tap BUFx16f            30 um span         12     35.4   34.8   34.9        39.8 (16 in 40 um)
+leaf ICGx4             16 um span         16     34.9   33.2   34.3        34.4
+total                                            361.3         349.9       405.2
+====================== ================== ====== ====== ====== =========== ====================
+
+The ``final_2`` column is the path to its latest flip-flop (``u_ti_tracker.g_lane[1]``),
+read with OpenSTA on its extracted parasitics at SS in mode ``func``. The new tree gains 23
+ps on the trunk (BUFx12f is 8 ps faster than BUFx24 over 100 um with one load), 18 ps on the
+bar and its arms (at most three loads per bar buffer instead of nine, which also clears the
+55.7 ps slews at the arm inputs) and 7 ps on the tap groups. Every slew is at most 42.5 ps.
+
+The budget does not meet the aim of 330 ps, and it meets the limit of 350 ps only if the tree
+wires come down to 0.115 fF per um. Double spacing can only remove coupling to neighbours on
+M6 and M7, which is 4 to 9% of the extracted capacitance of the tree nets of ``final_2``, so
+0.12 fF per um (354 ps) is the more likely outcome. Nine cells would be needed for 330 ps, and
+none of the nine-cell trees that were modelled holds the slew:
+
+============================================== ======================== =====================
+Nine-cell variant                              Stage that fails         Delay and slew (ps)
+============================================== ======================== =====================
+T3 removed, a bar buffer at the centre drives  bar, 110 um, 3 loads     46.0, 58.4
+110 um to three arm buffers
+same, one arm buffer per half drives twelve    arm, 55 um, 12 loads     54.9, 72.0
+h2 buffers
+T3 removed, trunk doubled and then quadrupled  T1 and T2, 104 um, 2     38.5 to 43.5, 48.0
+so that each trunk stage drives two loads      loads; arm, 8 loads      to 53.8
+============================================== ======================== =====================
+
+The fan-out that T3 provides cannot move to a stage with a long wire, because at 13.9 ohm per
+um a buffer reaches about 110 um with one load and about 100 um with two within 45 ps of slew.
+Only a wire model that credits a wider wire would let the trunk and bar carry that fan-out.
+
+Clock routing rule
+~~~~~~~~~~~~~~~~~~
+
+The rule ``clock_tree_2s`` gives M6 and M7 a width of 0.032 um and a spacing of 0.064 um,
+twice the layers' minimum, with VIA56 and VIA67. ``flow/longlife_setup.tcl`` writes it into
+the long-life technology LEF in place of ``clock_trunk_m7w``. The width table of M6 and M7
+allows 0.032 and 0.16 um. The wider width is not taken, because it changes no extracted figure
+and a 0.16 um wire with twice its table spacing (0.144 um) needs a band of 0.448 um on M6,
+which the supply stacks do not leave. The tree stage assigns the rule to every net from a port
+to the leaf drivers' inputs. The global router reserves the rule's tracks, and the detailed
+router keeps its spacing to every shape, the stack pads included. The route stage gives the
+same nets the layer range M6 to M7 by name. ``make clock-layers`` checks both: no tree wire
+below M6 outside pin access, and no shape of another net within 0.064 um of a tree wire on M6
+or M7.
 
 Power grid
 ----------
 
-Standard-cell rails are on M1 and M2. Straps run on M9 (vertical, 1.6 um wide, a strap of each
-supply every 8.1 um) and on M8 (horizontal, 0.15 um wide, one on each rail, under the rail's
-own supply). Via stacks of two cuts rise from every rail to each M9 strap of its supply that
-crosses it, and from the macro supply pins (M4) to the M9 straps over them; each stack has a
-shape on M8, which the M8 straps join, so that M8 carries current across the rows and over the
-macro columns that split the core. M3 to M7 carry only the minimum-width pads of those stacks.
-The chip is assumed to feed each rail from bumps on M9 50 um apart, each with a 16 um pad on
-the M9 straps of its supply under it, which the sign-off configuration gives as the power
-sources (generated from the layout by ``scripts/bump_sources.py``).
+Standard-cell rails are on M1 and M2. Straps run on M9 (vertical, 1.6 um wide, a strap of
+each supply every 5.4 um) and on M8 (horizontal, 0.21 um wide, one on each rail, of the
+rail's own supply). A single-cut stack rises from every rail to each M9 strap of its supply
+that crosses it, and the macro supply pins (M4) reach the M9 straps over them through arrays
+of up to four cuts. Where an M8 strap crosses an M9 strap of its supply over a macro, V8 cuts
+0.38 um apart join them. M3 to M7 carry only the stacks' pads. On M6 these are 0.07 um by
+0.032 um, at every rail under every M9 strap. The chip is assumed to feed each rail from
+bumps on M9 50 um apart, each with a 16 um pad on the M9 straps of its supply under it, which
+the sign-off configuration gives as the power sources.
+
+Clock tracks on M6
+~~~~~~~~~~~~~~~~~~
+
+The pads on M6 stand at every rail, 0.27 um apart, so each row leaves a band of 0.238 um
+between the pads of its two rails. A tree wire of the rule needs 0.16 um (0.032 um and 0.064
+um on each side). M6 tracks are 0.064 um apart, so every band holds a track within 0.032 um of
+its centre, and a wire there keeps at least 0.071 um from both pads. The trunk, bar and arms
+therefore pass every column of stacks on one track, and no stack has to move. A test net of
+the rule on the grid of ``final_2``, from (150, 110) to (260, 110) and on to (260, 160), was
+routed by the router with its M6 run straight on one track across about 40 columns of stacks,
+0.096 um and 0.110 um from the pads on either side, and no violation on M6 or M7.
+
+Drop at the tree
+~~~~~~~~~~~~~~~~
+
+The static drop of ``final_2`` at TT (sign-off ``ir``, 241 mW) is 13.9 mV (1.99%) on VDD and
+13.4 mV (1.91%) on VSS. Away from a few places it is 4 to 6 mV. Every point above 11.9 mV is
+one of these:
+
+================================ ======== ========== =========================================
+Place                            VDD (mV) VSS (mV)   Cells there
+================================ ======== ========== =========================================
+row ends east of HIST0 (287, 33) 13.9                a clock gate copy and a macro clock buffer
+row ends east of HIST2 (272, 73)          13.4       a macro clock buffer
+and of CFG (272, 184)                     13.2
+west quadrant centres            12.0                about 16 h2 buffers and hold buffers
+(113, 55) and (113, 165)
+================================ ======== ========== =========================================
+
+A row that ends at a macro column is fed from one side only, so a cell at its end draws its
+current along up to 2.7 um of rail to the nearest stack. The grid is changed in two places:
+
+* Row-end stacks. Every rail that ends at a macro's halo gets a single-cut stack from M2 to
+  its M8 strap within 0.5 um of its end. The M8 strap crosses the macro and is tied to the M9
+  straps over it, so the row end is fed from both sides.
+* Stacks at the tree's sites. Every rail within 3 um of the centre, the two bar sites, the two
+  arm sites and the four quadrant centres gets stacks to its M8 strap at 0.54 um steps between
+  the M9 straps. These sites follow from the die size, so the grid script places them before
+  the tree exists. The cluster's current then has about five times as many cuts.
+
+The added pads stand on the rails and leave the M6 bands free. In addition, the tree stage
+keeps macro clock buffers at least 3 um from a macro's halo.
+
+The excess drop at each of these places, over the 5 to 6 mV around it, follows the current of
+the cells there and the resistance of their path to the stacks. At the row ends that path
+falls from up to 2.7 um of rail and a stack to a stack beside the cell, about half, so 13.9
+mV becomes about 10 mV. At the quadrant centres the tree keeps about the same h2 buffers, and
+the extra cuts halve the path, so 12.0 mV becomes about 9 mV. The expected worst drop is
+about 10 mV (1.4%) on each rail, against the aim of 1.8% and the limit of 2%. These are
+estimates from the ``final_2`` map, and the sign-off ``ir`` check on the build decides.
+
+Build plan
+~~~~~~~~~~
+
+The files change in this order, and each step is judged before the next:
+
+1. ``flow/longlife_setup.tcl``: the rule ``clock_tree_2s``.
+2. ``scripts/check_clock_layers.tcl``: the drawn spacing of every tree wire on M6 and M7 to
+   the shapes of other nets, the supply nets included. It must fail on the layout of
+   ``final_2``, whose M6 tree wires are single spaced, before it is used.
+3. ``flow/pdn.tcl`` and ``flow/layout_settings.tcl``: the row-end stacks and the stacks at the
+   tree's sites. The router's checker must find no violation on the grid alone.
+4. ``flow/cts.tcl`` and ``flow/layout_settings.tcl``: the tree above, the macro buffers kept
+   off the halos, and the ``rp_clk`` root at its port. ``flow/route.tcl`` keeps the tree nets'
+   layer range and changes nothing else.
+5. A whole flow to GDS (about 12 minutes), then ``make clock-report`` (insertion at most 350
+   ps, skew at most 80 ps, slew at most 50 ps at every pin of both trees, SS in both modes),
+   ``make clock-layers``, and ``signoff run signoff/riesa_dni.toml --only
+   ir,slack,electrical,clocks -j 4`` with an ``--out`` of its own (about 20 minutes and up to
+   30 GB).
+
+Open risks: the insertion budget meets 350 ps only at 0.115 fF per um, which double spacing
+has not yet shown, and it misses the aim of 330 ps. The arm, h2 and h3 counts follow from the
+tap counts of ``final_2`` and move with the tap groups. Electromigration of the 0.032 um tree
+wires is not checked by any deck. The drop estimates assume that the current at each site
+scales with its switched capacitance.
 
 Clocks and modes
 ----------------
