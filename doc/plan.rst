@@ -517,8 +517,10 @@ bar and its arms (at most three loads per bar buffer instead of nine, which also
 
 The budget does not meet the aim of 330 ps, and it meets the limit of 350 ps only if the tree
 wires come down to 0.115 fF per um. Double spacing can only remove coupling to neighbours on
-M6 and M7, which is 4 to 9% of the extracted capacitance of the tree nets of ``final_2``, so
-0.12 fF per um (354 ps) is the more likely outcome. Nine cells would be needed for 330 ps, and
+M6 and M7. In ``final_2`` that coupling is 4 to 9% of the extracted capacitance of the tree
+nets (the extractor grounds couplings under 0.1 fF, so the true share is somewhat larger),
+and a lone wire extracts to 0.095 fF per um, so 0.12 fF per um (354 ps) is the more likely
+outcome. Nine cells would be needed for 330 ps, and
 none of the nine-cell trees that were modelled holds the slew:
 
 ============================================== ======================== =====================
@@ -574,7 +576,8 @@ its centre, and a wire there keeps at least 0.071 um from both pads. The trunk, 
 therefore pass every column of stacks on one track, and no stack has to move. A test net of
 the rule on the grid of ``final_2``, from (150, 110) to (260, 110) and on to (260, 160), was
 routed by the router with its M6 run straight on one track across about 40 columns of stacks,
-0.096 um and 0.110 um from the pads on either side, and no violation on M6 or M7.
+0.096 um and 0.110 um from the pads on either side. It left no violation on M6 or M7 (only M1
+supply shorts of the test cells, which were placed without row orientation).
 
 Drop at the tree
 ~~~~~~~~~~~~~~~~
@@ -589,8 +592,9 @@ Place                            VDD (mV) VSS (mV)   Cells there
 row ends east of HIST0 (287, 33) 13.9                a clock gate copy and a macro clock buffer
 row ends east of HIST2 (272, 73)          13.4       a macro clock buffer
 and of CFG (272, 184)                     13.2
-west quadrant centres            12.0                about 16 h2 buffers and hold buffers
-(113, 55) and (113, 165)
+supply pin of HIST0 (280, 19)             12.3       the register file itself
+west quadrant centres            12.0,               about 16 h2 buffers and hold buffers
+(113, 55) and (113, 165)         11.7
 ================================ ======== ========== =========================================
 
 A row that ends at a macro column is fed from one side only, so a cell at its end draws its
@@ -611,9 +615,11 @@ The excess drop at each of these places, over the 5 to 6 mV around it, follows t
 the cells there and the resistance of their path to the stacks. At the row ends that path
 falls from up to 2.7 um of rail and a stack to a stack beside the cell, about half, so 13.9
 mV becomes about 10 mV. At the quadrant centres the tree keeps about the same h2 buffers, and
-the extra cuts halve the path, so 12.0 mV becomes about 9 mV. The expected worst drop is
-about 10 mV (1.4%) on each rail, against the aim of 1.8% and the limit of 2%. These are
-estimates from the ``final_2`` map, and the sign-off ``ir`` check on the build decides.
+the extra cuts halve the path, so 12.0 mV becomes about 9 mV. Neither change reaches the
+supply pin of HIST0, which then sets the worst VSS drop. The expected worst drop is about 10
+mV (1.4%) on VDD and 12.3 mV (1.75%) on VSS, against the aim of 1.8% and the limit of 2%.
+These are estimates from the ``final_2`` map, and the sign-off ``ir`` check on the build
+decides.
 
 Build plan
 ~~~~~~~~~~
@@ -639,7 +645,8 @@ Open risks: the insertion budget meets 350 ps only at 0.115 fF per um, which dou
 has not yet shown, and it misses the aim of 330 ps. The arm, h2 and h3 counts follow from the
 tap counts of ``final_2`` and move with the tap groups. Electromigration of the 0.032 um tree
 wires is not checked by any deck. The drop estimates assume that the current at each site
-scales with its switched capacitance.
+scales with its switched capacitance. The extra stacks at the tree's sites take vertical
+tracks on M3, M5 and M7 beside the tree cells, where their pins need access.
 
 Clocks and modes
 ----------------
