@@ -56,8 +56,9 @@ clock-report: final
 
 clock-layers: final
 	@mkdir -p build/clock_checks
-	tclsh scripts/check_clock_layers.tcl build/final/$(TOP).def > build/clock_checks/clock_layers.log; \
-		status=$$?; grep -E '^(clock layers|PASS|FAIL)' build/clock_checks/clock_layers.log | head -20; exit $$status
+	CLOCK_LAYOUT=build/final/$(TOP).def openroad -no_splash -threads $(THREADS) -exit scripts/check_clock_layers.tcl \
+		> build/clock_checks/clock_layers.log 2>&1; \
+		status=$$?; grep -E '^(clock layers|clock spacing|PASS|FAIL|Error)' build/clock_checks/clock_layers.log | head -24; exit $$status
 
 slvt-share: final
 	scripts/slvt_share build/final/$(TOP).def
