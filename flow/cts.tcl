@@ -20,7 +20,7 @@ set leaf_gate_cell ICGx4_ASAP7_75t_SL
 set macro_buffer_cell BUFx24_ASAP7_75t_SL
 set port_root_cell BUFx12f_ASAP7_75t_SL
 set port_leaf_cell BUFx6f_ASAP7_75t_SL
-set tree_rule clock_trunk_m7w
+set tree_rule clock_tree_2s
 
 # tree shape
 set tap_columns 8
@@ -459,8 +459,7 @@ foreach cluster [split_groups $port_sinks $leaf_size] {
     incr index
 }
 
-# The rule goes on every net from the root down to the leaf drivers' inputs: 0.16 um wires on M7,
-# M6 at its own width and spacing (the set-up script gives its reasons).
+# double-spaced rule on the tree nets
 foreach net $clock_nets {
     set name [$net getName]
     if {[regexp {^(clk|rp_clk|clock_trunk_|clock_h[123]|clock_tap_|port_clock_root)} $name]} {

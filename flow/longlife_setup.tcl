@@ -78,30 +78,27 @@ foreach macro $macros {
 }
 
 # clock routing rule
-# The clock trunk and H-tree nets get wide wires on M7 to cut their resistance. Double width
-# (0.064 um) is not in the width table of M6 and M7 (0.032, 0.16, 0.288 um and up), so M7 takes
-# 0.16 um, the least listed width above double; a wire that wide needs 0.072 um from its
-# neighbours by the spacing table. M7 runs along the M9 straps, between their columns of supply
-# stacks. M6 crosses those columns, whose pads leave a free band of 0.216 um that is common to a
-# VDD and a VSS column: a 0.16 um wire (0.304 um with its spacing) or a double-spaced one (0.16
-# um) on M6 jogged to M7 at every strap and made the tree slower (runs, the clock tree with the
-# second grid), so M6 keeps the layer's own width and spacing.
-# clock_trunk_m7w is the name that the clock scripts assign.
+# The tree nets keep the layers' own width (0.032 um) and take twice their spacing (0.064 um) on
+# M6 and M7. Double width (0.064 um) is not in the width table of M6 and M7, and the next width,
+# 0.16 um, needs a band of 0.448 um with twice its table spacing, where the supply stacks under
+# the M9 straps leave 0.238 um on M6. The extraction rules hold one width per layer, so a wider
+# wire would change no figure of the clock report or sign-off either. The extra spacing cuts
+# the coupling to the neighbours on M6 and M7.
 set tech_name asap7_tech_1x_201209.lef
 set text [read_text $platform/lef/$tech_name]
 set rule {
-NONDEFAULTRULE clock_trunk_m7w
+NONDEFAULTRULE clock_tree_2s
   LAYER M6
     WIDTH 0.032 ;
-    SPACING 0.032 ;
+    SPACING 0.064 ;
   END M6
   LAYER M7
-    WIDTH 0.16 ;
-    SPACING 0.072 ;
+    WIDTH 0.032 ;
+    SPACING 0.064 ;
   END M7
   USEVIA VIA56 ;
   USEVIA VIA67 ;
-END clock_trunk_m7w
+END clock_tree_2s
 
 }
 set end [string last "END LIBRARY" $text]
