@@ -13,7 +13,7 @@ floorplan: synth
 		$(LAYOUT_ENV) $(call PNR_RUN,flow/floorplan.tcl,build/floorplan/floorplan.log))
 
 pdn: floorplan
-	$(call stage,pdn,$(LAYOUT_COMMON) build/floorplan/inputs.sha256 flow/pdn.tcl, \
+	$(call stage,pdn,$(LAYOUT_COMMON) build/floorplan/inputs.sha256 flow/pdn.tcl flow/clock_sites.tcl, \
 		$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/pdn/$(TOP).odb, \
 		$(LAYOUT_ENV) $(call PNR_RUN,flow/pdn.tcl,build/pdn/pdn.log))
 

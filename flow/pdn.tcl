@@ -83,6 +83,144 @@ foreach name {VDD VSS} {
 }
 puts "M6 pads redrawn: $redrawn"
 
+# Extra stacks at the row ends and at the tree's sites. A row that ends at a macro's halo is fed
+# from one side only, and the tree's buffers stand together at the sites that the die size fixes,
+# so these rails get single-cut stacks of their own from M2 up to the M8 strap drawn below. Each
+# is a copy of a rail's stack under an M9 strap, without its V8 and M8 shapes.
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set near_stack [expr {round($extra_stack_clearance * $dbu)}]
+source flow/clock_sites.tcl
+set tree_sites [lmap site [tree_sites] { lmap value $site { expr {round($value * $dbu)} } }]
+set site_reach [expr {round($tree_site_reach * $dbu)}]
+set site_step [expr {round($tree_site_step * $dbu)}]
+set end_offset [expr {round($row_end_offset * $dbu)}]
+
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+array set extra_stacks {end 0 site 0}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+
+    # rail pieces and the stacks on them
+    set pieces {}
+    set stacks [dict create]
+    set first_stack {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via ne "NULL" && [$via getName] eq "VIA23"} {
+                    lassign [box_centre $box] x y
+                    dict lappend stacks $y $x
+                    if {![llength $first_stack] && ![over_macro $x $y]} {
+                        set first_stack [list $x $y]
+                    }
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend pieces [list [lindex [box_centre $box] 1] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {![llength $first_stack]} {
+        error "no rail stack of $name to copy"
+    }
+
+    # the shapes of one rail stack below M8, relative to its VIA23
+    lassign $first_stack stack_x stack_y
+    set template {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            lassign [box_centre $box] x y
+            if {abs($x - $stack_x) > 10 || abs($y - $stack_y) > 10} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via ne "NULL" && [$via getName] in {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78}} {
+                    lappend template [list via $via [expr {$x - $stack_x}] [expr {$y - $stack_y}]]
+                }
+            } elseif {[[$box getTechLayer] getName] ni {M1 M2 M8 M9}} {
+                lappend template [list rect [$box getTechLayer] [expr {[$box xMin] - $stack_x}] \
+                    [expr {[$box yMin] - $stack_y}] [expr {[$box xMax] - $stack_x}] \
+                    [expr {[$box yMax] - $stack_y}] [$box getWireShapeType]]
+            }
+        }
+    }
+    puts "$name stack copied from ([expr {$stack_x / double($dbu)}], [expr {$stack_y / double($dbu)}]):\
+        [llength $template] shapes"
+
+    # rail pieces that touch are one rail
+    set rails_merged {}
+    foreach piece [lsort -integer -index 0 [lsort -integer -index 1 $pieces]] {
+        lassign $piece y x0 x1
+        lassign [lindex $rails_merged end] last_y last_x0 last_x1
+        if {[llength $rails_merged] && $last_y == $y && $x0 <= $last_x1} {
+            lset rails_merged end [list $y $last_x0 [expr {max($x1, $last_x1)}]]
+        } else {
+            lappend rails_merged $piece
+        }
+    }
+    set pieces $rails_merged
+
+    # wanted places: within reach of each end that is not at the core's edge, and on a grid of
+    # steps around each tree site
+    set wanted {}
+    foreach piece $pieces {
+        lassign $piece y x0 x1
+        if {$x0 > $core_left + $end_offset} {
+            lappend wanted [list [expr {$x0 + $end_offset}] $y end]
+        }
+        if {$x1 < $core_right - $end_offset} {
+            lappend wanted [list [expr {$x1 - $end_offset}] $y end]
+        }
+        foreach site $tree_sites {
+            lassign $site site_x site_y
+            if {abs($y - $site_y) > $site_reach} {
+                continue
+            }
+            for {set x [expr {$site_x - $site_reach}]} {$x <= $site_x + $site_reach} {incr x $site_step} {
+                if {$x > $x0 + $end_offset && $x < $x1 - $end_offset} {
+                    lappend wanted [list $x $y site]
+                }
+            }
+        }
+    }
+
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach place $wanted {
+        lassign $place x y kind
+        set taken 0
+        if {[dict exists $stacks $y]} {
+            foreach other [dict get $stacks $y] {
+                if {abs($other - $x) < $near_stack} {
+                    set taken 1
+                    break
+                }
+            }
+        }
+        if {$taken} {
+            continue
+        }
+        foreach shape $template {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via dx dy
+                odb::dbSBox_create $wire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+            } else {
+                lassign $shape - layer x0 y0 x1 y1 type
+                odb::dbSBox_create $wire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+                    [expr {$y + $y1}] $type
+            }
+        }
+        dict lappend stacks $y $x
+        incr extra_stacks($kind)
+    }
+}
+puts "extra stacks: $extra_stacks(end) at row ends, $extra_stacks(site) at the tree's sites"
+
 # M8 straps
 # Each strap is centred on a rail and carries the rail's supply from the left to the right edge of
 # the core, over the macros too, which ties the core's parts that the macro columns split. Where a
