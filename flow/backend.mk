@@ -13,7 +13,8 @@ GDS_LEFS = $(shell tclsh <<< 'source $(KIT)/kit.tcl; puts [concat $$kit_tech_lef
 
 # clock trees, then setup and hold repair at SS and FF
 cts: place
-	$(call stage,cts,$(BACKEND_COMMON) build/place/inputs.sha256 flow/cts.tcl, \
+	$(call stage,cts,$(BACKEND_COMMON) build/place/inputs.sha256 flow/cts.tcl flow/clock_sites.tcl \
+		flow/clock_nets.tcl, \
 		$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/cts/$(TOP).odb, \
 		$(BACKEND_ENV) $(call PNR_RUN,flow/cts.tcl,build/cts/cts.log))
 

@@ -12,79 +12,47 @@ set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / do
 
 # clock cells
 set root_cell BUFx12f_ASAP7_75t_SL
-set trunk_cell BUFx24_ASAP7_75t_SL
-set tree_cell BUFx12f_ASAP7_75t_SL
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set centre_cell BUFx16f_ASAP7_75t_SL
+set bar_cell BUFx16f_ASAP7_75t_SL
+set arm_cell BUFx12f_ASAP7_75t_SL
+set h2_cell BUFx12f_ASAP7_75t_SL
+set h3_cell BUFx12f_ASAP7_75t_SL
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set leaf_buffer_cell BUFx6f_ASAP7_75t_SL
 set leaf_gate_cell ICGx4_ASAP7_75t_SL
 set macro_buffer_cell BUFx24_ASAP7_75t_SL
 set port_root_cell BUFx12f_ASAP7_75t_SL
 set port_leaf_cell BUFx6f_ASAP7_75t_SL
-set tree_rule clock_tree_2s
 
 # tree shape
 set tap_columns 8
 set tap_rows 8
-set trunk_buffers 3
 set leaf_size 16
 set leaf_span 16.0
-set tap_fanout 16
-set tap_span 40.0
+set tap_fanout 12
+set tap_span 30.0
 set h3_fanout 4
 set branch_fanout 2
 set arm_fanout 4
+set bar_fanout 3
 
-# places that clock cells must avoid: the macros with their halos and a little room to legalize
-set blocked {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set margin [expr {$macro_halo + 1.0}]
-        lappend blocked [list [expr {[$box xMin] / double($dbu) - $margin}] \
-            [expr {[$box yMin] / double($dbu) - $margin}] [expr {[$box xMax] / double($dbu) + $margin}] \
-            [expr {[$box yMax] / double($dbu) + $margin}]]
-    }
-}
+# Clock cells keep 1 um off the macros' halos to leave room to legalize. Macro clock buffers keep
+# 3 um, because a row that ends at a halo is fed from one side and its last cells see the most drop.
+source flow/clock_sites.tcl
+set keepouts [macro_keepouts 1.0]
+set macro_buffer_keepouts [macro_keepouts 3.0]
 
-proc is_free {x y} {
-    global blocked core_box
-    lassign $core_box left bottom right top
-    if {$x < $left + 1.0 || $x > $right - 1.0 || $y < $bottom + 1.0 || $y > $top - 1.0} {
-        return 0
+proc add_cell {master_name name x y {avoid ""}} {
+    global block db dbu keepouts
+    if {$avoid eq ""} {
+        set avoid $keepouts
     }
-    foreach box $blocked {
-        lassign $box x1 y1 x2 y2
-        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# nearest free point, searched on growing squares around the wanted one
-proc free_spot {x y} {
-    if {[is_free $x $y]} {
-        return [list $x $y]
-    }
-    for {set distance 0.5} {$distance < 150.0} {set distance [expr {$distance + 0.5}]} {
-        foreach {dx dy} {-1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
-            set candidate_x [expr {$x + $dx * $distance}]
-            set candidate_y [expr {$y + $dy * $distance}]
-            if {[is_free $candidate_x $candidate_y]} {
-                return [list $candidate_x $candidate_y]
-            }
-        }
-    }
-    error "no free place for a clock cell near $x $y"
-}
-
-proc add_cell {master_name name x y} {
-    global block db dbu
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "no cell $master_name"
     }
-    lassign [free_spot $x $y] x y
+    lassign [free_spot $x $y $avoid] x y
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] \
         [expr {round($y * $dbu) - [$master getHeight] / 2}]
@@ -209,7 +177,7 @@ foreach key [lsort [array names region_sinks]] {
                 set gate_used($driver) 1
                 set leaf $gate
                 $leaf swapMaster [$db findMaster $leaf_gate_cell]
-                lassign [free_spot $x $y] x y
+                lassign [free_spot $x $y $keepouts] x y
                 $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
                 set leaf_net [[$gate findITerm GCLK] getNet]
                 $leaf_net setSigType CLOCK
@@ -245,11 +213,7 @@ set driver_pin [$root findITerm Y]
 
 # Every branch of the trunk and H-tree is a buffer of its own at the node, driving one arm to the
 # buffers of the next node, so that no net carries more than one arm of an H.
-proc branch {name x y input_net {cell ""}} {
-    global tree_cell
-    if {$cell eq ""} {
-        set cell $tree_cell
-    }
+proc branch {name x y input_net cell} {
     set buffer [add_cell $cell $name $x $y]
     [$buffer findITerm A] connect $input_net
     set net [add_net ${name}_out]
@@ -257,33 +221,24 @@ proc branch {name x y input_net {cell ""}} {
     return $net
 }
 
-# Trunk to the centre of the die: south along the east band, then west along the channel at mid
-# height between the alignment rows. The buffers stand at equal steps, the last at the centre,
-# where it drives the two halves of the first-level bar itself.
+# Trunk to the centre of the die: south along the east band on M7, then west along the channel at
+# mid height on M6, with a buffer at the turn, one halfway and one at the centre. The centre buffer
+# drives the bar buffers of both halves.
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 lassign [centre_of $root] root_x root_y
-set east_x [expr {[lindex $core_box 2] - 6.0}]
-set south_leg [expr {$root_y - $centre_y}]
-set west_leg [expr {$east_x - $centre_x}]
-set trunk_length [expr {$south_leg + $west_leg}]
 set net [add_net clock_trunk_segment_1]
 $driver_pin connect $net
-for {set stage 1} {$stage <= $trunk_buffers} {incr stage} {
-    set along [expr {$trunk_length * $stage / $trunk_buffers}]
-    if {$along <= $south_leg} {
-        set net [branch clock_trunk_$stage $east_x [expr {$root_y - $along}] $net $trunk_cell]
-    } else {
-        set net [branch clock_trunk_$stage [expr {$east_x - ($along - $south_leg)}] $centre_y $net $trunk_cell]
-    }
-}
+set net [branch clock_trunk_1 $root_x $centre_y $net $trunk_cell]
+set net [branch clock_trunk_2 [expr {($root_x + $centre_x) / 2}] $centre_y $net $trunk_cell]
+set net [branch clock_trunk_3 $centre_x $centre_y $net $centre_cell]
 
 # The H-tree is planned from the taps up and built from the centre down. Each tap stands amid the
 # share of a region that it drives. The buffers of a level sit together at their centre, and each
 # net drives only as many of them as a single-width wire carries within the slew limit at SS: two
-# at the end of an 80 um arm (branch_fanout), four at the end of 55 um (arm_fanout). The bar of
-# the first level is cut at its middle, and a third-level buffer stands a third of the way from
-# its centre to its taps (h3_fanout of them). A tap drives at most tap_fanout leaf drivers within
+# at the end of an 84 um arm (branch_fanout), four at the end of 55 um (arm_fanout), three for a bar
+# buffer at the middle of each half (bar_fanout). A third-level buffer stands a third of the way
+# from its centre to its taps (h3_fanout of them). A tap drives at most tap_fanout leaf drivers within
 # tap_span um (width plus height), so that no tap reaches round a macro to leaves on its far side.
 set step_x [expr {$die_width / 4.0}]
 set step_y [expr {$die_height / 4.0}]
@@ -343,16 +298,17 @@ foreach side {west east} dx {-1 1} {
 
 set tap_nodes {}
 set tap_count 0
+set bar_count 0
 set h3_index 0
 foreach side {west east} dx {-1 1} {
-    set bar_net [branch clock_h1_${side}_bar [expr {$centre_x + $dx * $step_x / 2}] $centre_y $net \
-        $trunk_cell]
+    # one arm buffer for each run of second-level buffers of one quadrant, and one bar buffer for
+    # each run of arm buffers
+    set arms {}
     foreach entry $plan {
         lassign $entry plan_side - arm h2_x h2_y h3_list
         if {$plan_side ne $side} {
             continue
         }
-        # one buffer at the second-level centre for each run of third-level buffers
         set feeds {}
         foreach h3 $h3_list {
             lassign $h3 h3_x h3_y groups
@@ -361,16 +317,30 @@ foreach side {west east} dx {-1 1} {
             }
         }
         set part 0
-        foreach bar_run [runs_of $feeds $arm_fanout] {
-            set arm_net [branch clock_h1_${side}_${arm}_$part [expr {$centre_x + $dx * $step_x}] $centre_y $bar_net]
-            foreach feed $bar_run {
+        foreach arm_run [runs_of $feeds $arm_fanout] {
+            lappend arms [list ${arm}_$part $h2_x $h2_y $arm_run]
+            incr part
+        }
+    }
+
+    set bar_index 0
+    foreach bar_run [runs_of $arms $bar_fanout] {
+        set bar_net [branch clock_h1_${side}_bar_$bar_index [expr {$centre_x + $dx * $step_x / 2}] $centre_y \
+            $net $bar_cell]
+        incr bar_count
+        foreach arm_entry $bar_run {
+            lassign $arm_entry arm_name h2_x h2_y arm_run
+            set arm_net [branch clock_h1_${side}_$arm_name [expr {$centre_x + $dx * $step_x}] $centre_y \
+                $bar_net $arm_cell]
+            foreach feed $arm_run {
                 lassign $feed h3_x h3_y run
-                set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net]
+                set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net $h2_cell]
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
                     set group_net [branch clock_h3_${h3_index}_$group_index \
-                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net]
+                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
+                        $h3_cell]
                     lappend tap_nodes [list $group_x $group_y $group_net]
                     foreach tap_entry $group {
                         lassign $tap_entry share_x share_y payload
@@ -388,11 +358,11 @@ foreach side {west east} dx {-1 1} {
                 }
                 incr h3_index
             }
-            incr part
         }
+        incr bar_index
     }
 }
-puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets"
+puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets, $bar_count bar buffers"
 
 # Macro clock pins hang on branches of their own: a buffer for each macro, halfway between its
 # clock pin and the taps of the nearest third-level net, which drives it. The branch skips the tap
@@ -421,7 +391,7 @@ foreach name [lsort [array names macro_branch]] {
     }
     lassign $nearest_node node_x node_y
     set buffer [add_cell $macro_buffer_cell clock_macro_$index [expr {($pin_x + $node_x) / 2}] \
-        [expr {($pin_y + $node_y) / 2}]]
+        [expr {($pin_y + $node_y) / 2}] $macro_buffer_keepouts]
     [$buffer findITerm A] connect $nearest
     set net [add_net clock_macro_${index}_out]
     [$buffer findITerm Y] connect $net
@@ -460,11 +430,9 @@ foreach cluster [split_groups $port_sinks $leaf_size] {
 }
 
 # double-spaced rule on the tree nets
-foreach net $clock_nets {
-    set name [$net getName]
-    if {[regexp {^(clk|rp_clk|clock_trunk_|clock_h[123]|clock_tap_|port_clock_root)} $name]} {
-        assign_ndr -ndr $tree_rule -net $name
-    }
+source flow/clock_nets.tcl
+foreach name [clock_tree_nets {clk rp_clk}] {
+    assign_ndr -ndr $clock_tree_rule -net $name
 }
 
 global_connect

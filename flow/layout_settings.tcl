@@ -28,6 +28,9 @@ set tree_site_reach 3.0
 set tree_site_step 0.54
 set extra_stack_clearance 0.4
 
+# clock tree
+set clock_tree_rule clock_tree_2s
+
 # routing
 set signal_layers M2-M7
 set supply_layers M8-M9

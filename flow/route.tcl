@@ -10,6 +10,17 @@ file mkdir build/route
 source flow/clock_nets.tcl
 set clock_tree_nets [clock_tree_nets {clk rp_clk}]
 set_routing_layers -signal $signal_layers -clock M6-M7
+
+# A tree net without the double-spaced rule would be routed at single spacing without notice.
+set ruled 0
+foreach name $clock_tree_nets {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $clock_tree_rule} {
+        assign_ndr -ndr $clock_tree_rule -net $name
+        incr ruled
+    }
+}
+puts "clock tree nets: [llength $clock_tree_nets], $ruled given the rule $clock_tree_rule here"
 if {[info exists ::env(CLOCK_LAYER_HOOK)] && $::env(CLOCK_LAYER_HOOK) ne ""} {
     source $::env(CLOCK_LAYER_HOOK)
 }
