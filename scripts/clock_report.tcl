@@ -76,10 +76,31 @@ proc pin_of {name} {
     sta::find_pin [string map {\\ {}} $name]
 }
 
+# Registers on port paths: the ends of paths from the data inputs and the starts of paths to the
+# data outputs. The scan ports are left out, since they reach the chain ends and scan enables.
+proc port_registers {} {
+    set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_name $port }] scan_*]
+    set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_name $port }] scan_*]
+    set found {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend found [get_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell ne ""} {
+            lappend found [get_name $cell]
+        }
+    }
+    lsort -unique [lmap name $found { string map {\\ {}} $name }]
+}
+
 set failures {}
 set ::clock_tree_built 1
-puts [format "%-6s %-6s %-7s %10s %10s %10s %10s %10s %8s" corner mode clock "sinks" "insertion" "skew" \
-    "macro_off" "max_slew" "over"]
+set port_offset_limit 25.0
+puts [format "%-6s %-6s %-7s %10s %10s %10s %10s %10s %10s %8s" corner mode clock "sinks" "insertion" "skew" \
+    "macro_off" "port_off" "max_slew" "over"]
 foreach mode $modes {
     read_sdc constraints/riesa_dni_$mode.sdc
     if {!$routed} {
@@ -90,8 +111,10 @@ foreach mode $modes {
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
     }
+    set ports_registers [port_registers]
     foreach clock {clk rp_clk} {
         set flops {}
+        array unset flop_arrival
         set macros {}
         set worst_slew 0.0
         set worst_pin ""
@@ -112,6 +135,7 @@ foreach mode $modes {
             set arrival [get_property $pin arrival_max_rise]
             if {$kind eq "flop"} {
                 lappend flops $arrival
+                set flop_arrival([string map {\\ {}} [regsub {/[^/]*$} $name {}]]) $arrival
             } elseif {$kind eq "macro"} {
                 lappend macros $arrival
             }
@@ -119,13 +143,27 @@ foreach mode $modes {
         set insertion [tcl::mathfunc::max {*}$flops {*}$macros]
         set skew [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
         set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        set port_offset 0.0
+        set port_register ""
+        foreach register $ports_registers {
+            if {[info exists flop_arrival($register)] &&
+                    abs($flop_arrival($register) - $flop_mean) > abs($port_offset)} {
+                set port_offset [expr {$flop_arrival($register) - $flop_mean}]
+                set port_register $register
+            }
+        }
         set macro_offset "-"
         if {[llength $macros]} {
             set macro_offset [format %.1f [expr {[tcl::mathop::+ {*}$macros] / [llength $macros] - $flop_mean}]]
         }
-        puts [format "%-6s %-6s %-7s %10d %10.1f %10.1f %10s %10.1f %8d" $corner $mode $clock \
-            [expr {[llength $flops] + [llength $macros]}] $insertion $skew $macro_offset $worst_slew [llength $over]]
-        puts "       worst slew at $worst_pin"
+        puts [format "%-6s %-6s %-7s %10d %10.1f %10.1f %10s %10.1f %10.1f %8d" $corner $mode $clock \
+            [expr {[llength $flops] + [llength $macros]}] $insertion $skew $macro_offset $port_offset $worst_slew \
+            [llength $over]]
+        puts "       worst slew at $worst_pin, port register farthest from the mean $port_register"
+        if {abs($port_offset) > $port_offset_limit} {
+            lappend failures "$corner $mode $clock: port register $port_register [format %.1f $port_offset] ps from\
+                the flip-flops' mean, over $port_offset_limit"
+        }
         if {$insertion > $insertion_limit} {
             lappend failures "$corner $mode $clock: insertion [format %.1f $insertion] ps over $insertion_limit"
         }
