@@ -16,8 +16,8 @@ set trunk_cell BUFx12f_ASAP7_75t_SL
 set centre_cell BUFx16f_ASAP7_75t_SL
 set bar_cell BUFx16f_ASAP7_75t_SL
 set arm_cell BUFx12f_ASAP7_75t_SL
-set h2_cell BUFx12f_ASAP7_75t_SL
-set h3_cell BUFx12f_ASAP7_75t_SL
+set h2_cell BUFx16f_ASAP7_75t_SL
+set h3_cell BUFx16f_ASAP7_75t_SL
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set leaf_buffer_cell BUFx6f_ASAP7_75t_SL
 set leaf_gate_cell ICGx4_ASAP7_75t_SL
@@ -297,6 +297,7 @@ foreach side {west east} dx {-1 1} {
 }
 
 set tap_nodes {}
+set h2_nodes {}
 set tap_count 0
 set bar_count 0
 set h3_index 0
@@ -335,6 +336,7 @@ foreach side {west east} dx {-1 1} {
             foreach feed $arm_run {
                 lassign $feed h3_x h3_y run
                 set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net $h2_cell]
+                lappend h2_nodes [list {*}[centre_of [$block findInst clock_h2_$h3_index]] $feed_net]
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
@@ -365,31 +367,29 @@ foreach side {west east} dx {-1 1} {
 puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets, $bar_count bar buffers"
 
 # Macro clock pins hang on branches of their own: a buffer for each macro, halfway between its
-# clock pin and the taps of the nearest third-level net, which drives it. The branch skips the tap
-# and leaf stages, so that the macros are clocked ahead of the flip-flops and their input hold
-# needs fewer buffers.
+# clock pin and the nearest second-level node, driven by the second-level buffer there that has
+# the fewest macro branches. The branch skips the third-level, tap and leaf stages, so the macros
+# are clocked about 50 ps ahead of the flip-flops and their 50 ps input hold needs few buffers.
 array set macro_branch {}
 foreach iterm $macro_pins {
     lappend macro_branch([[$iterm getInst] getName]) $iterm
 }
+array set macro_loads {}
 set index 0
 foreach name [lsort [array names macro_branch]] {
     set pins $macro_branch($name)
     set box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set nearest {}
-    set best 1e9
-    foreach node $tap_nodes {
+    set candidates {}
+    foreach node $h2_nodes {
         lassign $node x y parent_net
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $parent_net
-            set nearest_node [list $x $y]
-        }
+        set distance [expr {round(abs($x - $pin_x) + abs($y - $pin_y))}]
+        set loads [expr {[info exists macro_loads($parent_net)] ? $macro_loads($parent_net) : 0}]
+        lappend candidates [list $distance $loads $x $y $parent_net]
     }
-    lassign $nearest_node node_x node_y
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0] - - node_x node_y nearest
+    incr macro_loads($nearest)
     set buffer [add_cell $macro_buffer_cell clock_macro_$index [expr {($pin_x + $node_x) / 2}] \
         [expr {($pin_y + $node_y) / 2}] $macro_buffer_keepouts]
     [$buffer findITerm A] connect $nearest

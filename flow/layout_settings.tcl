@@ -23,6 +23,7 @@ set strap_pitch_vertical 5.4
 set strap_offset_vertical 1.0
 set strap_width_horizontal 0.21
 set strap_clearance_horizontal 0.06
+set row_end_reach 0.5
 set row_end_offset 0.25
 set tree_site_reach 3.0
 set tree_site_step 0.54

@@ -96,12 +96,31 @@ set tree_sites [lmap site [tree_sites] { lmap value $site { expr {round($value *
 set site_reach [expr {round($tree_site_reach * $dbu)}]
 set site_step [expr {round($tree_site_step * $dbu)}]
 set end_offset [expr {round($row_end_offset * $dbu)}]
+set end_reach [expr {round($row_end_reach * $dbu)}]
 
 proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Finds a stack on the rail at y within reach of x, on the side given by direction (1 east, -1
+# west, 0 either), from the stacks dict of the supply in hand.
+proc stack_within {y x direction reach} {
+    upvar stacks stacks
+    if {![dict exists $stacks $y]} {
+        return ""
+    }
+    foreach other [dict get $stacks $y] {
+        set offset [expr {($other - $x) * ($direction == 0 ? 1 : $direction)}]
+        if {($direction == 0 ? abs($offset) : $offset) >= 0 && abs($offset) <= $reach} {
+            return $other
+        }
+    }
+    return ""
+}
+
 array set extra_stacks {end 0 site 0}
+set rail_ends 0
+set missing {}
 foreach name {VDD VSS} {
     set net [$block findNet $name]
 
@@ -166,16 +185,17 @@ foreach name {VDD VSS} {
     }
     set pieces $rails_merged
 
-    # wanted places: within reach of each end that is not at the core's edge, and on a grid of
-    # steps around each tree site
+    # Each rail end that is not at the core's edge needs a stack within reach of it, and the rails
+    # around each tree site get one at every step, clear of the stacks already there.
+    set ends {}
     set wanted {}
     foreach piece $pieces {
         lassign $piece y x0 x1
         if {$x0 > $core_left + $end_offset} {
-            lappend wanted [list [expr {$x0 + $end_offset}] $y end]
+            lappend ends [list $x0 $y 1]
         }
         if {$x1 < $core_right - $end_offset} {
-            lappend wanted [list [expr {$x1 - $end_offset}] $y end]
+            lappend ends [list $x1 $y -1]
         }
         foreach site $tree_sites {
             lassign $site site_x site_y
@@ -189,20 +209,19 @@ foreach name {VDD VSS} {
             }
         }
     }
+    set end_places {}
+    foreach end $ends {
+        lassign $end x y inward
+        if {[stack_within $y $x $inward $end_reach] eq ""} {
+            lappend end_places [list [expr {$x + $inward * $end_offset}] $y end]
+        }
+    }
+    set wanted [concat $end_places $wanted]
 
     set wire [odb::dbSWire_create $net ROUTED]
     foreach place $wanted {
         lassign $place x y kind
-        set taken 0
-        if {[dict exists $stacks $y]} {
-            foreach other [dict get $stacks $y] {
-                if {abs($other - $x) < $near_stack} {
-                    set taken 1
-                    break
-                }
-            }
-        }
-        if {$taken} {
+        if {$kind eq "site" && [stack_within $y $x 0 $near_stack] ne ""} {
             continue
         }
         foreach shape $template {
@@ -218,8 +237,22 @@ foreach name {VDD VSS} {
         dict lappend stacks $y $x
         incr extra_stacks($kind)
     }
+
+    # every rail end at a halo must now have its stack
+    foreach end $ends {
+        lassign $end x y inward
+        if {[stack_within $y $x $inward $end_reach] eq ""} {
+            lappend missing "$name rail at y [expr {$y / double($dbu)}] ending at x [expr {$x / double($dbu)}]"
+        }
+    }
+    incr rail_ends [llength $ends]
 }
-puts "extra stacks: $extra_stacks(end) at row ends, $extra_stacks(site) at the tree's sites"
+if {[llength $missing]} {
+    error "[llength $missing] rail ends at a halo without a stack within $row_end_reach um, first\
+        [lindex $missing 0]"
+}
+puts "extra stacks: $extra_stacks(end) at row ends, $extra_stacks(site) at the tree's sites; all\
+    $rail_ends rail ends at a halo have a stack within $row_end_reach um"
 
 # M8 straps
 # Each strap is centred on a rail and carries the rail's supply from the left to the right edge of
