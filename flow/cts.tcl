@@ -104,6 +104,16 @@ proc split_groups {points size {span 1e9}} {
         [split_groups [lrange $sorted $cut end] $size $span]
 }
 
+# Registers on port paths are found while the clocks are still ideal. Their flip-flops are mostly
+# ungated, and a leaf buffer with one or two flip-flops is 14 ps faster than a gate copy with
+# sixteen, which leaves them over 25 ps ahead of the mean, so their leaf buffers get a buffer
+# in front of them.
+source flow/clock_nets.tcl
+array set is_port_register {}
+foreach name [port_registers] {
+    set is_port_register($name) 1
+}
+
 # sinks of the core clock
 set clk_net [$block findNet clk]
 set macro_pins {}
@@ -162,6 +172,7 @@ array set region_leaves {}
 array set gate_used {}
 array set gate_copies {}
 set leaf_count 0
+set balance_count 0
 foreach key [lsort [array names region_sinks]] {
     lassign [split $key |] region driver
     foreach cluster [split_groups $region_sinks($key) $leaf_size $leaf_span] {
@@ -171,6 +182,20 @@ foreach key [lsort [array names region_sinks]] {
             set leaf_net [add_net clock_leaf_${leaf_count}_out]
             [$leaf findITerm Y] connect $leaf_net
             set leaf_input [$leaf findITerm A]
+            set ports_here 0
+            foreach point $cluster {
+                if {[info exists is_port_register([string map {\\ {}} [[[lindex $point 2] getInst] getName]])]} {
+                    incr ports_here
+                }
+            }
+            if {$ports_here} {
+                set balance [add_cell $leaf_buffer_cell clock_balance_$leaf_count $x $y]
+                set balance_net [add_net clock_balance_${leaf_count}_out]
+                [$balance findITerm Y] connect $balance_net
+                $leaf_input connect $balance_net
+                set leaf_input [$balance findITerm A]
+                incr balance_count
+            }
         } else {
             set gate [$block findInst $driver]
             if {![info exists gate_used($driver)]} {
@@ -200,6 +225,7 @@ foreach key [lsort [array names region_sinks]] {
         incr leaf_count
     }
 }
+puts "port registers: [array size is_port_register], behind $balance_count balance buffers"
 puts "leaf drivers: $leaf_count, of which [array size gate_used] clock gates and\
     [tcl::mathop::+ 0 {*}[lmap {name count} [array get gate_copies] { set count }]] copies"
 
@@ -297,7 +323,6 @@ foreach side {west east} dx {-1 1} {
 }
 
 set tap_nodes {}
-set h2_nodes {}
 set tap_count 0
 set bar_count 0
 set h3_index 0
@@ -336,7 +361,6 @@ foreach side {west east} dx {-1 1} {
             foreach feed $arm_run {
                 lassign $feed h3_x h3_y run
                 set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net $h2_cell]
-                lappend h2_nodes [list {*}[centre_of [$block findInst clock_h2_$h3_index]] $feed_net]
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
@@ -366,10 +390,11 @@ foreach side {west east} dx {-1 1} {
 }
 puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets, $bar_count bar buffers"
 
-# Macro clock pins hang on branches of their own: a buffer for each macro, halfway between its
-# clock pin and the nearest second-level node, driven by the second-level buffer there that has
-# the fewest macro branches. The branch skips the third-level, tap and leaf stages, so the macros
-# are clocked about 50 ps ahead of the flip-flops and their 50 ps input hold needs few buffers.
+# Macro clock pins hang on branches of their own: one buffer for each macro, beside its clock pin,
+# driven by the nearest third-level net that has the fewest macro branches. The branch skips the
+# tap and leaf stages, so the macros are clocked ahead of the flip-flops and their 50 ps input
+# hold needs few buffers. The buffer stands by the pin because each macro clock pin loads 25 fF,
+# and a BUFx24 halfway to it left 25 to 50 um of wire in front of that load and 85 ps of slew.
 array set macro_branch {}
 foreach iterm $macro_pins {
     lappend macro_branch([[$iterm getInst] getName]) $iterm
@@ -382,16 +407,15 @@ foreach name [lsort [array names macro_branch]] {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set candidates {}
-    foreach node $h2_nodes {
+    foreach node $tap_nodes {
         lassign $node x y parent_net
         set distance [expr {round(abs($x - $pin_x) + abs($y - $pin_y))}]
         set loads [expr {[info exists macro_loads($parent_net)] ? $macro_loads($parent_net) : 0}]
         lappend candidates [list $distance $loads $x $y $parent_net]
     }
-    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0] - - node_x node_y nearest
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0] - - - - nearest
     incr macro_loads($nearest)
-    set buffer [add_cell $macro_buffer_cell clock_macro_$index [expr {($pin_x + $node_x) / 2}] \
-        [expr {($pin_y + $node_y) / 2}] $macro_buffer_keepouts]
+    set buffer [add_cell $macro_buffer_cell clock_macro_$index $pin_x $pin_y $macro_buffer_keepouts]
     [$buffer findITerm A] connect $nearest
     set net [add_net clock_macro_${index}_out]
     [$buffer findITerm Y] connect $net
@@ -401,7 +425,8 @@ foreach name [lsort [array names macro_branch]] {
     incr index
 }
 
-# rp_clk: a root at its port and one buffer for each cluster of its registers
+# rp_clk: a root at its port, a buffer at the centroid of its leaves and one leaf buffer for
+# each cluster of its registers
 set port_net [$block findNet rp_clk]
 $port_net setSigType CLOCK
 set port_sinks {}
@@ -416,11 +441,19 @@ set root [add_cell $port_root_cell port_clock_root [expr {[$port_box xMin] / dou
 [$root findITerm A] connect $port_net
 set port_root_net [add_net port_clock_root_out]
 [$root findITerm Y] connect $port_root_net
+
+# The leaves lie up to 90 um from the port, too far for one net within the slew limit, so a
+# buffer at their centroid drives them.
+set port_clusters [split_groups $port_sinks $leaf_size]
+set centre [add_cell $port_root_cell port_clock_centre {*}[centroid [lmap cluster $port_clusters { centroid $cluster }]]]
+[$centre findITerm A] connect $port_root_net
+set port_centre_net [add_net port_clock_centre_out]
+[$centre findITerm Y] connect $port_centre_net
 set index 0
-foreach cluster [split_groups $port_sinks $leaf_size] {
+foreach cluster $port_clusters {
     lassign [centroid $cluster] x y
     set leaf [add_cell $port_leaf_cell port_clock_leaf_$index $x $y]
-    [$leaf findITerm A] connect $port_root_net
+    [$leaf findITerm A] connect $port_centre_net
     set net [add_net port_clock_leaf_${index}_out]
     [$leaf findITerm Y] connect $net
     foreach point $cluster {
@@ -430,7 +463,6 @@ foreach cluster [split_groups $port_sinks $leaf_size] {
 }
 
 # double-spaced rule on the tree nets
-source flow/clock_nets.tcl
 foreach name [clock_tree_nets {clk rp_clk}] {
     assign_ndr -ndr $clock_tree_rule -net $name
 }
