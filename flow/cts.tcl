@@ -106,8 +106,9 @@ proc split_groups {points size {span 1e9}} {
 
 # Registers on port paths are found while the clocks are still ideal. Their flip-flops are mostly
 # ungated, and a leaf buffer with one or two flip-flops is 14 ps faster than a gate copy with
-# sixteen, which leaves them over 25 ps ahead of the mean, so their leaf buffers get a buffer
-# in front of them.
+# sixteen, which left them over 25 ps ahead of the mean. Ungated port registers are therefore
+# clustered apart from the other flip-flops, and each of their leaf buffers gets a buffer in
+# front of it.
 source flow/clock_nets.tcl
 array set is_port_register {}
 foreach name [port_registers] {
@@ -150,7 +151,8 @@ proc region_of {x y} {
 array set region_sinks {}
 foreach iterm $free_sinks {
     lassign [centre_of [$iterm getInst]] x y
-    lappend region_sinks([join [region_of $x $y] ,]|clk) [list $x $y $iterm]
+    set driver [expr {[info exists is_port_register([string map {\\ {}} [[$iterm getInst] getName]])] ? "port" : "clk"}]
+    lappend region_sinks([join [region_of $x $y] ,]|$driver) [list $x $y $iterm]
 }
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -177,18 +179,12 @@ foreach key [lsort [array names region_sinks]] {
     lassign [split $key |] region driver
     foreach cluster [split_groups $region_sinks($key) $leaf_size $leaf_span] {
         lassign [centroid $cluster] x y
-        if {$driver eq "clk"} {
+        if {$driver in {clk port}} {
             set leaf [add_cell $leaf_buffer_cell clock_leaf_$leaf_count $x $y]
             set leaf_net [add_net clock_leaf_${leaf_count}_out]
             [$leaf findITerm Y] connect $leaf_net
             set leaf_input [$leaf findITerm A]
-            set ports_here 0
-            foreach point $cluster {
-                if {[info exists is_port_register([string map {\\ {}} [[[lindex $point 2] getInst] getName]])]} {
-                    incr ports_here
-                }
-            }
-            if {$ports_here} {
+            if {$driver eq "port"} {
                 set balance [add_cell $leaf_buffer_cell clock_balance_$leaf_count $x $y]
                 set balance_net [add_net clock_balance_${leaf_count}_out]
                 [$balance findITerm Y] connect $balance_net
@@ -364,9 +360,15 @@ foreach side {west east} dx {-1 1} {
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
-                    set group_net [branch clock_h3_${h3_index}_$group_index \
-                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
-                        $h3_cell]
+                    # A third-level buffer whose place falls on a macro goes to its taps' side of
+                    # it, not to the nearest edge, which can be the far side.
+                    set place_x [expr {$h3_x + ($group_x - $h3_x) / 3}]
+                    set place_y [expr {$h3_y + ($group_y - $h3_y) / 3}]
+                    if {![is_free $place_x $place_y $keepouts]} {
+                        set place_x $group_x
+                        set place_y $group_y
+                    }
+                    set group_net [branch clock_h3_${h3_index}_$group_index $place_x $place_y $feed_net $h3_cell]
                     lappend tap_nodes [list $group_x $group_y $group_net]
                     foreach tap_entry $group {
                         lassign $tap_entry share_x share_y payload
