@@ -360,15 +360,9 @@ foreach side {west east} dx {-1 1} {
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
-                    # A third-level buffer whose place falls on a macro goes to its taps' side of
-                    # it, not to the nearest edge, which can be the far side.
-                    set place_x [expr {$h3_x + ($group_x - $h3_x) / 3}]
-                    set place_y [expr {$h3_y + ($group_y - $h3_y) / 3}]
-                    if {![is_free $place_x $place_y $keepouts]} {
-                        set place_x $group_x
-                        set place_y $group_y
-                    }
-                    set group_net [branch clock_h3_${h3_index}_$group_index $place_x $place_y $feed_net $h3_cell]
+                    set group_net [branch clock_h3_${h3_index}_$group_index \
+                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
+                        $h3_cell]
                     lappend tap_nodes [list $group_x $group_y $group_net]
                     foreach tap_entry $group {
                         lassign $tap_entry share_x share_y payload
