@@ -209,3 +209,65 @@ again in the same way, without the RTL or the bench.
      - minor
      - Settled in the selector's unit design
      - fixed in the unit design
+
+Review of the clock tree and power grid redesign
+------------------------------------------------
+
+The clock tree and the power grid were designed again together (specification, sections
+"Clock tree" and "Power grid"), and that design was reviewed in the same way before it was
+built. The runs are in the run record "Clock tree and grid redesign".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The budget's latest path takes 361.3 ps at SS at 0.13 fF/um, and double spacing removes only the 4 to 9% of tree capacitance that couples to M6 and M7 neighbours, so 350 ps is not reached within ten cells
+     - serious
+     - None within ten cells, since every nine-cell variant breaks the slew limit; the measured insertion is listed as open with its cause
+     - clock report on every build (``grid_tree_5`` 374.1 ps at SS)
+   * - C2
+     - The ``rp_clk`` root at its port reaches leaves up to 90 um away; in ``final_2`` the farthest leaf saw 51.3 ps
+     - serious
+     - A BUFx12f at the centroid of the leaves, after ``grid_tree_2`` measured 51.5 ps with the root alone (``grid_tree_1`` had 47.4 ps)
+     - clock report, ``rp_clk`` slew at SS (``grid_tree_5`` 37.7 ps)
+   * - C3
+     - The ``rp_clk`` port net had no clock rule, because the rule went only to nets that the tree stage created
+     - minor
+     - The tree stage gives the rule to every tree net found from the ports, port nets included, and the layer check finds its nets the same way
+     - clock layer check; the rule on ``rp_clk`` in the DEF of ``grid_tree_1``
+   * - C4
+     - Where a row ends under an M9 strap that covers the rail only in part, the grid generator drew no stack (1,571 rails in ``final_2``, up to 5.8 um from the row end to a stack), and the router's checker cannot see a missing stack
+     - serious
+     - The grid script draws the row-end stacks itself and stops when a rail end at a halo has none within 0.5 um
+     - grid stage log (7,716 rail ends, each with a stack) and sign-off ``ir``
+   * - C5
+     - The drop estimates at the tree's sites scaled with current and had no measured basis
+     - minor
+     - The estimates are replaced by the sign-off ``ir`` readings of the builds
+     - sign-off ``ir`` on every build
+   * - C6
+     - Two of the nine tree sites fall inside TSI halos, where the tree stage moves its buffers 8 to 9 um away from the planned stacks
+     - minor
+     - One script finds the sites for the grid and the tree with the same search off the halos
+     - placed buffers of ``grid_tree_1`` at x = 320.3 to 321.7 with the stacks around them
+   * - C7
+     - Macro branches taken from the h3 nets lead the flip-flops by 24 to 28 ps, not 50, so the macros' input hold is closed with buffers
+     - serious
+     - Not kept: from the h2 nets the macros led by 50.7 ps, but a BUFx24 halfway to a 25 fF macro pin left 86 ps of slew, and an h2 net cannot carry a further 50 to 160 um to a buffer by the pin. The buffers stand by the pins on the h3 nets
+     - clock report, macro offset (``grid_tree_5`` -24.4 ps at SS); hold at FF in sign-off
+   * - C8
+     - A tree run over CFG and HIST3 meets the macros' 0.054 um supply pads and cannot keep one M6 track
+     - minor
+     - None: the east-north h2 net of ``grid_tree_1`` jogged to M7 three times, and its 104 um route is 1.5 um longer than its Manhattan length
+     - extracted tree nets of ``grid_tree_1``
+   * - C9
+     - Port registers must sit within 25 ps of the flip-flops' mean (R13), and no step of the tree holds that
+     - minor
+     - The clock report measures the offset and fails over 25 ps; ungated port registers are clustered apart, with a buffer ahead of each of their leaf buffers
+     - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps at SS)

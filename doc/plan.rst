@@ -438,29 +438,53 @@ H-tree below it reaches the taps. Ten cells stand between the port and a flip-fl
 Level     Cell       Count Place                             Drives
 ========= ========== ===== ================================= ====================================
 root      BUFx12f    1     at the port                       T1, 107 um south on M7
-T1        BUFx12f    1     (424, 110)                        T2, 104 um west on M6
-T2        BUFx12f    1     (320, 110)                        T3, 100 um west on M6
+T1        BUFx12f    1     below the root at mid height      T2, 104 um west on M6
+T2        BUFx12f    1     halfway from T1 to the centre     T3, 100 um west on M6
 T3        BUFx16f    1     centre (220, 110)                 the bar buffers, 55 um each way on M6
-bar       BUFx16f    5     three at (165, 110), two at       up to 3 arm buffers, 55 um on M6
-                           (275, 110)
-arm       BUFx12f    ~14   (110, 110) and (330, 110)         up to 4 h2 buffers at one quadrant
+bar       BUFx16f    5-6   (165, 110) and (275, 110)         up to 3 arm buffers, 55 um on M6
+arm       BUFx12f    ~16   (110, 110) and (330, 110)         up to 4 h2 buffers at one quadrant
                                                              centre, 55 um on M7
-h2        BUFx12f    ~55   quadrant centres                  up to 2 h3 buffers, about 84 um
-h3        BUFx12f    ~105  a third of the way from its       up to 4 taps
-                           sub-quadrant centre to its taps
-tap       BUFx16f    ~410  amid its leaves                   up to 12 leaf drivers within 30 um
-leaf      ICGx4 or   3,683 amid its flip-flops               up to 16 flip-flops within 16 um
-          BUFx6f
+h2        BUFx16f    ~58   quadrant centres                  up to 2 h3 buffers, about 84 um
+h3        BUFx16f    ~105  a third of the way from its       up to 4 taps, and the macro buffers
+                           sub-quadrant centre to its taps   nearest to it
+tap       BUFx16f    ~400  amid its leaves                   up to 12 leaf drivers within 30 um
+leaf      ICGx4 or   3,703 amid its flip-flops               up to 16 flip-flops within 16 um
+          BUFx6f                                             (port registers: a BUFx6f ahead)
 ========= ========== ===== ================================= ====================================
 
-All tree cells are SLVT. The west half holds two thirds of the taps (213 of 320 in
-``final_2``), so it takes three of the five bar buffers and about nine of the arm buffers.
-Macro clock pins hang on branches of their own (BUFx24 from the nearest h3 net), which skip
-the tap and leaf stages and so run about one stage ahead of the flip-flops. ``rp_clk`` has a
-root (BUFx12f) at its port, which drives at most five leaf buffers (BUFx6f, 16 flip-flops
-each) within 70 um. That net carries about 9 fF of wire and 6 fF of pins, against 16.6 fF of
-wire on the 130 um root net of ``final_2``, whose farthest leaf saw 51.3 ps of slew. Every net from a port to the leaf drivers' inputs is routed on M6 and M7
-under the clock rule; only the leaf nets use M2 to M5.
+All tree cells are SLVT. Each node's place is moved off the macros' halos to the nearest free
+point (``flow/clock_sites.tcl``), which puts the east arm buffers and the south-east quadrant
+centre at x = 321 by the TSI row ends. The west half holds about two thirds of the taps, so it
+takes three of the bar buffers. The h2 and h3 buffers are BUFx16f: at SS it has the input
+capacitance of BUFx12f (2.34 fF) and a faster output transition (23.0 against 26.0 ps at 23
+fF), so it holds the slew at the far end of the 84 um h2 nets and of h3 nets that reach round
+a macro without loading the stage above.
+
+A third-level buffer stands a third of the way from its sub-quadrant centre to its taps. Where
+that place falls on a macro, it stands at its taps' centroid instead, because the nearest free
+point can be the macro's far edge (an h3 net round ALN lane 0 reached 71 um of span that way).
+
+Macro clock pins hang on branches of their own: one BUFx24 for each macro, beside its clock
+pin and at least 3 um from the macro's halo, driven by the nearest h3 net. Each macro clock
+pin loads 25 fF, so the BUFx24 must stand by the pin. The branch skips the tap and leaf
+stages, and the macros are clocked about 26 ps ahead of the flip-flops' mean. The planned 50
+ps needs the branch to leave the h2 nets, and a BUFx24 halfway between a quadrant centre and
+its macro left 86 ps of slew at the ring-in HIST pins, while a buffer beside the pin would add
+50 to 160 um to an h2 net that already carries two 84 um arms.
+
+Registers on port paths (the ends of paths from the data inputs and the starts of paths to the
+data outputs) must be clocked within 25 ps of the flip-flops' mean arrival. Most are ungated,
+and they sit in strips by their pins, so their leaf buffers drive one or two flip-flops and
+take about 17 ps, against 32 ps for a gate copy with sixteen. The tree stage finds them from
+the port paths, clusters the ungated ones apart from the other flip-flops, and puts a BUFx6f
+in front of each of their leaf buffers.
+
+``rp_clk`` has a root (BUFx12f) at its port, a BUFx12f at the centroid of its leaves, and at
+most five leaf buffers (BUFx6f, 16 flip-flops each). The leaves lie up to 90 um from the port,
+and one net from the root reached 51.5 ps at the farthest. Every net from a port to the leaf
+drivers' inputs, the port nets included, is routed on M6 and M7 under the clock rule. The tree
+stage and the layer check both find these nets by walking the tree from the ports, not by
+name. Only the leaf nets use M2 to M5.
 
 Wire model
 ~~~~~~~~~~
@@ -520,7 +544,9 @@ wires come down to 0.115 fF per um. Double spacing can only remove coupling to n
 M6 and M7. In ``final_2`` that coupling is 4 to 9% of the extracted capacitance of the tree
 nets (the extractor grounds couplings under 0.1 fF, so the true share is somewhat larger),
 and a lone wire extracts to 0.095 fF per um, so 0.12 fF per um (354 ps) is the more likely
-outcome. Nine cells would be needed for 330 ps, and
+outcome. The builds measured 0.119 to 0.134 fF per um on the tree nets (0.129 on the
+trunk) and 371.6 to 379.6 ps at the latest flip-flop, with every stage 1 to 4 ps slower than
+the model and six bar buffers where the model had five. Nine cells would be needed for 330 ps, and
 none of the nine-cell trees that were modelled holds the slew:
 
 ============================================== ======================== =====================
@@ -548,10 +574,13 @@ allows 0.032 and 0.16 um. The wider width is not taken, because it changes no ex
 and a 0.16 um wire with twice its table spacing (0.144 um) needs a band of 0.448 um on M6,
 which the supply stacks do not leave. The tree stage assigns the rule to every net from a port
 to the leaf drivers' inputs. The global router reserves the rule's tracks, and the detailed
-router keeps its spacing to every shape, the stack pads included. The route stage gives the
-same nets the layer range M6 to M7 by name. ``make clock-layers`` checks both: no tree wire
-below M6 outside pin access, and no shape of another net within 0.064 um of a tree wire on M6
-or M7.
+router keeps its spacing along every wire, the stack pads included. It does not keep it at
+line ends narrower than the layer's end-of-line width (0.0375 um), which it holds to the
+end-of-line rule. About 100 via landings of the tree on M6 and M7 therefore stand 0.050 to
+0.063 um from a supply pad, two thirds of them within 4 um of a cell of their own net. The
+route stage gives the tree nets the layer range M6 to M7, and the rule to any tree net that
+lacks it. ``make clock-layers`` checks both: no tree wire below M6 outside pin access, and no
+shape of another net within 0.064 um of a tree shape on M6 or M7, via landings included.
 
 Power grid
 ----------
@@ -597,56 +626,49 @@ west quadrant centres            12.0,               about 16 h2 buffers and hol
 (113, 55) and (113, 165)         11.7
 ================================ ======== ========== =========================================
 
-A row that ends at a macro column is fed from one side only, so a cell at its end draws its
-current along up to 2.7 um of rail to the nearest stack. The grid is changed in two places:
+A row that ends at a macro column is fed from one side only. Where the end lies under an M9
+strap that covers the rail only in part, the grid generator draws no stack there, and in
+``final_2`` 1,571 rails had none (1,544 of them in six columns at halo edges). The rails at
+the worst VDD point (287, 33) reached their nearest stack 5.8 um from the row end. The grid is
+changed in two places:
 
 * Row-end stacks. Every rail that ends at a macro's halo gets a single-cut stack from M2 to
-  its M8 strap within 0.5 um of its end. The M8 strap crosses the macro and is tied to the M9
-  straps over it, so the row end is fed from both sides.
+  its M8 strap within 0.5 um of its end. The grid script draws these itself, as copies of a
+  rail's stack without its V8 cut, and stops if any rail end is left without one. The M8 strap
+  crosses the macro and is tied to the M9 straps over it, so the row end is fed from both
+  sides.
 * Stacks at the tree's sites. Every rail within 3 um of the centre, the two bar sites, the two
-  arm sites and the four quadrant centres gets stacks to its M8 strap at 0.54 um steps between
-  the M9 straps. These sites follow from the die size, so the grid script places them before
-  the tree exists. The cluster's current then has about five times as many cuts.
+  arm sites and the four quadrant centres gets stacks to its M8 strap at 0.54 um steps, at
+  least 0.4 um from the stacks already there. The grid script finds the sites with the same
+  search off the macros' halos as the tree stage, so the stacks stand where the buffers do.
 
 The added pads stand on the rails and leave the M6 bands free. In addition, the tree stage
 keeps macro clock buffers at least 3 um from a macro's halo.
 
-The excess drop at each of these places, over the 5 to 6 mV around it, follows the current of
-the cells there and the resistance of their path to the stacks. At the row ends that path
-falls from up to 2.7 um of rail and a stack to a stack beside the cell, about half, so 13.9
-mV becomes about 10 mV. At the quadrant centres the tree keeps about the same h2 buffers, and
-the extra cuts halve the path, so 12.0 mV becomes about 9 mV. Neither change reaches the
-supply pin of HIST0, which then sets the worst VSS drop. The expected worst drop is about 10
-mV (1.4%) on VDD and 12.3 mV (1.75%) on VSS, against the aim of 1.8% and the limit of 2%.
-These are estimates from the ``final_2`` map, and the sign-off ``ir`` check on the build
-decides.
+The excess drop at each of these places followed the current of the cells there and the
+length of rail to the nearest stack, but that model had no measured basis (an earlier build
+with stronger h2 buffers read 14.7 mV where it predicted 12.8 mV). The figures of record are
+the sign-off ``ir`` readings of the builds in the run record "Clock tree and grid redesign". With both grid
+changes, the row ends and the tree's sites fall to 6.5 mV or less, and the worst points are
+the supply pins of the four HIST register files (10.2 to 10.9 mV on VDD), which these changes
+do not reach.
 
-Build plan
-~~~~~~~~~~
+Checks of a build
+~~~~~~~~~~~~~~~~~
 
-The files change in this order, and each step is judged before the next:
+A change to the rule, the grid or the tree is judged on the whole flow to GDS by ``make
+clock-report`` (insertion at most 350 ps, flip-flop skew at most 80 ps, port registers within
+25 ps of the mean, slew at most 50 ps at every pin of both trees, SS in both modes), ``make
+clock-layers`` and the sign-off checks ``ir``, ``slack``, ``electrical`` and ``clocks``. The
+layer check must have failed on a layout that breaks its rule before it is trusted.
 
-1. ``flow/longlife_setup.tcl``: the rule ``clock_tree_2s``.
-2. ``scripts/check_clock_layers.tcl``: the drawn spacing of every tree wire on M6 and M7 to
-   the shapes of other nets, the supply nets included. It must fail on the layout of
-   ``final_2``, whose M6 tree wires are single spaced, before it is used.
-3. ``flow/pdn.tcl`` and ``flow/layout_settings.tcl``: the row-end stacks and the stacks at the
-   tree's sites. The router's checker must find no violation on the grid alone.
-4. ``flow/cts.tcl`` and ``flow/layout_settings.tcl``: the tree above, the macro buffers kept
-   off the halos, and the ``rp_clk`` root at its port. ``flow/route.tcl`` keeps the tree nets'
-   layer range and changes nothing else.
-5. A whole flow to GDS (about 12 minutes), then ``make clock-report`` (insertion at most 350
-   ps, skew at most 80 ps, slew at most 50 ps at every pin of both trees, SS in both modes),
-   ``make clock-layers``, and ``signoff run signoff/riesa_dni.toml --only
-   ir,slack,electrical,clocks -j 4`` with an ``--out`` of its own (about 20 minutes and up to
-   30 GB).
-
-Open risks: the insertion budget meets 350 ps only at 0.115 fF per um, which double spacing
-has not yet shown, and it misses the aim of 330 ps. The arm, h2 and h3 counts follow from the
-tap counts of ``final_2`` and move with the tap groups. Electromigration of the 0.032 um tree
-wires is not checked by any deck. The drop estimates assume that the current at each site
-scales with its switched capacitance. The extra stacks at the tree's sites take vertical
-tracks on M3, M5 and M7 beside the tree cells, where their pins need access.
+Open items: the insertion is 374.1 ps at SS with ten cells, and two taps behind one h3 net
+round ALN lane 0 reach 51.2 ps (run record "Clock tree and grid redesign"). About 90 via
+landings of the tree stand 0.050 to 0.063 um from a supply pad. The macros lead the
+flip-flops by about 24 ps, not 50. Electromigration of the 0.032 um tree wires is not checked
+by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
+the tree cells, where their pins need access, and the routed builds showed no violation
+there.
 
 Clocks and modes
 ----------------
