@@ -33,6 +33,11 @@ cts_* [5]             final layout    see [5] see [5]   see [5]          0      
 final_2 [4]           final layout    +101.1  0.0       +6.6             0        0       53,565
 signoff_whole [6]     whole sign-off  +96.7   0.0       +1.5 (shift, FF) 0        0 [6]   53,565
 cts_drive [7]         final layout    +112.3  0.0       +4.3             0        see [7] not kept
+grid_tree_1 [8]       sign-off groups +121.0  0.0       +5.1 (FF)        1        0       53,627
+grid_tree_2 [8]       sign-off groups +89.6   0.0       +4.8 (FF)        2        0       53,774
+grid_tree_3 [8]       sign-off groups +78.4   0.0       +6.3 (FF)        1        0       53,741
+grid_tree_4 [8]       final layout    not run not run   not run          3        0       53,825
+grid_tree_5 [8]       sign-off groups +90.4   0.0       +6.9 (FF)        1        0       53,711
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -63,6 +68,13 @@ the H-tree"), slacks the layout tool's after the ECO stage. Clock slew met at SS
 the sign-off ``ir`` check read 2.09% on VDD, so the flow keeps ``final_2``. The router's
 violation count of this build was not kept.
 
+[8] Builds of the redesigned clock tree, clock rule and power grid (``cts_grid_redesign.rst``).
+WNS and hold are the sign-off command's (``--only ir,slack,electrical,clocks``): setup at SS in
+mode func, hold the worst over both modes and the three corners. Overflow counts the gcell
+edges over capacity in the route stage's global route, DRC the router's count after the ECO
+stage. grid_tree_4 stopped at the ECO stage's slew report. A sixth build, not committed, is
+described in the record.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -80,5 +92,7 @@ Records:
   rows ``pdn_*``, ``cts_*`` and ``final_2``.
 * ``whole_signoff.rst``: the whole sign-off runs on the layout of ``final_2`` (row
   ``signoff_whole``).
+* ``cts_grid_redesign.rst``: the clock tree, clock rule and power grid built together, with the
+  spacing check seen to fail on ``final_2`` (rows ``grid_tree_*``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.

@@ -26,8 +26,12 @@ six cores"). Four targets of the requirements that the command does not judge st
 from the project's own checks in the same `make signoff`: clock insertion, clock slew at SS,
 the clock routing rule and the scan chain length (see Open items and `signoff/pending`).
 
-RTL figures come from commit 4502462 (RTL freeze), layout and sign-off figures from the final
-layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
+The flow now builds the clock tree and power grid that the specification was revised for (run
+`grid_tree_5`, commit a440818). On that layout the sign-off command's `ir`, `slack`,
+`electrical` and `clocks` checks passed (setup +90.4 ps at SS, hold +6.9 ps at FF), and the
+clock, clock layer, SLVT and IR rows below come from it; the whole run has not been repeated on
+it. Other RTL figures come from commit 4502462 (RTL freeze), other layout and sign-off figures
+from the final layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
 reads) and signed off by the whole run on the files of commit a06f807, bench figures from
 commit caf85ec. Commit 9361e7d sharpened two bench runs after the whole run; its coverage and
 mutant figures come from `signoff run ... --only bench,coverage,mutants` on that commit
@@ -38,17 +42,17 @@ mutant figures come from `signoff run ... --only bench,coverage,mutants` on that
 | Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | whole sign-off run on six cores, runs/whole_signoff.rst |
 | Hold at SS, TT and FF, both modes | >= 0 | +28.8 ps at SS, +17.4 at TT, +5.6 at FF in mode func; +1.5 ps at FF in mode shift | same |
 | Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | whole sign-off run, runs/whole_signoff.rst |
-| Max transition at SS, clock | 50 ps | **55.8 ps on 17 pins of clk, 51.3 ps on 1 of rp_clk: open** (a stronger H-tree met it with 46.0 ps but raised the VDD drop to 2.09%) | `make clock-report`, runs/cts_clock_tree.rst |
-| Clock insertion | <= 350 ps | **405.2 ps at SS: open** (TT 317.8, FF 287.1) | `make clock-report` |
-| Clock skew | <= 80 ps | 68.5 ps at SS | `make clock-report` |
-| Clock tree on M6-M7 under the double-width, double-spaced rule | M6-M7, 2W2S | M6-M7: 0 of 477 tree nets below M6; **rule: 0.16 um on M7, M6 at its own width and spacing: open** | `make clock-layers`, runs/cts_clock_tree.rst |
-| SLVT share | <= 35% of cells | 4.8% | `make slvt-share` |
+| Max transition at SS, clock | 50 ps | **51.2 ps on 2 pins of clk: open** (two taps behind one third-level net round ALN lane 0); rp_clk 37.7 ps | `make clock-report` on run `grid_tree_5`, runs/cts_grid_redesign.rst |
+| Clock insertion | <= 350 ps | **374.1 ps at SS: open** (TT 291.4, FF 262.2) | `make clock-report` on run `grid_tree_5` |
+| Clock skew | <= 80 ps | 51.0 ps at SS | `make clock-report` on run `grid_tree_5` |
+| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 712 tree nets below M6; every tree wire 0.064 um from its neighbours along its sides; **89 via landings 0.050 to 0.063 um from a supply pad: open** | `make clock-layers` on run `grid_tree_5`, runs/cts_grid_redesign.rst |
+| SLVT share | <= 35% of cells | 5.1% | `make slvt-share` on run `grid_tree_5` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
 | Rectangle and utilization | 2:1 east-west, 52% | 2.000:1, 51.96% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.99% (13.9 mV), VSS 1.91% (13.4 mV) | sign-off `ir` in the whole run (and `--only ir` before it) on run `final_2`, bumps 50 um apart with 16 um pads, runs/layout_pdn.rst |
+| Static IR drop at TT | <= 2% per rail | VDD 1.56% (10.9 mV), VSS 1.78% (12.4 mV) | sign-off `ir` (`--only ir,slack,electrical,clocks`) on run `grid_tree_5`, bumps 50 um apart with 16 um pads, runs/cts_grid_redesign.rst |
 | Scan | 32 chains, about 1,300 flip-flops | 32 chains, up to 1,558: **open** | `make check-floorplan` |
 | Cells | about 48,000 | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
@@ -63,26 +67,19 @@ mutant figures come from `signoff run ... --only bench,coverage,mutants` on that
   holds about 40 GB, and on the 47 GB machine it ran only with 56 GB of swap files added (up to
   15 GB of them used). On three cores without swap it was stopped by the kernel, and on one
   core its DRC windows alone would have taken about six hours (runs/whole_signoff.rst).
-* Clock insertion is 405.2 ps against 350 ps, and 17 clock pins reach 55.8 ps of slew against
-  50 ps. The tree has eleven stages of 25 to 44 ps; five of them carry the clock 320 um from the
-  northeast corner to the centre and 110 um across the first-level bar on single-width M6.
-  Four builds with a stronger H-tree were measured (runs/cts_clock_tree.rst, "Drive of the
-  H-tree"): the best met the slew (46.0 ps, `rp_clk` 48.3 ps) with 400.4 ps of insertion, but
-  its stacked second-level buffers raised the VDD drop to 2.09% in the sign-off `ir` check (2.28%
-  with the groups set 4 um apart), so the flow keeps the earlier tree.
+* Clock insertion is 374.1 ps against 350 ps (run `grid_tree_5`). The redesigned tree has ten
+  cells of 24 to 38 ps between the port and a flip-flop, and its double-spaced wires extract
+  to 0.12 to 0.13 fF per um, where the budget needed 0.115; no nine-cell tree holds the slew
+  in the placed model. Two taps behind one third-level net round ALN lane 0 reach 51.2 ps.
+  Five builds are recorded in runs/cts_grid_redesign.rst.
 * The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
   reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
   so `make clock-report` judges the clock slew and insertion that the requirements set.
-* The clock rule is not double width and double spacing. 0.064 um is not an allowed width on M6
-  and M7, so M7 takes 0.16 um, the next allowed width. On M6 the wire must cross the columns of
-  supply stacks under the M9 straps: with the grid's first 0.054 um stack pads, both a 0.16 um
-  and a double-spaced wire jogged at every strap and made the tree slower, so M6 keeps its own
-  width and spacing. The pads are now 0.032 um tall; a 0.16 um wire still finds no track (the
-  free band is 0.238 um, the wire needs 0.304 um with its spacing), and a double-spaced M6 wire
-  (0.16 um with its spacing) was not built again on these pads. Four rules were built and
-  measured (runs/cts_clock_tree.rst).
-* The VDD drop of 1.99% lies 0.1 mV inside its limit, at a flip-flop beside the tributary-in
-  HIST register file.
+* The clock rule `clock_tree_2s` keeps the layers' width and doubles their spacing on M6 and
+  M7. The router holds it along every wire, but about 90 via landings of the tree stand 0.050 to
+  0.063 um end to end from a supply pad, because line ends narrower than 0.0375 um are held to
+  the end-of-line rule instead.
+* The macros are clocked about 24 ps ahead of the flip-flops' mean, not the plan's 50 ps.
 * Scan chains hold up to 1,558 flip-flops: 48,360 scan flip-flops in 32 chains.
 * The cell count is 39% over the requirements' estimate of 48,000. The two input trackers hold
   40,518 of the flip-flops in their circulating registers (22 bits per slot on each input, and
