@@ -13,7 +13,8 @@ GDS_LEFS = $(shell tclsh <<< 'source $(KIT)/kit.tcl; puts [concat $$kit_tech_lef
 
 # clock trees, then setup and hold repair at SS and FF
 cts: place
-	$(call stage,cts,$(BACKEND_COMMON) build/place/inputs.sha256 flow/cts.tcl, \
+	$(call stage,cts,$(BACKEND_COMMON) build/place/inputs.sha256 flow/cts.tcl flow/clock_sites.tcl \
+		flow/clock_nets.tcl, \
 		$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/cts/$(TOP).odb, \
 		$(BACKEND_ENV) $(call PNR_RUN,flow/cts.tcl,build/cts/cts.log))
 
@@ -56,8 +57,9 @@ clock-report: final
 
 clock-layers: final
 	@mkdir -p build/clock_checks
-	tclsh scripts/check_clock_layers.tcl build/final/$(TOP).def > build/clock_checks/clock_layers.log; \
-		status=$$?; grep -E '^(clock layers|PASS|FAIL)' build/clock_checks/clock_layers.log | head -20; exit $$status
+	CLOCK_LAYOUT=build/final/$(TOP).def openroad -no_splash -threads $(THREADS) -exit scripts/check_clock_layers.tcl \
+		> build/clock_checks/clock_layers.log 2>&1; \
+		status=$$?; grep -E '^(clock layers|clock spacing|PASS|FAIL|Error)' build/clock_checks/clock_layers.log | head -24; exit $$status
 
 slvt-share: final
 	scripts/slvt_share build/final/$(TOP).def
