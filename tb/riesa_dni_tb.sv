@@ -1614,7 +1614,7 @@ module riesa_dni_tb;
   endtask
 
   // B3 degrade as a rate over windows of 2048 columns, which begin at columns 0, 2048 and 4096
-  // of the block's count. Every errored check lies at least 300 columns from a window edge.
+  // of the block's count. Every errored check lies more than 200 columns from a window edge.
   localparam int RATE_BELOW = 10;
   localparam int RATE_CLEAR = 11;
   localparam int RATE_HOLD = 12;
@@ -1668,8 +1668,8 @@ module riesa_dni_tb;
     end
     swap_pages();
 
-    // Outputs are compared around the events only, which keeps the run within its time. The
-    // selections in between are read back from SEL_STATE.
+    // Outputs are compared around the events only, to save time, and the selections in
+    // between are read back from SEL_STATE.
     wait_ring_column(late_j1 + 5 + 810 + 20);
     outputs_checked = 0;
     wait_ring_column(1780);
