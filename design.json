@@ -27,8 +27,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=latency", "+test=tsi", "+test=align", "+test=align_lead",
-      "+test=selector", "+test=regport", "+test=resets", "+test=reset_min", "+test=input_errors",
-      "+test=b3_rate"
+      "+test=selector", "+test=regport", "+test=resets", "+test=reset_min", "+test=input_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -998,6 +998,12 @@ module riesa_dni_tb;
   localparam int CASE_B3_TWICE = 19;
   localparam int CASE_BOTH_AIS = 41;
 
+  // B3 degrade as a rate over windows of 2048 columns, which begin at columns 0, 2048 and 4096
+  // of the block's count. Every errored check lies more than 200 columns from a window edge.
+  localparam int RATE_BELOW = 50;
+  localparam int RATE_CLEAR = 51;
+  localparam int RATE_HOLD = 52;
+
   // Ends of the primary's second AIS-P gap in the two wait-to-restore cases. With TICK 5 and
   // WTR 9 the primary returns 320 to 360 columns after the first clean sweep, so the first
   // case must be back by the common J1 in column 822 and the second must not.
@@ -1005,6 +1011,9 @@ module riesa_dni_tb;
   localparam int WTR_SHORT_END = 520;
 
   task automatic run_selector();
+    logic [20:0] word;
+    int early_j1;
+    int late_j1;
     int justify_groups [3] = '{20, 24, 100};
     int justify_deltas [3] = '{1, 32, 63};
     int jump_secondary [LANES];
@@ -1145,6 +1154,26 @@ module riesa_dni_tb;
       trib_stream.set_ais(slot, 0, primary_j1 + 300, primary_j1 + 360);
     end
 
+    // Errored checks of the primary over whole windows: one in each of the first two windows
+    // (below the rate), two in the first window and none in the second (declared, then
+    // cleared), and two in the first and one in the second (declared and kept).
+    early_j1 = spe_column(trib_stream, 7);
+    late_j1 = spe_column(trib_stream, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * RATE_BELOW + lane;
+      trib_stream.set_j1(slot, early_j1);
+      ring_stream.set_j1(slot, early_j1 + 5);
+      trib_stream.set_b3_errors(slot, early_j1 + 1700, 3, 2);
+      slot = 6 * RATE_CLEAR + lane;
+      trib_stream.set_j1(slot, late_j1);
+      ring_stream.set_j1(slot, late_j1 + 5);
+      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 2);
+      slot = 6 * RATE_HOLD + lane;
+      trib_stream.set_j1(slot, late_j1);
+      ring_stream.set_j1(slot, late_j1 + 5);
+      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 3);
+    end
+
     // payload order followed on ring-out
     for (int lane = 0; lane < LANES; lane++) begin
       model.watched[6 * CASE_BASE + lane] = 1;
@@ -1153,7 +1182,7 @@ module riesa_dni_tb;
       foreach (justify_groups[index])
         model.watched[6 * justify_groups[index] + lane] = 1;
     end
-    watchdog_cycles = 152000;
+    watchdog_cycles = 700000;
     begin_run();
 
     write_setting(PERSIST, 2);
@@ -1223,6 +1252,20 @@ module riesa_dni_tb;
       write_config(6 * CASE_BOTH_AIS + lane, slot_config(MODE_SELECT, 0, 0, 0));
       expect_switch_after_window(6 * CASE_BOTH_AIS + lane, PRIMARY, primary_j1 + 5 + 190);
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot = 6 * RATE_BELOW + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, early_j1 + 5 + 810);
+      slot = 6 * RATE_CLEAR + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
+      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 5 * 810);
+      slot = 6 * RATE_HOLD + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
+      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
+    end
     swap_pages();
 
     // forced secondary, waiting for the common J1
@@ -1275,6 +1318,50 @@ module riesa_dni_tb;
     if (model.flag_required == 0)
       bench_error("no select byte fell where the primary AIS-P flag must squelch it");
     check_payload_order(CASE_BASE, CASE_POINTER_JUMP);
+
+    // The other cases are done, so their slots go back to through, and a short wait-to-restore
+    // serves the return after the degrade clears.
+    for (slot = 0; slot < SLOTS; slot++) begin
+      model.watched[slot] = 0;
+      word = model.active_word(slot);
+      if ((slot / 6 < RATE_BELOW || slot / 6 > RATE_HOLD) && word[1:0] == MODE_SELECT)
+        write_config(slot, slot_config(MODE_THROUGH, 0, 0, 0));
+    end
+    swap_pages();
+    write_setting(WTR, 2);
+    write_setting(TICK, 1);
+
+    // Outputs are compared around the events only, to save time, and the selections in
+    // between are read back from SEL_STATE.
+    wait_ring_column(model.ring_schedule.column + 3);
+    outputs_checked = 0;
+    wait_ring_column(1780);
+    outputs_checked = 1;
+    wait_ring_column(1950);
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "one errored B3 check in the first window");
+      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "two errored B3 checks in the first window");
+    end
+    outputs_checked = 0;
+    wait_ring_column(2500);
+    outputs_checked = 1;
+    wait_ring_column(2700);
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "errored B3 checks in two consecutive frames of two windows");
+      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "one errored B3 check in the second window");
+    end
+    outputs_checked = 0;
+    wait_ring_column(3400);
+    for (int lane = 0; lane < LANES; lane += 5)
+      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "no errored B3 check yet in the second window");
+    wait_ring_column(4100);
+    outputs_checked = 1;
+    wait_ring_column(late_j1 + 5 + 5 * 810 + 12);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "primary kept below the degrade rate");
+      check_selection(6 * RATE_CLEAR + lane, 1, 0, 0, "degrade cleared after a window without errored checks");
+      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "degrade kept over a window with one errored check");
+    end
   endtask
 
   // order of the payload on ring-out: every step of d was followed by the primary order check,
@@ -1613,94 +1700,6 @@ module riesa_dni_tb;
     wait_ring_column(model.ring_schedule.column + 2);
   endtask
 
-  // B3 degrade as a rate over windows of 2048 columns, which begin at columns 0, 2048 and 4096
-  // of the block's count. Every errored check lies more than 200 columns from a window edge.
-  localparam int RATE_BELOW = 10;
-  localparam int RATE_CLEAR = 11;
-  localparam int RATE_HOLD = 12;
-
-  task automatic run_b3_rate();
-    int early_j1;
-    int late_j1;
-    int slot;
-    setup_streams(40, 86, 86);
-    early_j1 = spe_column(trib_stream, 7);
-    late_j1 = spe_column(trib_stream, 100);
-
-    // errored checks of the primary: one in each of the first two windows (below the rate),
-    // two in the first window and none in the second (declared, then cleared), and two in the
-    // first and one in the second (declared and kept)
-    for (int lane = 0; lane < LANES; lane++) begin
-      slot = 6 * RATE_BELOW + lane;
-      trib_stream.set_j1(slot, early_j1);
-      ring_stream.set_j1(slot, early_j1 + 5);
-      trib_stream.set_b3_errors(slot, early_j1 + 1700, 3, 2);
-      slot = 6 * RATE_CLEAR + lane;
-      trib_stream.set_j1(slot, late_j1);
-      ring_stream.set_j1(slot, late_j1 + 5);
-      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 2);
-      slot = 6 * RATE_HOLD + lane;
-      trib_stream.set_j1(slot, late_j1);
-      ring_stream.set_j1(slot, late_j1 + 5);
-      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 3);
-    end
-    watchdog_cycles = 700000;
-    begin_run();
-
-    write_setting(PERSIST, 2);
-    write_setting(HOLDOFF, 1);
-    write_setting(WTR, 2);
-    write_setting(TICK, 1);
-    write_setting(B3_THRESHOLD, 2);
-    for (int lane = 0; lane < LANES; lane++) begin
-      slot = 6 * RATE_BELOW + lane;
-      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
-      expect_switch_at_j1(slot, PRIMARY, early_j1 + 5 + 810);
-      slot = 6 * RATE_CLEAR + lane;
-      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
-      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
-      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
-      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 5 * 810);
-      slot = 6 * RATE_HOLD + lane;
-      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
-      expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
-      expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
-    end
-    swap_pages();
-
-    // Outputs are compared around the events only, to save time, and the selections in
-    // between are read back from SEL_STATE.
-    wait_ring_column(late_j1 + 5 + 810 + 20);
-    outputs_checked = 0;
-    wait_ring_column(1780);
-    outputs_checked = 1;
-    wait_ring_column(1950);
-    for (int lane = 0; lane < LANES; lane += 5) begin
-      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "one errored B3 check in the first window");
-      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "two errored B3 checks in the first window");
-    end
-    outputs_checked = 0;
-    wait_ring_column(2500);
-    outputs_checked = 1;
-    wait_ring_column(2700);
-    for (int lane = 0; lane < LANES; lane += 5) begin
-      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "errored B3 checks in two consecutive frames of two windows");
-      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "one errored B3 check in the second window");
-    end
-    outputs_checked = 0;
-    wait_ring_column(3400);
-    for (int lane = 0; lane < LANES; lane += 5)
-      check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "no errored B3 check yet in the second window");
-    wait_ring_column(4100);
-    outputs_checked = 1;
-    wait_ring_column(late_j1 + 5 + 5 * 810 + 12);
-    for (int lane = 0; lane < LANES; lane++) begin
-      check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "primary kept below the degrade rate");
-      check_selection(6 * RATE_CLEAR + lane, 1, 0, 0, "degrade cleared after a window without errored checks");
-      check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "degrade kept over a window with one errored check");
-    end
-  endtask
-
   // moved column starts, dropped valid cycles and a misaligned add bus
   task automatic run_input_errors();
     int select_slots [$];
@@ -1954,7 +1953,6 @@ module riesa_dni_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "input_errors": run_input_errors();
-      "b3_rate": run_b3_rate();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL");
