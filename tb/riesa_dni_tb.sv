@@ -1003,6 +1003,7 @@ module riesa_dni_tb;
   localparam int RATE_BELOW = 50;
   localparam int RATE_CLEAR = 51;
   localparam int RATE_HOLD = 52;
+  localparam int RATE_FULL = 53;
 
   // Ends of the primary's second AIS-P gap in the two wait-to-restore cases. With TICK 5 and
   // WTR 9 the primary returns 320 to 360 columns after the first clean sweep, so the first
@@ -1156,7 +1157,8 @@ module riesa_dni_tb;
 
     // Errored checks of the primary over whole windows: one in each of the first two windows
     // (below the rate), two in the first window and none in the second (declared, then
-    // cleared), and two in the first and one in the second (declared and kept).
+    // cleared), two in the first and one in the second (declared and kept), and three in the
+    // first, which fill the count.
     early_j1 = spe_column(trib_stream, 7);
     late_j1 = spe_column(trib_stream, 100);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1172,6 +1174,10 @@ module riesa_dni_tb;
       trib_stream.set_j1(slot, late_j1);
       ring_stream.set_j1(slot, late_j1 + 5);
       trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 3);
+      slot = 6 * RATE_FULL + lane;
+      trib_stream.set_j1(slot, early_j1);
+      ring_stream.set_j1(slot, early_j1 + 5);
+      trib_stream.set_b3_errors(slot, early_j1 + 50, 3, 3);
     end
 
     // payload order followed on ring-out
@@ -1265,6 +1271,10 @@ module riesa_dni_tb;
       write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
       expect_switch_at_j1(slot, PRIMARY, late_j1 + 5 + 810);
       expect_switch_after_state(slot, SECONDARY, late_j1 + 5 + 2 * 810 + 85);
+      slot = 6 * RATE_FULL + lane;
+      write_config(slot, slot_config(MODE_SELECT, 0, 0, 0));
+      expect_switch_at_j1(slot, PRIMARY, early_j1 + 5 + 810);
+      expect_switch_after_state(slot, SECONDARY, early_j1 + 5 + 810 + 85);
     end
     swap_pages();
 
@@ -1320,16 +1330,16 @@ module riesa_dni_tb;
     check_payload_order(CASE_BASE, CASE_POINTER_JUMP);
 
     // The other cases are done, so their slots go back to through, and a short wait-to-restore
-    // serves the return after the degrade clears.
+    // serves the return after the degrade clears. TICK 0 acts as 1.
     for (slot = 0; slot < SLOTS; slot++) begin
       model.watched[slot] = 0;
       word = model.active_word(slot);
-      if ((slot / 6 < RATE_BELOW || slot / 6 > RATE_HOLD) && word[1:0] == MODE_SELECT)
+      if ((slot / 6 < RATE_BELOW || slot / 6 > RATE_FULL) && word[1:0] == MODE_SELECT)
         write_config(slot, slot_config(MODE_THROUGH, 0, 0, 0));
     end
     swap_pages();
     write_setting(WTR, 2);
-    write_setting(TICK, 1);
+    write_setting(TICK, 0);
 
     // Outputs are compared around the events only, to save time, and the selections in
     // between are read back from SEL_STATE.
@@ -1341,6 +1351,7 @@ module riesa_dni_tb;
     for (int lane = 0; lane < LANES; lane += 5) begin
       check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "one errored B3 check in the first window");
       check_selection(6 * RATE_CLEAR + lane, 0, 1, 0, "two errored B3 checks in the first window");
+      check_selection(6 * RATE_FULL + lane, 0, 1, 0, "three errored B3 checks in the first window");
     end
     outputs_checked = 0;
     wait_ring_column(2500);
@@ -1361,6 +1372,7 @@ module riesa_dni_tb;
       check_selection(6 * RATE_BELOW + lane, 1, 0, 0, "primary kept below the degrade rate");
       check_selection(6 * RATE_CLEAR + lane, 1, 0, 0, "degrade cleared after a window without errored checks");
       check_selection(6 * RATE_HOLD + lane, 0, 1, 0, "degrade kept over a window with one errored check");
+      check_selection(6 * RATE_FULL + lane, 1, 0, 0, "degrade cleared after three errored checks and a clean window");
     end
   endtask
 
