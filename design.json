@@ -27,7 +27,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=latency", "+test=tsi", "+test=align", "+test=align_lead",
-      "+test=selector", "+test=regport", "+test=resets", "+test=reset_min", "+test=input_errors"
+      "+test=selector", "+test=regport", "+test=resets",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=input_errors",
+      "+test=reset_random +reset_order=core_port +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ package riesa_dni_model_pkg;
   localparam int ROW_COLUMNS = 90;
   localparam int RING_DELAY = 5;
   localparam int RESET_SYNC_STAGES = 2;
+  localparam int INIT_END_EDGES = 258;
   localparam int TRIB_DELAY = 168;
   localparam int HISTORY = 512;
   localparam int TI_COLUMNS = 128;
@@ -181,6 +182,9 @@ package riesa_dni_model_pkg;
     longint init_end_high = -1000000;
     longint first_column_after_reset = -1;
     longint ready_bound = -1;
+
+    // outputs of a random start are judged only once the core reset has acted
+    longint judge_from = 0;
 
     // configuration pages
     logic [20:0] config_page [2][SLOTS];
@@ -405,7 +409,7 @@ package riesa_dni_model_pkg;
       init_end_low = now + 254;
       init_end_high = now + 266;
       first_column_after_reset = -1;
-      ready_bound = -1;
+      ready_bound = now + INIT_END_EDGES;
     endfunction
 
     // The release passes RESET_SYNC_STAGES synchronizer stages, so a byte driven in an earlier
@@ -448,6 +452,12 @@ package riesa_dni_model_pkg;
       else
         swap_low = column;
       swap_high = swap_low + 1000;
+
+      // no traffic reads CFG while ring-in is not locked, so the swap is made at once
+      if (!ring_schedule.locked) begin
+        swap_low = column + 1;
+        swap_high = swap_low;
+      end
     endfunction
 
     function void swap_acknowledged(longint now);
@@ -874,10 +884,6 @@ package riesa_dni_model_pkg;
         ring_written[row][slot] = 0;
       if (first_column_after_reset < 0)
         first_column_after_reset = column;
-
-      // the core is ready at the second column start after initialization
-      if (ready_bound < 0 && now > init_end_low)
-        ready_bound = now + COLUMN_CYCLES - 2;
     endfunction
 
     function void add_input(longint now, bus_t bus);
@@ -1220,11 +1226,11 @@ package riesa_dni_model_pkg;
 
     // the pipeline is flushed by the reset
     function bit skip_ring(longint now);
-      return now >= reset_asserted_at && now <= reset_asserted_at + RING_DELAY + 1;
+      return now < judge_from || (now >= reset_asserted_at && now <= reset_asserted_at + RING_DELAY + 1);
     endfunction
 
     function bit skip_trib(longint now);
-      return now >= reset_asserted_at && now <= reset_asserted_at + TRIB_DELAY + 3;
+      return now < judge_from || (now >= reset_asserted_at && now <= reset_asserted_at + TRIB_DELAY + 3);
     endfunction
 
     function void check_ring_out(longint now, bus_t ring_out);
@@ -1526,6 +1532,15 @@ package riesa_dni_model_pkg;
       value[6] = 1;
       value[7] = active_page[0];
       return value;
+    endfunction
+
+    // the specification leaves the in-step bits open while their schedule has not locked
+    function logic [31:0] status_mask();
+      logic [31:0] mask;
+      mask = '1;
+      mask[5] = ring_schedule.locked;
+      mask[6] = trib_schedule.locked;
+      return mask;
     endfunction
 
     function logic [9:0] align_word(int slot);

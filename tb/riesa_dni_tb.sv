@@ -147,6 +147,8 @@ module riesa_dni_tb;
   int     core_reset_cycles = 0;
   longint ring_out_resumed_at = -1;
   longint ring_out_resume_expected = -1;
+  longint judge_from = 0;
+  bit     ring_col_stuck = 0;
 
   bus_t ring_bus;
   bus_t trib_bus;
@@ -187,6 +189,8 @@ module riesa_dni_tb;
     core_asserted_at = 0;
     core_reset_left = (test_name == "reset_min") ? 4 : 40;
     port_reset_left = (test_name == "reset_min") ? 3 : 5;
+    if (test_name == "reset_random")
+      order_random_resets();
   end
 
   // check the outputs of this edge, then drive the next inputs
@@ -227,6 +231,8 @@ module riesa_dni_tb;
     if (cycle == trib_start_at)
       trib_stream.start();
     ring_bus = to_model(ring_stream.step());
+    if (ring_col_stuck)
+      ring_bus.col = 1;
     trib_bus = to_model(trib_stream.step());
     add_bus = to_model(add_stream.step());
 
@@ -284,7 +290,7 @@ module riesa_dni_tb;
   always @(posedge rp_clk) begin
     if (last_port_reset_n === 1'b0 && rp_ack === 1'b1 && port_asserted_at > 0)
       bench_error("rp_ack high after the first rp_clk edge of the register port reset");
-    if (rp_rst_n && last_port_reset_n) begin
+    if (rp_rst_n && last_port_reset_n && cycle >= judge_from) begin
       if (rp_ack === 1'b1 && last_ack !== 1'b1 && last_req !== 1'b1)
         bench_error("rp_ack rose without a request");
       if (rp_ack === 1'b0 && last_ack === 1'b1 && last_req === 1'b1 && cycle > core_asserted_at + 40)
@@ -292,10 +298,9 @@ module riesa_dni_tb;
       if (rp_ack === 1'b1 && last_ack === 1'b1 && rp_rdata !== last_rdata)
         bench_error("rp_rdata changed while rp_ack was high");
       if (rp_ack === 1'b1 && last_ack !== 1'b1) begin
-        if (!rst_n && cycle > core_asserted_at + 36)
+        if (!rst_n)
           bench_error("rp_ack rose during the core reset");
-        if (rst_n && cycle > core_asserted_at + 36 && core_released_at > core_asserted_at
-            && cycle < core_ready_earliest())
+        if (rst_n && core_released_at > core_asserted_at && cycle < core_ready_earliest())
           bench_error($sformatf("rp_ack rose at cycle %0d, before the core was ready", cycle));
       end
     end
@@ -1430,6 +1435,7 @@ module riesa_dni_tb;
     watchdog_cycles = 150000;
     begin_run();
     check_read(PERSIST, 3, 32'hFFFFFFFF, "PERSIST after the minimum resets");
+    check_reset_values("reset value after the minimum resets");
     configure_traffic();
     check_read(PERSIST, 5, 32'hFFFFFFFF, "PERSIST written");
     wait_ring_cycle(15, 25);
@@ -1497,6 +1503,11 @@ module riesa_dni_tb;
     check_read(CFG_SHADOW + 12'd600, {11'h0, waiting_word}, 32'hFFFFFFFF,
                "CFG write waiting for the copy through a register port reset");
 
+    // core reset of 4 cycles in each rp_clk cycle of a global read, a global write and a CFG read
+    core_reset_in_access(0, PERSIST, 6, 0, 3);
+    core_reset_in_access(1, PERSIST, 6, 2, 3);
+    core_reset_in_access(0, CFG_SHADOW + 12'd600, 32'h0015_4321, 0, 0);
+
     // both at their minimum together in mid-traffic
     wait_ring_cycle(60, 70);
     core_reset_request = 4;
@@ -1507,6 +1518,350 @@ module riesa_dni_tb;
     check_read(PERSIST, 3, 32'hFFFFFFFF, "PERSIST after both minimum resets");
     configure_traffic();
     wait_ring_column(model.ring_schedule.column + 2);
+  endtask
+
+  // acknowledge times
+
+  localparam real RP_CLK_NS = 10.0;
+  localparam int  ACK_GLOBAL = 16;
+  localparam int  ACK_STATE = 48;
+  localparam int  ACK_CFG = 64;
+  localparam int  ACK_BEHIND_COPY = 2600;
+
+  realtime request_sampled_at = 0;
+  realtime ack_rose_at = 0;
+  bit      timed_acknowledged = 0;
+  realtime core_fell_at = -1;
+  realtime core_rose_at = -1;
+  logic    request_sampled = 0;
+
+  always @(posedge rp_clk) begin
+    if (rp_req === 1'b1 && request_sampled !== 1'b1)
+      request_sampled_at = $realtime;
+    request_sampled = rp_req;
+  end
+
+  always @(negedge rst_n)
+    core_fell_at = $realtime;
+
+  always @(posedge rst_n)
+    core_rose_at = $realtime;
+
+  // the bench releases rst_n at a falling edge of clk
+  function realtime init_end_time();
+    return core_rose_at + (INIT_END_EDGES - 0.5) * period_ns;
+  endfunction
+
+  // rp_ack is cleared as soon as rst_n falls, and rises again only after initialization. A rise
+  // at the rp_clk edge that meets the fall of rst_n is cleared in the same time step, so the
+  // level is judged a little later.
+  always @(posedge rp_ack) begin
+    ack_rose_at = $realtime;
+    #0.01;
+    if (rp_ack === 1'b1 && cycle >= judge_from) begin
+      if (rst_n !== 1'b1)
+        bench_error($sformatf("rp_ack rose at %0.3f ns while rst_n was low from %0.3f ns", ack_rose_at, core_fell_at));
+      else if (core_rose_at >= 0 && ack_rose_at < init_end_time())
+        bench_error($sformatf("rp_ack rose at %0.1f ns, before initialization ended at %0.1f ns",
+                              ack_rose_at, init_end_time()));
+    end
+  end
+
+  // The first reset is not judged. A random start can leave an asynchronous clear already low,
+  // and the simulator then clears the register only at its next clock edge.
+  always @(negedge clk) begin
+    #0.1;
+    if (core_released_at >= 0 && rst_n === 1'b0 && rp_ack !== 1'b0)
+      bench_error($sformatf("rp_ack %b while rst_n is low", rp_ack));
+  end
+
+  function automatic int ack_bound(bit write, logic [11:0] address);
+    if (address[9:8] == 2'b11)
+      return ACK_GLOBAL;
+    if (address[11:10] == 2'b00)
+      return ACK_CFG;
+    if (write)
+      return ACK_GLOBAL;
+    if (address[11:10] == 2'b01)
+      return ACK_CFG;
+    return ACK_STATE;
+  endfunction
+
+  // The bound is counted from the later of the rp_clk edge that samples the request and the
+  // end of initialization, and the crossing back adds 4 rp_clk cycles.
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              input int bound, input string what, output logic [31:0] result);
+    realtime limit_ns;
+    realtime start;
+    realtime waiting;
+    int saved_limit;
+    limit_ns = bound * period_ns + 4 * RP_CLK_NS;
+    waiting = (init_end_time() > $realtime) ? init_end_time() - $realtime : 0;
+    saved_limit = port_limit;
+    port_limit = int'((limit_ns + waiting) / RP_CLK_NS) + 4;
+    port_access(write, address, value, result);
+    port_limit = saved_limit;
+    start = (request_sampled_at > init_end_time()) ? request_sampled_at : init_end_time();
+    timed_acknowledged = !port_aborted && ack_rose_at >= request_sampled_at;
+    if (port_aborted)
+      bench_error($sformatf("%s: access to %03h aborted", what, address));
+    else if (ack_rose_at < request_sampled_at)
+      bench_error($sformatf("%s: no rp_ack for %03h within %0d clk and 4 rp_clk cycles", what, address, bound));
+    else if (ack_rose_at - start > limit_ns + 0.01)
+      bench_error($sformatf("%s: rp_ack for %03h %0.1f ns after the request or initialization, limit %0.1f ns",
+                            what, address, ack_rose_at - start, limit_ns));
+  endtask
+
+  task automatic timed_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input int bound, input string what);
+    logic [31:0] value;
+    timed_access(0, address, 32'h0, bound, what, value);
+    if (timed_acknowledged && ((value ^ expected) & mask) !== '0)
+      bench_error($sformatf("%s: read %08h at %03h, expected %08h (mask %08h)", what, value, address,
+                            expected, mask));
+  endtask
+
+  task automatic timed_config(input int slot, input logic [20:0] word, input string what);
+    logic [31:0] ignored;
+    timed_access(1, CFG_SHADOW + 12'(slot), {11'h0, word}, ACK_CFG, what, ignored);
+    model.write_shadow(slot, word);
+  endtask
+
+  task automatic timed_swap(input string what);
+    logic [31:0] ignored;
+    timed_access(1, CONTROL, {31'h0, ~model.active_page[0]}, ACK_GLOBAL, what, ignored);
+  endtask
+
+  // random start state
+
+  string  reset_order = "core_port";
+  bit     random_start = 0;
+  longint random_port_reset_at = 60;
+
+  // The register port domain holds random values until its own reset, so the bench judges the
+  // port from then on. In core_port the core reset is over before the port reset starts, so
+  // each acts alone. The core is reset from the start in every order, because the selector's
+  // assertions fail on a core that runs before its first reset.
+  function void order_random_resets();
+    void'($value$plusargs("reset_order=%s", reset_order));
+    random_start = 1;
+    rst_n = 1;
+    rp_rst_n = 1;
+    core_reset_left = 4;
+    port_reset_left = 3;
+    if (reset_order == "core_port") begin
+      port_reset_left = 0;
+      judge_from = watchdog_cycles;
+    end else if (reset_order != "together") begin
+      $display("unknown reset order %s", reset_order);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // A level held from time 0 gives the asynchronous clears no edge, so the resets of a random
+  // start fall just after it, before the first clock edge.
+  initial begin
+    #0.05;
+    if (random_start) begin
+      rst_n = 0;
+      if (port_reset_left > 0)
+        rp_rst_n = 0;
+    end
+  end
+
+  // every register and a sample of every table as initialization leaves them
+  task automatic check_reset_values(input string what);
+    int slots [10] = '{0, 1, 5, 6, 131, 383, 384, 600, 762, 767};
+    logic [31:0] value;
+    logic [9:0] prior;
+    timed_access(0, STATUS, 32'h0, ACK_GLOBAL, what, value);
+    if (timed_acknowledged && ((value ^ model.status_word()) & model.status_mask()) !== '0)
+      bench_error($sformatf("%s: STATUS %08h, expected %08h", what, value, model.status_word()));
+    timed_check(CONTROL, 0, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(PERSIST, 3, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(HOLDOFF, 2, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(WTR, 5, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(TICK, 8, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(B3_THRESHOLD, 1, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(RI_ERRORS, 0, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(TI_ERRORS, 0, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    timed_check(AD_ERRORS, 0, 32'hFFFFFFFF, ACK_GLOBAL, what);
+    foreach (slots[index]) begin
+      timed_check(CFG_SHADOW + 12'(slots[index]), 0, 32'hFFFFFFFF, ACK_CFG, what);
+      timed_check(CFG_ACTIVE + 12'(slots[index]), 0, 32'hFFFFFFFF, ACK_CFG, what);
+    end
+
+    // the persistency and wait-to-restore counts may already run
+    for (int index = 0; index < 10; index += 2)
+      timed_check(SEL_STATE + 12'(slots[index]), 0, 32'hFFF81E07, ACK_STATE, what);
+
+    // a J1 may update the offset during the read
+    for (int index = 1; index < 10; index += 2) begin
+      prior = model.align_word(slots[index]);
+      timed_access(0, ALIGN_STATE + 12'(slots[index]), 32'h0, ACK_STATE, what, value);
+      if (timed_acknowledged && value !== {22'h0, prior} && value !== {22'h0, model.align_word(slots[index])})
+        bench_error($sformatf("%s: ALIGN_STATE slot %0d reads %03h, expected %03h", what, slots[index],
+                              value, model.align_word(slots[index])));
+    end
+  endtask
+
+  // random start, the minimum resets, then the register port with the buses idle from reset,
+  // traffic through every table, a ring-in outage after lock and a ring-in column start stuck high
+  task automatic run_reset_random();
+    logic [31:0] value;
+    logic [20:0] word;
+    int slot;
+    setup_streams(50, 86, 86);
+    ring_start_at = -1;
+    trib_start_at = -1;
+    place_j1s(ring_stream, 30, 80);
+    place_j1s(trib_stream, 20, 80);
+    for (int index = 0; index < 12; index += 2) begin
+      slot = 560 + 7 * index;
+      ring_stream.set_ais(slot, 0, 0, 1 << 30);
+      ring_stream.set_j1(slot, 1 << 30);
+    end
+    watchdog_cycles = 40000;
+
+    if (reset_order == "core_port") begin
+      while (cycle < random_port_reset_at)
+        @(negedge clk);
+      port_reset_request = 3;
+      while (port_asserted_at < 0)
+        @(negedge clk);
+      judge_from = port_asserted_at;
+    end
+    while (cycle < judge_from || !rst_n || !rp_rst_n || core_reset_left > 0 || port_reset_left > 0)
+      @(negedge clk);
+    @(negedge rp_clk);
+    if (rp_ack !== 1'b0)
+      bench_error($sformatf("rp_ack %b after the %s resets from a random start", rp_ack, reset_order));
+    $display("resets from a random start (%s): core released at cycle %0d, register port judged from cycle %0d",
+             reset_order, core_released_at, judge_from);
+
+    // reset values, a CFG write and a swap with every bus idle from reset
+    check_reset_values("buses idle from reset");
+    word = slot_config(MODE_ADD, 1, 123, 2) | 21'h0A8000;
+    timed_config(601, word, "CFG write, buses idle");
+    timed_check(CFG_SHADOW + 12'd601, {11'h0, word}, 32'hFFFFFFFF, ACK_CFG, "CFG read, buses idle");
+    timed_swap("page swap, buses idle");
+    timed_check(CFG_ACTIVE + 12'd601, {11'h0, word}, 32'hFFFFFFFF, ACK_BEHIND_COPY, "CFG read behind the swap, buses idle");
+    timed_check(CFG_SHADOW + 12'd601, {11'h0, word}, 32'hFFFFFFFF, ACK_CFG, "shadow after the copy, buses idle");
+    timed_check(STATUS, model.status_word(), model.status_mask(), ACK_GLOBAL, "STATUS after the swap, buses idle");
+
+    // traffic; the select slots whose secondary is down from the start carry the primary at d = 2
+    trib_start_at = cycle + 2;
+    ring_start_at = cycle + 52;
+    wait_ring_column(2);
+    write_setting(PERSIST, 1);
+    write_setting(HOLDOFF, 0);
+    for (int index = 0; index < 12; index++) begin
+      slot = 560 + 7 * index;
+      write_config(slot, slot_config(MODE_SELECT, 1, slot + 1, 0));
+      if (index % 2 == 0)
+        model.add_switch(slot, PRIMARY, 0, model.ring_schedule.column + 30);
+      write_config(slot + 1, slot_config(1 + index % 3, index % 2, (slot * 13) % SLOTS, 0));
+    end
+    write_config(0, slot_config(MODE_THROUGH, 1, 767, 0));
+    write_config(767, slot_config(MODE_THROUGH, 1, 0, 0));
+    swap_pages();
+    wait_copy_done();
+    wait_ring_column(model.ring_schedule.column + 4);
+
+    // Ring-in lost after lock. Its schedule runs on, and the slow selector settings keep every
+    // slot on its copy while the secondary carries no marks.
+    write_setting(PERSIST, 7);
+    write_setting(HOLDOFF, 15);
+    ring_stream.running = 0;
+    timed_check(STATUS, model.status_word(), 32'hFFFFFFFF, ACK_GLOBAL, "STATUS, ring-in lost");
+    word = slot_config(MODE_SQUELCH, 1, 5, 1);
+    timed_config(602, word, "CFG write, ring-in lost");
+    timed_check(CFG_SHADOW + 12'd602, {11'h0, word}, 32'hFFFFFFFF, ACK_CFG, "CFG read, ring-in lost");
+    timed_check(ALIGN_STATE + 12'd561, {22'h0, model.align_word(561)}, 32'hFFFFFFFF, ACK_STATE, "ALIGN_STATE, ring-in lost");
+    timed_check(SEL_STATE + 12'd561, 0, 32'hFFF00000, ACK_STATE, "SEL_STATE, ring-in lost");
+    timed_swap("page swap, ring-in lost");
+    timed_check(CFG_ACTIVE + 12'd602, {11'h0, word}, 32'hFFFFFFFF, ACK_BEHIND_COPY, "CFG read behind the swap, ring-in lost");
+    timed_check(CFG_SHADOW + 12'd602, {11'h0, word}, 32'hFFFFFFFF, ACK_CFG, "shadow after the copy, ring-in lost");
+
+    // A ring-in column start stuck high restarts the schedule in every cycle, so no cycle is
+    // idle and the table accesses take their eighth cycle. The outputs are not judged from here.
+    model.judge_from = watchdog_cycles;
+    ring_col_stuck = 1;
+    wait_cycles(20);
+    timed_check(STATUS, {24'h0, model.active_page[0], 7'h4D}, 32'hFFFFFFCF, ACK_GLOBAL, "STATUS, ring-in column start stuck");
+    word = slot_config(MODE_ADD, 0, 0, 0) | 21'h150000;
+    timed_config(603, word, "CFG write, ring-in column start stuck");
+    timed_check(CFG_SHADOW + 12'd603, {11'h0, word}, 32'hFFFFFFFF, ACK_CFG, "CFG read, ring-in column start stuck");
+    timed_check(ALIGN_STATE + 12'd561, {22'h0, model.align_word(561)}, 32'hFFFFFFFF, ACK_STATE,
+                "ALIGN_STATE, ring-in column start stuck");
+    timed_swap("page swap, ring-in column start stuck");
+    timed_check(CFG_ACTIVE + 12'd603, {11'h0, word}, 32'hFFFFFFFF, ACK_BEHIND_COPY,
+                "CFG read behind the swap, ring-in column start stuck");
+  endtask
+
+  // A core reset of 4 cycles asserted in each rp_clk cycle of one access, from the raised
+  // request until after rp_ack falls. The value before the access is set first. An access that
+  // the master saw acknowledged before the reset is complete, and the reset clears its effect.
+  // Any other is executed from the start after initialization, within its bound, so a read
+  // returns the reset value and a write takes effect.
+  task automatic core_reset_in_access(input bit write, input logic [11:0] address, input logic [31:0] prior,
+                                      input logic [31:0] written, input logic [31:0] cleared);
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic [31:0] expected;
+    realtime limit_ns;
+    int span;
+    bit complete;
+    string what;
+    string kind;
+    string order;
+    kind = "read";
+    if (write)
+      kind = "write";
+    limit_ns = ack_bound(write, address) * period_ns + 4 * RP_CLK_NS;
+    wait_ring_cycle(15, 25);
+    timed_access(1, address, prior, ack_bound(1, address), "value before the access", ignored);
+    timed_access(write, address, written, ack_bound(write, address), "access without a reset", value);
+    span = int'((cycle - port_request_cycle) * period_ns / RP_CLK_NS) + 2;
+
+    for (int offset = 0; offset < span; offset++) begin
+      what = $sformatf("core reset %0d rp_clk cycles into a %s of %03h", offset, kind, address);
+      wait_ring_cycle(15, 25);
+      timed_access(1, address, prior, ack_bound(1, address), what, ignored);
+      wait_ring_cycle(15, 25);
+      fork
+        port_access(write, address, written, value);
+        begin
+          @(posedge rp_req);
+          repeat (offset) @(negedge rp_clk);
+          core_reset_request = 4;
+          wait (rst_n === 1'b0);
+        end
+      join
+      complete = port_ack_cycle >= port_request_cycle && port_ack_cycle < core_asserted_at;
+      if (!complete && ack_rose_at < init_end_time())
+        bench_error($sformatf("%s: no rp_ack after initialization", what));
+      else if (!complete && ack_rose_at - init_end_time() > limit_ns + 0.01)
+        bench_error($sformatf("%s: rp_ack %0.1f ns after initialization, limit %0.1f ns", what,
+                              ack_rose_at - init_end_time(), limit_ns));
+      if (write) begin
+        while (!rst_n || core_reset_left > 0)
+          @(negedge clk);
+        timed_access(0, address, 32'h0, ack_bound(0, address), what, value);
+        if (!timed_acknowledged)
+          continue;
+        expected = complete ? cleared : written;
+      end else begin
+        expected = complete ? prior : cleared;
+      end
+      order = "after";
+      if (complete)
+        order = "before";
+      if (value !== expected)
+        bench_error($sformatf("%s: reads %08h, expected %08h (acknowledged %s the reset)", what, value,
+                              expected, order));
+    end
   endtask
 
   // moved column starts, dropped valid cycles and a misaligned add bus
@@ -1743,6 +2098,7 @@ module riesa_dni_tb;
       "regport": run_regport();
       "resets": run_resets();
       "reset_min": run_reset_min();
+      "reset_random": run_reset_random();
       "input_errors": run_input_errors();
       default: begin
         $display("unknown run %s", test_name);
