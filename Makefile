@@ -67,6 +67,9 @@ synth: setup
 -include flow/checks.mk
 -include flow/backend.mk
 
+# the bench from random start states, several seeds in the simulator
+-include tools/bench.mk
+
 # The last netlist of the flow is proved equal to the RTL. LAST_STAGE names the stage whose layout
 # is checked (place in CI); left unset, the synthesized netlist is checked.
 LAST_STAGE ?= synth
