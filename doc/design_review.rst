@@ -90,6 +90,12 @@ First review
      - Macro columns and tap grid aligned
      - floorplan script, layout picture
 
+R8 is also checked from a random start. The runs ``reset_random`` and ``reset_min`` start every
+flip-flop and memory of the design from random values, apply the resets at their minimum length
+alone and together, and check the reset value of every register and of a sample of each table,
+the outputs through initialization, and traffic through the tables that initialization sweeps
+(verification plan, Random start).
+
 Second review
 -------------
 
@@ -177,13 +183,13 @@ again in the same way, without the RTL or the bench.
    * - V6
      - rp_ack can rise once in the first two rp_clk cycles of a core reset, with read data that the reset cleared
      - serious
-     - None yet; the access was executed before the reset, so only the read data is at risk
-     - open
+     - rst_n clears rp_ack asynchronously through a reset synchronizer on rp_clk, rp_ack rises only after initialization, and a request still high then is executed from the start (interface, Resets)
+     - fixed in the specification and the RTL; bench run ``reset_min`` (a core reset in each rp_clk cycle of a PERSIST read, a PERSIST write and a CFG_SHADOW read) and the rp_ack checks of every run; fails on the RTL before the fix
    * - V7
      - Without ring-in the register port never acknowledges, so STATUS can't be read
      - serious
-     - None yet: the plan withholds rp_ack until two ring-in columns after initialization
-     - open
+     - Every access is served once initialization ends, within a latest acknowledge for its kind; a swap takes effect at once while ring-in is not locked and also at a moved column start; a CFG or HIST3 access takes the eighth cycle that it waits (interface, Handshake and Page swap)
+     - fixed in the specification and the RTL; bench run ``reset_random`` (reset values, a CFG write and read, a swap and the CFG read behind it, with the buses idle from reset, with ring-in lost after lock and with its column start stuck high), each access timed; fails on the RTL before the fix, except the accesses with ring-in lost, which pass on both. The run found that ring-out squelches slot groups 0 to 2 in the first column when ring-in locks after initialization, which the specification does not allow; open
    * - V8
      - One B3 bit error at the default threshold causes a switch in mid-SPE
      - serious

@@ -194,10 +194,63 @@ then.
 
 A monitor on the register port checks the handshake at each rising edge of ``rp_clk``. It
 fails a run when ``rp_ack`` rises without a request, falls while the request is high, changes
-``rp_rdata`` while high, is unknown, is still high after the first ``rp_clk`` edge of a register
-port reset that the bench applied, or rises during a core reset or before the second ring-in
-column start after the initialization. An acknowledge already on its way when ``rst_n`` is
-asserted is allowed for 36 cycles.
+``rp_rdata`` while high, is unknown, or is still high after the first ``rp_clk`` edge of a
+register port reset that the bench applied. Because ``rst_n`` clears ``rp_ack`` asynchronously,
+``rp_ack`` is also checked 0.1 ns after every falling edge of ``clk`` and must be low whenever
+``rst_n`` is low. A rise of ``rp_ack`` fails the run when ``rst_n`` is low or initialization has
+not ended, which is at the 258th rising edge of ``clk`` after the release. The rise is judged
+10 ps after the edge, since a rise at the ``rp_clk`` edge that meets the fall of ``rst_n`` is
+cleared in the same time step.
+
+Accesses made through the timed tasks of the bench are held to the latest acknowledge that the
+interface document gives for their kind. The time runs from the later of the ``rp_clk`` edge
+that first samples ``rp_req`` and the end of initialization, to the rising edge of ``rp_ack``.
+The reset values, the accesses with ring-in idle or lost and the accesses around a core reset
+are timed in this way. The other runs use the untimed tasks, whose only limit is 400 ``rp_clk``
+cycles.
+
+Random start
+------------
+
+Two runs start the design from random values and apply the resets at their minimum length
+(4 ``clk`` and 3 ``rp_clk`` cycles). Verilator randomizes every flip-flop and memory of the
+design, the macro models' arrays included, and the bench's own variables that have no initial
+value, with ``+verilator+rand+reset+2`` and the seed of ``+verilator+seed+N``. The seed given
+in the run's arguments replaces the one that sign-off puts first. Both reset inputs are high
+at time 0 and fall 0.05 ns later, before the first clock edge, so that the asynchronous clears
+see an edge.
+
+================ ==============================================================================
+Order            Resets
+================ ==============================================================================
+``together``     both from 0.05 ns (the start of reset_min)
+``core_port``    the core reset from 0.05 ns, then the register port reset from cycle 60,
+                 during initialization, with ``rst_n`` high
+================ ==============================================================================
+
+In ``core_port`` each reset acts alone. The register port domain runs from its random values
+until its own reset, so the handshake monitor judges it only from then on, while the check of
+``rp_ack`` against ``rst_n`` holds from the start. An order with the port reset first is not
+run, because the core would then run from random values before its own reset, and the
+selector's assertions fail on such a core. The ring-out and tributary-out checks start with
+the core reset.
+
+The first reset of a random start is left out of the check that ``rp_ack`` is low while
+``rst_n`` is low. The simulator clears a register on the falling edge of its asynchronous clear,
+and a clear that starts low gives it none, so the register keeps its random value until its next
+clock edge.
+
+In reset_random the register port is first used with every bus idle from reset, so the reset
+values, the CFG write and the swap are served before ring-in has ever locked. While ring-in is
+lost later its schedule runs on, and PERSIST 7 and HOLDOFF 15 keep every select slot on its copy,
+so the outputs are still checked. With the column start stuck high every cycle restarts the
+ring-in schedule, no cycle is left free for CFG or HIST3, and the accesses depend on the
+eighth-cycle rule. The outputs are not judged from then on, because the model does not follow
+the TSI pages and the circulating registers through columns of one cycle.
+
+``make bench-random`` runs reset_random in both orders and reset_min, each from five seeds, in
+the simulator's two-state mode, where every flip-flop and memory of the design starts from the
+seed's values (``tools/bench.mk``). Each run is judged by its pass line.
 
 Runs
 ----
@@ -243,13 +296,17 @@ Runs
      - outputs through and after each reset, register values after each reset, the acknowledge only once the core is ready, ring-out resuming at the first column start that the core can take
      - R8
    * - reset_min
-     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles from time 0, then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, a port reset while a CFG write waits for the copy after a page swap, then both together
-     - each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, the port works after each reset, traffic throughout
-     - R8, S6
+     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles together from a random start (seed 7), then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, a port reset while a CFG write waits for the copy after a page swap, a core reset in each ``rp_clk`` cycle of a PERSIST read, a PERSIST write and a CFG_SHADOW read, then both together
+     - the reset values of every register and of a sample of each table, each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, an access acknowledged before a core reset returns the value before it, any other is acknowledged within its time after initialization and returns the value after it or takes effect, the port works after each reset, traffic throughout
+     - R8, S6, V6
    * - input_errors
      - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
      - RI_ERRORS 4, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 in the first three groups after each moved ring-in start, AIS-P on select slots while ring-in is out of step and on primary-selected slots while tributary-in is out of step (each window must hold bytes), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
      - R7
+   * - reset_random
+     - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
+     - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
+     - R8, V7
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
 trib_out_bytes_per_column`` (768 each when every byte matches) and ``FIGURE
@@ -370,3 +427,41 @@ primary of the seven slot groups that pass while one or two correcting shifts re
 121 to 127 after a move of 64 shifts, 57 to 63 after one of 48), although the specification
 freezes their update until the error is zero. The run now makes the move in row column 10, and
 this case is open.
+
+Register port without ring-in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit ec65a57 was run in Verilator (``-O2``) on the RTL before the register port
+change (commit 4502462) and after it (commit 345aef2).
+
+============== ========= ========= =========================================================
+Run            Before    After     Failures before
+============== ========= ========= =========================================================
+reset_min      fail      pass      after each core reset the acknowledge waited for the second
+                                   ring-in column start, up to 332 ns after initialization
+                                   against 55 ns allowed, and a read acknowledged after a core
+                                   reset returned the value that the reset had cleared
+                                   (PERSIST 6, CFG slot 600)
+reset_random   fail      fail      no acknowledge with the buses idle from reset, and none for
+                                   a CFG access or a swap with the ring-in column start stuck
+other nine     pass      pass
+============== ========= ========= =========================================================
+
+With ring-in lost after lock, the accesses of reset_random pass on both versions, because the
+ring-in schedule runs on and the port was already served after lock.
+
+After the change reset_random still fails on 18 bytes. When ring-in first locks after
+initialization has ended, ring-out carries AIS-P in slot groups 0 to 2 (slots 0 to 17) of the
+first ring-in column, which are in mode 0. The specification treats those groups as mode 3 only
+after a moved column start, and the configuration table holds the zero word of initialization
+until the first traffic read. The RTL before the change does the same, and the other runs never
+showed it because their ring-in locks during initialization. The bench keeps the rule of the
+specification, so the run stays failed until the two agree.
+
+The sign-off command's bench check on commit ec65a57 with the RTL of commit 345aef2 (``signoff
+run ... --only bench``) passed 10 of the 11 runs, failed reset_random on those 18 bytes, and took
+16.2 s of simulation in all. reset_min took 67,760 cycles and 2.3 s, and reset_random 16,690
+cycles and 0.5 s. ``make bench-random`` from five seeds passed reset_min every time and failed
+reset_random on the same 18 bytes and nothing else in both orders. Coverage and mutants were not
+run on this version.
+
