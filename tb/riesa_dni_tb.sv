@@ -189,7 +189,7 @@ module riesa_dni_tb;
     core_asserted_at = 0;
     core_reset_left = (test_name == "reset_min") ? 4 : 40;
     port_reset_left = (test_name == "reset_min") ? 3 : 5;
-    if (test_name == "reset_random")
+    if (test_name == "reset_random" || test_name == "reset_min")
       order_random_resets();
   end
 
@@ -1634,14 +1634,15 @@ module riesa_dni_tb;
 
   // random start state
 
-  string  reset_order = "core_port";
+  string  reset_order = "together";
   bit     random_start = 0;
   longint random_port_reset_at = 60;
 
   // The register port domain holds random values until its own reset, so the bench judges the
   // port from then on. In core_port the core reset is over before the port reset starts, so
   // each acts alone. The core is reset from the start in every order, because the selector's
-  // assertions fail on a core that runs before its first reset.
+  // assertions fail on a core that runs before its first reset. reset_min takes the resets
+  // together.
   function void order_random_resets();
     void'($value$plusargs("reset_order=%s", reset_order));
     random_start = 1;
@@ -1840,9 +1841,11 @@ module riesa_dni_tb;
         end
       join
       complete = port_ack_cycle >= port_request_cycle && port_ack_cycle < core_asserted_at;
-      if (!complete && ack_rose_at < init_end_time())
+      if (!complete && ack_rose_at < init_end_time()) begin
         bench_error($sformatf("%s: no rp_ack after initialization", what));
-      else if (!complete && ack_rose_at - init_end_time() > limit_ns + 0.01)
+        continue;
+      end
+      if (!complete && ack_rose_at - init_end_time() > limit_ns + 0.01)
         bench_error($sformatf("%s: rp_ack %0.1f ns after initialization, limit %0.1f ns", what,
                               ack_rose_at - init_end_time(), limit_ns));
       if (write) begin
