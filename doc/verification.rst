@@ -218,7 +218,8 @@ design, the macro models' arrays included, and the bench's own variables that ha
 value, with ``+verilator+rand+reset+2`` and the seed of ``+verilator+seed+N``. The seed given
 in the run's arguments replaces the one that sign-off puts first. Both reset inputs are high
 at time 0 and fall 0.05 ns later, before the first clock edge, so that the asynchronous clears
-see an edge.
+see an edge. With the resets low from time 0, a selector assertion failed at time 0 on the
+random state for seeds 2 and 4 of reset_min.
 
 ================ ==============================================================================
 Order            Resets
@@ -431,7 +432,7 @@ this case is open.
 Register port without ring-in
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of commit ec65a57 was run in Verilator (``-O2``) on the RTL before the register port
+The bench of commit 30ec2a0 was run in Verilator (``-O2``) on the RTL before the register port
 change (commit 4502462) and after it (commit 345aef2).
 
 ============== ========= ========= =========================================================
@@ -458,10 +459,17 @@ until the first traffic read. The RTL before the change does the same, and the o
 showed it because their ring-in locks during initialization. The bench keeps the rule of the
 specification, so the run stays failed until the two agree.
 
-The sign-off command's bench check on commit ec65a57 with the RTL of commit 345aef2 (``signoff
-run ... --only bench``) passed 10 of the 11 runs, failed reset_random on those 18 bytes, and took
-16.2 s of simulation in all. reset_min took 67,760 cycles and 2.3 s, and reset_random 16,690
-cycles and 0.5 s. ``make bench-random`` from five seeds passed reset_min every time and failed
-reset_random on the same 18 bytes and nothing else in both orders. Coverage and mutants were not
-run on this version.
+The sign-off command's bench check on the bench of commit 30ec2a0 with the RTL of commit 345aef2
+(``signoff run ... --only bench``) passed 10 of the 11 runs, failed reset_random on those 18
+bytes, and took 17.3 s of simulation in all. reset_min took 67,760 cycles and 2.4 s, and
+reset_random 16,690 cycles and 0.5 s. The coverage check stops at the failing run, so it gave no
+figure. ``make bench-random`` from five seeds passed reset_min every time and failed
+reset_random on the same 18 bytes and nothing else in both orders. Mutants were not run on this
+version.
+
+The random start was also tried on a scratch copy of that RTL whose initialization sweeps only
+page 0 of CFG. From a zero start in the simulator's two-state mode, reset_random showed nothing
+but the same 18 bytes. From a random start (seed 11) it failed on the reset values of the shadow
+page and on 28,785 output bytes. reset_min found the copy from both starts, from a zero start
+through the CFG read around a core reset, which reads back the value that the reset had to clear.
 
