@@ -28,8 +28,9 @@ A run is selected with ``+test=NAME``. The period of ``clk`` is taken from ``+pe
 (0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at
 the falling edge of their clock and outputs are sampled at the falling edge, so a byte driven
 after rising edge n is expected on ring-out after edge n+5 and on tributary-out after edge
-n+168. Both resets are asserted from time 0. Every run has a watchdog on its cycle count, prints
-the number of bytes checked and matched, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+n+168. Both resets are asserted from time 0, or from 0.05 ns in the runs from a random start.
+Every run has a watchdog on its cycle count, prints the number of bytes checked and matched,
+and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 ``+trace_from=N +trace_to=M`` prints the bus control signals and the model's ring-in schedule
 for a range of cycles.
 
