@@ -452,6 +452,21 @@ other nine     pass      pass
 With ring-in lost after lock, the accesses of reset_random pass on both versions, because the
 ring-in schedule runs on and the port was already served after lock.
 
+After the change the acknowledge times of reset_random, from the later of the request and the
+end of initialization to the rise of ``rp_ack``, were these. They come from a run in the
+simulator's two-state mode from seed 11, with a scratch copy of the bench that prints each time.
+
+================================ ============== ============== ============== ==========
+Access                           Buses idle     Ring-in lost   Column start   Limit
+                                 from reset     after lock     stuck high
+================================ ============== ============== ============== ==========
+STATUS                           30 ns          30 ns          30 ns          55.4 ns
+CONTROL write (swap)             30 ns          30 ns          30 ns          55.4 ns
+ALIGN_STATE or SEL_STATE read    50 ns          50 ns          60 ns          86.3 ns
+CFG write or read                50 ns          50 ns          60 ns          101.7 ns
+CFG read behind the swap         450 ns         1,240 ns       2,190 ns       2,547.7 ns
+================================ ============== ============== ============== ==========
+
 After the change reset_random still fails on 18 bytes. When ring-in first locks after
 initialization has ended, ring-out carries AIS-P in slot groups 0 to 2 (slots 0 to 17) of the
 first ring-in column, which are in mode 0. The specification treats those groups as mode 3 only
