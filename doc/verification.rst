@@ -231,8 +231,7 @@ Order            Resets
 ================ ==============================================================================
 
 In ``core_port`` each reset acts alone. The register port domain runs from its random values
-until its own reset, so the handshake monitor judges it only from then on, while the check of
-``rp_ack`` against ``rst_n`` holds from the start. An order with the port reset first is not
+until its own reset, so the handshake monitor judges it only from then on. An order with the port reset first is not
 run, because the core would then run from random values before its own reset, and the
 selector's assertions fail on such a core. The ring-out and tributary-out checks start with
 the core reset.
