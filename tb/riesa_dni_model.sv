@@ -232,6 +232,7 @@ package riesa_dni_model_pkg;
     int     lane_step = 0;
     int     lane_step_move = -1;
     int     stale_squelched = 0;
+    int     lock_required = 0;
 
     // payload order on ring-out of watched slots
     bit     watched [SLOTS];
@@ -1458,6 +1459,16 @@ package riesa_dni_model_pkg;
       endcase
     endfunction
 
+    // A start within the uncertainty of the end of initialization may go either way.
+    function bit lock_column_stale(longint column, int group);
+      return group < 3 && column == first_column_after_reset && reset_released_at >= 0
+             && ring_schedule.start_of(column) > init_end_low;
+    endfunction
+
+    function bit stale_groups(longint column, int group, bit after_init);
+      return (group < 3 && ring_schedule.started_moved(column) && after_init) || lock_column_stale(column, group);
+    endfunction
+
     // ring-out check, once per output cycle
 
     // the pipeline is flushed by the reset
@@ -1501,6 +1512,7 @@ package riesa_dni_model_pkg;
       bit matched;
       bit any_selection_free;
       bit stale;
+      bit stale_either;
       string reason;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
@@ -1508,8 +1520,15 @@ package riesa_dni_model_pkg;
       options = page_options(record.column);
 
       // the words of the first three groups after a moved ring-in start were read for the old
-      // schedule, so those groups carry mode 3 for that pass
-      stale = group < 3 && ring_schedule.started_moved(record.column) && record.index > init_end_low;
+      // schedule, and those of the column at which ring-in first locks were not read at all,
+      // so those groups carry mode 3 for that pass
+      stale = stale_groups(record.column, group, record.index > init_end_low);
+      stale_either = record.index <= init_end_high;
+      if (lock_column_stale(record.column, group)) begin
+        stale_either = ring_schedule.start_of(record.column) <= init_end_high + 3;
+        if (!stale_either)
+          lock_required++;
+      end
       lane_step = 0;
       lane_step_move = -1;
       lane_entry_seen = seen;
@@ -1520,7 +1539,7 @@ package riesa_dni_model_pkg;
         word = config_word(slot, record.column, option);
         if (stale)
           mode_candidates(record, slot, lane, 3, 1 << (option - 1));
-        if (!stale || record.index <= init_end_high)
+        if (!stale || stale_either)
           mode_candidates(record, slot, lane, word[1:0], 1 << (option - 1));
       end
 
@@ -1554,7 +1573,7 @@ package riesa_dni_model_pkg;
       if (!matched) begin
         reason = "";
         if (stale)
-          reason = "; mode 3 after the moved ring-in column start";
+          reason = "; mode 3 in the first groups of a moved or first locked ring-in column";
         if (lane_step == 2)
           reason = $sformatf("; AIS-P required, %s registers out of step %0d cycles after the column start moved at cycle %0d (%0d shifts)",
                              input_name(move_trib[lane_step_move]),
@@ -1711,7 +1730,7 @@ package riesa_dni_model_pkg;
       group = record.cycle - record.cycle / 5;
       slot = 6 * group + lane;
       options = page_options(record.column);
-      stale = group < 3 && ring_schedule.started_moved(record.column);
+      stale = stale_groups(record.column, group, 1);
       squelch = trib_squelch(record.column - 1, now);
       clear_candidates();
       if (squelch != 0)

@@ -1958,6 +1958,13 @@ module riesa_dni_tb;
     trib_start_at = cycle + 2;
     ring_start_at = cycle + 52;
     wait_ring_column(2);
+
+    // ring-in first locks long after initialization, so its first column carries mode 3 in
+    // slot groups 0 to 2
+    $display("first ring-in column after initialization: %0d bytes required as mode 3", model.lock_required);
+    if (model.lock_required != 3 * LANES)
+      bench_error($sformatf("%0d bytes of the first ring-in column required as mode 3, expected %0d",
+                            model.lock_required, 3 * LANES));
     write_setting(PERSIST, 1);
     write_setting(HOLDOFF, 0);
     for (int index = 0; index < 12; index++) begin
