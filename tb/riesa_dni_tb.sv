@@ -1530,6 +1530,40 @@ module riesa_dni_tb;
     check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after a write of the current page");
     check_read(CFG_ACTIVE + 12'd12, 0, 32'hFFFFFFFF, "no swap");
 
+    // CONTROL writes while copy_busy is set wait for the copy, then compare bit 0 with the page
+    // in use. The shadow is made equal to the active page first, so that these swaps leave the
+    // outputs alone whichever column they take.
+    for (slot = 0; slot < SLOTS; slot++)
+      if (model.shadow_word(slot) != model.active_word(slot))
+        write_config(slot, model.active_word(slot));
+    wait_copy_done();
+    swap_pages();
+    port_write(CONTROL, {31'h0, ~model.active_page[0]});
+    $display("CONTROL write during the copy: acknowledged after %0d cycles", port_ack_cycle - port_request_cycle);
+    if (port_ack_cycle - port_request_cycle < 1000 || port_ack_cycle - port_request_cycle > 2655)
+      bench_error($sformatf("CONTROL write during the copy acknowledged after %0d cycles, expected after the copy and within 2,600 cycles and 4 rp_clk cycles",
+                            port_ack_cycle - port_request_cycle));
+    check_read(STATUS, 32'h2, 32'h2, "copy_busy after a swap back requested during the copy");
+    wait_copy_done();
+    check_read(CONTROL, {31'h0, model.active_page[0]}, 32'hFFFFFFFF, "CONTROL after the swap back");
+
+    // a port reset while such a write waits lets it complete without an acknowledge
+    swap_pages();
+    fork
+      port_write(CONTROL, {31'h0, ~model.active_page[0]});
+      begin
+        @(posedge rp_req);
+        repeat (10) @(negedge rp_clk);
+        port_reset_request = 3;
+      end
+    join
+    if (!port_aborted)
+      bench_error("the CONTROL write behind the copy was acknowledged before the register port reset");
+    wait_copy_done();
+    wait_copy_done();
+    check_read(CONTROL, {31'h0, model.active_page[0]}, 32'hFFFFFFFF, "CONTROL write behind the copy through a register port reset");
+    check_read(STATUS, model.status_word(), 32'hFFFFFFFF, "STATUS after the swaps behind the copy");
+
     // the sweep updates SEL_STATE while it is read
     for (int index = 0; index < 12; index++)
       check_read(SEL_STATE + 12'd0, 0, 32'hFFF00001, "SEL_STATE during the sweep");
