@@ -25,14 +25,14 @@ Verilator 5 builds the bench with ``--binary --timing``, and the bench also runs
 four-state simulator. It uses no DPI, writes no files and reads no signal inside ``dut``.
 
 A run is selected with ``+test=NAME``. The period of ``clk`` is taken from ``+period_ns``
-(0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at
-the falling edge of their clock and outputs are sampled at the falling edge, so a byte driven
-after rising edge n is expected on ring-out after edge n+5 and on tributary-out after edge
-n+168. Both resets are asserted from time 0, or from 0.05 ns in the runs from a random start.
-Every run has a watchdog on its cycle count, prints the number of bytes checked and matched,
-and ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``+trace_from=N +trace_to=M`` prints the bus control signals and the model's ring-in schedule
-for a range of cycles.
+(0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at the
+falling edge of their clock and outputs are sampled at the falling edge, so a byte driven after
+rising edge n is expected on ring-out after edge n+5. Tributary-out follows the ring-in schedule
+8 cycles late, one column behind in content (168 cycles in steady operation). Both resets are
+asserted from time 0, or from 0.05 ns in the runs from a random start. Every run has a watchdog
+on its cycle count, prints the number of bytes checked and matched, and ends with ``BENCH PASS``
+or ``BENCH FAIL``. ``+trace_from=N +trace_to=M`` prints the bus control signals and the model's
+ring-in schedule for a range of cycles.
 
 Stimulus
 --------
@@ -78,27 +78,28 @@ no column start), a dropped valid cycle (``P_valid`` low while the byte is still
 add a column start moved to another cycle or an extra column start. A loss-of-pointer gap is
 like an AIS-P gap but carries overhead bytes without marks.
 
-Register settings are kept small so that the selector cases complete within a frame and the
-next J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9). Runs in which
-the primary must not return set WTR 63 and TICK 255, or rely on the default wait-to-restore
-outlasting the run. A slot that must carry the primary loses its secondary from the start, by
-an AIS-P gap, or by a loss-of-pointer gap where an AIS-P byte on ring-out must come from the
-squelch alone.
+Register settings are kept small so that the selector cases complete within a frame and the next
+J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9, then TICK 0 and WTR 2
+for the B3 rate cases). Runs in which the primary must not return set WTR 63 and TICK 255, or
+rely on the default wait-to-restore outlasting the run. A slot that must carry the primary loses
+its secondary from the start, by an AIS-P gap, or by a loss-of-pointer gap where an AIS-P byte
+on ring-out must come from the squelch alone.
 
 Reference model
 ---------------
 
 The model follows the specification's rules cycle by cycle. It keeps the ring-in and
 tributary-in schedules (lock at the first column start after reset, schedule errors, moved
-starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
-the alignment buffer, both configuration pages with the page swap and copy, the add alignment
-state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
-justification flags, and each slot's offset d and alignment state. The alignment state covers
-the steps, the stepped state and the not-aligned state in which a selected primary keeps its d.
-After a moved tributary-in start the model applies no J1, stamp or justification flag until
-5n - 10 cycles after the move, because the circulating registers are out of step. The J1 mark
-of the aligned primary is judged from the stamp alone, also where the row column has to be found
-again.
+starts), the last four ring-in columns and the two TSI pages, written a word at a time as each
+ring-in column completes it, the last 128 tributary-in columns for the alignment buffer, both
+configuration pages with the page swap and copy, the add alignment state, the tributary-in row
+column found from the SPE marks, each slot's J1 stamp and justification flags, and each slot's
+offset d and alignment state. The alignment state covers the steps, the stepped state and the
+not-aligned state in which a selected primary keeps its d. After a moved tributary-in start the
+model applies no J1, stamp or justification flag until the cycle at which the specification puts
+the registers back in step (5g + 1 after the move when they lead, 5(128 - g) when they lag), so
+passes before it keep their old flags. The J1 mark of the aligned primary is judged from the
+stamp alone, also where the row column has to be found again.
 
 For every output byte the model builds the set of values that the specification allows, and
 the byte must equal one of them. Where the specification fixes the behaviour the set has one
@@ -108,13 +109,14 @@ member.
 Output                                  Rule
 ======================================= ================================================================
 ``ro_valid``, ``ro_col``                ring-in schedule delayed by 5 cycles, exact
-``to_valid``, ``to_col``                ring-in schedule delayed by 168 cycles, exact
+``to_valid``, ``to_col``                ring-in schedule delayed by 8 cycles, exact
 ring-out, mode 0, 2 and 3               through byte, add byte or AIS-P, exact
 ring-out, mode 1                        the selected copy, where the aligned primary is the
                                         tributary-in byte of column ``ti_col - d`` with the
                                         regenerated marks, exact for the bytes and marks
-tributary-out                           byte and marks of ``drop_src`` in ring-in column k under the
-                                        configuration of column k+1, or ``8'h00``, exact
+tributary-out                           the entry of ``drop_src`` that the TSI page of column k holds
+                                        when the lane reads it in column k+1, under the configuration
+                                        of column k+1, or ``8'h00``, exact, also around moved starts
 page swap                               column of the swap exact when the write is acknowledged
                                         within the column of its request, otherwise the first new
                                         column lies in a window, and every column uses one page
@@ -126,13 +128,18 @@ squelch after initialization            ends at the second ring-in column start 
                                         initialization, which is known to within 12 cycles
 add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
                                         change of the add state allowed to carry either
-first three groups after a moved        AIS-P in every mode, exact
-ring-in start
+first three groups after a moved        AIS-P in every mode and no drop, exact; for the first lock,
+ring-in start, and of the column at     either within the 12 cycles in which initialization is
+which ring-in first locks after         known to end
+initialization
 primary failures after a tributary-in   the slots that leave the primary lie between the failures
 move                                    required and those allowed by one column offset (see
                                         below)
 out of step                             AIS-P on mode 1 slots in the windows below, exact, and either
-                                        AIS-P or the selected copy until 5n + 20 cycles after the move
+                                        AIS-P or the selected copy at their edges
+selected primary in AIS-P or LOP        AIS-P from the pass after the sweep that takes the
+                                        indication, exact where the take is clear of the sweep
+                                        offset, either otherwise
 payload order on watched slots          783 SPE bytes from one ring-out J1 mark to the next, and the
                                         primary's own SPE bytes in order, each at the index that
                                         ring-out has reached since its last J1 mark
@@ -141,13 +148,15 @@ payload order on watched slots          783 SPE bytes from one ring-out J1 mark 
 A moved column start leaves the circulating registers rotated by the number of slot groups that
 the old schedule had passed in its column, and n is that number or 128 minus it, whichever is
 smaller. With one correcting shift per idle cycle the registers stay out of step for at least
-the first 5n cycles of the new schedule. AIS-P is therefore required on every mode 1 slot from
-cycle 3 to cycle 5n - 8 after a moved ring-in start, and on every slot whose selection is the
-primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The margin covers one
-correction and the stages at which the block samples the in-step flags. The tributary-in window
-is counted in ring-in input cycles, because the squelch acts at ring-in timing. For each move the
-run reports how many bytes fell in the required window, how many were squelched, the last
-squelched and the first unsquelched select byte.
+the first 5n cycles of the new schedule. After a moved ring-in start AIS-P is required on every
+mode 1 slot from the new column until the tenth later column start that finds the ring-in
+registers in step, where a start within 8 cycles before or 20 after the end of the correction
+may count either way. After a moved tributary-in start it is required on every slot whose
+selection is the primary from cycle 1 to cycle 5n - 10, and allowed until 5n + 20. The margins
+cover one correction and the stages at which the block samples the in-step flags. The
+tributary-in window is counted in ring-in input cycles, because the squelch acts at ring-in
+timing. For each move the run reports how many bytes fell in the required window, how many were
+squelched, the last squelched and the first unsquelched select byte.
 
 The long tributary-in move of the input_errors run is checked against the sweep as the unit
 design of the selector gives it. In steady operation group j of band k is evaluated from cycle
@@ -173,18 +182,18 @@ tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
 core takes its inputs from the second cycle after the release, and the model ignores a column
 start driven in the first one.
 
-Two cases around moved column starts are checked more loosely, because the specification
-cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
-column short, so column k+2 overwrites the page of column k while it is still read.
-Tributary-out bytes of the three columns before a moved start are therefore not checked, while
-``to_valid`` and ``to_col`` still are. The model leaves out the drops of the first three groups
-after the move, as the specification requires, but these fall in the unchecked columns. In the
-input_errors run the tributary-out column before the early ring-in start carries each dropped
-byte five cycles (four slot groups) earlier than the 168-cycle rule puts it, so the rule cannot
-hold there for any slot. The specification does not say whether the cut or extra column
-of a moved tributary-in start is counted, so an aligned primary read back across it may come
-from the neighbouring column. Such reads are not checked, and the squelch while tributary-in is
-out of step still is.
+Around a moved ring-in start tributary-out is checked exactly. Its column follows the ring-in
+column that reads the page, and the model gives each read the entry that the page holds at that
+cycle, so a word that a short column did not complete still holds the column before. The
+specification does not say whether the cut or extra column of a moved tributary-in start is
+counted, so an aligned primary read back across it may come from the neighbouring column. Such
+reads are not checked, and the squelch while tributary-in is out of step still is.
+
+Three parts of runs are not compared at the outputs. The B3 rate cases of the selector run span
+4,160 columns, and ring-out and tributary-out are compared only around their events (columns
+1780 to 1950, 2500 to 2700 and from 4100), with the selections in between read back from
+SEL_STATE. In reset_random the outputs are not judged once the ring-in column start is stuck
+high, and in the runs from a random start not before the core reset has acted.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -231,10 +240,10 @@ Order            Resets
 ================ ==============================================================================
 
 In ``core_port`` each reset acts alone. The register port domain runs from its random values
-until its own reset, so the handshake monitor judges it only from then on. An order with the port reset first is not
-run, because the core would then run from random values before its own reset, and the
-selector's assertions fail on such a core. The ring-out and tributary-out checks start with
-the core reset.
+until its own reset, so the handshake monitor judges it only from then on. An order with the
+port reset first is not run, because the core would then run from random values before its own
+reset, and the selector's assertions fail on such a core. The ring-out and tributary-out checks
+start with the core reset.
 
 The first reset of a random start is left out of the check that ``rp_ack`` is low while
 ``rst_n`` is low. The simulator clears a register on the falling edge of its asynchronous clear,
@@ -252,6 +261,43 @@ the TSI pages and the circulating registers through columns of one cycle.
 ``make bench-random`` runs reset_random in both orders and reset_min, each from five seeds, in
 the simulator's two-state mode, where every flip-flop and memory of the design starts from the
 seed's values (``tools/bench.mk``). Each run is judged by its pass line.
+
+From a random start the current RTL leaves b3_bad set after initialization, where the
+specification clears it (Input trackers, B3 degrade). In each tracker the second stage of the
+circulating registers sets b3_bad from the count bits of the parity memory's read data
+(``rtl/input_tracker.sv``, ``count_old`` and ``second_state``). During initialization the
+registers shift through every stage while no read is made, so the read data still holds its
+power-up value, and every slot of a lane whose two count bits read 2 or 3 leaves
+initialization with b3_bad set. It stays set until the first window close, up to 2048 columns
+later, and the selector declares a degrade of that copy after PERSIST sweeps. The
+four-state simulator starts the read data unknown and takes the unknown condition as false, so
+the runs from an unknown start pass. From the code, a core reset in traffic can leave b3_bad
+set in the same way, from a count of 2 or 3 in a word read just before or during
+initialization, but no run makes that case.
+
+======================================= ======= =====================================================
+Run and start                           Cycle   Seen, where the specification requires otherwise
+======================================= ======= =====================================================
+reset_min, Verilator seed 7             3,974   SEL_STATE of slot 131 reads ``0x2c4`` (sdef 1, scnt 3,
+                                                hold-off 1), expected sdef 0 and hold-off 0
+reset_random, Verilator seed 11         11,486  ring-out slot 574 carries ``8'h00`` without marks
+                                                (the lost secondary), expected the selected primary
+                                                ``8'h83`` with its SPE mark; slot 616 from 12,935
+reset_random, two-state seeds 1, 3 to 5 9,404   select slots with a healthy secondary (561, 581 or
+                                                582 first) carry the primary, expected the secondary
+reset_min, two-state seeds 1 to 5       3,974   SEL_STATE of slot 131 as above, and of slot 384
+                                                (pdef or sdef 1) for seeds 1, 3, 4 and 5
+======================================= ======= =====================================================
+
+In the tracker of ring-in the read data held ``0xfad`` in its count bits during initialization
+for two-state seed 1 (counts 1, 3, 2, 2, 3 and 3 in lanes 0 to 5), and the indications of slot
+group 21 then read b3_bad in lanes 1 to 5 and in no other field. On a scratch copy of the RTL in
+which the second stage does not set b3_bad while initialization runs, reset_min and both orders
+of reset_random passed from two-state seeds 1, 3, 4 and 5, which had all failed. The bench
+keeps the rule of the specification, so both runs fail until the RTL changes.
+
+``make bench-random`` on commit 5ac422c passed reset_random from seed 2 in both orders and
+failed the other 13 runs, each first on one of the cases in the table above.
 
 Runs
 ----
@@ -279,18 +325,18 @@ Runs
    * - align
      - tributary-in 120 cycles ahead, offsets d = 0, 1, 20, 32, 63 and 64 at D = 10200, d = 64 and 65 at D = 10360, no secondary J1, and a primary J1 after the secondary's
      - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case, state 2 for a J1 that finds no valid primary stamp
-     - R4, R6, V1 (a stamp not yet written, not an aged one)
+     - R4, R6, V1 (a stamp not yet written)
    * - align_lead
-     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random
-     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone reaches the threshold
-     - R1, R2, S3
+     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random; every B3 case is made twice, 100 columns apart under the same thresholds, because a degrade needs two errored checks in one window
+     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone reaches the threshold twice
+     - R1, R2, S3, V8
    * - selector
-     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9
-     - switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
-     - R5, S1, S2, S4, S5, V3
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9; a secondary J1 that finds the primary stamp 143 columns old (group 16), a selected primary at d = 20 whose next secondary J1 is out of range (group 17), a healthy pair waiting for its return whose secondary J1 moves from column 822 to 818 (group 18), one errored B3 check of the secondary (group 5) and two in one window (group 19), and a selected primary that goes into AIS-P after its secondary failed for good (group 41); then, with the other slots back in through, TICK 0 and WTR 2, errored checks of the primary over 2048-column windows on groups 50 to 53: one in each of two windows, two and then none, two and then one, and three in one window
+     - switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns; state not aligned at d = 2 after the aged stamp, d kept at 20 with state not aligned, no switch at the moved J1, no switch on one errored check and a switch after the second, AIS-P for the selected primary in AIS-P (the run reports how many bytes the flag had to squelch, and fails when none), and for the rate groups the primary kept below the rate, the degrade declared at the second errored check of a window, cleared at the end of a window without one and kept over a window with one, with the return after wait-to-restore
+     - R5, S1, S2, S4, S5, V1, V2, V3, V4, V5, V8
    * - regport
-     - reads and writes over the whole register map
-     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
+     - reads and writes over the whole register map, then a CONTROL write that swaps back while the copy of a swap runs, and one that a register port reset meets while it waits
+     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write; the CONTROL write during the copy acknowledged only after the copy and within 2,600 cycles and 4 ``rp_clk`` cycles, then a new swap, and the one behind a port reset taking effect without an acknowledge
      - R8
    * - resets
      - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release, the core reset alone released one cycle before a ring-in column start and the two together two cycles before one
@@ -301,12 +347,12 @@ Runs
      - the reset values of every register and of a sample of each table, each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, an access acknowledged before a core reset returns the value before it, any other is acknowledged within its time after initialization and returns the value after it or takes effect, the port works after each reset, traffic throughout
      - R8, S6, V6
    * - input_errors
-     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
-     - RI_ERRORS 4, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 in the first three groups after each moved ring-in start, AIS-P on select slots while ring-in is out of step and on primary-selected slots while tributary-in is out of step (each window must hold bytes), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
-     - R7
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (words 29 and 30, the last two of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups in row column 0 while one primary-selected slot with a healthy secondary sits in every group
+     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on select slots for ten in-step columns after each moved ring-in start (a select byte before the ninth column fails the run) and on primary-selected slots while tributary-in is out of step (each window must hold bytes), tributary-out exactly through every move, through and primary bytes and J1 marks after, the kept justification flags where the registers come back in step in row column 2, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
+     - R7, V10, V11
    * - reset_random
      - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
-     - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
+     - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, mode 3 in slot groups 0 to 2 of the first ring-in column (exactly 18 bytes required), the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
      - R8, V7
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
@@ -320,114 +366,108 @@ where an unknown output byte fails the comparison.
 Results
 -------
 
-The ten runs were run on the RTL at commit 5ad8040 in Verilator (``-O2``) and in the four-state
-simulator, with the same output in each.
+The sign-off command's bench check (``signoff run signoff/riesa_dni.toml --only bench``) ran the
+eleven runs on commit 5ac422c in Verilator. The two runs from a random start fail on the RTL
+(see Random start), and both stand in ``signoff/pending``. The runs take 987,299 cycles and
+33.9 s of simulation together.
 
-============== ======== ======== ======
+============== ======== ======== ============================================
 Run            Cycles   CPU (s)  Result
-============== ======== ======== ======
-workload       25,270   0.7      pass
-latency        14,320   0.4      pass
-tsi            22,789   0.6      pass
-align          21,040   0.6      pass
-align_lead     52,880   1.4      pass
-selector       148,163  3.9      pass
-regport        16,880   0.5      pass
-resets         18,320   0.5      pass
-reset_min      54,480   1.4      pass
-input_errors   41,518   1.2      pass
-============== ======== ======== ======
+============== ======== ======== ============================================
+workload       25,270   1.0      pass
+latency        14,000   0.6      pass
+tsi            22,613   0.9      pass
+align          21,040   0.8      pass
+align_lead     68,880   2.9      pass
+selector       670,009  21.9     pass
+regport        23,600   0.9      pass
+resets         17,520   0.7      pass
+reset_min      67,760   2.3      fail from random seed 7: two SEL_STATE reads
+input_errors   39,917   1.6      pass
+reset_random   16,690   0.5      fail from random seed 11: 17 ring-out bytes
+============== ======== ======== ============================================
 
-The runs take 415,660 cycles and 11.2 s of CPU together in Verilator. The workload run gives
-768 ring-out and 768 tributary-out bytes per column and a through latency of 5 cycles.
+The workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
+of 5 cycles. The selector run counts 864 select bytes that the primary AIS-P flag had to
+squelch, all squelched, and reset_random the 18 bytes of the first ring-in column in mode 3. In
+regport the CONTROL write made during the copy was acknowledged 1,349 cycles after its request.
 
-The select slots are squelched after every move of the input_errors run, over the whole window
-in which the registers must be out of step, and carry their selected copy again at about 5n
-cycles. The cycle of each move is the bench cycle, and the other figures are cycles counted
-from it.
+All eleven runs also passed on 5ac422c in the four-state simulator from an unknown start, and
+with the random-start arguments taken out, in Verilator from a zero start (run ``so_measure``
+below). ``make xprop`` passed on the same commit, with no unknown control output after
+initialization in its 3,456 cycles.
 
-========================= ===== == ========= ========== ============== =================
-Move                      Cycle n  Required  Squelched  Last squelched First select byte
-========================= ===== == ========= ========== ============== =================
-ring-in, 5 cycles early   7595  4  3 to 12   16 of 16   18             21
-tributary-in, 10 early    8345  8  1 to 30   7 of 7     36             40
-ring-in, 3 cycles late    21838 3  3 to 7    8 of 8     13             16
-tributary-in, 5 late      23230 4  1 to 10   10 of 10   19             20
-tributary-in, 80 early    38670 64 1 to 310  62 of 62   318            319
-========================= ===== == ========= ========== ============== =================
+The select slots are squelched after every ring-in move of the input_errors run for ten columns
+and carry their selected copy again after it. The tributary-in moves at cycles 8345 and 23230
+fall inside the squelch of a ring-in move, so the bench requires no bytes of their own there.
+The cycle of each move is the bench cycle, and the other figures are cycles counted from it.
 
-After the last move 64 of the 128 slots of the sweep case left the primary. Offset 1 fits with
-64 failures required, none missing and none unexpected, and every other offset misses 13 to 49
-of its required failures.
+========================= ===== == ========= ========== ==============
+Move                      Cycle n  Required  Squelched  Last squelched
+========================= ===== == ========= ========== ==============
+ring-in, 5 cycles early   7595  4  378       378        1593
+tributary-in, 10 early    8345  8  0         0
+ring-in, 1 cycle early    11594 0  378       378        1593
+ring-in, 3 cycles late    21837 3  1018      1018       1598
+tributary-in, 5 late      23230 4  0         0
+tributary-in, 80 early    37070 64 62        62         318
+========================= ===== == ========= ========== ==============
 
-Each mutant of the sign-off command's last draw was run against this bench, on the mutated
-design that the command had written, and counts as caught when a run fails. 26 of the 30
-mutants over all modules are caught (23 before), and 18 of the 20 in control logic (15 before).
-The new checks catch a tributary-in tracker taken as in step at the take, a stuck bit in the B3
-error count of tributary-in lane 0 and a stuck bit in the held BIP-8 of tributary-in lane 3
-(all three survived before), a stuck bit in the selector's tick counter, and a wrong in-step
-flag of the tributary-in tracker at a column start. Four mutants of the first set survive (in
-the core reset synchronizer, the enable of the SEL memory, the read data of the register port
-and a reset in the alignment lanes), and two of the second (in the selector's evaluation
-pipeline and the register bridge). The sign-off command itself was not run on this version.
+After the long tributary-in move 70 of the 128 slots of the sweep case left the primary. Offset 1
+fits with 69 failures required, none missing and none unexpected, and every other offset misses
+11 to 58 of its required failures. The move is made in row column 0 again, so the registers come
+back in step inside row column 2. The groups that pass before that keep their old just2 flag, as
+the specification now states (Circulating registers), and the regenerated marks follow it.
 
-Two of those six are caught by later checks in the resets and reset_min runs:
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
-* With the first stage of the core reset synchronizer stuck at 1, the core leaves reset one
-  cycle early and takes a ring-in column start driven in the first cycle after the release.
-  The resets run fails on ring-out, which carries valid cycles from that column start (cycle
-  5525) instead of from the next one (cycle 5685).
-* With the bridge taking the command fields in every cycle instead of at the request, a CFG
-  write that waits for the copy turns into a read of slot 0 when a port reset clears the port's
-  registers. The reset_min run fails when slot 600 of the shadow page reads 0.
+Coverage and mutants need every run to pass with no mutant, so they were measured on scratch
+copies of commits b88b5d0 and 5ac422c whose ``design.json`` runs reset_min and reset_random
+without the random-start arguments (run ``so_measure`` on each, ``signoff run ... --only
+bench,coverage,mutants``). The committed bench keeps those arguments.
 
-Three of them change nothing that the ports show:
+============================== ========================== ========================== ==========================
+Figure                         Last release (9361e7d)     Merge (b88b5d0)            This bench (5ac422c)
+============================== ========================== ========================== ==========================
+lines covered                  99.7%                      99.67% (1,200 of 1,204)    99.83% (1,202 of 1,204)
+branches covered               98.8%                      98.65% (513 of 520)        99.04% (515 of 520)
+mutants caught, all modules    27 of 30                   27 of 30                   27 of 30
+mutants caught, control logic  19 of 20                   19 of 20                   19 of 20
+============================== ========================== ========================== ==========================
 
-* The SEL memory enabled in every cycle only adds reads in cycles that the selector leaves
-  idle. Each read that the selector uses is taken into its read register in the next cycle,
-  before a later read can replace it, and no write is added because the write enable still
-  comes only with an access.
-* The port's read data loaded in every cycle of the synchronized ``done``, not only at the
-  rising acknowledge, takes the same value again. The core holds its result from the end of an
-  access until it executes the next one, and the next request cannot come before ``rp_ack``
-  has fallen.
-* The read enable of HIST3 and the first stage of the alignment state pipeline, left out of
-  the core reset, differ only in the first cycle of a core reset, where they can make one
-  HIST3 read. The stage after them is reset, so the state after the reset is the same.
+The simulation of the eleven runs took 37.3 s in the run ``so_measure`` on 5ac422c. The merge
+brought more branches than the last release had and fell to 98.65% of them, and the new CONTROL
+writes of regport reach the register bridge's wait for the copy (``register_bridge.sv`` line
+184) and a register port reset during it (line 180). The five branches left are two case
+defaults that no state code reaches (``config_table.sv`` line 240, ``register_bridge.sv`` line
+202), the selector's zero tick (``service_selector.sv`` line 410), which never arrives because
+the register bridge passes a TICK of 0 on as 1, and a tributary-in take that meets the pop of
+its own queue entry (lines 367 and 368), which needs the take in the very cycle of that pop.
 
-One stays open. The selector's result for the second word of a group is loaded in every
-cycle instead of in its evaluation step. It is stored five cycles after the group was taken
-from the queue, and in the fixed valid pattern that cycle is always idle, so the stored value
-is the same. It differs only when a moved ring-in column start postpones that idle cycle while
-a SEL_STATE read has replaced the read data in the free cycle of the same evaluation. The
-selection can then be wrong for up to three slots until the next sweep. The specification defines
-the selection in that case, but the register read cannot be placed to the ``clk`` cycle from
-the port, so no run reaches it.
+The same four mutants survive as at the last release. Three change nothing that the ports show:
 
-The resets and reset_min runs were changed after the results above and were run again in
-Verilator alone, on the design with the mutants built in and none selected. resets takes
-18,320 cycles and about 0.3 s of CPU, and reset_min 56,240 cycles and about 0.6 s. The
-four-state simulator was not run on them.
+* Mutant 13 enables the SEL memory in every cycle (``sram_256x64.sv`` line 10). It only adds
+  reads in cycles that the selector leaves idle. Each read that the selector uses is taken into
+  its read register in the next cycle, before a later read can replace it, and no write is
+  added because the write enable still comes only with an access.
+* Mutant 14 loads the port's read data in every cycle of the synchronized ``done``, not only
+  at the rising acknowledge (``register_port.sv`` line 65). It takes the same value again,
+  because the core holds its result from the end of an access until it executes the next one,
+  and the next request cannot come before ``rp_ack`` has fallen.
+* Mutant 19 leaves the HIST3 read enable and the first stage of the alignment state pipeline
+  out of the core reset (``delay_align.sv`` line 211). They differ only in the first cycle of
+  a core reset, where they can make one HIST3 read. The stage after them is reset, so the
+  state after the reset is the same.
 
-The sign-off command's bench, coverage and mutants checks then passed on this version of the
-bench (``signoff run ... --only bench,coverage,mutants``, same draw of mutants): 27 of the 30
-mutants over all modules and 19 of the 20 in control logic are caught, with 99.7% of lines and
-98.8% of branches covered. The three mutants without an effect at the ports and the open one in
-the selector are its survivors.
-
-The earlier version of the input_errors run placed its select slots in groups 0 to 2 only. Those
-cycles were then checked loosely, so no squelch could be counted and the run failed, also on this
-RTL. With the slots moved past those groups and the windows checked exactly, the run passes. The
-bench was also run once with the required ring-in window stretched 18 cycles, and it then failed
-on the first select bytes past the real out-of-step time (for example slot 107 at cycle 7621, 21
-cycles after the early start, which carried its selected copy).
-
-The long tributary-in move was first placed in row column 0, so that the registers came back in
-step in row column 2. The block then regenerated an SPE mark in row column 2 for the aligned
-primary of the seven slot groups that pass while one or two correcting shifts remain (groups
-121 to 127 after a move of 64 shifts, 57 to 63 after one of 48), although the specification
-freezes their update until the error is zero. The run now makes the move in row column 10, and
-this case is open.
+One stays open. Mutant 95 loads the selector's result for the second word of a group in every
+cycle instead of in its evaluation step (``service_selector.sv`` line 528). The result is
+stored five cycles after the group was taken from the queue, and in the fixed valid pattern
+that cycle is always idle, so the stored value is the same. It differs only when a moved ring-in
+column start postpones that idle cycle while a SEL_STATE read has replaced the read data in the
+free cycle of the same evaluation. The selection can then be wrong for up to three slots until
+the next sweep. The register read cannot be placed to the ``clk`` cycle from the port, so no
+run reaches it.
 
 Register port without ring-in
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,8 +511,8 @@ initialization has ended, ring-out carries AIS-P in slot groups 0 to 2 (slots 0 
 first ring-in column, which are in mode 0. The specification treats those groups as mode 3 only
 after a moved column start, and the configuration table holds the zero word of initialization
 until the first traffic read. The RTL before the change does the same, and the other runs never
-showed it because their ring-in locks during initialization. The bench keeps the rule of the
-specification, so the run stays failed until the two agree.
+showed it because their ring-in locks during initialization. The specification has since
+adopted this behaviour (Ring-out), and the model now requires exactly those 18 bytes.
 
 The sign-off command's bench check on the bench of commit 30ec2a0 with the RTL of commit 345aef2
 (``signoff run ... --only bench``) passed 10 of the 11 runs, failed reset_random on those 18
