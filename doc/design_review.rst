@@ -94,7 +94,9 @@ R8 is also checked from a random start. The runs ``reset_random`` and ``reset_mi
 flip-flop and memory of the design from random values, apply the resets at their minimum length
 alone and together, and check the reset value of every register and of a sample of each table,
 the outputs through initialization, and traffic through the tables that initialization sweeps
-(verification plan, Random start).
+(verification plan, Random start). From a random start both runs fail on the current RTL,
+because initialization leaves b3_bad set in the trackers, which the specification forbids
+(Input trackers, B3 degrade). That case is open.
 
 Second review
 -------------
@@ -159,12 +161,12 @@ again in the same way, without the RTL or the bench.
      - A J1 whose primary stamp is stale left the slot aligned; a later return to the primary lost 30 bytes
      - serious
      - Such a J1 makes the state not aligned (alignment state 2)
-     - fixed in the specification and delay_align; bench run ``align`` covers a stamp not yet written; an aged stamp is not covered by the bench
+     - fixed in the specification and delay_align; bench run ``align`` (a stamp not yet written) and ``selector`` group 16 (a secondary J1 that finds the primary stamp 143 columns old, state not aligned at d = 2)
    * - V2
      - An out-of-range result moved a selected primary to d = 2, skipping 38 bytes
      - serious
      - d is kept while the primary is selected
-     - fixed; not covered by the bench; only a unit simulation that is not kept
+     - fixed; bench run ``selector`` group 17 (a selected primary at d = 20 whose next secondary J1 is out of range keeps d = 20, state not aligned)
    * - V3
      - The state after a step was undefined, so d could step every column
      - serious
@@ -174,12 +176,12 @@ again in the same way, without the RTL or the bench.
      - A switch at a J1 that had just moved joined copies whose J1s differ (784-byte SPE)
      - serious
      - head_aligned also requires this J1's measurement to equal d
-     - fixed; not covered by the bench; only a unit simulation that is not kept
+     - fixed; bench run ``selector`` group 18 (a healthy pair waiting for its return does not switch at a secondary J1 that moved from column 822 to 818)
    * - V5
      - A selected primary in AIS-P leaves ring-out with FF bytes and regenerated SPE marks, which a downstream tracker reads as healthy
      - serious
-     - None yet: ring-out would need the declared defect kind per slot
-     - open
+     - A primary AIS-P flag per slot, decided at each evaluation and carried in the selection ring, makes ring-out send AIS-P for a selected primary in AIS-P or LOP (specification, Primary AIS-P flag)
+     - fixed; bench run ``selector`` group 41 (the selected primary goes into AIS-P after its secondary failed for good) and every selected primary of the run, with the count of bytes that the flag had to squelch
    * - V6
      - rp_ack can rise once in the first two rp_clk cycles of a core reset, with read data that the reset cleared
      - serious
@@ -189,12 +191,12 @@ again in the same way, without the RTL or the bench.
      - Without ring-in the register port never acknowledges, so STATUS can't be read
      - serious
      - Every access is served once initialization ends, within a latest acknowledge for its kind; a swap takes effect at once while ring-in is not locked and also at a moved column start; a CFG or HIST3 access takes the eighth cycle that it waits (interface, Handshake and Page swap)
-     - fixed in the specification and the RTL; bench run ``reset_random`` (reset values, a CFG write and read, a swap and the CFG read behind it, with the buses idle from reset, with ring-in lost after lock and with its column start stuck high), each access timed; fails on the RTL before the fix, except the accesses with ring-in lost, which pass on both. The run found that ring-out squelches slot groups 0 to 2 in the first column when ring-in locks after initialization, which the specification does not allow; open
+     - fixed in the specification and the RTL; bench run ``reset_random`` (reset values, a CFG write and read, a swap and the CFG read behind it, with the buses idle from reset, with ring-in lost after lock and with its column start stuck high), each access timed; fails on the RTL before the fix, except the accesses with ring-in lost, which pass on both. The run found slot groups 0 to 2 of the first ring-in column in mode 3 when ring-in locks after initialization; the specification now states it (Ring-out), and the run requires those 18 bytes
    * - V8
      - One B3 bit error at the default threshold causes a switch in mid-SPE
      - serious
-     - None yet: needs an errored-frame count over     o several frames
-     - pen
+     - B3 degrade is a rate: declared at the second errored check within a 2048-column window, cleared at the end of a window without one (specification, B3 degrade)
+     - fixed; bench runs ``selector`` (one errored check of the secondary keeps it, group 5; two in one window switch, group 19; groups 50 to 53 over whole windows: below the rate, declared and cleared, declared and kept, count full) and ``align_lead`` (every B3 case twice under the same threshold)
    * - V9
      - Which tributary-in pass feeds a sweep was not stated
      - serious
@@ -203,13 +205,13 @@ again in the same way, without the RTL or the bench.
    * - V10
      - The selection ring is not corrected after a moved ring-in column start
      - serious
-     - Each sweep rewrites the ring; selections can be wrong for up to one sweep after the ring-in registers are back in step
-     - open
+     - Mode 1 slots carry AIS-P from a moved ring-in start until the tenth later column start that finds the ring-in registers in step, which covers one full sweep after the ring is back in step (specification, Ring-out)
+     - fixed; bench run ``input_errors`` (AIS-P on select slots for the ten columns after each of its three ring-in moves, and a select byte sent before the ninth column fails the run)
    * - V11
      - A ring-in column start one cycle early shifts the first configuration words and can lose TSI word 30 of that column. The bench found two more cases around moves: in the tributary-out column before an early ring-in move the dropped bytes leave 5 cycles early, which the specification does not state; and when the tributary-in registers come back in step inside row column 2, seven slot groups get a regenerated SPE mark there
      - minor
-     - The first configuration words are given as mode 3 after a moved start (specification, Ring-out); the TSI word and the other two cases have no fix yet
-     - partly fixed; bench run ``input_errors`` checks the mode 3 groups, the other cases are open
+     - The first configuration words are given as mode 3 after a moved start (specification, Ring-out); TSI writes use the read cycles of groups without drops, so word 30 survives (Drop TSI); tributary-out follows the ring-in column that reads it (Tributary-out); passes before the cycle at which the registers are back in step keep their flags, which the regenerated marks follow (Circulating registers)
+     - fixed; bench run ``input_errors`` (mode 3 groups after each ring-in move, a ring-in start one cycle early with drops from words 29 and 30, the last two of a page, tributary-out checked exactly through every move, and the long tributary-in move back in row column 0, where the registers come back in step inside row column 2)
    * - V12
      - Selector details (indication or declared defect, tick phase, PERSIST = 0) were open
      - minor
