@@ -153,12 +153,12 @@ again in the same way, without the RTL or the bench.
      - A J1 whose primary stamp is stale left the slot aligned; a later return to the primary lost 30 bytes
      - serious
      - Such a J1 makes the state not aligned (alignment state 2)
-     - fixed in the specification and delay_align; bench run ``align`` covers a stamp not yet written; an aged stamp is not covered by the bench
+     - fixed in the specification and delay_align; bench run ``align`` covers a stamp not yet written, and case stamp_aged of run ``selector`` a stamp 143 columns old, which must leave d = 2 for the switch that follows
    * - V2
      - An out-of-range result moved a selected primary to d = 2, skipping 38 bytes
      - serious
      - d is kept while the primary is selected
-     - fixed; not covered by the bench; only a unit simulation that is not kept
+     - fixed; bench run ``selector``, case selected_out_of_range (a selected primary at d = 20 keeps d through a measurement 64 columns late)
    * - V3
      - The state after a step was undefined, so d could step every column
      - serious
@@ -168,12 +168,12 @@ again in the same way, without the RTL or the bench.
      - A switch at a J1 that had just moved joined copies whose J1s differ (784-byte SPE)
      - serious
      - head_aligned also requires this J1's measurement to equal d
-     - fixed; not covered by the bench; only a unit simulation that is not kept
+     - fixed; bench run ``selector``, case moved_j1 (no return at a secondary J1 moved from column 822 to 818, which measures d = 1 against d = 5)
    * - V5
      - A selected primary in AIS-P leaves ring-out with FF bytes and regenerated SPE marks, which a downstream tracker reads as healthy
      - serious
-     - None yet: ring-out would need the declared defect kind per slot
-     - open
+     - Each sweep sets a primary AIS-P flag when the primary's window has no SPE mark, and ring-out sends AIS-P for a selected primary while it is set (specification, Primary AIS-P flag)
+     - fixed; bench run ``selector``, case both_ais (the secondary failed, then AIS-P on the selected primary, checked in the passes that the sweeps give)
    * - V6
      - rp_ack can rise once in the first two rp_clk cycles of a core reset, with read data that the reset cleared
      - serious
@@ -187,8 +187,8 @@ again in the same way, without the RTL or the bench.
    * - V8
      - One B3 bit error at the default threshold causes a switch in mid-SPE
      - serious
-     - None yet: needs an errored-frame count over     o several frames
-     - pen
+     - B3 degrade is a rate, declared at the second errored check in a 2048-column window and cleared at the end of a window without one (specification, B3 degrade)
+     - fixed; bench run ``selector``, cases b3_single (one errored check, no switch), b3_twice (two errored checks, a switch after the hold-off) and rates (below the rate, declare, clear at a window end and wait-to-restore, one errored check in a window), and run ``align_lead`` with every threshold case checked twice
    * - V9
      - Which tributary-in pass feeds a sweep was not stated
      - serious
@@ -197,13 +197,13 @@ again in the same way, without the RTL or the bench.
    * - V10
      - The selection ring is not corrected after a moved ring-in column start
      - serious
-     - Each sweep rewrites the ring; selections can be wrong for up to one sweep after the ring-in registers are back in step
-     - open
+     - Every mode 1 slot carries AIS-P from a moved ring-in start until ten in-step columns have passed, one full sweep after the ring is in step again (specification, Ring-out)
+     - fixed; bench run ``input_errors``, case settle (three moved ring-in starts, every select byte exact)
    * - V11
      - A ring-in column start one cycle early shifts the first configuration words and can lose TSI word 30 of that column. The bench found two more cases around moves: in the tributary-out column before an early ring-in move the dropped bytes leave 5 cycles early, which the specification does not state; and when the tributary-in registers come back in step inside row column 2, seven slot groups get a regenerated SPE mark there
      - minor
-     - The first configuration words are given as mode 3 after a moved start (specification, Ring-out); the TSI word and the other two cases have no fix yet
-     - partly fixed; bench run ``input_errors`` checks the mode 3 groups, the other cases are open
+     - The first configuration words are given as mode 3 after a moved start. Tributary-out follows the ring-in column that reads the page, which keeps the words that a cut column did not complete, and word 30 is written in the read cycles of groups without a drop. The in-step cycle after a move is stated, and passes before it keep their just2 and just3 flags
+     - fixed; bench run ``input_errors``, case page (tributary-out exact across every move, drops from slots 740 to 767, a start one cycle early), and the long tributary-in move, which comes back in step inside row column 2 and checks the kept flags, although the mark of the finding did not show there on the RTL before the fix
    * - V12
      - Selector details (indication or declared defect, tick phase, PERSIST = 0) were open
      - minor

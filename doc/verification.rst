@@ -27,11 +27,12 @@ four-state simulator. It uses no DPI, writes no files and reads no signal inside
 A run is selected with ``+test=NAME``. The period of ``clk`` is taken from ``+period_ns``
 (0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at
 the falling edge of their clock and outputs are sampled at the falling edge, so a byte driven
-after rising edge n is expected on ring-out after edge n+5 and on tributary-out after edge
-n+168. Both resets are asserted from time 0. Every run has a watchdog on its cycle count, prints
-the number of bytes checked and matched, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``+trace_from=N +trace_to=M`` prints the bus control signals and the model's ring-in schedule
-for a range of cycles.
+after rising edge n is expected on ring-out after edge n+5 and, in steady operation, on
+tributary-out after edge n+168. Both resets are asserted from time 0. Every run has a watchdog
+on its cycle count, prints the number of bytes checked and matched, and ends with ``BENCH
+PASS`` or ``BENCH FAIL``. ``+trace_from=N +trace_to=M`` prints the bus control signals and the
+model's ring-in schedule for a range of cycles, and ``+mismatches=N`` prints up to N mismatches
+(25 by default).
 
 Stimulus
 --------
@@ -48,8 +49,8 @@ Byte              Content
 ================= ==================================================================================
 J1 (SPE byte 0)   random
 B3 (SPE byte 87)  BIP-8 of the SPE-marked bytes from the previous J1 up to the byte before this J1,
-                  with a chosen number of adjacent bits inverted when a run injects a B3 error,
-                  starting at bit (column mod 8)
+                  with a chosen number of adjacent bits inverted in one or more successive B3
+                  bytes when a run injects B3 errors, starting at bit (column mod 8)
 C2 (SPE byte 174) ``8'h16``, or ``8'h00`` from a chosen column on for UNEQ-P
 other SPE bytes   random ``8'h01`` to ``8'hFF``, never ``8'h00``
 overhead bytes    random ``8'h01`` to ``8'hFE``, no marks
@@ -69,7 +70,8 @@ that the tracker counted differently. A negative justification gives row column 
 row an SPE byte, and a positive one takes the SPE byte away from row column 3. A new pointer
 restarts a slot's SPE with a J1 in a chosen column, so that its B3 check comes 87 bytes later
 and checks the BIP-8 of the short SPE before it. That BIP-8 is random, or set to a chosen value
-through the last byte of the short SPE.
+through the last byte of the short SPE. A slot can take two new pointers, which gives two B3
+checks within about 100 columns.
 
 The timing faults, several of which a stream can carry, are an early column start (the column
 is cut short), a late column start (extra cycles that keep the valid pattern, carry no bytes and
@@ -77,27 +79,30 @@ no column start), a dropped valid cycle (``P_valid`` low while the byte is still
 add a column start moved to another cycle or an extra column start. A loss-of-pointer gap is
 like an AIS-P gap but carries overhead bytes without marks.
 
-Register settings are kept small so that the selector cases complete within a frame and the
-next J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9). Runs in which
-the primary must not return set WTR 63 and TICK 255, or rely on the default wait-to-restore
-outlasting the run. A slot that must carry the primary loses its secondary from the start, by
-an AIS-P gap, or by a loss-of-pointer gap where an AIS-P byte on ring-out must come from the
-squelch alone.
+Register settings are kept small so that the selector cases complete within a frame and the next
+J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9). A B3 degrade needs two
+errored checks in one 2048-column window, so the align_lead run and two selector cases make the
+second check early with a new pointer, and the selector run goes on to 4,160 columns for the
+cases that span whole windows. Runs in which the primary must not return set WTR 63 and TICK
+255, or rely on the default wait-to-restore outlasting the run. A slot that must carry the
+primary loses its secondary from the start, by an AIS-P gap, or by a loss-of-pointer gap where
+an AIS-P byte on ring-out must come from the squelch alone.
 
 Reference model
 ---------------
 
 The model follows the specification's rules cycle by cycle. It keeps the ring-in and
 tributary-in schedules (lock at the first column start after reset, schedule errors, moved
-starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
-the alignment buffer, both configuration pages with the page swap and copy, the add alignment
-state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
-justification flags, and each slot's offset d and alignment state. The alignment state covers
-the steps, the stepped state and the not-aligned state in which a selected primary keeps its d.
-After a moved tributary-in start the model applies no J1, stamp or justification flag until
-5n - 10 cycles after the move, because the circulating registers are out of step. The J1 mark
-of the aligned primary is judged from the stamp alone, also where the row column has to be found
-again.
+starts), the two TSI pages as the ring-in columns leave them, a whole word at a time when a
+column completes it, the last 128 tributary-in columns for the alignment buffer, the SPE marks
+of each slot group's recent tributary-in passes, both configuration pages with the page swap and
+copy, the add alignment state, the tributary-in row column found from the SPE marks, each slot's
+J1 stamp and justification flags, and each slot's offset d and alignment state. The alignment
+state covers the steps, the stepped state and the not-aligned state in which a selected primary
+keeps its d. After a moved tributary-in start the model applies no J1, stamp or justification
+flag before the cycle from which the specification puts the circulating registers back in step
+(5g + 1 or 5(128 - g) cycles after the move, for g slot groups passed). The J1 mark of the
+aligned primary is judged from the stamp alone, also where the row column has to be found again.
 
 For every output byte the model builds the set of values that the specification allows, and
 the byte must equal one of them. Where the specification fixes the behaviour the set has one
@@ -107,13 +112,17 @@ member.
 Output                                  Rule
 ======================================= ================================================================
 ``ro_valid``, ``ro_col``                ring-in schedule delayed by 5 cycles, exact
-``to_valid``, ``to_col``                ring-in schedule delayed by 168 cycles, exact
+``to_valid``, ``to_col``                ring-in schedule delayed by 8 cycles, exact
 ring-out, mode 0, 2 and 3               through byte, add byte or AIS-P, exact
 ring-out, mode 1                        the selected copy, where the aligned primary is the
                                         tributary-in byte of column ``ti_col - d`` with the
                                         regenerated marks, exact for the bytes and marks
-tributary-out                           byte and marks of ``drop_src`` in ring-in column k under the
-                                        configuration of column k+1, or ``8'h00``, exact
+primary AIS-P flag                      AIS-P on a mode 1 slot that uses the primary, in the passes
+                                        that follow a sweep whose primary window had no SPE mark
+                                        (see below), exact once the sweep offset is known
+tributary-out                           the entry of ``drop_src`` that the page of ring-in column k
+                                        holds when column k+1 reads it, under the configuration of
+                                        column k+1, or ``8'h00``, exact
 page swap                               column of the swap exact when the write is acknowledged
                                         within the column of its request, otherwise the first new
                                         column lies in a window, and every column uses one page
@@ -125,13 +134,16 @@ squelch after initialization            ends at the second ring-in column start 
                                         initialization, which is known to within 12 cycles
 add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
                                         change of the add state allowed to carry either
-first three groups after a moved        AIS-P in every mode, exact
+first three groups after a moved        AIS-P in every mode and no drop, exact
 ring-in start
+mode 1 after a moved ring-in start      AIS-P from the moved start until the tenth later column
+                                        start with the ring-in registers in step, exact
 primary failures after a tributary-in   the slots that leave the primary lie between the failures
 move                                    required and those allowed by one column offset (see
                                         below)
-out of step                             AIS-P on mode 1 slots in the windows below, exact, and either
-                                        AIS-P or the selected copy until 5n + 20 cycles after the move
+tributary-in out of step                AIS-P on primary-selected slots in the window below, exact,
+                                        and either AIS-P or the selected copy until 5n + 20 cycles
+                                        after the move
 payload order on watched slots          783 SPE bytes from one ring-out J1 mark to the next, and the
                                         primary's own SPE bytes in order, each at the index that
                                         ring-out has reached since its last J1 mark
@@ -140,13 +152,22 @@ payload order on watched slots          783 SPE bytes from one ring-out J1 mark 
 A moved column start leaves the circulating registers rotated by the number of slot groups that
 the old schedule had passed in its column, and n is that number or 128 minus it, whichever is
 smaller. With one correcting shift per idle cycle the registers stay out of step for at least
-the first 5n cycles of the new schedule. AIS-P is therefore required on every mode 1 slot from
-cycle 3 to cycle 5n - 8 after a moved ring-in start, and on every slot whose selection is the
-primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The margin covers one
-correction and the stages at which the block samples the in-step flags. The tributary-in window
-is counted in ring-in input cycles, because the squelch acts at ring-in timing. For each move the
-run reports how many bytes fell in the required window, how many were squelched, the last
-squelched and the first unsquelched select byte.
+the first 5n cycles of the new schedule. AIS-P is therefore required on every slot whose
+selection is the primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The
+margin covers one correction and the stages at which the block samples the in-step flags. The
+tributary-in window is counted in ring-in input cycles, because the squelch acts at ring-in
+timing. After a moved ring-in start every mode 1 slot carries AIS-P for ten in-step columns. A
+column start counts as in step when it comes at least 5n + 20 cycles after the move, and one
+between 5n - 8 and 5n + 20 cycles may count either way. For each move the run reports how many
+bytes fell where AIS-P is required, how many were squelched and the last squelched byte.
+
+The primary AIS-P flag in force at a pass is the one that the group's last sweep column before
+it decided. For that sweep the model finds the take of the window (the first tributary-in pass
+of the group after the evaluation of group c - 32) and the take of the sweep before, and the
+flag is set when no pass between them carried an SPE mark in the slot's lane. A take within 6
+cycles of that evaluation is tried both ways, and where the two disagree, or where the offsets
+still left disagree, the byte may carry either. The selector run reports the bytes where the
+flag required AIS-P and those that could carry either.
 
 The long tributary-in move of the input_errors run is checked against the sweep as the unit
 design of the selector gives it. In steady operation group j of band k is evaluated from cycle
@@ -172,18 +193,13 @@ tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
 core takes its inputs from the second cycle after the release, and the model ignores a column
 start driven in the first one.
 
-Two cases around moved column starts are checked more loosely, because the specification
-cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
-column short, so column k+2 overwrites the page of column k while it is still read.
-Tributary-out bytes of the three columns before a moved start are therefore not checked, while
-``to_valid`` and ``to_col`` still are. The model leaves out the drops of the first three groups
-after the move, as the specification requires, but these fall in the unchecked columns. In the
-input_errors run the tributary-out column before the early ring-in start carries each dropped
-byte five cycles (four slot groups) earlier than the 168-cycle rule puts it, so the rule cannot
-hold there for any slot. The specification does not say whether the cut or extra column
-of a moved tributary-in start is counted, so an aligned primary read back across it may come
-from the neighbouring column. Such reads are not checked, and the squelch while tributary-in is
-out of step still is.
+Tributary-out is checked exactly around moved ring-in starts as well. A column that an early
+start cuts short completes only some of its words, and the model's page keeps the older entries
+of the others, which the next column reads. One case is checked more loosely, because the
+specification leaves the outcome open. It does not say whether the cut or extra column of a
+moved tributary-in start is counted, so an aligned primary read back across it may come from
+the neighbouring column. Such reads are not checked, and the squelch while tributary-in is out
+of step still is.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -225,15 +241,15 @@ Runs
    * - align
      - tributary-in 120 cycles ahead, offsets d = 0, 1, 20, 32, 63 and 64 at D = 10200, d = 64 and 65 at D = 10360, no secondary J1, and a primary J1 after the secondary's
      - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case, state 2 for a J1 that finds no valid primary stamp
-     - R4, R6, V1 (a stamp not yet written, not an aged one)
+     - R4, R6, V1 (a stamp not yet written)
    * - align_lead
-     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random
-     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone reaches the threshold
+     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random; every case is checked twice, the second time 100 columns later after a second new pointer and under the same threshold
+     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone has two errored checks
      - R1, R2, S3
    * - selector
-     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9; the cases stamp_aged, selected_out_of_range, moved_j1, b3_single, b3_twice and both_ais below; then, with the other slots back to through, WTR 2 and TICK 0 (which acts as 1), the rates case up to column 4,160, whose outputs are compared only around its events
      - switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
-     - R5, S1, S2, S4, S5, V3
+     - R5, S1, S2, S4, S5, V1 to V5, V8
    * - regport
      - reads and writes over the whole register map
      - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
@@ -247,9 +263,9 @@ Runs
      - each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, the port works after each reset, traffic throughout
      - R8, S6
    * - input_errors
-     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
-     - RI_ERRORS 4, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 in the first three groups after each moved ring-in start, AIS-P on select slots while ring-in is out of step and on primary-selected slots while tributary-in is out of step (each window must hold bytes), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
-     - R7
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
+     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
+     - R7, V10, V11
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
 trib_out_bytes_per_column`` (768 each when every byte matches) and ``FIGURE
@@ -259,8 +275,141 @@ Findings R10 to R14 concern the clock tree, the layout and sign-off timing, and 
 by the testbench. R8's four-state check is the bench's own runs in the four-state simulator,
 where an unknown output byte fails the comparison.
 
+Cases of the specification review
+---------------------------------
+
+The findings of the second review that changed the specification each have a case of their
+own. The selector cases use slot groups of their own in every lane, with the primary's J1 in
+column 7 (column 100 for two groups of the rates case). Tributary-in leads ring-in by 120
+cycles there, so the groups below 32 see a phase of +120 cycles.
+
+===================== ============ ======= ===================================================================
+Case                  Run          Finding Drives and checks
+===================== ============ ======= ===================================================================
+stamp_aged            selector     V1      a secondary J1 in column 150 finds the primary stamp 143 columns
+                                           old; ALIGN_STATE must read not aligned at d = 2, and the switch
+                                           after a B3 degrade of the secondary must read the primary at d = 2
+selected_out_of_range selector     V2      a primary selected at d = 20, then a secondary J1 64 columns after
+                                           the primary's (D = 10,360 cycles); d stays 20 on ring-out and in
+                                           ALIGN_STATE, state not aligned
+moved_j1              selector     V4      a return to the primary pending when the secondary's J1 moves from
+                                           column 822 to 818; no switch at that J1, ALIGN_STATE d = 1
+both_ais              selector     V5      the secondary in AIS-P for good, the selected primary in AIS-P for
+                                           60 columns; AIS-P on ring-out exactly in the passes after the
+                                           sweeps whose window had no SPE mark, FF bytes with the regenerated
+                                           marks before and after them, no switch
+b3_single             selector     V8      one errored B3 check (3 bits at threshold 2) of the secondary; no
+                                           degrade, return to the primary at the common J1
+b3_twice              selector     V8      errored checks of the secondary in columns 102 and 290; switch at
+                                           the hold-off after the second
+rates                 selector     V8      errored checks of the primary on four groups: one in each of the
+                                           first two 2048-column windows (no switch), two in the first
+                                           window (a switch at the hold-off after the second, the degrade
+                                           cleared at the end of the next window and the return at the
+                                           common J1 after wait-to-restore), two in the first and one in
+                                           the second (the degrade kept), and three in the first (the count
+                                           held at 3, cleared after the next window), with SEL_STATE in each
+                                           window
+settle                input_errors V10     AIS-P on every select slot from each moved ring-in start (5 early,
+                                           1 early, 3 late) until the tenth in-step column start
+page                  input_errors V11     tributary-out 8 cycles behind the ring-in column that reads the
+                                           page, with drops from slots 740, 749, 750 and 767 across the cut
+                                           column and the start one cycle early; the long tributary-in move
+                                           comes back in step inside row column 2
+===================== ============ ======= ===================================================================
+
+The cases of V1, V2 and V4 were also run on copies of the RTL with the fix taken out (a J1
+with a stale stamp ignored, d set to 2 whatever the selection, and head_aligned taken from the
+state alone). The selector run failed on each copy, on the slots of the case, and on the first
+copy also on those of b3_twice, whose new pointer finds an aged stamp as well (see Results).
+
 Results
 -------
+
+The ten runs were run in Verilator (``-O2``) with the bench at commit 7d07c22 on the RTL at
+commit 8f9fcdf, one after another while other jobs shared the machine. The four-state
+simulator was not run on this version. The RTL before the specification review (commit
+4502462) was run with the bench at commit 746b480, in which the rates case was a run of its
+own (b3_rate) with three of its four groups, other slot groups and a wait-to-restore of 2 ticks
+from the start. Commits c8f15ba and 7d07c22 moved it into the selector run, to keep the runs
+under 40 s, and added the fourth group. They were not run on 4502462.
+
+============== ========= ======== ======= =======
+Run            Cycles    CPU (s)  8f9fcdf 4502462
+============== ========= ======== ======= =======
+workload       25,270    0.9      pass    fail
+latency        14,320    0.6      pass    fail
+tsi            22,789    0.9      pass    fail
+align          21,040    0.8      pass    fail
+align_lead     68,880    2.4      pass    fail
+selector       670,009   24.1     pass    fail
+regport        16,880    0.6      pass    fail
+resets         18,320    0.6      pass    fail
+reset_min      56,240    2.2      pass    fail
+input_errors   39,917    1.6      pass    fail
+============== ========= ======== ======= =======
+
+The runs take 953,665 cycles and 34.7 s of CPU together. The selector run alone takes 20 to
+25 s, because a B3 degrade can only clear at the end of the second 2048-column window. The
+workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
+of 5 cycles. On the RTL before the review every run fails on its first tributary-out column,
+whose flags that RTL still delayed by 168 cycles from the lock. The new cases fail there on
+their own slots, and the fixes of V1, V2 and V4, which that RTL already had, were taken out of
+copies of 8f9fcdf instead and run with the bench at commit 746b480.
+
+===================== ======================================================================
+Case                  Without the fix
+===================== ======================================================================
+stamp_aged            copy without the not-aligned state for a stale stamp: ALIGN_STATE reads
+                      d 5 state 1, and ring-out carries the primary at d = 5 after the switch
+                      (1,643 bytes of group 16)
+selected_out_of_range copy with d set to 2 whatever the selection: ring-out carries the primary at
+                      d = 2 from column 882 on (317 bytes of group 17), ALIGN_STATE d 2
+moved_j1              copy with head_aligned taken from the state alone: the return is made at
+                      the moved J1 in column 818 (693 bytes of group 18)
+both_ais              4502462: FF bytes with regenerated SPE marks where AIS-P is required (288
+                      bytes of group 41, and 144 in each of groups 8, 9, 14 and 15, whose primary
+                      goes into AIS-P before it is left)
+b3_single             4502462: a switch to the primary after the one errored check (4,132 bytes
+                      of group 5), SEL_STATE sdef 1
+b3_twice              4502462: the switch comes after the first errored check (4,805 bytes of
+                      group 19)
+rates                 4502462: a switch after the one errored check of the case below the rate,
+                      and the degrade of the two other cases cleared by their next clean check
+                      instead of at the end of a window (12 SEL_STATE reads wrong)
+settle                4502462: select bytes sent 21, 3 and 16 cycles after the three moved
+                      ring-in starts
+page                  4502462: tributary-out flags 168 cycles behind the reading column around
+                      every move, and drops from slots 750 and 767 lost after the start one
+                      cycle early (tributary-out slots 428 and 429 carry the entries of the
+                      column two before, which the page still held)
+===================== ======================================================================
+
+The long tributary-in move comes back in step inside row column 2 and passes on both RTL
+versions, so the regenerated SPE mark that V11 describes did not show with this placement of
+the select slots.
+
+The sign-off command's bench, coverage and mutants checks passed on commit 7d07c22 with the
+RTL at 8f9fcdf (``signoff run signoff/riesa_dni.toml --only bench,coverage,mutants -j 3``, no
+other check)::
+
+    PASS  coverage     3 of 3 items passed, 220 s
+    PASS  bench        14 of 14 items passed, 221 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+
+It measured 34.4 s of simulation for the ten runs. 27 of the 30 mutants over all modules and 19
+of the 20 in control logic are caught, as before the review, with the same four survivors.
+Lines are covered to 99.66% (1,178 of 1,182) and branches to 98.62% (500 of 507), against
+99.65% and 98.77% before. The branch figure fell because the RTL of the review adds
+``pop_ais`` at ``service_selector.sv`` line 368, whose bypass arm, like ``pop_primary`` on the
+line above it, needs a tributary-in take in the very cycle in which its own group is
+evaluated. By the selector's unit design that can only follow a queue restart with
+tributary-in a few cycles behind ring-in, which no run drives. The count held at 3 errored
+checks is covered by the rates case. The TICK 0 arm of ``tick_last`` stays uncovered,
+although the selector run ends with TICK 0.
+
+Results of the first bench version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ten runs were run on the RTL at commit 5ad8040 in Verilator (``-O2``) and in the four-state
 simulator, with the same output in each.
@@ -368,5 +517,4 @@ The long tributary-in move was first placed in row column 0, so that the registe
 step in row column 2. The block then regenerated an SPE mark in row column 2 for the aligned
 primary of the seven slot groups that pass while one or two correcting shifts remain (groups
 121 to 127 after a move of 64 shifts, 57 to 63 after one of 48), although the specification
-freezes their update until the error is zero. The run now makes the move in row column 10, and
-this case is open.
+freezes their update until the error is zero. That version made the move in row column 10.
