@@ -27,11 +27,12 @@ four-state simulator. It uses no DPI, writes no files and reads no signal inside
 A run is selected with ``+test=NAME``. The period of ``clk`` is taken from ``+period_ns``
 (0.9645 ns by default), and ``rp_clk`` runs at 10 ns, offset by 1.7 ns. Inputs are driven at
 the falling edge of their clock and outputs are sampled at the falling edge, so a byte driven
-after rising edge n is expected on ring-out after edge n+5 and on tributary-out after edge
-n+168. Both resets are asserted from time 0. Every run has a watchdog on its cycle count, prints
-the number of bytes checked and matched, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``+trace_from=N +trace_to=M`` prints the bus control signals and the model's ring-in schedule
-for a range of cycles.
+after rising edge n is expected on ring-out after edge n+5 and, in steady operation, on
+tributary-out after edge n+168. Both resets are asserted from time 0, or from 0.05 ns in the
+runs from a random start. Every run has a watchdog on its cycle count, prints the number of bytes checked and matched, and ends with ``BENCH
+PASS`` or ``BENCH FAIL``. ``+trace_from=N +trace_to=M`` prints the bus control signals and the
+model's ring-in schedule for a range of cycles, and ``+mismatches=N`` prints up to N mismatches
+(25 by default).
 
 Stimulus
 --------
@@ -48,8 +49,8 @@ Byte              Content
 ================= ==================================================================================
 J1 (SPE byte 0)   random
 B3 (SPE byte 87)  BIP-8 of the SPE-marked bytes from the previous J1 up to the byte before this J1,
-                  with a chosen number of adjacent bits inverted when a run injects a B3 error,
-                  starting at bit (column mod 8)
+                  with a chosen number of adjacent bits inverted in one or more successive B3
+                  bytes when a run injects B3 errors, starting at bit (column mod 8)
 C2 (SPE byte 174) ``8'h16``, or ``8'h00`` from a chosen column on for UNEQ-P
 other SPE bytes   random ``8'h01`` to ``8'hFF``, never ``8'h00``
 overhead bytes    random ``8'h01`` to ``8'hFE``, no marks
@@ -69,7 +70,8 @@ that the tracker counted differently. A negative justification gives row column 
 row an SPE byte, and a positive one takes the SPE byte away from row column 3. A new pointer
 restarts a slot's SPE with a J1 in a chosen column, so that its B3 check comes 87 bytes later
 and checks the BIP-8 of the short SPE before it. That BIP-8 is random, or set to a chosen value
-through the last byte of the short SPE.
+through the last byte of the short SPE. A slot can take two new pointers, which gives two B3
+checks within about 100 columns.
 
 The timing faults, several of which a stream can carry, are an early column start (the column
 is cut short), a late column start (extra cycles that keep the valid pattern, carry no bytes and
@@ -77,27 +79,30 @@ no column start), a dropped valid cycle (``P_valid`` low while the byte is still
 add a column start moved to another cycle or an extra column start. A loss-of-pointer gap is
 like an AIS-P gap but carries overhead bytes without marks.
 
-Register settings are kept small so that the selector cases complete within a frame and the
-next J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9). Runs in which
-the primary must not return set WTR 63 and TICK 255, or rely on the default wait-to-restore
-outlasting the run. A slot that must carry the primary loses its secondary from the start, by
-an AIS-P gap, or by a loss-of-pointer gap where an AIS-P byte on ring-out must come from the
-squelch alone.
+Register settings are kept small so that the selector cases complete within a frame and the next
+J1 (PERSIST 2, HOLDOFF 0 to 2, and in the selector run TICK 5 and WTR 9). A B3 degrade needs two
+errored checks in one 2048-column window, so the align_lead run and two selector cases make the
+second check early with a new pointer, and the selector run goes on to 4,160 columns for the
+cases that span whole windows. Runs in which the primary must not return set WTR 63 and TICK
+255, or rely on the default wait-to-restore outlasting the run. A slot that must carry the
+primary loses its secondary from the start, by an AIS-P gap, or by a loss-of-pointer gap where
+an AIS-P byte on ring-out must come from the squelch alone.
 
 Reference model
 ---------------
 
 The model follows the specification's rules cycle by cycle. It keeps the ring-in and
 tributary-in schedules (lock at the first column start after reset, schedule errors, moved
-starts), the last four ring-in columns for the drop TSI, the last 128 tributary-in columns for
-the alignment buffer, both configuration pages with the page swap and copy, the add alignment
-state, the tributary-in row column found from the SPE marks, each slot's J1 stamp and
-justification flags, and each slot's offset d and alignment state. The alignment state covers
-the steps, the stepped state and the not-aligned state in which a selected primary keeps its d.
-After a moved tributary-in start the model applies no J1, stamp or justification flag until
-5n - 10 cycles after the move, because the circulating registers are out of step. The J1 mark
-of the aligned primary is judged from the stamp alone, also where the row column has to be found
-again.
+starts), the two TSI pages as the ring-in columns leave them, a whole word at a time when a
+column completes it, the last 128 tributary-in columns for the alignment buffer, the SPE marks
+of each slot group's recent tributary-in passes, both configuration pages with the page swap and
+copy, the add alignment state, the tributary-in row column found from the SPE marks, each slot's
+J1 stamp and justification flags, and each slot's offset d and alignment state. The alignment
+state covers the steps, the stepped state and the not-aligned state in which a selected primary
+keeps its d. After a moved tributary-in start the model applies no J1, stamp or justification
+flag before the cycle from which the specification puts the circulating registers back in step
+(5g + 1 or 5(128 - g) cycles after the move, for g slot groups passed). The J1 mark of the
+aligned primary is judged from the stamp alone, also where the row column has to be found again.
 
 For every output byte the model builds the set of values that the specification allows, and
 the byte must equal one of them. Where the specification fixes the behaviour the set has one
@@ -107,13 +112,17 @@ member.
 Output                                  Rule
 ======================================= ================================================================
 ``ro_valid``, ``ro_col``                ring-in schedule delayed by 5 cycles, exact
-``to_valid``, ``to_col``                ring-in schedule delayed by 168 cycles, exact
+``to_valid``, ``to_col``                ring-in schedule delayed by 8 cycles, exact
 ring-out, mode 0, 2 and 3               through byte, add byte or AIS-P, exact
 ring-out, mode 1                        the selected copy, where the aligned primary is the
                                         tributary-in byte of column ``ti_col - d`` with the
                                         regenerated marks, exact for the bytes and marks
-tributary-out                           byte and marks of ``drop_src`` in ring-in column k under the
-                                        configuration of column k+1, or ``8'h00``, exact
+primary AIS-P flag                      AIS-P on a mode 1 slot that uses the primary, in the passes
+                                        that follow a sweep whose primary window had no SPE mark
+                                        (see below), exact once the sweep offset is known
+tributary-out                           the entry of ``drop_src`` that the page of ring-in column k
+                                        holds when column k+1 reads it, under the configuration of
+                                        column k+1, or ``8'h00``, exact
 page swap                               column of the swap exact when the write is acknowledged
                                         within the column of its request, otherwise the first new
                                         column lies in a window, and every column uses one page
@@ -125,13 +134,18 @@ squelch after initialization            ends at the second ring-in column start 
                                         initialization, which is known to within 12 cycles
 add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
                                         change of the add state allowed to carry either
-first three groups after a moved        AIS-P in every mode, exact
-ring-in start
+first three groups after a moved        AIS-P in every mode and no drop, exact; for the first lock,
+ring-in start, and of the column at     either within the 12 cycles in which initialization is
+which ring-in first locks after         known to end
+initialization
+mode 1 after a moved ring-in start      AIS-P from the moved start until the tenth later column
+                                        start with the ring-in registers in step, exact
 primary failures after a tributary-in   the slots that leave the primary lie between the failures
 move                                    required and those allowed by one column offset (see
                                         below)
-out of step                             AIS-P on mode 1 slots in the windows below, exact, and either
-                                        AIS-P or the selected copy until 5n + 20 cycles after the move
+tributary-in out of step                AIS-P on primary-selected slots in the window below, exact,
+                                        and either AIS-P or the selected copy until 5n + 20 cycles
+                                        after the move
 payload order on watched slots          783 SPE bytes from one ring-out J1 mark to the next, and the
                                         primary's own SPE bytes in order, each at the index that
                                         ring-out has reached since its last J1 mark
@@ -140,13 +154,22 @@ payload order on watched slots          783 SPE bytes from one ring-out J1 mark 
 A moved column start leaves the circulating registers rotated by the number of slot groups that
 the old schedule had passed in its column, and n is that number or 128 minus it, whichever is
 smaller. With one correcting shift per idle cycle the registers stay out of step for at least
-the first 5n cycles of the new schedule. AIS-P is therefore required on every mode 1 slot from
-cycle 3 to cycle 5n - 8 after a moved ring-in start, and on every slot whose selection is the
-primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The margin covers one
-correction and the stages at which the block samples the in-step flags. The tributary-in window
-is counted in ring-in input cycles, because the squelch acts at ring-in timing. For each move the
-run reports how many bytes fell in the required window, how many were squelched, the last
-squelched and the first unsquelched select byte.
+the first 5n cycles of the new schedule. AIS-P is therefore required on every slot whose
+selection is the primary from cycle 1 to cycle 5n - 10 after a moved tributary-in start. The
+margin covers one correction and the stages at which the block samples the in-step flags. The
+tributary-in window is counted in ring-in input cycles, because the squelch acts at ring-in
+timing. After a moved ring-in start every mode 1 slot carries AIS-P for ten in-step columns. A
+column start counts as in step when it comes at least 5n + 20 cycles after the move, and one
+between 5n - 8 and 5n + 20 cycles may count either way. For each move the run reports how many
+bytes fell where AIS-P is required, how many were squelched and the last squelched byte.
+
+The primary AIS-P flag in force at a pass is the one that the group's last sweep column before
+it decided. For that sweep the model finds the take of the window (the first tributary-in pass
+of the group after the evaluation of group c - 32) and the take of the sweep before, and the
+flag is set when no pass between them carried an SPE mark in the slot's lane. A take within 6
+cycles of that evaluation is tried both ways, and where the two disagree, or where the offsets
+still left disagree, the byte may carry either. The selector run reports the bytes where the
+flag required AIS-P and those that could carry either.
 
 The long tributary-in move of the input_errors run is checked against the sweep as the unit
 design of the selector gives it. In steady operation group j of band k is evaluated from cycle
@@ -172,18 +195,14 @@ tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
 core takes its inputs from the second cycle after the release, and the model ignores a column
 start driven in the first one.
 
-Two cases around moved column starts are checked more loosely, because the specification
-cannot hold there or leaves the outcome open. A ring-in column start that moves makes the next
-column short, so column k+2 overwrites the page of column k while it is still read.
-Tributary-out bytes of the three columns before a moved start are therefore not checked, while
-``to_valid`` and ``to_col`` still are. The model leaves out the drops of the first three groups
-after the move, as the specification requires, but these fall in the unchecked columns. In the
-input_errors run the tributary-out column before the early ring-in start carries each dropped
-byte five cycles (four slot groups) earlier than the 168-cycle rule puts it, so the rule cannot
-hold there for any slot. The specification does not say whether the cut or extra column
-of a moved tributary-in start is counted, so an aligned primary read back across it may come
-from the neighbouring column. Such reads are not checked, and the squelch while tributary-in is
-out of step still is.
+Tributary-out is checked exactly around moved ring-in starts as well. A column that an early
+start cuts short completes only some of its words, and the model's page keeps the older entries
+of the others, which the next column reads. One case is checked more loosely, because the
+specification leaves the outcome open. It does not say whether the cut or extra column of a
+moved tributary-in start is counted, so an aligned primary read back across it may come from
+the neighbouring column. Such reads are not checked, and the squelch while tributary-in is out
+of step still is. In reset_random the outputs are not judged once the ring-in column start is
+stuck high, and in the runs from a random start not before the core reset has acted.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -194,10 +213,100 @@ then.
 
 A monitor on the register port checks the handshake at each rising edge of ``rp_clk``. It
 fails a run when ``rp_ack`` rises without a request, falls while the request is high, changes
-``rp_rdata`` while high, is unknown, is still high after the first ``rp_clk`` edge of a register
-port reset that the bench applied, or rises during a core reset or before the second ring-in
-column start after the initialization. An acknowledge already on its way when ``rst_n`` is
-asserted is allowed for 36 cycles.
+``rp_rdata`` while high, is unknown, or is still high after the first ``rp_clk`` edge of a
+register port reset that the bench applied. Because ``rst_n`` clears ``rp_ack`` asynchronously,
+``rp_ack`` is also checked 0.1 ns after every falling edge of ``clk`` and must be low whenever
+``rst_n`` is low. A rise of ``rp_ack`` fails the run when ``rst_n`` is low or initialization has
+not ended, which is at the 258th rising edge of ``clk`` after the release. The rise is judged
+10 ps after the edge, since a rise at the ``rp_clk`` edge that meets the fall of ``rst_n`` is
+cleared in the same time step.
+
+Accesses made through the timed tasks of the bench are held to the latest acknowledge that the
+interface document gives for their kind. The time runs from the later of the ``rp_clk`` edge
+that first samples ``rp_req`` and the end of initialization, to the rising edge of ``rp_ack``.
+The reset values, the accesses with ring-in idle or lost and the accesses around a core reset
+are timed in this way. The other runs use the untimed tasks, whose only limit is 400 ``rp_clk``
+cycles.
+
+Random start
+------------
+
+Two runs start the design from random values and apply the resets at their minimum length
+(4 ``clk`` and 3 ``rp_clk`` cycles). Verilator randomizes every flip-flop and memory of the
+design, the macro models' arrays included, and the bench's own variables that have no initial
+value, with ``+verilator+rand+reset+2`` and the seed of ``+verilator+seed+N``. The seed given
+in the run's arguments replaces the one that sign-off puts first. Both reset inputs are high
+at time 0 and fall 0.05 ns later, before the first clock edge, so that the asynchronous clears
+see an edge. With the resets low from time 0, a selector assertion failed at time 0 on the
+random state for seeds 2 and 4 of reset_min.
+
+================ ==============================================================================
+Order            Resets
+================ ==============================================================================
+``together``     both from 0.05 ns (the start of reset_min)
+``core_port``    the core reset from 0.05 ns, then the register port reset from cycle 60,
+                 during initialization, with ``rst_n`` high
+================ ==============================================================================
+
+In ``core_port`` each reset acts alone. The register port domain runs from its random values
+until its own reset, so the handshake monitor judges it only from then on. An order with the
+port reset first is not run, because the core would then run from random values before its own
+reset, and the selector's assertions fail on such a core. The ring-out and tributary-out checks
+start with the core reset.
+
+The first reset of a random start is left out of the check that ``rp_ack`` is low while
+``rst_n`` is low. The simulator clears a register on the falling edge of its asynchronous clear,
+and a clear that starts low gives it none, so the register keeps its random value until its next
+clock edge.
+
+In reset_random the register port is first used with every bus idle from reset, so the reset
+values, the CFG write and the swap are served before ring-in has ever locked. While ring-in is
+lost later its schedule runs on, and PERSIST 7 and HOLDOFF 15 keep every select slot on its copy,
+so the outputs are still checked. With the column start stuck high every cycle restarts the
+ring-in schedule, no cycle is left free for CFG or HIST3, and the accesses depend on the
+eighth-cycle rule. The outputs are not judged from then on, because the model does not follow
+the TSI pages and the circulating registers through columns of one cycle.
+
+``make bench-random`` runs reset_random in both orders and reset_min, each from five seeds, in
+the simulator's two-state mode, where every flip-flop and memory of the design starts from the
+seed's values (``tools/bench.mk``). Each run is judged by its pass line.
+
+From a random start the current RTL leaves b3_bad set after initialization, where the
+specification clears it (Input trackers, B3 degrade). In each tracker the second stage of the
+circulating registers sets b3_bad from the count bits of the parity memory's read data
+(``rtl/input_tracker.sv``, ``count_old`` and ``second_state``). During initialization the
+registers shift through every stage while no read is made, so the read data still holds its
+power-up value, and every slot of a lane whose two count bits read 2 or 3 leaves
+initialization with b3_bad set. It stays set until the first window close, up to 2048 columns
+later, and the selector declares a degrade of that copy after PERSIST sweeps. The
+four-state simulator starts the read data unknown and takes the unknown condition as false, so
+the runs from an unknown start pass. From the code, a core reset in traffic can leave b3_bad
+set in the same way, from a count of 2 or 3 in a word read just before or during
+initialization, but no run makes that case.
+
+======================================= ======= =====================================================
+Run and start                           Cycle   Seen, where the specification requires otherwise
+======================================= ======= =====================================================
+reset_min, Verilator seed 7             3,974   SEL_STATE of slot 131 reads ``0x2c4`` (sdef 1, scnt 3,
+                                                hold-off 1), expected sdef 0 and hold-off 0
+reset_random, Verilator seed 11         11,486  ring-out slot 574 carries ``8'h00`` without marks
+                                                (the lost secondary), expected the selected primary
+                                                ``8'h83`` with its SPE mark; slot 616 from 12,935
+reset_random, two-state seeds 1, 3 to 5 9,404   select slots with a healthy secondary (561, 581 or
+                                                582 first) carry the primary, expected the secondary
+reset_min, two-state seeds 1 to 5       3,974   SEL_STATE of slot 131 as above, and of slot 384
+                                                (pdef or sdef 1) for seeds 1, 3, 4 and 5
+======================================= ======= =====================================================
+
+In the tracker of ring-in the read data held ``0xfad`` in its count bits during initialization
+for two-state seed 1 (counts 1, 3, 2, 2, 3 and 3 in lanes 0 to 5), and the indications of slot
+group 21 then read b3_bad in lanes 1 to 5 and in no other field. On a scratch copy of the RTL in
+which the second stage does not set b3_bad while initialization runs, reset_min and both orders
+of reset_random passed from two-state seeds 1, 3, 4 and 5, which had all failed. The bench
+keeps the rule of the specification, so both runs fail until the RTL changes.
+
+``make bench-random`` on commit 5ac422c passed reset_random from seed 2 in both orders and
+failed the other 13 runs, each first on one of the cases in the table above.
 
 Runs
 ----
@@ -225,31 +334,35 @@ Runs
    * - align
      - tributary-in 120 cycles ahead, offsets d = 0, 1, 20, 32, 63 and 64 at D = 10200, d = 64 and 65 at D = 10360, no secondary J1, and a primary J1 after the secondary's
      - aligned primary bytes and marks after the secondary fails, ALIGN_STATE (d and state) of each case, state 2 for a J1 that finds no valid primary stamp
-     - R4, R6, V1 (a stamp not yet written, not an aged one)
+     - R4, R6, V1 (a stamp not yet written)
    * - align_lead
-     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random
-     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone reaches the threshold
+     - tributary-in 25 cycles ahead, all 768 J1s in one column on each input, then new pointers that move the B3 checks of 18 groups into later columns, with B3_THRESHOLD 2, 3, 5, 8, 1 and 0 in turn; on 156 select slots in every lane, errors of one bit below and exactly at the threshold on each copy, single-bit errors at each bit position, and clean checks with a held BIP-8 of 00, FF, A5 or random; every case is checked twice, the second time 100 columns later after a second new pointer and under the same threshold
+     - ALIGN_STATE of 32 slots (d = 1 or 2), B3 checks of most slots in one column, SEL_STATE (``sel``, ``pdef``, ``sdef``, ``pcnt``, ``scnt``) of every B3 case, a switch only where the secondary alone has two errored checks
      - R1, R2, S3
    * - selector
-     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9
+     - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9; the cases stamp_aged, selected_out_of_range, moved_j1, b3_single, b3_twice and both_ais below; then, with the other slots back to through, WTR 2 and TICK 0 (which acts as 1), the rates case up to column 4,160, whose outputs are compared only around its events
      - switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
-     - R5, S1, S2, S4, S5, V3
+     - R5, S1, S2, S4, S5, V1 to V5, V8
    * - regport
-     - reads and writes over the whole register map
-     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write
+     - reads and writes over the whole register map, then a CONTROL write that swaps back while the copy of a swap runs, and one that a register port reset meets while it waits
+     - reset values, widths, unmapped and read-only addresses, six slots of one CFG word, two writes to one address, ALIGN_STATE read across its J1, copy_busy after a swap request, swaps followed at once by table accesses, a swap during a table write; the CONTROL write during the copy acknowledged only after the copy and within 2,600 cycles and 4 ``rp_clk`` cycles, then a new swap, and the one behind a port reset taking effect without an acknowledge
      - R8
    * - resets
      - ``rst_n`` alone, ``rp_rst_n`` alone and both together, each in mid-traffic, with an access raised in the first ``rp_clk`` cycle after each release, the core reset alone released one cycle before a ring-in column start and the two together two cycles before one
      - outputs through and after each reset, register values after each reset, the acknowledge only once the core is ready, ring-out resuming at the first column start that the core can take
      - R8
    * - reset_min
-     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles from time 0, then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, a port reset while a CFG write waits for the copy after a page swap, then both together
-     - each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, the port works after each reset, traffic throughout
-     - R8, S6
+     - resets of 4 ``clk`` and 3 ``rp_clk`` cycles together from a random start (seed 7), then a core reset in each ``clk`` cycle and a port reset in each ``rp_clk`` cycle of a register write, a port reset while a CFG write waits for the copy after a page swap, a core reset in each ``rp_clk`` cycle of a PERSIST read, a PERSIST write and a CFG_SHADOW read, then both together
+     - the reset values of every register and of a sample of each table, each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, an access acknowledged before a core reset returns the value before it, any other is acknowledged within its time after initialization and returns the value after it or takes effect, the port works after each reset, traffic throughout
+     - R8, S6, V6
    * - input_errors
-     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
-     - RI_ERRORS 4, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 in the first three groups after each moved ring-in start, AIS-P on select slots while ring-in is out of step and on primary-selected slots while tributary-in is out of step (each window must hold bytes), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
-     - R7
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
+     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
+     - R7, V10, V11
+   * - reset_random
+     - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
+     - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, mode 3 in slot groups 0 to 2 of the first ring-in column (exactly 18 bytes required), the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
+     - R8, V7
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
 trib_out_bytes_per_column`` (768 each when every byte matches) and ``FIGURE
@@ -259,8 +372,250 @@ Findings R10 to R14 concern the clock tree, the layout and sign-off timing, and 
 by the testbench. R8's four-state check is the bench's own runs in the four-state simulator,
 where an unknown output byte fails the comparison.
 
+Cases of the specification review
+---------------------------------
+
+The findings of the second review that changed the specification each have a case of their
+own. The selector cases use slot groups of their own in every lane, with the primary's J1 in
+column 7 (column 100 for two groups of the rates case). Tributary-in leads ring-in by 120
+cycles there, so the groups below 32 see a phase of +120 cycles.
+
+===================== ============ ======= ===================================================================
+Case                  Run          Finding Drives and checks
+===================== ============ ======= ===================================================================
+stamp_aged            selector     V1      a secondary J1 in column 150 finds the primary stamp 143 columns
+                                           old; ALIGN_STATE must read not aligned at d = 2, and the switch
+                                           after a B3 degrade of the secondary must read the primary at d = 2
+selected_out_of_range selector     V2      a primary selected at d = 20, then a secondary J1 64 columns after
+                                           the primary's (D = 10,360 cycles); d stays 20 on ring-out and in
+                                           ALIGN_STATE, state not aligned
+moved_j1              selector     V4      a return to the primary pending when the secondary's J1 moves from
+                                           column 822 to 818; no switch at that J1, ALIGN_STATE d = 1
+both_ais              selector     V5      the secondary in AIS-P for good, the selected primary in AIS-P for
+                                           60 columns; AIS-P on ring-out exactly in the passes after the
+                                           sweeps whose window had no SPE mark, FF bytes with the regenerated
+                                           marks before and after them, no switch
+b3_single             selector     V8      one errored B3 check (3 bits at threshold 2) of the secondary; no
+                                           degrade, return to the primary at the common J1
+b3_twice              selector     V8      errored checks of the secondary in columns 102 and 290; switch at
+                                           the hold-off after the second
+rates                 selector     V8      errored checks of the primary on four groups: one in each of the
+                                           first two 2048-column windows (no switch), two in the first
+                                           window (a switch at the hold-off after the second, the degrade
+                                           cleared at the end of the next window and the return at the
+                                           common J1 after wait-to-restore), two in the first and one in
+                                           the second (the degrade kept), and three in the first (the count
+                                           held at 3, cleared after the next window), with SEL_STATE in each
+                                           window
+settle                input_errors V10     AIS-P on every select slot from each moved ring-in start (5 early,
+                                           1 early, 3 late) until the tenth in-step column start
+page                  input_errors V11     tributary-out 8 cycles behind the ring-in column that reads the
+                                           page, with drops from slots 740, 749, 750 and 767 across the cut
+                                           column and the start one cycle early; the long tributary-in move
+                                           comes back in step inside row column 2
+first_lock            reset_random V7      ring-in locks for the first time long after initialization; slot
+                                           groups 0 to 2 of that column carry mode 3 (AIS-P, no drop), exactly
+                                           18 bytes required
+===================== ============ ======= ===================================================================
+
+The cases of V1, V2 and V4 were also run on copies of the RTL with the fix taken out (a J1
+with a stale stamp ignored, d set to 2 whatever the selection, and head_aligned taken from the
+state alone). The selector run failed on each copy, on the slots of the case, and on the first
+copy also on those of b3_twice, whose new pointer finds an aged stamp as well (see Results).
+
 Results
 -------
+
+The sign-off command's bench check (``signoff run signoff/riesa_dni.toml --only bench``) ran the
+eleven runs on commit 5ac422c in Verilator. The two runs from a random start fail on the RTL
+(see Random start), and both stand in ``signoff/pending``. The runs take 987,299 cycles and
+33.9 s of simulation together.
+
+============== ======== ======== ============================================
+Run            Cycles   CPU (s)  Result
+============== ======== ======== ============================================
+workload       25,270   1.0      pass
+latency        14,000   0.6      pass
+tsi            22,613   0.9      pass
+align          21,040   0.8      pass
+align_lead     68,880   2.9      pass
+selector       670,009  21.9     pass
+regport        23,600   0.9      pass
+resets         17,520   0.7      pass
+reset_min      67,760   2.3      fail from random seed 7: two SEL_STATE reads
+input_errors   39,917   1.6      pass
+reset_random   16,690   0.5      fail from random seed 11: 17 ring-out bytes
+============== ======== ======== ============================================
+
+The workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
+of 5 cycles. The selector run counts 864 select bytes that the primary AIS-P flag had to
+squelch, all squelched, and reset_random the 18 bytes of the first ring-in column in mode 3. In
+regport the CONTROL write made during the copy was acknowledged 1,349 cycles after its request.
+
+All eleven runs also passed on 5ac422c in the four-state simulator from an unknown start, and
+with the random-start arguments taken out, in Verilator from a zero start (run ``so_measure``
+below). ``make xprop`` passed on the same commit, with no unknown control output after
+initialization in its 3,456 cycles.
+
+The select slots are squelched after every ring-in move of the input_errors run for ten columns
+and carry their selected copy again after it. The tributary-in moves at cycles 8345 and 23230
+fall inside the squelch of a ring-in move, so the bench requires no bytes of their own there.
+The cycle of each move is the bench cycle, and the other figures are cycles counted from it.
+
+========================= ===== == ========= ========== ==============
+Move                      Cycle n  Required  Squelched  Last squelched
+========================= ===== == ========= ========== ==============
+ring-in, 5 cycles early   7595  4  378       378        1593
+tributary-in, 10 early    8345  8  0         0
+ring-in, 1 cycle early    11594 0  378       378        1593
+ring-in, 3 cycles late    21837 3  1018      1018       1598
+tributary-in, 5 late      23230 4  0         0
+tributary-in, 80 early    37070 64 62        62         318
+========================= ===== == ========= ========== ==============
+
+After the long tributary-in move 70 of the 128 slots of the sweep case left the primary. Offset 1
+fits with 69 failures required, none missing and none unexpected, and every other offset misses
+11 to 58 of its required failures. The move is made in row column 0 again, so the registers come
+back in step inside row column 2. The groups that pass before that keep their old just2 flag, as
+the specification now states (Circulating registers), and the regenerated marks follow it.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage and mutants need every run to pass with no mutant, so they were measured on scratch
+copies of commits b88b5d0 and 5ac422c whose ``design.json`` runs reset_min and reset_random
+without the random-start arguments (run ``so_measure`` on each, ``signoff run ... --only
+bench,coverage,mutants``). The committed bench keeps those arguments.
+
+============================== ========================== ========================== ==========================
+Figure                         Last release (9361e7d)     Merge (b88b5d0)            This bench (5ac422c)
+============================== ========================== ========================== ==========================
+lines covered                  99.7%                      99.67% (1,200 of 1,204)    99.83% (1,202 of 1,204)
+branches covered               98.8%                      98.65% (513 of 520)        99.04% (515 of 520)
+mutants caught, all modules    27 of 30                   27 of 30                   27 of 30
+mutants caught, control logic  19 of 20                   19 of 20                   19 of 20
+============================== ========================== ========================== ==========================
+
+The simulation of the eleven runs took 37.3 s in the run ``so_measure`` on 5ac422c. The merge
+brought more branches than the last release had and fell to 98.65% of them, and the new CONTROL
+writes of regport reach the register bridge's wait for the copy (``register_bridge.sv`` line
+184) and a register port reset during it (line 180). The five branches left are two case
+defaults that no state code reaches (``config_table.sv`` line 240, ``register_bridge.sv`` line
+202), the selector's zero tick (``service_selector.sv`` line 410), which never arrives because
+the register bridge passes a TICK of 0 on as 1, and a tributary-in take that meets the pop of
+its own queue entry (lines 367 and 368), which needs the take in the very cycle of that pop.
+
+The same four mutants survive as at the last release. Three change nothing that the ports show:
+
+* Mutant 13 enables the SEL memory in every cycle (``sram_256x64.sv`` line 10). It only adds
+  reads in cycles that the selector leaves idle. Each read that the selector uses is taken into
+  its read register in the next cycle, before a later read can replace it, and no write is
+  added because the write enable still comes only with an access.
+* Mutant 14 loads the port's read data in every cycle of the synchronized ``done``, not only
+  at the rising acknowledge (``register_port.sv`` line 65). It takes the same value again,
+  because the core holds its result from the end of an access until it executes the next one,
+  and the next request cannot come before ``rp_ack`` has fallen.
+* Mutant 19 leaves the HIST3 read enable and the first stage of the alignment state pipeline
+  out of the core reset (``delay_align.sv`` line 211). They differ only in the first cycle of
+  a core reset, where they can make one HIST3 read. The stage after them is reset, so the
+  state after the reset is the same.
+
+One stays open. Mutant 95 loads the selector's result for the second word of a group in every
+cycle instead of in its evaluation step (``service_selector.sv`` line 528). The result is
+stored five cycles after the group was taken from the queue, and in the fixed valid pattern
+that cycle is always idle, so the stored value is the same. It differs only when a moved ring-in
+column start postpones that idle cycle while a SEL_STATE read has replaced the read data in the
+free cycle of the same evaluation. The selection can then be wrong for up to three slots until
+the next sweep. The register read cannot be placed to the ``clk`` cycle from the port, so no
+run reaches it.
+
+Results of the review's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ten runs were run in Verilator (``-O2``) with the bench at commit 7d07c22 on the RTL at
+commit 8f9fcdf, one after another while other jobs shared the machine. The four-state
+simulator was not run on this version. The RTL before the specification review (commit
+4502462) was run with the bench at commit 746b480, in which the rates case was a run of its
+own (b3_rate) with three of its four groups, other slot groups and a wait-to-restore of 2 ticks
+from the start. Commits c8f15ba and 7d07c22 moved it into the selector run, to keep the runs
+under 40 s, and added the fourth group. They were not run on 4502462.
+
+============== ========= ======== ======= =======
+Run            Cycles    CPU (s)  8f9fcdf 4502462
+============== ========= ======== ======= =======
+workload       25,270    0.9      pass    fail
+latency        14,320    0.6      pass    fail
+tsi            22,789    0.9      pass    fail
+align          21,040    0.8      pass    fail
+align_lead     68,880    2.4      pass    fail
+selector       670,009   24.1     pass    fail
+regport        16,880    0.6      pass    fail
+resets         18,320    0.6      pass    fail
+reset_min      56,240    2.2      pass    fail
+input_errors   39,917    1.6      pass    fail
+============== ========= ======== ======= =======
+
+The runs take 953,665 cycles and 34.7 s of CPU together. The selector run alone takes 20 to
+25 s, because a B3 degrade can only clear at the end of the second 2048-column window. The
+workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
+of 5 cycles. On the RTL before the review every run fails on its first tributary-out column,
+whose flags that RTL still delayed by 168 cycles from the lock. The new cases fail there on
+their own slots, and the fixes of V1, V2 and V4, which that RTL already had, were taken out of
+copies of 8f9fcdf instead and run with the bench at commit 746b480.
+
+===================== ======================================================================
+Case                  Without the fix
+===================== ======================================================================
+stamp_aged            copy without the not-aligned state for a stale stamp: ALIGN_STATE reads
+                      d 5 state 1, and ring-out carries the primary at d = 5 after the switch
+                      (1,643 bytes of group 16)
+selected_out_of_range copy with d set to 2 whatever the selection: ring-out carries the primary at
+                      d = 2 from column 882 on (317 bytes of group 17), ALIGN_STATE d 2
+moved_j1              copy with head_aligned taken from the state alone: the return is made at
+                      the moved J1 in column 818 (693 bytes of group 18)
+both_ais              4502462: FF bytes with regenerated SPE marks where AIS-P is required (288
+                      bytes of group 41, and 144 in each of groups 8, 9, 14 and 15, whose primary
+                      goes into AIS-P before it is left)
+b3_single             4502462: a switch to the primary after the one errored check (4,132 bytes
+                      of group 5), SEL_STATE sdef 1
+b3_twice              4502462: the switch comes after the first errored check (4,805 bytes of
+                      group 19)
+rates                 4502462: a switch after the one errored check of the case below the rate,
+                      and the degrade of the two other cases cleared by their next clean check
+                      instead of at the end of a window (12 SEL_STATE reads wrong)
+settle                4502462: select bytes sent 21, 3 and 16 cycles after the three moved
+                      ring-in starts
+page                  4502462: tributary-out flags 168 cycles behind the reading column around
+                      every move, and drops from slots 750 and 767 lost after the start one
+                      cycle early (tributary-out slots 428 and 429 carry the entries of the
+                      column two before, which the page still held)
+===================== ======================================================================
+
+The long tributary-in move comes back in step inside row column 2 and passes on both RTL
+versions, so the regenerated SPE mark that V11 describes did not show with this placement of
+the select slots.
+
+The sign-off command's bench, coverage and mutants checks passed on commit 7d07c22 with the
+RTL at 8f9fcdf (``signoff run signoff/riesa_dni.toml --only bench,coverage,mutants -j 3``, no
+other check)::
+
+    PASS  coverage     3 of 3 items passed, 220 s
+    PASS  bench        14 of 14 items passed, 221 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+
+It measured 34.4 s of simulation for the ten runs. 27 of the 30 mutants over all modules and 19
+of the 20 in control logic are caught, as before the review, with the same four survivors.
+Lines are covered to 99.66% (1,178 of 1,182) and branches to 98.62% (500 of 507), against
+99.65% and 98.77% before. The branch figure fell because the RTL of the review adds
+``pop_ais`` at ``service_selector.sv`` line 368, whose bypass arm, like ``pop_primary`` on the
+line above it, needs a tributary-in take in the very cycle in which its own group is
+evaluated. By the selector's unit design that can only follow a queue restart with
+tributary-in a few cycles behind ring-in, which no run drives. The count held at 3 errored
+checks is covered by the rates case. The TICK 0 arm of ``tick_last`` stays uncovered,
+although the selector run ends with TICK 0.
+
+Results of the first bench version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ten runs were run on the RTL at commit 5ad8040 in Verilator (``-O2``) and in the four-state
 simulator, with the same output in each.
@@ -368,5 +723,64 @@ The long tributary-in move was first placed in row column 0, so that the registe
 step in row column 2. The block then regenerated an SPE mark in row column 2 for the aligned
 primary of the seven slot groups that pass while one or two correcting shifts remain (groups
 121 to 127 after a move of 64 shifts, 57 to 63 after one of 48), although the specification
-freezes their update until the error is zero. The run now makes the move in row column 10, and
-this case is open.
+freezes their update until the error is zero. That version made the move in row column 10.
+
+Register port without ring-in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit 30ec2a0 was run in Verilator (``-O2``) on the RTL before the register port
+change (commit 4502462) and after it (commit 345aef2).
+
+============== ========= ========= =========================================================
+Run            Before    After     Failures before
+============== ========= ========= =========================================================
+reset_min      fail      pass      after each core reset the acknowledge waited for the second
+                                   ring-in column start, up to 332 ns after initialization
+                                   against 55 ns allowed, and a read acknowledged after a core
+                                   reset returned the value that the reset had cleared
+                                   (PERSIST 6, CFG slot 600)
+reset_random   fail      fail      no acknowledge with the buses idle from reset, and none for
+                                   a CFG access or a swap with the ring-in column start stuck
+other nine     pass      pass
+============== ========= ========= =========================================================
+
+With ring-in lost after lock, the accesses of reset_random pass on both versions, because the
+ring-in schedule runs on and the port was already served after lock.
+
+After the change the acknowledge times of reset_random, from the later of the request and the
+end of initialization to the rise of ``rp_ack``, were these. They come from a run in the
+simulator's two-state mode from seed 11, with a scratch copy of the bench that prints each time.
+
+================================ ============== ============== ============== ==========
+Access                           Buses idle     Ring-in lost   Column start   Limit
+                                 from reset     after lock     stuck high
+================================ ============== ============== ============== ==========
+STATUS                           30 ns          30 ns          30 ns          55.4 ns
+CONTROL write (swap)             30 ns          30 ns          30 ns          55.4 ns
+ALIGN_STATE or SEL_STATE read    50 ns          50 ns          60 ns          86.3 ns
+CFG write or read                50 ns          50 ns          60 ns          101.7 ns
+CFG read behind the swap         450 ns         1,240 ns       2,190 ns       2,547.7 ns
+================================ ============== ============== ============== ==========
+
+After the change reset_random still fails on 18 bytes. When ring-in first locks after
+initialization has ended, ring-out carries AIS-P in slot groups 0 to 2 (slots 0 to 17) of the
+first ring-in column, which are in mode 0. The specification treats those groups as mode 3 only
+after a moved column start, and the configuration table holds the zero word of initialization
+until the first traffic read. The RTL before the change does the same, and the other runs never
+showed it because their ring-in locks during initialization. The specification has since
+adopted this behaviour (Ring-out), and the model now requires exactly those 18 bytes.
+
+The sign-off command's bench check on the bench of commit 30ec2a0 with the RTL of commit 345aef2
+(``signoff run ... --only bench``) passed 10 of the 11 runs, failed reset_random on those 18
+bytes, and took 17.3 s of simulation in all. reset_min took 67,760 cycles and 2.4 s, and
+reset_random 16,690 cycles and 0.5 s. The coverage check stops at the failing run, so it gave no
+figure. ``make bench-random`` from five seeds passed reset_min every time and failed
+reset_random on the same 18 bytes and nothing else in both orders. Mutants were not run on this
+version.
+
+The random start was also tried on a scratch copy of that RTL whose initialization sweeps only
+page 0 of CFG. From a zero start in the simulator's two-state mode, reset_random showed nothing
+but the same 18 bytes. From a random start (seed 11) it failed on the reset values of the shadow
+page and on 28,785 output bytes. reset_min found the copy from both starts, from a zero start
+through the CFG read around a core reset, which reads back the value that the reset had to clear.
+

@@ -9,6 +9,7 @@ package riesa_dni_model_pkg;
   localparam int ROW_COLUMNS = 90;
   localparam int RING_DELAY = 5;
   localparam int RESET_SYNC_STAGES = 2;
+  localparam int INIT_END_EDGES = 258;
   localparam int TRIB_DELAY = 168;
   localparam int TRIB_LAG = 8;
   localparam int SETTLE_COLUMNS = 10;
@@ -185,6 +186,9 @@ package riesa_dni_model_pkg;
     longint first_column_after_reset = -1;
     longint ready_bound = -1;
 
+    // outputs of a random start are judged only once the core reset has acted
+    longint judge_from = 0;
+
     // configuration pages
     logic [20:0] config_page [2][SLOTS];
     logic [20:0] config_before [SLOTS];
@@ -228,6 +232,7 @@ package riesa_dni_model_pkg;
     int     lane_step = 0;
     int     lane_step_move = -1;
     int     stale_squelched = 0;
+    int     lock_required = 0;
 
     // payload order on ring-out of watched slots
     bit     watched [SLOTS];
@@ -432,7 +437,7 @@ package riesa_dni_model_pkg;
       init_end_low = now + 254;
       init_end_high = now + 266;
       first_column_after_reset = -1;
-      ready_bound = -1;
+      ready_bound = now + INIT_END_EDGES;
     endfunction
 
     // The release passes RESET_SYNC_STAGES synchronizer stages, so a byte driven in an earlier
@@ -475,6 +480,12 @@ package riesa_dni_model_pkg;
       else
         swap_low = column;
       swap_high = swap_low + 1000;
+
+      // no traffic reads CFG while ring-in is not locked, so the swap is made at once
+      if (!ring_schedule.locked) begin
+        swap_low = column + 1;
+        swap_high = swap_low;
+      end
     endfunction
 
     function void swap_acknowledged(longint now);
@@ -1053,10 +1064,6 @@ package riesa_dni_model_pkg;
         ring_written[row][slot] = 0;
       if (first_column_after_reset < 0)
         first_column_after_reset = column;
-
-      // the core is ready at the second column start after initialization
-      if (ready_bound < 0 && now > init_end_low)
-        ready_bound = now + COLUMN_CYCLES - 2;
     endfunction
 
     function void add_input(longint now, bus_t bus);
@@ -1452,15 +1459,25 @@ package riesa_dni_model_pkg;
       endcase
     endfunction
 
+    // A start within the uncertainty of the end of initialization may go either way.
+    function bit lock_column_stale(longint column, int group);
+      return group < 3 && column == first_column_after_reset && reset_released_at >= 0
+             && ring_schedule.start_of(column) > init_end_low;
+    endfunction
+
+    function bit stale_groups(longint column, int group, bit after_init);
+      return (group < 3 && ring_schedule.started_moved(column) && after_init) || lock_column_stale(column, group);
+    endfunction
+
     // ring-out check, once per output cycle
 
     // the pipeline is flushed by the reset
     function bit skip_ring(longint now);
-      return now >= reset_asserted_at && now <= reset_asserted_at + RING_DELAY + 1;
+      return now < judge_from || (now >= reset_asserted_at && now <= reset_asserted_at + RING_DELAY + 1);
     endfunction
 
     function bit skip_trib(longint now);
-      return now >= reset_asserted_at && now <= reset_asserted_at + TRIB_DELAY + 3;
+      return now < judge_from || (now >= reset_asserted_at && now <= reset_asserted_at + TRIB_DELAY + 3);
     endfunction
 
     function void check_ring_out(longint now, bus_t ring_out);
@@ -1495,6 +1512,7 @@ package riesa_dni_model_pkg;
       bit matched;
       bit any_selection_free;
       bit stale;
+      bit stale_either;
       string reason;
       logic [20:0] word;
       group = record.cycle - record.cycle / 5;
@@ -1502,8 +1520,15 @@ package riesa_dni_model_pkg;
       options = page_options(record.column);
 
       // the words of the first three groups after a moved ring-in start were read for the old
-      // schedule, so those groups carry mode 3 for that pass
-      stale = group < 3 && ring_schedule.started_moved(record.column) && record.index > init_end_low;
+      // schedule, and those of the column at which ring-in first locks were not read at all,
+      // so those groups carry mode 3 for that pass
+      stale = stale_groups(record.column, group, record.index > init_end_low);
+      stale_either = record.index <= init_end_high;
+      if (lock_column_stale(record.column, group)) begin
+        stale_either = ring_schedule.start_of(record.column) <= init_end_high + 3;
+        if (!stale_either)
+          lock_required++;
+      end
       lane_step = 0;
       lane_step_move = -1;
       lane_entry_seen = seen;
@@ -1514,7 +1539,7 @@ package riesa_dni_model_pkg;
         word = config_word(slot, record.column, option);
         if (stale)
           mode_candidates(record, slot, lane, 3, 1 << (option - 1));
-        if (!stale || record.index <= init_end_high)
+        if (!stale || stale_either)
           mode_candidates(record, slot, lane, word[1:0], 1 << (option - 1));
       end
 
@@ -1548,7 +1573,7 @@ package riesa_dni_model_pkg;
       if (!matched) begin
         reason = "";
         if (stale)
-          reason = "; mode 3 after the moved ring-in column start";
+          reason = "; mode 3 in the first groups of a moved or first locked ring-in column";
         if (lane_step == 2)
           reason = $sformatf("; AIS-P required, %s registers out of step %0d cycles after the column start moved at cycle %0d (%0d shifts)",
                              input_name(move_trib[lane_step_move]),
@@ -1705,7 +1730,7 @@ package riesa_dni_model_pkg;
       group = record.cycle - record.cycle / 5;
       slot = 6 * group + lane;
       options = page_options(record.column);
-      stale = group < 3 && ring_schedule.started_moved(record.column);
+      stale = stale_groups(record.column, group, 1);
       squelch = trib_squelch(record.column - 1, now);
       clear_candidates();
       if (squelch != 0)
@@ -1760,6 +1785,15 @@ package riesa_dni_model_pkg;
       value[6] = 1;
       value[7] = active_page[0];
       return value;
+    endfunction
+
+    // the specification leaves the in-step bits open while their schedule has not locked
+    function logic [31:0] status_mask();
+      logic [31:0] mask;
+      mask = '1;
+      mask[5] = ring_schedule.locked;
+      mask[6] = trib_schedule.locked;
+      return mask;
     endfunction
 
     function logic [9:0] align_word(int slot);
