@@ -232,9 +232,14 @@ module input_tracker #(
 
   assign window_first = (col_count == 10'd0) && !col_window;
 
+  // the count bits are read only for a slot update, so no other pass may set b3_bad from them
+  logic second_update;
+
   always_ff @(posedge clk) begin
-    if (ring_enable)
+    if (ring_enable) begin
       window_close <= window_first && slot_update;
+      second_update <= slot_update;
+    end
   end
 
   // second stage control
@@ -392,7 +397,7 @@ module input_tracker #(
         second_state.bip_held = running_old;
       if (window_close && (count_old == 2'd0))
         second_state.b3_bad = 1'b0;
-      else if (!window_close && count_new[1])
+      else if (second_update && !window_close && count_new[1])
         second_state.b3_bad = 1'b1;
     end
 
