@@ -94,9 +94,10 @@ R8 is also checked from a random start. The runs ``reset_random`` and ``reset_mi
 flip-flop and memory of the design from random values, apply the resets at their minimum length
 alone and together, and check the reset value of every register and of a sample of each table,
 the outputs through initialization, and traffic through the tables that initialization sweeps
-(verification plan, Random start). From a random start both runs fail on the current RTL,
-because initialization leaves b3_bad set in the trackers, which the specification forbids
-(Input trackers, B3 degrade). That case is open.
+(verification plan, Random start). From a random start both runs failed on the RTL of commit
+5ac422c, because initialization left b3_bad set in the trackers, which the specification
+forbids (Input trackers, B3 degrade). The trackers now set b3_bad only on a slot update
+(commit d6817fa), and both runs pass.
 
 Second review
 -------------

@@ -271,7 +271,7 @@ the TSI pages and the circulating registers through columns of one cycle.
 the simulator's two-state mode, where every flip-flop and memory of the design starts from the
 seed's values (``tools/bench.mk``). Each run is judged by its pass line.
 
-From a random start the current RTL leaves b3_bad set after initialization, where the
+From a random start the RTL of commit 5ac422c left b3_bad set after initialization, where the
 specification clears it (Input trackers, B3 degrade). In each tracker the second stage of the
 circulating registers sets b3_bad from the count bits of the parity memory's read data
 (``rtl/input_tracker.sv``, ``count_old`` and ``second_state``). During initialization the
@@ -302,11 +302,13 @@ In the tracker of ring-in the read data held ``0xfad`` in its count bits during 
 for two-state seed 1 (counts 1, 3, 2, 2, 3 and 3 in lanes 0 to 5), and the indications of slot
 group 21 then read b3_bad in lanes 1 to 5 and in no other field. On a scratch copy of the RTL in
 which the second stage does not set b3_bad while initialization runs, reset_min and both orders
-of reset_random passed from two-state seeds 1, 3, 4 and 5, which had all failed. The bench
-keeps the rule of the specification, so both runs fail until the RTL changes.
+of reset_random passed from two-state seeds 1, 3, 4 and 5, which had all failed. The RTL was
+then changed at the cause (commit d6817fa): the second stage sets b3_bad only in a pass that
+made a slot update, whose parity memory read is real. That also covers a core reset in traffic.
 
 ``make bench-random`` on commit 5ac422c passed reset_random from seed 2 in both orders and
-failed the other 13 runs, each first on one of the cases in the table above.
+failed the other 13 runs, each first on one of the cases in the table above. On commit d6817fa
+all 15 runs passed, and the sign-off bench check passed 15 of 15 items.
 
 Runs
 ----
@@ -427,8 +429,8 @@ Results
 -------
 
 The sign-off command's bench check (``signoff run signoff/riesa_dni.toml --only bench``) ran the
-eleven runs on commit 5ac422c in Verilator. The two runs from a random start fail on the RTL
-(see Random start), and both stand in ``signoff/pending``. The runs take 987,299 cycles and
+eleven runs on commit 5ac422c in Verilator. The two runs from a random start failed on that
+RTL (see Random start) and pass since commit d6817fa. The runs take 987,299 cycles and
 33.9 s of simulation together.
 
 ============== ======== ======== ============================================

@@ -90,11 +90,6 @@ mutant figures come from `signoff run ... --only bench,coverage,mutants` on that
 * Review findings V1 to V8, V10 and V11 of the specification's review are fixed and name the
   bench cases that cover them (`doc/design_review.rst`), and `doc/verification.rst` lists the
   cases that the bench leaves unchecked.
-* The bench runs `reset_min` and `reset_random` fail from a random start, because the RTL's
-  initialization leaves b3_bad set in the input trackers where the specification clears it
-  (`doc/verification.rst`, Random start). Both runs stand in `signoff/pending`, and coverage and
-  mutants were measured with them started from zeros.
-
 Every miss stands in `signoff/pending` with its figure.
 
 ## Building and testing
