@@ -918,7 +918,10 @@ register port serves every access once initialization ends and withholds rp_ack 
 reset (V6, V7), B3 degrade is a rate (V8), the primary AIS-P flag (V5), the squelch of select
 slots after a moved ring-in start (V10), and the tributary-out schedule and TSI writes around
 moved starts (V11). In ``make synth`` the register port changes alone add 176 cells and 11
-registers, and the others 1,722 cells and 863 registers.
+registers, and the others 1,722 cells and 863 registers. The bench's runs from a random start
+then found the trackers setting b3_bad from stale parity memory data during initialization,
+which commit d6817fa corrects. That commit is the last RTL change of this release. Synthesis of
+it gives 68,258 cells, 49,248 of them registers.
 
 Unit design
 -----------
