@@ -10,8 +10,10 @@ kit=$(realpath "$(dirname "$KIT_TCL")")
 rm -rf "$work"
 mkdir -p "$work/in"
 
+libs=$(ls "$kit"/lib/*_SS_*.lib.gz "$kit"/lib/fake*.lib)
+
 case "$source" in
-    *.odb) env LAYOUT_ODB="$source" LAYOUT_NETLIST="$work/in/layout.v" \
+    *.odb) env LAYOUT_ODB="$source" LAYOUT_NETLIST="$work/in/layout.v" LAYOUT_LIBERTY="$libs" \
                laypnr -no_init -no_splash -threads "$THREADS" -exit -log "$work/netlist.log" tools/netlist.tcl ;;
     *) cp "$source" "$work/in/layout.v" ;;
 esac
@@ -19,7 +21,6 @@ esac
 # scan outputs carry the chains, which the RTL ties low
 tclsh tools/remove_ports.tcl "$work/in/layout.v" "$work/in/net.v" scan_out
 
-libs=$(ls "$kit"/lib/*_SS_*.lib.gz "$kit"/lib/fake*.lib)
 gatesyn ref --top riesa_dni ${SLOT_GROUPS_PER_WORD:+-G SLOT_GROUPS_PER_WORD=$SLOT_GROUPS_PER_WORD} \
     $(for lib in $libs; do echo --lib "$lib"; done) --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(cat "$RTL_LIST") > "$work/ref.log" 2>&1
