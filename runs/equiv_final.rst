@@ -113,3 +113,44 @@ Not checked
 * The netlist that the finishing stage writes (``build/final/riesa_dni.v``) keeps the copies
   and was not given to the check. The target reads the database instead.
 * CI still proves the placed netlist, and ``make signoff`` does not run this target.
+
+Redesigned clock tree
+---------------------
+
+On the final layout of commit d6817fa, built with the redesigned tree of ``flow/cts.tcl``, the
+netlist step stopped at the first copy whose ENA it could not trace::
+
+    clock gate copy u_ti_tracker.g_lane\[2\].u_ring_gate.u_icg_copy40: ENA does not come from the net of u_ti_tracker.g_lane\[2\].u_ring_gate.u_icg
+
+The layout holds 3,110 copies of 74 gates. CLK and SE of every copy trace through buffers as
+before, but 1,712 ENA pins do not. For 1,427 of them the timing repair of the clock tree stage
+(instances ``rebuffer*``) put inverter pairs into the enable tree, as in copy 40 above, whose ENA
+passes four buffers and then ``rebuffer38000`` and ``rebuffer38001`` (both ``INVx*``). The
+other 285, spread over all six lanes of ``u_ti_tracker``, hang on ``_074852_``
+(``AND2x4_ASAP7_75t_R``), while the originals hang on ``remap37460`` (``AND2x2_ASAP7_75t_R``).
+Both AND gates take the same two nets (from ``u_init.init_active`` and
+``u_ti_tracker.shift_en``) through buffers. The counts are the same in the clock tree, routed
+and ECO databases.
+
+The trace in ``tools/netlist.tcl`` now follows buffers and inverters by their Liberty function
+and compares the parity of the inversions. Where the traces end on different nets, it accepts
+the drivers only when their outputs have the same Liberty function of input pins alone and each
+of those inputs traces to the same signal. Registers, latches and macros are never accepted.
+Every failing copy is listed before the step stops.
+
+=============================================================== ================================ ========
+Run (``THREADS=2``, final layout of commit d6817fa)             Outcome                          Check
+=============================================================== ================================ ========
+netlist step of commit 0a24f7c                                  stops at copy 40 (exit 1)        none
+fold of commit 4947161                                          3,110 copies folded, equal       35.5 s
+same, second run                                                equal                            32.9 s
+ENA of copy 40 moved before ``rebuffer38000`` (inverted enable) netlist step stops, 1 copy       none
+B of ``_074852_`` moved to its A net                            netlist step stops, 285 copies   none
+=============================================================== ================================ ========
+
+The passing runs compared all 4,378 compare points, with 50,917 registers and latches in the
+reference and 49,325 in the netlist, and the make target took about 40 s. The two faulty
+databases were scratch copies under ``build/``, run with ``EQUIV_SOURCE`` set to them, and each
+ended make with an error after about 2 s. The checker's lines for these runs were not added to
+``tools/logs/equiv_final.log``. The points under "Not checked" above still apply, and the
+signoff command was not run.
