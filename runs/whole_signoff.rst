@@ -195,3 +195,67 @@ signoff/riesa_dni.toml --only bench,coverage,mutants -j 4``; no layout check)::
 Mutants 27 of 30 (90%) and 19 of 20 in control logic (95%), against 26 and 18 in the whole
 run; lines 99.7% and branches 98.8% covered. Mutants 14 and 107 of the whole run's list are
 now caught.
+
+Release layout
+--------------
+
+``make signoff`` was run from commit 2bbcfbb on the layout of the RTL's last change (commit
+d6817fa: the review fixes V5 to V8, V10 and V11 and the b3_bad correction) with the clock tree,
+clock rule and power grid of the redesign (``cts_grid_redesign.rst``). The layout stage found
+every stage built, and the sign-off command ran on six cores for 90 minutes (5,413 s), with
+the machine's 47 GB of memory full and up to 7 GB of swap in use::
+
+    PASS  slack        48 of 48 items passed, 1079 s
+    PASS  clocks       16 of 16 items passed, 3469 s
+    PASS  ir           2 of 2 items passed, 4845 s
+    PASS  drc          3 of 3 items passed, 5242 s
+    PASS  routing      6 of 6 items passed, 5356 s
+    PASS  mutants      2 of 2 items passed, 5413 s
+    SIGNOFF PASS riesa_dni: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same run::
+
+    PASS layout
+    PASS signoff
+    FAIL equivalence
+    PASS check_floorplan
+    OPEN clock_report
+    OPEN clock_layers
+    PASS slvt_share
+    PASS xprop
+    PASS scan_shift
+    6 passed, 1 failed, 2 open
+
+The equivalence step stopped in its clock-gate fold, because the tree's timing repair had put
+inverter pairs and a resized clone into the enable nets of the gate copies
+(``equiv_final.rst``). With the fold corrected (commit 4947161), ``make equivalence
+LAST_STAGE=final`` proved the same final layout equal to the RTL in 35 s. The two open rows,
+clock insertion and the clock rule's spacing at 88 via landings, stand in ``signoff/pending``.
+The clock report's rows that pass (slew, skew and port registers) are the first to do so on a
+whole run.
+
+======================================= ==============================================
+Figure                                  Value
+======================================= ==============================================
+Setup slack, func (SS, TT, FF)          +104.0, +228.9, +271.2 ps
+Hold slack, both modes (SS, TT, FF)     +27.3, +16.5, +4.4 ps (``rp_wdata[8]`` input)
+Static IR drop at TT                    VDD 1.57% (11.0 mV), VSS 1.79% (12.5 mV)
+Data slew at SS                         69.2 ps worst (80 ps limit)
+Clock insertion, skew at SS             373.6 ps, 51.7 ps (TT 291.5 and 42.4, FF 262.4 and 39.4)
+Clock slew at SS                        47.8 ps on ``clk``, 40.2 ps on ``rp_clk``
+Port registers' offset from the mean    15.2 ps at SS (25 ps allowed); sign-off port skew 14.3 ps
+Macro clock pins from the mean          -26.2 ps at SS
+DRC                                     0 violations on 194 of 968 windows (82,200 stock markers
+                                        not judged)
+Routing                                 0 opens of 117,272 nets, 0 shorts, 0 router violations
+Power (TT, workload)                    244.7 mW
+Coverage                                99.83% of lines, 99.04% of branches
+Mutants                                 27 of 30, 19 of 20 in control logic
+Cells (sign-off size check)             68,240 at synthesis
+Utilization at the floorplan            52.36% of the frozen outline's core
+Longest scan chain                      1,587 flip-flops (limit 1,662)
+SLVT share                              5.8% (6,618 of 113,182 cells)
+======================================= ==============================================
+
+The figures that the command records are in ``signoff.csv``. The clock rows come from ``make
+clock-report`` in the same run, the rest from the command's ``report.json``.
