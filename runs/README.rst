@@ -38,6 +38,7 @@ grid_tree_2 [8]       sign-off groups +89.6   0.0       +4.8 (FF)        2      
 grid_tree_3 [8]       sign-off groups +78.4   0.0       +6.3 (FF)        1        0       53,741
 grid_tree_4 [8]       final layout    not run not run   not run          3        0       53,825
 grid_tree_5 [8]       sign-off groups +90.4   0.0       +6.9 (FF)        1        0       53,711
+release [9]           whole sign-off  +104.0  0.0       +4.4 (FF)        2        0       53,907
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -74,6 +75,12 @@ mode func, hold the worst over both modes and the three corners. Overflow counts
 edges over capacity in the route stage's global route, DRC the router's count after the ECO
 stage. grid_tree_4 stopped at the ECO stage's slew report. A sixth build, not committed, is
 described in the record.
+
+[9] ``make signoff`` on the release layout (RTL of commit d6817fa, the redesigned tree and
+grid), verdict SIGNOFF PASS; WNS is setup at SS in mode func, hold the worst over both modes
+and the three corners, overflow the route stage's last global route, DRC the router's count
+after the ECO stage (the kit's deck read 0 violations on 194 windows), area the sign-off cell
+area and the macros. Record ``whole_signoff.rst``, section "Release layout".
 
 Records:
 
