@@ -15,81 +15,79 @@ macros.
 The picture shows the cells and macros of the routed design after the ECO stage, without wires
 (west: the two input trackers; centre-west: the six alignment buffers in two rows; centre: the
 HIST register files, CFG and SEL; east: the six TSI memories and the output registers). It is
-drawn by `make layout-picture` from the layout of run `final_2`.
+drawn by `make layout-picture` from the release layout (RTL of commit d6817fa).
 
 ## Status
 
-The sign-off command's whole run on the final layout (`signoff run signoff/riesa_dni.toml -j 6
---record`, from `make signoff`) gave **SIGNOFF PASS**: 28 checks passed, six had nothing to
-judge, and its figures are recorded in `runs/signoff.csv` (runs/whole_signoff.rst, section "On
-six cores"). Three targets of the requirements that the command does not judge stay **open**,
-from the project's own checks in the same `make signoff`: clock insertion, clock slew at SS
-and the clock routing rule (see Open items and `signoff/pending`).
+One `make signoff` on the release layout gave **SIGNOFF PASS** from the sign-off command
+(`signoff run signoff/riesa_dni.toml -j 6 --record`): 28 checks passed, six had nothing to
+judge, and its figures are recorded in `runs/signoff.csv`. Of the project's own checks in the
+same run, six passed, the equivalence proof of the final netlist failed in its own clock-gate
+fold and passed on the same layout once the fold was corrected (commit 4947161), and two stay
+**open** in `signoff/pending`: clock insertion (373.6 ps against 350) and the clock rule's
+double spacing at 88 via landings. The block is therefore not signed off on every target.
 
-The flow now builds the clock tree and power grid that the specification was revised for (run
-`grid_tree_5`, commit a440818). On that layout the sign-off command's `ir`, `slack`,
-`electrical` and `clocks` checks passed (setup +90.4 ps at SS, hold +6.9 ps at FF), and the
-clock, clock layer, SLVT and IR rows below come from it; the whole run has not been repeated on
-it. Other RTL figures come from commit 4502462 (RTL freeze), other layout and sign-off figures
-from the final layout of run `final_2`, built from commit 6047c96 (later commits change no file that the flow
-reads) and signed off by the whole run on the files of commit a06f807, bench figures from
-commit caf85ec. Commit 9361e7d sharpened two bench runs after the whole run; its coverage and
-mutant figures come from `signoff run ... --only bench,coverage,mutants` on that commit
-(doc/verification.rst), and the whole run has not been repeated on it.
+Every figure below comes from that run (runs/whole_signoff.rst, section "Release layout"),
+made from commit 2bbcfbb: the RTL's last change is commit d6817fa, and the commits after it
+change no file that the flow reads, except the equivalence fold. The table names other
+sources where it uses them.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +96.7 ps at SS (TT +223.6, FF +265.8), mode func; sign-off `slack` passed (48 of 48 items) | whole sign-off run on six cores, runs/whole_signoff.rst |
-| Hold at SS, TT and FF, both modes | >= 0 | +28.8 ps at SS, +17.4 at TT, +5.6 at FF in mode func; +1.5 ps at FF in mode shift | same |
-| Max transition at SS, data | 80 ps | met: sign-off `electrical` passed (13 of 13) | whole sign-off run, runs/whole_signoff.rst |
-| Max transition at SS, clock | 50 ps | **51.2 ps on 2 pins of clk: open** (two taps behind one third-level net round ALN lane 0); rp_clk 37.7 ps | `make clock-report` on run `grid_tree_5`, runs/cts_grid_redesign.rst |
-| Clock insertion | <= 350 ps | **374.1 ps at SS: open** (TT 291.4, FF 262.2) | `make clock-report` on run `grid_tree_5` |
-| Clock skew | <= 80 ps | 51.0 ps at SS | `make clock-report` on run `grid_tree_5` |
-| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 712 tree nets below M6; every tree wire 0.064 um from its neighbours along its sides; **89 via landings 0.050 to 0.063 um from a supply pad: open** | `make clock-layers` on run `grid_tree_5`, runs/cts_grid_redesign.rst |
-| SLVT share | <= 35% of cells | 5.1% | `make slvt-share` on run `grid_tree_5` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +104.0 ps at SS (TT +228.9, FF +271.2), mode func; mode shift over 5.5 ns | sign-off `slack` (48 of 48 items) |
+| Hold at SS, TT and FF, both modes | >= 0 | +27.3 ps at SS, +16.5 at TT, +4.4 at FF | sign-off `slack` |
+| Max transition at SS, data | 80 ps | 69.2 ps | sign-off `electrical` (13 of 13) |
+| Max transition at SS, clock | 50 ps | 47.8 ps on clk, 40.2 ps on rp_clk | `make clock-report` |
+| Clock insertion | <= 350 ps | **373.6 ps at SS: open** (TT 291.5, FF 262.4) | `make clock-report` |
+| Clock skew | <= 80 ps | 51.7 ps at SS; port registers within 15.2 ps of the mean | `make clock-report`; sign-off `clocks` |
+| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 738 tree nets below M6; every tree wire 0.064 um from its neighbours along its sides; **88 via landings 0.049 to 0.063 um from a supply stack: open** | `make clock-layers` |
+| SLVT share | <= 35% of cells | 5.8% | `make slvt-share` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
-| Rectangle and outline | 2:1 east-west, 52% at RTL freeze; outline then fixed, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; utilization 51.96% | `make check-floorplan` |
+| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; utilization 52.36% | `make check-floorplan` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.56% (10.9 mV), VSS 1.78% (12.4 mV) | sign-off `ir` (`--only ir,slack,electrical,clocks`) on run `grid_tree_5`, bumps 50 um apart with 16 um pads, runs/cts_grid_redesign.rst |
-| Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,558 | `make check-floorplan` |
-| Cells | about 67,000 (plan; the requirements estimated 48,000) | 66,836 at synthesis (48,372 registers) | synthesis summary of `make synth` |
+| Static IR drop at TT | <= 2% per rail | VDD 1.57% (11.0 mV), VSS 1.79% (12.5 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
+| Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,587 | `make check-floorplan`; `make scan-shift` passed through every chain |
+| Cells | about 67,000 (plan, Size and outline; the requirements estimated 48,000) | 68,240 at synthesis (sign-off `size`; 49,248 registers) | sign-off `size`, synthesis summary |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
-| Routing and DRC | no violation | 0: sign-off `drc` (194 of 968 windows of 10 um, 0 violations, 78,690 stock markers not judged) and `routing` (0 opens, shorts or router violations) passed | whole sign-off run, runs/whole_signoff.rst |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches (99.5% and 98.6% in the whole run) | sign-off `coverage`, `--only` run on commit 9361e7d |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (26 and 18 in the whole run) | sign-off `mutants`, `--only` run on commit 9361e7d; the four survivors are discussed in doc/verification.rst |
-| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | whole sign-off run on six cores, runs/whole_signoff.rst, runs/signoff.csv |
+| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,200 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
+| Coverage | 90% lines and branches | 99.83% lines, 99.04% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are discussed in doc/verification.rst | sign-off `mutants` |
+| Equivalence of the final netlist | proved | equal (35 s), after the fold correction | `make equivalence LAST_STAGE=final`, runs/equiv_final.rst |
+| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | whole sign-off run |
 
 ### Open items
 
-* The whole sign-off run needs more memory than the machine has: the command's own process
-  holds about 40 GB, and on the 47 GB machine it ran only with 56 GB of swap files added (up to
-  15 GB of them used). On three cores without swap it was stopped by the kernel, and on one
-  core its DRC windows alone would have taken about six hours (runs/whole_signoff.rst).
-* Clock insertion is 374.1 ps against 350 ps (run `grid_tree_5`). The redesigned tree has ten
-  cells of 24 to 38 ps between the port and a flip-flop, and its double-spaced wires extract
-  to 0.12 to 0.13 fF per um, where the budget needed 0.115; no nine-cell tree holds the slew
-  in the placed model. Two taps behind one third-level net round ALN lane 0 reach 51.2 ps.
-  Five builds are recorded in runs/cts_grid_redesign.rst.
+* Clock insertion is 373.6 ps against 350 ps. The clock tree and the power grid were designed
+  again together (specification, Clock tree and Power grid): the tree has ten cells of 24 to 38
+  ps from the port to a flip-flop, three of them carrying the clock 320 um from the northeast
+  corner to the centre. The extraction rules give M6 and M7 a single width, so a wider wire
+  lowers no extracted figure, and the double-spaced wires extract to 0.12 to 0.13 fF per um.
+  No nine-cell tree held the slew limit in the placed model. Three structures were built: the
+  first H-tree (405.2 ps), its stronger-drive variant (400.4 ps, runs/cts_clock_tree.rst) and
+  the redesign (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst).
+* The clock rule `clock_tree_2s` keeps the layers' width and doubles their spacing on M6 and
+  M7. The router holds it along every wire, but 88 via landings of the tree stand 0.049 to
+  0.063 um from a supply stack, because line ends narrower than 0.0375 um are held to the
+  end-of-line rule instead. The sign-off `routing` check holds nets with a non-default rule to
+  the LEF's spacing, so only `make clock-layers` sees this.
+* The macros are clocked 26.2 ps ahead of the flip-flops' mean, not the plan's 50 ps
+  (doc/design_review.rst, C7).
 * The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
   reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
   so `make clock-report` judges the clock slew and insertion that the requirements set.
-* The clock rule `clock_tree_2s` keeps the layers' width and doubles their spacing on M6 and
-  M7. The router holds it along every wire, but about 90 via landings of the tree stand 0.050 to
-  0.063 um end to end from a supply pad, because line ends narrower than 0.0375 um are held to
-  the end-of-line rule instead.
-* The macros are clocked about 24 ps ahead of the flip-flops' mean, not the plan's 50 ps.
-* The cell count is 39% over the requirements' estimate of 48,000, and the plan's size is
-  corrected to about 67,000 cells with a derivation (specification, Size and outline). The two
-  input trackers hold 40,518 of the flip-flops in their circulating registers.
-  `SLOT_GROUPS_PER_WORD` = 16 would only change the alignment staging (2,796 flip-flops) and is
-  not built; the RTL asserts 32. No function was padded or cut to move the count.
-* The project's own equivalence proof of the final netlist ends undecided (5,829 registers
-  without a partner); the sign-off command's `equiv` check passed on the final netlist.
-* Review findings V1 to V8, V10 and V11 of the specification's review are fixed and name the
-  bench cases that cover them (`doc/design_review.rst`), and `doc/verification.rst` lists the
-  cases that the bench leaves unchecked.
+* The cell count is 68,240 against the plan's corrected size of about 67,000 (the requirements
+  estimated 48,000). The review fixes added about 1,900 cells, most of them the primary AIS-P
+  flag's 768 flip-flops in the selection ring. The two input trackers hold most of the
+  flip-flops in their circulating registers. `SLOT_GROUPS_PER_WORD` = 16 would only change the
+  alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts 32. No function
+  was padded or cut to move the count.
+* The bench takes about 34 of its 40 s: the selector run alone takes about 22 s, because a
+  B3 degrade can clear only at the end of a second 2,048-column window.
+* `doc/verification.rst` lists the cases that the bench leaves unchecked and the mutant that
+  survives with an effect at the ports (95).
+
 Every miss stands in `signoff/pending` with its figure.
 
 ## Building and testing
@@ -111,11 +109,12 @@ The set-up, flow and early run ended after 16 minutes, and the mutants took the 
 the shared machine was short of memory (12 minutes for the function checks otherwise).
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
-project's own checks (clock insertion, skew and slew, clock layers, SLVT share, floorplan and
-scan targets, the four-state check and the scan shift); a miss listed in `signoff/pending`
-is reported as open. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another
-count), records its figures in `runs/signoff.csv` and took an hour. The layout flow itself takes
-about ten minutes from synthesis to GDS on eight threads.
+project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
+clock insertion, skew and slew, clock layers and spacing, SLVT share, the four-state check and
+the scan shift); a miss listed in `signoff/pending` is reported as open. The sign-off command
+runs on six cores (`SIGNOFF_CORES` sets another count), records its figures in
+`runs/signoff.csv` and took 90 minutes on the release layout, with the machine's memory full.
+The layout flow itself takes about ten minutes from synthesis to GDS.
 
 The sign-off command needs about 40 GB of memory and swap for its own process and about 4 GB
 more for each core, which is 64 GB on six cores. The run on six cores peaked at 47 GB of memory
@@ -125,8 +124,10 @@ machine's memory and swap, and the part of them that is free, with this figure b
 and stops with a message when they are short. One core needs the least memory, but its DRC
 alone takes about six hours.
 
-Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place`,
-`make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`.
+Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
+`make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
+bench-random`, which runs the reset runs from five random start states each in the simulator's
+two-state mode (all 15 passed on commit d6817fa).
 
 `build/` may be a link to a scratch folder; a fresh checkout gets a plain folder.
 
