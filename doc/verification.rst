@@ -487,7 +487,10 @@ Coverage and mutants
 Coverage and mutants need every run to pass with no mutant, so they were measured on scratch
 copies of commits b88b5d0 and 5ac422c whose ``design.json`` runs reset_min and reset_random
 without the random-start arguments (run ``so_measure`` on each, ``signoff run ... --only
-bench,coverage,mutants``). The committed bench keeps those arguments.
+bench,coverage,mutants``). The committed bench keeps those arguments. Once the RTL was
+corrected (commit d6817fa), the whole sign-off run of the release layout measured them with the
+random-start arguments in place: 99.83% of lines (1,203 of 1,205), 99.04% of branches (515 of
+520), and 27 of 30 mutants (19 of 20 in control logic), with the same four survivors.
 
 ============================== ========================== ========================== ==========================
 Figure                         Last release (9361e7d)     Merge (b88b5d0)            This bench (5ac422c)

@@ -87,7 +87,8 @@ Records:
 * ``synth_first.rst``: first synthesis of the full RTL.
 * ``layout_pdn.rst``: the power grid (row ``layout_pdn``).
 * ``layout_place.rst``: the placement runs (rows ``place_*``).
-* ``layout_check_floorplan.rst``: the floorplan check, seen to fail on a moved pin.
+* ``layout_check_floorplan.rst``: the floorplan check, seen to fail on a moved pin, a die off
+  the frozen outline and a chain over 1,662 flip-flops.
 * ``cts_clock_tree.rst``: the clock tree variants (row ``cts_tree``).
 * ``route_scan_enable.rst``: routing, and the scan enable repaired in the tree stage (rows ``route_*``).
 * ``route_signoff_timing.rst``: sign-off timing of the first routed layout (row ``route_signoff``).
