@@ -229,7 +229,10 @@ The project's own checks in the same run::
 The equivalence step stopped in its clock-gate fold, because the tree's timing repair had put
 inverter pairs and a resized clone into the enable nets of the gate copies
 (``equiv_final.rst``). With the fold corrected (commit 4947161), ``make equivalence
-LAST_STAGE=final`` proved the same final layout equal to the RTL in 35 s. The two open rows,
+LAST_STAGE=final`` proved the same final layout equal to the RTL in 35 s. The corrected fold
+reads the slow corner's Liberty, which the scan shift's netlist step did not pass on until
+commit 34ae05c; ``make scan-shift`` then passed again on the placed design (32 chains, 49,235
+flip-flops). The whole run was not repeated after either change. The two open rows,
 clock insertion and the clock rule's spacing at 88 via landings, stand in ``signoff/pending``.
 The clock report's rows that pass (slew, skew and port registers) are the first to do so on a
 whole run.
