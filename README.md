@@ -23,13 +23,15 @@ One `make signoff` on the release layout gave **SIGNOFF PASS** from the sign-off
 (`signoff run signoff/riesa_dni.toml -j 6 --record`): 28 checks passed, six had nothing to
 judge, and its figures are recorded in `runs/signoff.csv`. Of the project's own checks in the
 same run, six passed, the equivalence proof of the final netlist failed in its own clock-gate
-fold and passed on the same layout once the fold was corrected (commit 4947161), and two stay
+fold and passed on the same layout once the fold was corrected (commit 4947161; the scan
+shift's netlist step then needed the same Liberty, commit 34ae05c, and passed again), and two stay
 **open** in `signoff/pending`: clock insertion (373.6 ps against 350) and the clock rule's
 double spacing at 88 via landings. The block is therefore not signed off on every target.
 
 Every figure below comes from that run (runs/whole_signoff.rst, section "Release layout"),
 made from commit 2bbcfbb: the RTL's last change is commit d6817fa, and the commits after it
-change no file that the flow reads, except the equivalence fold. The table names other
+change no file that the flow reads, except the netlist step of the equivalence proof and of
+the scan shift. The whole run was not repeated after those. The table names other
 sources where it uses them.
 
 | Target (requirements) | Limit | Measured | Source |
