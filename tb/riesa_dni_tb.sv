@@ -1016,6 +1016,13 @@ module riesa_dni_tb;
   localparam int WTR_LONG_END = 430;
   localparam int WTR_SHORT_END = 520;
 
+  // primary J1 in column j1, secondary J1 five columns later, errored B3 checks of 3 bits
+  function automatic void rate_slot(int slot, int j1, int from, int count);
+    trib_stream.set_j1(slot, j1);
+    ring_stream.set_j1(slot, j1 + 5);
+    trib_stream.set_b3_errors(slot, from, 3, count);
+  endfunction
+
   task automatic run_selector();
     logic [20:0] word;
     int early_j1;
@@ -1167,22 +1174,10 @@ module riesa_dni_tb;
     early_j1 = spe_column(trib_stream, 7);
     late_j1 = spe_column(trib_stream, 100);
     for (int lane = 0; lane < LANES; lane++) begin
-      slot = 6 * RATE_BELOW + lane;
-      trib_stream.set_j1(slot, early_j1);
-      ring_stream.set_j1(slot, early_j1 + 5);
-      trib_stream.set_b3_errors(slot, early_j1 + 1700, 3, 2);
-      slot = 6 * RATE_CLEAR + lane;
-      trib_stream.set_j1(slot, late_j1);
-      ring_stream.set_j1(slot, late_j1 + 5);
-      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 2);
-      slot = 6 * RATE_HOLD + lane;
-      trib_stream.set_j1(slot, late_j1);
-      ring_stream.set_j1(slot, late_j1 + 5);
-      trib_stream.set_b3_errors(slot, late_j1 + 850, 3, 3);
-      slot = 6 * RATE_FULL + lane;
-      trib_stream.set_j1(slot, early_j1);
-      ring_stream.set_j1(slot, early_j1 + 5);
-      trib_stream.set_b3_errors(slot, early_j1 + 50, 3, 3);
+      rate_slot(6 * RATE_BELOW + lane, early_j1, early_j1 + 1700, 2);
+      rate_slot(6 * RATE_CLEAR + lane, late_j1, late_j1 + 850, 2);
+      rate_slot(6 * RATE_HOLD + lane, late_j1, late_j1 + 850, 3);
+      rate_slot(6 * RATE_FULL + lane, early_j1, early_j1 + 50, 3);
     end
 
     // payload order followed on ring-out
