@@ -58,6 +58,17 @@ proc via_layers {via} {
     return $via_metal($name)
 }
 
+# metal of a via placed with its outline's lower left corner at x y
+proc placed_via_metal {via x y} {
+    lassign [via_layers $via] left bottom metal
+    set dx [expr {$x - $left}]
+    set dy [expr {$y - $bottom}]
+    lmap box $metal {
+        lassign $box layer x0 y0 x1 y1
+        list $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+    }
+}
+
 # Rectangles of a net on the tree layers, and its wires below them: {layer x0 y0 x1 y1}.
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -79,13 +90,7 @@ proc net_shapes {net} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                lassign [via_layers $via] left bottom metal
-                set dx [expr {[$shape xMin] - $left}]
-                set dy [expr {[$shape yMin] - $bottom}]
-                foreach box $metal {
-                    lassign $box layer x0 y0 x1 y1
-                    lappend shapes [list $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
-                }
+                lappend shapes {*}[placed_via_metal $via [$shape xMin] [$shape yMin]]
                 continue
             }
             set layer [$shape getTechLayer]
@@ -207,12 +212,8 @@ foreach net [$block getNets] {
                     if {$via eq "NULL"} {
                         set via [$box getBlockVia]
                     }
-                    lassign [via_layers $via] left bottom metal
-                    set dx [expr {[$box xMin] - $left}]
-                    set dy [expr {[$box yMin] - $bottom}]
-                    foreach shape $metal {
-                        lassign $shape layer x0 y0 x1 y1
-                        check_shape $name $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+                    foreach shape [placed_via_metal $via [$box xMin] [$box yMin]] {
+                        check_shape $name {*}$shape
                         incr other_shape_count
                     }
                 } elseif {[[$box getTechLayer] getName] in $tree_layers} {
