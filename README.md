@@ -106,9 +106,9 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit 34ae05c in a clean clone with an empty HOME, passed in
-16 minutes (952 s), where the same steps one after another had taken 28. The function checks
-(15 minutes) and the early run (15 minutes, most of it on one core) set that time.
+`build/ci/`). The last run, on commit 12d68c7 in a clean clone with an empty HOME, passed in
+18 minutes (1,061 s), where the same steps one after another had taken 28. The function checks
+and the early run (16 minutes each, the early run mostly on one core) set that time.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
