@@ -68,7 +68,7 @@ First review
      - With 16 taps the nets below the taps used M2 to M5
      - serious
      - Three-level H-tree to 64 taps, root to leaf driver inputs on M6 and M7
-     - clock-trunk layer check ``make clock-layers`` on run ``final_2``: 0 of 477 tree nets below M6 outside pin access, passed in the whole ``make signoff``; seen to fail on a bad input (runs, clock checks on bad inputs). On the release layout 0 of 738 tree nets lie below M6; the spacing half of the check is open at 88 via landings (C-rows below)
+     - clock-trunk layer check ``make clock-layers`` on run ``final_2``: 0 of 477 tree nets below M6 outside pin access, passed in the whole ``make signoff``; seen to fail on a bad input (runs, clock checks on bad inputs). On the release layout 0 of 738 tree nets lie below M6. The spacing half of the check found 88 via landings under 0.064 um there, and none once the supply pads got routing keep-outs (runs, supply pad keep-outs: 0 of 35,251 tree shapes)
    * - R11
      - Insertion budget did not follow from the cell tables
      - serious

@@ -710,9 +710,12 @@ which the supply stacks do not leave. The tree stage assigns the rule to every n
 to the leaf drivers' inputs. The global router reserves the rule's tracks, and the detailed
 router keeps its spacing along every wire, the stack pads included. It does not keep it at
 line ends narrower than the layer's end-of-line width (0.0375 um), which it holds to the
-end-of-line rule. About 100 via landings of the tree on M6 and M7 therefore stand 0.050 to
-0.063 um from a supply pad, two thirds of them within 4 um of a cell of their own net. The
-route stage gives the tree nets the layer range M6 to M7, and the rule to any tree net that
+end-of-line rule, so without help about 90 via landings of the tree stand 0.049 to 0.063 um
+from the end of a supply pad. While the nets are routed, every supply pad on M6 and M7 is
+therefore lengthened by 0.032 um at both ends along its layer, the difference between the two
+spacings, as a routing obstruction (``flow/supply_keepouts.tcl``). The obstructions cover only
+the tracks that the pads already take, and they are removed before the final database is
+written, so they draw nothing. The route stage gives the tree nets the layer range M6 to M7, and the rule to any tree net that
 lacks it. ``make clock-layers`` checks both: no tree wire below M6 outside pin access, and no
 shape of another net within 0.064 um of a tree shape on M6 or M7, via landings included.
 
@@ -799,8 +802,7 @@ layer check must have failed on a layout that breaks its rule before it is trust
 Open items: on the release layout the insertion is 373.6 ps at SS with ten cells, while the
 slew (47.8 ps), skew (51.7 ps) and port registers (15.2 ps) are met. The build grid_tree_5
 before it had two taps behind one h3 net round ALN lane 0 at 51.2 ps (run record "Clock tree
-and grid redesign"). 88 via landings of the tree stand 0.049 to 0.063 um from a supply
-stack. The macros lead the flip-flops by about 26 ps, not 50. Electromigration of the 0.032 um tree wires is not checked
+and grid redesign"). The macros lead the flip-flops by about 26 ps, not 50. Electromigration of the 0.032 um tree wires is not checked
 by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
 the tree cells, where their pins need access, and the routed builds showed no violation
 there.

@@ -20,7 +20,7 @@ cts: place
 
 # global route, repair on its wires, detailed route and antennas
 route: cts
-	$(call stage,route,$(BACKEND_COMMON) build/cts/inputs.sha256 flow/route.tcl flow/clock_nets.tcl \
+	$(call stage,route,$(BACKEND_COMMON) build/cts/inputs.sha256 flow/route.tcl flow/clock_nets.tcl flow/supply_keepouts.tcl \
 		$(CLOCK_LAYER_HOOK),$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/route/$(TOP).odb, \
 		$(BACKEND_ENV) $(call PNR_RUN,flow/route.tcl,build/route/route.log))
 
@@ -34,7 +34,7 @@ eco: route
 
 # fill, the final database, DEF and netlist, and the GDS
 final: eco
-	$(call stage,final,$(BACKEND_COMMON) build/eco/inputs.sha256 flow/finish.tcl flow/gds_merge.py, \
+	$(call stage,final,$(BACKEND_COMMON) build/eco/inputs.sha256 flow/finish.tcl flow/supply_keepouts.tcl flow/gds_merge.py, \
 		$(PNR_VERSION) threads=$(LAYOUT_THREADS),build/final/$(TOP).gds, \
 		$(BACKEND_ENV) $(call PNR_RUN,flow/finish.tcl,build/final/finish.log) && \
 		QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_merge.py -rd def_file=build/final/$(TOP).def \

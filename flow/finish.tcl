@@ -5,6 +5,9 @@ file mkdir build/final
 
 report_design_area
 
+source flow/supply_keepouts.tcl
+remove_supply_keepouts
+
 # Every gap in the rows is filled, beside each cell with the cells of its own threshold flavour:
 # decoupling capacitors first, widest first, and plain fillers in what they leave. The wide
 # decaps keep the count of fill cells near a tenth of what fillers alone would need (0.108 um

@@ -54,6 +54,8 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > build/route/global_worst_path.rpt
 
+source flow/supply_keepouts.tcl
+add_supply_keepouts
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/route/drc.rpt
 
 # The PDK's technology LEF has no antenna rules and no diode cell, so the check finds nothing

@@ -39,6 +39,7 @@ grid_tree_3 [8]       sign-off groups +78.4   0.0       +6.3 (FF)        1      
 grid_tree_4 [8]       final layout    not run not run   not run          3        0       53,825
 grid_tree_5 [8]       sign-off groups +90.4   0.0       +6.9 (FF)        1        0       53,711
 release [9]           whole sign-off  +104.0  0.0       +4.4 (FF)        2        0       53,907
+keepouts [10]         sign-off groups +122.1  0.0       +4.2 (FF)        2        0       not kept
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -82,6 +83,10 @@ and the three corners, overflow the route stage's last global route, DRC the rou
 after the ECO stage (the kit's deck read 0 violations on 194 windows), area the sign-off cell
 area and the macros. Record ``whole_signoff.rst``, section "Release layout".
 
+[10] The release layout with routing keep-outs at the ends of the supply pads on M6 and M7, judged
+by ``--only slack,electrical,clocks,routing,ir``; the clock rule's spacing is met at every tree
+shape. Record ``clock_layer_keepouts.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -104,5 +109,7 @@ Records:
   gate copies folded, seen to fail on three bad inputs.
 * ``cts_grid_redesign.rst``: the clock tree, clock rule and power grid built together, with the
   spacing check seen to fail on ``final_2`` (rows ``grid_tree_*``).
+* ``clock_layer_keepouts.rst``: the supply pad keep-outs that hold the clock rule's spacing at
+  the tree's via landings (row ``keepouts``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
