@@ -27,6 +27,7 @@ set spacing [expr {round($tree_spacing * $dbu)}]
 set bin [expr {round($bin_size * $dbu)}]
 set lowest_tree_layer [[[ord::get_db] getTech] findLayer [lindex $tree_layers 0]]
 set lowest_level [$lowest_tree_layer getRoutingLevel]
+set highest_level [[[[ord::get_db] getTech] findLayer [lindex $tree_layers end]] getRoutingLevel]
 
 # tree nets: from each port down to the inputs of the leaf drivers
 source flow/clock_nets.tcl
@@ -69,7 +70,8 @@ proc placed_via_metal {via x y} {
     }
 }
 
-# Rectangles of a net on the tree layers, and its wires below them: {layer x0 y0 x1 y1}.
+# Rectangles of a net on the tree layers, and its wires below them: {layer x0 y0 x1 y1}. A third
+# list gives the length of each of its wires in database units: {layer length ...}.
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -77,9 +79,10 @@ proc net_shapes {net} {
     global tree_layers lowest_level paths path path_shape
     set shapes {}
     set low {}
+    set lengths {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return [list $shapes $low]
+        return [list $shapes $low $lengths]
     }
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -95,6 +98,7 @@ proc net_shapes {net} {
             }
             set layer [$shape getTechLayer]
             set box [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend lengths [$layer getName] [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
             if {[$layer getName] in $tree_layers} {
                 lappend shapes $box
             } elseif {[$layer getRoutingLevel] < $lowest_level} {
@@ -102,7 +106,7 @@ proc net_shapes {net} {
             }
         }
     }
-    list $shapes $low
+    list $shapes $low $lengths
 }
 
 proc bins_of {x0 y0 x1 y1} {
@@ -149,20 +153,45 @@ proc beside_own_cell {net box} {
 set failures {}
 set tree_shape_count 0
 array set tree_bins {}
+set routing_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        set name [$layer getName]
+        lappend routing_layers $name [$layer getRoutingLevel]
+        set layer_length($name) 0
+        set layer_nets($name) 0
+        set outside_length($name) 0.0
+        set outside_nets($name) 0
+    }
+}
 foreach name $tree_nets {
     set net [$block findNet $name]
     if {[$net getWire] eq "NULL"} {
         lappend failures "$name: not routed"
         continue
     }
-    lassign [net_shapes $net] shapes low_shapes
+    lassign [net_shapes $net] shapes low_shapes lengths
+    array unset net_layers
+    foreach {layer length} $lengths {
+        incr layer_length($layer) $length
+        set net_layers($layer) 1
+    }
+    foreach layer [array names net_layers] {
+        incr layer_nets($layer)
+    }
+    array unset net_outside
     set low 0.0
     foreach box $low_shapes {
-        lassign $box - x0 y0 x1 y1
+        lassign $box layer x0 y0 x1 y1
         set length [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}]
         if {$length > $access_length || ![beside_own_cell $net $box]} {
             set low [expr {$low + $length}]
+            set outside_length($layer) [expr {$outside_length($layer) + $length}]
+            set net_outside($layer) 1
         }
+    }
+    foreach layer [array names net_outside] {
+        incr outside_nets($layer)
     }
     if {$low > 0} {
         lappend failures [format "%s: %.1f um below %s outside pin access" $name $low [lindex $tree_layers 0]]
@@ -245,6 +274,20 @@ foreach item $close {
 }
 
 puts "clock layers: [llength $tree_nets] tree nets of [join $ports {, }] checked in $layout"
+
+# wire of the tree nets on each routing layer
+foreach {name level} $routing_layers {
+    if {$level > $highest_level && !$layer_nets($name)} {
+        continue
+    }
+    set length [expr {$layer_length($name) / double($dbu)}]
+    if {$level >= $lowest_level} {
+        puts [format "clock layers on %s: %d nets, %.1f um" $name $layer_nets($name) $length]
+    } else {
+        puts [format "clock layers on %s: %d nets, %.1f um, %d nets and %.1f um outside pin access" $name \
+            $layer_nets($name) $length $outside_nets($name) $outside_length($name)]
+    }
+}
 puts [format "clock spacing: %d tree shapes on %s against %d shapes of other nets, %d closer than %.3f um on %d nets" \
     $tree_shape_count [join $tree_layers /] $other_shape_count [llength $close] $tree_spacing [array size close_nets]]
 foreach item [lrange $close 0 [expr {$listed_failures - 1}]] {
