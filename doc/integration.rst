@@ -2,17 +2,176 @@ Integration notes
 =================
 
 These notes are for the chip that places ten ``riesa_dni`` slices, one per 40G ring
-interface. The ports and registers are in the interface document, and the behaviour in the
-specification.
+interface. The block is one flat level with a fixed outline of 439.56 x 219.78 um, the long
+side east-west, and its core lies 2.16 um inside the outline. The ports and registers are in
+the interface document, and the behaviour in the specification.
+
+Figures below name the run that made them. Most come from the whole sign-off run of the
+release layout, ``make signoff`` on commit 2bbcfbb with the RTL of commit d6817fa (run record
+"Whole sign-off of the second final layout", section "Release layout"). This is called the
+release run below.
+
+Pins
+----
+
+Signal pins stand on the outline, on M4 on the west and east edges and on M5 on the north and
+south edges. The positions are those of the release layout.
+
+====== =========================================================== =====
+Edge   Ports                                                       Layer
+====== =========================================================== =====
+west   ``ri_*`` in the north third, ``ti_*`` in the middle third,  M4
+       ``ad_*`` in the south third
+east   ``ro_*`` in the north half, ``to_*`` in the south half      M4
+north  ``rp_*`` and ``rp_clk`` above the register port (x = 274    M5
+       um), ``rst_n`` and ``clk`` at the northeast corner (x =
+       429.6 and 433.5 um)
+south  ``scan_in[i]`` and ``scan_out[i]`` side by side, one slot a  M5
+       chain from west to east, ``scan_en`` at the centre
+====== =========================================================== =====
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run north-south over the
+whole height.
+
+Views
+-----
+
+``make views`` builds the hand-off views into ``build/views`` from the final layout.
+
+=================== =====================================================================
+View                Content
+=================== =====================================================================
+GDS                 the layout merged with the PDK's cell GDS
+LEF                 the abstract: outline, pins and the blocked layers
+Liberty             one view for each of SS, TT and FF, each written in a session of its
+                    own from an SDC without ``set_driving_cell``
+netlist             two netlists, one with the physical cells (taps, fill, decap) and one
+                    without
+SPEF                one file for each corner, from the sign-off extraction
+SDC                 the mode SDCs (``func`` and ``shift``) and a boundary SDC
+=================== =====================================================================
+
+Each Liberty view is written with only its own corner loaded, because a session with several
+corners gives the fast view the slow corner's clock-to-output, which would hide hold misses
+at the chip. The SDC of the views sets no driving cell, so that the clock port's driver is
+not counted into every arc, and the chip applies its own drivers. ASAP7 has one set of
+extraction rules, so the three corners are extracted alike.
+
+The run that made the views, and how closely timing with the Liberty views agrees with flat
+timing of the block, are given in the run record of the views.
+
+Long-life set-up
+----------------
+
+The block is built and timed for the long-life grade. ``flow/longlife_setup.tcl`` writes the
+grade's copies of the installed ASAP7 files into ``build/kit``, and ``make setup`` runs it. A
+chip flow runs the same script with ``FLOW_HOME`` set to its ORFS installation and an output
+folder as its argument (``tclsh flow/longlife_setup.tcl build/kit``), so that the chip is
+timed with the same views. Every change only tightens the installed files, so the PDK's decks
+still apply.
+
+============== =============================== ===============================================
+Item           File in ``build/kit``           Change against the installed PDK
+============== =============================== ===============================================
+cell Liberty   ``lib/asap7sc7p5t_*.lib.gz``    the SS, TT and FF NLDM views of RVT, LVT and
+                                               SLVT (AO, INVBUF, OA, SIMPLE, SEQ), with every
+                                               ``max_transition`` above 80 ps lowered to 80 ps
+macro Liberty  ``lib/fakeram*.lib``,           the macros' typical views, in ns, with
+               ``lib/fakeregfile*.lib``        ``max_transition`` lowered to 0.080 ns
+technology LEF ``lef/asap7_tech_longlife.lef`` the clock routing rule ``clock_tree_2s`` added
+                                               (M6 and M7 at 0.032 um width and 0.064 um
+                                               spacing, with VIA56 and VIA67)
+derates        ``derate_SS.sdc``,              the aging and variation derates of each corner,
+               ``derate_TT.sdc``,              which the mode SDCs read through the boundary
+               ``derate_FF.sdc``               SDC
+file lists     ``kit.tcl``                     the paths that the flow's scripts read
+============== =============================== ===============================================
+
+The derates are set per corner:
+
+====== ============== ============== ==================== ===================
+Corner Cells          Nets           Clock-path cells     Macros
+       (early, late)  (early, late)  (early, late)        (early, late)
+====== ============== ============== ==================== ===================
+SS     0.95, 1.113    0.95, 1.05     as cells             0.90, 1.166
+TT     0.95, 1.05     0.95, 1.05     as cells             0.90, 1.10
+FF     0.95, 1.05     0.95, 1.05     0.9215, 1.0815       0.90, 1.10
+====== ============== ============== ==================== ===================
+
+The SS late cell derate is the 5% on-chip variation with 6% of aging over twenty years (1.05
+x 1.06). Aging only slows a cell, so the early side keeps 5%. At FF the clock-path cells take
+3% more both ways, because the branches of a tree age unequally. The macros have only a
+typical view and take 10% both ways, with the aging on the SS late side.
+
+Clock
+-----
+
+``clk`` enters at the northeast corner, beside the chip's timing block. A root buffer at the
+port drives the trunk south and then west to the centre of the block, and an H-tree reaches
+the taps and leaf drivers (specification, Clock tree). The chip must allow for the insertion
+and skew that ``make clock-report`` measured in the release run over every flip-flop and macro
+clock pin of ``clk``:
+
+====== ============== =========
+Corner Insertion (ps) Skew (ps)
+====== ============== =========
+SS     373.6          51.7
+TT     291.5          42.4
+FF     262.4          39.4
+====== ============== =========
+
+The insertion at SS is over the specification's 350 ps and stands open in the pending list.
+The tree has ten cells from the port to a flip-flop, and no nine-cell tree held the 50 ps
+slew limit (specification, Clock tree). The worst clock slew at SS was 47.8 ps. The macros
+are clocked 26.2 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
+same figures, because the clock paths do not depend on ``scan_en``.
+
+``rp_clk`` enters on the north edge above the register port and has a small tree of its own
+(a root, a buffer at the centroid of its leaves and at most five leaf buffers). Its figures
+were not recorded in the release run. ``make clock-report`` on the same layout at commit
+9b1c3b6 reads 108.2 ps of insertion and 13.8 ps of skew at SS, 79.3 and 11.0 ps at TT, and
+67.0 and 9.7 ps at FF.
+
+The two clocks are asynchronous. In scan shift both run at 10 ns.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's registers, not
+from the clock port. An input delay is the time that the chip uses outside the block before
+the pin, and an output delay the time that it needs after the pin.
+
+========================================= ====== ====== ========= =========
+Ports                                     Mode   Clock  Input     Output
+                                                        max, min  max, min
+                                                        (ps)      (ps)
+========================================= ====== ====== ========= =========
+``ri_*``, ``ti_*``                        func   clk    400, 0
+``ad_*``                                  func   clk    500, 0
+``ro_*``                                  func   clk              450, 0
+``to_*``                                  func   clk              400, 0
+``rp_req``, ``rp_we``, ``rp_addr``, ...   func   rp_clk 4,000, 0
+``rp_ack``, ``rp_rdata``                  func   rp_clk           4,000, 0
+buses, ``scan_en``, chains 0 to 30        shift  clk    4,000, 0  4,000, 0
+register port and chain 31                shift  rp_clk 4,000, 0  4,000, 0
+========================================= ====== ====== ========= =========
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads 10 fF. These are the
+specification's limits, and the boundary SDC sets them. In mode ``func`` the scan inputs are
+held at 0 and the scan outputs are bounded by one ``clk`` period (964.5 ps), since they have
+no budget there. The resets carry no input delay. The path from each reset port to every
+synchronizer that it feeds is bounded by one ``clk`` period, counted without clock latency.
+The period of ``clk`` is 964.5 ps with 30 ps of setup and 8 ps of hold uncertainty, and
+``rp_clk`` is 10 ns.
 
 Bus timing
 ----------
 
 Ring-in sets the timing of both outputs. Ring-out follows ring-in by 5 cycles and
 tributary-out by 168 cycles, so a ring's delay budget gets 5 cycles (4.8 ns) from each slice
-that it passes through. The add bus must be built in ring-in's timing: ``ad_col`` in the same
-cycle as ``ri_col``. Tributary-in has a phase of its own, and the delay alignment accepts a
-primary that leads the secondary by 64 to 10,200 cycles (62 ns to 9.8 us).
+that it passes through. The add bus must be built in ring-in's timing, with ``ad_col`` in the
+same cycle as ``ri_col``. Tributary-in has a phase of its own, and the delay alignment accepts
+a primary that leads the secondary by 64 to 10,200 cycles (62 ns to 9.8 us).
 
 AIS-P form
 ----------
@@ -25,36 +184,82 @@ mark and other bytes is taken as loss of pointer.
 Selected slots
 --------------
 
-A slot in select mode that carries the primary keeps the primary's own frame: its SPE and J1
+A slot in select mode that carries the primary keeps the primary's own frame. Its SPE and J1
 marks are those of the primary, delayed. Its transport overhead columns therefore do not
 fall on ring-out's row columns 0 to 2, and the downstream framer must take the SPE marks
 from the bus rather than from ring-out's row column.
 
 Tributary-out slots that drop nothing carry ``8'h00`` with no marks.
 
-Clock and reset
----------------
+Resets
+------
 
-``clk`` enters at the northeast corner, beside the chip's timing block. The block's
-insertion delay is at most 350 ps. ``rp_clk`` enters on the north edge. The two resets are
-asynchronous and are synchronized inside the block; their minimum lengths are in the
-specification. The register port must not be used before STATUS.init_done is set; a request
-made earlier is held until the core is ready.
+The two resets are asserted asynchronously, active low, and released through a two-stage
+synchronizer in their own domain. Each can be asserted alone.
 
-Power
------
+============ ================= ==========================================================
+Reset        Minimum length    Effect alone
+============ ================= ==========================================================
+``rst_n``    4 ``clk`` cycles  resets the core and clears ``rp_ack`` at once, holding it
+                               low. After release, initialization runs for 256 cycles,
+                               and no request is acknowledged before it ends
+                               (STATUS.init_done). A request still high then is executed
+                               from the start.
+``rp_rst_n`` 3 ``rp_clk``      clears the register port and drops ``rp_ack``. The core
+             cycles            sees it within 3 ``clk`` cycles and abandons a request that
+                               it has not started. The core and its traffic run on.
+============ ================= ==========================================================
 
-Supply straps are on M8 (horizontal) and M9 (vertical). The block's grid assumes that the
-chip feeds each rail from bumps on M9 at a 50 um pitch over the block, VDD and VSS interleaved,
-each bump with a pad of 16 um by 16 um that lands on the block's M9 straps of its supply
-beneath it. The static IR drop was judged with these feed points. The static IR drop
-limit of 2% per rail is the block's share; the chip's own drop comes on top.
+Ring-out and tributary-out squelch from ``rst_n`` until the second ring-in column start after
+initialization ends. A request made while either reset is asserted waits until both are
+released and initialization has ended. The interface document gives the outcome of every
+case.
 
 Scan
 ----
 
-``scan_en`` selects shift for all 32 chains (``scan_in[i]`` to ``scan_out[i]``), shifted at
-100 MHz with both clocks running at 10 ns. The scan flip-flops have only an inverting output,
-so a chain inverts the data an odd or even number of times; the chain file written by the
-flow gives the inversion of each chain. The reset and clock-crossing synchronizers are not
-scanned.
+``scan_en`` at 1 selects shift for all 32 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Both clocks run at 10 ns (100 MHz) in shift, and the ports are timed in mode ``shift``
+against them. Chain 31 holds the 68 flip-flops of ``rp_clk`` and shifts on ``rp_clk``. The
+other chains shift on ``clk``, and no chain mixes clocks. The chains were stitched by
+location after placement and hold at most 1,662 flip-flops, and the longest in the release
+run held 1,587.
+
+The scan flip-flops have only an inverting output, so a chain with an odd number of
+flip-flops inverts its data. The flow writes the chain list (``build/place/scan_chains.txt``)
+with each chain's clock and length. The ten flip-flops of the reset and clock-crossing
+synchronizers are not scanned. ``scan_en`` must be 0 in functional operation, and it also
+opens every clock gate while it is 1.
+
+Power
+-----
+
+Standard-cell rails are on M1 and M2, and the straps on M8 (horizontal) and M9 (vertical,
+1.6 um wide, one strap of each supply every 5.4 um). The block's grid assumes that the chip
+feeds each rail from bumps on M9 50 um apart, VDD and VSS interleaved, with VDD bumps centred
+at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um from the block's
+south-west corner. Each bump has a pad of 16 um by 16 um that lands on the M9 straps of its
+supply beneath it. The sign-off command's static IR analysis was fed at these points.
+
+The specification allows 2% of static drop per rail at TT, and this is the block's share of
+the chip's IR-drop budget. The drop of the chip's own grid and bumps up to the pads adds to
+the block's, so the chip must keep its part within its budget less the block's figures:
+
+==== ============= ============ ===============
+Rail Drop (mV)     Drop (%)     Limit (%)
+==== ============= ============ ===============
+VDD  11.0          1.57         2.0
+VSS  12.5          1.79         2.0
+==== ============= ============ ===============
+
+These are the release run's figures at 244.7 mW (TT, the testbench's workload).
+
+Keep-outs and layers
+--------------------
+
+Signals may use M1 to M7 inside the outline, and the release run's floorplan check found
+them on M2 to M7, with the clock tree on M6 and M7. M8 and M9 carry only the supply straps.
+The chip therefore routes no signal over the block, and its only use of the block's area is
+to land the bumps' pads on the M9 straps of their own supply. For this the LEF abstract has
+to block M1 to M9 over the outline outside the pins. The block needs no keep-out outside its
+outline, because its rows end 2.16 um inside the edge.
