@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth equivalence ci signoff
+.PHONY: all setup synth equivalence ci signoff handoff
 
 all: synth
 
@@ -89,3 +89,13 @@ ci:
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command and the own checks
 signoff:
 	bash scripts/signoff.sh
+
+# The hand-off page from the last whole sign-off run. HANDOFF_SIGNOFF can name the --out folder of
+# a partial run, and HANDOFF_CHECKS= (empty) leaves out the own checks' results, which only a
+# whole run writes.
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_CHECKS ?= build/signoff_checks
+handoff:
+	python3 scripts/handoff_report.py --signoff $(HANDOFF_SIGNOFF) --clock-checks build/clock_checks \
+		--pending signoff/pending --commit build/signoff_commit --checks "$(HANDOFF_CHECKS)" \
+		--out build/handoff/handoff.rst
