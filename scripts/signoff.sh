@@ -30,6 +30,13 @@ if [ $((free_memory + free_swap)) -lt "$needed_gb" ]; then
     exit 1
 fi
 
+# the commit that the run judges, for the hand-off page
+mkdir -p "$(readlink -f build)"
+{
+    echo "commit $(git rev-parse HEAD)"
+    if [ -z "$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree modified"; fi
+} > build/signoff_commit
+
 passed=0
 failed=0
 open=0
@@ -69,6 +76,8 @@ step clock_layers make clock-layers
 step slvt_share make slvt-share
 step xprop make xprop
 step scan_shift make scan-shift
+printf '%s\n' "${results[@]}" > build/signoff_checks
+step handoff make handoff
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed, $open open"
