@@ -104,5 +104,7 @@ Records:
   gate copies folded, seen to fail on three bad inputs.
 * ``cts_grid_redesign.rst``: the clock tree, clock rule and power grid built together, with the
   spacing check seen to fail on ``final_2`` (rows ``grid_tree_*``).
+* ``handoff_report.rst``: the hand-off page's generator, developed on a partial sign-off run and
+  seen to fail on six bad inputs.
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
