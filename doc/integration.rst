@@ -139,7 +139,18 @@ Port budgets
 
 Every budget counts from the mean arrival of the port's clock at the block's registers, not
 from the clock port. An input delay is the time that the chip uses outside the block before
-the pin, and an output delay the time that it needs after the pin.
+the pin, and an output delay the time that it needs after the pin. The partial sign-off run on
+commit 864832c (the same layout, checks slack, clocks, ir and electrical) gives these mean
+arrivals in mode ``func``:
+
+====== ============ ===============
+Corner ``clk`` (ps) ``rp_clk`` (ps)
+====== ============ ===============
+SS     324.9        91.4
+TT     256.9        67.9
+FF     226.5        56.4
+====== ============ ===============
+
 
 ========================================= ====== ====== ========= =========
 Ports                                     Mode   Clock  Input     Output
