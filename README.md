@@ -113,7 +113,9 @@ and the early run (16 minutes each, the early run mostly on one core) set that t
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
 clock insertion, skew and slew, clock layers and spacing, SLVT share, the four-state check and
-the scan shift); a miss listed in `signoff/pending` is reported as open. The sign-off command
+the scan shift); a miss listed in `signoff/pending` is reported as open. It stamps the commit
+that it runs on and ends with `make handoff`, which builds the hand-off page from the run's
+results. The sign-off command
 runs on six cores (`SIGNOFF_CORES` sets another count), records its figures in
 `runs/signoff.csv` and took 90 minutes on the release layout, with the machine's memory full.
 The layout flow itself takes about ten minutes from synthesis to GDS.
@@ -150,7 +152,11 @@ The project needs these installed tools:
 
 * `doc/plan.rst`: the specification, with floorplan, clocking and each unit's design.
 * `doc/interface.rst`: ports, registers and the outcome of requests that meet.
-* `doc/integration.rst`: notes for the chip that places ten slices.
+* `doc/integration.rst`: notes for the chip that places ten slices (views, long-life set-up,
+  clock, port budgets, resets, scan, supply and layers).
+* `doc/handoff.rst`: the one-page hand-off report of aged slack, clock tree, clock-trunk layers,
+  IR drop and open items, written by `make handoff`. The committed page comes from a partial
+  sign-off run and says so. A whole `make signoff` rebuilds it in `build/handoff`.
 * `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 * `doc/verification.rst`: the bench's runs and what each checks.
 * `runs/`: the run table and records.
