@@ -196,7 +196,7 @@ def read_pending(path):
     return rows
 
 
-def brief(reason):
+def first_clause(reason):
     # the reason up to its first colon or semicolon outside parentheses
     depth = 0
     for index, character in enumerate(reason):
@@ -392,7 +392,7 @@ def build_page(arguments):
 
     # open items
     lines += ["Not signed off", "--------------", ""]
-    open_items = [f"* ``{key}``: {brief(reason)}." for key, reason in read_pending(arguments.pending)]
+    open_items = [f"* ``{key}``: {first_clause(reason)}." for key, reason in read_pending(arguments.pending)]
     if not open_items:
         open_items.append("* The list of pending items is empty.")
     for name in sorted(report["checks"]):
