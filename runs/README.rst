@@ -111,5 +111,7 @@ Records:
   spacing check seen to fail on ``final_2`` (rows ``grid_tree_*``).
 * ``clock_layer_keepouts.rst``: the supply pad keep-outs that hold the clock rule's spacing at
   the tree's via landings (row ``keepouts``).
+* ``handoff_report.rst``: the hand-off page's generator, developed on a partial sign-off run and
+  seen to fail on six bad inputs.
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
