@@ -68,7 +68,14 @@ step() {
 }
 
 step layout make final
-step signoff signoff run signoff/riesa_dni.toml -j "$cores" --record
+# A release run applies the sign-off command's release bars and holds its figures to the ones
+# recorded in runs/signoff.csv; any other run records its figures there.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    signoff_option=--release
+else
+    signoff_option=--record
+fi
+step signoff signoff run signoff/riesa_dni.toml -j "$cores" "$signoff_option"
 step equivalence make equivalence LAST_STAGE=final
 step check_floorplan make check-floorplan
 step clock_report make clock-report
