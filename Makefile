@@ -7,6 +7,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT := build/kit
 
 include tools/tools.mk
+-include tools/views.mk
 
 # build/ is a link into /var/cache on the development machines; a fresh clone elsewhere gets a
 # plain folder, and a link whose target is gone gets its target back.
@@ -66,6 +67,7 @@ synth: setup
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 # the bench from random start states, several seeds in the simulator
 -include tools/bench.mk
