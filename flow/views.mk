@@ -8,7 +8,7 @@ VIEWS_MODES := func shift
 VIEWS_PYTHON := $(or $(PYTHON_EXE),python3)
 VIEWS_ENV = env VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS)
 
-.PHONY: views views-gds views-spef views-layout views-timing
+.PHONY: views views-gds views-spef views-layout views-timing views-check
 
 views: views-gds views-spef views-layout views-timing
 
@@ -60,3 +60,33 @@ views-timing: views-spef
 					> /dev/null || exit 1; \
 			done; \
 		done)
+
+# The views are read back at an empty top and compared with the block's own timing and database.
+# VIEWS_CHECKED names another folder of views to check, such as a copy with a fault put in.
+VIEWS_CHECKED ?= $(VIEWS)
+VIEWS_PERIOD = $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(SDC_FUNC))
+VIEWS_CHECK_ENV = env CHECK_THREADS=$(VIEWS_THREADS)
+
+views-check: views
+	@mkdir -p $(VIEWS_CHECKED)/check
+	@status=0; \
+	$(VIEWS_PYTHON) scripts/check_gds_top.py $(VIEWS_CHECKED)/gds/$(TOP).gds $(TOP) || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_CHECK_ENV) VIEWS_DIR=$(VIEWS_CHECKED) SIGNOFF_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECKED)/check/top_$$corner.tsv \
+			$(call PNR_RUN_THREADS,scripts/views_top.tcl,$(VIEWS_CHECKED)/check/top_$$corner.log,$(VIEWS_THREADS)) \
+			> /dev/null || status=1; \
+		grep -E '^(ports|unconstrained|FAIL|Error)' $(VIEWS_CHECKED)/check/top_$$corner.log | sed "s/^/$$corner read-back: /"; \
+		$(VIEWS_CHECK_ENV) SIGNOFF_CORNER=$$corner CHECK_SPEF=$(VIEWS)/spef/$(TOP)_$$corner.spef CHECK_SDC=$(VIEWS_SDC) \
+			CHECK_OUT=$(VIEWS)/check/block_$$corner.tsv \
+			$(call PNR_RUN_THREADS,scripts/views_block.tcl,$(VIEWS)/check/block_$$corner.log,$(VIEWS_THREADS)) > /dev/null \
+			|| { echo "FAIL: the block's own timing at $$corner did not run"; status=1; }; \
+		python3 scripts/compare_views.py $$corner $(VIEWS_CHECKED)/check/top_$$corner.tsv \
+			$(VIEWS)/check/block_$$corner.tsv --period $(VIEWS_PERIOD) || status=1; \
+	done; \
+	$(VIEWS_CHECK_ENV) CHECK_OUT=$(VIEWS)/check/connections.tsv \
+		$(call PNR_RUN_THREADS,scripts/views_connections.tcl,$(VIEWS)/check/connections.log,$(VIEWS_THREADS)) > /dev/null \
+		|| { echo "FAIL: the database's connections were not read"; status=1; }; \
+	python3 scripts/compare_netlist.py $(VIEWS_CHECKED)/netlist/$(TOP).v $(VIEWS)/check/connections.tsv \
+		$(VIEWS_CHECKED)/netlist/$(TOP).physical.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; else echo "views-check: PASS"; fi; \
+	exit $$status
