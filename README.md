@@ -131,6 +131,17 @@ Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (
 bench-random`, which runs the reset runs from five random start states each in the simulator's
 two-state mode (all 15 passed on commit d6817fa).
 
+`make views` writes the hand-off views of the final layout into `build/views/`, and commits none
+of them: the GDS, the LEF abstract, Liberty and boundary constraints for SS, TT and FF in mode
+func, the routed netlist with and without physical cells, the SPEF of each corner from the
+sign-off command's own extraction, and the constraints of both modes as the block was closed.
+It took 12 minutes (703 s), 11 of them in that extraction, with a peak of 3.3 GB. `make
+views-check` reads the LEF and Liberty back at an empty top at each corner, compares every port's
+slack there with the block's own timing, and matches both netlists with the final database. It
+passed in 37 s. The Liberty views must be used with their boundary constraints, which derate the
+block's clock-to-output arcs. `runs/views_checks.rst` gives the files, the tolerance, the figures
+of each corner and what is left unchecked.
+
 `build/` may be a link to a scratch folder; a fresh checkout gets a plain folder.
 
 ## Tools
