@@ -69,6 +69,7 @@ VIEWS_CHECK_ENV = env CHECK_THREADS=$(VIEWS_THREADS)
 
 views-check: views
 	@mkdir -p $(VIEWS_CHECKED)/check
+	@rm -f $(VIEWS_CHECKED)/check/*.tsv $(VIEWS_CHECKED)/check/*.tsv.* $(VIEWS)/check/*.tsv $(VIEWS)/check/*.tsv.*
 	@status=0; \
 	$(VIEWS_PYTHON) scripts/check_gds_top.py $(VIEWS_CHECKED)/gds/$(TOP).gds $(TOP) || status=1; \
 	for corner in $(VIEWS_CORNERS); do \
@@ -86,6 +87,7 @@ views-check: views
 	$(VIEWS_CHECK_ENV) CHECK_OUT=$(VIEWS)/check/connections.tsv \
 		$(call PNR_RUN_THREADS,scripts/views_connections.tcl,$(VIEWS)/check/connections.log,$(VIEWS_THREADS)) > /dev/null \
 		|| { echo "FAIL: the database's connections were not read"; status=1; }; \
+	python3 scripts/compare_lef.py $(VIEWS_CHECKED)/lef/$(TOP).lef $(VIEWS)/check/connections.tsv.pins || status=1; \
 	python3 scripts/compare_netlist.py $(VIEWS_CHECKED)/netlist/$(TOP).v $(VIEWS)/check/connections.tsv \
 		$(VIEWS_CHECKED)/netlist/$(TOP).physical.v || status=1; \
 	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; else echo "views-check: PASS"; fi; \

@@ -22,7 +22,11 @@ NOT_JUDGED = {
 
 def read_table(path):
     table = {}
-    with open(path) as source:
+    try:
+        source = open(path)
+    except OSError as error:
+        sys.exit(f"FAIL: {path} was not written ({error.strerror})")
+    with source:
         for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:

@@ -21,3 +21,17 @@ foreach inst [$block getInsts] {
 }
 close $table
 puts "instances: [llength [$block getInsts]], physical: $physical"
+
+# pin shapes of the block, in database units
+set shapes [open $::env(CHECK_OUT).pins w]
+set die [$block getDieArea]
+puts $shapes [join [list *die* - [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \t]
+foreach terminal [$block getBTerms] {
+    foreach pin [$terminal getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $shapes [join [list [$terminal getName] [[$box getTechLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+        }
+    }
+}
+close $shapes
