@@ -4,8 +4,8 @@ Hand-off views and their checks
 ``make views`` writes the views that the chip integrates from the final layout in
 ``build/final``, and ``make views-check`` reads them back and compares them with the block
 itself. None of the views is committed. Every figure below comes from one ``make views`` and
-one ``make views-check`` on branch ``views`` at commit 519c317, where every layout stage
-reported its inputs unchanged.
+``make views-check`` on branch ``views``, the views built with the scripts of commit 79317fd and
+checked at commit 5b266cd, where every layout stage reported its inputs unchanged.
 
 Views
 -----
@@ -78,7 +78,7 @@ writer leaves out exceptions with ``-to`` or ``-through``.
 Checks
 ------
 
-``make views-check`` runs four checks and fails when any fails. ``VIEWS_CHECKED=DIR`` checks
+``make views-check`` runs five checks and fails when any fails. ``VIEWS_CHECKED=DIR`` checks
 another folder of views, against the same block.
 
 * The GDS is read with KLayout. It must have exactly one top cell, ``riesa_dni``.
@@ -90,6 +90,9 @@ another folder of views, against the same block.
 * At each corner, the worst setup and hold slack through every port at that top is compared
   with the block's own timing, a session on ``build/final/riesa_dni.odb`` with the same SPEF
   and the same constraints. A port that has an arc in one view must have it in the other.
+* The LEF must have a pin for every terminal of the database, on the same layers with the same
+  rectangles, and the die as its size. M1 to M8 must be blocked over the whole die and M9 not
+  at all.
 * The netlist without physical cells must hold exactly the cells of the database without fill,
   decap and taps, each with its master, and nets that join the same pins. The netlist with
   physical cells must hold every cell of the database.
@@ -132,7 +135,8 @@ port checks have no arc in either view, all of them ports that mode func holds o
 ``scan_in[31:0]`` and ``scan_en`` by case analysis, ``rp_wdata[31:21]``, and the hold side of
 ``scan_out[31:0]``, which is bounded only by its maximum delay.
 
-The netlist check found 113,200 cells and 117,261 nets with cell pins in both the netlist and
+The LEF check found 460 pins with 941 rectangles, all equal to the database's. The netlist
+check found 113,200 cells and 117,261 nets with cell pins in both the netlist and
 the database, and 320,658 cells in the netlist with physical cells. The netlist itself is not
 proved. ``make equivalence LAST_STAGE=final`` proves the same database equal to the RTL
 (EQUIVALENT, 34.5 s in the same build), and the netlist check shows that the view netlist is
@@ -145,7 +149,7 @@ Step                                       Wall time   Peak memory
 sign-off extraction (``views/spef``)       about 640 s 3.3 GB
 LEF, netlists and top (``views/layout``)   2 s         0.7 GB
 Liberty and constraints (``views/timing``) 60 s        1.6 GB
-``make views-check``                       37 s        1.0 GB
+``make views-check``                       33 s        1.0 GB
 ========================================== =========== ===========
 
 The sign-off command ran on two cores, every other session on three threads.
@@ -183,6 +187,22 @@ checked with ``make views-check VIEWS_CHECKED=build/views_bad/NAME``. Every run 
 
     FAIL: a net joins [('_071877_', 'A'), ('rebuffer22494', 'A'), ('rebuffer26238', 'Y')] (3 pins) in the database only
 
+``lef_shape``, the LEF with the rectangle of ``ad_col`` moved up by 0.024 um::
+
+    sed 's/^        RECT  0 72.672 0.084 72.696 ;$/        RECT  0 72.696 0.084 72.720 ;/' \
+        build/views/lef/riesa_dni.lef > build/views_bad/lef_shape/lef/riesa_dni.lef
+
+    FAIL: ad_col: shapes differ (database only [('M4', 0, 72672, 84, 72696)], LEF only [('M4', 0, 72696, 84, 72720)])
+
+``lef_m9``, the LEF with an obstruction over the whole die on M9 again::
+
+    FAIL: M9 has an obstruction over the supply pins
+
+``lib_missing``, a folder without the TT Liberty, so that the read-back session cannot run::
+
+    TT read-back: Error: views_top.tcl, 8 STA-1000
+    FAIL: build/views_bad/lib_missing/check/top_TT.tsv was not written (No such file or directory)
+
 ``gds_top``, a GDS with the cells ``riesa_dni`` and ``riesa_dni_spare``, both at the top::
 
     build/views_bad/gds_top/gds/riesa_dni.gds: top cells riesa_dni, riesa_dni_spare
@@ -193,8 +213,8 @@ Not checked
 
 * The Liberty views cover mode func only. Shift mode has no view, and its closed constraints
   are delivered as they are.
-* The LEF's pin shapes are not compared with the database or the GDS. The read-back checks
-  only their names, and no LVS was run against the abstract.
+* The LEF is compared with the database only. No LVS was run against the abstract, and its
+  obstructions are not compared with the shapes in the GDS.
 * The netlist with physical cells is compared by its cells only, not by its nets or supply pins.
 * The closed constraints of each mode name the reference register that the router's timing
   chose. The sign-off command chooses its own and may choose another register with an arrival

@@ -137,8 +137,8 @@ func, the routed netlist with and without physical cells, the SPEF of each corne
 sign-off command's own extraction, and the constraints of both modes as the block was closed.
 It took 12 minutes (703 s), 11 of them in that extraction, with a peak of 3.3 GB. `make
 views-check` reads the LEF and Liberty back at an empty top at each corner, compares every port's
-slack there with the block's own timing, and matches both netlists with the final database. It
-passed in 37 s. The Liberty views must be used with their boundary constraints, which derate the
+slack there with the block's own timing, and matches the LEF's pins and both netlists with the
+final database. It passed in 33 s. The Liberty views must be used with their boundary constraints, which derate the
 block's clock-to-output arcs. `runs/views_checks.rst` gives the files, the tolerance, the figures
 of each corner and what is left unchecked.
 
