@@ -109,7 +109,7 @@ An input check may differ by at most 0.5 ps either way. The top drives the ports
 which is an index point of the check tables, so only the rounding of the written tables remains.
 Clock-to-output arcs may read at most 0.5 ps optimistic and at most 1% of the clk period (9.65
 ps) pessimistic. The derate of the whole arc takes the largest late factor, where the block
-derates its wires by 1.05 only, so the outputs read a few ps pessimistic, and more so on long
+derates its wires, and at FF its data cells, by 1.05 only, so the outputs read a few ps pessimistic, and more so on long
 paths. The 10 fF load of the constraints also lies between the tables' load points of 1.07 and
 11.52 fF, so the arc is interpolated there.
 
@@ -129,15 +129,15 @@ FF     -0.006 ps   +0.008 ps  -7.644 ps    -6.299 ps
 ====== =========== ========== ============ ===========
 
 Each figure is the largest difference (top minus block) over its ports. The worst output
-differences are on ``scan_out`` for setup and ``ro_valid`` for hold. At every corner 458 ports
+differences are on ``scan_out`` for setup at every corner, and on ``ro_valid`` for hold at SS
+and FF. At every corner 458 ports
 were found in both views, no endpoint was unconstrained, and 788 port checks were compared. 120
 port checks have no arc in either view, all of them ports that mode func holds or leaves unread:
 ``scan_in[31:0]`` and ``scan_en`` by case analysis, ``rp_wdata[31:21]``, and the hold side of
 ``scan_out[31:0]``, which is bounded only by its maximum delay.
 
 The LEF check found 460 pins with 941 rectangles, all equal to the database's. The netlist
-check found 113,200 cells and 117,261 nets with cell pins in both the netlist and
-the database, and 320,658 cells in the netlist with physical cells. The netlist itself is not
+check found 113,200 cells and 117,261 nets with cell pins in both the netlist and the database, and 320,658 cells in the netlist with physical cells. The netlist itself is not
 proved. ``make equivalence LAST_STAGE=final`` proves the same database equal to the RTL
 (EQUIVALENT, 34.5 s in the same build), and the netlist check shows that the view netlist is
 that database without its physical cells.
