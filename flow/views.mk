@@ -38,7 +38,7 @@ views-layout: final
 # The views are written from a copy of the constraints without set_driving_cell, because the
 # model writer would count the driver's delay into every arc and the chip times its own drivers.
 VIEWS_SDC := $(VIEWS)/constraints/$(TOP)_func.sdc
-VIEWS_TIMING_INPUTS := build/final/inputs.sha256 build/views/spef/inputs.sha256 flow/views_timing.tcl \
+VIEWS_TIMING_INPUTS := build/final/inputs.sha256 $(VIEWS)/spef/inputs.sha256 flow/views_timing.tcl \
 	flow/views_sdc.tcl tools/views.mk $(SDC_FILES) $(KIT)/inputs.sha256
 
 # Liberty and boundary constraints for each corner, and the closed constraints of each mode
