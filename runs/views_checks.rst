@@ -25,6 +25,10 @@ File                               Made by
 ``spef/riesa_dni_{SS,TT,FF}.spef`` the sign-off command's extraction (``--only parasitics``)
 ================================== ==============================================================
 
+The GDS is the stream that the finishing stage merged from the DEF and the kit's cell layouts.
+Its fill is the decap and filler cells in every gap of the rows. No metal fill is drawn, because
+the ASAP7 flow has none.
+
 The LEF abstract has the die outline (439.56 by 219.78 um), the 458 signal pins with their
 shapes (310 on M4, 148 on M5), and obstructions over the whole die on M1 to M8. M8 carries the
 horizontal supply straps, so it is blocked as well. VDD and VSS are pins on M9, one rectangle
