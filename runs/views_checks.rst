@@ -26,8 +26,7 @@ File                               Made by
 ================================== ==============================================================
 
 The GDS is the stream that the finishing stage merged from the DEF and the kit's cell layouts.
-Its fill is the decap and filler cells in every gap of the rows. No metal fill is drawn, because
-the ASAP7 flow has none.
+Its fill is the decap and filler cells in every gap of the rows. The flow draws no metal fill.
 
 The LEF abstract has the die outline (439.56 by 219.78 um), the 458 signal pins with their
 shapes (310 on M4, 148 on M5), and obstructions over the whole die on M1 to M8. M8 carries the
