@@ -57,8 +57,21 @@ at the chip. The SDC of the views sets no driving cell, so that the clock port's
 not counted into every arc, and the chip applies its own drivers. ASAP7 has one set of
 extraction rules, so the three corners are extracted alike.
 
-The run that made the views, and how closely timing with the Liberty views agrees with flat
-timing of the block, are given in the run record of the views.
+The LEF abstract has the outline, the 458 signal pins with their shapes (M4 on the west and
+east edges, M5 on the north and south edges) and obstructions over the whole outline on M1 to
+M8. M8 carries the block's horizontal supply straps, so it is blocked too. ``VDD`` and ``VSS``
+are pins on M9, one rectangle for each of the block's M9 straps.
+
+The model writer puts the derates into the input checks but leaves them out of the
+clock-to-output arcs. Each corner's boundary SDC therefore derates the Liberty cell by that
+corner's largest late and smallest early factor, and it moves every port budget from the mean
+register arrival to the clock at the port. A chip must time each Liberty view together with
+its own corner's boundary SDC, because without its derate lines the outputs read up to 61 ps
+optimistic at SS. ``make views-check`` reads the LEF and Liberty back at an empty top and
+compares every port with the block's own timing on the same SPEF. It allows 0.5 ps either way
+on inputs, and on outputs 0.5 ps optimistic and 1% of the ``clk`` period pessimistic. The run
+record of the views gives the figures at each corner and what the check leaves out (the
+resets and clock ports, mode ``shift``, and the LEF against the GDS).
 
 Long-life set-up
 ----------------
@@ -271,6 +284,6 @@ Keep-outs and layers
 Signals may use M1 to M7 inside the outline, and the release run's floorplan check found
 them on M2 to M7, with the clock tree on M6 and M7. M8 and M9 carry only the supply straps.
 The chip therefore routes no signal over the block, and its only use of the block's area is
-to land the bumps' pads on the M9 straps of their own supply. For this the LEF abstract has
-to block M1 to M9 over the outline outside the pins. The block needs no keep-out outside its
+to land the bumps' pads on the M9 straps of their own supply. The LEF abstract blocks M1 to M8
+over the whole outline and leaves M9 to the supply pins. The block needs no keep-out outside its
 outline, because its rows end 2.16 um inside the edge.
