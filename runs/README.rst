@@ -40,6 +40,7 @@ grid_tree_4 [8]       final layout    not run not run   not run          3      
 grid_tree_5 [8]       sign-off groups +90.4   0.0       +6.9 (FF)        1        0       53,711
 release [9]           whole sign-off  +104.0  0.0       +4.4 (FF)        2        0       53,907
 keepouts [10]         sign-off groups +122.1  0.0       +4.2 (FF)        2        0       not kept
+keepouts_whole [11]   whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -86,6 +87,10 @@ area and the macros. Record ``whole_signoff.rst``, section "Release layout".
 [10] The release layout with routing keep-outs at the ends of the supply pads on M6 and M7, judged
 by ``--only slack,electrical,clocks,routing,ir``; the clock rule's spacing is met at every tree
 shape. Record ``clock_layer_keepouts.rst``.
+
+[11] ``make signoff`` in a clean clone of commit 293f237, the layout of ``keepouts``, verdict
+SIGNOFF PASS, with every own check passing but the clock insertion. Record ``whole_signoff.rst``,
+section "Layout with the supply pad keep-outs".
 
 Records:
 

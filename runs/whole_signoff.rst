@@ -262,3 +262,64 @@ SLVT share                              5.8% (6,618 of 113,182 cells)
 
 The figures that the command records are in ``signoff.csv``. The clock rows come from ``make
 clock-report`` in the same run, the rest from the command's ``report.json``.
+
+Layout with the supply pad keep-outs
+------------------------------------
+
+``make signoff`` was run in a clean clone of commit 293f237, the release layout with the
+routing keep-outs at the supply pads' ends (``clock_layer_keepouts.rst``). The clone built the
+whole flow from synthesis to GDS in about 7 minutes, and the sign-off command ran on six cores
+for 81 minutes (4,878 s), with up to 46 GB of memory and 22 GB of swap in use. The clone had
+no copy of the locked files beside it, so the command's ``lock`` check had nothing to compare
+and read N/A; CI runs that check on every landing::
+
+    PASS  slack        48 of 48 items passed, 1096 s
+    PASS  clocks       16 of 16 items passed, 3264 s
+    PASS  ir           2 of 2 items passed, 4004 s
+    PASS  routing      6 of 6 items passed, 4482 s
+    PASS  drc          3 of 3 items passed, 4772 s
+    PASS  mutants      2 of 2 items passed, 4878 s
+    SIGNOFF PASS riesa_dni: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same run::
+
+    PASS layout
+    PASS signoff
+    PASS equivalence
+    PASS check_floorplan
+    OPEN clock_report
+    PASS clock_layers
+    PASS slvt_share
+    PASS xprop
+    PASS scan_shift
+    8 passed, 0 failed, 1 open
+
+This is the first whole run in which every own check but the clock insertion passes. The
+equivalence proof of the final layout decided EQUIVALENT, and the clock layer check found 0 of
+35,251 tree shapes closer than 0.064 um. The command recorded its figures in ``signoff.csv``
+(commit d27b672).
+
+======================================= ==============================================
+Figure                                  Value
+======================================= ==============================================
+Setup slack, func (SS, TT, FF)          +122.1, +236.3, +275.4 ps
+Hold slack, both modes (SS, TT, FF)     +27.1, +16.4, +4.2 ps (``rp_wdata[8]`` input)
+Static IR drop at TT                    VDD 1.57% (11.0 mV), VSS 1.79% (12.5 mV)
+Data slew at SS                         69.2 ps worst (80 ps limit)
+Clock insertion, skew at SS             376.9 ps, 55.3 ps (TT 294.7 and 45.8, FF 265.8 and 43.0)
+Clock slew at SS                        47.9 ps on ``clk``, 40.3 ps on ``rp_clk``
+Port registers' offset from the mean    17.0 ps at SS (25 ps allowed); sign-off port skew 16.3 ps
+Macro clock pins from the mean          -26.5 ps at SS
+Clock rule spacing                      0 of 35,251 tree shapes under 0.064 um; 0 of 738 tree
+                                        nets below M6 outside pin access
+DRC                                     0 violations on 194 of 968 windows (82,124 stock markers
+                                        not judged)
+Routing                                 0 opens of 117,350 nets, 0 shorts, 0 router violations
+Power (TT, workload)                    244.8 mW
+Coverage                                99.83% of lines, 99.04% of branches
+Mutants                                 27 of 30, 19 of 20 in control logic
+Cells (sign-off size check)             68,240 at synthesis
+Utilization at the floorplan            52.36% of the frozen outline's core
+Longest scan chain                      1,587 flip-flops (limit 1,662)
+SLVT share                              5.8% (6,617 of 113,260 cells)
+======================================= ==============================================
