@@ -73,17 +73,17 @@ First review
      - Insertion budget did not follow from the cell tables
      - serious
      - SLVT trunk buffers, re-derived budget of about 295 ps
-     - clock insertion check ``make clock-report``: 405.2 ps at SS in run ``final_2``, and 373.6 ps on the release layout after the redesign (C1), over the 350 ps limit, so open in ``signoff/pending``
+     - clock insertion check ``make clock-report``: 405.2 ps at SS in run ``final_2``, 373.6 ps on the layout of the redesign (C1), and 376.9 ps on the release layout with the supply pad keep-outs (whole sign-off run on commit 293f237), over the 350 ps limit, so open in ``signoff/pending``
    * - R12
      - Balancing macros with the flip-flops needed thousands of hold buffers
      - serious
      - Macro clock pins 50 ps ahead on their own branches
-     - ``make clock-report``: macro pins 28.0 ps ahead of the flip-flops' mean at SS (run ``cts_tree``); hold at FF +5.6 ps in mode func and +1.5 ps in mode shift in run ``signoff_whole``, and +4.4 ps in both modes on the release layout, whose macro pins lead by 26.2 ps (C7); about 9,600 hold buffers in the tree and routing stages, most of them on scan paths between flip-flops (runs ``route_*``)
+     - ``make clock-report``: macro pins 28.0 ps ahead of the flip-flops' mean at SS (run ``cts_tree``); hold at FF +5.6 ps in mode func and +1.5 ps in mode shift in run ``signoff_whole``, +4.4 ps in both modes on the layout of the redesign, whose macro pins lead by 26.2 ps, and +4.2 ps on the release layout of commit 293f237, whose macro pins lead by 26.5 ps (C7); about 9,600 hold buffers in the tree and routing stages, most of them on scan paths between flip-flops (runs ``route_*``)
    * - R13
      - Port registers must sit near the mean arrival
      - minor
      - Port registers within 25 ps of the mean
-     - sign-off check ``clocks`` in run ``signoff_whole``: 16 of 16 items passed, port register skew 37.9 ps at SS against 48.2 ps; on the release layout 14.3 ps, and ``make clock-report`` holds the port registers to 25 ps of the mean (15.2 ps, C9)
+     - sign-off check ``clocks`` in run ``signoff_whole``: 16 of 16 items passed, port register skew 37.9 ps at SS against 48.2 ps; on the layout of the redesign 14.3 ps and on the release layout of commit 293f237 16.3 ps, and ``make clock-report`` holds the port registers to 25 ps of the mean (17.0 ps, C9)
    * - R14
      - H-tree nodes fell inside ALN macros
      - minor
@@ -239,12 +239,12 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - The budget's latest path takes 361.3 ps at SS at 0.13 fF/um, and double spacing removes only the 4 to 9% of tree capacitance that couples to M6 and M7 neighbours, so 350 ps is not reached within ten cells
      - serious
      - None within ten cells, since every nine-cell variant breaks the slew limit; the measured insertion is listed as open with its cause
-     - clock report on every build (``grid_tree_5`` 374.1 ps, release layout 373.6 ps at SS): open
+     - clock report on every build (``grid_tree_5`` 374.1 ps, layout of the redesign 373.6 ps, release layout of commit 293f237 376.9 ps at SS): open
    * - C2
      - The ``rp_clk`` root at its port reaches leaves up to 90 um away; in ``final_2`` the farthest leaf saw 51.3 ps
      - serious
      - A BUFx12f at the centroid of the leaves, after ``grid_tree_2`` measured 51.5 ps with the root alone (``grid_tree_1`` had 47.4 ps)
-     - clock report, ``rp_clk`` slew at SS (``grid_tree_5`` 37.7 ps, release layout 40.2 ps)
+     - clock report, ``rp_clk`` slew at SS (``grid_tree_5`` 37.7 ps, release layout of commit 293f237 40.3 ps)
    * - C3
      - The ``rp_clk`` port net had no clock rule, because the rule went only to nets that the tree stage created
      - minor
@@ -269,7 +269,7 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - Macro branches taken from the h3 nets lead the flip-flops by 24 to 28 ps, not 50, so the macros' input hold is closed with buffers
      - serious
      - Not kept: from the h2 nets the macros led by 50.7 ps, but a BUFx24 halfway to a 25 fF macro pin left 86 ps of slew, and an h2 net cannot carry a further 50 to 160 um to a buffer by the pin. The buffers stand by the pins on the h3 nets
-     - clock report, macro offset (``grid_tree_5`` -24.4 ps, release layout -26.2 ps at SS); hold at FF in sign-off (+4.4 ps on the release layout)
+     - clock report, macro offset (``grid_tree_5`` -24.4 ps, release layout of commit 293f237 -26.5 ps at SS); hold at FF in sign-off (+4.2 ps on that layout)
    * - C8
      - A tree run over CFG and HIST3 meets the macros' 0.054 um supply pads and cannot keep one M6 track
      - minor
@@ -279,4 +279,4 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - Port registers must sit within 25 ps of the flip-flops' mean (R13), and no step of the tree holds that
      - minor
      - The clock report measures the offset and fails over 25 ps; ungated port registers are clustered apart, with a buffer ahead of each of their leaf buffers
-     - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps, release layout 15.2 ps at SS)
+     - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps, release layout of commit 293f237 17.0 ps at SS)

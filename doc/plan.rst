@@ -799,11 +799,12 @@ clock-report`` (insertion at most 350 ps, flip-flop skew at most 80 ps, port reg
 clock-layers`` and the sign-off checks ``ir``, ``slack``, ``electrical`` and ``clocks``. The
 layer check must have failed on a layout that breaks its rule before it is trusted.
 
-Open items: on the release layout the insertion is 373.6 ps at SS with ten cells, while the
-slew (47.8 ps), skew (51.7 ps) and port registers (15.2 ps) are met. The build grid_tree_5
-before it had two taps behind one h3 net round ALN lane 0 at 51.2 ps (run record "Clock tree
-and grid redesign"). The macros lead the flip-flops by about 26 ps, not 50. Electromigration of the 0.032 um tree wires is not checked
-by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
+Open items: on the release layout (flow of commit 293f237, with the supply pad keep-outs) the
+insertion is 376.9 ps at SS with ten cells, while the slew (47.9 ps), skew (55.3 ps) and port
+registers (17.0 ps) are met. The layout of the redesign before the keep-outs read 373.6 ps, and
+the build grid_tree_5 before it had two taps behind one h3 net round ALN lane 0 at 51.2 ps (run
+record "Clock tree and grid redesign"). The macros lead the flip-flops by about 26 ps, not 50.
+Electromigration of the 0.032 um tree wires is not checked by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
 the tree cells, where their pins need access, and the routed builds showed no violation
 there.
 
