@@ -269,7 +269,8 @@ def build_page(arguments):
                     "SIGNOFF PARTIAL and this page signs nothing off.")
     elif verdict in ("PASS", "OPEN", "FAIL"):
         run = f"the whole sign-off run on commit {short}"
-        run_note = f"The sign-off command's verdict was SIGNOFF {verdict}."
+        bars = " with its release bars" if report.get("release") else ""
+        run_note = f"The sign-off command's verdict{bars} was SIGNOFF {verdict}."
     else:
         raise InputError(f"{report_path}: unknown verdict '{verdict}'")
     tree_note = "clean" if tree == "clean" else "with local changes"
@@ -395,9 +396,15 @@ def build_page(arguments):
     open_items = [f"* ``{key}``: {first_clause(reason)}." for key, reason in read_pending(arguments.pending)]
     if not open_items:
         open_items.append("* The list of pending items is empty.")
+    not_judged = []
     for name in sorted(report["checks"]):
-        if report["checks"][name].get("status") != "pass":
+        status = report["checks"][name].get("status")
+        if status == "n/a":
+            not_judged.append(name)
+        elif status != "pass":
             open_items.append(f"* The sign-off check ``{name}`` did not pass in {run}.")
+    if not_judged:
+        open_items.append(f"* The sign-off checks {', '.join(not_judged)} had nothing to judge (N/A) in {run}.")
     if same_run:
         for status, name, _reason in read_checks(arguments.checks, stamp):
             if status == "FAIL":
