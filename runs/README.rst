@@ -41,6 +41,7 @@ grid_tree_5 [8]       sign-off groups +90.4   0.0       +6.9 (FF)        1      
 release [9]           whole sign-off  +104.0  0.0       +4.4 (FF)        2        0       53,907
 keepouts [10]         sign-off groups +122.1  0.0       +4.2 (FF)        2        0       not kept
 keepouts_whole [11]   whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
+release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -92,6 +93,10 @@ shape. Record ``clock_layer_keepouts.rst``.
 SIGNOFF PASS, with every own check passing but the clock insertion. Record ``whole_signoff.rst``,
 section "Layout with the supply pad keep-outs".
 
+[12] The release run of release 1.0: ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit
+d27b672, verdict SIGNOFF PASS with the release bars, figures equal to row ``keepouts_whole``,
+own checks 9 passed and 1 open, then ``make views-check`` passed. Record ``release_1_0.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -118,5 +123,6 @@ Records:
   the tree's via landings (row ``keepouts``).
 * ``handoff_report.rst``: the hand-off page's generator, developed on a partial sign-off run and
   seen to fail on six bad inputs.
+* ``release_1_0.rst``: the release note of release 1.0 and its release run (row ``release_1_0``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.

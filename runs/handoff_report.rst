@@ -78,11 +78,27 @@ While the generator was written, it also stopped on the real report where it too
 The worst setup path in mode ``shift`` at SS runs to ``scan_out[31]``, an ``output_setup``
 item, so the generator now takes the lesser of the two items.
 
+Release run
+-----------
+
+The release run of release 1.0 (``release_1_0.rst``) built the page of a whole run for the
+first time, with the own checks' results and the clock logs of the same run, and its step
+``handoff`` passed. That page listed the five checks that read N/A (antenna, faults, frozen,
+levels, rebuilt) as checks that "did not pass". The generator now names them as checks that had
+nothing to judge, and says when the verdict came with the release bars. ``doc/handoff.rst`` was
+built again with the corrected generator from the release run's own folder, stamp and results::
+
+    python3 scripts/handoff_report.py --signoff build/signoff/riesa_dni --clock-checks build/clock_checks \
+        --pending signoff/pending --commit build/signoff_commit --checks build/signoff_checks \
+        --out doc/handoff.rst
+
+run in the release clone with the generator and pending list of the commit that follows the
+release.
+
 Not checked
 -----------
 
-The page of a whole run, with the own checks' results and the clock logs of the same run, has
-not been built, because ``make signoff`` was not run. The sign-off command gives the mean clock
+The sign-off command gives the mean clock
 arrival and the clock slew at TT against 60 ps, but not the insertion to the latest clock pin,
 the skew over every flip-flop or the slew at SS against 50 ps, and nothing on the clock layers,
 so the page takes these from the project's own logs. The macro paths in the slack figures are
