@@ -6,10 +6,10 @@ interface. The block is one flat level with a fixed outline of 439.56 x 219.78 u
 side east-west, and its core lies 2.16 um inside the outline. The ports and registers are in
 the interface document, and the behaviour in the specification.
 
-Figures below name the run that made them. Most come from the whole sign-off run of the
-release layout, ``make signoff`` on commit 2bbcfbb with the RTL of commit d6817fa (run record
-"Whole sign-off of the second final layout", section "Release layout"). This is called the
-release run below.
+Figures below name the run that made them. Most come from the release run of release 1.0,
+``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit d27b672, whose RTL is that of
+commit d6817fa and whose layout flow is that of commit 293f237 (run record "Release 1.0").
+This is called the release run below.
 
 Pins
 ----
@@ -128,22 +128,21 @@ clock pin of ``clk``:
 ====== ============== =========
 Corner Insertion (ps) Skew (ps)
 ====== ============== =========
-SS     373.6          51.7
-TT     291.5          42.4
-FF     262.4          39.4
+SS     376.9          55.3
+TT     294.7          45.8
+FF     265.8          43.0
 ====== ============== =========
 
 The insertion at SS is over the specification's 350 ps and stands open in the pending list.
 The tree has ten cells from the port to a flip-flop, and no nine-cell tree held the 50 ps
-slew limit (specification, Clock tree). The worst clock slew at SS was 47.8 ps. The macros
-are clocked 26.2 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
+slew limit (specification, Clock tree). The worst clock slew at SS was 47.9 ps. The macros
+are clocked 26.5 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
 same figures, because the clock paths do not depend on ``scan_en``.
 
 ``rp_clk`` enters on the north edge above the register port and has a small tree of its own
-(a root, a buffer at the centroid of its leaves and at most five leaf buffers). Its figures
-were not recorded in the release run. ``make clock-report`` on the same layout at commit
-9b1c3b6 reads 108.2 ps of insertion and 13.8 ps of skew at SS, 79.3 and 11.0 ps at TT, and
-67.0 and 9.7 ps at FF.
+(a root, a buffer at the centroid of its leaves and at most five leaf buffers). In the release
+run it had 108.2 ps of insertion and 13.9 ps of skew at SS, 79.3 and 11.0 ps at TT, and 67.0
+and 9.7 ps at FF.
 
 The two clocks are asynchronous. In scan shift both run at 10 ns.
 
@@ -152,16 +151,15 @@ Port budgets
 
 Every budget counts from the mean arrival of the port's clock at the block's registers, not
 from the clock port. An input delay is the time that the chip uses outside the block before
-the pin, and an output delay the time that it needs after the pin. The partial sign-off run on
-commit 864832c (the same layout, checks slack, clocks, ir and electrical) gives these mean
-arrivals in mode ``func``:
+the pin, and an output delay the time that it needs after the pin. The sign-off command gives
+these mean arrivals in mode ``func`` in the release run:
 
 ====== ============ ===============
 Corner ``clk`` (ps) ``rp_clk`` (ps)
 ====== ============ ===============
-SS     324.9        91.4
-TT     256.9        67.9
-FF     226.5        56.4
+SS     325.4        91.3
+TT     257.4        67.9
+FF     227.1        56.3
 ====== ============ ===============
 
 
@@ -276,7 +274,7 @@ VDD  11.0          1.57         2.0
 VSS  12.5          1.79         2.0
 ==== ============= ============ ===============
 
-These are the release run's figures at 244.7 mW (TT, the testbench's workload).
+These are the release run's figures at 244.8 mW (TT, the testbench's workload).
 
 Keep-outs and layers
 --------------------
