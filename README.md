@@ -15,77 +15,87 @@ macros.
 The picture shows the cells and macros of the routed design after the ECO stage, without wires
 (west: the two input trackers; centre-west: the six alignment buffers in two rows; centre: the
 HIST register files, CFG and SEL; east: the six TSI memories and the output registers). It is
-drawn by `make layout-picture` from the release layout (RTL of commit d6817fa).
+drawn by `make layout-picture` from the release layout.
 
 ## Status
 
-One `make signoff` on the release layout gave **SIGNOFF PASS** from the sign-off command
-(`signoff run signoff/riesa_dni.toml -j 6 --record`): 28 checks passed, six had nothing to
-judge, and its figures are recorded in `runs/signoff.csv`. Of the project's own checks in the
-same run, six passed, the equivalence proof of the final netlist failed in its own clock-gate
-fold and passed on the same layout once the fold was corrected (commit 4947161; the scan
-shift's netlist step then needed the same Liberty, commit 34ae05c, and passed again), and two stay
-**open** in `signoff/pending`: clock insertion (373.6 ps against 350) and the clock rule's
-double spacing at 88 via landings. The block is therefore not signed off on every target.
+Release 1.0 is commit d27b672. Its release run, `SIGNOFF_RELEASE=1 make signoff` in a clean
+clone of that commit, rebuilt the design from the RTL to GDS and ran the sign-off command with
+its release bars (`signoff run signoff/riesa_dni.toml -j 6 --release`) and the project's own
+checks. The sign-off command gave **SIGNOFF PASS** with its release bars (29 checks passed,
+five had nothing to judge), and its figures equalled those recorded by the whole run on commit
+293f237. Of the project's own checks, 9 passed and one stayed open, the clock insertion. The
+hand-off views were then built in the same clone and their check passed. The release note is
+`runs/release_1_0.rst`. The commits after d27b672 change only documents, run records, the
+wording of the pending row and the hand-off page's generator, whose page
+(`doc/handoff.rst`) was built from the release run's results.
 
-Every figure below comes from that run (runs/whole_signoff.rst, section "Release layout"),
-made from commit 2bbcfbb: the RTL's last change is commit d6817fa, and the commits after it
-change no file that the flow reads, except the netlist step of the equivalence proof and of
-the scan shift. The whole run was not repeated after those. The table names other
-sources where it uses them.
+**The block is not signed off on every target.** The sign-off command passes, but the clock
+insertion delay at SS is 376.9 ps against the 350 ps that the requirements allow, and it stands
+open in `signoff/pending` after three clock tree structures (see Open items). Every other target
+is met.
+
+Every figure below comes from the release run unless the Source column names another run. The
+RTL's last change is commit d6817fa, and the layout flow's last change is commit 293f237 (the
+routing keep-outs at the supply pads), so commits 293f237 to d27b672 share one layout. The
+whole run on commit 293f237 (`runs/whole_signoff.rst`, section "Layout with the supply pad
+keep-outs") gave the same figures.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +104.0 ps at SS (TT +228.9, FF +271.2), mode func; mode shift over 5.5 ns | sign-off `slack` (48 of 48 items) |
-| Hold at SS, TT and FF, both modes | >= 0 | +27.3 ps at SS, +16.5 at TT, +4.4 at FF | sign-off `slack` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +122.1 ps at SS (TT +236.3, FF +275.4), mode func; mode shift over 5.5 ns | sign-off `slack` (48 of 48 items) |
+| Hold at SS, TT and FF, both modes | >= 0 | +27.1 ps at SS, +16.4 at TT, +4.2 at FF | sign-off `slack` |
 | Max transition at SS, data | 80 ps | 69.2 ps | sign-off `electrical` (13 of 13) |
-| Max transition at SS, clock | 50 ps | 47.8 ps on clk, 40.2 ps on rp_clk | `make clock-report` |
-| Clock insertion | <= 350 ps | **373.6 ps at SS: open** (TT 291.5, FF 262.4) | `make clock-report` |
-| Clock skew | <= 80 ps | 51.7 ps at SS; port registers within 15.2 ps of the mean | `make clock-report`; sign-off `clocks` |
-| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 738 tree nets below M6; every tree wire 0.064 um from its neighbours along its sides; **88 via landings 0.049 to 0.063 um from a supply stack: open** | `make clock-layers` |
+| Max transition at SS, clock | 50 ps | 47.9 ps on clk, 40.3 ps on rp_clk | `make clock-report` |
+| Clock insertion | <= 350 ps | **376.9 ps at SS: open** (TT 294.7, FF 265.8) | `make clock-report` |
+| Clock skew | <= 80 ps | 55.3 ps at SS; port registers within 17.0 ps of the mean | `make clock-report`; sign-off `clocks` |
+| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 738 tree nets below M6 outside pin access; 0 of 35,251 tree shapes on M6 and M7 closer than 0.064 um to another net | `make clock-layers` |
 | SLVT share | <= 35% of cells | 5.8% | `make slvt-share` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
-| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; utilization 52.36% | `make check-floorplan` |
+| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; utilization 52.36% | `make check-floorplan`, sign-off `goals` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
 | Static IR drop at TT | <= 2% per rail | VDD 1.57% (11.0 mV), VSS 1.79% (12.5 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
 | Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,587 | `make check-floorplan`; `make scan-shift` passed through every chain |
-| Cells | about 67,000 (plan, Size and outline; the requirements estimated 48,000) | 68,240 at synthesis (sign-off `size`; 49,248 registers) | sign-off `size`, synthesis summary |
+| Cells | about 67,000 (plan, Size and outline; the requirements estimated 48,000) | 68,240 at synthesis (49,248 registers) | sign-off `size`, synthesis summary |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
-| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,200 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
+| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,124 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
 | Coverage | 90% lines and branches | 99.83% lines, 99.04% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are discussed in doc/verification.rst | sign-off `mutants` |
-| Equivalence of the final netlist | proved | equal (35 s), after the fold correction | `make equivalence LAST_STAGE=final`, runs/equiv_final.rst |
-| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | whole sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the survivors are discussed in doc/verification.rst | sign-off `mutants` |
+| Equivalence of the final netlist | proved | equal | `make equivalence LAST_STAGE=final` |
+| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS with the release bars (SS, TT, FF; modes func and shift) | sign-off command |
+| Hand-off views | built and checked | `make views` built every view in the release clone (14 minutes) and `make views-check` passed at SS, TT and FF (inputs within 0.010 ps, outputs up to 7.6 ps pessimistic) | `make views-check` in the release clone |
 
 ### Open items
 
-* Clock insertion is 373.6 ps against 350 ps. The clock tree and the power grid were designed
+* Clock insertion is 376.9 ps against 350 ps. The clock tree and the power grid were designed
   again together (specification, Clock tree and Power grid): the tree has ten cells of 24 to 38
   ps from the port to a flip-flop, three of them carrying the clock 320 um from the northeast
   corner to the centre. The extraction rules give M6 and M7 a single width, so a wider wire
   lowers no extracted figure, and the double-spaced wires extract to 0.12 to 0.13 fF per um.
   No nine-cell tree held the slew limit in the placed model. Three structures were built: the
   first H-tree (405.2 ps), its stronger-drive variant (400.4 ps, runs/cts_clock_tree.rst) and
-  the redesign (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst).
-* The clock rule `clock_tree_2s` keeps the layers' width and doubles their spacing on M6 and
-  M7. The router holds it along every wire, but 88 via landings of the tree stand 0.049 to
-  0.063 um from a supply stack, because line ends narrower than 0.0375 um are held to the
-  end-of-line rule instead. The sign-off `routing` check holds nets with a non-default rule to
-  the LEF's spacing, so only `make clock-layers` sees this.
-* The macros are clocked 26.2 ps ahead of the flip-flops' mean, not the plan's 50 ps
-  (doc/design_review.rst, C7).
+  the redesign (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst). The routing
+  keep-outs that hold the clock rule's spacing added 3.3 ps to the redesign's 373.6 ps
+  (runs/clock_layer_keepouts.rst).
+* The macros are clocked 26.5 ps ahead of the flip-flops' mean, not the plan's 50 ps
+  (doc/design_review.rst, C7). Hold at the macros is met with buffers.
 * The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
   reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
-  so `make clock-report` judges the clock slew and insertion that the requirements set.
+  so `make clock-report` judges the clock slew and insertion that the requirements set. The
+  command's `routing` check holds nets with a non-default rule to the LEF's spacing, so only
+  `make clock-layers` judges the clock rule's double spacing.
+* The Liberty views leave the derates out of their clock-to-output arcs, and their boundary
+  constraints derate the block's cell to make up for it (runs/views_checks.rst). A chip that
+  times the views without those constraints reads the outputs up to 61 ps optimistic at SS.
 * The cell count is 68,240 against the plan's corrected size of about 67,000 (the requirements
   estimated 48,000). The review fixes added about 1,900 cells, most of them the primary AIS-P
   flag's 768 flip-flops in the selection ring. The two input trackers hold most of the
   flip-flops in their circulating registers. `SLOT_GROUPS_PER_WORD` = 16 would only change the
   alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts 32. No function
   was padded or cut to move the count.
-* The bench takes about 34 of its 40 s: the selector run alone takes about 22 s, because a
+* The bench takes about 31 of its 40 s: the selector run alone takes about 22 s, because a
   B3 degrade can clear only at the end of a second 2,048-column window.
 * `doc/verification.rst` lists the cases that the bench leaves unchecked and the mutant that
   survives with an effect at the ports (95).
@@ -106,23 +116,25 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit 12d68c7 in a clean clone with an empty HOME, passed in
-18 minutes (1,061 s), where the same steps one after another had taken 28. The function checks
-and the early run (16 minutes each, the early run mostly on one core) set that time.
+`build/ci/`). The last run, on commit c63278d in a clean clone with an empty HOME, passed in
+12 minutes (700 s), while the release run's layout flow ran beside it for part of that time.
+The function checks (11 minutes) and the early run (9 minutes, mostly on one core) set that
+time. On commit 12d68c7 the same steps had taken 18 minutes side by side and 28 one after
+another.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
 clock insertion, skew and slew, clock layers and spacing, SLVT share, the four-state check and
 the scan shift); a miss listed in `signoff/pending` is reported as open. It stamps the commit
 that it runs on and ends with `make handoff`, which builds the hand-off page from the run's
-results. The sign-off command
-runs on six cores (`SIGNOFF_CORES` sets another count), records its figures in
-`runs/signoff.csv` and took 90 minutes on the release layout, with the machine's memory full.
-The layout flow itself takes about ten minutes from synthesis to GDS.
+results. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another count) and
+records its figures in `runs/signoff.csv`. With `SIGNOFF_RELEASE=1` it applies its release bars
+instead and holds its figures to that file. It took 81 minutes on the release layout, with the
+machine's memory full. The layout flow itself takes about seven minutes from synthesis to GDS.
 
 The sign-off command needs about 40 GB of memory and swap for its own process and about 4 GB
-more for each core, which is 64 GB on six cores. The run on six cores peaked at 47 GB of memory
-and 15 GB of swap, and a run on three cores without swap was stopped by the kernel at 47 GB
+more for each core, which is 64 GB on six cores. The runs on six cores peaked at 47 GB of memory
+and up to 22 GB of swap, and a run on three cores without swap was stopped by the kernel at 47 GB
 (runs/whole_signoff.rst). A 48 GB machine therefore needs swap added. `make signoff` compares the
 machine's memory and swap, and the part of them that is free, with this figure before it starts,
 and stops with a message when they are short. One core needs the least memory, but its DRC
@@ -150,14 +162,14 @@ of each corner and what is left unchecked.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command, configured in `signoff/riesa_dni.toml` with the
-  specification's limits in `signoff/riesa_dni.limits.toml`. Only its SIGNOFF PASS counts as
-  signed off.
+* `signoff`, the sign-off command (version 1.6d for release 1.0), configured in
+  `signoff/riesa_dni.toml` with the specification's limits in `signoff/riesa_dni.limits.toml`.
+  Only its SIGNOFF PASS counts as signed off.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step that each runs. Nothing outside
   `tools/` names them.
-* OpenROAD and KLayout (pictures, GDS merge), Verilator, and the ASAP7 platform under
-  `$FLOW_HOME/platforms/asap7`.
+* OpenROAD 26Q2 and KLayout 0.30.8 (pictures, GDS merge, the views' GDS check), Verilator
+  5.046, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
@@ -166,8 +178,8 @@ The project needs these installed tools:
 * `doc/integration.rst`: notes for the chip that places ten slices (views, long-life set-up,
   clock, port budgets, resets, scan, supply and layers).
 * `doc/handoff.rst`: the one-page hand-off report of aged slack, clock tree, clock-trunk layers,
-  IR drop and open items, written by `make handoff`. The committed page comes from a partial
-  sign-off run and says so. A whole `make signoff` rebuilds it in `build/handoff`.
+  IR drop and open items, written by `make handoff`. The committed page was generated from the
+  release run of release 1.0; every whole `make signoff` rebuilds it in `build/handoff`.
 * `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 * `doc/verification.rst`: the bench's runs and what each checks.
 * `runs/`: the run table and records.
