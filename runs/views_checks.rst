@@ -224,3 +224,13 @@ Not checked
   a fraction of a ps away.
 * Only a top that connects every port straight to the block was timed. The boundary constraints'
   reset budgets and cell derates were not tried at a real chip top.
+
+Release run
+-----------
+
+The release run of release 1.0 (``release_1_0.rst``) built the views again from a clean clone
+of commit d27b672, on the layout with the supply pad keep-outs, in 14 minutes, and ``make
+views-check`` passed. Its worst differences were -6.571 ps (SS) and -7.637 ps (FF) on the
+output setup of ``scan_out``, -0.423 ps (SS) and -6.292 ps (FF) on the output hold of
+``ro_valid``, and within 0.010 ps on every input. Its netlists held 113,278 cells without the
+physical ones and 320,708 with them, each equal to the database's.
