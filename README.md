@@ -95,8 +95,8 @@ keep-outs") gave the same figures.
   flip-flops in their circulating registers. `SLOT_GROUPS_PER_WORD` = 16 would only change the
   alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts 32. No function
   was padded or cut to move the count.
-* The bench takes about 33 of its 40 s in the release run: the selector run alone takes about 22 s, because a
-  B3 degrade can clear only at the end of a second 2,048-column window.
+* The bench takes about 33 of its 40 s in the release run: the selector run alone takes about
+  22 s, because a B3 degrade can clear only at the end of a second 2,048-column window.
 * `doc/verification.rst` lists the cases that the bench leaves unchecked and the mutant that
   survives with an effect at the ports (95).
 
