@@ -116,11 +116,10 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit c63278d in a clean clone with an empty HOME, passed in
-12 minutes (700 s), while the release run's layout flow ran beside it for part of that time.
-The function checks (11 minutes) and the early run (9 minutes, mostly on one core) set that
-time. On commit 12d68c7 the same steps had taken 18 minutes side by side and 28 one after
-another.
+`build/ci/`). The last run, on commit 1e4a92e in a clean clone with an empty HOME, passed in
+14 minutes (846 s). The function checks (13 minutes) and the early run (13 minutes, mostly on
+one core) set that time. The run before it, on commit c63278d, passed in 700 s, and on commit
+12d68c7 the same steps had taken 18 minutes side by side and 28 one after another.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
