@@ -39,7 +39,7 @@ views-layout: final
 # model writer would count the driver's delay into every arc and the chip times its own drivers.
 VIEWS_SDC := $(VIEWS)/constraints/$(TOP)_func.sdc
 VIEWS_TIMING_INPUTS := build/final/inputs.sha256 $(VIEWS)/spef/inputs.sha256 flow/views_timing.tcl \
-	flow/views_sdc.tcl tools/views.mk $(SDC_FILES) $(KIT)/inputs.sha256
+	flow/views_sdc.tcl flow/read_final_corner.tcl tools/views.mk $(SDC_FILES) $(KIT)/inputs.sha256
 
 # Liberty and boundary constraints for each corner, and the closed constraints of each mode
 views-timing: views-spef

@@ -1,17 +1,11 @@
-source build/kit/kit.tcl
 set_thread_count $::env(VIEWS_THREADS)
 set views $::env(VIEWS_DIR)
-set corner $::env(SIGNOFF_CORNER)
 
 # One corner a session, because with several loaded every view takes the slow corner's
 # clock-to-output.
-foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
-    read_liberty $lib
-}
-read_db build/final/riesa_dni.odb
-read_spef $::env(VIEWS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+set final_spef $::env(VIEWS_SPEF)
+set final_sdc $::env(VIEWS_SDC)
+source flow/read_final_corner.tcl
 
 # Liberty
 file mkdir $views/lib

@@ -1,14 +1,7 @@
-source build/kit/kit.tcl
 set_thread_count $::env(CHECK_THREADS)
-set corner $::env(SIGNOFF_CORNER)
-
-foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
-    read_liberty $lib
-}
-read_db build/final/riesa_dni.odb
-read_spef $::env(CHECK_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+set final_spef $::env(CHECK_SPEF)
+set final_sdc $::env(CHECK_SDC)
+source flow/read_final_corner.tcl
 
 # The budgets count from a register of the block, whose clock path shares its trunk with the
 # port registers, so the block alone earns a reconvergence credit at its outputs. A chip's
