@@ -42,6 +42,7 @@ release [9]           whole sign-off  +104.0  0.0       +4.4 (FF)        2      
 keepouts [10]         sign-off groups +122.1  0.0       +4.2 (FF)        2        0       not kept
 keepouts_whole [11]   whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
+trunk_9a [13]         sign-off groups +124.6  0.0       -8.5 (shift, FF) 2        0       not kept
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -97,6 +98,12 @@ section "Layout with the supply pad keep-outs".
 d27b672, verdict SIGNOFF PASS with the release bars, figures equal to row ``keepouts_whole``,
 own checks 9 passed and 1 open, then ``make views-check`` passed. Record ``release_1_0.rst``.
 
+[13] The nine-cell clock trunk of commit 5f18030, judged by ``--only ir,slack,electrical,clocks``
+(WNS setup at SS in mode func, hold the worst over both modes and the three corners; it also
+failed one data slew of 83.0 ps). The project's clock report read 356.0 ps of insertion and failed
+the clock slew (58.2 ps) and the port registers' offset (-32.6 ps). Not kept. Record
+``cts_binary_trunk.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -124,5 +131,7 @@ Records:
 * ``handoff_report.rst``: the hand-off page's generator, developed on a partial sign-off run and
   seen to fail on six bad inputs.
 * ``release_1_0.rst``: the release note of release 1.0 and its release run (row ``release_1_0``).
+* ``cts_binary_trunk.rst``: the fourth clock tree structure, a nine-cell trunk, with its budget
+  and build (row ``trunk_9a``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
