@@ -13,11 +13,12 @@ set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / do
 # clock cells
 set root_cell BUFx12f_ASAP7_75t_SL
 set trunk_cell BUFx12f_ASAP7_75t_SL
-set east_feed_cell BUFx16f_ASAP7_75t_SL
+set centre_cell BUFx16f_ASAP7_75t_SL
+set bar_cell BUFx16f_ASAP7_75t_SL
 set arm_cell BUFx12f_ASAP7_75t_SL
 set h2_cell BUFx16f_ASAP7_75t_SL
-set h3_cell BUFx12f_ASAP7_75t_SL
-set clock_tap_cell BUFx12f_ASAP7_75t_SL
+set h3_cell BUFx16f_ASAP7_75t_SL
+set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set leaf_buffer_cell BUFx6f_ASAP7_75t_SL
 set leaf_gate_cell ICGx4_ASAP7_75t_SL
 set macro_buffer_cell BUFx24_ASAP7_75t_SL
@@ -33,7 +34,8 @@ set tap_fanout 12
 set tap_span 30.0
 set h3_fanout 4
 set branch_fanout 2
-set arm_fanout 5
+set arm_fanout 4
+set bar_fanout 3
 
 # Clock cells keep 1 um off the macros' halos to leave room to legalize. Macro clock buffers keep
 # 3 um, because a row that ends at a halo is fed from one side and its last cells see the most drop.
@@ -241,27 +243,23 @@ proc branch {name x y input_net cell} {
     return $net
 }
 
-# Trunk: south along the east band on M7 to a buffer at the turn, then west along the channel at
-# mid height on M6 in three hops of about 106 um to the west arm site. Each hop ends in two
-# buffers, so the fan-out grows along the trunk instead of in levels of their own. A hop of 106 um
-# with two loads is at the slew limit, so it must run straight on one M6 track. The parallel nets
-# of a hop stand two rows apart, so that they do not load each other.
+# Trunk to the centre of the die: south along the east band on M7, then west along the channel at
+# mid height on M6, with a buffer at the turn, one halfway and one at the centre. The centre buffer
+# drives the bar buffers of both halves.
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 lassign [centre_of $root] root_x root_y
 set net [add_net clock_trunk_segment_1]
 $driver_pin connect $net
-# The turn buffer stands 10 um west of the root, because the root's wire with one load has slew to
-# spare and the hops with two loads have none.
-set turn_x [expr {$root_x - 10.0}]
-set trunk_net [branch clock_trunk_1 $turn_x $centre_y $net $trunk_cell]
-set hop_pitch 0.54
+set net [branch clock_trunk_1 $root_x $centre_y $net $trunk_cell]
+set net [branch clock_trunk_2 [expr {($root_x + $centre_x) / 2}] $centre_y $net $trunk_cell]
+set net [branch clock_trunk_3 $centre_x $centre_y $net $centre_cell]
 
-# The H-tree below the arm sites is planned from the taps up and built from the trunk down. Each
-# tap stands amid the share of a region that it drives. The buffers of a level sit together at
-# their centre, and each net drives only as many of them as a single-width wire carries within the
-# slew limit at SS: two at the end of an 84 um arm (branch_fanout), and up to arm_fanout at the end
-# of 55 um from an arm site to a quadrant centre. A third-level buffer stands a third of the way
+# The H-tree is planned from the taps up and built from the centre down. Each tap stands amid the
+# share of a region that it drives. The buffers of a level sit together at their centre, and each
+# net drives only as many of them as a single-width wire carries within the slew limit at SS: two
+# at the end of an 84 um arm (branch_fanout), four at the end of 55 um (arm_fanout), three for a bar
+# buffer at the middle of each half (bar_fanout). A third-level buffer stands a third of the way
 # from its centre to its taps (h3_fanout of them). A tap drives at most tap_fanout leaf drivers within
 # tap_span um (width plus height), so that no tap reaches round a macro to leaves on its far side.
 set step_x [expr {$die_width / 4.0}]
@@ -320,9 +318,14 @@ foreach side {west east} dx {-1 1} {
     }
 }
 
-# arm buffers of each half, each driving one run of second-level buffers at a quadrant centre
-foreach side {west east} {
-    set arms($side) {}
+set tap_nodes {}
+set tap_count 0
+set bar_count 0
+set h3_index 0
+foreach side {west east} dx {-1 1} {
+    # one arm buffer for each run of second-level buffers of one quadrant, and one bar buffer for
+    # each run of arm buffers
+    set arms {}
     foreach entry $plan {
         lassign $entry plan_side - arm h2_x h2_y h3_list
         if {$plan_side ne $side} {
@@ -336,93 +339,52 @@ foreach side {west east} {
             }
         }
         set part 0
-        set quadrant_arms [runs_of $feeds $arm_fanout]
-        foreach arm_run $quadrant_arms {
-            set offset [expr {($part - ([llength $quadrant_arms] - 1) / 2.0) * $hop_pitch}]
-            lappend arms($side) [list ${arm}_$part $offset $h2_x $h2_y $arm_run]
+        foreach arm_run [runs_of $feeds $arm_fanout] {
+            lappend arms [list ${arm}_$part $h2_x $h2_y $arm_run]
             incr part
         }
     }
-}
 
-set tap_nodes {}
-set tap_count 0
-set h3_index 0
-proc build_arm {side arm_entry input_net x y} {
-    global arm_cell h2_cell h3_cell clock_tap_cell tap_nodes tap_count h3_index
-    lassign $arm_entry arm_name offset h2_x h2_y arm_run
-    set arm_net [branch clock_h1_${side}_$arm_name [expr {$x + $offset}] $y $input_net $arm_cell]
-    foreach feed $arm_run {
-        lassign $feed h3_x h3_y run
-        set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net $h2_cell]
-        set group_index 0
-        foreach group_entry $run {
-            lassign $group_entry group_x group_y group
-            set group_net [branch clock_h3_${h3_index}_$group_index \
-                [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
-                $h3_cell]
-            lappend tap_nodes [list $group_x $group_y $group_net]
-            foreach tap_entry $group {
-                lassign $tap_entry share_x share_y payload
-                lassign $payload tap_name share
-                set tap [add_cell $clock_tap_cell $tap_name $share_x $share_y]
-                [$tap findITerm A] connect $group_net
-                set tap_net [add_net ${tap_name}_out]
-                [$tap findITerm Y] connect $tap_net
-                foreach leaf $share {
-                    [lindex $leaf 2] connect $tap_net
+    set bar_index 0
+    foreach bar_run [runs_of $arms $bar_fanout] {
+        set bar_net [branch clock_h1_${side}_bar_$bar_index [expr {$centre_x + $dx * $step_x / 2}] $centre_y \
+            $net $bar_cell]
+        incr bar_count
+        foreach arm_entry $bar_run {
+            lassign $arm_entry arm_name h2_x h2_y arm_run
+            set arm_net [branch clock_h1_${side}_$arm_name [expr {$centre_x + $dx * $step_x}] $centre_y \
+                $bar_net $arm_cell]
+            foreach feed $arm_run {
+                lassign $feed h3_x h3_y run
+                set feed_net [branch clock_h2_$h3_index $h2_x $h2_y $arm_net $h2_cell]
+                set group_index 0
+                foreach group_entry $run {
+                    lassign $group_entry group_x group_y group
+                    set group_net [branch clock_h3_${h3_index}_$group_index \
+                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
+                        $h3_cell]
+                    lappend tap_nodes [list $group_x $group_y $group_net]
+                    foreach tap_entry $group {
+                        lassign $tap_entry share_x share_y payload
+                        lassign $payload tap_name share
+                        set tap [add_cell $clock_tap_cell $tap_name $share_x $share_y]
+                        [$tap findITerm A] connect $group_net
+                        set tap_net [add_net ${tap_name}_out]
+                        [$tap findITerm Y] connect $tap_net
+                        foreach leaf $share {
+                            [lindex $leaf 2] connect $tap_net
+                        }
+                        incr tap_count
+                    }
+                    incr group_index
                 }
-                incr tap_count
+                incr h3_index
             }
-            incr group_index
         }
-        incr h3_index
+        incr bar_index
     }
 }
-
-# West half: the turn buffer drives two buffers a third of the way to the west arm site, each of
-# those two more at the centre, and each of those two arm buffers at the arm site.
-set west_arm_x [expr {$centre_x - $step_x}]
-set hop [expr {($turn_x - $west_arm_x) / 3.0}]
-set second_x [expr {$turn_x - $hop}]
-set third_x [expr {$turn_x - 2 * $hop}]
-set west_arms $arms(west)
-set third_count [expr {([llength $west_arms] + 1) / 2}]
-set second_count [expr {($third_count + 1) / 2}]
-if {$second_count > 2} {
-    error "[llength $west_arms] west arm buffers need more than two second-level trunk buffers"
-}
-set second_nets {}
-for {set index 0} {$index < $second_count} {incr index} {
-    set y [expr {$centre_y + ($index - ($second_count - 1) / 2.0) * 2 * $hop_pitch}]
-    lappend second_nets [branch clock_trunk_2_$index $second_x $y $trunk_net $trunk_cell]
-}
-for {set index 0} {$index < $third_count} {incr index} {
-    set y [expr {$centre_y + ($index - ($third_count - 1) / 2.0) * $hop_pitch}]
-    set third_net [branch clock_trunk_3_$index $third_x $y [lindex $second_nets [expr {$index / 2}]] $trunk_cell]
-    foreach arm_entry [lrange $west_arms [expr {2 * $index}] [expr {2 * $index + 1}]] {
-        build_arm west $arm_entry $third_net $west_arm_x $y
-    }
-}
-
-# East half: the east arm site lies by the second-level trunk buffers. Each of them also drives an
-# east buffer beside it, and that one, over a wire that runs 20 um east and back, a buffer that
-# drives half of the east arm buffers. The two stand for the trunk's third hop, so the east half
-# is clocked with the west.
-set east_arm_x [expr {$centre_x + $step_x}]
-set east_arms $arms(east)
-set east_share [expr {([llength $east_arms] + $second_count - 1) / $second_count}]
-for {set index 0} {$index < $second_count} {incr index} {
-    set y [expr {$centre_y + ($index - ($second_count - 1) / 2.0) * 2 * $hop_pitch}]
-    set net [branch clock_east_$index [expr {$second_x + 3.0}] $y [lindex $second_nets $index] $trunk_cell]
-    set net [branch clock_east_feed_$index [expr {$second_x + 23.0}] $y $net $east_feed_cell]
-    foreach arm_entry [lrange $east_arms [expr {$index * $east_share}] [expr {($index + 1) * $east_share - 1}]] {
-        build_arm east $arm_entry $net $east_arm_x $y
-    }
-}
-puts "trunk: $second_count second-level and $third_count third-level buffers for [llength $west_arms]\
-    west arm buffers, $second_count east feeds for [llength $east_arms] east arm buffers"
-puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets"
+puts "taps: $tap_count buffers on [llength $tap_nodes] third-level nets, $bar_count bar buffers"
 
 # Macro clock pins hang on branches of their own: one buffer for each macro, beside its clock pin,
 # driven by the nearest third-level net that has the fewest macro branches. The branch skips the

@@ -35,22 +35,6 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
-# M6 tracks at the middle of the rows' bands
-# The supply stacks put a pad on M6 at every rail under every M9 strap. On the platform's tracks,
-# which fall at every height against the rails, a wire jogs round each column of pads, and a tree
-# wire went through two vias every 10 to 20 um. M6 keeps one track in every row, 0.135 um above
-# the rail, which passes every column straight and 0.103 um from the pads, so that the clock rule's
-# wires can use it as well as signal wires.
-set m6 [[$db getTech] findLayer M6]
-set dbu [$block getDbUnitsPerMicron]
-set m6_rows [expr {int(($core_top - $core_bottom) / $row_height)}]
-set m6_columns [expr {int($die_width / 0.048)}]
-odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
-set m6_grid [odb::dbTrackGrid_create $block $m6]
-$m6_grid addGridPatternX [expr {round(0.012 * $dbu)}] $m6_columns [expr {round(0.048 * $dbu)}]
-$m6_grid addGridPatternY [expr {round(($core_bottom + $row_height / 2) * $dbu)}] $m6_rows \
-    [expr {round($row_height * $dbu)}]
-
 # macro roles from master and instance names
 proc lane_of {name} {
     if {![regexp {lane\\?\[?_?([0-9]+)} $name -> lane]} {
