@@ -18,7 +18,7 @@ package riesa_dni_model_pkg;
   localparam int TI_COLUMNS = 128;
   localparam int MAX_CANDIDATES = 24;
   localparam int MAX_SWITCHES = 6;
-  localparam int MAX_MOVES = 8;
+  localparam int MAX_MOVES = 24;
   localparam int FRAME_SPE_BYTES = 783;
   localparam int PASS_HISTORY = 24;
 
