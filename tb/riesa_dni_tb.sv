@@ -131,6 +131,8 @@ module riesa_dni_tb;
   riesa_dni_stream add_stream;
 
   longint cycle = 0;
+  realtime cycle_ns = 0;
+  realtime previous_cycle_ns = 0;
   longint ring_start_at = -1;
   longint trib_start_at = -1;
   int     core_reset_left = 0;
@@ -199,6 +201,8 @@ module riesa_dni_tb;
 
   always @(negedge clk) begin
     cycle++;
+    previous_cycle_ns = cycle_ns;
+    cycle_ns = $realtime;
     ring_out_bus = {ro_data, ro_valid, ro_col, ro_spe, ro_j1};
     trib_out_bus = {to_data, to_valid, to_col, to_spe, to_j1};
     if (outputs_checked) begin
@@ -2122,6 +2126,7 @@ module riesa_dni_tb;
     int missing;
     int extra;
     int left_count;
+    int sweep_offset;
     string offsets;
     string fits;
 
@@ -2208,7 +2213,7 @@ module riesa_dni_tb;
     add_stream.start_moved_cycle = 40;
     add_stream.extra_start_column = 110;
     add_stream.extra_start_cycle = 77;
-    watchdog_cycles = 48000;
+    watchdog_cycles = 60000;
     begin_run();
 
     // the default wait-to-restore (5 ticks of 8 sweeps) outlasts the run
@@ -2304,6 +2309,7 @@ module riesa_dni_tb;
     end
     model.sweep_failures(move, model.move_ring_column[move] - 2, model.move_ring_column[move] + 6);
     fitting = 0;
+    sweep_offset = -1;
     offsets = "";
     fits = "";
     for (int offset = 0; offset < 8; offset++) begin
@@ -2318,6 +2324,7 @@ module riesa_dni_tb;
       offsets = {offsets, $sformatf(" %0d:%0d/%0d/%0d", offset, must_count, missing, extra)};
       if (missing == 0 && extra == 0 && must_count > 0) begin
         fitting++;
+        sweep_offset = offset;
         fits = {fits, $sformatf(" %0d", offset)};
       end
     end
@@ -2343,7 +2350,84 @@ module riesa_dni_tb;
     for (int group = 3; group < GROUPS; group += 31)
       check_selection(step_slots[group], !left[group], 0, 0, "selection after the sweep with tributary-in out of step");
     check_read(TI_ERRORS, 5, 32'hFFFFFFFF, "tributary-in schedule errors after the long move");
+
+    if (fitting == 1)
+      early_start_reads(sweep_offset);
+    else
+      bench_error("no single column offset for the reads around ring-in starts one cycle early");
     wait_ring_column(model.ring_schedule.column + 2);
+  endtask
+
+  // Slot group 114 is evaluated from cycle 154 of its sweep column, so a ring-in start one
+  // cycle early turns cycle 159, which stores its result, into a valid cycle, and a table read
+  // in the free cycle of that evaluation leaves other read data behind it. Slot 687 (word 1 of
+  // the group) is forced to the primary, a switch that waits for its next J1 after the end of
+  // the run, while its secondary fails in six sweeps at PERSIST 7. The word read meanwhile
+  // (slot 504) has its secondary down since reset, and a switch-at-once flag derived from that
+  // word would make the switch at once.
+  localparam int HELD_SLOT = 687;
+  localparam int READ_SLOT = 504;
+  localparam int EARLY_STARTS = 6;
+  localparam real EARLY_LEAD = 18.2;
+  localparam real RP_POSEDGE_NS = 6.7;
+
+  task automatic early_start_reads(input int offset);
+    longint columns [EARLY_STARTS];
+    longint column;
+    int shift;
+    int first_move;
+    realtime clk_ns;
+    realtime move_ns;
+    realtime sample_ns;
+    real lead;
+    string leads;
+    write_setting(PERSIST, 7);
+    write_config(HELD_SLOT, slot_config(MODE_SELECT, 0, 0, 2));
+    swap_pages();
+
+    // sweep columns of band 7, and AIS-P on the held secondary through every window they take
+    column = model.ring_schedule.column + 10;
+    column += wrap(7 - offset - column, 8);
+    foreach (columns[index])
+      columns[index] = column + 8 * index;
+    wait_ring_cycle(40, 60);
+    shift = ring_stream.column - int'(model.ring_schedule.column);
+    ring_stream.set_ais(HELD_SLOT, 0, int'(columns[0]) - 8 + shift, int'(columns[EARLY_STARTS - 1]) + 1 + shift);
+    if (ring_stream.first_j1[HELD_SLOT] + 9 * ROW_COLUMNS < columns[EARLY_STARTS - 1] + 2 * SETTLE_COLUMNS + shift)
+      bench_error($sformatf("slot %0d has a ring-in J1 before the end of the run", HELD_SLOT));
+
+    // The request is sampled 18.2 to 28.6 clk cycles ahead of the moved start, one rp_clk
+    // period, and the phase between the clocks moves on by 3.1 cycles from start to start.
+    leads = "";
+    first_move = model.moves;
+    foreach (columns[index]) begin
+      wait_ring_column(columns[index] - 1);
+      wait_ring_cycle(40, 60);
+      ring_stream.set_early(int'(columns[index]) + shift, 1);
+      add_stream.set_early(int'(columns[index]) + shift, 1);
+      wait_ring_column(columns[index]);
+      clk_ns = cycle_ns - previous_cycle_ns;
+      move_ns = cycle_ns + (model.ring_schedule.start_of(columns[index]) + COLUMN_CYCLES - 0.5 - cycle) * clk_ns;
+      sample_ns = RP_POSEDGE_NS + RP_CLK_NS * $floor((move_ns - EARLY_LEAD * clk_ns - RP_POSEDGE_NS) / RP_CLK_NS);
+      lead = (move_ns - sample_ns) / clk_ns;
+      #(sample_ns - 12.0 - $realtime);
+      check_selection(READ_SLOT, 1, -1, 1, "read around a ring-in start one cycle early");
+      leads = {leads, $sformatf(" %0.1f", lead)};
+    end
+    wait_ring_column(columns[EARLY_STARTS - 1] + SETTLE_COLUMNS + 3);
+    check_selection(HELD_SLOT, 1, 0, 0, "forced primary waiting for the common J1 through the failing sweeps");
+    $display("ring-in starts one cycle early in columns %0d to %0d, SEL_STATE of slot %0d sampled%s clk cycles ahead",
+             columns[0], columns[EARLY_STARTS - 1], READ_SLOT, leads);
+    if (model.moves != first_move + EARLY_STARTS)
+      bench_error($sformatf("%0d moved column starts around the reads, expected %0d", model.moves - first_move, EARLY_STARTS));
+    for (int index = first_move; index < model.moves; index++) begin
+      $display("ring-in column start moved at cycle %0d: %0d of %0d select bytes squelched where AIS-P is required, squelch seen up to %0d cycles",
+               model.move_at[index], model.move_squelched[index], model.move_required[index],
+               model.move_last_squelch[index]);
+      if (model.move_required[index] == 0)
+        bench_error($sformatf("no select slot passed where AIS-P is required after the move at cycle %0d",
+                              model.move_at[index]));
+    end
   endtask
 
   initial begin
