@@ -358,8 +358,8 @@ Runs
      - the reset values of every register and of a sample of each table, each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, an access acknowledged before a core reset returns the value before it, any other is acknowledged within its time after initialization and returns the value after it or takes effect, the port works after each reset, traffic throughout
      - R8, S6, V6
    * - input_errors
-     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group
-     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group; then, with PERSIST 7, six ring-in column starts one cycle early in the sweep columns of slot group 114, each with a SEL_STATE read, while slot 687 waits for its next J1 to take the forced primary and its secondary is in AIS-P for six sweeps (early_read case)
+     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them, and slot 687 on its secondary after the reads
      - R7, V10, V11
    * - reset_random
      - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
@@ -373,6 +373,36 @@ through_latency_cycles``. Every run prints ``FIGURE cycles``.
 Findings R10 to R14 concern the clock tree, the layout and sign-off timing, and are not checked
 by the testbench. R8's four-state check is the bench's own runs in the four-state simulator,
 where an unknown output byte fails the comparison.
+
+Table reads during an evaluation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The selector evaluates slot group 114 from cycle 154 of its sweep column and stores the result
+in cycle 159, the next idle cycle. A ring-in column start one cycle early makes cycle 159 a
+valid cycle, so the result is stored four cycles later, and a SEL_STATE read can take the free
+cycle of that evaluation and replace the selector's read data in between. The specification
+still requires the result of the evaluation itself. The early_read case at the end of
+input_errors sets PERSIST 7 and puts slot 687 (word 1 of group 114), which is on its secondary,
+in mode 1 with ``sel_cmd`` 2. Its switch to the primary then waits for its next J1, which comes
+after the end of the run. An AIS-P gap fails the secondary in six sweeps, one too few to declare
+the defect. In each of those six sweep columns the ring-in start comes one cycle early and
+SEL_STATE of slot 504 is read. Slot 504 has its secondary down since reset, so a switch-at-once
+flag derived from its word would make the switch of slot 687 at once, and no later sweep would
+undo it. Ring-out must carry the secondary of slot 687 once the squelch of the last start has
+ended, and SEL_STATE must read the pending switch without a defect.
+
+The sweep columns of group 114 follow the one column offset that fits the primary failures after
+the long tributary-in move, and the run fails when no single offset fits. The bench cannot place
+a read to a ``clk`` cycle, so it picks the ``rp_clk`` edge that samples the request 18.2 to 28.6
+``clk`` cycles (one ``rp_clk`` period) ahead of the moved start. It takes the ``clk`` period
+from its own edges, because the simulator's 1 ps resolution makes the half period 0.482 ns. By
+the unit designs of the register port and the selector, the read is issued in the cycle after
+the 19th ``clk`` edge from the first one that sees the request, or in the next free cycle, so
+it meets the free cycle of group 114 for leads between 21 and 26 cycles. The phase between the
+clocks moves on by 3.1 cycles from one start to the next. In run ``so_fn`` on commit 53583f8
+the six starts, in columns 262 to 302, had leads of 23.0, 26.1, 18.8, 21.8, 24.9 and 28.0
+cycles. A scratch copy of that bench that printed the selector's table reads saw the read in the
+free cycle of group 114 at the first, fourth and fifth start.
 
 Cases of the specification review
 ---------------------------------
@@ -449,6 +479,10 @@ input_errors   39,917   1.6      pass
 reset_random   16,690   0.5      fail from random seed 11: 17 ring-out bytes
 ============== ======== ======== ============================================
 
+The sign-off command's function checks on commit 53583f8 (run ``so_fn`` below) passed every run.
+Only input_errors changed, to 51,111 cycles and 1.8 s with the early_read case, and the eleven
+runs took 998,493 cycles and 33.6 s of simulation together (selector 22.5 s).
+
 The workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
 of 5 cycles. The selector run counts 864 select bytes that the primary AIS-P flag had to
 squelch, all squelched, and reset_random the 18 bytes of the first ring-in column in mode 3. In
@@ -462,7 +496,10 @@ initialization in its 3,456 cycles.
 The select slots are squelched after every ring-in move of the input_errors run for ten columns
 and carry their selected copy again after it. The tributary-in moves at cycles 8345 and 23230
 fall inside the squelch of a ring-in move, so the bench requires no bytes of their own there.
-The cycle of each move is the bench cycle, and the other figures are cycles counted from it.
+The six starts one cycle early of the early_read case come eight columns apart, so each squelch
+but the last is cut short by the next start. The cycle of each move is the bench cycle, and the
+other figures are cycles counted from it. The rows from cycle 42156 on come from run ``so_fn``
+on commit 53583f8, and the rows before them are the same in that run.
 
 ========================= ===== == ========= ========== ==============
 Move                      Cycle n  Required  Squelched  Last squelched
@@ -473,6 +510,12 @@ ring-in, 1 cycle early    11594 0  378       378        1593
 ring-in, 3 cycles late    21837 3  1018      1018       1598
 tributary-in, 5 late      23230 4  0         0
 tributary-in, 80 early    37070 64 62        62         318
+ring-in, 1 cycle early    42156 0  1331      1331       1278
+ring-in, 1 cycle early    43435 0  1331      1331       1278
+ring-in, 1 cycle early    44714 0  1331      1331       1278
+ring-in, 1 cycle early    45993 0  1331      1331       1278
+ring-in, 1 cycle early    47272 0  1331      1331       1278
+ring-in, 1 cycle early    48551 0  1665      1665       1598
 ========================= ===== == ========= ========== ==============
 
 After the long tributary-in move 70 of the 128 slots of the sweep case left the primary. Offset 1
@@ -490,18 +533,22 @@ without the random-start arguments (run ``so_measure`` on each, ``signoff run ..
 bench,coverage,mutants``). The committed bench keeps those arguments. Once the RTL was
 corrected (commit d6817fa), the whole sign-off run of the release layout measured them with the
 random-start arguments in place: 99.83% of lines (1,203 of 1,205), 99.04% of branches (515 of
-520), and 27 of 30 mutants (19 of 20 in control logic), with the same four survivors.
+520), and 27 of 30 mutants (19 of 20 in control logic), with the same four survivors. Run
+``so_fn`` (``signoff run signoff/riesa_dni.toml --only bench,coverage,mutants -j 3``) measured
+them again on commit 53583f8, with the same draw of mutants and the random-start arguments in
+place, after the early_read case had been added.
 
-============================== ========================== ========================== ==========================
-Figure                         Last release (9361e7d)     Merge (b88b5d0)            This bench (5ac422c)
-============================== ========================== ========================== ==========================
-lines covered                  99.7%                      99.67% (1,200 of 1,204)    99.83% (1,202 of 1,204)
-branches covered               98.8%                      98.65% (513 of 520)        99.04% (515 of 520)
-mutants caught, all modules    27 of 30                   27 of 30                   27 of 30
-mutants caught, control logic  19 of 20                   19 of 20                   19 of 20
-============================== ========================== ========================== ==========================
+============================== ========================== ========================== ========================== ==========================
+Figure                         Last release (9361e7d)     Merge (b88b5d0)            Bench of 5ac422c           Early reads (53583f8)
+============================== ========================== ========================== ========================== ==========================
+lines covered                  99.7%                      99.67% (1,200 of 1,204)    99.83% (1,202 of 1,204)    99.83% (1,203 of 1,205)
+branches covered               98.8%                      98.65% (513 of 520)        99.04% (515 of 520)        99.04% (515 of 520)
+mutants caught, all modules    27 of 30                   27 of 30                   27 of 30                   27 of 30
+mutants caught, control logic  19 of 20                   19 of 20                   19 of 20                   20 of 20
+============================== ========================== ========================== ========================== ==========================
 
-The simulation of the eleven runs took 37.3 s in the run ``so_measure`` on 5ac422c. The merge
+The simulation of the eleven runs took 37.3 s in the run ``so_measure`` on 5ac422c, and 33.6 s
+in run ``so_fn`` on 53583f8, whose input_errors run is 11,194 cycles longer. The merge
 brought more branches than the last release had and fell to 98.65% of them, and the new CONTROL
 writes of regport reach the register bridge's wait for the copy (``register_bridge.sv`` line
 184) and a register port reset during it (line 180). The five branches left are two case
@@ -510,7 +557,8 @@ defaults that no state code reaches (``config_table.sv`` line 240, ``register_br
 the register bridge passes a TICK of 0 on as 1, and a tributary-in take that meets the pop of
 its own queue entry (lines 367 and 368), which needs the take in the very cycle of that pop.
 
-The same four mutants survive as at the last release. Three change nothing that the ports show:
+Three mutants survive, the same three as at the last release, and none of them changes what the
+ports show:
 
 * Mutant 13 enables the SEL memory in every cycle (``sram_256x64.sv`` line 10). It only adds
   reads in cycles that the selector leaves idle. Each read that the selector uses is taken into
@@ -525,14 +573,27 @@ The same four mutants survive as at the last release. Three change nothing that 
   a core reset, where they can make one HIST3 read. The stage after them is reset, so the
   state after the reset is the same.
 
-One stays open. Mutant 95 loads the selector's result for the second word of a group in every
-cycle instead of in its evaluation step (``service_selector.sv`` line 528). The result is
-stored five cycles after the group was taken from the queue, and in the fixed valid pattern
-that cycle is always idle, so the stored value is the same. It differs only when a moved ring-in
-column start postpones that idle cycle while a SEL_STATE read has replaced the read data in the
-free cycle of the same evaluation. The selection can then be wrong for up to three slots until
-the next sweep. The register read cannot be placed to the ``clk`` cycle from the port, so no
-run reaches it.
+Mutant 95 loads the selector's switch-at-once flags of the second word of a group in every
+cycle instead of in its evaluation step (``service_selector.sv`` line 528, ``result_once``). The
+flags are stored five cycles after the group was taken from the queue, and in the fixed valid
+pattern that cycle is always idle, so the stored value is the same. It survived up to the last
+release and is caught by the early_read case of input_errors (see Table reads during an
+evaluation). With the mutant, the read of slot 504 in the free cycle of group 114 leaves a flag
+derived from that word in the result, and slot 687 takes the forced primary at once instead of
+at its next J1. Run ``so_fn`` failed input_errors on the mutant with six ring-out bytes of slot
+687, one in each column from column 313, where the squelch of the last start ends, to the end
+of the run::
+
+    MISMATCH ring-out cycle 50298 column 313 slot 687: seen ac spe 1 j1 0, expected 96/10(m3ff p2 s1); secondary 25a, primary 2b2/3ff at d 2, state 2, selection 1
+    6 output mismatches, 0 other errors
+    BENCH FAIL
+
+The first version of the case (commit e864c8b) left slot 687 on its secondary with no command.
+It failed on a scratch copy of the RTL whose line 528 loads the new selections as well as the
+flags in every cycle, but the sign-off command's mutant loads only the flags, and a switch at
+once to the selection already in use changes nothing. Run ``so_fn`` on e864c8b therefore kept
+mutant 95 as a survivor (27 of 30, 19 of 20). The forced switch of commit 53583f8 gives the flag
+a selection to act on.
 
 Results of the review's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
