@@ -402,7 +402,9 @@ it meets the free cycle of group 114 for leads between 21 and 26 cycles. The pha
 clocks moves on by 3.1 cycles from one start to the next. In run ``so_fn`` on commit 53583f8
 the six starts, in columns 262 to 302, had leads of 23.0, 26.1, 18.8, 21.8, 24.9 and 28.0
 cycles. A scratch copy of that bench that printed the selector's table reads saw the read in the
-free cycle of group 114 at the first, fourth and fifth start.
+free cycle of group 114 at the first, fourth and fifth start. The input_errors run of 53583f8
+also passed in the four-state simulator, with the same leads. The other runs were not run there
+on this commit.
 
 Cases of the specification review
 ---------------------------------
