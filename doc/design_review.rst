@@ -280,3 +280,77 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - minor
      - The clock report measures the offset and fails over 25 ps; ungated port registers are clustered apart, with a buffer ahead of each of their leaf buffers
      - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps, release layout of commit 293f237 17.0 ps at SS)
+
+Review of the nine-cell trunk
+-----------------------------
+
+The nine-cell trunk (specification, section "Budget", and the run record "Nine-cell trunk") was
+reviewed after its first build, apart from its design, against the requirements. The review read
+the budget, the tree script, the routed build and the grid, timed 26 further variants in a copy of
+the placed model, and read paths, arrivals and hold of the build with OpenSTA. It did not run the
+sign-off command or a drop analysis of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The east half is clocked 26 ps before the west (half means 316.6 and 342.9 ps), which puts the east ring-out registers 32.6 ps ahead of the mean
+     - serious
+     - The east feed was delayed by a buffer (``trunk_9c``, then 14.9 ps late) and then by a wire loop of 15 and 20 um (``trunk_9d`` and ``trunk_9e``); the offset stayed at -25.6 and -26.3 ps
+     - clock report, port register offset: open in every build, and the structure is not kept
+   * - N2
+     - Hold at FF fails on the west input port registers (``u_ti_tracker.s1_data[15]``, -0.04 ps in func and -8.5 ps in shift), which have +29.2 and +25.3 ps in the release
+     - serious
+     - None, since the structure is not kept
+     - sign-off ``slack`` on ``trunk_9a``
+   * - N3
+     - The hops that break the slew are the ones whose M6 runs jog (up to 60 VIA67), while the two cleanest hops meet 50 ps, so the first build did not decide whether straight hops hold the slew
+     - serious
+     - Builds with one M6 track in the middle of each row's band (``trunk_9c`` to ``trunk_9e``), in which the hops changed row two to eight times; their hop ends still read 51 to 54 ps, and some h2 nets rose to 54.6 ps
+     - clock report on each build (worst slew 52.6, 52.7 and 54.6 ps)
+   * - N4
+     - The per-um resistance of the hops was the sum of every resistor of each net; driver to load it is 13.7 to 18.9 ohm per um (mean 15.5)
+     - minor
+     - The run record gives both; the model's routed variant stays at 16.4 ohm per um as a measured worst case
+     - SPEF of ``trunk_9a``
+   * - N5
+     - The placed model matches the build in total but its stages differ by -2.4 to +2.2 ps, and its h2 slew is typical, not the worst net's
+     - minor
+     - None; the model is used to compare variants and each build is judged by the clock report
+     - ``scripts/clock_budget.py`` against the path of ``trunk_9a``
+   * - N6
+     - Seven tree buffers stand 3.5 to 4.3 um from the sites that carry the grid's extra stacks
+     - minor
+     - None, since the structure is not kept; ``trunk_9a`` read 1.57% and 1.79% of drop
+     - sign-off ``ir`` on ``trunk_9a``
+   * - N7
+     - Hold at the macros with the macro offset of -32.7 ps
+     - minor
+     - None needed: +11.4 ps at FF into a macro pin (release +12.0 ps)
+     - OpenSTA hold report of ``trunk_9a``
+   * - N8
+     - A clock spacing wider than 0.064 um fits the 0.238 um band only up to 0.103 um, and at 0.096 um only 200 of 798 rows have an M6 track in the window
+     - minor
+     - None; wider spacing would gain only the coupling above a lone wire (340.7 ps and 49.8 ps in the model at 0.100 fF per um)
+     - track arithmetic; model variants
+   * - N9
+     - No variant reaches 340 ps with every slew at 47 ps or less at the routed wire values; a hop with two loads stays within 47 ps only up to 92 to 96 um
+     - serious
+     - None within nine cells; a fourth hop makes ten cells (360.9 ps in the model)
+     - 26 model variants and a sweep of 96
+   * - N10
+     - The 356 ps of the first build belongs to its jogged routing; straight hops would give about 351.7 ps
+     - minor
+     - The straighter builds read 364.9, 351.7 and 349.7 ps, the last with slew and port offset broken
+     - clock report on ``trunk_9c`` to ``trunk_9e``
+   * - N11
+     - Three comments of the tree script did not hold for the build (two loads within the slew limit, no buffer only to fan out, the east half clocked with the west)
+     - minor
+     - The script went back to the release tree
+     - commits a63cb0f and d778b83

@@ -704,10 +704,12 @@ T3 to two arm buffers at the west arm site), so the centre and bar levels go and
 remain. The placed model (``scripts/clock_budget.py``, variants in ``scripts/clock_budget.json``)
 gave 341.5 ps and 46.8 ps of slew with the hops at 13.9 ohm and 0.115 fF per um. Routed, the
 hops change track about twelve times each and extract to 16.4 ohm and 0.128 fF per um, and the
-build read 356.0 ps with 58.2 ps of slew at the hop ends (run record "Nine-cell trunk"). A hop of
-routed tree wire reaches about 110 um within 50 ps with one load but only about 95 um with two,
-so the 424 um from the root to the west arm site need a fourth hop or a fan-out level, and the
-tree keeps ten cells.
+build read 356.0 ps with 58.2 ps of slew at the hop ends (run record "Nine-cell trunk"). With one
+M6 track in the middle of each row's band, which keeps the hops nearly straight, three more builds
+read 364.9, 351.7 and 349.7 ps, but the hop ends still reached 52.6 to 54.6 ps and the east port
+registers stayed 25.6 to 26.3 ps from the mean. A hop of routed tree wire reaches about 110 um
+within 50 ps with one load but only about 95 um with two, so the 424 um from the root to the west
+arm site need a fourth hop or a fan-out level, and the tree keeps ten cells.
 
 Clock routing rule
 ~~~~~~~~~~~~~~~~~~
@@ -814,8 +816,8 @@ Open items: on the release layout (flow of commit 293f237, with the supply pad k
 insertion is 376.9 ps at SS with ten cells, while the slew (47.9 ps), skew (55.3 ps) and port
 registers (17.0 ps) are met. The layout of the redesign before the keep-outs read 373.6 ps, and
 the build grid_tree_5 before it had two taps behind one h3 net round ALN lane 0 at 51.2 ps (run
-record "Clock tree and grid redesign"). The nine-cell trunk read 356.0 ps but broke the slew
-limit. The macros lead the flip-flops by about 26 ps, not 50.
+record "Clock tree and grid redesign"). The nine-cell trunk read 349.7 ps at best but broke the
+slew limit and the port registers' offset. The macros lead the flip-flops by about 26 ps, not 50.
 Electromigration of the 0.032 um tree wires is not checked by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
 the tree cells, where their pins need access, and the routed builds showed no violation
 there.

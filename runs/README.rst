@@ -43,6 +43,7 @@ keepouts [10]         sign-off groups +122.1  0.0       +4.2 (FF)        2      
 keepouts_whole [11]   whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 trunk_9a [13]         sign-off groups +124.6  0.0       -8.5 (shift, FF) 2        0       not kept
+trunk_9e [14]         final layout    not run not run   not run          see [14] 0       not kept
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -103,6 +104,11 @@ own checks 9 passed and 1 open, then ``make views-check`` passed. Record ``relea
 failed one data slew of 83.0 ps). The project's clock report read 356.0 ps of insertion and failed
 the clock slew (58.2 ps) and the port registers' offset (-32.6 ps). Not kept. Record
 ``cts_binary_trunk.rst``.
+
+[14] The nine-cell trunk with one M6 track in the middle of each row's band (commit 14ef7e2),
+judged by the project's clock report only: insertion 349.7 ps, clock slew 54.6 ps, port registers
+-26.3 ps from the mean. DRC is the router's count after the ECO stage; the route stage's global
+route ended 24 tracks over on 24 gcell edges. Not kept. Record ``cts_binary_trunk.rst``, with the builds before it.
 
 Records:
 

@@ -120,13 +120,52 @@ that even with the slew broken the tree reads 356 ps. The east half, whose two s
 T2 buffers are short, is clocked 30 ps early, which also breaks the port registers' offset and
 moved the hold miss to a west port input.
 
-Second build, M6 tracks in the rows' bands
-------------------------------------------
+Builds with straight hops
+-------------------------
 
-To take the jogs out, a build (not committed) gave M6 three tracks in every row, 0.071, 0.135
-and 0.199 um above the rail, which all pass the supply pads straight. The router still changed
-track on the hops, and on the outer tracks it narrowed the tree wires to the default rule at
-every pad column. Insertion 356.0 ps, slew 56.1 ps. The platform's tracks were kept.
+The review of the structure (``doc/design_review.rst``, "Review of the nine-cell trunk") found that
+the hops that broke the slew were the jogged ones: ``clock_trunk_3_2_out`` with 6 VIA67 read 13.7
+ohm per um and 49.3 ps, ``clock_trunk_3_3_out`` with 60 read 18.9 ohm per um and 58.2 ps. It also
+found the east half clocked 26 ps early (N1) and hold at FF missed on a west input port register
+(N2). Four more builds followed.
+
+A first one (not committed) gave M6 three tracks in every row, 0.071, 0.135 and 0.199 um above the
+rail, which all pass the supply pads straight. The router still changed track on the hops, and on
+the outer tracks it narrowed the tree wires to the default rule at every pad column: insertion
+356.0 ps, slew 56.1 ps.
+
+The next three keep one M6 track per row, at the middle of the band, 0.103 um from the pads
+(``flow/floorplan.tcl``). M6 then has a fifth of its tracks, and the global router's M6 demand fell
+from 241,699 to 79,797 as wires moved to M4. The router counted 0 violations in each.
+
+================================ ========== ========== ========== ==========
+Figure                           trunk_9a   trunk_9c   trunk_9d   trunk_9e
+================================ ========== ========== ========== ==========
+insertion, clk, SS (ps)          356.0      364.9      351.7      349.7
+skew, clk, SS (ps)               68.7       61.1       51.3       54.5
+port registers to mean (ps)      -32.6      +23.7      -25.6      -26.3
+macro pins to mean (ps)          -32.7      -20.0      -25.0      -24.1
+worst clock slew, SS (ps)        58.2       52.6       52.7       54.6
+clock pins over 50 ps            10         14         12         8
+VIA67 per hop net                6 to 60    2 to 12    2 to 17    not read
+================================ ========== ========== ========== ==========
+
+``trunk_9c`` delayed the east half by a third buffer, which made it 15 ps late and the latest.
+``trunk_9d`` replaced the buffer by a 15-um loop and put the parallel nets of a hop two rows apart
+instead of ten. ``trunk_9e`` (commit 14ef7e2) moved the turn buffer 10 um west, so that the root's
+wire takes length off the two-load hops, made the h3 and tap buffers BUFx12f and lengthened the
+loop to 20 um. Its clock report::
+
+    SS     func   clk          49196      349.7       54.5      -24.1      -26.3       54.6        8
+    FAIL SS func clk: port register u_ring_out.ro_spe[1]$_DFF_P_ -26.3 ps from the flip-flops' mean, over 25.0
+    FAIL SS func clk: slew 54.6 ps at clock_h3_31_1/A
+    FAIL SS func clk: slew 54.2 ps at clock_trunk_2_1/A
+
+With straight hops the two-load hop ends still read 49 to 54 ps, and with a fifth of the M6
+tracks some h2 nets, which had held 47.9 ps, rose to 54.6 ps. The insertion moved by up to 15 ps
+from build to build with the routing, and the port registers' offset stayed at or over its
+limit. ``trunk_9e`` meets the insertion with 0.3 ps to spare while it breaks the slew by 4.6 ps,
+so it is not a sign-off layout either. The sign-off groups were run only on ``trunk_9a``.
 
 Other variants in the model
 ---------------------------
@@ -144,11 +183,13 @@ These were timed in the model only, with the hops at the routed values:
 Result
 ------
 
-The nine-cell trunk is not kept: ``flow/cts.tcl`` went back to the release tree (commit d778b83).
-The fourth structure's best figure is 356.0 ps at SS with the clock slew broken. What limits it is
-the wire: as routed, M6 and M7 tree wires extract to 16 to 18 ohm and 0.11 to 0.15 fF per um, so
-a 106-um hop carries only one load within 50 ps, and the fan-out from the root to about 3,700 leaf
-drivers then takes ten cells.
+The nine-cell trunk is not kept: ``flow/cts.tcl`` and ``flow/floorplan.tcl`` went back to the
+release tree and the platform's tracks (commit a63cb0f). The fourth structure's best figure is
+349.7 ps at SS (``trunk_9e``), with the clock slew at 54.6 ps against 50 and the port registers
+26.3 ps from the mean against 25. What limits it is the wire: as routed, M6 and M7 tree wires
+extract to 14 to 19 ohm and 0.11 to 0.15 fF per um, so a hop of about 100 um carries two loads
+only at the slew limit, and the fan-out from the root to about 3,700 leaf drivers within 50 ps
+then takes ten cells.
 
-Not run on trunk_9a: the whole sign-off, the kit's DRC deck, and the mode ``shift`` repairs for
-the new hold miss.
+Not run on the trunk builds: the whole sign-off, the kit's DRC deck, and the sign-off groups on
+``trunk_9c`` to ``trunk_9e``.
