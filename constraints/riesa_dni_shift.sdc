@@ -13,8 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free here instead of held at 1. With SE at 1 the timer takes the clock
+# gate's conditional arc, which in the kit's Liberty passes only the falling edge, so every
+# flip-flop behind a gate would shift untimed. Left free, the gate keeps both edges, the D pins
+# are timed at 10 ns beside SI, and scan_en itself is timed against clk.
 
 source constraints/riesa_dni_boundary.sdc
 
