@@ -88,8 +88,8 @@ foreach mode $modes {
     if {!$routed} {
         estimate_parasitics -placement
     }
-    # The timer passes no edge through a clock gate whose scan enable is held at 1, so the shift
-    # mode is measured with that value lifted. The clock paths do not depend on it.
+    # The session keeps the constraints of func, so its case value on scan_en is lifted for
+    # shift, which leaves scan_en free.
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
     }
