@@ -561,6 +561,20 @@ flip-flops of ``rp_clk`` form a chain of their own (chain 31), so no chain mixes
 chain may hold at most 10% more than the mean of 48,362 / 32 = 1,511 flip-flops, which gives a
 limit of 1,662. The placement of run ``final_2`` has chains of up to 1,558.
 
+Each chain is timed in mode ``shift``, from its ``scan_in`` port through every SI pin to its
+``scan_out`` port. Mode ``func`` holds the chain inputs at 0 and bounds the chain outputs by one
+``clk`` period, because these ports have no budget there. The first stage of a chain is
+therefore timed in mode ``shift`` alone.
+
+Mode ``shift`` leaves ``scan_en`` free. The clock gate (``ICGx4``) has a Liberty arc from CLK
+to GCLK under the condition ``ENA + !ENA * SE`` that carries the falling edge only, and the
+timer drops the unconditional arc once that condition is constant at 1. With ``scan_en`` held
+at 1, no flip-flop behind a gate had a rising clock edge, and most SI pins went untimed in mode
+``shift`` (run record "Scan shift constraints"). With ``scan_en`` free, the D pins are timed at
+10 ns as well, and ``scan_en`` itself is timed against ``clk`` with the 4,000 ps input budget
+of the other core inputs. Into the flip-flops of chain 31 it crosses to ``rp_clk``, and that
+path is bounded by one period like the other crossings, with no hold check.
+
 Clock tree
 ----------
 
@@ -832,9 +846,15 @@ clk          964.5 ps   port ``clk``, northeast corner, 1.0368 GHz
 rp_clk       10 ns      port ``rp_clk``, north edge, asynchronous to clk
 ============ ========== ============================================================
 
-Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both clocks at
-10 ns. The two clocks are asynchronous. Every crossing goes through ``sync_2ff`` or is held
-stable by the handshake while it is sampled.
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` runs both clocks at 10 ns and leaves
+``scan_en`` free (see Scan chains). The two clocks are asynchronous. Every crossing goes through
+``sync_2ff`` or is held stable by the handshake while it is sampled. In mode ``shift``,
+``scan_en`` also crosses into chain 31 (see Scan chains).
+
+The resets have no input delay in either mode, because they are asserted at any time and
+released through ``reset_sync``. The path from ``rst_n`` and ``rp_rst_n`` to every synchronizer
+that they feed is bounded by one ``clk`` period, counted without clock latency, and has no hold
+check.
 
 Units
 -----
