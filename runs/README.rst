@@ -44,6 +44,7 @@ keepouts_whole [11]   whole sign-off  +122.1  0.0       +4.2 (FF)        2      
 release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 trunk_9a [13]         sign-off groups +124.6  0.0       -8.5 (shift, FF) 2        0       not kept
 trunk_9e [14]         final layout    not run not run   not run          see [14] 0       not kept
+shift_free [15]       sign-off groups +122.1  0.0       +4.2 (FF)        2        0       53,914
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -108,7 +109,13 @@ the clock slew (58.2 ps) and the port registers' offset (-32.6 ps). Not kept. Re
 [14] The nine-cell trunk with one M6 track in the middle of each row's band (commit 14ef7e2),
 judged by the project's clock report only: insertion 349.7 ps, clock slew 54.6 ps, port registers
 -26.3 ps from the mean. DRC is the router's count after the ECO stage; the route stage's global
-route ended 24 tracks over on 24 gcell edges. Not kept. Record ``cts_binary_trunk.rst``, with the builds before it.
+route ended 24 tracks over on 24 gcell edges. Not kept. Record ``cts_binary_trunk.rst``, with
+the builds before it.
+
+[15] The release layout judged with ``scan_en`` left free in mode ``shift`` (``--only
+constrained``, ``--only slack`` and ``--only sdc,exceptions,clocks,electrical``, each with
+``-j 4``). Every check passed, and mode ``shift`` times every SI pin. Overflow, DRC and area are
+those of ``release_1_0``. Record ``shift_constraints.rst``.
 
 Records:
 
@@ -139,5 +146,7 @@ Records:
 * ``release_1_0.rst``: the release note of release 1.0 and its release run (row ``release_1_0``).
 * ``cts_binary_trunk.rst``: the fourth clock tree structure, a nine-cell trunk, with its budget
   and build (row ``trunk_9a``).
+* ``shift_constraints.rst``: mode ``shift`` with ``scan_en`` free, so that the flip-flops behind
+  the clock gates are timed (row ``shift_free``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
   sign-off command.
