@@ -242,7 +242,7 @@ Scan
 
 ``scan_en`` at 1 selects shift for all 32 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Both clocks run at 10 ns (100 MHz) in shift, and the ports are timed in mode ``shift``
-against them. Chain 31 holds the 68 flip-flops of ``rp_clk`` and shifts on ``rp_clk``. The
+against them. Chain 31 holds the 67 flip-flops of ``rp_clk`` and shifts on ``rp_clk``. The
 other chains shift on ``clk``, and no chain mixes clocks. The chains were stitched by
 location after placement and hold at most 1,662 flip-flops, and the longest in the release
 run held 1,587.

@@ -555,11 +555,13 @@ Scan chains
 ~~~~~~~~~~~
 
 Every flip-flop except the 10 of the reset and crossing synchronizers is swapped for a scan
-flip-flop after the floorplan, which gives 48,362 scan flip-flops. They are stitched by
-location after global placement into 32 chains, one for each pair of scan ports. The 68 scan
-flip-flops of ``rp_clk`` form a chain of their own (chain 31), so no chain mixes clocks. A
-chain may hold at most 10% more than the mean of 48,362 / 32 = 1,511 flip-flops, which gives a
-limit of 1,662. The placement of run ``final_2`` has chains of up to 1,558.
+flip-flop after the floorplan, which gives 49,235 scan flip-flops in the netlist of the RTL's
+last change (commit d6817fa). They are stitched by location after global placement into 32
+chains, one for each pair of scan ports. The 67 scan flip-flops of ``rp_clk`` form a chain of
+their own (chain 31), so no chain mixes clocks. A chain may hold at most 1,662 flip-flops, 10%
+more than the mean of the 48,362 scan flip-flops that the netlist had when the limit was set
+(48,362 / 32 = 1,511). The limit is kept, 8% over the present mean of 1,539. The release
+placement has chains of up to 1,587.
 
 Each chain is timed in mode ``shift``, from its ``scan_in`` port through every SI pin to its
 ``scan_out`` port. Mode ``func`` holds the chain inputs at 0 and bounds the chain outputs by one

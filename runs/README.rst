@@ -144,8 +144,8 @@ Records:
 * ``handoff_report.rst``: the hand-off page's generator, developed on a partial sign-off run and
   seen to fail on six bad inputs.
 * ``release_1_0.rst``: the release note of release 1.0 and its release run (row ``release_1_0``).
-* ``cts_binary_trunk.rst``: the fourth clock tree structure, a nine-cell trunk, with its budget
-  and build (row ``trunk_9a``).
+* ``cts_binary_trunk.rst``: the fourth clock tree structure, a nine-cell trunk, with its budget,
+  its review and five builds (rows ``trunk_9a`` and ``trunk_9e``).
 * ``shift_constraints.rst``: mode ``shift`` with ``scan_en`` free, so that the flip-flops behind
   the clock gates are timed (row ``shift_free``).
 * ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
