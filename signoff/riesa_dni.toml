@@ -72,14 +72,14 @@ reason = "read data held while done is high, captured in rp_clk when the synchro
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, asserted asynchronously and released through reset_sync in clk, and through a second reset_sync in rp_clk that clears rp_ack asynchronously so that no acknowledge rises while the core is in reset"
+modes = ["func", "shift"]
+reason = "core reset, asserted asynchronously and released through reset_sync in clk, and through a second reset_sync in rp_clk that clears rp_ack asynchronously so that no acknowledge rises while the core is in reset; the same in mode shift, since the synchronizers stay out of the scan chains"
 
 [[crossing]]
 scheme = "reset"
 from = ["rp_rst_n"]
-modes = ["func"]
-reason = "register port reset, released through reset_sync in rp_clk, and seen by the core through its own reset_sync in clk"
+modes = ["func", "shift"]
+reason = "register port reset, released through reset_sync in rp_clk, and seen by the core through its own reset_sync in clk; the same in mode shift, since the synchronizers stay out of the scan chains"
 
 [[allow]]
 what = "unread_input"
