@@ -6,10 +6,12 @@ interface. The block is one flat level with a fixed outline of 439.56 x 219.78 u
 side east-west, and its core lies 2.16 um inside the outline. The ports and registers are in
 the interface document, and the behaviour in the specification.
 
-Figures below name the run that made them. Most come from the release run of release 1.0,
-``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit d27b672, whose RTL is that of
-commit d6817fa and whose layout flow is that of commit 293f237 (run record "Release 1.0").
-This is called the release run below.
+Figures below name the run that made them. Most come from the release run of release 1.1,
+``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit 188f22e, whose RTL is that of
+commit d6817fa, whose layout flow is that of commit 293f237 and whose constraints are those of
+commit 0ec11ed (run record "Release 1.1"). This is called the release run below. Release 1.0
+(commit d27b672) gave the same figures, apart from mode ``shift``, whose constraints changed
+(run record "Scan shift constraints").
 
 Pins
 ----
@@ -135,7 +137,8 @@ FF     265.8          43.0
 
 The insertion at SS is over the specification's 350 ps and stands open in the pending list.
 The tree has ten cells from the port to a flip-flop, and no nine-cell tree held the 50 ps
-slew limit (specification, Clock tree). The worst clock slew at SS was 47.9 ps. The macros
+slew limit (specification, Clock tree; a nine-cell trunk read 349.7 ps at best, with 54.6 ps
+of slew). The worst clock slew at SS was 47.9 ps. The macros
 are clocked 26.5 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
 same figures, because the clock paths do not depend on ``scan_en``.
 
@@ -152,7 +155,7 @@ Port budgets
 Every budget counts from the mean arrival of the port's clock at the block's registers, not
 from the clock port. An input delay is the time that the chip uses outside the block before
 the pin, and an output delay the time that it needs after the pin. The sign-off command gives
-these mean arrivals in mode ``func`` in the release run:
+these mean arrivals in the release run, the same in modes ``func`` and ``shift``:
 
 ====== ============ ===============
 Corner ``clk`` (ps) ``rp_clk`` (ps)
@@ -181,7 +184,8 @@ register port and chain 31                shift  rp_clk 4,000, 0  4,000, 0
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads 10 fF. These are the
 specification's limits, and the boundary SDC sets them. In mode ``func`` the scan inputs are
 held at 0 and the scan outputs are bounded by one ``clk`` period (964.5 ps), since they have
-no budget there. The resets carry no input delay. The path from each reset port to every
+no budget there. Mode ``shift`` leaves ``scan_en`` free, so the chip's shift timing covers the
+scan paths and the functional paths at 10 ns alike. The resets carry no input delay. The path from each reset port to every
 synchronizer that it feeds is bounded by one ``clk`` period, counted without clock latency.
 The period of ``clk`` is 964.5 ps with 30 ps of setup and 8 ps of hold uncertainty, and
 ``rp_clk`` is 10 ns.
