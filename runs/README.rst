@@ -45,6 +45,7 @@ release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2      
 trunk_9a [13]         sign-off groups +124.6  0.0       -8.5 (shift, FF) 2        0       not kept
 trunk_9e [14]         final layout    not run not run   not run          see [14] 0       not kept
 shift_free [15]       sign-off groups +122.1  0.0       +4.2 (FF)        2        0       53,914
+release_1_1 [16]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -117,6 +118,11 @@ constrained``, ``--only slack`` and ``--only sdc,exceptions,clocks,electrical``,
 ``-j 4``). Every check passed, and mode ``shift`` times every SI pin. Overflow, DRC and area are
 those of ``release_1_0``. Record ``shift_constraints.rst``.
 
+[16] The release run of release 1.1: ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of
+commit 188f22e, verdict SIGNOFF PASS with the release bars, own checks 9 passed and 1 open, then
+``make views`` and ``make views-check``. Setup in mode shift is +3.30 ns at SS. Record
+``release_1_1.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -148,5 +154,6 @@ Records:
   its review and five builds (rows ``trunk_9a`` and ``trunk_9e``).
 * ``shift_constraints.rst``: mode ``shift`` with ``scan_en`` free, so that the flip-flops behind
   the clock gates are timed (row ``shift_free``).
-* ``signoff.csv``: the figures that the whole run recorded (``--record``), written by the
+* ``release_1_1.rst``: the release note of release 1.1 and its release run (row ``release_1_1``).
+* ``signoff.csv``: the figures that the last recording run wrote (``--record``), written by the
   sign-off command.

@@ -19,31 +19,44 @@ drawn by `make layout-picture` from the release layout.
 
 ## Status
 
-Release 1.0 is commit d27b672. Its release run, `SIGNOFF_RELEASE=1 make signoff` in a clean
-clone of that commit, rebuilt the design from the RTL to GDS and ran the sign-off command with
-its release bars (`signoff run signoff/riesa_dni.toml -j 6 --release`) and the project's own
-checks. The sign-off command gave **SIGNOFF PASS** with its release bars (29 checks passed,
-five had nothing to judge), and its figures equalled those recorded by the whole run on commit
-293f237. Of the project's own checks, 9 passed and one stayed open, the clock insertion. The
-hand-off views were then built in the same clone and their check passed. The release note is
-`runs/release_1_0.rst`. The commits after d27b672 change only documents, run records, the
-wording of the pending row and the hand-off page's generator, whose page
-(`doc/handoff.rst`) was built from the release run's results.
+Release 1.1 is commit 188f22e. Its release run, `SIGNOFF_RELEASE=1 make signoff` in a clean
+clone of that commit beside the locked files, with an empty HOME, rebuilt the design from the RTL
+to GDS and ran the sign-off command with its release bars (`signoff run signoff/riesa_dni.toml
+-j 6 --release`) and the project's own checks. The sign-off command gave **SIGNOFF PASS** with
+its release bars (29 checks passed, five had nothing to judge), and its recorded figures agreed
+with `runs/signoff.csv`. Of the project's own checks, 9 passed and one stayed open, the clock
+insertion. The hand-off views were then built in the same clone and their check passed. The
+release note is `runs/release_1_1.rst`. The commits after 188f22e change only documents and run
+records.
+
+Release 1.0 is commit d27b672 (`runs/release_1_0.rst`). Release 1.1 changes three things:
+
+* Mode shift leaves `scan_en` free instead of holding it at 1. Held at 1, it let the clock gates
+  pass only the falling edge in the timer, so the flip-flops behind the gates shifted untimed and
+  23 register inputs were timed in no mode (`runs/shift_constraints.rst`). Every register input
+  is now timed, the timed endpoints rose from 123,013 to 263,526, and the worst setup in mode
+  shift is +3.30 ns at SS (it was +5.53 ns), from `scan_en` to a clock gate.
+* The bench catches mutant 95: the `input_errors` run reads SEL_STATE around six moved ring-in
+  starts while a forced switch waits (`doc/verification.rst`). Control-logic mutants are 20 of
+  20 (19 of 20 in release 1.0).
+* A fourth clock tree structure, a nine-cell trunk, was budgeted, reviewed and built five times,
+  and is not kept (`runs/cts_binary_trunk.rst`). The tree is that of release 1.0.
+
+Every other figure of release 1.0 stands: of the sign-off command's 100 figures, 68 are equal,
+19 differ past the fourth digit, and the 13 that changed are listed in the release note.
 
 **The block is not signed off on every target.** The sign-off command passes, but the clock
 insertion delay at SS is 376.9 ps against the 350 ps that the requirements allow, and it stands
-open in `signoff/pending` after three clock tree structures (see Open items). Every other target
+open in `signoff/pending` after four clock tree structures (see Open items). Every other target
 is met.
 
-Every figure below comes from the release run unless the Source column names another run. The
-RTL's last change is commit d6817fa, and the layout flow's last change is commit 293f237 (the
-routing keep-outs at the supply pads), so commits 293f237 to d27b672 share one layout. The
-whole run on commit 293f237 (`runs/whole_signoff.rst`, section "Layout with the supply pad
-keep-outs") gave the same figures.
+Every figure below comes from the release run of release 1.1 unless the Source column names
+another run. The RTL's last change is commit d6817fa, the layout flow's is commit 293f237 (the
+routing keep-outs at the supply pads), and the constraints' is commit 0ec11ed (mode shift).
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +122.1 ps at SS (TT +236.3, FF +275.4), mode func; mode shift over 5.5 ns | sign-off `slack` (48 of 48 items) |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +122.1 ps at SS (TT +236.3, FF +275.4), mode func; mode shift +3.30 ns at SS | sign-off `slack` (48 of 48 items) |
 | Hold at SS, TT and FF, both modes | >= 0 | +27.1 ps at SS, +16.4 at TT, +4.2 at FF | sign-off `slack` |
 | Max transition at SS, data | 80 ps | 69.2 ps | sign-off `electrical` (13 of 13) |
 | Max transition at SS, clock | 50 ps | 47.9 ps on clk, 40.3 ps on rp_clk | `make clock-report` |
@@ -62,23 +75,25 @@ keep-outs") gave the same figures.
 | SRAM macros | 18 | 18 | `make check-floorplan` |
 | Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,124 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
 | Coverage | 90% lines and branches | 99.83% lines, 99.04% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the survivors are discussed in doc/verification.rst | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors change nothing at the ports (doc/verification.rst) | sign-off `mutants` |
 | Equivalence of the final netlist | proved | equal | `make equivalence LAST_STAGE=final` |
 | Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS with the release bars (SS, TT, FF; modes func and shift) | sign-off command |
-| Hand-off views | built and checked | `make views` built every view in the release clone (14 minutes) and `make views-check` passed at SS, TT and FF (inputs within 0.010 ps, outputs up to 7.6 ps pessimistic) | `make views-check` in the release clone |
+| Hand-off views | built and checked | `make views` built every view in the release clone (13 minutes) and `make views-check` passed at SS, TT and FF (inputs within 0.010 ps, outputs up to 7.6 ps pessimistic) | `make views-check` in the release clone |
 
 ### Open items
 
-* Clock insertion is 376.9 ps against 350 ps. The clock tree and the power grid were designed
-  again together (specification, Clock tree and Power grid): the tree has ten cells of 24 to 38
-  ps from the port to a flip-flop, three of them carrying the clock 320 um from the northeast
-  corner to the centre. The extraction rules give M6 and M7 a single width, so a wider wire
-  lowers no extracted figure, and the double-spaced wires extract to 0.12 to 0.13 fF per um.
-  No nine-cell tree held the slew limit in the placed model. Three structures were built: the
-  first H-tree (405.2 ps), its stronger-drive variant (400.4 ps, runs/cts_clock_tree.rst) and
-  the redesign (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst). The routing
-  keep-outs that hold the clock rule's spacing added 3.3 ps to the redesign's 373.6 ps
-  (runs/clock_layer_keepouts.rst).
+* Clock insertion is 376.9 ps against 350 ps. The tree has ten cells of 24 to 38 ps from the
+  port to a flip-flop, three of them carrying the clock 320 um from the northeast corner to the
+  centre (specification, Clock tree). The extraction rules give M6 and M7 a single width, so a
+  wider wire lowers no extracted figure. Four structures were built: the first H-tree (405.2
+  ps), its stronger-drive variant (400.4 ps, runs/cts_clock_tree.rst), the redesign with the
+  power grid (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst; the keep-outs of
+  runs/clock_layer_keepouts.rst added 3.3 ps), and a nine-cell trunk that fans out along its
+  hops (349.7 to 364.9 ps in five builds, runs/cts_binary_trunk.rst). The trunk broke the 50 ps
+  clock slew in every build (52.6 to 58.2 ps at its two-load hops) and the port registers' 25
+  ps offset in four of them: as routed, the tree wires extract to 14 to 19 ohm and 0.11 to
+  0.15 fF per um, so a hop of about 100 um carries two loads only at the slew limit, and the
+  fan-out to about 3,700 leaf drivers takes ten cells.
 * The macros are clocked 26.5 ps ahead of the flip-flops' mean, not the plan's 50 ps
   (doc/design_review.rst, C7). Hold at the macros is met with buffers.
 * The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
@@ -95,10 +110,12 @@ keep-outs") gave the same figures.
   flip-flops in their circulating registers. `SLOT_GROUPS_PER_WORD` = 16 would only change the
   alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts 32. No function
   was padded or cut to move the count.
-* The bench takes about 33 of its 40 s in the release run: the selector run alone takes about
-  22 s, because a B3 degrade can clear only at the end of a second 2,048-column window.
-* `doc/verification.rst` lists the cases that the bench leaves unchecked and the mutant that
-  survives with an effect at the ports (95).
+* The bench took 34.9 of its 40 s in the release run: the selector run alone takes about 22 s,
+  because a B3 degrade can clear only at the end of a second 2,048-column window.
+* The bench's case for mutant 95 depends on the register port's request-to-read latency, with
+  about three `clk` cycles of margin either way, and cannot see whether a read landed in the
+  evaluation's free cycle (doc/verification.rst, which also lists the cases that the bench
+  leaves unchecked).
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -128,8 +145,11 @@ the scan shift); a miss listed in `signoff/pending` is reported as open. It stam
 that it runs on and ends with `make handoff`, which builds the hand-off page from the run's
 results. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another count) and
 records its figures in `runs/signoff.csv`. With `SIGNOFF_RELEASE=1` it applies its release bars
-instead and holds its figures to that file. It took 81 minutes on the release layout, with the
-machine's memory full. The layout flow itself takes about seven minutes from synthesis to GDS.
+instead and holds its figures to that file. The release run of release 1.1 took 112 minutes,
+91 of them in the sign-off command, with the machine's memory full. The layout flow itself
+takes about five minutes from synthesis to GDS. After a change that moves the recorded figures,
+`signoff run signoff/riesa_dni.toml -j 6 --only bench,size,placement,routing,power,slack,constrained,exceptions --record`
+renews them on a built layout (26 minutes on commit 2db13c7).
 
 The sign-off command needs about 40 GB of memory and swap for its own process and about 4 GB
 more for each core, which is 64 GB on six cores. The runs on six cores peaked at 47 GB of memory
@@ -161,7 +181,7 @@ of each corner and what is left unchecked.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command (version 1.6d for release 1.0), configured in
+* `signoff`, the sign-off command (version 1.6d for releases 1.0 and 1.1), configured in
   `signoff/riesa_dni.toml` with the specification's limits in `signoff/riesa_dni.limits.toml`.
   Only its SIGNOFF PASS counts as signed off.
 * The synthesis, place-and-route, simulation and equivalence tools named in
@@ -178,7 +198,7 @@ The project needs these installed tools:
   clock, port budgets, resets, scan, supply and layers).
 * `doc/handoff.rst`: the one-page hand-off report of aged slack, clock tree, clock-trunk layers,
   IR drop and open items, written by `make handoff`. The committed page was generated from the
-  release run of release 1.0; every whole `make signoff` rebuilds it in `build/handoff`.
+  release run of release 1.1; every whole `make signoff` rebuilds it in `build/handoff`.
 * `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 * `doc/verification.rst`: the bench's runs and what each checks.
 * `runs/`: the run table and records.
