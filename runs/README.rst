@@ -45,7 +45,9 @@ release_1_0 [12]      whole sign-off  +122.1  0.0       +4.2 (FF)        2      
 trunk_9a [13]         sign-off groups +124.6  0.0       -8.5 (shift, FF) 2        0       not kept
 trunk_9e [14]         final layout    not run not run   not run          see [14] 0       not kept
 shift_free [15]       sign-off groups +122.1  0.0       +4.2 (FF)        2        0       53,914
-release_1_1 [16]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
+record_1_1 [16]       sign-off groups +122.1  0.0       +4.2 (FF)        not run  not run 53,914
+release_stopped [17]  whole sign-off  +122.1  0.0       +4.2 (FF)        not run  not run not run
+release_1_1 [18]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -118,7 +120,18 @@ constrained``, ``--only slack`` and ``--only sdc,exceptions,clocks,electrical``,
 ``-j 4``). Every check passed, and mode ``shift`` times every SI pin. Overflow, DRC and area are
 those of ``release_1_0``. Record ``shift_constraints.rst``.
 
-[16] The release run of release 1.1: ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of
+[16] The recording run before release 1.1, on commit 2db13c7: ``signoff run
+signoff/riesa_dni.toml -j 6 --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record`` on the layout built with ``scan_en`` free in mode shift, all eight checks passed (26
+minutes). It renewed three figures of ``signoff.csv`` (timed endpoints 263,526, exceptions 9,
+excepted endpoints 470). Record ``release_1_1.rst``, section "Changes from release 1.0".
+
+[17] The first release run of release 1.1, on commit 2db13c7, stopped after 30 minutes because
+the ``crossings`` check failed on the two reset crossings in mode shift, which had no entry
+there (``fail unlisted/shift: 8 crossings with no [[crossing]] entry``). The checks that had
+finished passed, with the slacks shown. Record ``release_1_1.rst``, section "Release run".
+
+[18] The release run of release 1.1: ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of
 commit 188f22e, verdict SIGNOFF PASS with the release bars, own checks 9 passed and 1 open, then
 ``make views`` and ``make views-check``. Setup in mode shift is +3.30 ns at SS. Record
 ``release_1_1.rst``.
@@ -154,6 +167,7 @@ Records:
   its review and five builds (rows ``trunk_9a`` and ``trunk_9e``).
 * ``shift_constraints.rst``: mode ``shift`` with ``scan_en`` free, so that the flip-flops behind
   the clock gates are timed (row ``shift_free``).
-* ``release_1_1.rst``: the release note of release 1.1 and its release run (row ``release_1_1``).
+* ``release_1_1.rst``: the release note of release 1.1, its recording run, the stopped first
+  release run and the release run (rows ``record_1_1``, ``release_stopped``, ``release_1_1``).
 * ``signoff.csv``: the figures that the last recording run wrote (``--record``), written by the
   sign-off command.
