@@ -486,9 +486,9 @@ foreach net $clock_nets {
 }
 
 # Repairs at SS and FF. The session times FF with the SS derates, whose early and late spread on
-# clock cells is as wide as that of the FF aging, so a small hold margin is enough. The scan
-# enable is held by case analysis in both modes, so the timer sees neither the slew on its net
-# nor the hold checks that its other value enables: slew and hold are repaired with it free.
+# clock cells is as wide as that of the FF aging, so a small hold margin is enough. Mode func,
+# which this session reads, holds the scan enable at 0, so the timer sees neither the slew on its
+# net nor the hold checks that its other value enables: slew and hold are repaired with it free.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
