@@ -26,8 +26,9 @@ to GDS and ran the sign-off command with its release bars (`signoff run signoff/
 its release bars (29 checks passed, five had nothing to judge), and its recorded figures agreed
 with `runs/signoff.csv`. Of the project's own checks, 9 passed and one stayed open, the clock
 insertion. The hand-off views were then built in the same clone and their check passed. The
-release note is `runs/release_1_1.rst`. The commits after 188f22e change only documents and run
-records.
+release note is `runs/release_1_1.rst`. The commits after 188f22e change documents and run
+records, and two comments and a line of no effect in the flow (commit 5c9fd25), with which
+`make final` rebuilt the release layout to the same DEF and netlist.
 
 Release 1.0 is commit d27b672 (`runs/release_1_0.rst`). Release 1.1 changes three things:
 
