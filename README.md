@@ -134,10 +134,11 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit 1e4a92e in a clean clone with an empty HOME, passed in
-14 minutes (846 s). The function checks (13 minutes) and the early run (13 minutes, mostly on
-one core) set that time. The run before it, on commit c63278d, passed in 700 s, and on commit
-12d68c7 the same steps had taken 18 minutes side by side and 28 one after another.
+`build/ci/`). The last run, on commit a8bde57 in a clean clone with an empty HOME, passed in 12
+minutes (708 s), and the one on commit 188f22e (release 1.1) in 759 s, while the release clone
+built its views beside it. The function checks (11 to 12 minutes) set that time. Earlier runs
+took 846 s (commit 1e4a92e) and 700 s (commit c63278d), and on commit 12d68c7 the same steps had
+taken 18 minutes side by side and 28 one after another.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
