@@ -253,8 +253,9 @@ run held 1,587.
 
 The scan flip-flops have only an inverting output, so a chain with an odd number of
 flip-flops inverts its data. The flow writes the chain list (``build/place/scan_chains.txt``)
-with each chain's clock and length. The ten flip-flops of the reset and clock-crossing
-synchronizers are not scanned. ``scan_en`` must be 0 in functional operation, and it also
+with each chain's clock and length. Thirteen flip-flops are not scanned: the 12 of the
+four reset synchronizers and the two clock-crossing synchronizers, and ``rp_ack``, whose clear
+is asynchronous. ``scan_en`` must be 0 in functional operation, and it also
 opens every clock gate while it is 1.
 
 Power

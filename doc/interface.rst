@@ -63,8 +63,9 @@ Handshake
 The master sets ``rp_we``, ``rp_addr`` and ``rp_wdata``, then raises ``rp_req`` in the same
 or a later ``rp_clk`` cycle, and holds them all until ``rp_ack`` is high. The block raises
 ``rp_ack`` after the access has been executed, with ``rp_rdata`` valid for a read (0 for a
-write). The master then lowers ``rp_req``, and the block lowers ``rp_ack``. The next
-request may be raised once ``rp_ack`` is low. Only one access is in flight at a time.
+write). The master then lowers ``rp_req``, and the block lowers ``rp_ack`` within 4 ``rp_clk``
+cycles of the ``rp_clk`` edge that samples ``rp_req`` low. The next request may be raised
+once ``rp_ack`` is low. Only one access is in flight at a time.
 ``rp_rdata`` is defined only while ``rp_ack`` is high.
 
 Once the core has finished its initialization, every access is executed and acknowledged,

@@ -48,7 +48,8 @@ Input schedule
 
 Each input has an internal column schedule, a counter of cycles 0 to 159 that is locked to
 ``P_col``. Bytes are taken in the cycles that the schedule calls valid, whatever ``P_valid``
-says. The schedule is locked from the first ``P_col`` after reset. A schedule error is
+says. The schedule is locked from the first ``P_col`` after reset. A ``P_col`` in the first
+three ``clk`` cycles after ``rst_n`` is released may or may not lock it. A schedule error is
 counted (16-bit saturating counter, one per input) when, in a locked schedule:
 
 * ``P_col`` is high in a cycle other than cycle 0 (a moved column start), or
@@ -159,7 +160,9 @@ passed in the column that the moved start ends (0 to 127). Cycles are counted fr
 start (cycle 0, which is out of step unless g is 0) through the column starts that follow:
 
 * g = 1 to 63: the register leads and holds its shift in the valid cycles 5, 10 and so on
-  up to 5g. It is in step from cycle 5g + 1.
+  up to 5g. It makes no held shift in a cycle that starts a column (cycles 160 and 320), so
+  it is in step from cycle 5g + 1 for g up to 31, from 5g + 6 for g = 32 to 62, and from
+  cycle 326 for g = 63.
 * g = 64 to 127: the register lags and makes an extra shift in the idle cycles 4, 9 and so
   on up to 5(128 - g) - 1. It is in step from cycle 5(128 - g).
 * g = 0 (a start one cycle early, in the idle cycle 159) leaves it in step.
@@ -554,8 +557,9 @@ die on the 0.27 um row grid whose core holds that area is 439.56 x 219.78 um, wi
 Scan chains
 ~~~~~~~~~~~
 
-Every flip-flop except the 10 of the reset and crossing synchronizers is swapped for a scan
-flip-flop after the floorplan, which gives 49,235 scan flip-flops in the netlist of the RTL's
+Every flip-flop except 13 is swapped for a scan flip-flop after the floorplan. The 13 are the
+12 of the four reset synchronizers and the two crossing synchronizers, and ``rp_ack``, whose
+clear is asynchronous. The swap gives 49,235 scan flip-flops in the netlist of the RTL's
 last change (commit d6817fa). They are stitched by location after global placement into 32
 chains, one for each pair of scan ports. The 67 scan flip-flops of ``rp_clk`` form a chain of
 their own (chain 31), so no chain mixes clocks. A chain may hold at most 1,662 flip-flops, 10%
