@@ -53,6 +53,8 @@ clock-report: final
 			openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
 			> build/clock_checks/clock_report_$$corner.log 2>&1 || status=1; \
 		sed -n '/^corner/,$$p' build/clock_checks/clock_report_$$corner.log; \
+		grep -qx "clock report finished at $$corner" build/clock_checks/clock_report_$$corner.log || \
+			{ echo "FAIL clock_report: the report at $$corner did not finish, see build/clock_checks"; status=1; }; \
 	done; exit $$status
 
 clock-layers: final

@@ -143,28 +143,40 @@ foreach mode $modes {
             [llength $over]]
         puts "       worst slew at $worst_pin, port register farthest from the mean $port_register"
         if {abs($port_offset) > $port_offset_limit} {
-            lappend failures "$corner $mode $clock: port register $port_register [format %.1f $port_offset] ps from\
-                the flip-flops' mean, over $port_offset_limit"
+            lappend failures port_offset "$corner $mode $clock: port register $port_register\
+                [format %.1f $port_offset] ps from the flip-flops' mean, over $port_offset_limit"
         }
         if {$insertion > $insertion_limit} {
-            lappend failures "$corner $mode $clock: insertion [format %.1f $insertion] ps over $insertion_limit"
+            lappend failures insertion "$corner $mode $clock: insertion [format %.1f $insertion] ps over $insertion_limit"
         }
         if {$skew > $skew_limit} {
-            lappend failures "$corner $mode $clock: flip-flop skew [format %.1f $skew] ps over $skew_limit"
+            lappend failures skew "$corner $mode $clock: flip-flop skew [format %.1f $skew] ps over $skew_limit"
         }
         foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
-            lappend failures "$corner $mode $clock: slew [format %.1f [lindex $item 1]] ps at [lindex $item 0]"
+            lappend failures slew "$corner $mode $clock: slew [format %.1f [lindex $item 1]] ps at [lindex $item 0]"
         }
         if {[llength $over] > 10} {
-            lappend failures "$corner $mode $clock: [expr {[llength $over] - 10}] more clock pins over $slew_limit ps"
+            lappend failures slew "$corner $mode $clock: [expr {[llength $over] - 10}] more clock pins over $slew_limit ps"
         }
     }
 }
 
-foreach failure $failures {
-    puts "FAIL $failure"
+# Each item has its own key, so that an open item in signoff/pending covers no other.
+set failed_items {}
+foreach {item failure} $failures {
+    puts "FAIL clock_report.$item: $failure"
+    lappend failed_items $item
 }
+set judged {insertion skew port_offset}
+if {$corner eq $slew_corner} {
+    lappend judged slew
+}
+foreach item $judged {
+    if {$item ni $failed_items} {
+        puts "PASS clock_report.$item at $corner"
+    }
+}
+puts "clock report finished at $corner"
 if {[llength $failures]} {
     exit 1
 }
-puts "PASS clock insertion, skew and slew at $corner"

@@ -111,7 +111,7 @@ def read_clock_report(path, corner, stamp):
     notes = [line for line in lines[:header] if line.startswith("note: ")]
     rows = {}
     failures = []
-    passed = False
+    finished = False
     for number, line in enumerate(lines[header + 1:], header + 2):
         row = re.match(r"(SS|TT|FF)\s+(func|shift)\s+(\S+)\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-|-?\d+\.\d)"
                        r"\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(\d+)$", line)
@@ -125,8 +125,10 @@ def read_clock_report(path, corner, stamp):
             continue
         elif line.startswith("FAIL "):
             failures.append(line[5:])
-        elif line == f"PASS clock insertion, skew and slew at {corner}":
-            passed = True
+        elif re.fullmatch(rf"PASS clock_report\.\w+ at {corner}", line):
+            continue
+        elif line == f"clock report finished at {corner}":
+            finished = True
         elif tool_message(line):
             continue
         else:
@@ -135,8 +137,8 @@ def read_clock_report(path, corner, stamp):
         for clock in CLOCKS:
             if (mode, clock) not in rows:
                 raise InputError(f"{path} has no row for {clock} in mode {mode}")
-    if passed == bool(failures):
-        raise InputError(f"{path} ends with neither a pass nor a failure")
+    if not finished:
+        raise InputError(f"{path} does not say that the report finished")
     return rows, failures, notes
 
 
@@ -212,7 +214,7 @@ def read_checks(path, stamp):
     check_age(path, stamp)
     results = []
     for number, line in enumerate(lines, 1):
-        match = re.fullmatch(r"(PASS|FAIL|OPEN) (\w+)(?:: (.*))?", line)
+        match = re.fullmatch(r"(PASS|FAIL|OPEN) ([\w.]+)(?:: (.*))?", line)
         if not match:
             raise InputError(f"{path}:{number}: cannot read '{line}'")
         results.append((match.group(1), match.group(2), match.group(3) or ""))

@@ -42,29 +42,28 @@ failed=0
 open=0
 results=()
 
-# a failing own check whose key stands in signoff/pending is open, not failed
-pending_reason() {
-    grep -E "^$1([. ]|$)" signoff/pending 2>/dev/null | head -n 1
-}
-
+# Each step's output goes to the terminal and to its log, from which scripts/own_check_verdict.sh
+# judges it against signoff/pending.
+logs=build/signoff_logs
+mkdir -p "$logs"
 step() {
     local name=$1
     shift
     echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        results+=("PASS $name")
-        if grep -qE "^$name " signoff/pending 2>/dev/null; then
-            failed=$((failed + 1))
-            results+=("FAIL $name: passes but is still listed in signoff/pending")
-        fi
-    elif [ -n "$(pending_reason "$name")" ]; then
-        open=$((open + 1))
-        results+=("OPEN $name: $(pending_reason "$name")")
-    else
-        failed=$((failed + 1))
-        results+=("FAIL $name")
-    fi
+    "$@" 2>&1 | tee "$logs/$name.log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    local code=0
+    verdict=$(bash scripts/own_check_verdict.sh "$name" "$status" "$logs/$name.log") || code=$?
+    echo "$verdict"
+    case $code in
+        0) passed=$((passed + 1)) ;;
+        2) open=$((open + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+    while IFS= read -r line; do
+        results+=("$line")
+    done <<< "$verdict"
 }
 
 step layout make final
@@ -81,6 +80,7 @@ step check_floorplan make check-floorplan
 step clock_report make clock-report
 step clock_layers make clock-layers
 step slvt_share make slvt-share
+step cell_count make cell-count
 step xprop make xprop
 step scan_shift make scan-shift
 printf '%s\n' "${results[@]}" > build/signoff_checks
