@@ -9,7 +9,7 @@ BACKEND_ENV = $(LAYOUT_ENV) CLOCK_LAYER_HOOK=$(CLOCK_LAYER_HOOK)
 PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS = $(shell tclsh <<< 'source $(KIT)/kit.tcl; puts [concat $$kit_tech_lef $$kit_cell_lefs $$kit_macro_lefs]')
 
-.PHONY: cts route eco final clock-checks clock-report clock-layers slvt-share
+.PHONY: cts route eco final clock-checks clock-report clock-layers slvt-share cell-count
 
 # clock trees, then setup and hold repair at SS and FF
 cts: place
@@ -43,7 +43,7 @@ final: eco
 			> build/final/gds_merge.log 2>&1)
 
 # the project's own clock checks on the final layout
-clock-checks: clock-report clock-layers slvt-share
+clock-checks: clock-report clock-layers slvt-share cell-count
 
 clock-report: final
 	@mkdir -p build/clock_checks
@@ -65,3 +65,6 @@ clock-layers: final
 
 slvt-share: final
 	scripts/slvt_share build/final/$(TOP).def
+
+cell-count: final
+	scripts/cell_count build/final/$(TOP).def signoff/riesa_dni.limits.toml
