@@ -16,7 +16,7 @@ module align_lane (
   logic [4:0] in_index;
   logic [7:0] in_byte;
   logic [255:0] staging;
-  logic [23:0] holding;
+  logic [31:0] holding;
   logic aln_ce;
   logic aln_we;
   logic [7:0] aln_addr;
@@ -45,11 +45,11 @@ module align_lane (
     end
   end
 
-  // Bytes 0 to 2 of the next word arrive before the latest write of a full word, so only
-  // they are held. Byte 3 is loaded no earlier than that write edge.
+  // Bytes 0 to 3 of the next word can arrive before the latest write of a full word, when a
+  // column starts in the idle cycle after it, so they are held. Byte 4 comes after that edge.
   always_ff @(posedge clk) begin
     if (in_valid && in_index == 5'd31)
-      holding <= staging[23:0];
+      holding <= staging[31:0];
   end
 
   // buffer port
@@ -74,7 +74,7 @@ module align_lane (
     .ce(aln_ce),
     .we(aln_we),
     .addr(aln_addr),
-    .wdata({staging[255:24], holding}),
+    .wdata({staging[255:32], holding}),
     .rdata(aln_rdata)
   );
 

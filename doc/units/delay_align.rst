@@ -136,11 +136,14 @@ no read address, and the write follows one edge later, between T + 3 and T + 7. 
 in five free, so five tries always suffice. The fifth try takes a read's cycle, so a moved
 ring-in column start cannot stretch the wait. The lanes then lose that one read.
 
-Byte g of the next word reaches tributary-in S1 at ``T + 2 + g + floor(g/4)`` and staging at
-``T + 4 + g + floor(g/4)``. Bytes 0 to 2 can therefore be overwritten before the latest write
-edge, and the lane copies them into a 3-byte holding register at edge T + 2. Byte 3 is
-overwritten at T + 7 at the earliest, which the write at that edge still sees. The buffer
-serves 128 reads and 4 writes per lane and column.
+Byte g of the next word reaches tributary-in S1 at ``T + 2 + g + floor(g/4)`` in a regular
+schedule. A column start in the idle cycle T + 1 brings it one cycle earlier. No start
+brings it earlier still, because a start in cycle T takes the place of the word's last group,
+and the word is not written. Byte g therefore reaches staging at ``T + 3 + g + floor(g/4)`` at the earliest.
+Bytes 0 to 3 can be overwritten before the latest write edge (byte 3 at T + 6), and the lane
+copies them into a 4-byte holding register at edge T + 2. Byte 4 is overwritten at T + 8 at
+the earliest, after the latest write. The buffer serves 128 reads and 4 writes per lane and
+column.
 
 Buffer limits
 ^^^^^^^^^^^^^
