@@ -115,7 +115,8 @@ that moves leaves the first three slot groups of the new column with words read 
 schedule. Those three groups are treated as mode 3 (AIS-P on ring-out) with no drop for that
 one pass. The same holds for the column start at which the ring-in schedule first locks when
 it comes after initialization has ended, because no words are read ahead while the schedule
-is not locked.
+is not locked. This holds also when the schedule counter, which runs free until the lock,
+reaches cycle 0 in the cycle of that column start.
 
 Tributary-out
 ~~~~~~~~~~~~~

@@ -55,6 +55,7 @@ module config_table (
   logic [2:0] read_phase;
   logic [6:0] read_group;
   logic       schedule_restart;
+  logic       schedule_was_locked;
 
   assign schedule_restart = ri_sched_cyc == 8'd0;
   assign read_phase = schedule_restart ? 3'd3 : ahead_phase;
@@ -72,6 +73,15 @@ module config_table (
     end
   end
 
+  // The schedule counter runs free before the lock, so the position can match the first
+  // locking column start by chance. That start is never taken as predicted.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      schedule_was_locked <= 1'b0;
+    else
+      schedule_was_locked <= ri_sched_locked;
+  end
+
   logic traffic_read;
   logic traffic_issue;
   logic slot_free;
@@ -83,7 +93,7 @@ module config_table (
   assign traffic_issue = traffic_read && !op_force;
   assign slot_free = !init_active && (!traffic_read || op_force);
   assign column_turn = ri_sched_locked && read_phase == 3'd4 && read_group == 7'd0;
-  assign restart_unpredicted = ri_sched_locked && schedule_restart && (ahead_phase != 3'd3 || ahead_group != 7'd3);
+  assign restart_unpredicted = ri_sched_locked && schedule_restart && (!schedule_was_locked || ahead_phase != 3'd3 || ahead_group != 7'd3);
 
   // page swap
   // A column start that the read-ahead did not predict also ends a pending swap, so that

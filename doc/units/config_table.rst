@@ -53,6 +53,12 @@ Note that a moved column start is seen only when it reaches S1, so the three slo
 that follow it (0, 1 and 2) are given the words that the old schedule predicted. The
 schedule error counter records the event, and the following groups are correct.
 
+The column start at which the schedule first locks is always taken as not predicted. Before
+the lock ``ri_sched_cyc`` runs free and the position follows it, so at one phase in 160 the
+position matches that start by chance, while no traffic read has served slot groups 0 to 2.
+A register holds ``ri_sched_locked`` of the cycle before, and a cycle 0 without it is a column
+start that the read-ahead did not predict.
+
 Initialization
 ^^^^^^^^^^^^^^
 
@@ -60,8 +66,9 @@ The sweep writes zeros to words 0 to 255 in the 256 cycles that follow the first
 ``init_active``. The macro address register resets to 255 and counts up, so the first
 sweep cycle writes word 0. ``cfg_head`` is loaded with zeros while ``init_active`` is high
 (it is also high during the core reset) and keeps them until the first traffic read after
-initialization lands, which gives every slot mode 0, no drop and ``sel_cmd`` 0. Page 0 is
-the active page after reset.
+initialization lands, which gives every slot mode 0, no drop and ``sel_cmd`` 0. When the
+schedule first locks after initialization, slot groups 0 to 2 of that column are given mode 3
+instead (see Read-ahead). Page 0 is the active page after reset.
 
 Page swap and copy
 ^^^^^^^^^^^^^^^^^^
@@ -115,6 +122,7 @@ Register                 Bits   Use
 staging word             126    zeros for the sweep, a copied word, or a word with a
                                 port write merged, and the macro's write data
 ``tbl_rdata``            21     the slot field of a port read
-read-ahead position      10     pattern place (0 to 4) and slot group
+read-ahead position      11     pattern place (0 to 4), slot group and the lock of the
+                                cycle before
 access state             24     state, quotient or copy word, remainder, step
 ======================== ====== =====================================================
