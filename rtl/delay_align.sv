@@ -5,7 +5,7 @@ module delay_align #(
   input  logic core_rst_n,
   input  logic init_active,
   input  logic [7:0] ti_sched_cyc,
-  input  logic ti_sched_locked,
+  input  logic ti_in_step,
   input  logic ti_s1_valid,
   input  logic [6:0] ti_s1_grp,
   input  logic [47:0] ti_s1_data,
@@ -586,7 +586,8 @@ module delay_align #(
   logic [5:0] just3;
   logic measure;
 
-  assign measure = s1_valid && s1_update && ri_s1_valid && ri_s1_grp == s1_group && ti_sched_locked;
+  // ti_in_step is low until the tributary-in schedule locks, so it stands for the lock too
+  assign measure = s1_valid && s1_update && ri_s1_valid && ri_s1_grp == s1_group && ti_in_step;
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin

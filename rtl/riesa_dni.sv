@@ -234,7 +234,7 @@ module riesa_dni #(
     .core_rst_n(core_rst_n),
     .init_active(init_active),
     .ti_sched_cyc(ti_sched_cyc),
-    .ti_sched_locked(ti_sched_locked),
+    .ti_in_step(ti_in_step),
     .ti_s1_valid(ti_s1_valid),
     .ti_s1_grp(ti_s1_grp),
     .ti_s1_data(ti_s1_data),

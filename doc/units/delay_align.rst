@@ -48,9 +48,10 @@ Measurement and state
 ^^^^^^^^^^^^^^^^^^^^^
 
 A ring-in J1 is measured when its pass is valid and outside initialization, ``ri_s1_grp``
-equals the group in the pipeline and ``ti_sched_locked`` is set. The unit has no input for
-the tributary-in tracker's in-step flag, so a tributary-in schedule that is locked but out of
-step is still measured. The new state and d are registered at edge 2 and written at edge 3.
+equals the group in the pipeline and the tributary-in registers are in step (``ti_in_step``,
+which stays low until the tributary-in schedule locks). The flag is taken in the S1 cycle of
+the J1, the cycle whose ``ti_col_count`` gives the measured offset. The new state and d are
+registered at edge 2 and written at edge 3.
 The selection is ``head_sel_primary`` of the slot in its S1 cycle.
 
 ================================================= ======================= ======================
@@ -93,9 +94,9 @@ inputs are prepared at edge 0. For each slot the state is compared with aligned,
 data, and d is sorted into 2 to 62, 0 or 1, and 63 or 64 for the range check. The stamp
 compare stands for ``d_meas = d`` because the read column uses the tributary-in column
 predicted for S1. In the S1 cycle the unit checks that ``ti_col_count`` matches that
-prediction, compares ``ri_s1_grp`` with the group, selects the phase flag for d and gates the
-J1. A moved tributary-in column start can upset the prediction, and the bit is then 0 for a
-J1 in those passes.
+prediction, compares ``ri_s1_grp`` with the group, takes the in-step flag, selects the phase
+flag for d and gates the J1. A moved tributary-in column start can upset the prediction, and
+the bit is then 0 for a J1 in those passes.
 
 The stamp compare is seven bits behind the HIST2 read and had 484 ps of slack in the unit
 synthesis, an estimate because the macro model is typical only. The S1 part is about six gate
