@@ -346,7 +346,7 @@ scnt      8:6   secondary persistency count
 holdoff   12:9  hold-off count, in sweeps
 wtr       18:13 wait-to-restore count, in ticks
 pending   19    a switch waits for the common J1
-spare     20    reads 0
+forced    20    sel_cmd forced the last evaluation; reads 0 in SEL_STATE
 ========= ===== =================================================================
 
 Sweep
@@ -373,6 +373,12 @@ its window has a defect indication, or when the ring-in tracker is out of step.
   takes effect at once.
 * The slot's configuration field sel_cmd forces the selection: 1 forces the secondary and 2
   the primary, as switches that wait for the common J1; 0 lets the rules above act.
+
+A slot group whose configuration word was replaced in its sweep pass (mode 3 for ring-out, see
+Ring-out) is evaluated like any other, with the command that its slots had at their last
+evaluation: a slot that was forced stays forced to its selected copy, and any other slot
+follows the rules. The forced field and sel keep that command. A sel_cmd written since the
+last evaluation then takes effect one sweep later.
 
 A selection takes effect for ring-out from the slot group's next pass of the ring-in head,
 which is its pass in the ring-in column after its sweep column. Selection bits circulate at
@@ -928,6 +934,7 @@ hist2_we, hist2_waddr, hist2_wdata 1, 7, 60 ti tracker       delay_align      HI
 Signal                 Width    From -> to                    Meaning
 ====================== ======== ============================= ======================================================================================================
 cfg_head               126      config_table -> all           active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
+cfg_replaced           1        config_table -> selector      cfg_head holds the mode 3 word that replaces the group's own word for ring-out and the drop
 head_sel_primary       6        selector -> align, ROA        selection in use for the ring-in S1 group's slots (1 primary)
 head_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S1 group's slots
 head_aligned           6        delay_align -> selector       the ring-in S1 group's slots are in state aligned

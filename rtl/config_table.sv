@@ -6,6 +6,7 @@ module config_table (
   input  logic         ri_sched_locked,
   input  logic         ri_s1_col,
   output logic [125:0] cfg_head,
+  output logic         cfg_replaced,
   input  logic         page_req,
   input  logic         page_sel,
   output logic         active_page,
@@ -314,6 +315,9 @@ module config_table (
   end
 
   assign cfg_head = head_stale && !init_active ? {6{21'd3}} : head_word;
+
+  // the substitute serves ring-out and the drop alone, so the selector does not take its command
+  assign cfg_replaced = head_stale && !init_active;
 
   // staging word: zeros for the sweep, the copied word, or the word with the port's slot merged
   logic [2:0] op_lane;

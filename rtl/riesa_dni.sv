@@ -113,6 +113,7 @@ module riesa_dni #(
   logic [5:0]   prim_spe;
   logic [5:0]   prim_j1;
   logic [125:0] cfg_head;
+  logic         cfg_replaced;
   logic [15:0]  ad_errors;
   logic         ad_aligned;
 
@@ -280,6 +281,7 @@ module riesa_dni #(
     .ti_head_ind(ti_head_ind),
     .ti_take(ti_take),
     .cfg_head(cfg_head),
+    .cfg_replaced(cfg_replaced),
     .head_aligned(head_aligned),
     .persist(persist),
     .holdoff(holdoff),
@@ -356,6 +358,7 @@ module riesa_dni #(
     .ri_sched_locked(ri_sched_locked),
     .ri_s1_col(ri_s1_col),
     .cfg_head(cfg_head),
+    .cfg_replaced(cfg_replaced),
     .page_req(page_req),
     .page_sel(page_sel),
     .active_page(active_page),

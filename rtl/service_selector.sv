@@ -19,6 +19,7 @@ module service_selector (
   input  logic [23:0]  ti_head_ind,
   output logic         ti_take,
   input  logic [125:0] cfg_head,
+  input  logic         cfg_replaced,
   input  logic [5:0]   head_aligned,
   input  logic [2:0]   persist,
   input  logic [3:0]   holdoff,
@@ -108,6 +109,30 @@ module service_selector (
       capture_fail[lane] = (ri_head_ind[4 * lane +: 4] != 4'd0) || !ri_in_step;
       capture_cmd[2 * lane +: 2] = cfg_head[21 * lane + 13 +: 2];
     end
+  end
+
+  // replaced configuration words
+  // A captured word that config_table replaced for ring-out carries no command of the group,
+  // so its entry is marked and the evaluation keeps each slot's command of its last sweep.
+  // The mark is written a cycle after the capture, which keeps cfg_replaced off the entry
+  // write data, and the evaluation takes it a cycle after the pop.
+  logic        mark_write;
+  logic [4:0]  mark_entry;
+  logic        mark_replaced;
+  logic [31:0] entry_replaced;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      mark_write <= 1'b0;
+    else
+      mark_write <= sweep_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    mark_entry <= ri_s1_grp[4:0];
+    mark_replaced <= cfg_replaced;
+    if (mark_write)
+      entry_replaced[mark_entry] <= mark_replaced;
   end
 
   // group pointers
@@ -357,6 +382,7 @@ module service_selector (
   logic       result_ready;
   logic [14:0] work_now;
   logic [14:0] work_next;
+  logic        eval_kept;
   logic [5:0] pop_primary;
   logic [5:0] pop_pfail;
   logic [5:0] pop_ais;
@@ -402,6 +428,11 @@ module service_selector (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (eval_step[1])
+      eval_kept <= entry_replaced[eval_group[4:0]];
+  end
+
   // wait-to-restore ticks, one sweep in every TICK, starting at the pop of group 0
   logic [7:0] tick_count;
   logic [7:0] tick_last;
@@ -428,6 +459,7 @@ module service_selector (
   logic [62:0] read_word;
   logic [62:0] eval_word;
   logic [2:0]  old_sel;
+  logic [2:0]  old_forced;
   logic [2:0]  old_pcnt [3];
   logic [2:0]  old_scnt [3];
   logic [3:0]  old_hold [3];
@@ -437,6 +469,7 @@ module service_selector (
   logic [2:0]  slot_use;
   logic [1:0]  slot_cmd [3];
   logic [2:0]  forced;
+  logic [2:0]  forced_sel;
   logic [2:0]  new_sel;
   logic [2:0]  new_pdef;
   logic [2:0]  new_sdef;
@@ -459,6 +492,7 @@ module service_selector (
       old_scnt[position] = read_word[21 * position + 6 +: 3];
       old_hold[position] = read_word[21 * position + 9 +: 4];
       old_wtr[position] = read_word[21 * position + 13 +: 6];
+      old_forced[position] = read_word[21 * position + 20];
 
       slot_pfail[position] = work_now[5 * position];
       slot_sfail[position] = work_now[5 * position + 1];
@@ -490,9 +524,16 @@ module service_selector (
       wtr_sum[position] = {1'b0, old_wtr[position]} + {6'd0, tick_sweep};
       wtr_done[position] = wtr_run[position] && (wtr_sum[position] >= {1'b0, wtr});
 
-      forced[position] = slot_cmd[position] == 2'd1 || slot_cmd[position] == 2'd2;
+      // a forced evaluation leaves sel at the commanded copy, so sel and the forced bit keep the command
+      if (eval_kept) begin
+        forced[position] = old_forced[position];
+        forced_sel[position] = old_sel[position];
+      end else begin
+        forced[position] = slot_cmd[position] == 2'd1 || slot_cmd[position] == 2'd2;
+        forced_sel[position] = slot_cmd[position][1];
+      end
       if (forced[position]) begin
-        new_sel[position] = slot_cmd[position][1];
+        new_sel[position] = forced_sel[position];
         new_hold[position] = 4'd0;
         new_wtr[position] = 6'd0;
       end else begin
@@ -512,7 +553,7 @@ module service_selector (
       new_once[position] = new_sel[position] ? new_sdef[position] : new_pdef[position];
       new_pend[position] = !new_once[position] && (new_sel[position] != slot_use[position]);
 
-      eval_word[21 * position +: 21] = {1'b0, new_pend[position], new_wtr[position],
+      eval_word[21 * position +: 21] = {forced[position], new_pend[position], new_wtr[position],
           new_hold[position], new_scnt[position], new_pcnt[position], new_sdef[position],
           new_pdef[position], new_sel[position]};
     end
@@ -601,11 +642,12 @@ module service_selector (
     end
   end
 
+  // the forced bit is kept for the evaluation and reads as 0
   always_comb begin
     case (table_pos)
-      2'd1: tbl_rdata = read_word[41:21];
-      2'd2: tbl_rdata = read_word[62:42];
-      default: tbl_rdata = read_word[20:0];
+      2'd1: tbl_rdata = {1'b0, read_word[40:21]};
+      2'd2: tbl_rdata = {1'b0, read_word[61:42]};
+      default: tbl_rdata = {1'b0, read_word[19:0]};
     endcase
   end
 
@@ -675,7 +717,12 @@ module service_selector (
           |-> new_sel[position] == old_sel[position] || wtr_done[position]);
 
       command_selects_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
-          eval_step[3 + half] && forced[position] |-> new_sel[position] == slot_cmd[position][1]);
+          eval_step[3 + half] && !eval_kept && forced[position]
+          |-> new_sel[position] == slot_cmd[position][1]);
+
+      kept_command_holds_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
+          eval_step[3 + half] && eval_kept && old_forced[position]
+          |-> new_sel[position] == old_sel[position]);
 
       word_written_back: assert property (@(posedge clk) disable iff (!core_rst_n)
           $past(eval_step[3 + half]) |-> sel_ce && sel_we && sel_addr == {eval_group, 1'(half)}

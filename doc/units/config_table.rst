@@ -25,6 +25,10 @@ nearly every cycle (``ri_col`` stuck high) does. The slot group whose read is dr
 marked, and the mark reaches S1 with the group three cycles later, where it gives the group
 mode 3 with no drop for that pass, as for a moved column start.
 
+The mode 3 word serves ring-out and the drop alone. ``cfg_replaced`` is high in every S1
+cycle in which ``cfg_head`` holds it in place of the group's own word, and the selector then
+keeps each slot's last command rather than taking ``sel_cmd`` 0 from it.
+
 Read-ahead
 ^^^^^^^^^^
 

@@ -4,7 +4,8 @@ Service selector
 ``service_selector`` holds SEL (``u_sel``, one ``sram_256x64``), the selection ring, a queue
 of sweep captures, the evaluation pipeline that updates SEL, the tributary-in take and the
 table port. SEL word w holds slots 3w to 3w+2, so slot group c uses words 2c (slots 0 to 2
-of the group) and 2c+1 (slots 3 to 5). Bit 63 of every word is written as 0.
+of the group) and 2c+1 (slots 3 to 5). Bit 63 of every word is written as 0, and bit 20 of
+each slot (forced) is kept for the evaluation and reads as 0 on the table port.
 
 Sweep and queue
 ^^^^^^^^^^^^^^^
@@ -20,6 +21,13 @@ the four ring-in indications, or ``ri_in_step`` low), the selection in use from 
 head and ``sel_cmd`` from ``cfg_head``. After the evaluation the same bits hold the new
 selection, the switch-at-once flag and the primary AIS-P flag until the group's next pass of
 the ring head.
+
+While ``cfg_replaced`` is high, ``cfg_head`` holds the mode 3 word that replaces the group's
+own for ring-out and the drop, and its ``sel_cmd`` of 0 is not the slots' command. A 32-bit
+register beside the queue marks such an entry. The mark is written in the cycle after the
+capture, so that ``cfg_replaced`` stays off the entry write data, and the evaluation takes it
+in the cycle after the pop, when it is always written. A marked group is evaluated with the
+command of its last sweep (see Slot rules).
 
 Four 7-bit group counters keep the order. ``capture_group`` is the next group the sweep
 should capture, ``pop_group`` the next one to evaluate, ``done_group`` the next one whose
@@ -103,7 +111,11 @@ wtr          Counts ticks while the secondary is selected and the primary has no
              defect. The selection returns to the primary in the sweep in which the count
              with this sweep's tick reaches WTR. The count is cleared otherwise.
 sel          Set to the commanded copy while ``sel_cmd`` is 1 or 2, which also clears the
-             hold-off and wait-to-restore counts.
+             hold-off and wait-to-restore counts. In a marked group the last command is
+             repeated: a slot with forced set keeps sel as if it were commanded to that
+             copy, and the rules act on the others.
+forced       Set when the evaluation was forced, by ``sel_cmd`` 1 or 2, or by the forced
+             bit that a marked group repeats.
 pending      Set when the new selection differs from the one in use at the capture and does
              not switch at once.
 ============ ==================================================================================
@@ -185,6 +197,7 @@ holdoff_or_wtr_before_leaving_secondary an automatic switch to the primary ends 
 healthy_copies_keep_selection           without a command and with both copies healthy, only a
                                         wait-to-restore return changes the selection
 command_selects_copy                    a command selects its copy
+kept_command_holds_copy                 a repeated forced command keeps the selected copy
 word_written_back                       the evaluated word is written in the next cycle
 return_at_common_j1                     the selection in use changes only at a ring-in J1 with
 leave_at_common_j1                      the slot aligned, or when the switch is at once
