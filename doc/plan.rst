@@ -383,8 +383,10 @@ last evaluation then takes effect one sweep later.
 A selection takes effect for ring-out from the slot group's next pass of the ring-in head,
 which is its pass in the ring-in column after its sweep column. Selection bits circulate at
 ring-in timing, three bits per slot (the selection in use, the selection to apply at the
-common J1, and the primary AIS-P flag). Reset and initialization select the secondary and
-clear the flag.
+common J1, and the primary AIS-P flag). Ring-out uses them as the slot group's pass updates
+them, so a selection and a flag take effect in the pass in which they enter, and a switch at
+the common J1 carries the new copy from its J1 byte on. Reset and initialization select the
+secondary and clear the flag.
 
 Primary AIS-P flag
 ~~~~~~~~~~~~~~~~~~
@@ -408,9 +410,9 @@ Ring-out assembly
 The through path has five registers: the tracker's input register (west edge), two
 pipeline registers across the die, the select register and the output register (east edge).
 The add bus has its own input register and pipeline of equal length. The aligned primary
-comes from the alignment lanes, issued early, and the configuration word and the selection
-bits are read ahead of the slot group so that they meet the through byte at the select
-register.
+comes from the alignment lanes, issued early. The configuration word is read ahead of the
+slot group, and the selection bits are taken from the selector's ring one stage after the
+group's pass has updated them, so that both meet the through byte at the select register.
 
 Drop TSI
 --------
@@ -935,8 +937,9 @@ Signal                 Width    From -> to                    Meaning
 ====================== ======== ============================= ======================================================================================================
 cfg_head               126      config_table -> all           active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
 cfg_replaced           1        config_table -> selector      cfg_head holds the mode 3 word that replaces the group's own word for ring-out and the drop
-head_sel_primary       6        selector -> align, ROA        selection in use for the ring-in S1 group's slots (1 primary)
-head_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S1 group's slots
+head_sel_primary       6        selector -> align             selection in use for the ring-in S1 group's slots after a result that enters in the pass (1 primary)
+tail_sel_primary       6        selector -> ROA               selection in use for the ring-in S2 group's slots, as its S1 pass updated it
+tail_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S2 group's slots, as its S1 pass updated it
 head_aligned           6        delay_align -> selector       the ring-in S1 group's slots are in state aligned
 prim_data, prim_spe,   48, 6, 6 delay_align -> ROA            aligned primary of the group that is in ring-in S3, loaded with S3
 prim_j1

@@ -108,7 +108,8 @@ module riesa_dni #(
   // alignment, selection and configuration
   logic [5:0]   head_aligned;
   logic [5:0]   head_sel_primary;
-  logic [5:0]   head_primary_ais;
+  logic [5:0]   tail_sel_primary;
+  logic [5:0]   tail_primary_ais;
   logic [47:0]  prim_data;
   logic [5:0]   prim_spe;
   logic [5:0]   prim_j1;
@@ -288,7 +289,8 @@ module riesa_dni #(
     .wtr(wtr),
     .tick(tick),
     .head_sel_primary(head_sel_primary),
-    .head_primary_ais(head_primary_ais),
+    .tail_sel_primary(tail_sel_primary),
+    .tail_primary_ais(tail_primary_ais),
     .tbl_req(sel_tbl_req),
     .tbl_addr(sel_tbl_addr),
     .tbl_ack(sel_tbl_ack),
@@ -315,8 +317,8 @@ module riesa_dni #(
     .ad_spe(ad_spe),
     .ad_j1(ad_j1),
     .cfg_head(cfg_head),
-    .head_sel_primary(head_sel_primary),
-    .head_primary_ais(head_primary_ais),
+    .tail_sel_primary(tail_sel_primary),
+    .tail_primary_ais(tail_primary_ais),
     .prim_data(prim_data),
     .prim_spe(prim_spe),
     .prim_j1(prim_j1),

@@ -18,8 +18,8 @@ module ring_out_assembly (
   input  logic [5:0]  ad_spe,
   input  logic [5:0]  ad_j1,
   input  logic [125:0] cfg_head,
-  input  logic [5:0]  head_sel_primary,
-  input  logic [5:0]  head_primary_ais,
+  input  logic [5:0]  tail_sel_primary,
+  input  logic [5:0]  tail_primary_ais,
   input  logic [47:0] prim_data,
   input  logic [5:0]  prim_spe,
   input  logic [5:0]  prim_j1,
@@ -155,15 +155,13 @@ module ring_out_assembly (
   end
 
   // configuration of the S1 group
+  // The selection and flag of the S2 group come from the selector's ring tail, which holds the
+  // head as updated in the S1 cycle.
   logic [1:0] s2_mode [6];
-  logic [5:0] s2_sel_primary;
-  logic [5:0] s2_primary_ais;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 6; lane++)
       s2_mode[lane] <= cfg_head[21*lane +: 2];
-    s2_sel_primary <= head_sel_primary;
-    s2_primary_ais <= head_primary_ais;
   end
 
   // source per slot
@@ -180,11 +178,11 @@ module ring_out_assembly (
     logic       select_bad;
 
     assign mode = init_active ? 2'd0 : s2_mode[lane];
-    assign select_bad = ring_bad | (s2_sel_primary[lane] & (~ti_in_step | s2_primary_ais[lane]));
+    assign select_bad = ring_bad | (tail_sel_primary[lane] & (~ti_in_step | tail_primary_ais[lane]));
 
     always_ff @(posedge clk) begin
-      s3_use_ring[lane] <= (mode == 2'd0) | ((mode == 2'd1) & ~s2_sel_primary[lane] & ~select_bad);
-      s3_use_primary[lane] <= (mode == 2'd1) & s2_sel_primary[lane] & ~select_bad;
+      s3_use_ring[lane] <= (mode == 2'd0) | ((mode == 2'd1) & ~tail_sel_primary[lane] & ~select_bad);
+      s3_use_primary[lane] <= (mode == 2'd1) & tail_sel_primary[lane] & ~select_bad;
       s3_use_add[lane] <= (mode == 2'd2) & ~out_squelch;
       s3_use_ais[lane] <= (mode == 2'd3) | ((mode == 2'd1) & select_bad) | ((mode == 2'd2) & out_squelch);
     end

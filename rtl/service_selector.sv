@@ -26,7 +26,8 @@ module service_selector (
   input  logic [5:0]   wtr,
   input  logic [7:0]   tick,
   output logic [5:0]   head_sel_primary,
-  output logic [5:0]   head_primary_ais,
+  output logic [5:0]   tail_sel_primary,
+  output logic [5:0]   tail_primary_ais,
   input  logic         tbl_req,
   input  logic [9:0]   tbl_addr,
   output logic         tbl_ack,
@@ -93,8 +94,6 @@ module service_selector (
   assign head_use = ring_use[0];
   assign head_apply = ring_apply[0];
   assign head_ais = ring_ais[0];
-  assign head_sel_primary = head_use;
-  assign head_primary_ais = head_ais;
 
   // sweep capture
   logic        sweep_hit;
@@ -355,6 +354,15 @@ module service_selector (
   assign common_j1 = ri_s1_j1 & head_aligned;
   assign next_use = (common_j1 & next_apply) | (~common_j1 & held_use);
   assign next_ais = apply_now ? read_ri[17:12] : head_ais;
+
+  // Alignment takes the selection after the stored result. A switch at the common J1 is left
+  // out, because that J1's measurement equals d and gives the same alignment either way.
+  assign head_sel_primary = held_use;
+
+  // Ring-out takes the updated head from the tail stage in the S2 cycle, so that it needs no
+  // path from head_aligned. The tail stage is odd and holds the complement.
+  assign tail_sel_primary = ~ring_use[127];
+  assign tail_primary_ais = ~ring_ais[127];
 
   always_comb begin
     if (init_active) begin

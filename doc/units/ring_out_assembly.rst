@@ -15,9 +15,10 @@ per cycle, in every cycle, so ring-out is ring-in delayed by exactly 5 cycles.
 ===== ====== =================================================================
 Stage Edge   Content
 ===== ====== =================================================================
-S1    n+1    ring-in byte (tracker), add input register, ``cfg_head``,
-             ``head_sel_primary`` and ``head_primary_ais`` of the group
-S2    n+2    through and add bytes, the six slot modes and selections
+S1    n+1    ring-in byte (tracker), add input register, ``cfg_head`` of the
+             group, whose selection bits the selector updates in this cycle
+S2    n+2    through and add bytes, the six slot modes, ``tail_sel_primary``
+             and ``tail_primary_ais`` of the group from the selector's ring
 S3    n+3    through and add bytes, one source per slot; ``prim_*`` loaded
              by the alignment lanes
 S4    n+4    select register
@@ -33,10 +34,11 @@ schedule locks.
 Source select
 ^^^^^^^^^^^^^
 
-The two mode bits of each slot are taken from ``cfg_head`` bits ``21L+1:21L`` with the
-selection bit of ``head_sel_primary`` and the flag of ``head_primary_ais`` at the end of the
-S1 cycle. Between S2 and S3 each
-slot is given exactly one of four sources, which S4 then applies as an AND-OR select:
+The two mode bits of each slot are taken from ``cfg_head`` bits ``21L+1:21L`` at the end of
+the S1 cycle. The selection bit and the flag come from the tail stage of the selector's ring,
+which the selector loads at the same edge with the group's head as updated in the S1 cycle,
+so no register of this unit holds them. Between S2 and S3 each slot is given exactly one of
+four sources, which S4 then applies as an AND-OR select:
 
 ==== ================================================================ ==================
 Mode Condition                                                        Source
@@ -105,7 +107,7 @@ Register                             Bits  Reset
 through S2, S3                       120   none
 add input register                   62    none
 add stages 2, 3                      120   none
-modes, selections and flags (S2)     24    none
+modes (S2)                           12    none
 settle count                         4     0
 source per slot (S3)                 24    none
 select register (S4)                 60    none
@@ -115,5 +117,5 @@ add check and state                  4     0, column error 1
 ``ad_errors``                        16    0
 ==================================== ===== ===================================
 
-A trial synthesis of the unit alone at the SS corner, without wires, gave 1,140 cells, 492
-of them flip-flops, against the plan's 1,500.
+A synthesis of the unit alone at the SS corner, without a clock or wires, gives 1,108 cells,
+490 of them flip-flops, against the plan's 1,500.

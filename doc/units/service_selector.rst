@@ -134,10 +134,9 @@ Selection ring
 The ring has 128 stages of 18 bits, the selection in use, the selection to apply at the
 common J1 and the primary AIS-P flag for each slot, behind ``u_ring_gate``. The flag costs 768
 flip-flops in the ring and 192 in the queue's tributary-in part. It shifts in the valid cycles of the
-ring-in schedule, the head stage holds the S1 group, and ``head_sel_primary`` is the
-selection in use of the head stage, ``head_primary_ais`` its flag. Odd stages hold the complement, so that each stage
-takes the inverted output of the next one. In a valid cycle whose S1 group is at the head,
-the head is updated and written to the tail as follows.
+ring-in schedule, and the head stage holds the S1 group. Odd stages hold the complement, so
+that each stage takes the inverted output of the next one. In a valid cycle whose S1 group
+is at the head, the head is updated and written to the tail as follows.
 
 #. If the group is ``apply_group`` and its result is stored, the selection to apply takes
    the new selection, and the selection in use takes it as well where the switch is at once.
@@ -145,7 +144,18 @@ the head is updated and written to the tail as follows.
 #. Where ``ri_s1_j1`` and ``head_aligned`` are both set, the selection in use takes the
    selection to apply.
 
-A new selection therefore takes effect from the group's next pass.
+The tail stage therefore holds the updated head of the group in its S2 cycle, and ring-out
+assembly takes the selection in use and the flag from it as ``tail_sel_primary`` and
+``tail_primary_ais``. A result that enters the ring in a pass, and a switch at the common J1,
+take effect for ring-out in that pass, so a new selection takes effect from the group's next
+pass after its sweep, and a switch at the common J1 carries the new copy from the J1 byte
+on. Taking the tail stage, a register that already exists, keeps ring-out off the path from
+``head_aligned`` through the update, which has little margin.
+
+``head_sel_primary``, for the alignment unit in the S1 cycle, is the selection in use after
+step 1 alone. Step 2 changes the selection only at a J1 whose measurement equals d, where
+the alignment rules give the same result for either selection, so this keeps the path from
+``head_aligned`` out of the alignment unit as well.
 
 The unit counts the group at the head itself. A lag of up to 25 groups behind ``ri_s1_grp``
 is made up with one extra shift in each idle cycle, and any other error with a held shift
