@@ -350,7 +350,7 @@ scnt      8:6   secondary persistency count
 holdoff   12:9  hold-off count, in sweeps
 wtr       18:13 wait-to-restore count, in ticks
 pending   19    a switch waits for the common J1
-spare     20    reads 0
+forced    20    sel_cmd forced the last evaluation; reads 0 in SEL_STATE
 ========= ===== =================================================================
 
 Sweep
@@ -378,11 +378,19 @@ its window has a defect indication, or when the ring-in tracker is out of step.
 * The slot's configuration field sel_cmd forces the selection: 1 forces the secondary and 2
   the primary, as switches that wait for the common J1; 0 lets the rules above act.
 
+A slot group whose configuration word was replaced in its sweep pass (mode 3 for ring-out, see
+Ring-out) is evaluated like any other, with the command that its slots had at their last
+evaluation: a slot that was forced stays forced to its selected copy, and any other slot
+follows the rules. The forced field and sel keep that command. A sel_cmd written since the
+last evaluation then takes effect one sweep later.
+
 A selection takes effect for ring-out from the slot group's next pass of the ring-in head,
 which is its pass in the ring-in column after its sweep column. Selection bits circulate at
 ring-in timing, three bits per slot (the selection in use, the selection to apply at the
-common J1, and the primary AIS-P flag). Reset and initialization select the secondary and
-clear the flag.
+common J1, and the primary AIS-P flag). Ring-out uses them as the slot group's pass updates
+them, so a selection and a flag take effect in the pass in which they enter, and a switch at
+the common J1 carries the new copy from its J1 byte on. Reset and initialization select the
+secondary and clear the flag.
 
 Primary AIS-P flag
 ~~~~~~~~~~~~~~~~~~
@@ -406,9 +414,9 @@ Ring-out assembly
 The through path has five registers: the tracker's input register (west edge), two
 pipeline registers across the die, the select register and the output register (east edge).
 The add bus has its own input register and pipeline of equal length. The aligned primary
-comes from the alignment lanes, issued early, and the configuration word and the selection
-bits are read ahead of the slot group so that they meet the through byte at the select
-register.
+comes from the alignment lanes, issued early. The configuration word is read ahead of the
+slot group, and the selection bits are taken from the selector's ring one stage after the
+group's pass has updated them, so that both meet the through byte at the select register.
 
 Drop TSI
 --------
@@ -933,8 +941,10 @@ hist2_we, hist2_waddr, hist2_wdata 1, 7, 60 ti tracker       delay_align      HI
 Signal                 Width    From -> to                    Meaning
 ====================== ======== ============================= ======================================================================================================
 cfg_head               126      config_table -> all           active configuration word of the ring-in S1 group, in its S1 cycle (reset value during initialization)
-head_sel_primary       6        selector -> align, ROA        selection in use for the ring-in S1 group's slots (1 primary)
-head_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S1 group's slots
+cfg_replaced           1        config_table -> selector      cfg_head holds the mode 3 word that replaces the group's own word for ring-out and the drop
+head_sel_primary       6        selector -> align             selection in use for the ring-in S1 group's slots after a result that enters in the pass (1 primary)
+tail_sel_primary       6        selector -> ROA               selection in use for the ring-in S2 group's slots, as its S1 pass updated it
+tail_primary_ais       6        selector -> ROA               primary AIS-P flag of the ring-in S2 group's slots, as its S1 pass updated it
 head_aligned           6        delay_align -> selector       the ring-in S1 group's slots are in state aligned
 prim_data, prim_spe,   48, 6, 6 delay_align -> ROA            aligned primary of the group that is in ring-in S3, loaded with S3
 prim_j1

@@ -108,11 +108,13 @@ module riesa_dni #(
   // alignment, selection and configuration
   logic [5:0]   head_aligned;
   logic [5:0]   head_sel_primary;
-  logic [5:0]   head_primary_ais;
+  logic [5:0]   tail_sel_primary;
+  logic [5:0]   tail_primary_ais;
   logic [47:0]  prim_data;
   logic [5:0]   prim_spe;
   logic [5:0]   prim_j1;
   logic [125:0] cfg_head;
+  logic         cfg_replaced;
   logic [15:0]  ad_errors;
   logic         ad_aligned;
 
@@ -280,13 +282,15 @@ module riesa_dni #(
     .ti_head_ind(ti_head_ind),
     .ti_take(ti_take),
     .cfg_head(cfg_head),
+    .cfg_replaced(cfg_replaced),
     .head_aligned(head_aligned),
     .persist(persist),
     .holdoff(holdoff),
     .wtr(wtr),
     .tick(tick),
     .head_sel_primary(head_sel_primary),
-    .head_primary_ais(head_primary_ais),
+    .tail_sel_primary(tail_sel_primary),
+    .tail_primary_ais(tail_primary_ais),
     .tbl_req(sel_tbl_req),
     .tbl_addr(sel_tbl_addr),
     .tbl_ack(sel_tbl_ack),
@@ -313,8 +317,8 @@ module riesa_dni #(
     .ad_spe(ad_spe),
     .ad_j1(ad_j1),
     .cfg_head(cfg_head),
-    .head_sel_primary(head_sel_primary),
-    .head_primary_ais(head_primary_ais),
+    .tail_sel_primary(tail_sel_primary),
+    .tail_primary_ais(tail_primary_ais),
     .prim_data(prim_data),
     .prim_spe(prim_spe),
     .prim_j1(prim_j1),
@@ -356,6 +360,7 @@ module riesa_dni #(
     .ri_sched_locked(ri_sched_locked),
     .ri_s1_col(ri_s1_col),
     .cfg_head(cfg_head),
+    .cfg_replaced(cfg_replaced),
     .page_req(page_req),
     .page_sel(page_sel),
     .active_page(active_page),
