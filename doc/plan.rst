@@ -117,7 +117,9 @@ schedule. Those three groups are treated as mode 3 (AIS-P on ring-out) with no d
 one pass. The same holds for the column start at which the ring-in schedule first locks when
 it comes after initialization has ended, because no words are read ahead while the schedule
 is not locked. This holds also when the schedule counter, which runs free until the lock,
-reaches cycle 0 in the cycle of that column start.
+reaches cycle 0 in the cycle of that column start. When ring-in first locks up to three cycles
+before initialization ends, each of the first three groups that passes after the end is
+treated as mode 3.
 
 Tributary-out
 ~~~~~~~~~~~~~
@@ -264,7 +266,9 @@ Each lane has one 256x256 buffer (ALN). It holds 64 tributary-in columns of 4 wo
 w of column x holds the lane's bytes of slot groups 32w to 32w+31 at address
 ``4 * (x mod 64) + w``, byte g of the word at bits ``8g+7:8g``. The words are assembled in a
 staging register and written in the ALN cycles that reads leave free. The ring-in side
-reads one word per slot group and lane, and selects the slot's byte.
+reads one word per slot group and lane, and selects the slot's byte. A tributary-in column
+that a moved start cuts short writes only the words that it completed, and an aligned primary
+read from its other words is undefined, bytes and marks.
 
 Offset measurement
 ~~~~~~~~~~~~~~~~~~
@@ -295,6 +299,9 @@ Code  State         Meaning
 ===== ============= ========================================================================
 
 Each ring-in J1 of the slot, while the tributary-in registers are in step, is a measurement.
+While the ring-in registers are out of step, J1s are still measured, and a measurement may
+take the primary as selected or not. A ring-in J1 in the first five cycles of a column begun
+by a moved ring-in start may or may not be measured.
 An in-range measurement sets d to d_meas at once (state aligned) when the primary is not the
 slot's selected copy. When the primary is selected and d_meas differs from d, the state
 becomes step up or step down, and d moves by one column, so that no payload byte is lost or

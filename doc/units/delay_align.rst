@@ -52,7 +52,9 @@ equals the group in the pipeline and the tributary-in registers are in step (``t
 which stays low until the tributary-in schedule locks). The flag is taken in the S1 cycle of
 the J1, the cycle whose ``ti_col_count`` gives the measured offset. The new state and d are
 registered at edge 2 and written at edge 3.
-The selection is ``head_sel_primary`` of the slot in its S1 cycle.
+The selection is ``head_sel_primary`` of the slot in its S1 cycle: the selection in use once a
+result that enters the ring in that pass is applied, without a switch at the common J1 (see
+Selection ring in the selector's unit design).
 
 ================================================= ======================= ======================
 Measured J1                                       Primary selected        Primary not selected
