@@ -9,7 +9,8 @@ the other ring (tributary-out). Each slot of ring-out is passed through, selecte
 copies of a service, or added. Each slot of tributary-out takes any ring-in slot.
 
 The block is one flat level, ``riesa_dni``, in ASAP7 with a 1.0368 GHz core clock (20 times
-the STS-1 rate). It holds about 67,000 cells, 48,400 of them flip-flops, and 18 SRAM macros.
+the STS-1 rate). Synthesis gives about 68,600 cells, 49,300 of them flip-flops, and the final
+layout holds about 112,800 logic cells and 18 SRAM macros (see Size and outline).
 The sizing parameter ``SLOT_GROUPS_PER_WORD`` (G) is 32.
 
 Bus format and schedule
@@ -560,8 +561,12 @@ Most of the flip-flops hold per-slot state in the trackers' circulating register
 tracker keeps 22 bits for each of the 768 slots, and the tributary-in tracker 10 more for the
 alignment, so these registers hold about 768 x 54 = 41,500 bits. With the staging registers,
 pipelines and control of the other units, synthesis of the frozen RTL (commit 4502462) gives
-66,836 cells, 48,372 of them flip-flops. The planned size is therefore about 67,000 cells, well
-within the specification's ceiling of 96,000. G = 16 would change only the alignment staging,
+66,836 cells, 48,372 of them flip-flops. The planned size is therefore about 67,000 cells.
+The limits set a ceiling of 96,000 cells as placed. The final layout holds 112,762 logic cells
+(``make cell-count``), over that ceiling: about 71,000 are the synthesized logic with its scan
+flip-flops and the clock tree's gate copies, and the layout adds about 24,000 buffers of setup
+and slew repair, 13,800 hold buffers, 2,300 scan enable buffers and 1,400 clock tree cells.
+G = 16 would change only the alignment staging,
 which holds about 2,800 flip-flops, and would need twelve 256x128 buffers in place of six
 256x256, so G stays 32.
 
@@ -575,13 +580,13 @@ Scan chains
 
 Every flip-flop except 13 is swapped for a scan flip-flop after the floorplan. The 13 are the
 12 of the four reset synchronizers and the two crossing synchronizers, and ``rp_ack``, whose
-clear is asynchronous. The swap gives 49,235 scan flip-flops in the netlist of the RTL's
-last change (commit d6817fa). They are stitched by location after global placement into 32
+clear is asynchronous. The swap gives 49,312 scan flip-flops in the netlist of the RTL's
+last change (commit 277e002). They are stitched by location after global placement into 32
 chains, one for each pair of scan ports. The 67 scan flip-flops of ``rp_clk`` form a chain of
 their own (chain 31), so no chain mixes clocks. A chain may hold at most 1,662 flip-flops, 10%
 more than the mean of the 48,362 scan flip-flops that the netlist had when the limit was set
-(48,362 / 32 = 1,511). The limit is kept, 8% over the present mean of 1,539. The release
-placement has chains of up to 1,587.
+(48,362 / 32 = 1,511). The limit is kept, 8% over the present mean of 1,541. The final
+placement has chains of up to 1,589.
 
 Each chain is timed in mode ``shift``, from its ``scan_in`` port through every SI pin to its
 ``scan_out`` port. Mode ``func`` holds the chain inputs at 0 and bounds the chain outputs by one
@@ -982,8 +987,12 @@ slots after a moved ring-in start (V10), and the tributary-out schedule and TSI 
 moved starts (V11). In ``make synth`` the register port changes alone add 176 cells and 11
 registers, and the others 1,722 cells and 863 registers. The bench's runs from a random start
 then found the trackers setting b3_bad from stale parity memory data during initialization,
-which commit d6817fa corrects. That commit is the last RTL change of this release. Synthesis of
-it gives 68,258 cells, 49,248 of them registers.
+which commit d6817fa corrects. Five faults at moved column starts, the first ring-in lock and
+the selection timing were then mended, each with a bench test that fails without the mend
+(the alignment lanes' held bytes, the first locking column start, the J1 measurement while
+tributary-in is out of step, the selector's command for a replaced configuration word, and
+the ring-out timing of a new selection). Commit 277e002 is the last RTL change. Synthesis of it
+gives 68,562 cells, 49,325 of them registers.
 
 Unit design
 -----------
