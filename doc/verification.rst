@@ -129,7 +129,8 @@ page swap                               column of the swap exact when the write 
 selector switch                         one switch in a window derived from PERSIST, HOLDOFF and the
                                         8-column sweep, and every switch of a run on one sweep
                                         schedule (see below)
-return to the primary, forced switch    at the slot's ring-in J1 or the column after it
+return to the primary, forced switch    at the slot's ring-in J1, whose byte already comes from
+                                        the new copy, exact
 squelch after initialization            ends at the second ring-in column start after the
                                         initialization, which is known to within 12 cycles
 add misaligned                          AIS-P on mode 2 slots, with 8 cycles either side of each
@@ -181,13 +182,20 @@ between the block's column count and the bench's, the model lists the groups tha
 it, or with a take too close to call). One offset must hold every required group and no other
 than the allowed ones. The bench sees a slot leave the primary as secondary bytes on ring-out.
 
-The sweep column of a slot group follows the block's own column count, which the bench cannot
-see, and the specification leaves open which eight bytes a take covers and whether a new
-selection shows in the sweep's column or the next. The model keeps the 144 combinations of these
-(count offset, take after a gap of indications, take after a state change, column of the
-switch) and removes those that a resolved switch rules out. Every later switch in the run must
-then fall where one of the remaining combinations puts it, so a persistency or hold-off count
-that is one sweep off fails the run.
+A new selection takes effect on ring-out from the group's pass in the column after its sweep
+column. The sweep column follows the block's own column count, which the ports show only
+through SEL_STATE, and the specification leaves open which eight bytes a take covers. The model
+keeps the 72 combinations of these (count offset, take after a gap of indications, take after a
+state change) and removes those that a resolved switch rules out. Every later switch in the run
+must then fall where one of the remaining combinations puts it, so a persistency or hold-off
+count that is one sweep off fails the run.
+
+The selector run places the count offset itself. It reads SEL_STATE of slot 24 (secondary
+UNEQ-P) once a column while the switch is due, with the request raised 8 to 18 cycles after the
+cycle from which the selector's unit design evaluates the group. A read then cannot meet the
+evaluation, and the first one that shows the switch gives the sweep column. Only the
+combinations with that offset are kept, so a selection that reaches ring-out one pass late fails
+the run, and so does a primary AIS-P flag that acts one pass late.
 
 After a reset the outputs are not judged until the 5-cycle pipeline has been flushed, and
 tributary-out not until 171 cycles after the reset. The bytes of idle cycles and
@@ -343,7 +351,7 @@ Runs
      - R1, R2, S3
    * - selector
      - one frame and the next J1s with AIS-P, UNEQ-P and B3 errors on either copy, LOP on the secondary, an AIS-P gap shorter than the hold-off, the secondary down from the start, a forced secondary, positive and negative justifications on each copy at d = 1, 32 and 64, a positive justification that moves the selected primary's J1 from row column 89 to row column 3 of the next row (four columns, at d = 20 and 45), and two primary failures that end in columns 430 and 520, with TICK 5 and WTR 9; the cases stamp_aged, selected_out_of_range, moved_j1, b3_single, b3_twice and both_ais below; then, with the other slots back to through, WTR 2 and TICK 0 (which acts as 1), the rates case up to column 4,160, whose outputs are compared only around its events
-     - switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
+     - the sweep column of slot 24 from SEL_STATE, switch windows, hold-off, wait-to-restore with a second primary failure, a wait-to-restore of 320 to 360 columns (the primary whose failure ended in column 430 returns at the common J1 of column 822, the one whose failure ended in column 520 does not), the aligned primary through every step, SEL_STATE and ALIGN_STATE, one step of d after the four-column move (state stepped), payload order across every step, and the return after wait-to-restore at the common J1 of two frame phases, with 783 SPE bytes between ring-out J1 marks and primary overhead bytes seen in ring-in SPE columns
      - R5, S1, S2, S4, S5, V1 to V5, V8
    * - regport
      - reads and writes over the whole register map, then a CONTROL write that swaps back while the copy of a swap runs, and one that a register port reset meets while it waits

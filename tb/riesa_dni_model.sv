@@ -317,12 +317,15 @@ package riesa_dni_model_pkg;
     bit     switch_resolved [SLOTS][MAX_SWITCHES];
 
     // The sweep column of a slot group follows the block's own column count, whose offset is
-    // not visible, and the specification leaves open which eight bytes a take covers and whether
-    // a switch shows in the sweep's column or the next. Each resolved switch removes the
-    // timings it rules out, and all switches of a run must then follow one of those left.
-    bit     sweep_timing [8][2][3][3];
-    int     timings_left = 144;
+    // seen only where a SEL_STATE read places a sweep, and the specification leaves open which
+    // eight bytes a take covers. A switch shows in the column after its sweep column. Each
+    // resolved switch removes the timings it rules out, and all switches of a run must then
+    // follow one of those left.
+    bit     sweep_timing [8][3][3];
+    int     timings_left = 72;
     int     switches_learned = 0;
+    int     sweeps_pinned = 0;
+    int     pinned_offset = -1;
 
     // candidates of one output byte
     logic [9:0] candidate_value [MAX_CANDIDATES];
@@ -342,10 +345,9 @@ package riesa_dni_model_pkg;
       for (int column = 0; column < 4; column++)
         ring_store_column[column] = -1000;
       for (int offset = 0; offset < 8; offset++)
-        for (int next = 0; next < 2; next++)
-          for (int gap_late = 0; gap_late < 3; gap_late++)
-            for (int state_late = 0; state_late < 3; state_late++)
-              sweep_timing[offset][next][gap_late][state_late] = 1;
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++)
+            sweep_timing[offset][gap_late][state_late] = 1;
       for (int group = 0; group < GROUPS; group++)
         trib_pass_count[group] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -555,7 +557,7 @@ package riesa_dni_model_pkg;
         narrow_switch(slot, index);
     endfunction
 
-    function longint predicted_switch(int slot, int index, int offset, int next, int gap_late, int state_late);
+    function longint predicted_switch(int slot, int index, int offset, int gap_late, int state_late);
       longint first;
       int phase;
       phase = (slot / 6) / 16;
@@ -564,7 +566,7 @@ package riesa_dni_model_pkg;
       else
         first = switch_event[slot][index] + state_late;
       first += wrap(phase - offset - first, 8);
-      return first + 8 * switch_sweeps[slot][index] + next;
+      return first + 8 * switch_sweeps[slot][index] + 1;
     endfunction
 
     function void narrow_switch(int slot, int index);
@@ -574,16 +576,15 @@ package riesa_dni_model_pkg;
       low = 1 << 40;
       high = -1;
       for (int offset = 0; offset < 8; offset++)
-        for (int next = 0; next < 2; next++)
-          for (int gap_late = 0; gap_late < 3; gap_late++)
-            for (int state_late = 0; state_late < 3; state_late++)
-              if (sweep_timing[offset][next][gap_late][state_late]) begin
-                value = predicted_switch(slot, index, offset, next, gap_late, state_late);
-                if (value < low)
-                  low = value;
-                if (value > high)
-                  high = value;
-              end
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++)
+            if (sweep_timing[offset][gap_late][state_late]) begin
+              value = predicted_switch(slot, index, offset, gap_late, state_late);
+              if (value < low)
+                low = value;
+              if (value > high)
+                high = value;
+            end
       if (high < 0)
         return;
       if (low > switch_low[slot][index])
@@ -592,33 +593,62 @@ package riesa_dni_model_pkg;
         switch_high[slot][index] = high;
     endfunction
 
+    function void narrow_open_switches();
+      for (int slot = 0; slot < SLOTS; slot++)
+        for (int index = 0; index < switch_count[slot]; index++)
+          if (switch_kind[slot][index] != 0 && !switch_resolved[slot][index])
+            narrow_switch(slot, index);
+    endfunction
+
+    function void reset_sweep_timing();
+      timings_left = 0;
+      for (int offset = 0; offset < 8; offset++)
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++) begin
+            sweep_timing[offset][gap_late][state_late] = pinned_offset < 0 || offset == pinned_offset;
+            timings_left += sweep_timing[offset][gap_late][state_late];
+          end
+    endfunction
+
     function void learn_switch(int slot, int index);
       longint seen;
       seen = switch_low[slot][index];
       switches_learned++;
       timings_left = 0;
       for (int offset = 0; offset < 8; offset++)
-        for (int next = 0; next < 2; next++)
-          for (int gap_late = 0; gap_late < 3; gap_late++)
-            for (int state_late = 0; state_late < 3; state_late++) begin
-              if (predicted_switch(slot, index, offset, next, gap_late, state_late) != seen)
-                sweep_timing[offset][next][gap_late][state_late] = 0;
-              timings_left += sweep_timing[offset][next][gap_late][state_late];
-            end
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++) begin
+            if (predicted_switch(slot, index, offset, gap_late, state_late) != seen)
+              sweep_timing[offset][gap_late][state_late] = 0;
+            timings_left += sweep_timing[offset][gap_late][state_late];
+          end
       if (timings_left == 0) begin
         report($sformatf("slot %0d switched in column %0d, which no single sweep schedule gives with PERSIST and HOLDOFF as set",
                          slot, seen));
-        for (int offset = 0; offset < 8; offset++)
-          for (int next = 0; next < 2; next++)
-            for (int gap_late = 0; gap_late < 3; gap_late++)
-              for (int state_late = 0; state_late < 3; state_late++)
-                sweep_timing[offset][next][gap_late][state_late] = 1;
-        timings_left = 144;
+        reset_sweep_timing();
       end
-      for (int other = 0; other < SLOTS; other++)
-        for (int item = 0; item < switch_count[other]; item++)
-          if (switch_kind[other][item] != 0 && !switch_resolved[other][item])
-            narrow_switch(other, item);
+      narrow_open_switches();
+    endfunction
+
+    // A SEL_STATE read that finds the sweep of a group in a column gives the offset of the
+    // block's column count, and every switch on ring-out must then follow it.
+    function void pin_sweep(int group, longint column);
+      pinned_offset = wrap(group / 16 - column, 8);
+      sweeps_pinned++;
+      timings_left = 0;
+      for (int offset = 0; offset < 8; offset++)
+        for (int gap_late = 0; gap_late < 3; gap_late++)
+          for (int state_late = 0; state_late < 3; state_late++) begin
+            if (offset != pinned_offset)
+              sweep_timing[offset][gap_late][state_late] = 0;
+            timings_left += sweep_timing[offset][gap_late][state_late];
+          end
+      if (timings_left == 0) begin
+        report($sformatf("SEL_STATE places the sweep of group %0d in column %0d (column count offset %0d), but the switches already seen on ring-out fit no sweep schedule with that offset",
+                         group, column, pinned_offset));
+        reset_sweep_timing();
+      end
+      narrow_open_switches();
     endfunction
 
     // bit 0 secondary, bit 1 primary
@@ -861,11 +891,10 @@ package riesa_dni_model_pkg;
     // primary AIS-P flag
 
     function bit offset_possible(int offset);
-      for (int next = 0; next < 2; next++)
-        for (int gap_late = 0; gap_late < 3; gap_late++)
-          for (int state_late = 0; state_late < 3; state_late++)
-            if (sweep_timing[offset][next][gap_late][state_late])
-              return 1;
+      for (int gap_late = 0; gap_late < 3; gap_late++)
+        for (int state_late = 0; state_late < 3; state_late++)
+          if (sweep_timing[offset][gap_late][state_late])
+            return 1;
       return 0;
     endfunction
 

@@ -524,10 +524,42 @@ module riesa_dni_tb;
   endfunction
 
   function automatic void expect_switch_at_j1(int slot, int to, int j1_column);
-    model.add_switch(slot, to, j1_column, j1_column + 1);
+    model.add_switch(slot, to, j1_column, j1_column);
   endfunction
 
   // selector and alignment readback
+
+  // SEL_STATE of a slot read once a column, after the evaluation of its group in steady
+  // operation, until it shows the new selection. The first column that shows it is the sweep
+  // column of the group.
+  task automatic find_sweep(input int slot, input int selection, input longint last_column);
+    logic [31:0] value;
+    longint column;
+    int group;
+    int evaluation;
+    int reads;
+    group = slot / 6;
+    evaluation = model.evaluation_cycle(group) + 8;
+    reads = 0;
+    forever begin
+      wait_ring_cycle(evaluation % COLUMN_CYCLES, evaluation % COLUMN_CYCLES + 10);
+      column = model.ring_schedule.column - evaluation / COLUMN_CYCLES;
+      port_read(SEL_STATE + 12'(slot), value);
+      reads++;
+      if (value[0] === 1'(selection)) begin
+        if (reads == 1)
+          bench_error($sformatf("slot %0d had its new selection before the first SEL_STATE read", slot));
+        else
+          model.pin_sweep(group, column);
+        $display("SEL_STATE of slot %0d shows the switch of sweep column %0d", slot, column);
+        return;
+      end
+      if (column >= last_column) begin
+        bench_error($sformatf("slot %0d did not switch by column %0d", slot, last_column));
+        return;
+      end
+    end
+  endtask
 
   task automatic check_align_state(input int slot, input int d, input int state, input string what);
     logic [31:0] value;
@@ -562,8 +594,8 @@ module riesa_dni_tb;
     $display("aligned primary bytes %0d, dropped bytes %0d, offset measurements %0d, steps %0d",
              model.primary_matches, model.drop_matches, model.measurements, model.steps);
     if (model.switches_learned > 0)
-      $display("sweep timing: %0d switches resolved, %0d of 144 timings left", model.switches_learned,
-               model.timings_left);
+      $display("sweep timing: %0d switches resolved, %0d sweeps placed by SEL_STATE, %0d of 72 timings left",
+               model.switches_learned, model.sweeps_pinned, model.timings_left);
     if (port_accesses > 0)
       $display("mean request to acknowledge: %0d clk cycles", port_busy_cycles / port_accesses);
     $display("FIGURE cycles %0d", cycle);
@@ -1281,6 +1313,12 @@ module riesa_dni_tb;
       expect_switch_after_state(slot, SECONDARY, early_j1 + 5 + 810 + 85);
     end
     swap_pages();
+
+    // the sweep column of the secondary UNEQ-P case places the block's column count
+    if (model.ring_schedule.column >= 208)
+      bench_error("selector cases not active before the first sweep that is read back");
+    wait_ring_column(208);
+    find_sweep(6 * CASE_SECONDARY_UNEQ, PRIMARY, 240);
 
     // forced secondary, waiting for the common J1
     wait_ring_column(400);
