@@ -366,8 +366,8 @@ Runs
      - the reset values of every register and of a sample of each table, each write either takes effect or is lost to the reset as the specification allows, the CFG write behind the copy completes without an acknowledge, an access acknowledged before a core reset returns the value before it, any other is acknowledged within its time after initialization and returns the value after it or takes effect, the port works after each reset, traffic throughout
      - R8, S6, V6
    * - input_errors
-     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group; then, with PERSIST 7, six ring-in column starts one cycle early in the sweep columns of slot group 114, each with a SEL_STATE read, while slot 687 waits for its next J1 to take the forced primary and its secondary is in AIS-P for six sweeps (early_read case)
-     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them, and slot 687 on its secondary after the reads
+     - early (5 and 10 cycles) and late (3 and 5 cycles) column starts and a dropped valid cycle on ring-in and on tributary-in, a ring-in column start one cycle early, the add column start moved for three columns, and one extra add column start, with select slots in groups 0 to 18 and primary-selected slots in groups 84 to 123, all of them dropping a ring-in slot, drops from ring-in slots 740, 749, 750 and 767 (the last two words of a page), and the late tributary-in start in row column 4 with a J1 in every lane of group 0; then, with PERSIST 1, a tributary-in column cut after 64 slot groups while one primary-selected slot with a healthy secondary sits in every group; then, with PERSIST 7, six ring-in column starts one cycle early in the sweep columns of slot group 114, each with a SEL_STATE read, while slot 687 waits for its next J1 to take the forced primary and its secondary is in AIS-P for six sweeps (early_read case); then, with PERSIST 1, five slots of groups 0 to 2 forced to a copy in AIS-P and a ring-in column start one cycle early at a sweep column of groups 0 to 15 (forced_moved case)
+     - RI_ERRORS 5, TI_ERRORS 4 and then 5, AD_ERRORS 5, mode 3 and no drop in the first three groups after each moved ring-in start, AIS-P on every select slot for ten in-step columns after each moved ring-in start (settle case) and on primary-selected slots while tributary-in is out of step, tributary-out exact across every move, including the words that a cut column leaves and word 30 after the start one cycle early (page case), through and primary bytes and J1 marks after, no false selection change from the B3 checks after the moves, STATUS, the slots that leave the primary after the long move against the sweep schedule, SEL_STATE of five of them, slot 687 on its secondary after the reads, and the forced copies in SEL_STATE and on ring-out after the last move
      - R7, V10, V11
    * - reset_random
      - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
@@ -381,6 +381,28 @@ through_latency_cycles``. Every run prints ``FIGURE cycles``.
 Findings R10 to R14 concern the clock tree, the layout and sign-off timing, and are not checked
 by the testbench. R8's four-state check is the bench's own runs in the four-state simulator,
 where an unknown output byte fails the comparison.
+
+Forced selections after a moved start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A moved ring-in start gives slot groups 0 to 2 of its column mode 3 with no drop for one pass,
+but their slots keep their own ``sel_cmd`` in the sweep of that pass. The forced_moved case at
+the end of input_errors sets PERSIST 1, with HOLDOFF still 0, and forces slots 0, 1, 7 and 13 to
+the secondary and slot 15 to the primary. Each forced copy then goes into AIS-P for good while
+the other copy is healthy (the secondary of slot 15 comes back from its loss of pointer at the
+same time), so the rules without the command would leave the forced copy at once. The ring-in
+start of the first sweep column of groups 0 to 15 that comes at least 11 columns later is
+moved one cycle early, so that the windows of that sweep hold the failures throughout. The sweep
+columns follow the column offset that fits the primary failures after the long tributary-in
+move. Two columns after the move SEL_STATE of each slot must read the forced copy with
+``pending`` clear, and once the squelch of the move has ended ring-out must carry the forced
+copy, which is AIS-P in every case.
+
+A CFG read that a waiting register access displaces gives one group the same mode 3 word
+(interface, Requests that meet), but no run reaches it. The read lost must belong to a group
+that passes in a sweep column of its band, and the port places the start of the wait only
+within the 64-cycle acknowledge time. A run would have to try each cycle of that time, at one
+sweep column of band 0 a try, which is about 60 tries and 77,000 cycles.
 
 Table reads during an evaluation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +513,9 @@ reset_random   16,690   0.5      fail from random seed 11: 17 ring-out bytes
 
 The sign-off command's function checks on commit 53583f8 (run ``so_fn`` below) passed every run.
 Only input_errors changed, to 51,111 cycles and 1.8 s with the early_read case, and the eleven
-runs took 998,493 cycles and 33.6 s of simulation together (selector 22.5 s).
+runs took 998,493 cycles and 33.6 s of simulation together (selector 22.5 s). The forced_moved
+case adds 5,119 cycles to input_errors (56,230 in all), and the selector run keeps its 670,009
+cycles, because its SEL_STATE reads fall in a wait, so the eleven runs now take 1,003,612 cycles.
 
 The workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
 of 5 cycles. The selector run counts 864 select bytes that the primary AIS-P flag had to

@@ -2389,11 +2389,69 @@ module riesa_dni_tb;
       check_selection(step_slots[group], !left[group], 0, 0, "selection after the sweep with tributary-in out of step");
     check_read(TI_ERRORS, 5, 32'hFFFFFFFF, "tributary-in schedule errors after the long move");
 
-    if (fitting == 1)
+    if (fitting == 1) begin
       early_start_reads(sweep_offset);
-    else
+      forced_through_moved_start(sweep_offset);
+    end else begin
       bench_error("no single column offset for the reads around ring-in starts one cycle early");
+    end
     wait_ring_column(model.ring_schedule.column + 2);
+  endtask
+
+  // Slots of groups 0 to 2 forced to the copy whose partner is healthy, while that copy is in
+  // AIS-P: the secondary of four slots, and the primary of slot 15, whose secondary comes back
+  // from its loss of pointer. A ring-in start one cycle early then begins the sweep column of
+  // band 0, whose first three groups pass with the mode 3 word. With PERSIST 1 and HOLDOFF 0
+  // the rules without the command would leave the forced copy at once.
+  localparam int FORCED_SLOTS [5] = '{0, 1, 7, 13, 15};
+  localparam int FORCED_PRIMARY_SLOT = 15;
+
+  task automatic forced_through_moved_start(input int offset);
+    logic [20:0] word;
+    logic [31:0] value;
+    longint column;
+    int ring_shift;
+    int first_move;
+    bit primary;
+    write_setting(PERSIST, 1);
+    foreach (FORCED_SLOTS[index]) begin
+      word = model.active_word(FORCED_SLOTS[index]);
+      word[1:0] = MODE_SELECT;
+      word[14:13] = (FORCED_SLOTS[index] == FORCED_PRIMARY_SLOT) ? 2'd2 : 2'd1;
+      write_config(FORCED_SLOTS[index], word);
+    end
+    swap_pages();
+
+    // the failures start once the commands are active, and the move comes after a full window
+    wait_ring_column(model.ring_schedule.column + 1);
+    wait_ring_cycle(40, 60);
+    ring_shift = ring_stream.column - int'(model.ring_schedule.column);
+    foreach (FORCED_SLOTS[index])
+      if (FORCED_SLOTS[index] == FORCED_PRIMARY_SLOT) begin
+        trib_stream.set_ais(FORCED_PRIMARY_SLOT, 0, trib_stream.column + 1, 1 << 30);
+        ring_stream.set_lop(FORCED_PRIMARY_SLOT, 0, ring_stream.column + 1);
+      end else begin
+        ring_stream.set_ais(FORCED_SLOTS[index], 0, ring_stream.column + 1, 1 << 30);
+      end
+    column = model.ring_schedule.column + 11;
+    column += wrap(-offset - column, 8);
+    ring_stream.set_early(int'(column) - 1 + ring_shift, 1);
+    add_stream.set_early(int'(column) - 1 + ring_shift, 1);
+    first_move = model.moves;
+
+    // SEL_STATE in the squelch, then ring-out once it ends
+    wait_ring_column(column + 2);
+    if (model.moves != first_move + 1 || model.move_ring_column[first_move] != column)
+      bench_error($sformatf("no ring-in start moved to begin column %0d", column));
+    foreach (FORCED_SLOTS[index]) begin
+      primary = FORCED_SLOTS[index] == FORCED_PRIMARY_SLOT;
+      port_read(SEL_STATE + 12'(FORCED_SLOTS[index]), value);
+      if (value[0] !== primary || value[19] !== 1'b0)
+        bench_error($sformatf("forced sel %0d after a moved start in a sweep column of band 0: SEL_STATE slot %0d reads %06h (sel %b pending %b)",
+                              primary, FORCED_SLOTS[index], value, value[0], value[19]));
+    end
+    wait_ring_column(column + SETTLE_COLUMNS + 2);
+    $display("forced selections of slots 0, 1, 7, 13 and 15 checked through the ring-in start moved to column %0d", column);
   endtask
 
   // Slot group 114 is evaluated from cycle 154 of its sweep column, so a ring-in start one
