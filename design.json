@@ -29,7 +29,8 @@
       "+test=workload", "+test=latency", "+test=tsi", "+test=align", "+test=align_lead",
       "+test=selector", "+test=regport", "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=input_errors",
-      "+test=reset_random +reset_order=core_port +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_random +reset_order=core_port +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=column_starts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -365,6 +365,10 @@ Runs
      - a random start (seed 11), the core reset alone and then the port reset alone, with every bus idle until the reset values have been read, a CFG write and a page swap made; then traffic with select slots whose secondary is down from the start, ring-in lost for about 12 columns, and its column start stuck high
      - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, mode 3 in slot groups 0 to 2 of the first ring-in column (exactly 18 bytes required), the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
      - R8, V7
+   * - column_starts
+     - six core resets with ring-in idle, each followed by the first ring-in column start 319, 320, 321, 322, 323 or 481 cycles after the release
+     - mode 3 in slot groups 0 to 2 of each first lock (18 bytes each), every output byte throughout
+     - none
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
 trib_out_bytes_per_column`` (768 each when every byte matches) and ``FIGURE
@@ -405,6 +409,24 @@ cycles. A scratch copy of that bench that printed the selector's table reads saw
 free cycle of group 114 at the first, fourth and fifth start. The input_errors run of 53583f8
 also passed in the four-state simulator, with the same leads. The other runs were not run there
 on this commit.
+
+Column starts and the first lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column_starts run places column starts at exact phases against the block's own schedules.
+
+================= ==================================================================================
+Case              Drives and checks
+================= ==================================================================================
+first_lock_phases The ring-in schedule counter runs free from the core reset until the first column
+                  start. A first start that reaches S1 in that counter's cycle 0, which comes
+                  64 + 160k cycles after the edge that ends initialization, falls where the
+                  read-ahead of the configuration expects a column start anyway. Six core resets
+                  with ring-in idle are each followed by a first column start 319, 320, 321, 322,
+                  323 or 481 cycles after the release of ``rst_n``, of which 321 and 481 are at
+                  that phase. Slot groups 0 to 2 of each first column must carry AIS-P, 18 bytes
+                  each.
+================= ==================================================================================
 
 Cases of the specification review
 ---------------------------------

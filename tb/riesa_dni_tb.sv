@@ -2430,6 +2430,52 @@ module riesa_dni_tb;
     end
   endtask
 
+  // The ring-in schedule runs free from the core reset until it locks. A first column start
+  // driven 321 or 481 cycles after the release reaches S1 at its cycle 0, 64 + 160k cycles
+  // after the edge that ends initialization, and the locks around it are tried as well.
+  localparam int LOCK_PHASES = 6;
+
+  task automatic check_first_lock(input int phase, input int required_before, input int squelched_before);
+    int required;
+    int squelched;
+    while (cycle < ring_start_at + 40)
+      @(negedge clk);
+    required = model.lock_required - required_before;
+    squelched = model.stale_squelched - squelched_before;
+    $display("first ring-in lock %0d cycles after the core reset: %0d of %0d bytes of slot groups 0 to 2 squelched",
+             phase, squelched, required);
+    if (required != 3 * LANES || squelched != required)
+      bench_error($sformatf("first ring-in lock %0d cycles after the core reset: %0d of %0d bytes squelched, expected %0d of %0d",
+                            phase, squelched, required, 3 * LANES, 3 * LANES));
+  endtask
+
+  task automatic run_column_starts();
+    int lock_phases [LOCK_PHASES] = '{319, 320, 321, 322, 323, 481};
+    int required;
+    int squelched;
+    watchdog_cycles = 4000;
+
+    // first locks, each after a core reset with ring-in idle
+    while (!rst_n || core_reset_left > 0)
+      @(negedge clk);
+    foreach (lock_phases[index]) begin
+      if (index > 0) begin
+        check_first_lock(lock_phases[index - 1], required, squelched);
+        ring_stream.running = 0;
+        add_stream.running = 0;
+        core_reset_at = cycle + 2;
+        core_reset_cycles = 8;
+        wait_cycles(4);
+        while (!rst_n || core_reset_left > 0)
+          @(negedge clk);
+      end
+      required = model.lock_required;
+      squelched = model.stale_squelched;
+      ring_start_at = core_released_at + lock_phases[index];
+    end
+    check_first_lock(lock_phases[LOCK_PHASES - 1], required, squelched);
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2444,6 +2490,7 @@ module riesa_dni_tb;
       "reset_min": run_reset_min();
       "reset_random": run_reset_random();
       "input_errors": run_input_errors();
+      "column_starts": run_column_starts();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL");
