@@ -197,12 +197,18 @@ start driven in the first one.
 
 Tributary-out is checked exactly around moved ring-in starts as well. A column that an early
 start cuts short completes only some of its words, and the model's page keeps the older entries
-of the others, which the next column reads. One case is checked more loosely, because the
-specification leaves the outcome open. It does not say whether the cut or extra column of a
-moved tributary-in start is counted, so an aligned primary read back across it may come from
-the neighbouring column. Such reads are not checked, and the squelch while tributary-in is out
-of step still is. In reset_random the outputs are not judged once the ring-in column start is
-stuck high, and in the runs from a random start not before the core reset has acted.
+of the others, which the next column reads. The aligned primary read back across a moved
+tributary-in start is checked exactly too. A column that an early start cuts short is counted,
+and the buffer keeps the words that it completed, so a read of one of those words must return
+the bytes of that column. A read of a word that the column did not complete is not checked.
+Two other reads are not checked. The specification does not say whether the extra column of a
+late tributary-in start is counted, so a primary read back across one may come from the
+neighbouring column. The unit design predicts the tributary-in column of a read ahead of its S1
+cycle (Delay alignment unit, Read pipeline), so a read from one cycle before to three cycles
+after a moved tributary-in start may use the column before it. The squelch while tributary-in
+is out of step is still checked there. In reset_random the outputs are not judged once the
+ring-in column start is stuck high, and in the runs from a random start not before the core
+reset has acted.
 
 Register reads are checked against the model for the configuration pages, CONTROL, STATUS, the
 three error counters, the settings and ALIGN_STATE (d and state). SEL_STATE is checked for
@@ -366,8 +372,8 @@ Runs
      - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, mode 3 in slot groups 0 to 2 of the first ring-in column (exactly 18 bytes required), the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
      - R8, V7
    * - column_starts
-     - six core resets with ring-in idle, each followed by the first ring-in column start 319, 320, 321, 322, 323 or 481 cycles after the release
-     - mode 3 in slot groups 0 to 2 of each first lock (18 bytes each), every output byte throughout
+     - six core resets with ring-in idle, each followed by the first ring-in column start 319, 320, 321, 322, 323 or 481 cycles after the release; from the last lock, tributary-in 30 cycles ahead, cut at cycles 79, 159, 119 and 39 of columns 34, 40, 46 and 52 and put back in phase by a start at cycle 156 five columns after each of the first three, with slot groups 35, 99, 67 and 3 forced to the primary at d = 4
+     - mode 3 in slot groups 0 to 2 of each first lock (18 bytes each), the six primary bytes of each of those four groups read back from its cut column, every output byte throughout
      - none
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
@@ -414,6 +420,7 @@ Column starts and the first lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The column_starts run places column starts at exact phases against the block's own schedules.
+Its columns are counted from the last first lock.
 
 ================= ==================================================================================
 Case              Drives and checks
@@ -426,6 +433,17 @@ first_lock_phases The ring-in schedule counter runs free from the core reset unt
                   323 or 481 cycles after the release of ``rst_n``, of which 321 and 481 are at
                   that phase. Slot groups 0 to 2 of each first column must carry AIS-P, 18 bytes
                   each.
+cut_words         Word w of a tributary-in column is complete with slot group 32w + 31 in cycle
+                  40w + 38. A start in the idle cycle 40w + 39 brings the next column's bytes one
+                  cycle earlier than those of the next word would have come, and the write of word w
+                  waits until its last edge when ring-in reads take the four cycles after that idle
+                  cycle, that is when tributary-in leads ring-in by a multiple of five cycles.
+                  Tributary-in starts 30 cycles ahead and is cut at cycles 79, 159, 119 and 39 of
+                  columns 34, 40, 46 and 52, and an early start at cycle 156 five columns after each
+                  of the first three puts the lead back to a multiple of five. Slot groups 35, 99,
+                  67 and 3, byte 3 of the word that each start follows, are forced to the primary at
+                  d = 4 and read their cut column four columns later. The model counts the primary
+                  bytes of that pass that match the cut column, and each group must have all six.
 ================= ==================================================================================
 
 Cases of the specification review

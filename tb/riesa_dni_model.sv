@@ -14,6 +14,7 @@ package riesa_dni_model_pkg;
   localparam int TRIB_LAG = 8;
   localparam int SETTLE_COLUMNS = 10;
   localparam int WORD_ENTRIES = 25;
+  localparam int WORD_GROUPS = 32;
   localparam int HISTORY = 512;
   localparam int TI_COLUMNS = 128;
   localparam int MAX_CANDIDATES = 24;
@@ -71,6 +72,7 @@ package riesa_dni_model_pkg;
     int     errors = 0;
     longint column_start [64];
     bit     column_moved [64];
+    bit     column_missed [64];
 
     function void unlock();
       locked = 0;
@@ -111,6 +113,7 @@ package riesa_dni_model_pkg;
         column++;
         column_start[wrap(column, 64)] = now;
         column_moved[wrap(column, 64)] = moved;
+        column_missed[wrap(column, 64)] = !col;
       end
       valid = locked && (cycle % 5 != 4);
       if (error && errors < 65535)
@@ -214,7 +217,8 @@ package riesa_dni_model_pkg;
 
     // windows in input cycles
     longint trib_step_until = -1;
-    longint trib_moved_column = -1;
+    longint trib_moved_at = -1000000;
+    longint trib_uncounted_column = -1;
     longint trib_frozen_from = -1;
     longint trib_frozen_to = -2;
 
@@ -233,6 +237,12 @@ package riesa_dni_model_pkg;
     int     lane_step_move = -1;
     int     stale_squelched = 0;
     int     lock_required = 0;
+
+    // exact primary bytes of chosen slot groups read back from chosen tributary-in columns
+    longint probe_column [8];
+    int     probe_group [8];
+    int     probe_matched [8];
+    int     probes = 0;
 
     // payload order on ring-out of watched slots
     bit     watched [SLOTS];
@@ -665,6 +675,14 @@ package riesa_dni_model_pkg;
       return mask[PRIMARY];
     endfunction
 
+    function int add_probe(longint column, int group);
+      probe_column[probes] = column;
+      probe_group[probes] = group;
+      probe_matched[probes] = 0;
+      probes++;
+      return probes - 1;
+    endfunction
+
     // windows
 
     function void ring_moved(longint now);
@@ -677,7 +695,9 @@ package riesa_dni_model_pkg;
       int passed;
       trib_step_until = now + 340;
       trib_row_known = 0;
-      trib_moved_column = trib_schedule.column;
+      trib_moved_at = now;
+      if (trib_schedule.column_missed[wrap(trib_schedule.column - 1, 64)])
+        trib_uncounted_column = trib_schedule.column;
       trib_frozen_from = now;
 
       // in step from cycle 5g + 1 when the register leads, 5(128 - g) when it lags
@@ -1266,6 +1286,23 @@ package riesa_dni_model_pkg;
       end
     endfunction
 
+    // A buffer word holds a column's bytes once the column has taken its last slot group, and a
+    // column that an early start cuts short keeps the words that it completed. The read column is
+    // predicted ahead of S1, so reads from one cycle before to three cycles after a moved
+    // tributary-in start are not judged. The specification leaves open whether the extra column
+    // of a late start is counted, so a read back across one may land one column off.
+    function bit primary_stored(cycle_record_t record, int slot, longint column);
+      int row;
+      int last;
+      row = wrap(column, TI_COLUMNS);
+      last = LANES * (WORD_GROUPS * (slot / LANES / WORD_GROUPS) + WORD_GROUPS - 1) + slot % LANES;
+      if (trib_store_column[row] != column || !trib_written[row][slot] || !trib_written[row][last])
+        return 0;
+      if (record.index >= trib_moved_at - 1 && record.index <= trib_moved_at + 3)
+        return 0;
+      return column >= trib_uncounted_column || record.ti_column < trib_uncounted_column;
+    endfunction
+
     // aligned primary of a slot read at d, with its regenerated marks
     function void primary_entry(cycle_record_t record, int slot, int d,
                                 output logic [9:0] value, output logic [9:0] mask);
@@ -1279,14 +1316,7 @@ package riesa_dni_model_pkg;
       mask = '0;
       column = record.ti_column - d;
       row = wrap(column, TI_COLUMNS);
-      if (trib_store_column[row] != column || !trib_written[row][slot]) begin
-        unknown_matches++;
-        return;
-      end
-
-      // the specification leaves open whether the cut or extra column of a moved start is
-      // counted, so a read back across it may land one column off
-      if (column < trib_moved_column && record.ti_column >= trib_moved_column) begin
+      if (!primary_stored(record, slot, column)) begin
         unknown_matches++;
         return;
       end
@@ -1321,9 +1351,7 @@ package riesa_dni_model_pkg;
       int row;
       column = record.ti_column - d;
       row = wrap(column, TI_COLUMNS);
-      if (trib_store_column[row] != column || !trib_written[row][slot])
-        return -3;
-      if (column < trib_moved_column && record.ti_column >= trib_moved_column)
+      if (!primary_stored(record, slot, column))
         return -3;
       return trib_position_store[row][slot];
     endfunction
@@ -1588,8 +1616,12 @@ package riesa_dni_model_pkg;
       page_evidence(record.column, pages);
       if (!any_selection_free && (selections == 1 || selections == 2))
         selection_evidence(slot, record.column, selections == 2 ? PRIMARY : SECONDARY);
-      if (!any_selection_free && selections == 2)
+      if (!any_selection_free && selections == 2) begin
         primary_matches++;
+        for (int index = 0; index < probes; index++)
+          if (group == probe_group[index] && record.ti_column - d_in_use(slot) == probe_column[index])
+            probe_matched[index]++;
+      end
       if (watched[slot])
         follow_payload(now, record, slot, lane, seen, (!any_selection_free && selections == 2) ? position : -2);
     endfunction

@@ -2435,6 +2435,16 @@ module riesa_dni_tb;
   // after the edge that ends initialization, and the locks around it are tried as well.
   localparam int LOCK_PHASES = 6;
 
+  // Tributary-in column starts in the idle cycle after buffer word w completes (cycles 39, 79,
+  // 119 and 159). Tributary-in leads by a multiple of 5 cycles at each of them, so the ring-in
+  // reads take the next four cycles and the write of word w waits for its last edge. An early
+  // start at cycle 156 puts that phase back after each. Slot groups 32w + 3 are forced to the
+  // primary at d = 4 and read the cut column four columns later.
+  localparam int TRIB_PHASE = 30;
+  localparam int FIRST_J1 = 3;
+  localparam int FORCE_J1 = 26;
+  localparam int J1_DISTANCE = 4;
+
   task automatic check_first_lock(input int phase, input int required_before, input int squelched_before);
     int required;
     int squelched;
@@ -2451,9 +2461,40 @@ module riesa_dni_tb;
 
   task automatic run_column_starts();
     int lock_phases [LOCK_PHASES] = '{319, 320, 321, 322, 323, 481};
+    int starts [4] = '{79, 159, 119, 39};
+    int cut_columns [4] = '{34, 40, 46, 52};
+    int groups [4];
+    int probes [4];
     int required;
     int squelched;
-    watchdog_cycles = 4000;
+    int slot;
+    longint ring_base;
+    riesa_dni_stream ring_next;
+    riesa_dni_stream trib_next;
+    riesa_dni_stream add_next;
+    watchdog_cycles = 16000;
+
+    // streams of the last lock, with the moved tributary-in starts
+    ring_next = new(32'h2468_ACE1);
+    trib_next = new(32'h1357_9BDF);
+    add_next = new(32'h600D_CAFE);
+    ring_next.set_frame(32, 2);
+    add_next.set_frame(32, 2);
+    trib_next.set_frame(37, 2);
+    foreach (starts[index]) begin
+      trib_next.set_early(cut_columns[index], COLUMN_CYCLES - starts[index]);
+      if (index < 3)
+        trib_next.set_early(cut_columns[index] + 5, 4);
+      groups[index] = WORD_GROUPS * ((starts[index] + 1) / 40 - 1) + 3;
+      probes[index] = model.add_probe(cut_columns[index], groups[index]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = LANES * groups[index] + lane;
+        trib_next.set_j1(slot, FIRST_J1);
+        ring_next.set_j1(slot, FIRST_J1 + J1_DISTANCE);
+        trib_next.set_repoint(slot, FORCE_J1, -1);
+        ring_next.set_repoint(slot, FORCE_J1 + J1_DISTANCE, -1);
+      end
+    end
 
     // first locks, each after a core reset with ring-in idle
     while (!rst_n || core_reset_left > 0)
@@ -2469,11 +2510,42 @@ module riesa_dni_tb;
         while (!rst_n || core_reset_left > 0)
           @(negedge clk);
       end
+      if (index == LOCK_PHASES - 1) begin
+        ring_stream = ring_next;
+        trib_stream = trib_next;
+        add_stream = add_next;
+        trib_start_at = core_released_at + lock_phases[index] - TRIB_PHASE;
+        ring_base = model.ring_schedule.column + 1;
+      end
       required = model.lock_required;
       squelched = model.stale_squelched;
       ring_start_at = core_released_at + lock_phases[index];
     end
+
+    // the primary is forced, a switch at the J1 of the new pointers
+    write_setting(PERSIST, 7);
+    foreach (groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = LANES * groups[index] + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 2));
+        expect_switch_at_j1(slot, PRIMARY, ring_base + FORCE_J1 + J1_DISTANCE);
+      end
+    swap_pages();
+    if (model.ring_schedule.column >= ring_base + FORCE_J1 + J1_DISTANCE - 10)
+      bench_error("forced primary not active a sweep ahead of its J1");
     check_first_lock(lock_phases[LOCK_PHASES - 1], required, squelched);
+    if (model.first_column_after_reset != ring_base)
+      bench_error($sformatf("last first lock in column %0d, expected %0d", model.first_column_after_reset, ring_base));
+
+    // primary bytes read back from the cut columns
+    wait_ring_column(ring_base + cut_columns[3] + J1_DISTANCE + 2);
+    foreach (probes[index]) begin
+      $display("tributary-in start at cycle %0d of column %0d: %0d of %0d primary bytes of slot group %0d read back from that column",
+               starts[index], cut_columns[index], model.probe_matched[probes[index]], LANES, groups[index]);
+      if (model.probe_matched[probes[index]] != LANES)
+        bench_error($sformatf("slot group %0d: %0d primary bytes matched from column %0d, expected %0d", groups[index],
+                              model.probe_matched[probes[index]], cut_columns[index], LANES));
+    end
   endtask
 
   initial begin
