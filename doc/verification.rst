@@ -372,8 +372,8 @@ Runs
      - ``rp_ack`` low after the resets, the reset values, every output through initialization and the squelch after it, mode 3 in slot groups 0 to 2 of the first ring-in column (exactly 18 bytes required), the aligned primary at d = 2 and the drops, and with ring-in idle, lost and stuck: STATUS, a CFG write and read, ALIGN_STATE and SEL_STATE, a swap and the CFG reads behind it, each within its acknowledge time
      - R8, V7
    * - column_starts
-     - six core resets with ring-in idle, each followed by the first ring-in column start 319, 320, 321, 322, 323 or 481 cycles after the release; from the last lock, tributary-in 30 cycles ahead, cut at cycles 79, 159, 119 and 39 of columns 34, 40, 46 and 52 and put back in phase by a start at cycle 156 five columns after each of the first three, with slot groups 35, 99, 67 and 3 forced to the primary at d = 4
-     - mode 3 in slot groups 0 to 2 of each first lock (18 bytes each), the six primary bytes of each of those four groups read back from its cut column, every output byte throughout
+     - six core resets with ring-in idle, each followed by the first ring-in column start 319, 320, 321, 322, 323 or 481 cycles after the release; from the last lock, tributary-in 30 cycles ahead, cut at cycles 79, 159, 119 and 39 of columns 34, 40, 46 and 52 and put back in phase by a start at cycle 156 five columns after each of the first three, with slot groups 35, 99, 67 and 3 forced to the primary at d = 4; then tributary-in cut at cycle 80 of column 57 around the ring-in J1 of slot 558, forced to the primary at d = 4
+     - mode 3 in slot groups 0 to 2 of each first lock (18 bytes each), the six primary bytes of each of those four groups read back from its cut column, ALIGN_STATE of slot 558 after that J1 (d = 4, aligned) and its primary at d = 4 on ring-out after it, every output byte throughout
      - none
 
 The workload run prints ``FIGURE ring_out_bytes_per_column``, ``FIGURE
@@ -444,6 +444,12 @@ cut_words         Word w of a tributary-in column is complete with slot group 32
                   67 and 3, byte 3 of the word that each start follows, are forced to the primary at
                   d = 4 and read their cut column four columns later. The model counts the primary
                   bytes of that pass that match the cut column, and each group must have all six.
+j1_out_of_step    Slot 558 (slot group 93) is forced to the primary at d = 4. Its primary takes a
+                  new pointer in tributary-in column 54 and its secondary in ring-in column 56, 162
+                  cycles after tributary-in column 57 was cut at cycle 80 (64 groups, 320 cycles out
+                  of step). That J1 is no measurement, so ALIGN_STATE must read d = 4 aligned after
+                  it, and ring-out must carry the primary at d = 4 to the end of the run, past the
+                  reads at tributary-in row column 0 where a step up would take effect.
 ================= ==================================================================================
 
 Cases of the specification review

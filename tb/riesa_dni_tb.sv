@@ -2445,6 +2445,11 @@ module riesa_dni_tb;
   localparam int FORCE_J1 = 26;
   localparam int J1_DISTANCE = 4;
 
+  // a start at cycle 80 leaves tributary-in out of step for 320 cycles around this J1
+  localparam int STEP_SLOT = 558;
+  localparam int STEP_COLUMN = 57;
+  localparam int STEP_J1 = 56;
+
   task automatic check_first_lock(input int phase, input int required_before, input int squelched_before);
     int required;
     int squelched;
@@ -2468,11 +2473,12 @@ module riesa_dni_tb;
     int required;
     int squelched;
     int slot;
+    int d;
     longint ring_base;
     riesa_dni_stream ring_next;
     riesa_dni_stream trib_next;
     riesa_dni_stream add_next;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 17000;
 
     // streams of the last lock, with the moved tributary-in starts
     ring_next = new(32'h2468_ACE1);
@@ -2495,6 +2501,13 @@ module riesa_dni_tb;
         ring_next.set_repoint(slot, FORCE_J1 + J1_DISTANCE, -1);
       end
     end
+    trib_next.set_early(STEP_COLUMN, 80);
+    trib_next.set_j1(STEP_SLOT, FIRST_J1);
+    ring_next.set_j1(STEP_SLOT, FIRST_J1 + J1_DISTANCE);
+    trib_next.set_repoint(STEP_SLOT, FORCE_J1, -1);
+    ring_next.set_repoint(STEP_SLOT, FORCE_J1 + J1_DISTANCE, -1);
+    trib_next.set_repoint_again(STEP_SLOT, STEP_J1 - 2);
+    ring_next.set_repoint_again(STEP_SLOT, STEP_J1);
 
     // first locks, each after a core reset with ring-in idle
     while (!rst_n || core_reset_left > 0)
@@ -2530,6 +2543,8 @@ module riesa_dni_tb;
         write_config(slot, slot_config(MODE_SELECT, 0, 0, 2));
         expect_switch_at_j1(slot, PRIMARY, ring_base + FORCE_J1 + J1_DISTANCE);
       end
+    write_config(STEP_SLOT, slot_config(MODE_SELECT, 0, 0, 2));
+    expect_switch_at_j1(STEP_SLOT, PRIMARY, ring_base + FORCE_J1 + J1_DISTANCE);
     swap_pages();
     if (model.ring_schedule.column >= ring_base + FORCE_J1 + J1_DISTANCE - 10)
       bench_error("forced primary not active a sweep ahead of its J1");
@@ -2537,8 +2552,17 @@ module riesa_dni_tb;
     if (model.first_column_after_reset != ring_base)
       bench_error($sformatf("last first lock in column %0d, expected %0d", model.first_column_after_reset, ring_base));
 
+    // ring-in J1 while tributary-in is out of step
+    wait_ring_column(ring_base + STEP_J1 - 2);
+    d = model.d_in_use(STEP_SLOT);
+    if (d != J1_DISTANCE || model.align_state[STEP_SLOT] != STATE_ALIGNED)
+      bench_error($sformatf("slot %0d at d %0d state %0d before the move, expected d %0d aligned", STEP_SLOT, d,
+                            model.align_state[STEP_SLOT], J1_DISTANCE));
+    wait_ring_column(ring_base + STEP_J1 + 1);
+    check_align_state(STEP_SLOT, d, STATE_ALIGNED, "ring-in J1 while tributary-in is out of step");
+    wait_ring_column(ring_base + STEP_J1 + 5);
+
     // primary bytes read back from the cut columns
-    wait_ring_column(ring_base + cut_columns[3] + J1_DISTANCE + 2);
     foreach (probes[index]) begin
       $display("tributary-in start at cycle %0d of column %0d: %0d of %0d primary bytes of slot group %0d read back from that column",
                starts[index], cut_columns[index], model.probe_matched[probes[index]], LANES, groups[index]);
