@@ -2526,6 +2526,148 @@ module riesa_dni_tb;
     end
   endtask
 
+  // The ring-in schedule runs free from the core reset until it locks. A first column start
+  // driven 321 or 481 cycles after the release reaches S1 at its cycle 0, 64 + 160k cycles
+  // after the edge that ends initialization, and the locks around it are tried as well.
+  localparam int LOCK_PHASES = 6;
+
+  // Tributary-in column starts in the idle cycle after buffer word w completes (cycles 39, 79,
+  // 119 and 159). Tributary-in leads by a multiple of 5 cycles at each of them, so the ring-in
+  // reads take the next four cycles and the write of word w waits for its last edge. An early
+  // start at cycle 156 puts that phase back after each. Slot groups 32w + 3 are forced to the
+  // primary at d = 4 and read the cut column four columns later.
+  localparam int TRIB_PHASE = 30;
+  localparam int FIRST_J1 = 3;
+  localparam int FORCE_J1 = 26;
+  localparam int J1_DISTANCE = 4;
+
+  // a start at cycle 80 leaves tributary-in out of step for 320 cycles around this J1
+  localparam int STEP_SLOT = 558;
+  localparam int STEP_COLUMN = 57;
+  localparam int STEP_J1 = 56;
+
+  task automatic check_first_lock(input int phase, input int required_before, input int squelched_before);
+    int required;
+    int squelched;
+    while (cycle < ring_start_at + 40)
+      @(negedge clk);
+    required = model.lock_required - required_before;
+    squelched = model.stale_squelched - squelched_before;
+    $display("first ring-in lock %0d cycles after the core reset: %0d of %0d bytes of slot groups 0 to 2 squelched",
+             phase, squelched, required);
+    if (required != 3 * LANES || squelched != required)
+      bench_error($sformatf("first ring-in lock %0d cycles after the core reset: %0d of %0d bytes squelched, expected %0d of %0d",
+                            phase, squelched, required, 3 * LANES, 3 * LANES));
+  endtask
+
+  task automatic run_column_starts();
+    int lock_phases [LOCK_PHASES] = '{319, 320, 321, 322, 323, 481};
+    int starts [4] = '{79, 159, 119, 39};
+    int cut_columns [4] = '{34, 40, 46, 52};
+    int groups [4];
+    int probes [4];
+    int required;
+    int squelched;
+    int slot;
+    int d;
+    longint ring_base;
+    riesa_dni_stream ring_next;
+    riesa_dni_stream trib_next;
+    riesa_dni_stream add_next;
+    watchdog_cycles = 17000;
+
+    // streams of the last lock, with the moved tributary-in starts
+    ring_next = new(32'h2468_ACE1);
+    trib_next = new(32'h1357_9BDF);
+    add_next = new(32'h600D_CAFE);
+    ring_next.set_frame(32, 2);
+    add_next.set_frame(32, 2);
+    trib_next.set_frame(37, 2);
+    foreach (starts[index]) begin
+      trib_next.set_early(cut_columns[index], COLUMN_CYCLES - starts[index]);
+      if (index < 3)
+        trib_next.set_early(cut_columns[index] + 5, 4);
+      groups[index] = WORD_GROUPS * ((starts[index] + 1) / 40 - 1) + 3;
+      probes[index] = model.add_probe(cut_columns[index], groups[index]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = LANES * groups[index] + lane;
+        trib_next.set_j1(slot, FIRST_J1);
+        ring_next.set_j1(slot, FIRST_J1 + J1_DISTANCE);
+        trib_next.set_repoint(slot, FORCE_J1, -1);
+        ring_next.set_repoint(slot, FORCE_J1 + J1_DISTANCE, -1);
+      end
+    end
+    trib_next.set_early(STEP_COLUMN, 80);
+    trib_next.set_j1(STEP_SLOT, FIRST_J1);
+    ring_next.set_j1(STEP_SLOT, FIRST_J1 + J1_DISTANCE);
+    trib_next.set_repoint(STEP_SLOT, FORCE_J1, -1);
+    ring_next.set_repoint(STEP_SLOT, FORCE_J1 + J1_DISTANCE, -1);
+    trib_next.set_repoint_again(STEP_SLOT, STEP_J1 - 2);
+    ring_next.set_repoint_again(STEP_SLOT, STEP_J1);
+
+    // first locks, each after a core reset with ring-in idle
+    while (!rst_n || core_reset_left > 0)
+      @(negedge clk);
+    foreach (lock_phases[index]) begin
+      if (index > 0) begin
+        check_first_lock(lock_phases[index - 1], required, squelched);
+        ring_stream.running = 0;
+        add_stream.running = 0;
+        core_reset_at = cycle + 2;
+        core_reset_cycles = 8;
+        wait_cycles(4);
+        while (!rst_n || core_reset_left > 0)
+          @(negedge clk);
+      end
+      if (index == LOCK_PHASES - 1) begin
+        ring_stream = ring_next;
+        trib_stream = trib_next;
+        add_stream = add_next;
+        trib_start_at = core_released_at + lock_phases[index] - TRIB_PHASE;
+        ring_base = model.ring_schedule.column + 1;
+      end
+      required = model.lock_required;
+      squelched = model.stale_squelched;
+      ring_start_at = core_released_at + lock_phases[index];
+    end
+
+    // the primary is forced, a switch at the J1 of the new pointers
+    write_setting(PERSIST, 7);
+    foreach (groups[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = LANES * groups[index] + lane;
+        write_config(slot, slot_config(MODE_SELECT, 0, 0, 2));
+        expect_switch_at_j1(slot, PRIMARY, ring_base + FORCE_J1 + J1_DISTANCE);
+      end
+    write_config(STEP_SLOT, slot_config(MODE_SELECT, 0, 0, 2));
+    expect_switch_at_j1(STEP_SLOT, PRIMARY, ring_base + FORCE_J1 + J1_DISTANCE);
+    swap_pages();
+    if (model.ring_schedule.column >= ring_base + FORCE_J1 + J1_DISTANCE - 10)
+      bench_error("forced primary not active a sweep ahead of its J1");
+    check_first_lock(lock_phases[LOCK_PHASES - 1], required, squelched);
+    if (model.first_column_after_reset != ring_base)
+      bench_error($sformatf("last first lock in column %0d, expected %0d", model.first_column_after_reset, ring_base));
+
+    // ring-in J1 while tributary-in is out of step
+    wait_ring_column(ring_base + STEP_J1 - 2);
+    d = model.d_in_use(STEP_SLOT);
+    if (d != J1_DISTANCE || model.align_state[STEP_SLOT] != STATE_ALIGNED)
+      bench_error($sformatf("slot %0d at d %0d state %0d before the move, expected d %0d aligned", STEP_SLOT, d,
+                            model.align_state[STEP_SLOT], J1_DISTANCE));
+    wait_ring_column(ring_base + STEP_J1 + 1);
+    check_align_state(STEP_SLOT, d, STATE_ALIGNED, "ring-in J1 while tributary-in is out of step");
+    wait_ring_column(ring_base + STEP_J1 + 5);
+
+    // primary bytes read back from the cut columns
+    foreach (probes[index]) begin
+      $display("tributary-in start at cycle %0d of column %0d: %0d of %0d primary bytes of slot group %0d read back from that column",
+               starts[index], cut_columns[index], model.probe_matched[probes[index]], LANES, groups[index]);
+      if (model.probe_matched[probes[index]] != LANES)
+        bench_error($sformatf("slot group %0d: %0d primary bytes matched from column %0d, expected %0d", groups[index],
+                              model.probe_matched[probes[index]], cut_columns[index], LANES));
+    end
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2540,6 +2682,7 @@ module riesa_dni_tb;
       "reset_min": run_reset_min();
       "reset_random": run_reset_random();
       "input_errors": run_input_errors();
+      "column_starts": run_column_starts();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL");
