@@ -559,9 +559,13 @@ reset_random   16,690   0.5      fail from random seed 11: 17 ring-out bytes
 
 The sign-off command's function checks on commit 53583f8 (run ``so_fn`` below) passed every run.
 Only input_errors changed, to 51,111 cycles and 1.8 s with the early_read case, and the eleven
-runs took 998,493 cycles and 33.6 s of simulation together (selector 22.5 s). The forced_moved
-case adds 5,119 cycles to input_errors (56,230 in all), and the selector run keeps its 670,009
-cycles, because its SEL_STATE reads fall in a wait, so the eleven runs now take 1,003,612 cycles.
+runs took 998,493 cycles and 33.6 s of simulation together (selector 22.5 s). The bench has
+twelve runs since the RTL mends of commit 277e002: column_starts (12,456 cycles) was added, the
+forced_moved case adds 5,119 cycles to input_errors (56,230 in all), and the selector run keeps
+its 670,009 cycles, because its SEL_STATE reads fall in a wait. On commit dd88587 the twelve
+runs take 1,016,068 cycles and 30.6 s of simulation together, and selector, input_errors and
+column_starts fail with the RTL of d6817fa (run record "Five RTL mends at moved column
+starts, the first lock and the selection timing").
 
 The workload run gives 768 ring-out and 768 tributary-out bytes per column and a through latency
 of 5 cycles. The selector run counts 864 select bytes that the primary AIS-P flag had to
