@@ -229,6 +229,7 @@ ALIGN_STATE access longer. The access then takes the eighth cycle in a row that 
 waited, and the read that it displaces is lost for one ring-in slot group's pass:
 
 * a displaced CFG read gives that group mode 3 with no drop, as a moved column start gives
-  the first three groups of its column,
+  the first three groups of its column, and a sweep of the group in that pass evaluates its
+  slots with the commands of their last sweep,
 * a displaced HIST3 read gives that group's aligned primary an undefined byte with no SPE or
   J1 mark, and that pass makes no alignment measurement or step and does not count as aligned.
