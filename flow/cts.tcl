@@ -472,6 +472,67 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
+
+# Port registers must be clocked within 25 ps of the flip-flops' mean. Near the clock's corner
+# a port leaf can come out earlier than its balance buffer makes up for, so each port leaf that
+# the estimate puts more than 12 ps ahead of the mean gets one more buffer in front of it.
+set port_trim_ps 12.0
+proc leaf_output {leaf} {
+    $leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
+}
+proc leaf_arrival {leaf} {
+    set iterm [leaf_output $leaf]
+    set name [string map {\\ {}} "[$leaf getName]/[[$iterm getMTerm] getName]"]
+    get_property [sta::find_pin $name] arrival_max_rise
+}
+set weighted 0.0
+set sinks 0
+foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[leaf_output $inst] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set count [expr {[llength [$net getITerms]] - 1}]
+    set weighted [expr {$weighted + $count * [leaf_arrival $inst]}]
+    incr sinks $count
+}
+set flop_mean [expr {$weighted / $sinks}]
+set trimmed 0
+set balance_indices {}
+foreach inst [$block getInsts] {
+    if {[string match clock_balance_* [$inst getName]]} {
+        lappend balance_indices [string range [$inst getName] [string length clock_balance_] end]
+    }
+}
+foreach index [lsort -integer $balance_indices] {
+    set leaf [$block findInst clock_leaf_$index]
+    set offset [expr {[leaf_arrival $leaf] - $flop_mean}]
+    if {$offset >= -$port_trim_ps} {
+        continue
+    }
+    lassign [centre_of $leaf] x y
+    set trim [add_cell $leaf_buffer_cell clock_trim_$index $x $y]
+    set trim_net [add_net clock_trim_${index}_out]
+    set leaf_input [$leaf findITerm A]
+    set balance_net [$leaf_input getNet]
+    $leaf_input disconnect
+    [$trim findITerm A] connect $balance_net
+    [$trim findITerm Y] connect $trim_net
+    $leaf_input connect $trim_net
+    assign_ndr -ndr $clock_tree_rule -net [$trim_net getName]
+    puts [format "port leaf %s %.1f ps from the mean: one more buffer" [$leaf getName] $offset]
+    incr trimmed
+}
+puts "port leaves given one more buffer: $trimmed"
+if {$trimmed} {
+    global_connect
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+}
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
