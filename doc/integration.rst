@@ -6,18 +6,19 @@ interface. The block is one flat level with a fixed outline of 439.56 x 219.78 u
 side east-west, and its core lies 2.16 um inside the outline. The ports and registers are in
 the interface document, and the behaviour in the specification.
 
-Figures below name the run that made them. Most come from the release run of release 1.1,
-``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit 188f22e, whose RTL is that of
-commit d6817fa, whose layout flow is that of commit 293f237 and whose constraints are those of
-commit 0ec11ed (run record "Release 1.1"). This is called the release run below. Release 1.0
-(commit d27b672) gave the same figures, apart from mode ``shift``, whose constraints changed
-(run record "Scan shift constraints").
+Figures below name the run that made them. Most come from the whole sign-off run of commit
+23de431, ``make signoff`` in a clean clone of that commit, whose RTL is that of commit 277e002,
+whose layout flow is that of commit 23de431 and whose constraints are those of commit 0ec11ed
+(run record "Port registers ahead of the mean after the RTL mends"). This is called the
+sign-off run below. Release 1.1 (commit 188f22e, run record "Release 1.1") is the last release,
+and its figures differ from these where the RTL mends and the clock tree's port leaves moved
+them.
 
 Pins
 ----
 
 Signal pins stand on the outline, on M4 on the west and east edges and on M5 on the north and
-south edges. The positions are those of the release layout.
+south edges. The positions are those of the sign-off run's layout, the same as in release 1.1.
 
 ====== =========================================================== =====
 Edge   Ports                                                       Layer
@@ -124,28 +125,28 @@ Clock
 ``clk`` enters at the northeast corner, beside the chip's timing block. A root buffer at the
 port drives the trunk south and then west to the centre of the block, and an H-tree reaches
 the taps and leaf drivers (specification, Clock tree). The chip must allow for the insertion
-and skew that ``make clock-report`` measured in the release run over every flip-flop and macro
+and skew that ``make clock-report`` measured in the sign-off run over every flip-flop and macro
 clock pin of ``clk``:
 
 ====== ============== =========
 Corner Insertion (ps) Skew (ps)
 ====== ============== =========
-SS     376.9          55.3
-TT     294.7          45.8
-FF     265.8          43.0
+SS     376.3          55.3
+TT     294.8          45.9
+FF     266.2          42.9
 ====== ============== =========
 
 The insertion at SS is over the specification's 350 ps and stands open in the pending list.
 The tree has ten cells from the port to a flip-flop, and no nine-cell tree held the 50 ps
 slew limit (specification, Clock tree; a nine-cell trunk read 349.7 ps at best, with 54.6 ps
-of slew). The worst clock slew at SS was 47.9 ps. The macros
-are clocked 26.5 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
+of slew). The worst clock slew at SS was 48.9 ps. The macros
+are clocked 27.0 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
 same figures, because the clock paths do not depend on ``scan_en``.
 
 ``rp_clk`` enters on the north edge above the register port and has a small tree of its own
-(a root, a buffer at the centroid of its leaves and at most five leaf buffers). In the release
-run it had 108.2 ps of insertion and 13.9 ps of skew at SS, 79.3 and 11.0 ps at TT, and 67.0
-and 9.7 ps at FF.
+(a root, a buffer at the centroid of its leaves and at most five leaf buffers). In the sign-off
+run it had 106.5 ps of insertion and 9.5 ps of skew at SS, 77.7 and 7.3 ps at TT, and 65.5
+and 6.8 ps at FF.
 
 The two clocks are asynchronous. In scan shift both run at 10 ns.
 
@@ -155,14 +156,14 @@ Port budgets
 Every budget counts from the mean arrival of the port's clock at the block's registers, not
 from the clock port. An input delay is the time that the chip uses outside the block before
 the pin, and an output delay the time that it needs after the pin. The sign-off command gives
-these mean arrivals in the release run, the same in modes ``func`` and ``shift``:
+these mean arrivals in the sign-off run, the same in modes ``func`` and ``shift``:
 
 ====== ============ ===============
 Corner ``clk`` (ps) ``rp_clk`` (ps)
 ====== ============ ===============
-SS     325.4        91.3
-TT     257.4        67.9
-FF     227.1        56.3
+SS     324.7        90.8
+TT     257.4        67.6
+FF     227.5        56.1
 ====== ============ ===============
 
 
@@ -275,16 +276,16 @@ the block's, so the chip must keep its part within its budget less the block's f
 ==== ============= ============ ===============
 Rail Drop (mV)     Drop (%)     Limit (%)
 ==== ============= ============ ===============
-VDD  11.0          1.57         2.0
-VSS  12.5          1.79         2.0
+VDD  10.9          1.56         2.0
+VSS  12.4          1.78         2.0
 ==== ============= ============ ===============
 
-These are the release run's figures at 244.8 mW (TT, the testbench's workload).
+These are the sign-off run's figures at 245.3 mW (TT, the testbench's workload).
 
 Keep-outs and layers
 --------------------
 
-Signals may use M1 to M7 inside the outline, and the release run's floorplan check found
+Signals may use M1 to M7 inside the outline, and the sign-off run's floorplan check found
 them on M2 to M7, with the clock tree on M6 and M7. M8 and M9 carry only the supply straps.
 The chip therefore routes no signal over the block, and its only use of the block's area is
 to land the bumps' pads on the M9 straps of their own supply. The LEF abstract blocks M1 to M8

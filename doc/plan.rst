@@ -9,7 +9,7 @@ the other ring (tributary-out). Each slot of ring-out is passed through, selecte
 copies of a service, or added. Each slot of tributary-out takes any ring-in slot.
 
 The block is one flat level, ``riesa_dni``, in ASAP7 with a 1.0368 GHz core clock (20 times
-the STS-1 rate). Synthesis gives about 68,600 cells, 49,300 of them flip-flops, and the final
+the STS-1 rate). Synthesis gives about 68,500 cells, 49,300 of them flip-flops, and the final
 layout holds about 112,800 logic cells and 18 SRAM macros (see Size and outline).
 The sizing parameter ``SLOT_GROUPS_PER_WORD`` (G) is 32.
 
@@ -562,7 +562,7 @@ tracker keeps 22 bits for each of the 768 slots, and the tributary-in tracker 10
 alignment, so these registers hold about 768 x 54 = 41,500 bits. With the staging registers,
 pipelines and control of the other units, synthesis of the frozen RTL (commit 4502462) gives
 66,836 cells, 48,372 of them flip-flops. The planned size is therefore about 67,000 cells.
-The limits set a ceiling of 96,000 cells as placed. The final layout holds 112,762 logic cells
+The limits set a ceiling of 96,000 cells as placed. The final layout holds 112,777 logic cells
 (``make cell-count``), over that ceiling: about 71,000 are the synthesized logic with its scan
 flip-flops and the clock tree's gate copies, and the layout adds about 24,000 buffers of setup
 and slew repair, 13,800 hold buffers, 2,300 scan enable buffers and 1,400 clock tree cells.
@@ -992,7 +992,7 @@ the selection timing were then mended, each with a bench test that fails without
 (the alignment lanes' held bytes, the first locking column start, the J1 measurement while
 tributary-in is out of step, the selector's command for a replaced configuration word, and
 the ring-out timing of a new selection). Commit 277e002 is the last RTL change. Synthesis of it
-gives 68,562 cells, 49,325 of them registers.
+gives 68,544 cells and the 18 macros, 49,325 of the cells registers.
 
 Unit design
 -----------
