@@ -83,7 +83,7 @@ Synthesis and timing
 ============================================ ============== ==============
 Figure                                       RTL d6817fa    RTL 277e002
 ============================================ ============== ==============
-cells at synthesis                           68,258         68,562
+cells and macros at synthesis                68,258         68,562
 registers                                    49,248         49,325
 synthesis estimate, clock spare              5 ps           5 ps
 logic cells as placed (make cell-count)      113,260        112,762
