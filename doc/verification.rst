@@ -634,7 +634,9 @@ mutants caught, control logic  19 of 20                   19 of 20              
 The simulation of the eleven runs took 37.3 s in the run ``so_measure`` on 5ac422c, and 33.6 s
 in run ``so_fn`` on 53583f8, whose input_errors run is 11,194 cycles longer. The release run of
 release 1.1 (commit 188f22e, the bench of 53583f8) gave the figures of the last column again,
-with 34.9 s of simulation on a loaded machine. The merge
+with 34.9 s of simulation on a loaded machine. The whole sign-off run of commit 23de431, with
+the twelve runs, measured 99.84% of lines (1,223 of 1,225), 99.06% of branches (525 of 530) and
+27 of 30 mutants (20 of 20 in control logic), in 34.3 s of simulation. The merge
 brought more branches than the last release had and fell to 98.65% of them, and the new CONTROL
 writes of regport reach the register bridge's wait for the copy (``register_bridge.sv`` line
 184) and a register port reset during it (line 180). The five branches left are two case

@@ -48,6 +48,9 @@ shift_free [15]       sign-off groups +122.1  0.0       +4.2 (FF)        2      
 record_1_1 [16]       sign-off groups +122.1  0.0       +4.2 (FF)        not run  not run 53,914
 release_stopped [17]  whole sign-off  +122.1  0.0       +4.2 (FF)        not run  not run not run
 release_1_1 [18]      whole sign-off  +122.1  0.0       +4.2 (FF)        2        0       53,914
+mends_timing [19]     sign-off groups +94.9   0.0       +5.3 (FF)        not kept not run 53,861
+mends_whole [20]      whole sign-off  +94.9   0.0       +5.3 (FF)        not kept 0       53,861
+port_trim [21]        whole sign-off  +56.1   0.0       +7.8 (FF)        2        0       53,863
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -136,6 +139,20 @@ commit 188f22e, verdict SIGNOFF PASS with the release bars, own checks 9 passed 
 ``make views`` and ``make views-check``. Setup in mode shift is +3.30 ns at SS. Record
 ``release_1_1.rst``.
 
+[19] The layout of the mended RTL (commit 277e002), built with ``make final`` and judged with
+``signoff run ... --only slack,electrical,clocks``: all three passed. Its global-route log was
+overwritten by the next build. Record ``rtl_mends.rst``.
+
+[20] ``make signoff`` in a clean clone of commit dd88587, the same layout: SIGNOFF PASS from the
+sign-off command (28 passed), but the own checks failed on the clock report's port register
+offset (-27.3 ps at SS, limit 25), with the insertion open and the cell count open. Record
+``port_register_trim.rst``.
+
+[21] ``make signoff`` in a clean clone of commit 23de431, with one more buffer on five port
+leaves: SIGNOFF PASS from the sign-off command (28 passed), own checks 9 passed, 0 failed
+and 2 open (the insertion and the cell count). Setup in mode shift is +3.95 ns at SS. Record
+``port_register_trim.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -169,5 +186,11 @@ Records:
   the clock gates are timed (row ``shift_free``).
 * ``release_1_1.rst``: the release note of release 1.1, its recording run, the stopped first
   release run and the release run (rows ``record_1_1``, ``release_stopped``, ``release_1_1``).
+* ``own_check_items.rst``: the clock report's items under their own keys, and the placed cell
+  count, each seen to fail on a bad input.
+* ``rtl_mends.rst``: the five RTL mends and the bench cases that fail without them (row
+  ``mends_timing``).
+* ``port_register_trim.rst``: the port registers that the mended RTL's layout left early, and
+  the extra port leaf buffers (rows ``mends_whole`` and ``port_trim``).
 * ``signoff.csv``: the figures that the last recording run wrote (``--record``), written by the
   sign-off command.

@@ -15,108 +15,103 @@ macros.
 The picture shows the cells and macros of the routed design after the ECO stage, without wires
 (west: the two input trackers; centre-west: the six alignment buffers in two rows; centre: the
 HIST register files, CFG and SEL; east: the six TSI memories and the output registers). It is
-drawn by `make layout-picture` from the release layout.
+drawn by `make layout-picture` from the layout of commit 23de431.
 
 ## Status
 
-Release 1.1 is commit 188f22e. Its release run, `SIGNOFF_RELEASE=1 make signoff` in a clean
-clone of that commit beside the locked files, with an empty HOME, rebuilt the design from the RTL
-to GDS and ran the sign-off command with its release bars (`signoff run signoff/riesa_dni.toml
--j 6 --release`) and the project's own checks. The sign-off command gave **SIGNOFF PASS** with
-its release bars (29 checks passed, five had nothing to judge), and its recorded figures agreed
-with `runs/signoff.csv`. Of the project's own checks, 9 passed and one stayed open, the clock
-insertion. The hand-off views were then built in the same clone and their check passed. The
-release note is `runs/release_1_1.rst`. The commits after 188f22e change documents and run
-records, and two comments and a line of no effect in the flow (commit 5c9fd25), with which
-`make final` rebuilt the release layout to the same DEF and netlist.
+The figures below come from the whole sign-off run of commit 23de431: `make signoff` in a
+clean clone beside the locked files, with an empty HOME, rebuilt the design from the RTL to GDS
+and ran the sign-off command (`signoff run signoff/riesa_dni.toml -j 6 --record`) and the
+project's own checks. The sign-off command gave **SIGNOFF PASS** (28 checks passed, six had
+nothing to judge) and recorded its figures in `runs/signoff.csv`. Of the project's own checks,
+9 passed and two items are open: the clock insertion and the cell count as placed. The commits
+after 23de431 change documents and run records only.
 
-Release 1.0 is commit d27b672 (`runs/release_1_0.rst`). Release 1.1 changes three things:
-
-* Mode shift leaves `scan_en` free instead of holding it at 1. Held at 1, it let the clock gates
-  pass only the falling edge in the timer, so the flip-flops behind the gates shifted untimed and
-  23 register inputs were timed in no mode (`runs/shift_constraints.rst`). Every register input
-  is now timed, the timed endpoints rose from 123,013 to 263,526, and the worst setup in mode
-  shift is +3.30 ns at SS (it was +5.53 ns), from `scan_en` to a clock gate.
-* The bench catches mutant 95: the `input_errors` run reads SEL_STATE around six moved ring-in
-  starts while a forced switch waits (`doc/verification.rst`). Control-logic mutants are 20 of
-  20 (19 of 20 in release 1.0).
-* A fourth clock tree structure, a nine-cell trunk, was budgeted, reviewed and built five times,
-  and is not kept (`runs/cts_binary_trunk.rst`). The tree is that of release 1.0.
-
-Every other figure of release 1.0 stands: of the sign-off command's 100 figures, 68 are equal,
-19 differ past the fourth digit, and the 13 that changed are listed in the release note.
+The RTL's last change is commit 277e002, which mends five faults at moved column starts, the
+first ring-in lock and the selection timing, each with a bench case that fails on the RTL
+before it (`runs/rtl_mends.rst`). The layout flow's last change is commit 23de431, which gives
+a port register leaf that the clock tree leaves early one more buffer (`runs/port_register_trim.rst`),
+and the constraints' last change is commit 0ec11ed. Release 1.1 (commit 188f22e,
+`runs/release_1_1.rst`) and release 1.0 (commit d27b672, `runs/release_1_0.rst`) are the
+earlier releases; no release has been made of the mended RTL.
 
 **The block is not signed off on every target.** The sign-off command passes, but the clock
-insertion delay at SS is 376.9 ps against the 350 ps that the requirements allow, and it stands
-open in `signoff/pending` after four clock tree structures (see Open items). Every other target
-is met.
-
-Every figure below comes from the release run of release 1.1 unless the Source column names
-another run. The RTL's last change is commit d6817fa, the layout flow's is commit 293f237 (the
-routing keep-outs at the supply pads), and the constraints' is commit 0ec11ed (mode shift).
+insertion delay at SS is 376.3 ps against the 350 ps that the requirements allow, after four clock
+tree structures, and the final layout holds 112,777 logic cells against the limits' ceiling of
+96,000 cells as placed. Both stand open in `signoff/pending` (see Open items). Every other
+target is met.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +122.1 ps at SS (TT +236.3, FF +275.4), mode func; mode shift +3.30 ns at SS | sign-off `slack` (48 of 48 items) |
-| Hold at SS, TT and FF, both modes | >= 0 | +27.1 ps at SS, +16.4 at TT, +4.2 at FF | sign-off `slack` |
-| Max transition at SS, data | 80 ps | 69.2 ps | sign-off `electrical` (13 of 13) |
-| Max transition at SS, clock | 50 ps | 47.9 ps on clk, 40.3 ps on rp_clk | `make clock-report` |
-| Clock insertion | <= 350 ps | **376.9 ps at SS: open** (TT 294.7, FF 265.8) | `make clock-report` |
-| Clock skew | <= 80 ps | 55.3 ps at SS; port registers within 17.0 ps of the mean | `make clock-report`; sign-off `clocks` |
-| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 738 tree nets below M6 outside pin access; 0 of 35,251 tree shapes on M6 and M7 closer than 0.064 um to another net | `make clock-layers` |
-| SLVT share | <= 35% of cells | 5.8% | `make slvt-share` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +56.1 ps at SS (TT +227.7, FF +266.3), mode func; mode shift +3.95 ns at SS | sign-off `slack` (48 of 48 items) |
+| Hold at SS, TT and FF, both modes | >= 0 | +30.5 ps at SS, +18.2 at TT, +7.8 at FF | sign-off `slack` |
+| Max transition at SS, data | 80 ps | 76.2 ps | sign-off `electrical` (13 of 13) |
+| Max transition at SS, clock | 50 ps | 48.9 ps on clk, 40.9 ps on rp_clk | `make clock-report` (`clock_report.slew`) |
+| Clock insertion | <= 350 ps | **376.3 ps at SS: open** (TT 294.8, FF 266.2) | `make clock-report` (`clock_report.insertion`) |
+| Clock skew | <= 80 ps | 55.3 ps at SS; port registers within 14.9 ps of the mean | `make clock-report` (`clock_report.skew`, `clock_report.port_offset`); sign-off `clocks` |
+| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 735 tree nets below M6 outside pin access; 0 of 35,603 tree shapes on M6 and M7 closer than 0.064 um to another net | `make clock-layers` |
+| SLVT share | <= 35% of cells | 6.3% | `make slvt-share` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
-| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; utilization 52.36% | `make check-floorplan`, sign-off `goals` |
+| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; starting utilization 52.36% | `make check-floorplan`, sign-off `goals` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.57% (11.0 mV), VSS 1.79% (12.5 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
-| Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,587 | `make check-floorplan`; `make scan-shift` passed through every chain |
-| Cells | about 67,000 (plan, Size and outline; the requirements estimated 48,000) | 68,240 at synthesis (49,248 registers) | sign-off `size`, synthesis summary |
+| Static IR drop at TT | <= 2% per rail | VDD 1.56% (10.9 mV), VSS 1.78% (12.4 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
+| Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,589 | `make check-floorplan`; `make scan-shift` passed through every chain |
+| Cells | about 48,000 as placed (requirements); at most 96,000 as placed (limits) | **112,777 logic cells as placed: open**; 68,544 at synthesis (49,325 registers) | `make cell-count` (`cell_count`); sign-off `size` for synthesis |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
-| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,124 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
-| Coverage | 90% lines and branches | 99.83% lines, 99.04% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors change nothing at the ports (doc/verification.rst) | sign-off `mutants` |
+| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,963 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
+| Coverage | 90% lines and branches | 99.84% lines, 99.06% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors: SEL's enable stuck at 1, the `!rp_ack` term of the read data stuck at 1, and one alignment lane's reset stuck off | sign-off `mutants` |
 | Equivalence of the final netlist | proved | equal | `make equivalence LAST_STAGE=final` |
-| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS with the release bars (SS, TT, FF; modes func and shift) | sign-off command |
-| Hand-off views | built and checked | `make views` built every view in the release clone (13 minutes) and `make views-check` passed at SS, TT and FF (inputs within 0.010 ps, outputs up to 7.6 ps pessimistic) | `make views-check` in the release clone |
+| Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | sign-off command |
+| Hand-off views | built and checked | `make views` and `make views-check` on the layout of commit 23de431, built in a second clone to the same DEF: passed at SS, TT and FF (inputs within 0.011 ps, outputs up to 8.3 ps pessimistic) | `make views-check` |
 
 ### Open items
 
-* Clock insertion is 376.9 ps against 350 ps. The tree has ten cells of 24 to 38 ps from the
-  port to a flip-flop, three of them carrying the clock 320 um from the northeast corner to the
-  centre (specification, Clock tree). The extraction rules give M6 and M7 a single width, so a
-  wider wire lowers no extracted figure. Four structures were built: the first H-tree (405.2
-  ps), its stronger-drive variant (400.4 ps, runs/cts_clock_tree.rst), the redesign with the
-  power grid (371.6 to 379.6 ps in five builds, runs/cts_grid_redesign.rst; the keep-outs of
-  runs/clock_layer_keepouts.rst added 3.3 ps), and a nine-cell trunk that fans out along its
-  hops (349.7 to 364.9 ps in five builds, runs/cts_binary_trunk.rst). The trunk broke the 50 ps
-  clock slew in every build (52.6 to 58.2 ps at its two-load hops) and the port registers' 25
-  ps offset in four of them: as routed, the tree wires extract to 14 to 19 ohm and 0.11 to
-  0.15 fF per um, so a hop of about 100 um carries two loads only at the slew limit, and the
-  fan-out to about 3,700 leaf drivers takes ten cells.
-* The macros are clocked 26.5 ps ahead of the flip-flops' mean, not the plan's 50 ps
+* Clock insertion is 376.3 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
+  The tree has ten cells of 24 to 38 ps from the port to a flip-flop, three of them carrying the
+  clock 320 um from the northeast corner to the centre (specification, Clock tree). The
+  extraction rules give M6 and M7 a single width, so a wider wire lowers no extracted figure.
+  Four structures were built: the first H-tree (405.2 ps), its stronger-drive variant (400.4
+  ps, runs/cts_clock_tree.rst), the redesign with the power grid (371.6 to 379.6 ps in five
+  builds, runs/cts_grid_redesign.rst; the keep-outs of runs/clock_layer_keepouts.rst added 3.3
+  ps), and a nine-cell trunk that fans out along its hops (349.7 to 364.9 ps in five builds,
+  runs/cts_binary_trunk.rst). The trunk broke the 50 ps clock slew in every build (52.6 to
+  58.2 ps at its two-load hops) and the port registers' 25 ps offset in four of them: as
+  routed, the tree wires extract to 14 to 19 ohm and 0.11 to 0.15 fF per um, so a hop of about
+  100 um carries two loads only at the slew limit, and the fan-out to about 3,700 leaf drivers
+  takes ten cells.
+* The final layout holds 112,777 logic cells against the limits' ceiling of 96,000 cells as placed
+  (`cell_count` in `signoff/pending`; the requirements estimated about 48,000). `make
+  cell-count` sorts them by origin: 71,002 are the synthesized logic with its scan flip-flops
+  and the clock tree's gate copies (68,544 cells at synthesis, 49,325 of them registers),
+  24,049 are buffers of setup and slew repair, 13,759 hold buffers, 2,269 scan enable and scan
+  output buffers, 1,428 clock tree cells and 270 port buffers. The two input trackers hold
+  most of the flip-flops in their circulating registers, and the plan's size of about 67,000
+  cells is the synthesis count. No area recovery was tried. `SLOT_GROUPS_PER_WORD` = 16 would
+  change only the alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts
+  32. No function was padded or cut to move the count.
+* The macros are clocked 27.0 ps ahead of the flip-flops' mean, not the plan's 50 ps
   (doc/design_review.rst, C7). Hold at the macros is met with buffers.
-* The sign-off command's `electrical` check holds every pin to 80 ps and its `clocks` check
-  reads clock slew at TT against 60 ps; neither applies the SDC's 50 ps clock-path limit at SS,
-  so `make clock-report` judges the clock slew and insertion that the requirements set. The
-  command's `routing` check holds nets with a non-default rule to the LEF's spacing, so only
-  `make clock-layers` judges the clock rule's double spacing.
+* `make clock-report` judges insertion, flip-flop skew, the port registers' offset and the
+  clock slew each under its own key (`clock_report.ITEM`), and `make signoff` opens a failing
+  key only under a pending row of its own (runs/own_check_items.rst). It is the only check of
+  the 50 ps clock slew at SS: the sign-off command's `electrical` check holds every pin to 80
+  ps and its `clocks` check reads clock slew at TT against 60 ps. The command's `routing`
+  check holds nets with a non-default rule to the LEF's spacing, so only `make clock-layers`
+  judges the clock rule's double spacing. The command's `size` check reads the synthesized
+  netlist, so only `make cell-count` judges the cells as placed.
 * The Liberty views leave the derates out of their clock-to-output arcs, and their boundary
   constraints derate the block's cell to make up for it (runs/views_checks.rst). A chip that
   times the views without those constraints reads the outputs up to 61 ps optimistic at SS.
-* The cell count is 68,240 against the plan's corrected size of about 67,000 (the requirements
-  estimated 48,000). The review fixes added about 1,900 cells, most of them the primary AIS-P
-  flag's 768 flip-flops in the selection ring. The two input trackers hold most of the
-  flip-flops in their circulating registers. `SLOT_GROUPS_PER_WORD` = 16 would only change the
-  alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts 32. No function
-  was padded or cut to move the count.
-* The bench took 34.9 of its 40 s in the release run: the selector run alone takes about 22 s,
-  because a B3 degrade can clear only at the end of a second 2,048-column window.
-* The bench's case for mutant 95 depends on the register port's request-to-read latency, with
-  about three `clk` cycles of margin either way, and cannot see whether a read landed in the
-  evaluation's free cycle (doc/verification.rst, which also lists the cases that the bench
-  leaves unchecked).
+* The bench does not reach a configuration read that a waiting register access displaces in a
+  group's sweep pass; the mend for a replaced configuration word covers it by the same signal
+  as a moved column start, which the bench does test. Its other cases leave out the phases and
+  moments that doc/verification.rst lists, and the case for mutant 95 depends on the register
+  port's request-to-read latency, with about three `clk` cycles of margin either way.
+* The bench took 34.3 s of its 40 s: the selector run alone takes about 20 s, because a B3
+  degrade can clear only at the end of a second 2,048-column window.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -134,21 +129,21 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit a8bde57 in a clean clone with an empty HOME, passed in 12
-minutes (708 s), and the one on commit 188f22e (release 1.1) in 759 s, while the release clone
-built its views beside it. The function checks (11 to 12 minutes) set that time. Earlier runs
-took 846 s (commit 1e4a92e) and 700 s (commit c63278d), and on commit 12d68c7 the same steps had
-taken 18 minutes side by side and 28 one after another.
+`build/ci/`). The last run, on commit a2921f4 in a clean clone with an empty HOME, passed in
+13 minutes (791 s), and the one on commit d959a3d in 773 s. The function checks (11 to 13
+minutes) set that time.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
-clock insertion, skew and slew, clock layers and spacing, SLVT share, the four-state check and
-the scan shift); a miss listed in `signoff/pending` is reported as open. It stamps the commit
+clock insertion, skew, port register offset and slew, clock layers and spacing, SLVT share, the
+cell count as placed, the four-state check and the scan shift). A failing check is reported as
+open only when `signoff/pending` lists it, and a check with keyed items only when it lists each
+failing item under its own key. It stamps the commit
 that it runs on and ends with `make handoff`, which builds the hand-off page from the run's
 results. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another count) and
 records its figures in `runs/signoff.csv`. With `SIGNOFF_RELEASE=1` it applies its release bars
-instead and holds its figures to that file. The release run of release 1.1 took 112 minutes,
-91 of them in the sign-off command, with the machine's memory full. The layout flow itself
+instead and holds its figures to that file. The run of commit 23de431 took 122 minutes, 101
+of them in the sign-off command, with the machine's memory full. The layout flow itself
 takes about five minutes from synthesis to GDS. After a change that moves the recorded figures,
 `signoff run signoff/riesa_dni.toml -j 6 --only bench,size,placement,routing,power,slack,constrained,exceptions --record`
 renews them on a built layout (26 minutes on commit 2db13c7).
@@ -164,16 +159,16 @@ alone takes about six hours.
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
 bench-random`, which runs the reset runs from five random start states each in the simulator's
-two-state mode (all 15 passed on commit d6817fa).
+two-state mode (all 15 passed on commit 8f1c519, whose RTL and bench are those of 23de431).
 
 `make views` writes the hand-off views of the final layout into `build/views/`, and commits none
 of them: the GDS, the LEF abstract, Liberty and boundary constraints for SS, TT and FF in mode
 func, the routed netlist with and without physical cells, the SPEF of each corner from the
 sign-off command's own extraction, and the constraints of both modes as the block was closed.
-It took 12 minutes (703 s), 11 of them in that extraction, with a peak of 3.3 GB. `make
+On the layout of commit 23de431 it took 18 minutes beside a whole sign-off run. `make
 views-check` reads the LEF and Liberty back at an empty top at each corner, compares every port's
 slack there with the block's own timing, and matches the LEF's pins and both netlists with the
-final database. It passed in 33 s. The Liberty views must be used with their boundary constraints, which derate the
+final database. The Liberty views must be used with their boundary constraints, which derate the
 block's clock-to-output arcs. `runs/views_checks.rst` gives the files, the tolerance, the figures
 of each corner and what is left unchecked.
 
@@ -200,7 +195,7 @@ The project needs these installed tools:
   clock, port budgets, resets, scan, supply and layers).
 * `doc/handoff.rst`: the one-page hand-off report of aged slack, clock tree, clock-trunk layers,
   IR drop and open items, written by `make handoff`. The committed page was generated from the
-  release run of release 1.1; every whole `make signoff` rebuilds it in `build/handoff`.
+  whole sign-off run of commit 23de431; every whole `make signoff` rebuilds it in `build/handoff`.
 * `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 * `doc/verification.rst`: the bench's runs and what each checks.
 * `runs/`: the run table and records.
