@@ -301,8 +301,8 @@ Code  State         Meaning
 
 Each ring-in J1 of the slot, while the tributary-in registers are in step, is a measurement.
 While the ring-in registers are out of step, J1s are still measured, and a measurement may
-take the primary as selected or not. A ring-in J1 in the first five cycles of a column begun
-by a moved ring-in start may or may not be measured.
+take the primary as selected or not. A ring-in J1 in the first six cycles (slot groups 0 to 4)
+of a column begun by a moved ring-in start may or may not be measured.
 An in-range measurement sets d to d_meas at once (state aligned) when the primary is not the
 slot's selected copy. When the primary is selected and d_meas differs from d, the state
 becomes step up or step down, and d moves by one column, so that no payload byte is lost or
