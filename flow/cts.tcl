@@ -175,6 +175,8 @@ array set gate_used {}
 array set gate_copies {}
 set leaf_count 0
 set balance_count 0
+set leaf_drivers {}
+set port_leaves {}
 foreach key [lsort [array names region_sinks]] {
     lassign [split $key |] region driver
     foreach cluster [split_groups $region_sinks($key) $leaf_size $leaf_span] {
@@ -190,6 +192,7 @@ foreach key [lsort [array names region_sinks]] {
                 [$balance findITerm Y] connect $balance_net
                 $leaf_input connect $balance_net
                 set leaf_input [$balance findITerm A]
+                lappend port_leaves [list $leaf_count $leaf]
                 incr balance_count
             }
         } else {
@@ -217,6 +220,7 @@ foreach key [lsort [array names region_sinks]] {
         foreach point $cluster {
             [lindex $point 2] connect $leaf_net
         }
+        lappend leaf_drivers [list $leaf [llength $cluster]]
         lappend region_leaves($region) [list $x $y $leaf_input]
         incr leaf_count
     }
@@ -487,28 +491,13 @@ proc leaf_arrival {leaf} {
 }
 set weighted 0.0
 set sinks 0
-foreach inst [$block getInsts] {
-    if {![string match clock_leaf_* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[leaf_output $inst] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set count [expr {[llength [$net getITerms]] - 1}]
-    set weighted [expr {$weighted + $count * [leaf_arrival $inst]}]
+foreach {leaf count} [concat {*}$leaf_drivers] {
+    set weighted [expr {$weighted + $count * [leaf_arrival $leaf]}]
     incr sinks $count
 }
 set flop_mean [expr {$weighted / $sinks}]
 set trimmed 0
-set balance_indices {}
-foreach inst [$block getInsts] {
-    if {[string match clock_balance_* [$inst getName]]} {
-        lappend balance_indices [string range [$inst getName] [string length clock_balance_] end]
-    }
-}
-foreach index [lsort -integer $balance_indices] {
-    set leaf [$block findInst clock_leaf_$index]
+foreach {index leaf} [concat {*}$port_leaves] {
     set offset [expr {[leaf_arrival $leaf] - $flop_mean}]
     if {$offset >= -$port_trim_ps} {
         continue
