@@ -51,6 +51,7 @@ release_1_1 [18]      whole sign-off  +122.1  0.0       +4.2 (FF)        2      
 mends_timing [19]     sign-off groups +94.9   0.0       +5.3 (FF)        not kept not run 53,861
 mends_whole [20]      whole sign-off  +94.9   0.0       +5.3 (FF)        not kept 0       53,861
 port_trim [21]        whole sign-off  +56.1   0.0       +7.8 (FF)        2        0       53,863
+trim_lists [22]       final layout    not run not run   not run          not run  not run 53,863
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -152,6 +153,10 @@ offset (-27.3 ps at SS, limit 25), with the insertion open and the cell count op
 leaves: SIGNOFF PASS from the sign-off command (28 passed), own checks 9 passed, 0 failed
 and 2 open (the insertion and the cell count). Setup in mode shift is +3.95 ns at SS. Record
 ``port_register_trim.rst``.
+
+[22] ``make final`` in clean clones of commits 7d44267 and 4b7704b (the trim's leaves taken from
+the tree build's lists): the same final DEF and netlist as row ``port_trim``, so its figures
+stand for commit 4b7704b. Record ``port_register_trim.rst``.
 
 Records:
 

@@ -85,3 +85,27 @@ The tree change is small, but the timing repairs after it run on a changed tree 
 differently. The worst setup path at SS is now the register port's divider in config_table
 (``u_config.op_step[2]`` to ``u_config.op_rem[5]``, a chain of full adders), which the RTL mends did
 not touch; the ring tail's path of the layout before is no longer the worst.
+
+The trim's bookkeeping
+----------------------
+
+Commit 4b7704b takes the leaves for the flip-flops' mean and the port leaves from two lists that
+the tree build fills as it makes them, where the trim first walked every instance twice and
+matched the names ``clock_leaf_*``, ``clock_balance_*`` and ``ICG*``. ``make final`` from
+synthesis in two clean clones, of commit 7d44267 (before) and of the change, each took about
+five minutes and wrote the same final DEF (sha256 da50f680...397) as the whole sign-off run of
+commit 23de431, the same netlist as each other (fca244d1...192d) and the same clock tree
+database, with the same five trimmed leaves:
+
+.. code-block:: text
+
+   port leaf clock_leaf_1476 -15.3 ps from the mean: one more buffer
+   port leaf clock_leaf_3886 -24.6 ps from the mean: one more buffer
+   port leaf clock_leaf_3887 -24.3 ps from the mean: one more buffer
+   port leaf clock_leaf_3888 -21.2 ps from the mean: one more buffer
+   port leaf clock_leaf_3891 -24.7 ps from the mean: one more buffer
+   port leaves given one more buffer: 5
+
+The two GDS streams have the same size and differ in 540 bytes, all of them in the date fields
+of the library header (2 bytes) and the structure headers (538 bytes). The figures of the whole run of commit 23de431 therefore stand for the
+layout of commit 4b7704b (run table, row ``trim_lists``).

@@ -25,7 +25,9 @@ and ran the sign-off command (`signoff run signoff/riesa_dni.toml -j 6 --record`
 project's own checks. The sign-off command gave **SIGNOFF PASS** (28 checks passed, six had
 nothing to judge) and recorded its figures in `runs/signoff.csv`. Of the project's own checks,
 9 passed and two items are open: the clock insertion and the cell count as placed. The commits
-after 23de431 change documents and run records only.
+after 23de431 change documents and run records, except commit 4b7704b, which changes how the
+clock tree's port-leaf trim finds its leaves and builds the same final DEF (run table, row
+`trim_lists`).
 
 The RTL's last change is commit 277e002, which mends five faults at moved column starts, the
 first ring-in lock and the selection timing, each with a bench case that fails on the RTL
