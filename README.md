@@ -31,9 +31,9 @@ clock tree's port-leaf trim finds its leaves and builds the same final DEF (run 
 
 The RTL's last change is commit 277e002, which mends five faults at moved column starts, the
 first ring-in lock and the selection timing, each with a bench case that fails on the RTL
-before it (`runs/rtl_mends.rst`). The layout flow's last change is commit 23de431, which gives
-a port register leaf that the clock tree leaves early one more buffer (`runs/port_register_trim.rst`),
-and the constraints' last change is commit 0ec11ed. Release 1.1 (commit 188f22e,
+before it (`runs/rtl_mends.rst`). The layout flow's last change to the layout is commit
+23de431, which gives a port register leaf that the clock tree leaves early one more buffer
+(`runs/port_register_trim.rst`), and the constraints' last change is commit 0ec11ed. Release 1.1 (commit 188f22e,
 `runs/release_1_1.rst`) and release 1.0 (commit d27b672, `runs/release_1_0.rst`) are the
 earlier releases; no release has been made of the mended RTL.
 
