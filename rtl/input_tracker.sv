@@ -312,7 +312,6 @@ module input_tracker #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        ring_clk;
     slot_state_t stage [STAGES];
-    slot_state_t stage_next [STAGES];
     slot_state_t entry_state;
     slot_state_t second_state;
     logic [7:0]  lane_byte;
@@ -415,17 +414,12 @@ module input_tracker #(
     assign count_word[2 * lane +: 2] = count_new;
 
     // the flops have only an inverted output, so odd stages hold the complement and
-    // every stage takes that output of the next one without an inverter; the ring is
-    // written whole, as one shift register, and not stage by stage as a memory
-    always_comb begin
-      for (int k = 0; k < STAGES - 2; k++)
-        stage_next[k] = ~stage[k + 1];
-      stage_next[STAGES - 2] = second_state;
-      stage_next[STAGES - 1] = ~entry_state;
-    end
-
+    // every stage takes that output of the next one without an inverter
     always_ff @(posedge ring_clk) begin
-      stage <= stage_next;
+      for (int k = 0; k < STAGES - 2; k++)
+        stage[k] <= ~stage[k + 1];
+      stage[STAGES - 2] <= second_state;
+      stage[STAGES - 1] <= ~entry_state;
       entry_byte <= lane_byte;
       entry_spe <= lane_spe;
       entry_j1 <= lane_j1 && slot_update;
@@ -442,7 +436,6 @@ module input_tracker #(
     // alignment fields of the primary copy
     if (PRIMARY) begin : g_align
       align_state_t align_stage [STAGES];
-      align_state_t align_next [STAGES];
       align_state_t align_entry;
       logic [6:0]   j1_age;
 
@@ -466,14 +459,11 @@ module input_tracker #(
         end
       end
 
-      always_comb begin
+      always_ff @(posedge ring_clk) begin
         for (int k = 0; k < STAGES - 1; k++)
-          align_next[k] = ~align_stage[k + 1];
-        align_next[STAGES - 1] = ~align_entry;
+          align_stage[k] <= ~align_stage[k + 1];
+        align_stage[STAGES - 1] <= ~align_entry;
       end
-
-      always_ff @(posedge ring_clk)
-        align_stage <= align_next;
 
       assign hist2_wdata[10 * lane +: 10] = ~align_stage[STAGES - 1];
     end else begin : g_no_align

@@ -64,9 +64,6 @@ module service_selector (
   logic [5:0] ring_use [128];
   logic [5:0] ring_apply [128];
   logic [5:0] ring_ais [128];
-  logic [5:0] use_next [128];
-  logic [5:0] apply_next [128];
-  logic [5:0] ais_next [128];
   logic [5:0] head_use;
   logic [5:0] head_apply;
   logic [5:0] head_ais;
@@ -82,23 +79,16 @@ module service_selector (
   );
 
   // odd stages hold the complement, so that every stage takes the inverted output of the
-  // next one and the flops need no inverter; each ring is written whole, as one shift
-  // register, and not stage by stage as a memory
-  always_comb begin
-    for (int stage = 0; stage < 127; stage++) begin
-      use_next[stage] = ~ring_use[stage + 1];
-      apply_next[stage] = ~ring_apply[stage + 1];
-      ais_next[stage] = ~ring_ais[stage + 1];
-    end
-    use_next[127] = ~tail_use;
-    apply_next[127] = ~tail_apply;
-    ais_next[127] = ~tail_ais;
-  end
-
+  // next one and the flops need no inverter
   always_ff @(posedge ring_clock) begin
-    ring_use <= use_next;
-    ring_apply <= apply_next;
-    ring_ais <= ais_next;
+    for (int stage = 0; stage < 127; stage++) begin
+      ring_use[stage] <= ~ring_use[stage + 1];
+      ring_apply[stage] <= ~ring_apply[stage + 1];
+      ring_ais[stage] <= ~ring_ais[stage + 1];
+    end
+    ring_use[127] <= ~tail_use;
+    ring_apply[127] <= ~tail_apply;
+    ring_ais[127] <= ~tail_ais;
   end
 
   assign head_use = ring_use[0];
