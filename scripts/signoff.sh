@@ -4,10 +4,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
-# are checked first. Its own process grows to about 40 GB and each core adds about 4 GB: on six
-# cores the machine peaked at 62 GB, and on three it ran out at 47 GB without swap.
+# are checked first. Its own process grows to 43 GB while it reads the RTL, and its mutant proofs
+# run the synthesis tool at up to 16 GB each beside it, so that even one core needs about 60 GB.
+# Each core adds about 2 GB: on six cores a run of commit 293f237 used up to 68 GB (46 GB of memory and 22 of
+# swap), and on 47 GB without swap the kernel stopped two proof runs.
 cores=${SIGNOFF_CORES:-6}
-needed_gb=$((40 + 4 * cores))
+needed_gb=$((60 + 2 * cores))
+least_gb=$((60 + 2))
 meminfo=${SIGNOFF_MEMINFO:-/proc/meminfo}
 memory_field() {
     awk -v key="$1:" '$1 == key && $3 == "kB" { print int($2 / 1048576); found = 1 } END { exit !found }' "$meminfo"
@@ -20,7 +23,7 @@ fi
 if [ $((total_memory + total_swap)) -lt "$needed_gb" ]; then
     echo "signoff: the sign-off command needs about $needed_gb GB of memory and swap with SIGNOFF_CORES=$cores," \
         "and this machine has $total_memory GB of memory and $total_swap GB of swap." \
-        "Add swap, or set SIGNOFF_CORES to fewer cores."
+        "Add swap; fewer cores (SIGNOFF_CORES) save about 2 GB each, down to $least_gb GB on one core."
     exit 1
 fi
 if [ $((free_memory + free_swap)) -lt "$needed_gb" ]; then
