@@ -52,6 +52,8 @@ mends_timing [19]     sign-off groups +94.9   0.0       +5.3 (FF)        not kep
 mends_whole [20]      whole sign-off  +94.9   0.0       +5.3 (FF)        not kept 0       53,861
 port_trim [21]        whole sign-off  +56.1   0.0       +7.8 (FF)        2        0       53,863
 trim_lists [22]       final layout    not run not run   not run          not run  not run 53,863
+memory_j6 [23]        whole sign-off  not run not run   not run          not run  not run 53,863
+rings_whole [24]      whole sign-off  +56.1   0.0       +7.8 (FF)        not run  0       53,863
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -158,6 +160,15 @@ and 2 open (the insertion and the cell count). Setup in mode shift is +3.95 ns a
 the tree build's lists): the same final DEF and netlist as row ``port_trim``, so its figures
 stand for commit 4b7704b. Record ``port_register_trim.rst``.
 
+[23] The sign-off command alone at six cores on the layout of commit 1ca6b04 (that of row
+``port_trim``), on a machine of 47 GB without swap: out of memory within 456 s, two mutant
+proof runs stopped by the kernel, the command's own process at 42.9 GB; stopped at 2,200 s
+with no verdict. Record ``signoff_memory.rst``.
+
+[24] The same on commit a4655e5 (the rings written whole; the same netlist and layout): at
+most 29.3 GB used, SIGNOFF FAIL on ``rtl`` alone (924 of 7,085 registers differ, the rings'
+flip-flops unpaired by name); taken back in commit 0a6dd15. Record ``signoff_memory.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -197,5 +208,7 @@ Records:
   ``mends_timing``).
 * ``port_register_trim.rst``: the port registers that the mended RTL's layout left early, and
   the extra port leaf buffers (rows ``mends_whole`` and ``port_trim``).
+* ``signoff_memory.rst``: what the whole sign-off command needs in memory, what fills it, and
+  the rings written whole (rows ``memory_j6`` and ``rings_whole``).
 * ``signoff.csv``: the figures that the last recording run wrote (``--record``), written by the
   sign-off command.

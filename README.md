@@ -27,7 +27,8 @@ nothing to judge) and recorded its figures in `runs/signoff.csv`. Of the project
 9 passed and two items are open: the clock insertion and the cell count as placed. The commits
 after 23de431 change documents and run records, except commit 4b7704b, which changes how the
 clock tree's port-leaf trim finds its leaves and builds the same final DEF (run table, row
-`trim_lists`).
+`trim_lists`), commits a4655e5 and 0a6dd15, which changed the RTL's rings and took the change
+back (runs/signoff_memory.rst), and the sign-off script's memory check (see Open items).
 
 The RTL's last change is commit 277e002, which mends five faults at moved column starts, the
 first ring-in lock and the selection timing, each with a bench case that fails on the RTL
@@ -71,6 +72,13 @@ target is met.
 
 ### Open items
 
+* `make signoff` needs about 72 GB of memory and swap on six cores (62 GB on one), so it can't
+  run on a machine of 47 GB without swap: there the sign-off command ran out of memory within
+  eight minutes at six cores (runs/signoff_memory.rst). The memory goes to the command's RTL
+  check and mutant proofs, which map the RTL's rings, written one stage at a time, as memories
+  of about 12 million cells. Rings written whole took the run to 29.3 GB with no swap, but
+  failed its `rtl` check on register names, and were taken back; rings as packed arrays are
+  untried, and would need the layout and the whole sign-off run again.
 * Clock insertion is 376.3 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
   The tree has ten cells of 24 to 38 ps from the port to a flip-flop, three of them carrying the
   clock 320 um from the northeast corner to the centre (specification, Clock tree). The
@@ -150,13 +158,19 @@ takes about five minutes from synthesis to GDS. After a change that moves the re
 `signoff run signoff/riesa_dni.toml -j 6 --only bench,size,placement,routing,power,slack,constrained,exceptions --record`
 renews them on a built layout (26 minutes on commit 2db13c7).
 
-The sign-off command needs about 40 GB of memory and swap for its own process and about 4 GB
-more for each core, which is 64 GB on six cores. The runs on six cores peaked at 47 GB of memory
-and up to 22 GB of swap, and a run on three cores without swap was stopped by the kernel at 47 GB
-(runs/whole_signoff.rst). A 48 GB machine therefore needs swap added. `make signoff` compares the
-machine's memory and swap, and the part of them that is free, with this figure before it starts,
-and stops with a message when they are short. One core needs the least memory, but its DRC
-alone takes about six hours.
+The sign-off command needs about 60 GB of memory and swap, and about 2 GB more for each core:
+72 GB on six cores, 62 GB on one. Its own process grows to 43 GB while its RTL check reads the
+RTL, and each Yosys run that proves a mutant runs beside it at up to 16 GB. **A machine
+of 47 GB without swap can't run it:** at six cores such a machine ran out of memory within eight
+minutes, and the kernel stopped two proof runs (`runs/signoff_memory.rst`). `make signoff`
+compares the machine's memory and swap, and the part of them that is free, with this figure
+before it starts, and stops with a message when they are short; on 47 GB, add at least 25 GB of
+swap for six cores. One core needs the least memory, but its DRC alone takes about six hours.
+The memory goes to the RTL's circulating registers, which are written one stage at a time, so
+that the check's reader maps each ring as a memory of 127 write ports (about 12 million cells).
+Written whole, they took the run to 29 GB, but the check then failed to pair their flip-flops
+with the netlist's by name; the change was taken back, and packed rings, which both readers
+name alike, are untried (same record).
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
