@@ -76,9 +76,20 @@ commit 277e002 again.
 
 On an eight-stage test module, a packed array (``logic [7:0][3:0] b``) written stage by stage
 is no memory to the check's reader, and both readers name its bits ``b[n]`` alike. The rings
-as packed arrays would therefore keep the reading small and let the check pair the flip-flops.
-This was not tried on the design: it renames 42,240 flip-flops in the synthesized netlist, so
-the layout must be built again and the whole sign-off run again.
+were then declared as packed arrays in a probe of the design's RTL, which was not committed:
+
+- The check's passes (as above) took 6.7 s and 0.35 GB, and found four memories, none of them
+  a ring (three in ``drop_tsi``, one in ``ring_out_assembly``).
+- Its reader, flattened, holds each ring as one vector (``u_ri_tracker.g_lane[0].stage``, 2,816
+  bits); synthesis names the ring's flip-flops ``u_ri_tracker.g_lane[0].stage[1000]`` and so
+  on, the bit numbers of the same packed array.
+- Synthesis's summary line gave 68,745 cells (49,325 registers), where the committed RTL gives
+  68,562, and an estimate of 2 ps to spare at the clock, against 5 ps: the netlist changes
+  beyond its names.
+
+So the packed rings would keep the reading small and should let the check pair the flip-flops,
+but they need a new layout, its timing closed again, and a whole sign-off run, none of which
+was made.
 
 The memory check of the sign-off script
 ---------------------------------------
