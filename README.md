@@ -77,8 +77,9 @@ target is met.
   eight minutes at six cores (runs/signoff_memory.rst). The memory goes to the command's RTL
   check and mutant proofs, which map the RTL's rings, written one stage at a time, as memories
   of about 12 million cells. Rings written whole took the run to 29.3 GB with no swap, but
-  failed its `rtl` check on register names, and were taken back; rings as packed arrays are
-  untried, and would need the layout and the whole sign-off run again.
+  failed its `rtl` check on register names, and were taken back. Rings as packed arrays were
+  only probed (both readers name their bits alike, and synthesis then changes the netlist); they
+  would need a new layout and the whole sign-off run again.
 * Clock insertion is 376.3 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
   The tree has ten cells of 24 to 38 ps from the port to a flip-flop, three of them carrying the
   clock 320 um from the northeast corner to the centre (specification, Clock tree). The
@@ -123,7 +124,8 @@ target is met.
 * The bench took 34.3 s of its 40 s: the selector run alone takes about 20 s, because a B3
   degrade can clear only at the end of a second 2,048-column window.
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss of a check stands in `signoff/pending` with its figure. The memory that `make signoff`
+needs is judged by no check, and stands in this list only.
 
 ## Building and testing
 
@@ -140,8 +142,8 @@ shift simulation through every chain. After the set-up, the sign-off command's f
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
 `build/ci/`). The last run, on commit 23b25f1 in a clean clone with an empty HOME, passed in
-11 minutes (675 s) on a machine of 47 GB without swap, which it used to 32.9 GB at most. The function checks (11 to 13
-minutes) set that time.
+11 minutes (675 s) on a machine of 47 GB without swap, which it used to 32.9 GB at most. The
+function checks (11 to 13 minutes) set that time.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
@@ -169,8 +171,8 @@ swap for six cores. One core needs the least memory, but its DRC alone takes abo
 The memory goes to the RTL's circulating registers, which are written one stage at a time, so
 that the check's reader maps each ring as a memory of 127 write ports (about 12 million cells).
 Written whole, they took the run to 29 GB, but the check then failed to pair their flip-flops
-with the netlist's by name; the change was taken back, and packed rings, which both readers
-name alike, are untried (same record).
+with the netlist's by name; the change was taken back. Packed rings, which both readers name
+alike, were probed but not built (same record).
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
