@@ -6,11 +6,12 @@ cd "$(dirname "$0")/.."
 # The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
 # are checked first. Its own process grows to 43 GB while it reads the RTL, and its mutant proofs
 # run Yosys at up to 16 GB each beside it, so that even one core needs about 60 GB.
-# Each core adds about 2 GB: on six cores a run of commit 293f237 used up to 68 GB (46 GB of memory and 22 of
-# swap), and on 47 GB without swap the kernel stopped two proof runs.
+# Each core adds about 2 GB: on six cores a run of commit 293f237 used up to 68 GB (46 GB of
+# memory and 22 of swap), and on 47 GB without swap the kernel stopped two proof runs.
+base_gb=60
+core_gb=2
 cores=${SIGNOFF_CORES:-6}
-needed_gb=$((60 + 2 * cores))
-least_gb=$((60 + 2))
+needed_gb=$((base_gb + core_gb * cores))
 meminfo=${SIGNOFF_MEMINFO:-/proc/meminfo}
 memory_field() {
     awk -v key="$1:" '$1 == key && $3 == "kB" { print int($2 / 1048576); found = 1 } END { exit !found }' "$meminfo"
@@ -23,7 +24,7 @@ fi
 if [ $((total_memory + total_swap)) -lt "$needed_gb" ]; then
     echo "signoff: the sign-off command needs about $needed_gb GB of memory and swap with SIGNOFF_CORES=$cores," \
         "and this machine has $total_memory GB of memory and $total_swap GB of swap." \
-        "Add swap; fewer cores (SIGNOFF_CORES) save about 2 GB each, down to $least_gb GB on one core."
+        "Add swap; fewer cores (SIGNOFF_CORES) save about $core_gb GB each, down to $((base_gb + core_gb)) GB on one core."
     exit 1
 fi
 if [ $((free_memory + free_swap)) -lt "$needed_gb" ]; then
