@@ -73,13 +73,10 @@ target is met.
 ### Open items
 
 * `make signoff` needs about 72 GB of memory and swap on six cores (62 GB on one), so it can't
-  run on a machine of 47 GB without swap: there the sign-off command ran out of memory within
-  eight minutes at six cores (runs/signoff_memory.rst). The memory goes to the command's RTL
-  check and mutant proofs, which map the RTL's rings, written one stage at a time, as memories
-  of about 12 million cells. Rings written whole took the run to 29.3 GB with no swap, but
-  failed its `rtl` check on register names, and were taken back. Rings as packed arrays were
-  only probed (both readers name their bits alike, and synthesis then changes the netlist); they
-  would need a new layout and the whole sign-off run again.
+  run on a machine of 47 GB without swap (run `memory_j6`, commit 1ca6b04). Rings written whole
+  ran in 29.3 GB but failed the `rtl` check; packed rings, untried on the layout, need a new
+  layout and a whole sign-off run. The section on `make signoff` under Building and testing
+  gives the cause, and runs/signoff_memory.rst the runs.
 * Clock insertion is 376.3 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
   The tree has ten cells of 24 to 38 ps from the port to a flip-flop, three of them carrying the
   clock 320 um from the northeast corner to the centre (specification, Clock tree). The
@@ -164,15 +161,17 @@ The sign-off command needs about 60 GB of memory and swap, and about 2 GB more f
 72 GB on six cores, 62 GB on one. Its own process grows to 43 GB while its RTL check reads the
 RTL, and each Yosys run that proves a mutant runs beside it at up to 16 GB. **A machine
 of 47 GB without swap can't run it:** at six cores such a machine ran out of memory within eight
-minutes, and the kernel stopped two proof runs (`runs/signoff_memory.rst`). `make signoff`
+minutes, and the kernel stopped two proof runs (run `memory_j6` on the layout of commit 1ca6b04,
+`runs/signoff_memory.rst`). `make signoff`
 compares the machine's memory and swap, and the part of them that is free, with this figure
 before it starts, and stops with a message when they are short; on 47 GB, add at least 25 GB of
 swap for six cores. One core needs the least memory, but its DRC alone takes about six hours.
 The memory goes to the RTL's circulating registers, which are written one stage at a time, so
 that the check's reader maps each ring as a memory of 127 write ports (about 12 million cells).
-Written whole, they took the run to 29 GB, but the check then failed to pair their flip-flops
-with the netlist's by name; the change was taken back. Packed rings, which both readers name
-alike, were probed but not built (same record).
+Written whole, they took the run to 29.3 GB (run `rings_whole`, commit a4655e5), but the check
+then failed to pair their flip-flops with the netlist's by name; the change was taken back.
+Packed rings, which both readers name alike, were probed but not built: synthesis then changes
+the netlist, so the layout and the whole sign-off run would have to be made again (same record).
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
