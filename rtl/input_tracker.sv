@@ -311,7 +311,7 @@ module input_tracker #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        ring_clk;
-    slot_state_t stage [STAGES];
+    slot_state_t [STAGES-1:0] stage;
     slot_state_t entry_state;
     slot_state_t second_state;
     logic [7:0]  lane_byte;
@@ -435,7 +435,7 @@ module input_tracker #(
 
     // alignment fields of the primary copy
     if (PRIMARY) begin : g_align
-      align_state_t align_stage [STAGES];
+      align_state_t [STAGES-1:0] align_stage;
       align_state_t align_entry;
       logic [6:0]   j1_age;
 

@@ -61,9 +61,9 @@ module service_selector (
 
   // selection ring
   logic       ring_clock;
-  logic [5:0] ring_use [128];
-  logic [5:0] ring_apply [128];
-  logic [5:0] ring_ais [128];
+  logic [127:0][5:0] ring_use;
+  logic [127:0][5:0] ring_apply;
+  logic [127:0][5:0] ring_ais;
   logic [5:0] head_use;
   logic [5:0] head_apply;
   logic [5:0] head_ais;
