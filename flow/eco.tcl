@@ -27,9 +27,10 @@ if {[info exists ::env(CLOCK_LAYER_HOOK)] && $::env(CLOCK_LAYER_HOOK) ne ""} {
 }
 global_route -start_incremental
 
-# port buffers and the scan_en tree
+# port buffers and the scan_en tree; the sign-off extraction gives the scan input nets about 1 ps
+# more slew than this session's, so 5 % of the slew limit is kept in hand
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design -case_ports -slew_margin 5
 set_case_analysis 0 $scan_ports
 
 set hold_margin 2
