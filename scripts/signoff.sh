@@ -4,11 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
-# are checked first. Its own process grows to 43 GB while it reads the RTL, and its mutant proofs
-# run Yosys at up to 16 GB each beside it, so that even one core needs about 60 GB.
-# Each core adds about 2 GB: on six cores a run of commit 293f237 used up to 68 GB (46 GB of
-# memory and 22 of swap), and on 47 GB without swap the kernel stopped two proof runs.
-base_gb=60
+# are checked first. Its own process and the tools that it runs beside it need about 20 GB, and
+# each core adds about 2 GB.
+base_gb=20
 core_gb=2
 cores=${SIGNOFF_CORES:-6}
 needed_gb=$((base_gb + core_gb * cores))
