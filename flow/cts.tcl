@@ -36,6 +36,7 @@ set h3_fanout 4
 set branch_fanout 2
 set arm_fanout 4
 set bar_fanout 3
+set h3_reach 90.0
 
 # Clock cells keep 1 um off the macros' halos to leave room to legalize. Macro clock buffers keep
 # 3 um, because a row that ends at a halo is fed from one side and its last cells see the most drop.
@@ -264,7 +265,9 @@ set net [branch clock_trunk_3 $centre_x $centre_y $net $centre_cell]
 # net drives only as many of them as a single-width wire carries within the slew limit at SS: two
 # at the end of an 84 um arm (branch_fanout), four at the end of 55 um (arm_fanout), three for a bar
 # buffer at the middle of each half (bar_fanout). A third-level buffer stands a third of the way
-# from its centre to its taps (h3_fanout of them). A tap drives at most tap_fanout leaf drivers within
+# from its centre to its taps (h3_fanout of them), but no farther than h3_reach um (width plus
+# height) from the second-level buffer that drives it: at 104 to 106 um such a net reached 47 to
+# 52 ps at SS, over the limit where it ran beside signal wires. A tap drives at most tap_fanout leaf drivers within
 # tap_span um (width plus height), so that no tap reaches round a macro to leaves on its far side.
 set step_x [expr {$die_width / 4.0}]
 set step_y [expr {$die_height / 4.0}]
@@ -292,6 +295,24 @@ proc tap_groups {x y} {
         return {}
     }
     lmap group [split_groups $taps $h3_fanout] { list {*}[centroid $group] $group }
+}
+
+# The site of a third-level buffer: a third of the way from its centre to the centre of its taps,
+# drawn back towards its centre where that would take it farther than h3_reach from the
+# second-level buffer. The distance grows no faster than linearly along the way, so the site
+# found by linear share is within h3_reach.
+proc h3_site {h2_x h2_y h3_x h3_y group_x group_y} {
+    global h3_reach
+    set x [expr {$h3_x + ($group_x - $h3_x) / 3}]
+    set y [expr {$h3_y + ($group_y - $h3_y) / 3}]
+    set reach [expr {abs($x - $h2_x) + abs($y - $h2_y)}]
+    set base [expr {abs($h3_x - $h2_x) + abs($h3_y - $h2_y)}]
+    if {$reach > $h3_reach && $reach > $base} {
+        set share [expr {max(0.0, ($h3_reach - $base) / ($reach - $base))}]
+        set x [expr {$h3_x + ($x - $h3_x) * $share}]
+        set y [expr {$h3_y + ($y - $h3_y) * $share}]
+    }
+    list $x $y
 }
 
 # Cuts a list into runs of at most size.
@@ -364,9 +385,8 @@ foreach side {west east} dx {-1 1} {
                 set group_index 0
                 foreach group_entry $run {
                     lassign $group_entry group_x group_y group
-                    set group_net [branch clock_h3_${h3_index}_$group_index \
-                        [expr {$h3_x + ($group_x - $h3_x) / 3}] [expr {$h3_y + ($group_y - $h3_y) / 3}] $feed_net \
-                        $h3_cell]
+                    lassign [h3_site $h2_x $h2_y $h3_x $h3_y $group_x $group_y] site_x site_y
+                    set group_net [branch clock_h3_${h3_index}_$group_index $site_x $site_y $feed_net $h3_cell]
                     lappend tap_nodes [list $group_x $group_y $group_net]
                     foreach tap_entry $group {
                         lassign $tap_entry share_x share_y payload
