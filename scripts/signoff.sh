@@ -4,10 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
-# are checked first. Its own process and the tools that it runs beside it need about 20 GB, and
-# each core adds about 2 GB.
-base_gb=20
-core_gb=2
+# are checked first. Its own process grows to 18 GB and its largest tool run to 10 GB, and the
+# tools that run side by side add about 1 GB a core: on six cores a run of commit 50e043a used
+# 25.5 GB at most.
+base_gb=26
+core_gb=1
 cores=${SIGNOFF_CORES:-6}
 needed_gb=$((base_gb + core_gb * cores))
 meminfo=${SIGNOFF_MEMINFO:-/proc/meminfo}
