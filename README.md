@@ -15,7 +15,7 @@ macros.
 The picture shows the cells and macros of the routed design after the ECO stage, without wires
 (west: the two input trackers; centre-west: the six alignment buffers in two rows; centre: the
 HIST register files, CFG and SEL; east: the six TSI memories and the output registers). It is
-drawn by `make layout-picture` from the layout of commit 23de431.
+drawn by `make layout-picture` from the layout of commit b5130ff.
 
 ## Status
 
