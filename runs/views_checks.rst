@@ -3,9 +3,10 @@ Hand-off views and their checks
 
 ``make views`` writes the views that the chip integrates from the final layout in
 ``build/final``, and ``make views-check`` reads them back and compares them with the block
-itself. None of the views is committed. Every figure below comes from one ``make views`` and
-``make views-check`` on branch ``views``, the views built with the scripts of commit 79317fd and
-checked at commit 5b266cd, where every layout stage reported its inputs unchanged.
+itself. None of the views is committed. Unless its section names another run, each figure below
+comes from one ``make views`` and ``make views-check`` on branch ``views``, the views built with
+the scripts of commit 79317fd and checked at commit 5b266cd, where every layout stage reported
+its inputs unchanged. The last section gives the views of the current layout.
 
 Views
 -----
@@ -234,3 +235,29 @@ views-check`` passed. Its worst differences were -6.571 ps (SS) and -7.637 ps (F
 output setup of ``scan_out``, -0.423 ps (SS) and -6.292 ps (FF) on the output hold of
 ``ro_valid``, and within 0.010 ps on every input. Its netlists held 113,278 cells without the
 physical ones and 320,708 with them, each equal to the database's.
+
+Views of the layout of commit b5130ff
+-------------------------------------
+
+``make views`` and ``make views-check`` in a checkout of commit 32c657c, whose layout flow and
+RTL are those of commit b5130ff, after ``make final`` built the final DEF of that commit
+(sha256 679bc962...) from synthesis. Both took 667 s together, beside a whole sign-off run, and
+``make views-check`` passed::
+
+    build/views/gds/riesa_dni.gds: top cells riesa_dni
+    SS input setup: worst difference +0.009 ps at rp_addr[10]
+    SS output setup: worst difference -7.050 ps at scan_out[17]
+    SS output hold: worst difference -0.412 ps at to_data[47]
+    TT output setup: worst difference -0.757 ps at scan_out[17]
+    FF output hold: worst difference -5.487 ps at ro_data[11]
+    FF output setup: worst difference -8.097 ps at scan_out[28]
+    FF: 788 port checks compared, 120 without an arc in either view
+    LEF pins: 460 with 941 shapes, database pins: 460, size (439560, 219780), ...
+    cells with physical ones: 320829 in that netlist, 320829 in the database
+    cells: 112510 in the netlist, 112510 in the database without physical cells
+    nets with cell pins: 116573 in the netlist, 116573 in the database
+    views-check: PASS
+
+Every input differed by at most 0.009 ps at every corner, and each corner found 458 ports in
+both views with no unconstrained endpoint. The outputs read at most 8.1 ps pessimistic (FF,
+``scan_out``), within the 9.65 ps of the tolerance.
