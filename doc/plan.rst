@@ -562,10 +562,11 @@ tracker keeps 22 bits for each of the 768 slots, and the tributary-in tracker 10
 alignment, so these registers hold about 768 x 54 = 41,500 bits. With the staging registers,
 pipelines and control of the other units, synthesis of the frozen RTL (commit 4502462) gives
 66,836 cells, 48,372 of them flip-flops. The planned size is therefore about 67,000 cells.
-The limits set a ceiling of 96,000 cells as placed. The final layout holds 112,777 logic cells
-(``make cell-count``), over that ceiling: about 71,000 are the synthesized logic with its scan
-flip-flops and the clock tree's gate copies, and the layout adds about 24,000 buffers of setup
-and slew repair, 13,800 hold buffers, 2,300 scan enable buffers and 1,400 clock tree cells.
+The limits set a ceiling of 96,000 cells as placed. The final layout of commit b5130ff holds
+112,492 logic cells (``make cell-count``), over that ceiling: about 70,900 are the synthesized
+logic with its scan flip-flops and the clock tree's gate copies, and the layout adds about
+24,400 buffers of setup and slew repair, 13,200 hold buffers, 2,300 scan enable buffers and
+1,400 clock tree cells.
 G = 16 would change only the alignment staging,
 which holds about 2,800 flip-flops, and would need twelve 256x128 buffers in place of six
 256x256, so G stays 32.
@@ -991,8 +992,11 @@ which commit d6817fa corrects. Five faults at moved column starts, the first rin
 the selection timing were then mended, each with a bench test that fails without the mend
 (the alignment lanes' held bytes, the first locking column start, the J1 measurement while
 tributary-in is out of step, the selector's command for a replaced configuration word, and
-the ring-out timing of a new selection). Commit 277e002 is the last RTL change. Synthesis of it
-gives 68,544 cells and the 18 macros, 49,325 of the cells registers.
+the ring-out timing of a new selection). Commit 277e002 is the last change to the RTL's
+function. Commit fa36b7b then declared the trackers' circulating registers and the selection
+ring as packed arrays, with the same loops, so that a reader that maps memories without
+optimizing takes none of them for a memory of 127 write ports. Synthesis of it gives 68,727
+cells and the 18 macros, 49,325 of the cells registers.
 
 Unit design
 -----------
