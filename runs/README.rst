@@ -54,6 +54,8 @@ port_trim [21]        whole sign-off  +56.1   0.0       +7.8 (FF)        2      
 trim_lists [22]       final layout    not run not run   not run          not run  not run 53,863
 memory_j6 [23]        whole sign-off  not run not run   not run          not run  not run 53,863
 rings_whole [24]      whole sign-off  +56.1   0.0       +7.8 (FF)        not run  0       53,863
+packed_rings [25]     whole sign-off  +86.8   0.0       +7.9 (FF)        not kept 0       53,804
+h3_reach [26]         whole sign-off  +92.6   0.0       +7.8 (FF)        4        0       53,812
 ===================== =============== ======= ========= ================ ======== ======= ==========
 
 [1] The router's checker on the power grid alone, before any cell was placed.
@@ -169,6 +171,19 @@ with no verdict. Record ``signoff_memory.rst``.
 most 29.3 GB used, SIGNOFF FAIL on ``rtl`` alone (924 of 7,085 registers differ, the rings'
 flip-flops unpaired by name); taken back in commit 0a6dd15. Record ``signoff_memory.rst``.
 
+[25] ``make signoff`` in a clean clone of commit 50e043a (the rings declared packed, commit
+fa36b7b; a new synthesis and layout), with an empty HOME, on a machine of 47 GB without swap:
+at most 25.5 GB used, SIGNOFF PASS from the sign-off command (28 passed), own checks failed on
+the clock slew at SS (51.7 ps against 50 at two third-level tree buffers) with the insertion
+and the cell count open. Its global-route log was not kept. Record ``signoff_memory.rst``.
+
+[26] ``make signoff`` in a clean clone of commit ef666b4, whose layout is that of commit
+b5130ff (third-level tree buffers within 90 um of their driver), with an empty HOME, on the
+same machine: at most 28.7 GB used, SIGNOFF PASS from the sign-off command (28 passed), own
+checks 9 passed, 0 failed and 2 open (the insertion, 369.6 ps, and the cell count, 112,492).
+Setup in mode shift is +3.69 ns at SS. The final DEF is that of commit b5130ff (sha256
+679bc962...). Record ``signoff_memory.rst``.
+
 Records:
 
 * ``synth_first.rst``: first synthesis of the full RTL.
@@ -208,7 +223,8 @@ Records:
   ``mends_timing``).
 * ``port_register_trim.rst``: the port registers that the mended RTL's layout left early, and
   the extra port leaf buffers (rows ``mends_whole`` and ``port_trim``).
-* ``signoff_memory.rst``: what the whole sign-off command needs in memory, what fills it, and
-  the rings written whole (rows ``memory_j6`` and ``rings_whole``).
+* ``signoff_memory.rst``: what the whole sign-off command needs in memory, what fills it, the
+  rings written whole and then declared packed, and the whole sign-off runs on a machine of 47
+  GB without swap (rows ``memory_j6``, ``rings_whole``, ``packed_rings`` and ``h3_reach``).
 * ``signoff.csv``: the figures that the last recording run wrote (``--record``), written by the
   sign-off command.
