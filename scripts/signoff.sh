@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 
 # The kernel stops the sign-off command, well into its run, when memory and swap run out, so both
 # are checked first. Its own process grows to 18 GB and its largest tool run to 10 GB, and the
-# tools that run side by side add about 1 GB a core: on six cores a run of commit 50e043a used
-# 25.5 GB at most.
+# tools that run side by side add about 1 GB a core: on six cores the runs of commits 50e043a and
+# ef666b4 used 25.5 GB and 28.7 GB at most.
 base_gb=26
 core_gb=1
 cores=${SIGNOFF_CORES:-6}
