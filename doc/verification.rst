@@ -636,17 +636,21 @@ in run ``so_fn`` on 53583f8, whose input_errors run is 11,194 cycles longer. The
 release 1.1 (commit 188f22e, the bench of 53583f8) gave the figures of the last column again,
 with 34.9 s of simulation on a loaded machine. The whole sign-off run of commit 23de431, with
 the twelve runs, measured 99.84% of lines (1,223 of 1,225), 99.06% of branches (525 of 530) and
-27 of 30 mutants (20 of 20 in control logic), in 34.3 s of simulation. The merge
+27 of 30 mutants (20 of 20 in control logic), in 34.3 s of simulation. The whole sign-off run of
+commit ef666b4, whose RTL declares the rings as packed arrays (commit fa36b7b), measured the
+same lines and branches and 26 of 30 mutants (20 of 20 in control logic), in 19.4 s of
+simulation (selector 12.2 s). The merge
 brought more branches than the last release had and fell to 98.65% of them, and the new CONTROL
 writes of regport reach the register bridge's wait for the copy (``register_bridge.sv`` line
-184) and a register port reset during it (line 180). The five branches left are two case
-defaults that no state code reaches (``config_table.sv`` line 240, ``register_bridge.sv`` line
-202), the selector's zero tick (``service_selector.sv`` line 410), which never arrives because
-the register bridge passes a TICK of 0 on as 1, and a tributary-in take that meets the pop of
-its own queue entry (lines 367 and 368), which needs the take in the very cycle of that pop.
+184) and a register port reset during it (line 180). The five branches left in the run of
+commit ef666b4 are two case defaults that no state code reaches (``config_table.sv`` line 251,
+``register_bridge.sv`` line 202), the selector's zero tick (``service_selector.sv`` line 449),
+which never arrives because the register bridge passes a TICK of 0 on as 1, and a tributary-in
+take that meets the pop of its own queue entry (lines 401 and 402), which needs the take in the
+very cycle of that pop.
 
-Three mutants survive, the same three as at the last release, and none of them changes what the
-ports show:
+Four mutants survive in the run of commit ef666b4: the three of the last release and mutant 29.
+By a reading of the RTL, none of them changes what the ports show; no proof was run:
 
 * Mutant 13 enables the SEL memory in every cycle (``sram_256x64.sv`` line 10). It only adds
   reads in cycles that the selector leaves idle. Each read that the selector uses is taken into
@@ -656,10 +660,17 @@ ports show:
   at the rising acknowledge (``register_port.sv`` line 65). It takes the same value again,
   because the core holds its result from the end of an access until it executes the next one,
   and the next request cannot come before ``rp_ack`` has fallen.
-* Mutant 19 leaves the HIST3 read enable and the first stage of the alignment state pipeline
-  out of the core reset (``delay_align.sv`` line 211). They differ only in the first cycle of
-  a core reset, where they can make one HIST3 read. The stage after them is reset, so the
-  state after the reset is the same.
+* Mutant 20 (numbered 19 in the earlier runs) leaves the HIST3 read enable and the first
+  stage of the alignment state pipeline out of the core reset (``delay_align.sv`` line 211).
+  They differ only in the first cycle of a core reset, where they can make one HIST3 read. The
+  stage after them is reset, so the state after the reset is the same.
+* Mutant 29 inverts one bit of the ring-in tracker's circulating register
+  (``input_tracker.sv`` line 418, ``u_ri_tracker.g_lane[3].stage[1386]``), the ``ff_nomark``
+  flag of stage 63 of lane 3. That flag only splits a window without SPE marks into an AIS-P
+  and a loss-of-pointer indication (``head_ind``), and the selector reads the two only together
+  (``service_selector.sv`` lines 108 and 252: any of the four indications, or either of the two),
+  so no output depends on the flag. No test can catch this mutant; the flag's 1,536 flip-flops
+  in the two trackers are kept state that no output reads.
 
 Mutant 95 loads the selector's switch-at-once flags of the second word of a group in every
 cycle instead of in its evaluation step (``service_selector.sv`` line 528, ``result_once``). The
