@@ -82,8 +82,11 @@ layout of commit d6817fa:
 On the layout of the mended RTL (commit 277e002), built with ``make final``: 112,762 logic cells,
 70,956 of them logic, 24,065 repair, 13,779 hold, 2,269 scan, 1,423 clock tree and 270 port
 buffers. On the layout of commit 23de431, whose clock tree has five more port leaf buffers, the whole
-sign-off run counted 112,777. The count stands in ``signoff/pending`` as ``cell_count``. The synthesis count that the
-sign-off command's ``size`` check reads is 68,544 cells.
+sign-off run counted 112,777. On the layout of commit b5130ff, with the rings declared packed
+and the clock tree's third-level buffers kept near their driver, the whole sign-off run of
+commit ef666b4 counted 112,492. The count stands in ``signoff/pending`` as ``cell_count``. The
+synthesis count that the sign-off command's ``size`` check reads is 68,727 cells (68,544 before
+the rings were declared packed).
 
 What was not run
 ----------------
