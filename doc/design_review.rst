@@ -269,7 +269,7 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - Macro branches taken from the h3 nets lead the flip-flops by 24 to 28 ps, not 50, so the macros' input hold is closed with buffers
      - serious
      - Not kept: from the h2 nets the macros led by 50.7 ps, but a BUFx24 halfway to a 25 fF macro pin left 86 ps of slew, and an h2 net cannot carry a further 50 to 160 um to a buffer by the pin. The buffers stand by the pins on the h3 nets
-     - clock report, macro offset (``grid_tree_5`` -24.4 ps, release layout of commit 293f237 -26.5 ps, run ``port_trim`` -27.0 ps at SS); hold at FF in sign-off (+4.2 ps on the release layout, +7.8 ps in run ``port_trim``)
+     - clock report, macro offset (``grid_tree_5`` -24.4 ps, release layout of commit 293f237 -26.5 ps, run ``port_trim`` -27.0 ps, run ``h3_reach`` -23.7 ps at SS); hold at FF in sign-off (+4.2 ps on the release layout, +7.8 ps in runs ``port_trim`` and ``h3_reach``)
    * - C8
      - A tree run over CFG and HIST3 meets the macros' 0.054 um supply pads and cannot keep one M6 track
      - minor
@@ -279,7 +279,7 @@ built. The runs are in the run record "Clock tree and grid redesign".
      - Port registers must sit within 25 ps of the flip-flops' mean (R13), and no step of the tree holds that
      - minor
      - The clock report measures the offset and fails over 25 ps under its own key; ungated port registers are clustered apart, with a buffer ahead of each of their leaf buffers, and a port leaf that the placed estimate puts more than 12 ps ahead of the mean gets one more buffer (commit 23de431)
-     - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps, release layout of commit 293f237 17.0 ps, layout of the mended RTL in run ``mends_whole`` -27.3 ps, and -14.9 ps with the extra buffers in run ``port_trim``, at SS)
+     - clock report, port register offset (``grid_tree_1`` -33.5 ps, ``grid_tree_5`` -19.2 ps, release layout of commit 293f237 17.0 ps, layout of the mended RTL in run ``mends_whole`` -27.3 ps, -14.9 ps with the extra buffers in run ``port_trim``, and 14.6 ps in run ``h3_reach``, at SS)
 
 Review of the nine-cell trunk
 -----------------------------

@@ -7,12 +7,13 @@ side east-west, and its core lies 2.16 um inside the outline. The ports and regi
 the interface document, and the behaviour in the specification.
 
 Figures below name the run that made them. Most come from the whole sign-off run of commit
-23de431, ``make signoff`` in a clean clone of that commit, whose RTL is that of commit 277e002,
-whose layout flow is that of commit 23de431 and whose constraints are those of commit 0ec11ed
-(run record "Port registers ahead of the mean after the RTL mends"). This is called the
-sign-off run below. Release 1.1 (commit 188f22e, run record "Release 1.1") is the last release,
-and its figures differ from these where the RTL mends and the clock tree's port leaves moved
-them.
+ef666b4, ``make signoff`` in a clean clone of that commit, whose RTL is that of commit fa36b7b
+(the function of commit 277e002, with the rings declared as packed arrays), whose layout flow
+is that of commit b5130ff and whose constraints are those of commit 0ec11ed (run record "Memory
+of the whole sign-off command", run ``h3_reach``). This is called the sign-off run below.
+Release 1.1 (commit 188f22e, run record "Release 1.1") is the last release, and its figures
+differ from these where the RTL mends, the packed rings and the clock tree's changes since then
+moved them.
 
 Pins
 ----
@@ -131,22 +132,22 @@ clock pin of ``clk``:
 ====== ============== =========
 Corner Insertion (ps) Skew (ps)
 ====== ============== =========
-SS     376.3          55.3
-TT     294.8          45.9
-FF     266.2          42.9
+SS     369.6          51.2
+TT     287.2          41.5
+FF     258.0          38.1
 ====== ============== =========
 
 The insertion at SS is over the specification's 350 ps and stands open in the pending list.
 The tree has ten cells from the port to a flip-flop, and no nine-cell tree held the 50 ps
 slew limit (specification, Clock tree; a nine-cell trunk read 349.7 ps at best, with 54.6 ps
-of slew). The worst clock slew at SS was 48.9 ps. The macros
-are clocked 27.0 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
+of slew). The worst clock slew at SS was 49.1 ps. The macros
+are clocked 23.7 ps ahead of the flip-flops' mean at SS. Modes ``func`` and ``shift`` give the
 same figures, because the clock paths do not depend on ``scan_en``.
 
 ``rp_clk`` enters on the north edge above the register port and has a small tree of its own
 (a root, a buffer at the centroid of its leaves and at most five leaf buffers). In the sign-off
-run it had 106.5 ps of insertion and 9.5 ps of skew at SS, 77.7 and 7.3 ps at TT, and 65.5
-and 6.8 ps at FF.
+run it had 104.3 ps of insertion and 12.4 ps of skew at SS, 75.4 and 9.0 ps at TT, and 63.0
+and 7.4 ps at FF.
 
 The two clocks are asynchronous. In scan shift both run at 10 ns.
 
@@ -161,9 +162,9 @@ these mean arrivals in the sign-off run, the same in modes ``func`` and ``shift`
 ====== ============ ===============
 Corner ``clk`` (ps) ``rp_clk`` (ps)
 ====== ============ ===============
-SS     324.7        90.8
-TT     257.4        67.6
-FF     227.5        56.1
+SS     320.0        89.3
+TT     252.4        66.3
+FF     222.2        54.9
 ====== ============ ===============
 
 
@@ -249,8 +250,8 @@ Scan
 Both clocks run at 10 ns (100 MHz) in shift, and the ports are timed in mode ``shift``
 against them. Chain 31 holds the 67 flip-flops of ``rp_clk`` and shifts on ``rp_clk``. The
 other chains shift on ``clk``, and no chain mixes clocks. The chains were stitched by
-location after placement and hold at most 1,662 flip-flops, and the longest in the release
-run held 1,587.
+location after placement and hold at most 1,662 flip-flops, and the longest in the sign-off
+run held 1,589.
 
 The scan flip-flops have only an inverting output, so a chain with an odd number of
 flip-flops inverts its data. The flow writes the chain list (``build/place/scan_chains.txt``)
@@ -277,10 +278,10 @@ the block's, so the chip must keep its part within its budget less the block's f
 Rail Drop (mV)     Drop (%)     Limit (%)
 ==== ============= ============ ===============
 VDD  10.9          1.56         2.0
-VSS  12.4          1.78         2.0
+VSS  12.5          1.79         2.0
 ==== ============= ============ ===============
 
-These are the sign-off run's figures at 245.3 mW (TT, the testbench's workload).
+These are the sign-off run's figures at 244.5 mW (TT, the testbench's workload).
 
 Keep-outs and layers
 --------------------
