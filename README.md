@@ -19,65 +19,62 @@ drawn by `make layout-picture` from the layout of commit b5130ff.
 
 ## Status
 
-The figures below come from the whole sign-off run of commit 23de431: `make signoff` in a
-clean clone beside the locked files, with an empty HOME, rebuilt the design from the RTL to GDS
-and ran the sign-off command (`signoff run signoff/riesa_dni.toml -j 6 --record`) and the
-project's own checks. The sign-off command gave **SIGNOFF PASS** (28 checks passed, six had
-nothing to judge) and recorded its figures in `runs/signoff.csv`. Of the project's own checks,
-9 passed and two items are open: the clock insertion and the cell count as placed. The commits
-after 23de431 change documents and run records, except commit 4b7704b, which changes how the
-clock tree's port-leaf trim finds its leaves and builds the same final DEF (run table, row
-`trim_lists`), commits a4655e5 and 0a6dd15, which changed the RTL's rings and took the change
-back (runs/signoff_memory.rst), and the sign-off script's memory check (see Open items).
+The figures below come from the whole sign-off run of commit ef666b4 (run `h3_reach`): `make
+signoff` in a clean clone beside the locked files, with an empty HOME, on a machine of 47 GB
+without swap, rebuilt the design from the RTL to GDS and ran the sign-off command (`signoff run
+signoff/riesa_dni.toml -j 6 --record`) and the project's own checks. The sign-off command gave
+**SIGNOFF PASS** (28 checks passed, six had nothing to judge) and recorded its figures in
+`runs/signoff.csv`. Of the project's own checks, 9 passed, none failed and two items are open:
+the clock insertion and the cell count as placed. The commits after ef666b4 change documents,
+run records and a comment of the sign-off script.
 
-The RTL's last change is commit 277e002, which mends five faults at moved column starts, the
-first ring-in lock and the selection timing, each with a bench case that fails on the RTL
-before it (`runs/rtl_mends.rst`). The layout flow's last change to the layout is commit
-23de431, which gives a port register leaf that the clock tree leaves early one more buffer
-(`runs/port_register_trim.rst`), and the constraints' last change is commit 0ec11ed. Release 1.1 (commit 188f22e,
-`runs/release_1_1.rst`) and release 1.0 (commit d27b672, `runs/release_1_0.rst`) are the
-earlier releases; no release has been made of the mended RTL.
+The RTL's last change is commit fa36b7b, which declares the trackers' circulating registers and
+the selection ring as packed arrays, so that the sign-off command's RTL check no longer reads
+each of them as a memory of 127 write ports and fills the machine's memory
+(`runs/signoff_memory.rst`). Its function is that of commit 277e002, which mends five faults at
+moved column starts, the first ring-in lock and the selection timing, each with a bench case
+that fails on the RTL before it (`runs/rtl_mends.rst`). The layout flow's last changes to the
+layout are commit df5c2be, whose ECO stage keeps 5% of the slew limit in hand on the port and
+scan enable nets, and commit 314bdc5, which keeps each third-level clock tree buffer within 90
+um of the second-level buffer that drives it. The constraints' last change is commit 0ec11ed.
+Release 1.1 (commit 188f22e, `runs/release_1_1.rst`) and release 1.0 (commit d27b672,
+`runs/release_1_0.rst`) are the earlier releases; no release has been made of the mended RTL.
 
 **The block is not signed off on every target.** The sign-off command passes, but the clock
-insertion delay at SS is 376.3 ps against the 350 ps that the requirements allow, after four clock
-tree structures, and the final layout holds 112,777 logic cells against the limits' ceiling of
+insertion delay at SS is 369.6 ps against the 350 ps that the requirements allow, after four clock
+tree structures, and the final layout holds 112,492 logic cells against the limits' ceiling of
 96,000 cells as placed. Both stand open in `signoff/pending` (see Open items). Every other
 target is met.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +56.1 ps at SS (TT +227.7, FF +266.3), mode func; mode shift +3.95 ns at SS | sign-off `slack` (48 of 48 items) |
-| Hold at SS, TT and FF, both modes | >= 0 | +30.5 ps at SS, +18.2 at TT, +7.8 at FF | sign-off `slack` |
-| Max transition at SS, data | 80 ps | 76.2 ps | sign-off `electrical` (13 of 13) |
-| Max transition at SS, clock | 50 ps | 48.9 ps on clk, 40.9 ps on rp_clk | `make clock-report` (`clock_report.slew`) |
-| Clock insertion | <= 350 ps | **376.3 ps at SS: open** (TT 294.8, FF 266.2) | `make clock-report` (`clock_report.insertion`) |
-| Clock skew | <= 80 ps | 55.3 ps at SS; port registers within 14.9 ps of the mean | `make clock-report` (`clock_report.skew`, `clock_report.port_offset`); sign-off `clocks` |
-| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 735 tree nets below M6 outside pin access; 0 of 35,603 tree shapes on M6 and M7 closer than 0.064 um to another net | `make clock-layers` |
-| SLVT share | <= 35% of cells | 6.3% | `make slvt-share` |
+| Core clock, setup at SS with OCV and aging | 964.5 ps, slack >= 0 | +92.6 ps at SS (TT +217.3, FF +261.4), mode func; mode shift +3.69 ns at SS | sign-off `slack` (48 of 48 items) |
+| Hold at SS, TT and FF, both modes | >= 0 | +28.7 ps at SS, +17.7 at TT, +7.8 at FF | sign-off `slack` |
+| Max transition at SS, data | 80 ps | 73.2 ps | sign-off `electrical` (13 of 13) |
+| Max transition at SS, clock | 50 ps | 49.1 ps on clk, 47.0 ps on rp_clk | `make clock-report` (`clock_report.slew`) |
+| Clock insertion | <= 350 ps | **369.6 ps at SS: open** (TT 287.2, FF 258.0) | `make clock-report` (`clock_report.insertion`) |
+| Clock skew | <= 80 ps | 51.2 ps at SS; port registers within 14.6 ps of the mean | `make clock-report` (`clock_report.skew`, `clock_report.port_offset`); sign-off `clocks` |
+| Clock wire above the leaf buffers on M6-M7 except pin access, double spaced | M6-M7, 0.064 um | 0 of 697 tree nets below M6 outside pin access; 0 of 34,722 tree shapes on M6 and M7 closer than 0.064 um to another net | `make clock-layers` |
+| SLVT share | <= 35% of cells | 6.6% | `make slvt-share` |
 | Ring-out throughput | 768 bytes a column | 768 | sign-off `bench`, FIGURE line of `+test=workload` |
 | Tributary-out throughput | 768 bytes a column | 768 | same |
 | Through latency | <= 5 cycles | 5 | same |
-| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; starting utilization 52.36% | `make check-floorplan`, sign-off `goals` |
+| Rectangle and outline | 2:1 east-west; outline frozen at RTL freeze, die area <= 96,700 um2 | 439.56 x 219.78 um (96,606 um2), 2.000:1; starting utilization 52.43% | `make check-floorplan`, sign-off `goals` |
 | Signal and supply layers | M1-M7, M8-M9 | signals M2-M7, straps M1, M2, M8, M9 | `make check-floorplan` |
-| Static IR drop at TT | <= 2% per rail | VDD 1.56% (10.9 mV), VSS 1.78% (12.4 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
+| Static IR drop at TT | <= 2% per rail | VDD 1.56% (10.9 mV), VSS 1.79% (12.5 mV) | sign-off `ir`, bumps 50 um apart with 16 um pads |
 | Scan | 32 chains, at most 1,662 flip-flops (specification, Scan chains) | 32 chains, up to 1,589 | `make check-floorplan`; `make scan-shift` passed through every chain |
-| Cells | about 48,000 as placed (requirements); at most 96,000 as placed (limits) | **112,777 logic cells as placed: open**; 68,544 at synthesis (49,325 registers) | `make cell-count` (`cell_count`); sign-off `size` for synthesis |
+| Cells | about 48,000 as placed (requirements); at most 96,000 as placed (limits) | **112,492 logic cells as placed: open**; 68,727 at synthesis (49,325 registers) | `make cell-count` (`cell_count`); sign-off `size` for synthesis |
 | SRAM macros | 18 | 18 | `make check-floorplan` |
-| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,963 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
+| Routing and DRC | no violation | 0: `drc` (194 of 968 windows of 10 um, 0 violations, 82,366 stock markers not judged) and `routing` (0 opens, shorts or router violations) | sign-off `drc`, `routing` |
 | Coverage | 90% lines and branches | 99.84% lines, 99.06% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors: SEL's enable stuck at 1, the `!rp_ack` term of the read data stuck at 1, and one alignment lane's reset stuck off | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors: SEL's enable stuck at 1, the `!rp_ack` term of the read data stuck at 1, one alignment lane's reset stuck off, and one stage of the ring-in tracker's `ff_nomark` flag inverted, which no output reads (see Open items) | sign-off `mutants` |
 | Equivalence of the final netlist | proved | equal | `make equivalence LAST_STAGE=final` |
 | Aged sign-off at all corners | SIGNOFF PASS | SIGNOFF PASS (SS, TT, FF; modes func and shift) | sign-off command |
-| Hand-off views | built and checked | `make views` and `make views-check` on the layout of commit 23de431, built in a second clone to the same DEF: passed at SS, TT and FF (inputs within 0.011 ps, outputs up to 8.3 ps pessimistic) | `make views-check` |
+| Hand-off views | built and checked | `make views` and `make views-check` on the layout of commit b5130ff, built from synthesis in the working checkout to the same DEF as the sign-off run: passed at SS, TT and FF (inputs within 0.009 ps, outputs up to 8.1 ps pessimistic) | `make views-check` |
 
 ### Open items
 
-* `make signoff` needs about 72 GB of memory and swap on six cores (62 GB on one), so it can't
-  run on a machine of 47 GB without swap (run `memory_j6`, commit 1ca6b04). Rings written whole
-  ran in 29.3 GB but failed the `rtl` check; packed rings, untried on the layout, need a new
-  layout and a whole sign-off run. The section on `make signoff` under Building and testing
-  gives the cause, and runs/signoff_memory.rst the runs.
-* Clock insertion is 376.3 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
+* Clock insertion is 369.6 ps against 350 ps (`clock_report.insertion` in `signoff/pending`).
   The tree has ten cells of 24 to 38 ps from the port to a flip-flop, three of them carrying the
   clock 320 um from the northeast corner to the centre (specification, Clock tree). The
   extraction rules give M6 and M7 a single width, so a wider wire lowers no extracted figure.
@@ -90,17 +87,17 @@ target is met.
   routed, the tree wires extract to 14 to 19 ohm and 0.11 to 0.15 fF per um, so a hop of about
   100 um carries two loads only at the slew limit, and the fan-out to about 3,700 leaf drivers
   takes ten cells.
-* The final layout holds 112,777 logic cells against the limits' ceiling of 96,000 cells as placed
+* The final layout holds 112,492 logic cells against the limits' ceiling of 96,000 cells as placed
   (`cell_count` in `signoff/pending`; the requirements estimated about 48,000). `make
-  cell-count` sorts them by origin: 71,002 are the synthesized logic with its scan flip-flops
-  and the clock tree's gate copies (68,544 cells at synthesis, 49,325 of them registers),
-  24,049 are buffers of setup and slew repair, 13,759 hold buffers, 2,269 scan enable and scan
-  output buffers, 1,428 clock tree cells and 270 port buffers. The two input trackers hold
+  cell-count` sorts them by origin: 70,931 are the synthesized logic with its scan flip-flops
+  and the clock tree's gate copies (68,727 cells at synthesis, 49,325 of them registers),
+  24,389 are buffers of setup and slew repair, 13,223 hold buffers, 2,265 scan enable and scan
+  output buffers, 1,395 clock tree cells and 289 port buffers. The two input trackers hold
   most of the flip-flops in their circulating registers, and the plan's size of about 67,000
   cells is the synthesis count. No area recovery was tried. `SLOT_GROUPS_PER_WORD` = 16 would
   change only the alignment staging (about 2,800 flip-flops) and is not built; the RTL asserts
   32. No function was padded or cut to move the count.
-* The macros are clocked 27.0 ps ahead of the flip-flops' mean, not the plan's 50 ps
+* The macros are clocked 23.7 ps ahead of the flip-flops' mean, not the plan's 50 ps
   (doc/design_review.rst, C7). Hold at the macros is met with buffers.
 * `make clock-report` judges insertion, flip-flop skew, the port registers' offset and the
   clock slew each under its own key (`clock_report.ITEM`), and `make signoff` opens a failing
@@ -118,11 +115,16 @@ target is met.
   as a moved column start, which the bench does test. Its other cases leave out the phases and
   moments that doc/verification.rst lists, and the case for mutant 95 depends on the register
   port's request-to-read latency, with about three `clk` cycles of margin either way.
-* The bench took 34.3 s of its 40 s: the selector run alone takes about 20 s, because a B3
-  degrade can clear only at the end of a second 2,048-column window.
+* The trackers keep a per-slot flag, `ff_nomark`, that splits a window without SPE marks into
+  an AIS-P and a loss-of-pointer indication, but the selector reads the two only together, so
+  no output depends on the flag's 1,536 flip-flops. The sign-off command's mutant 29 inverts it
+  at one ring stage and survives (26 of 30 caught, against the limit of 85%); by a reading of
+  the RTL, no test can catch it. The flag was left in the RTL (doc/verification.rst, Coverage
+  and mutants).
+* The memory check of `make signoff` asks for an estimate (26 GB and 1 GB a core) drawn from
+  two runs on six cores; other core counts were not measured.
 
-Every miss of a check stands in `signoff/pending` with its figure. The memory that `make signoff`
-needs is judged by no check, and stands in this list only.
+Every miss of a check stands in `signoff/pending` with its figure.
 
 ## Building and testing
 
@@ -151,38 +153,37 @@ failing item under its own key. It stamps the commit
 that it runs on and ends with `make handoff`, which builds the hand-off page from the run's
 results. The sign-off command runs on six cores (`SIGNOFF_CORES` sets another count) and
 records its figures in `runs/signoff.csv`. With `SIGNOFF_RELEASE=1` it applies its release bars
-instead and holds its figures to that file. The run of commit 23de431 took 122 minutes, 101
-of them in the sign-off command, with the machine's memory full. The layout flow itself
+instead and holds its figures to that file. The run of commit ef666b4 took 97 minutes, about
+82 of them in the sign-off command, and exited with 0. The layout flow itself
 takes about five minutes from synthesis to GDS. After a change that moves the recorded figures,
 `signoff run signoff/riesa_dni.toml -j 6 --only bench,size,placement,routing,power,slack,constrained,exceptions --record`
 renews them on a built layout (26 minutes on commit 2db13c7).
 
-The sign-off command needs about 60 GB of memory and swap, and about 2 GB more for each core:
-72 GB on six cores, 62 GB on one. Its own process grows to 43 GB while its RTL check reads the
-RTL, and each Yosys run that proves a mutant runs beside it at up to 16 GB. **A machine
-of 47 GB without swap can't run it:** at six cores such a machine ran out of memory within eight
-minutes, and the kernel stopped two proof runs (run `memory_j6` on the layout of commit 1ca6b04,
-`runs/signoff_memory.rst`). `make signoff`
-compares the machine's memory and swap, and the part of them that is free, with this figure
-before it starts, and stops with a message when they are short; on 47 GB, add at least 25 GB of
-swap for six cores. One core needs the least memory, but its DRC alone takes about six hours.
-The memory goes to the RTL's circulating registers, which are written one stage at a time, so
-that the check's reader maps each ring as a memory of 127 write ports (about 12 million cells).
-Written whole, they took the run to 29.3 GB (run `rings_whole`, commit a4655e5), but the check
-then failed to pair their flip-flops with the netlist's by name; the change was taken back.
-Packed rings, which both readers name alike, were probed but not built: synthesis then changes
-the netlist, so the layout and the whole sign-off run would have to be made again (same record).
+The sign-off command needs about 26 GB of memory and swap, and about 1 GB more for each core:
+32 GB on six cores, 27 GB on one. `make signoff` compares the machine's memory and swap, and the
+part of them that is free, with this figure before it starts, and stops with a message when
+they are short. On a machine of 47 GB without swap, the whole run of commit ef666b4 used at most
+28.7 GB on six cores (at 11 minutes), when the run's processes held 28.1 GB, the largest of them
+15.1 GB; nothing was stopped and no swap was used (run `h3_reach`,
+`runs/signoff_memory.rst`). The figure of 1 GB a core is an estimate from runs on six cores.
+One core needs the least memory, but its DRC alone takes about six hours. The RTL declares
+the trackers' circulating registers and the selection ring as packed arrays: written as unpacked
+arrays one stage at a time, the check's reader mapped each ring as a memory of 127 write ports
+(about 12 million cells), and the command's process grew to 43 GB (run `memory_j6`, same
+record).
 
 Other targets: `make synth`, `make place`, `make equivalence LAST_STAGE=place` (or `final`),
 `make check-floorplan`, `make layout-picture`, `make xprop`, `make scan-shift`, and `make
 bench-random`, which runs the reset runs from five random start states each in the simulator's
-two-state mode (all 15 passed on commit 8f1c519, whose RTL and bench are those of 23de431).
+two-state mode (all 15 passed on commit 50e043a, whose RTL and bench are those of the current
+commit).
 
 `make views` writes the hand-off views of the final layout into `build/views/`, and commits none
 of them: the GDS, the LEF abstract, Liberty and boundary constraints for SS, TT and FF in mode
 func, the routed netlist with and without physical cells, the SPEF of each corner from the
 sign-off command's own extraction, and the constraints of both modes as the block was closed.
-On the layout of commit 23de431 it took 18 minutes beside a whole sign-off run. `make
+On the layout of commit b5130ff, `make views` and `make views-check` took 11 minutes together,
+beside a whole sign-off run. `make
 views-check` reads the LEF and Liberty back at an empty top at each corner, compares every port's
 slack there with the block's own timing, and matches the LEF's pins and both netlists with the
 final database. The Liberty views must be used with their boundary constraints, which derate the
@@ -195,7 +196,7 @@ of each corner and what is left unchecked.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command (version 1.6d for releases 1.0 and 1.1), configured in
+* `signoff`, the sign-off command (version 1.6d for releases 1.0 and 1.1 and the run of commit ef666b4), configured in
   `signoff/riesa_dni.toml` with the specification's limits in `signoff/riesa_dni.limits.toml`.
   Only its SIGNOFF PASS counts as signed off.
 * The synthesis, place-and-route, simulation and equivalence tools named in
@@ -212,7 +213,7 @@ The project needs these installed tools:
   clock, port budgets, resets, scan, supply and layers).
 * `doc/handoff.rst`: the one-page hand-off report of aged slack, clock tree, clock-trunk layers,
   IR drop and open items, written by `make handoff`. The committed page was generated from the
-  whole sign-off run of commit 23de431; every whole `make signoff` rebuilds it in `build/handoff`.
+  whole sign-off run of commit ef666b4; every whole `make signoff` rebuilds it in `build/handoff`.
 * `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 * `doc/verification.rst`: the bench's runs and what each checks.
 * `runs/`: the run table and records.
