@@ -860,6 +860,9 @@ registers (17.0 ps) are met. The layout of the redesign before the keep-outs rea
 the build grid_tree_5 before it had two taps behind one h3 net round ALN lane 0 at 51.2 ps (run
 record "Clock tree and grid redesign"). The nine-cell trunk read 349.7 ps at best but broke the
 slew limit and the port registers' offset. The macros lead the flip-flops by about 26 ps, not 50.
+On the current layout (commit b5130ff, whose third-level buffers stand within 90 um of their
+driver) the whole sign-off run of commit ef666b4 read 369.6 ps of insertion at SS, with 49.1 ps
+of slew, 51.2 ps of skew, the port registers within 14.6 ps and the macros 23.7 ps ahead.
 Electromigration of the 0.032 um tree wires is not checked by any deck. The extra stacks at the tree's sites take vertical tracks on M3, M5 and M7 beside
 the tree cells, where their pins need access, and the routed builds showed no violation
 there.
