@@ -299,16 +299,19 @@ proc tap_groups {x y} {
 
 # The site of a third-level buffer: a third of the way from its centre to the centre of its taps,
 # drawn back towards its centre where that would take it farther than h3_reach from the
-# second-level buffer. The distance grows no faster than linearly along the way, so the site
-# found by linear share is within h3_reach.
+# second-level buffer. The distance is convex along the way, so the site found by linear share is
+# within h3_reach. A centre beyond h3_reach (82.4 um on this die) stops the build.
 proc h3_site {h2_x h2_y h3_x h3_y group_x group_y} {
     global h3_reach
+    set base [expr {abs($h3_x - $h2_x) + abs($h3_y - $h2_y)}]
+    if {$base > $h3_reach} {
+        error "third-level centre ($h3_x, $h3_y) lies [format %.1f $base] um from its driver, beyond h3_reach $h3_reach"
+    }
     set x [expr {$h3_x + ($group_x - $h3_x) / 3}]
     set y [expr {$h3_y + ($group_y - $h3_y) / 3}]
     set reach [expr {abs($x - $h2_x) + abs($y - $h2_y)}]
-    set base [expr {abs($h3_x - $h2_x) + abs($h3_y - $h2_y)}]
-    if {$reach > $h3_reach && $reach > $base} {
-        set share [expr {max(0.0, ($h3_reach - $base) / ($reach - $base))}]
+    if {$reach > $h3_reach} {
+        set share [expr {($h3_reach - $base) / ($reach - $base)}]
         set x [expr {$h3_x + ($x - $h3_x) * $share}]
         set y [expr {$h3_y + ($y - $h3_y) * $share}]
     }
