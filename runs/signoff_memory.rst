@@ -126,6 +126,21 @@ check asked for 32 GB), built the same final DEF as the working checkout (sha256
   count as placed, 112,492). The clock slew at SS was 49.1 ps on ``clk`` and 47.0 ps on
   ``rp_clk``. The whole ``make signoff`` took 97 minutes and exited with 0.
 
+An excerpt of the run's output (the sign-off command's last lines, then the own checks)::
+
+    PASS  slack        48 of 48 items passed, 446 s
+    PASS  rtl          6 of 6 items passed, 902 s
+    PASS  ir           2 of 2 items passed, 2931 s
+    PASS  drc          3 of 3 items passed, 4779 s
+            note: 82366 markers lie in 19 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 4885 s
+            note: survivor 29 (all): rtl/input_tracker.sv:418: u_ri_tracker.g_lane[3].stage[1386] inverted
+    SIGNOFF PASS riesa_dni: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL clock_report.insertion: SS func clk: insertion 369.6 ps over 350.0
+    PASS clock_report.slew at SS
+    FAIL 112492 cells as placed, over the ceiling of 96000
+    9 passed, 0 failed, 2 open
+
 The memory check of the sign-off script
 ---------------------------------------
 

@@ -26,7 +26,8 @@ signoff/riesa_dni.toml -j 6 --record`) and the project's own checks. The sign-of
 **SIGNOFF PASS** (28 checks passed, six had nothing to judge) and recorded its figures in
 `runs/signoff.csv`. Of the project's own checks, 9 passed, none failed and two items are open:
 the clock insertion and the cell count as placed. The commits after ef666b4 change documents,
-run records and a comment of the sign-off script.
+run records and a comment of the sign-off script, and commit 4836f9f makes the clock tree build
+stop where a third-level centre lies beyond its reach, which builds the same final DEF.
 
 The RTL's last change is commit fa36b7b, which declares the trackers' circulating registers and
 the selection ring as packed arrays, so that the sign-off command's RTL check no longer reads
