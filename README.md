@@ -141,9 +141,9 @@ equivalence proof of the placed netlist against the RTL, the floorplan and scan 
 shift simulation through every chain. After the set-up, the sign-off command's function checks
 run beside the flow, and the early run beside the checks on the placed design, on 15 cores.
 Each step fails the run when it fails, and the summary names it with its time (logs in
-`build/ci/`). The last run, on commit bf7640b in a clean clone with an empty HOME, passed in
-8 minutes (467 s) on a machine of 47 GB without swap, which it used to 10.2 GB at most. The
-function checks (441 s in that run) set that time.
+`build/ci/`). The last run, on commit cd78d0c in a clean clone with an empty HOME, passed in
+8 minutes (492 s) on a machine of 47 GB without swap, which it used to 10.5 GB at most. The
+function checks (466 s in that run) set that time.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off command and the
 project's own checks (the equivalence proof of the final netlist, floorplan and scan targets,
